@@ -52,7 +52,7 @@ The configuration registers and their pending, shadow and active sets are
 specified in *Localizer interface*, section 2.2. A register holds the low
 bits of the beat's value that its width allows, so a line length of 2,048
 is held as 0. The line length in use is that value clamped to 8 to 1,024
-and rounded down to even. Every candidate takes the threshold, iteration
+and rounded down to a multiple of 4. Every candidate takes the threshold, iteration
 cap and starting width of the set that was active at the start of its own
 frame, whenever it is fitted.
 

@@ -84,7 +84,7 @@ The registers are listed below. An address not in the table is ignored.
    0        ``threshold``      16     0x0200     detection threshold on the filtered value
    1        ``iteration_cap``  6      10         iterations per fit (0 is taken as 1)
    2        ``start_width``    16     0x0140     starting Gaussian width, Q8.8 pixels
-   3        ``line_length``    11     1024       pixels per line, even, 8 to 1,024
+   3        ``line_length``    11     1024       pixels per line, multiple of 4, 8 to 1,024
    =======  =================  =====  =========  ===========================================
 
 The registers are held in three sets. A beat writes the pending set. The beat
@@ -92,8 +92,11 @@ that carries ``pix_tlast`` copies the whole pending set into the shadow set.
 At each start of frame the shadow set is copied into the active set, so a
 packet takes effect at the first frame that starts after its last beat. A
 packet whose beats straddle a start of frame is therefore applied whole, at
-the following start of frame. A ``line_length`` outside 8 to 1,024 is
-clamped to that range, and an odd value is rounded down.
+the following start of frame. The ``line_length`` register holds the low 11 bits of the value. A length
+outside 8 to 1,024 is clamped to that range, and the result is rounded down
+to a multiple of 4. A row buffer word holds four pixels and is written and
+read in one two-cycle slot, so a line of 4k + 2 pixels would need k + 1 slots
+while it arrives in 2k + 1 cycles, and could not be sustained at full rate.
 
 3 Result stream
 ===============
@@ -167,43 +170,43 @@ ready, and the payload holds while valid is high and ready is low.
 
 .. table:: Ports of ``fit_tile``
 
-   ==========================  =====  ==============================================
-   Port                        Dir    Function
-   ==========================  =====  ==============================================
-   ``core_clk``                in     core clock
-   ``core_rst_n``              in     reset, active low, asynchronous assert
-   ``scan_en``                 in     scan shift enable
-   ``test_mode``               in     bypasses the reset synchronizer
-   ``scan_in[1:0]``            in     two scan chains
-   ``scan_out[1:0]``           out    chain outputs
-   ``job_valid``               in     a spot is ready to fit
-   ``job_ready``               out    the tile accepts a job
-   ``job_slot[2:0]``           in     spot SRAM slot of the region
-   ``job_amplitude[19:0]``     in     starting amplitude, counts
-   ``job_background[19:0]``    in     starting background, counts
-   ``job_cap[5:0]``            in     iteration cap of the spot's frame
-   ``job_width[15:0]``         in     starting width of the spot's frame, Q8.8
-   ``fetch_valid``             out    request for one pass over the region
-   ``fetch_ready``             in     the region reader takes the request
-   ``fetch_slot[2:0]``         out    slot to read
-   ``region_valid``            in     region pixel valid
-   ``region_ready``            out    the tile takes the pixel
-   ``region_data[15:0]``       in     region pixel, unsigned
-   ``region_last``             in     last (49th) pixel of a pass
-   ``result_valid``            out    fit result valid
-   ``result_ready``            in     the packer takes the result
-   ``result_slot[2:0]``        out    slot of the fitted spot
-   ``result_x[15:0]``          out    x, Q8.8
-   ``result_y[15:0]``          out    y, Q8.8
-   ``result_width[15:0]``      out    width, Q8.8
-   ``result_amplitude[19:0]``  out    amplitude
-   ``result_background[19:0]`` out    background
-   ``result_crb_x[15:0]``      out    Cramer-Rao bound on x, Q8.8
-   ``result_crb_y[15:0]``      out    Cramer-Rao bound on y, Q8.8
-   ``result_iterations[5:0]``  out    iterations taken
-   ``result_status[3:0]``      out    status bits as in the record
-   ``result_longest[8:0]``     out    longest iteration of the fit, cycles, saturating
-   ==========================  =====  ==============================================
+   ============================  =====  ==============================================
+   Port                          Dir    Function
+   ============================  =====  ==============================================
+   ``core_clk``                  in     core clock
+   ``core_rst_n``                in     reset, active low, asynchronous assert
+   ``scan_en``                   in     scan shift enable
+   ``test_mode``                 in     bypasses the reset synchronizer
+   ``scan_in[1:0]``              in     two scan chains
+   ``scan_out[1:0]``             out    chain outputs
+   ``job_valid``                 in     a spot is ready to fit
+   ``job_ready``                 out    the tile accepts a job
+   ``job_slot[2:0]``             in     spot SRAM slot of the region
+   ``job_amplitude[19:0]``       in     starting amplitude, counts
+   ``job_background[19:0]``      in     starting background, counts
+   ``job_cap[5:0]``              in     iteration cap of the spot's frame
+   ``job_width[15:0]``           in     starting width of the spot's frame, Q8.8
+   ``fetch_valid``               out    request for one pass over the region
+   ``fetch_ready``               in     the region reader takes the request
+   ``fetch_slot[2:0]``           out    slot to read
+   ``region_valid``              in     region pixel valid
+   ``region_ready``              out    the tile takes the pixel
+   ``region_data[15:0]``         in     region pixel, unsigned
+   ``region_last``               in     last (49th) pixel of a pass
+   ``result_valid``              out    fit result valid
+   ``result_ready``              in     the packer takes the result
+   ``result_slot[2:0]``          out    slot of the fitted spot
+   ``result_x[15:0]``            out    x, Q8.8
+   ``result_y[15:0]``            out    y, Q8.8
+   ``result_width[15:0]``        out    width, Q8.8
+   ``result_amplitude[19:0]``    out    amplitude
+   ``result_background[19:0]``   out    background
+   ``result_crb_x[15:0]``        out    Cramer-Rao bound on x, Q8.8
+   ``result_crb_y[15:0]``        out    Cramer-Rao bound on y, Q8.8
+   ``result_iterations[5:0]``    out    iterations taken
+   ``result_status[3:0]``        out    status bits as in the record
+   ``result_longest[8:0]``       out    longest iteration of the fit, cycles, saturating
+   ============================  =====  ==============================================
 
 4.1 Jobs, passes and results
 ----------------------------

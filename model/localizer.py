@@ -32,7 +32,7 @@ RESET_VALUES = {
 
 
 def effective_line_length(value):
-    return max(8, min(1024, value)) & ~1
+    return max(8, min(1024, value)) & ~3
 
 
 @dataclass

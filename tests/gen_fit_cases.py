@@ -1,0 +1,254 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# gen_fit_cases.py : fitting tile bench vectors from the model
+# ==========================================================================
+
+import math
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT))
+
+from model import fit  # noqa: E402
+
+OUTPUT = ROOT / "tests" / "cases" / "fit"
+RECORD_WORDS = 60
+MASK_BITS = 64
+DEFAULT_CAP = 10
+DEFAULT_WIDTH = 0x0140
+SUM_LIMIT = (1 << (fit.SUM_BITS - 1)) - 1
+
+
+# --------------------------------------------------------------------------
+# Regions
+# --------------------------------------------------------------------------
+
+def region(x, y, width, amplitude, background, rng=None):
+    pixels = []
+    for row in range(fit.REGION):
+        for column in range(fit.REGION):
+            distance = (column - x) ** 2 + (row - y) ** 2
+            value = background + amplitude * math.exp(-distance / (2 * width * width))
+
+            # shot noise as a Gaussian of the Poisson variance
+            if rng is not None:
+                value += rng.gauss(0.0, math.sqrt(max(value, 1.0)))
+            pixels.append(max(0, min(0xFFFF, int(round(value)))))
+    return pixels
+
+
+def random_spot(rng):
+    x = 3.0 + rng.uniform(-0.6, 0.6)
+    y = 3.0 + rng.uniform(-0.6, 0.6)
+    width = rng.uniform(0.8, 2.5)
+    amplitude = math.exp(rng.uniform(math.log(200), math.log(40000)))
+    background = math.exp(rng.uniform(math.log(50), math.log(5000)))
+    return region(x, y, width, amplitude, background, rng)
+
+
+# --------------------------------------------------------------------------
+# Cases
+# --------------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, pixels, amplitude=None, background=None, cap=DEFAULT_CAP, width=DEFAULT_WIDTH):
+        start_amplitude, start_background = fit.starting_estimates(pixels)
+        self.name = name
+        self.pixels = pixels
+        self.amplitude = start_amplitude if amplitude is None else amplitude
+        self.background = start_background if background is None else background
+        self.cap = cap
+        self.width = width
+        self.result = fit.fit_spot(pixels, self.amplitude, self.background, cap, width)
+
+    def pass_mask(self):
+        mask = 0
+        for index, record in enumerate(self.result.trace):
+            if record.had_pass:
+                mask |= 1 << index
+        if mask >> MASK_BITS:
+            raise ValueError(f"{self.name}: trace longer than {MASK_BITS} records")
+        return mask
+
+    def words(self):
+        result = self.result
+        mask = self.pass_mask()
+        words = [
+            (self.width << 16) | (self.cap & 0x3F),
+            self.amplitude,
+            self.background,
+            (len(result.trace) << 16) | (result.status << 8) | result.iterations,
+            mask & 0xFFFFFFFF,
+            mask >> 32,
+            (result.y << 16) | result.x,
+            (result.crb_x << 16) | result.width,
+            result.crb_y,
+            result.amplitude,
+            result.background,
+        ]
+        words += self.pixels
+        assert len(words) == RECORD_WORDS
+        return words
+
+    def summary(self):
+        result = self.result
+        passes = bin(self.pass_mask()).count("1")
+        return (f"{self.name} cap {self.cap} width 0x{self.width:04x} iterations {result.iterations} "
+                f"passes {passes} status 0x{result.status:x}")
+
+
+def first_match(name, rng, make, accept, tries=4000):
+    for _ in range(tries):
+        case = make(rng)
+        if accept(case):
+            case.name = name
+            return case
+    raise SystemExit(f"gen_fit_cases: no region found for {name}")
+
+
+# --------------------------------------------------------------------------
+# Review cases
+# --------------------------------------------------------------------------
+
+def poor_start(rng):
+    spot = region(3.0 + rng.uniform(-1.0, 1.0), 3.0 + rng.uniform(-1.0, 1.0), rng.uniform(0.8, 2.5),
+                  rng.uniform(300, 40000), rng.uniform(50, 5000), rng)
+    amplitude, background = fit.starting_estimates(spot)
+    amplitude = min(fit.PARAMETER_MAX, int(amplitude * rng.choice([0.1, 0.5, 2.0, 8.0])))
+    background = min(fit.PARAMETER_MAX, int(background * rng.choice([0.0, 0.5, 2.0])))
+    width = rng.choice([0x0080, 0x00A0, 0x0100, 0x0200, 0x0300, 0x0400])
+    return Case("", spot, amplitude=amplitude, background=background, width=width)
+
+
+def first_step_rejected(case):
+    trace = case.result.trace
+    return (len(trace) > 3 and trace[1].accepted is False and trace[2].accepted is True
+            and case.result.status == fit.STATUS_CONVERGED)
+
+
+def rejected_to_failed(case):
+    trace = case.result.trace
+    return trace[-1].accepted is False and case.result.status & fit.STATUS_FAILED
+
+
+def flat_noise(rng):
+    return Case("", region(3.0, 3.0, 1.0, 0.0, rng.uniform(200, 3000), rng))
+
+
+def saturating(rng):
+    spot = region(3.0, 3.0, rng.uniform(1.5, 2.5), 200000.0, 0.0)
+    return Case("", spot, amplitude=fit.PARAMETER_MAX, background=0)
+
+
+def sums_saturate(case):
+    params = (case.amplitude, case.background, fit.CENTRE, fit.CENTRE, case.width)
+    matrix, gradient, chi2 = fit.pass_sums(case.pixels, params, fit.inverse_width(case.width))
+    values = list(matrix.values()) + gradient + [chi2]
+    return any(abs(value) >= SUM_LIMIT for value in values)
+
+
+def edge_spot(low):
+    def make(rng):
+        x = rng.uniform(0.2, 0.9) if low else rng.uniform(5.1, 5.8)
+        spot = region(x, 3.0 + rng.uniform(-1.0, 1.0), rng.uniform(0.9, 1.6), rng.uniform(2000, 20000),
+                      rng.uniform(100, 1000), rng)
+        _, background = fit.starting_estimates(spot)
+        return Case("", spot, amplitude=max(spot) - background, background=background)
+    return make
+
+
+def x_clamps(limit):
+    return lambda case: any(record.params[fit.INDEX_X] == limit for record in case.result.trace)
+
+
+def amplitude_to_zero(rng):
+    flat = region(3.0, 3.0, 1.0, 0.0, rng.uniform(200, 2000), rng)
+    return Case("", flat, amplitude=rng.randrange(20, 400), cap=30)
+
+
+def zero_accepted_and_failed(case):
+    trace = case.result.trace
+    clamped = any(record.accepted and record.params[fit.INDEX_A] == 0 for record in trace)
+    failed = any(record.pivot_failed for record in trace)
+    return clamped and failed and case.result.status & fit.STATUS_FAILED
+
+
+def slow_spot(rng):
+    spot = region(3.0 + rng.uniform(-0.5, 0.5), 3.0 + rng.uniform(-0.5, 0.5), rng.uniform(1.8, 2.5),
+                  rng.uniform(200, 800), rng.uniform(2000, 5000), rng)
+    return Case("", spot, cap=3)
+
+
+def reached_cap(case):
+    return case.result.status & fit.STATUS_CAP and case.result.iterations == 3
+
+
+def review_cases(rng):
+    cases = [
+        first_match("dr3_overshoot", rng, poor_start, first_step_rejected),
+        first_match("reject_to_failed", rng, poor_start, rejected_to_failed),
+        first_match("dr4_flat_noise", rng, flat_noise, lambda case: True),
+        first_match("dr4_saturation", rng, saturating, sums_saturate),
+        first_match("dr4_edge_low", rng, edge_spot(True), x_clamps(0)),
+        first_match("dr4_edge_high", rng, edge_spot(False), x_clamps(fit.POSITION_MAX)),
+    ]
+
+    centred = Case("r1_centred_width", region(3.0, 3.0, 2.0, 6000.0, 400.0))
+    assert centred.result.iterations > 1
+    cases.append(centred)
+
+    cases.append(first_match("r4_failed_pivot", rng, amplitude_to_zero, zero_accepted_and_failed))
+    zero_start = Case("r4_zero_amplitude", region(3.0, 3.0, 1.4, 3000.0, 500.0, rng), amplitude=0, cap=20)
+    assert zero_start.result.status & fit.STATUS_FAILED
+    cases.append(zero_start)
+
+    cases.append(first_match("cap_reached", rng, slow_spot, reached_cap))
+    cases.append(Case("cap_one", random_spot(rng), cap=1))
+    cases.append(Case("cap_zero", random_spot(rng), cap=0))
+    cases.append(Case("width_below_range", region(3.2, 2.9, 0.9, 5000.0, 300.0, rng), width=0x0040))
+    cases.append(Case("width_above_range", region(2.8, 3.1, 2.4, 5000.0, 300.0, rng), width=0x0700))
+    return cases
+
+
+# --------------------------------------------------------------------------
+# Files
+# --------------------------------------------------------------------------
+
+def write(name, description, cases):
+    lines = [
+        "// " + "=" * 74,
+        f"// {name}.hex : {description}",
+        "// " + "=" * 74,
+        "// Generated by tests/gen_fit_cases.py from model/fit.py. Do not edit.",
+        f"{len(cases):08x}",
+    ]
+    for number, case in enumerate(cases):
+        lines.append(f"// case {number} {case.summary()}")
+        words = case.words()
+        for start in range(0, RECORD_WORDS, 10):
+            lines.append(" ".join(f"{word:08x}" for word in words[start:start + 10]))
+    (OUTPUT / f"{name}.hex").write_text("\n".join(lines) + "\n")
+
+
+def main():
+    OUTPUT.mkdir(parents=True, exist_ok=True)
+
+    rng = random.Random(20261)
+    workload = [Case(f"spot_{number}", random_spot(rng)) for number in range(32)]
+    write("workload", "realistic spots for the fitting tile", workload)
+
+    rng = random.Random(20262)
+    write("review", "review cases for the fitting tile", review_cases(rng))
+
+    rng = random.Random(20263)
+    stress = [Case(f"spot_{number}", random_spot(rng)) for number in range(14)]
+    stress.insert(3, first_match("failed_pivot", rng, amplitude_to_zero, zero_accepted_and_failed))
+    stress.insert(9, Case("cap_one", random_spot(rng), cap=1))
+    write("stress", "spots for the stall and reset runs", stress)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
