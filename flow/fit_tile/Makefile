@@ -1,0 +1,138 @@
+# ==========================================================================
+# Makefile : fitting tile flow through placement, views and checks
+# ==========================================================================
+
+ROOT      := $(abspath ../..)
+VARIANT   ?= base
+NUM_CORES := 4
+BUILD     := $(ROOT)/build/fit_tile
+RESULTS   := $(BUILD)/results/ihp-sg13g2/fit_tile/$(VARIANT)
+REPORTS   := $(BUILD)/reports
+VIEWS     := $(BUILD)/views
+OPENROAD  := openroad -no_init -threads $(NUM_CORES) -exit
+
+export TILE_FLOW := flow/fit_tile
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# ORFS runs from the project root, so that every path in the configuration and the SDC
+# is the same for the flow and for sign-off.
+ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=flow/fit_tile/config.mk WORK_HOME=build/fit_tile \
+       FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
+
+# --------------------------------------------------------------------------
+# content stamps
+# --------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes. Each stamp is named after a hash of
+# the inputs and of the stage before, and lives beside the results, so a clean removes both.
+hash = $(shell cd $(ROOT) && (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
+
+RTL       := $(shell $(ORFS) -s print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')
+SDC       := constraints/fit_tile.func.sdc constraints/fit_tile.shift.sdc flow/fit_tile/fit_tile.sdc
+TOOLS     := $(shell yosys -V; openroad -version)
+
+synth_hash     := $(call hash,$(RTL) $(SDC) flow/fit_tile/config.mk flow/fit_tile/synth.tcl \
+                    flow/fit_tile/check_constraints.tcl flow/fit_tile/setup_check.tcl,$(VARIANT) $(TOOLS))
+floorplan_hash := $(call hash,$(addprefix flow/fit_tile/,floorplan.tcl pins.tcl pdn.tcl \
+                    supply_check.tcl tracks.tcl fastroute.tcl),$(synth_hash))
+place_hash     := $(call hash,$(addprefix flow/fit_tile/,scan_stitch.tcl place_repair.tcl place_check.tcl \
+                    timing_report.tcl) scripts/loop_slack.tcl,$(floorplan_hash))
+
+SYNTH_STAMP     := $(RESULTS)/synth.$(synth_hash).stamp
+FLOORPLAN_STAMP := $(RESULTS)/floorplan.$(floorplan_hash).stamp
+PLACE_STAMP     := $(RESULTS)/place.$(place_hash).stamp
+VIEWS_STAMP     := $(RESULTS)/views.$(place_hash).stamp
+
+.PHONY: synth floorplan place views early check-floorplan loop-slack ci-check image clean
+
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+place: $(PLACE_STAMP)
+views: $(VIEWS_STAMP)
+
+# --------------------------------------------------------------------------
+# synthesis
+# --------------------------------------------------------------------------
+
+$(SYNTH_STAMP):
+	rm -f $(RESULTS)/*.stamp
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	for sdc in $(SDC); do \
+	  (cd $(ROOT) && DESIGN_ODB=$(RESULTS)/1_synth.odb MODE_SDC=$$sdc \
+	   $(OPENROAD) flow/fit_tile/check_constraints.tcl) || exit 1; \
+	done
+	touch $@
+
+# --------------------------------------------------------------------------
+# floorplan, grid and abstract
+# --------------------------------------------------------------------------
+
+$(FLOORPLAN_STAMP): $(SYNTH_STAMP)
+	rm -f $(RESULTS)/floorplan.*.stamp $(RESULTS)/place.*.stamp $(RESULTS)/views.*.stamp
+	$(ORFS) do-floorplan
+	mkdir -p $(VIEWS)
+	cd $(ROOT) && DESIGN_ODB=$(RESULTS)/2_floorplan.odb VIEW_LEF=$(VIEWS)/fit_tile.lef \
+	  $(OPENROAD) flow/fit_tile/write_lef.tcl
+	touch $@
+
+# --------------------------------------------------------------------------
+# placement and reports
+# --------------------------------------------------------------------------
+
+$(PLACE_STAMP): $(FLOORPLAN_STAMP)
+	rm -f $(RESULTS)/place.*.stamp $(RESULTS)/views.*.stamp
+	$(ORFS) do-place
+	mkdir -p $(REPORTS)
+	cd $(ROOT) && DESIGN_ODB=$(RESULTS)/3_place.odb REPORT=$(REPORTS)/critical_paths.txt \
+	  $(OPENROAD) flow/fit_tile/timing_report.tcl
+	cd $(ROOT) && DESIGN_ODB=$(RESULTS)/3_place.odb SDC=constraints/fit_tile.func.sdc \
+	  $(OPENROAD) scripts/loop_slack.tcl > $(REPORTS)/loop_slack.txt
+	grep FIGURE $(REPORTS)/loop_slack.txt
+	touch $@
+
+# Reports the last placed database as it stands, without rebuilding it.
+loop-slack:
+	cd $(ROOT) && DESIGN_ODB=$(RESULTS)/3_place.odb SDC=constraints/fit_tile.func.sdc \
+	  $(OPENROAD) scripts/loop_slack.tcl | tee $(REPORTS)/loop_slack.txt
+
+# --------------------------------------------------------------------------
+# timing views
+# --------------------------------------------------------------------------
+
+# One session a corner, since with several corners loaded every view takes the slow
+# corner's clock-to-output.
+$(VIEWS_STAMP): $(PLACE_STAMP)
+	mkdir -p $(VIEWS)
+	for corner in slow typ fast; do \
+	  (cd $(ROOT) && DESIGN_ODB=$(RESULTS)/3_place.odb CORNER=$$corner \
+	   VIEW_LIB=$(VIEWS)/fit_tile_$$corner.lib $(OPENROAD) flow/fit_tile/write_lib.tcl) || exit 1; \
+	done
+	touch $@
+
+# --------------------------------------------------------------------------
+# checks
+# --------------------------------------------------------------------------
+
+early: $(PLACE_STAMP)
+	cd $(ROOT) && signoff run signoff/fit_tile.toml --early $(RESULTS)/3_place.odb \
+	  --out build/fit_tile/early
+
+check-floorplan: $(PLACE_STAMP)
+	cd $(ROOT) && openroad -no_init -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
+	  --odb $(RESULTS)/3_place.odb --targets flow/fit_tile/floorplan_targets.json \
+	  --config flow/fit_tile/config.mk
+
+ci-check: early check-floorplan
+
+image: $(PLACE_STAMP)
+	cd $(ROOT) && echo "write_def $(BUILD)/fit_tile_place.def" | \
+	  openroad -no_init -exit -db $(RESULTS)/3_place.odb
+	cd $(ROOT) && klayout -zz -rd layout=$(BUILD)/fit_tile_place.def \
+	  -rd image=runs/fit_tile/fit_tile_place.png -r flow/fit_tile/layout_image.py
+
+clean:
+	rm -rf $(BUILD)/results/ihp-sg13g2/fit_tile/$(VARIANT) $(BUILD)/logs/ihp-sg13g2/fit_tile/$(VARIANT) \
+	  $(BUILD)/objects/ihp-sg13g2/fit_tile/$(VARIANT) $(BUILD)/reports/ihp-sg13g2/fit_tile/$(VARIANT)

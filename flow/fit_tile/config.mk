@@ -1,0 +1,83 @@
+# ==========================================================================
+# config.mk : ORFS settings of the fitting tile
+# ==========================================================================
+
+export DESIGN_NAME              =  fit_tile
+export PLATFORM                 =  ihp-sg13g2
+export TILE_FLOW                =  flow/fit_tile
+
+# The stage metrics cost about a minute each at this size and are not read.
+export SKIP_REPORT_METRICS      =  1
+
+# --------------------------------------------------------------------------
+# synthesis
+# --------------------------------------------------------------------------
+
+export VERILOG_FILES            ?= rtl/common/clock_gate.sv \
+                                   rtl/common/reset_sync.sv \
+                                   rtl/common/sync_bits.sv \
+                                   $(sort $(wildcard rtl/fit_tile/*.sv))
+export SDC_FILE                 =  $(TILE_FLOW)/fit_tile.sdc
+export SYNTH_SCRIPT             =  $(TILE_FLOW)/synth.tcl
+
+export SYNTH_HDL_FRONTEND       =  slang
+export SYNTH_HIERARCHICAL       =  0
+export ABC_CLOCK_PERIOD_IN_PS   =  7520
+
+# ABC's area script still maps against the period (map -B 0.9, then buffering and sizing).
+export ABC_AREA                 =  1
+
+# Map against the slow corner, where the period is specified.
+export LIB_FILES                =  $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# --------------------------------------------------------------------------
+# timing corners
+# --------------------------------------------------------------------------
+
+export CORNERS                  =  slow fast
+export HOLD_SLACK_MARGIN        =  0.05
+
+# --------------------------------------------------------------------------
+# floorplan
+# --------------------------------------------------------------------------
+
+# Core from the synthesized area at 58% utilization, with a 10 um margin on every side,
+# as derived in the record of the first placements, section 3.
+export DIE_AREA                 =  0 0 1320.00 1320.48
+export CORE_AREA                =  10.08 10.08 1309.92 1310.40
+
+export MAKE_TRACKS              =  $(TILE_FLOW)/tracks.tcl
+export FASTROUTE_TCL            =  $(TILE_FLOW)/fastroute.tcl
+export MIN_ROUTING_LAYER        =  Metal2
+export MAX_ROUTING_LAYER        =  Metal5
+
+export REMOVE_ABC_BUFFERS       =  1
+export POST_FLOORPLAN_TCL       =  $(TILE_FLOW)/floorplan.tcl
+export PDN_TCL                  =  $(TILE_FLOW)/pdn.tcl
+export POST_PDN_TCL             =  $(TILE_FLOW)/supply_check.tcl
+
+# --------------------------------------------------------------------------
+# placement
+# --------------------------------------------------------------------------
+
+export PLACE_DENSITY            =  0.66
+export GPL_TIMING_DRIVEN        =  0
+export GPL_ROUTABILITY_DRIVEN   =  1
+export POST_GLOBAL_PLACE_TCL    =  $(TILE_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL          =  $(TILE_FLOW)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL    =  $(TILE_FLOW)/place_check.tcl
+
+# --------------------------------------------------------------------------
+# clock tree
+# --------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on the tree as well.
+export CTS_CLUSTER_SIZE         =  8
+export CTS_BUF_DISTANCE         =  100
+export SKIP_CTS_REPAIR_TIMING   =  1
+
+# --------------------------------------------------------------------------
+# routing and finishing
+# --------------------------------------------------------------------------
+
+export FILL_CELLS               =  sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

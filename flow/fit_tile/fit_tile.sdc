@@ -1,0 +1,11 @@
+# ==========================================================================
+# fit_tile.sdc : flow constraints, functional with test inputs free
+# ==========================================================================
+
+source constraints/fit_tile.func.sdc
+
+# The flow leaves scan_en and test_mode free, so that the scan and reset bypass paths are
+# timed at the functional period and repaired for hold. Sign-off holds them in each mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max 3.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]

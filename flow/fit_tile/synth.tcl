@@ -1,0 +1,65 @@
+# ==========================================================================
+# synth.tcl : Yosys synthesis of the fitting tile
+# ==========================================================================
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# clock gates
+# The gates are kit cells behind clock_gate. They are kept so that no pass folds a
+# gated clock back into enable logic, and counted again after mapping.
+set gate_cell sg13g2_slgcp_1
+setattr -set keep 1 t:$gate_cell
+design -save elaborated
+flatten
+set gates_before [llength [tee -q -s result.string select -list t:$gate_cell]]
+design -load elaborated
+
+# synthesis by module
+# Every module is mapped on its own and the netlist flattened after ABC. Mapped flat, the
+# tile came out 1.6 times larger and its 40-bit sum loop took 11.9 ns against 4.1 ns.
+set modules [tee -q -s result.string select -list-mod *]
+setattr -mod -set keep_hierarchy 1 {*}[lsearch -all -inline -not $modules $::env(DESIGN_NAME)]
+
+# Carry chains map onto Kogge-Stone lookahead.
+set adders [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -top $::env(DESIGN_NAME) -run :fine {*}$adders
+synth -top $::env(DESIGN_NAME) -run fine: {*}$adders
+
+chformal -remove
+delete t:\$print
+
+# Flops keep their RTL register names, which the loop slack report and equivalence use.
+renames -wire
+opt -purge
+
+# latches and flops
+techmap -map $::env(LATCH_MAP_FILE)
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+
+# logic
+log_cmd abc {*}$abc_args
+setattr -mod -unset keep_hierarchy *
+flatten
+splitnets
+opt_clean -purge
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# checks
+set gates_after [llength [tee -q -s result.string select -list t:$gate_cell]]
+if { $gates_after != $gates_before } {
+  error "clock gates: $gates_before after elaboration, $gates_after after mapping"
+}
+puts "clock gates kept: $gates_after"
+
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v

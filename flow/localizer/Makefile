@@ -1,0 +1,87 @@
+# ==========================================================================
+# Makefile : localizer top level, synthesis through placement
+# ==========================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+ROOT     := $(abspath ../..)
+BUILD    := $(ROOT)/build/localizer
+RESULTS  := $(BUILD)/results/ihp-sg13g2/localizer/base
+STAMPS   := $(BUILD)/stamps
+SRAMS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TILE     := $(ROOT)/build/fit_tile/views
+ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(BUILD)
+
+RTL        = $(sort $(wildcard $(ROOT)/rtl/common/*.sv $(ROOT)/rtl/localizer/*.sv))
+SDC        = $(ROOT)/constraints/localizer.func.sdc $(ROOT)/constraints/localizer.shift.sdc
+TILE_LIBS  = $(foreach corner,slow typ fast,$(TILE)/fit_tile_$(corner).lib)
+TILE_READY = $(filter 3,$(words $(wildcard $(TILE_LIBS))))
+TILE_VIEWS = $(if $(TILE_READY),$(TILE_LIBS),$(BUILD)/provisional/fit_tile_*.lib) \
+             $(firstword $(wildcard $(TILE)/fit_tile.lef) $(BUILD)/provisional/fit_tile.lef)
+SRAM_VIEWS = $(foreach name,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+               $(SRAMS)/lef/$(name).lef $(wildcard $(SRAMS)/lib/$(name)_*.lib))
+
+SYNTH_INPUTS     = config.mk synth.tcl scan_flops.v $(RTL) $(SDC) $(TILE_VIEWS) $(SRAM_VIEWS)
+FLOORPLAN_INPUTS = $(STAMPS)/synth config.mk geometry.tcl outline.tcl post_floorplan.tcl notch.tcl \
+                   scan_enable.tcl pins.tcl tracks.tcl fastroute.tcl macros.tcl pdn.tcl $(TILE_VIEWS)
+PLACE_INPUTS     = $(STAMPS)/floorplan config.mk post_global_place.tcl scan_stitch.tcl repair_setup.tcl \
+                   critical_paths.tcl $(TILE_VIEWS)
+
+# A stage reruns when the content of its inputs changes: the stamp holds
+# a hash of every input file, and of the stamp of the stage before. The
+# lock keeps two targets of this level from building the same stage at once.
+define run_stage
+	@mkdir -p $(STAMPS)
+	@exec 9>$(STAMPS)/lock && flock 9 && \
+	hash=$$(sha256sum $(2) | sha256sum | cut -c1-64) || exit 1; \
+	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ] && [ -f $(3) ]; then \
+	  echo "$(1): inputs unchanged, $(notdir $(3)) kept"; \
+	else \
+	  rm -f $(STAMPS)/$(1) && $(ORFS) $(4) && echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: all provisional synth floorplan place image early early-placed check-floorplan clean
+
+all: place
+
+# Stand-in tile views until the tile's own exist
+provisional:
+	$(if $(TILE_READY),,python3 provisional_tile.py $(BUILD)/provisional)
+
+synth: provisional
+	$(call run_stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),$(RESULTS)/2_floorplan.odb,do-floorplan)
+
+place: floorplan
+	$(call run_stage,place,$(PLACE_INPUTS),$(RESULTS)/3_place.odb,do-place)
+
+# Small picture of the placed layout
+image: place
+	PLACED_DB=$(RESULTS)/3_place.odb PLACED_IMAGE=$(BUILD)/reports/placed.png \
+	  openroad -no_init -exit -python layout_image.py
+
+# Constraint checks, on the synthesized netlist in CI and on the placed
+# database once it exists
+# The stand-in tile views serve until the tile's own Liberty exists.
+EARLY_VARS = $(if $(TILE_READY),,-D tile_views=build/localizer/provisional)
+
+early: synth
+	cd $(ROOT) && signoff run signoff/localizer.toml --early $(RESULTS)/1_2_yosys.v \
+	  $(EARLY_VARS) --out build/localizer/early
+
+early-placed: place
+	cd $(ROOT) && signoff run signoff/localizer.toml --early $(RESULTS)/3_place.odb \
+	  $(EARLY_VARS) --out build/localizer/early_placed
+
+check-floorplan: place
+	cd $(ROOT) && openroad -no_init -threads 4 -exit -python scripts/check_floorplan.py \
+	  --odb $(RESULTS)/3_place.odb --targets flow/localizer/floorplan_targets.json \
+	  --config flow/localizer/config.mk
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS)

@@ -1,0 +1,74 @@
+# ==========================================================================
+# fit_tile.toml : sign-off configuration of the fitting tile
+# ==========================================================================
+
+include = "signoff/fit_tile.limits.toml"
+design  = "designs/fit_tile.json"
+
+# --------------------------------------------------------------------------
+# files
+# --------------------------------------------------------------------------
+
+[files]
+synth = "build/fit_tile/results/ihp-sg13g2/fit_tile/base/1_2_yosys.v"
+odb   = "build/fit_tile/results/ihp-sg13g2/fit_tile/base/6_final.odb"
+gds   = "build/fit_tile/results/ihp-sg13g2/fit_tile/base/6_final.gds"
+
+# --------------------------------------------------------------------------
+# modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fit_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fit_tile.shift.sdc"]
+
+# --------------------------------------------------------------------------
+# port budgets
+# --------------------------------------------------------------------------
+
+# The top's register slices, job queue and packer take 3.0 ns outside the tile.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# --------------------------------------------------------------------------
+# scan
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and the two chains stitched after global placement"
+
+# --------------------------------------------------------------------------
+# crossings
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, so the reset pin drives the registers directly and is held inactive while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assert, released through the two-stage reset synchronizer u_reset_sync"

@@ -1,0 +1,100 @@
+# ==========================================================================
+# localizer.toml : sign-off configuration of the localizer top level
+# ==========================================================================
+
+include = "signoff/localizer.limits.toml"
+design  = "design.json"
+
+# The tile's views; -D tile_views=build/localizer/provisional points an
+# early run at the stand-in views before the tile's own exist.
+[vars]
+tile_views = "build/fit_tile/views"
+
+# --------------------------------------------------------------------------
+# files
+# --------------------------------------------------------------------------
+
+[files]
+synth = "build/localizer/results/ihp-sg13g2/localizer/base/1_2_yosys.v"
+odb   = "build/localizer/results/ihp-sg13g2/localizer/base/6_final.odb"
+gds   = "build/localizer/results/ihp-sg13g2/localizer/base/6_final.gds"
+
+# --------------------------------------------------------------------------
+# modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/localizer.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/localizer.shift.sdc"]
+
+# --------------------------------------------------------------------------
+# macros
+# --------------------------------------------------------------------------
+
+[[macro]]
+name = "fit_tile"
+lef  = "$tile_views/fit_tile.lef"
+gds  = "build/fit_tile/views/fit_tile.gds"
+lib  = { slow = "$tile_views/fit_tile_slow.lib", typical = "$tile_views/fit_tile_typ.lib", fast = "$tile_views/fit_tile_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# --------------------------------------------------------------------------
+# crossings
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_result_fifo.u_write_pointer_sync.async_in*"]
+reason = "Gray write pointer into the fabric domain, four stages"
+
+# Synthesis shares the Gray pointer's top bit with the binary count's.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_result_fifo.read_gray*", "u_result_fifo.read_binary[2]*"]
+reason = "Gray read pointer into the core domain, four stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_result_fifo.storage*"]
+reason = "FIFO entries, read through a select that follows the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fabric_reset.stage2*"]
+reason = "fabric reset indication into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.stage2*"]
+reason = "core reset indication into the fabric domain"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "fabric_rst_n"]
+reason = "asynchronous assert, released through each domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "fabric_rst_n"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets during shift"
+
+# --------------------------------------------------------------------------
+# scan
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after floorplan and stitched with the tile chains after global placement"
