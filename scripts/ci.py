@@ -17,10 +17,11 @@ LOGS = ROOT / "build" / "ci"
 GROUPS = [
     [
         ("model", "python3 -m pytest tests -q", 600),
+        ("xcheck", "python3 scripts/xcheck.py", 1800),
         ("fit_tile_function",
-         "signoff run signoff/fit_tile.toml --only lock,design,bench --out build/ci/fit_tile_function", 3600),
+         "signoff run signoff/fit_tile.toml --only lock,design,bench,mutants --out build/ci/fit_tile_function", 3600),
         ("localizer_function",
-         "signoff run signoff/localizer.toml --only lock,design,bench --out build/ci/localizer_function", 3600),
+         "signoff run signoff/localizer.toml --only lock,design,bench,mutants --out build/ci/localizer_function", 3600),
         ("fit_tile_place", "make -C flow/fit_tile place", 3600),
         ("localizer_synth", "make -C flow/localizer synth", 3600),
     ],
