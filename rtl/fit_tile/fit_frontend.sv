@@ -22,6 +22,8 @@ module fit_frontend #(
   output logic signed [4:0][17:0]  term,
   output logic [PHASES-1:0]        term_phase,
   output logic                     term_first,
+  output logic                     term_load,
+  output logic                     term_active,
   output logic                     pass_done,
   output logic                     pass_closing,
   output logic                     busy
@@ -36,9 +38,9 @@ module fit_frontend #(
   logic [2:0]        row;
   logic [3:0]        gap;
   logic              token;
-  logic [LAST_STAGE:0] stage;
-  logic [LAST_STAGE:0] last_stage;
-  logic [16:0]         first_stage;
+  logic [LAST_STAGE-1:0] stage;
+  logic [LAST_STAGE:0]   last_stage;
+  logic [16:0]           first_stage;
 
   assign region_ready = pass_active && (gap == 4'd0);
   assign token        = region_valid && region_ready;
@@ -82,7 +84,7 @@ module fit_frontend #(
       last_stage  <= '0;
       first_stage <= '0;
     end else begin
-      stage       <= {stage[LAST_STAGE-1:0], token};
+      stage       <= {stage[LAST_STAGE-2:0], token};
       last_stage  <= {last_stage[LAST_STAGE-1:0], token && (taken == 6'd48)};
       first_stage <= {first_stage[15:0], token && (taken == 6'd0)};
     end
@@ -90,7 +92,17 @@ module fit_frontend #(
 
   assign pass_done    = last_stage[LAST_STAGE];
   assign pass_closing = last_stage[LAST_STAGE-1];
-  assign busy      = pass_active || (stage != '0) || (last_stage != '0);
+
+  // Busy is registered from the state that the same edge loads, to keep the
+  // 50-bit stage test off the pass start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= pass_start || pass_active || token || (stage != '0)
+              || (last_stage[LAST_STAGE-1:0] != '0);
+    end
+  end
 
   // Four entries hold every value that waits for a later stage, because
   // pixels arrive at least four cycles apart and no value waits longer
@@ -303,13 +315,16 @@ module fit_frontend #(
   logic signed [17:0] jacobian_y;
   logic signed [17:0] jacobian_s;
 
-  always_comb begin
-    if (stage[11]) begin
-      jacobian_operand = offset_x_store[offset_x_read];
-    end else if (stage[12]) begin
-      jacobian_operand = offset_y_store[offset_y_read];
+  // The operand is read from its store one cycle ahead. Every store entry
+  // and read pointer is settled by then, because pixels are four cycles
+  // apart at least.
+  always_ff @(posedge clk) begin
+    if (stage[10]) begin
+      jacobian_operand <= offset_x_store[offset_x_read];
+    end else if (stage[11]) begin
+      jacobian_operand <= offset_y_store[offset_y_read];
     end else begin
-      jacobian_operand = 18'(argument_store[argument_read]);
+      jacobian_operand <= 18'(argument_store[argument_read]);
     end
   end
 
@@ -381,9 +396,13 @@ module fit_frontend #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      term_phase <= '0;
-      term_first <= 1'b0;
+      term_phase  <= '0;
+      term_first  <= 1'b0;
+      term_load   <= 1'b0;
+      term_active <= 1'b0;
     end else begin
+      term_load   <= stage[16] && first_stage[16];
+      term_active <= stage[16] || (term_phase[PHASES-2:0] != '0);
       if (stage[16]) begin
         term_phase <= PHASES'(1);
         term_first <= first_stage[16];

@@ -12,13 +12,14 @@ module fit_lanes #(
   input  logic signed [4:0][17:0]           term,
   input  logic [PHASES-1:0]                 term_phase,
   input  logic                              term_first,
+  input  logic                              term_active,
 
   input  logic signed [2:0][18:0]           solver_a,
   input  logic signed [2:0][18:0]           solver_b,
 
   output logic signed [LANES-1:0][35:0]     lane_product,
   output logic [LANES-1:0][PHASES-1:0]      lane_phase,
-  output logic [LANES-1:0]                  lane_clear,
+  output logic [LANES-1:0][PHASES-1:0]      lane_load,
   output logic signed [2:0][37:0]           solver_product
 );
 
@@ -47,7 +48,7 @@ module fit_lanes #(
     end
   end
 
-  assign passing = term_phase != '0;
+  assign passing = term_active;
 
   // operand selection
   always_comb begin
@@ -82,9 +83,11 @@ module fit_lanes #(
     );
   end
 
-  // phase tags follow the products
+  // phase tags and loads follow the products
+  // Each sum has its own load flop, so that no shared control net of high
+  // fanout enters the accumulate loop.
   logic [LANES-1:0][PHASES-1:0] phase_delay;
-  logic [LANES-1:0]             clear_delay;
+  logic [LANES-1:0][PHASES-1:0] load_delay;
   logic [PHASES-1:0]            used_phase [LANES];
 
   always_comb begin
@@ -98,16 +101,16 @@ module fit_lanes #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_delay <= '0;
-      clear_delay <= '0;
+      load_delay  <= '0;
       lane_phase  <= '0;
-      lane_clear  <= '0;
+      lane_load   <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
         phase_delay[l] <= used_phase[l];
-        clear_delay[l] <= term_first;
+        load_delay[l]  <= used_phase[l] & {PHASES{term_first}};
       end
       lane_phase <= phase_delay;
-      lane_clear <= clear_delay;
+      lane_load  <= load_delay;
     end
   end
 

@@ -129,6 +129,9 @@ module fit_solver (
 
   localparam int CHI2_SUM = 14;
 
+  // extra right shift of each parameter step, amplitude in the low byte
+  localparam logic [39:0] STEP_OFFSET = {8'd1, 8'd1, 8'd1, 8'd0, 8'd15};
+
   // signed views of the packed inputs
   logic signed [37:0] product_value [3];
   logic signed [39:0] sum_value [20];
@@ -161,8 +164,9 @@ module fit_solver (
   } phase_t;
 
   phase_t      phase;
-  logic [5:0]  step;
-  logic [2:0]  column;
+  logic [10:0] phase_hot;
+  logic [31:0] step_hot;
+  logic [4:0]  column_hot;
   logic        bounding;
   logic        bound_second;
 
@@ -183,6 +187,29 @@ module fit_solver (
   logic        capped;
   logic        failed;
   logic        bound_invalid;
+
+  // next state of the sequencer
+  phase_t      phase_next;
+  logic [10:0] phase_hot_next;
+  logic [31:0] step_hot_next;
+  logic [4:0]  column_hot_next;
+  logic        bounding_next;
+  logic        bound_second_next;
+  logic        have_copy_next;
+  logic        accepting_next;
+  logic [3:0]  damping_next;
+  logic [5:0]  cap_next;
+  logic [5:0]  iterations_next;
+  logic        requested_next;
+  logic        converged_next;
+  logic        capped_next;
+  logic        failed_next;
+  logic        bound_invalid_next;
+  logic        normalise_active_next;
+  logic [4:0]  normalise_count_next;
+  logic        pass_request_next;
+  logic        iteration_start_next;
+  logic        iteration_end_next;
 
   logic signed [17:0] copy [20];
   logic signed [5:0]  exponent [5];
@@ -214,6 +241,7 @@ module fit_solver (
     logic              final_part;
     logic [1:0]        count;
     logic signed [18:0] base;
+    logic              damp;
     logic [1:0]        kind;
     logic [2:0]        index;
   } mac_tag_t;
@@ -238,6 +266,14 @@ module fit_solver (
   logic signed [17:0] mac_result;
   logic signed [17:0] pivot;
 
+  // The damping is added one cycle after issue, because the base is read
+  // only two cycles after issue.
+  logic signed [18:0] undamped_base;
+  logic signed [18:0] damped_base;
+
+  assign undamped_base = mac_tag_1.base;
+  assign damped_base   = undamped_base + (undamped_base >>> damping);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mac_tag_1 <= '0;
@@ -247,6 +283,9 @@ module fit_solver (
       mac_tag_1 <= mac_issue;
       mac_tag_2 <= mac_tag_1;
       mac_tag_3 <= mac_tag_2;
+      if (mac_tag_1.damp) begin
+        mac_tag_2.base <= damped_base;
+      end
     end
   end
 
@@ -256,22 +295,54 @@ module fit_solver (
     mac_upper_slot_3 <= mac_upper_slot_2;
   end
 
+  // three subtractions in carry-save form
+  // Each product enters inverted, or as all ones when unused. The two carry
+  // inputs and the final subtraction add the three ones that complete the
+  // negations.
+  logic signed [39:0] mac_start;
+  logic [39:0]        mac_inverted [3];
+  logic [39:0]        mac_first_sum;
+  logic [38:0]        mac_first_majority;
+  logic [39:0]        mac_first_carry;
+  logic [39:0]        mac_second_sum;
+  logic [38:0]        mac_second_majority;
+  logic [39:0]        mac_second_carry;
+  logic [39:0]        mac_half_sum;
+  logic [38:0]        mac_half_majority;
+  logic [39:0]        mac_half_carry;
+
   always_comb begin
-    mac_total = mac_tag_2.first ? (40'(mac_tag_2.base) <<< 11) : mac_sum;
+    mac_start = mac_tag_2.first ? (40'(mac_tag_2.base) <<< 11) : mac_sum;
     for (int k = 0; k < 3; k++) begin
-      if (2'(k) < mac_tag_2.count) begin
-        mac_total = mac_total - 40'(product_value[k]);
-      end
+      mac_inverted[k] = (2'(k) < mac_tag_2.count) ? ~40'(product_value[k]) : '1;
     end
   end
+
+  assign mac_first_sum       = mac_start ^ mac_inverted[0] ^ mac_inverted[1];
+  assign mac_first_majority  = (mac_start[38:0] & mac_inverted[0][38:0])
+                               | (mac_start[38:0] & mac_inverted[1][38:0])
+                               | (mac_inverted[0][38:0] & mac_inverted[1][38:0]);
+  assign mac_first_carry     = {mac_first_majority, 1'b1};
+  assign mac_second_sum      = mac_first_sum ^ mac_first_carry ^ mac_inverted[2];
+  assign mac_second_majority = (mac_first_sum[38:0] & mac_first_carry[38:0])
+                               | (mac_first_sum[38:0] & mac_inverted[2][38:0])
+                               | (mac_first_carry[38:0] & mac_inverted[2][38:0]);
+  assign mac_second_carry    = {mac_second_majority, 1'b1};
+  assign mac_total           = mac_second_sum - ~mac_second_carry;
+
+  // The rounding half of 2^11 is added beside the total and registered with
+  // it, to keep a carry chain out of the stage that writes the results.
+  assign mac_half_sum        = mac_second_sum ^ mac_second_carry ^ 40'd1024;
+  assign mac_half_majority   = (mac_second_sum[38:0] & mac_second_carry[38:0])
+                               | ((mac_second_sum[38:0] | mac_second_carry[38:0]) & 39'd1024);
+  assign mac_half_carry      = {mac_half_majority, 1'b1};
 
   always_ff @(posedge clk) begin
     if (mac_tag_2.valid) begin
-      mac_sum <= mac_total;
+      mac_sum      <= mac_total;
+      mac_rounding <= mac_half_sum + mac_half_carry;
     end
   end
-
-  assign mac_rounding = mac_sum + 40'sd1024;
 
   always_comb begin
     mac_quotient = mac_rounding[39:11];
@@ -387,18 +458,32 @@ module fit_solver (
   logic signed [4:0][7:0] gradient_magnitude;
   logic [4:0]         gradient_nonzero;
 
-  assign normalise_word = NORMALISE_ORDER[(normalise_count) * 5 +: 5];
+  // word decode from the next count
+  logic [20:0] normalise_sum_hot;
+  logic [2:0]  normalise_row;
+  logic [2:0]  normalise_column;
+  logic        normalise_gradient;
+  logic [4:0]  normalise_word_next;
+
+  assign normalise_word_next = NORMALISE_ORDER[normalise_count_next * 5 +: 5];
+
+  always_ff @(posedge clk) begin
+    normalise_word     <= normalise_word_next;
+    normalise_sum_hot  <= 21'(1) << WORD_SUM[normalise_word_next * 5 +: 5];
+    normalise_row      <= WORD_ROW[normalise_word_next * 3 +: 3];
+    normalise_column   <= WORD_COLUMN[normalise_word_next * 3 +: 3];
+    normalise_gradient <= normalise_word_next >= 5'd15;
+  end
 
   always_comb begin
-    if (WORD_SUM[(normalise_word) * 5 +: 5] == 5'd20) begin
-      normalise_value = 41'sd49;
-    end else begin
-      normalise_value = 41'(sum_value[WORD_SUM[(normalise_word) * 5 +: 5]]);
+    normalise_value = normalise_sum_hot[20] ? 41'sd49 : 41'sd0;
+    for (int k = 0; k < 20; k++) begin
+      normalise_value = normalise_value | (normalise_sum_hot[k] ? 41'(sum_value[k]) : 41'sd0);
     end
-    if (normalise_word < 5'd15) begin
-      normalise_shift = 8'(exponent[WORD_ROW[(normalise_word) * 3 +: 3]]) + 8'(exponent[WORD_COLUMN[(normalise_word) * 3 +: 3]]);
+    if (normalise_gradient) begin
+      normalise_shift = 8'(exponent[normalise_row]) + 8'(gradient_exponent);
     end else begin
-      normalise_shift = 8'(exponent[WORD_ROW[(normalise_word) * 3 +: 3]]) + 8'(gradient_exponent);
+      normalise_shift = 8'(exponent[normalise_row]) + 8'(exponent[normalise_column]);
     end
   end
 
@@ -457,6 +542,24 @@ module fit_solver (
   logic [17:0] input_normalised;
   logic [6:0]  seed_index;
 
+  // reciprocal source from the next phase
+  logic reciprocal_from_pivot;
+
+  always_ff @(posedge clk) begin
+    reciprocal_from_pivot <= (phase_next == FACTOR);
+  end
+
+  always_comb begin
+    reciprocal_input      = reciprocal_from_pivot ? pivot[16:0] : 17'(width);
+    reciprocal_to_inverse = !reciprocal_from_pivot;
+    reciprocal_slot       = 3'd0;
+    for (int j = 1; j < 5; j++) begin
+      if (column_hot[j]) begin
+        reciprocal_slot = 3'(j);
+      end
+    end
+  end
+
   always_comb begin
     input_exponent   = 5'(bit_length(40'(reciprocal_input)) - 6'd1);
     input_normalised = 18'(reciprocal_input) << (5'd17 - input_exponent);
@@ -502,8 +605,12 @@ module fit_solver (
   logic [31:0] root_bit;
   logic        root_saturated;
   logic [31:0] root_trial;
+  logic [32:0] root_difference;
 
-  assign root_trial = root_value + root_bit;
+  // The trial bit always falls below the bits of the partial root, so an OR
+  // replaces the add. One subtraction serves the compare and the update.
+  assign root_trial      = root_value | root_bit;
+  assign root_difference = {1'b0, root_remainder} - {1'b0, root_trial};
 
   // ------------------------------------------------------------------------
   // Bound mantissa chain
@@ -530,10 +637,10 @@ module fit_solver (
   // Parameter update
   // ------------------------------------------------------------------------
 
-  logic signed [7:0]  step_exponent [5];
+  logic signed [7:0]  step_shift [5];
   logic [2:0]         update_index;
   logic [19:0]        update_base;
-  logic signed [22:0] updated;
+  logic [19:0]        updated;
   logic [19:0]        clamped;
   logic [20:0]        change;
   logic [20:0]        change_limit;
@@ -543,57 +650,80 @@ module fit_solver (
   logic [19:0]        change_base;
   logic [19:0]        change_clamped;
 
-  always_comb begin
+  // rounding shift of each step
+  // The block exponent is final four cycles before the first step.
+  always_ff @(posedge clk) begin
     for (int p = 0; p < 5; p++) begin
-      step_exponent[p] = 8'(block) + 8'(gradient_exponent) - 8'(exponent[p]);
+      step_shift[p] <= 8'(exponent[p]) - 8'(block) - 8'(gradient_exponent) - STEP_OFFSET[p * 8 +: 8];
     end
   end
 
-  // one parameter a cycle, in the order its step arrives
+  // one parameter a cycle, selected one cycle ahead
+  // The margins to the limits are registered with the accepted value, so
+  // the limit tests run beside the add.
+  logic [19:0]        update_low;
+  logic [19:0]        update_high;
+  logic signed [23:0] update_floor;
+  logic signed [23:0] update_ceiling;
+  logic [19:0]        select_base;
+  logic [19:0]        select_low;
+  logic [19:0]        select_high;
+  logic [2:0]         select_index;
+  logic signed [23:0] step_extended;
+  logic               below;
+  logic               above;
+
   always_comb begin
-    unique case (step)
-      6'd13:   update_index = 3'(INDEX_S);
-      6'd17:   update_index = 3'(INDEX_Y);
-      6'd23:   update_index = 3'(INDEX_X);
-      6'd24:   update_index = 3'(INDEX_B);
-      default: update_index = 3'(INDEX_A);
-    endcase
-
-    unique case (update_index)
-      3'(INDEX_A): update_base = accepted_amplitude;
-      3'(INDEX_B): update_base = accepted_background;
-      3'(INDEX_X): update_base = 20'(accepted_x);
-      3'(INDEX_Y): update_base = 20'(accepted_y);
-      default:     update_base = 20'(accepted_width);
-    endcase
-    updated = 23'(update_base) + 23'(step_latest);
-
-    if (update_index == 3'(INDEX_A) || update_index == 3'(INDEX_B)) begin
-      if (updated[22]) begin
-        clamped = 20'd0;
-      end else if (updated[21:20] != 2'd0) begin
-        clamped = 20'hfffff;
-      end else begin
-        clamped = updated[19:0];
-      end
-    end else if (update_index == 3'(INDEX_S)) begin
-      if (updated[22] || updated < 23'(WIDTH_MIN)) begin
-        clamped = 20'(WIDTH_MIN);
-      end else if (updated > 23'(WIDTH_MAX)) begin
-        clamped = 20'(WIDTH_MAX);
-      end else begin
-        clamped = updated[19:0];
-      end
+    if (step_hot[12]) begin
+      select_index = 3'(INDEX_S);
+      select_base  = 20'(accepted_width);
+      select_low   = 20'(WIDTH_MIN);
+      select_high  = 20'(WIDTH_MAX);
+    end else if (step_hot[16]) begin
+      select_index = 3'(INDEX_Y);
+      select_base  = 20'(accepted_y);
+      select_low   = 20'd0;
+      select_high  = 20'(POSITION_MAX);
+    end else if (step_hot[22]) begin
+      select_index = 3'(INDEX_X);
+      select_base  = 20'(accepted_x);
+      select_low   = 20'd0;
+      select_high  = 20'(POSITION_MAX);
+    end else if (step_hot[23]) begin
+      select_index = 3'(INDEX_B);
+      select_base  = accepted_background;
+      select_low   = 20'd0;
+      select_high  = 20'hfffff;
     end else begin
-      if (updated[22]) begin
-        clamped = 20'd0;
-      end else if (updated > 23'(POSITION_MAX)) begin
-        clamped = 20'(POSITION_MAX);
-      end else begin
-        clamped = updated[19:0];
-      end
+      select_index = 3'(INDEX_A);
+      select_base  = accepted_amplitude;
+      select_low   = 20'd0;
+      select_high  = 20'hfffff;
     end
+  end
 
+  always_ff @(posedge clk) begin
+    update_index   <= select_index;
+    update_base    <= select_base;
+    update_low     <= select_low;
+    update_high    <= select_high;
+    update_floor   <= signed'(24'(select_low)) - signed'(24'(select_base));
+    update_ceiling <= signed'(24'(select_high)) - signed'(24'(select_base));
+  end
+
+  assign step_extended = 24'(step_latest);
+  assign below         = step_extended < update_floor;
+  assign above         = step_extended > update_ceiling;
+
+  always_comb begin
+    updated = update_base + 20'(step_latest);
+    if (below) begin
+      clamped = update_low;
+    end else if (above) begin
+      clamped = update_high;
+    end else begin
+      clamped = updated;
+    end
   end
 
   // The change is compared one cycle after the clamp.
@@ -607,11 +737,30 @@ module fit_solver (
     change_small = change < change_limit;
   end
 
+  // The accepted chi-square is written at least two cycles before the bound
+  // reads it, so its length is registered every cycle.
+  logic [5:0] chi2_length;
+  logic [5:0] chi2_excess;
+
+  always_ff @(posedge clk) begin
+    chi2_length <= bit_length(accepted_chi2);
+  end
+
+  assign chi2_excess = (chi2_length > 6'd18) ? chi2_length - 6'd18 : 6'd0;
+
+  // scaling shift less the block exponent
+  logic signed [7:0] scaled_offset [5];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 5; i++) begin
+      scaled_offset[i] <= 8'd17 + 8'(mantissa_exponent[i]);
+    end
+  end
+
   // ------------------------------------------------------------------------
   // Sequencer
   // ------------------------------------------------------------------------
 
-  logic signed [18:0] damped;
   logic               last_iteration;
   logic               pivot_failed;
   logic               factor_end;
@@ -620,7 +769,7 @@ module fit_solver (
 
   assign last_iteration = (iterations + 6'd1) >= cap;
   assign pivot_failed   = (pivot < 18'(PIVOT_FLOOR));
-  assign pivot_check    = (phase == FACTOR) && (step == ((column < 3'd4) ? 6'd4 : 6'd5));
+  assign pivot_check    = phase_hot[FACTOR] && (column_hot[4] ? step_hot[5] : step_hot[4]);
   assign known_large    = (step_small[INDEX_S] == 1'b0) || (step_small[INDEX_Y] == 1'b0);
 
   always_comb begin
@@ -634,57 +783,38 @@ module fit_solver (
     direct_kind           = ROUND_LOWER;
     direct_index          = 4'd0;
     reciprocal_start      = 1'b0;
-    reciprocal_input      = 17'(width);
-    reciprocal_to_inverse = 1'b1;
-    reciprocal_slot       = 3'd0;
-    damped                = '0;
     factor_end            = 1'b0;
-    for (int l = 0; l < 3; l++) begin
-      lane_a[l] = '0;
-      lane_b[l] = '0;
-    end
 
     unique case (phase)
       INIT: begin
-        if (step == 6'd1) begin
+        if (step_hot[1]) begin
           reciprocal_start = 1'b1;
         end
       end
 
       FACTOR: begin
         for (int j = 0; j < 5; j++) begin
-          if (column == 3'(j)) begin
+          if (column_hot[j]) begin
             // pivot entry, damped on the diagonal
-            damped = 19'(copy[entry_index(j, j)]);
-            if (!bounding) begin
-              damped = damped + 19'(copy[entry_index(j, j)] >>> damping);
-            end
-            if (step == 6'd0) begin
+            if (step_hot[0]) begin
               mac_issue.valid      = 1'b1;
               mac_issue.first      = 1'b1;
               mac_issue.final_part = (j < 4);
               mac_issue.count      = 2'((j < 3) ? j : 3);
-              mac_issue.base       = 19'(damped);
+              mac_issue.base       = 19'(copy[entry_index(j, j)]);
+              mac_issue.damp       = !bounding;
               mac_issue.kind       = MAC_PIVOT;
-              for (int k = 0; k < 3; k++) begin
-                if (k < j) begin
-                  lane_a[k] = 19'(upper[pair_index(j, k)]);
-                  lane_b[k] = 19'(lower[pair_index(j, k)]);
-                end
-              end
             end
-            if (j == 4 && step == 6'd1) begin
+            if (j == 4 && step_hot[1]) begin
               mac_issue.valid      = 1'b1;
               mac_issue.final_part = 1'b1;
               mac_issue.count      = 2'd1;
               mac_issue.kind       = MAC_PIVOT;
-              lane_a[0]            = 19'(upper[pair_index(4, 3)]);
-              lane_b[0]            = 19'(lower[pair_index(4, 3)]);
             end
 
             // rows below the pivot
             for (int i = 1; i < 5; i++) begin
-              if (i > j && step == 6'(i - j)) begin
+              if (i > j && step_hot[i - j]) begin
                 mac_issue.valid      = 1'b1;
                 mac_issue.first      = 1'b1;
                 mac_issue.final_part = 1'b1;
@@ -692,25 +822,16 @@ module fit_solver (
                 mac_issue.base       = 19'(copy[entry_index(j, i)]);
                 mac_issue.kind       = MAC_UPPER;
                 mac_upper_slot       = 4'(pair_index(i, j));
-                for (int k = 0; k < 3; k++) begin
-                  if (k < j) begin
-                    lane_a[k] = 19'(upper[pair_index(i, k)]);
-                    lane_b[k] = 19'(lower[pair_index(j, k)]);
-                  end
-                end
               end
             end
 
             // pivot floor and reciprocal
-            if (step == 6'((j < 4) ? 4 : 5) && !pivot_failed) begin
+            if (step_hot[(j < 4) ? 4 : 5] && !pivot_failed) begin
               reciprocal_start      = 1'b1;
-              reciprocal_input      = pivot[16:0];
-              reciprocal_to_inverse = 1'b0;
-              reciprocal_slot       = 3'(j);
             end
 
             // forward substitution of the gradient
-            if (!bounding && j < 4 && step == 6'd6) begin
+            if (!bounding && j < 4 && step_hot[6]) begin
               mac_issue.valid      = 1'b1;
               mac_issue.first      = 1'b1;
               mac_issue.final_part = 1'b1;
@@ -718,40 +839,26 @@ module fit_solver (
               mac_issue.base       = 19'(copy[15 + j]);
               mac_issue.kind       = MAC_FORWARD;
               mac_issue.index      = 3'(j);
-              for (int k = 0; k < 3; k++) begin
-                if (k < j) begin
-                  lane_a[k] = 19'(lower[pair_index(j, k)]);
-                  lane_b[k] = 19'(forward[k]);
-                end
-              end
             end
-            if (!bounding && j == 4 && step == 6'd7) begin
+            if (!bounding && j == 4 && step_hot[7]) begin
               mac_issue.valid = 1'b1;
               mac_issue.first = 1'b1;
               mac_issue.count = 2'd3;
               mac_issue.base  = 19'(copy[19]);
               mac_issue.kind  = MAC_FORWARD;
               mac_issue.index = 3'd4;
-              for (int k = 0; k < 3; k++) begin
-                lane_a[k] = 19'(lower[pair_index(4, k)]);
-                lane_b[k] = 19'(forward[k]);
-              end
             end
-            if (!bounding && j == 4 && step == 6'd8) begin
+            if (!bounding && j == 4 && step_hot[8]) begin
               mac_issue.valid      = 1'b1;
               mac_issue.final_part = 1'b1;
               mac_issue.count      = 2'd1;
               mac_issue.kind       = MAC_FORWARD;
               mac_issue.index      = 3'd4;
-              lane_a[0]            = 19'(lower[pair_index(4, 3)]);
-              lane_b[0]            = 19'(forward[3]);
             end
 
             // multipliers of the column
             for (int i = 1; i < 5; i++) begin
-              if (i > j && step == 6'(10 + i - j)) begin
-                lane_a[0]           = 19'(upper[pair_index(i, j)]);
-                lane_b[0]           = 19'(mantissa[j]);
+              if (i > j && step_hot[10 + i - j]) begin
                 product_round.valid = 1'b1;
                 product_round.lane  = 2'd0;
                 product_round.shift = 8'(mantissa_exponent[j]) + 8'sd6;
@@ -759,7 +866,7 @@ module fit_solver (
                 product_round.index = 4'(pair_index(i, j));
               end
             end
-            if (step == 6'((j < 4) ? 14 : 11)) begin
+            if (step_hot[(j < 4) ? 14 : 11]) begin
               factor_end = 1'b1;
             end
           end
@@ -768,7 +875,7 @@ module fit_solver (
 
       FORWARD: begin
         for (int i = 0; i < 5; i++) begin
-          if (step == 6'(4 * i)) begin
+          if (step_hot[4 * i]) begin
             mac_issue.valid      = 1'b1;
             mac_issue.first      = 1'b1;
             mac_issue.final_part = (i < 4);
@@ -778,53 +885,31 @@ module fit_solver (
             if ((i == INDEX_X && !bound_second) || (i == INDEX_Y && bound_second)) begin
               mac_issue.base = 19'sd4096;
             end
-            for (int k = 0; k < 3; k++) begin
-              if (k < i) begin
-                lane_a[k] = 19'(lower[pair_index(i, k)]);
-                lane_b[k] = 19'(forward[k]);
-              end
-            end
           end
         end
-        if (step == 6'd17) begin
+        if (step_hot[17]) begin
           mac_issue.valid      = 1'b1;
           mac_issue.final_part = 1'b1;
           mac_issue.count      = 2'd1;
           mac_issue.kind       = MAC_FORWARD;
           mac_issue.index      = 3'd4;
-          lane_a[0]            = 19'(lower[pair_index(4, 3)]);
-          lane_b[0]            = 19'(forward[3]);
         end
       end
 
       SOLUTION: begin
-        // diagonal products
-        if (step == 6'd0) begin
-          for (int k = 0; k < 3; k++) begin
-            lane_a[k] = 19'(forward[4 - k]);
-            lane_b[k] = 19'(mantissa[4 - k]);
-          end
-        end
-        if (step == 6'd1) begin
-          for (int k = 0; k < 2; k++) begin
-            lane_a[k] = 19'(forward[1 - k]);
-            lane_b[k] = 19'(mantissa[1 - k]);
-          end
-        end
-
         // scaled right side, one word a cycle
         for (int i = 0; i < 5; i++) begin
-          if (step == 6'(10 - i)) begin
+          if (step_hot[10 - i]) begin
             direct_round = 1'b1;
             direct_value = 41'(diagonal_product[i]);
-            direct_shift = 8'd17 + 8'(mantissa_exponent[i]) + 8'(block);
+            direct_shift = scaled_offset[i] + 8'(block);
             direct_kind  = ROUND_SCALED;
             direct_index = 4'(i);
           end
         end
 
         // back substitution
-        if (step == 6'd9) begin
+        if (step_hot[9]) begin
           mac_issue.valid      = 1'b1;
           mac_issue.first      = 1'b1;
           mac_issue.final_part = 1'b1;
@@ -832,10 +917,8 @@ module fit_solver (
           mac_issue.base       = 19'(scaled[3]);
           mac_issue.kind       = MAC_SOLUTION;
           mac_issue.index      = 3'd3;
-          lane_a[0]            = 19'(lower[pair_index(4, 3)]);
-          lane_b[0]            = 19'(solution[4]);
         end
-        if (step == 6'd13) begin
+        if (step_hot[13]) begin
           mac_issue.valid      = 1'b1;
           mac_issue.first      = 1'b1;
           mac_issue.final_part = 1'b1;
@@ -843,12 +926,8 @@ module fit_solver (
           mac_issue.base       = 19'(scaled[2]);
           mac_issue.kind       = MAC_SOLUTION;
           mac_issue.index      = 3'd2;
-          lane_a[0]            = 19'(lower[pair_index(3, 2)]);
-          lane_b[0]            = 19'(solution[3]);
-          lane_a[1]            = 19'(lower[pair_index(4, 2)]);
-          lane_b[1]            = 19'(solution[4]);
         end
-        if (step == 6'd17) begin
+        if (step_hot[17]) begin
           mac_issue.valid      = 1'b1;
           mac_issue.first      = 1'b1;
           mac_issue.final_part = 1'b1;
@@ -856,89 +935,269 @@ module fit_solver (
           mac_issue.base       = 19'(scaled[1]);
           mac_issue.kind       = MAC_SOLUTION;
           mac_issue.index      = 3'd1;
-          for (int k = 0; k < 3; k++) begin
-            lane_a[k] = 19'(lower[pair_index(k + 2, 1)]);
-            lane_b[k] = 19'(solution[k + 2]);
-          end
         end
-        if (step == 6'd21) begin
+        if (step_hot[21]) begin
           mac_issue.valid = 1'b1;
           mac_issue.first = 1'b1;
           mac_issue.count = 2'd3;
           mac_issue.base  = 19'(scaled[0]);
           mac_issue.kind  = MAC_SOLUTION;
           mac_issue.index = 3'd0;
-          for (int k = 0; k < 3; k++) begin
-            lane_a[k] = 19'(lower[pair_index(k + 1, 0)]);
-            lane_b[k] = 19'(solution[k + 1]);
-          end
         end
-        if (step == 6'd22) begin
+        if (step_hot[22]) begin
           mac_issue.valid      = 1'b1;
           mac_issue.final_part = 1'b1;
           mac_issue.count      = 2'd1;
           mac_issue.kind       = MAC_SOLUTION;
           mac_issue.index      = 3'd0;
-          lane_a[0]            = 19'(lower[pair_index(4, 0)]);
-          lane_b[0]            = 19'(solution[4]);
         end
 
         // parameter steps
         if (!bounding) begin
-          if (step == 6'd9 || step == 6'd13) begin
-            lane_a[2]           = 19'((step == 6'd9) ? solution[INDEX_S] : solution[INDEX_Y]);
-            lane_b[2]           = 19'(accepted_width);
+          if (step_hot[9] || step_hot[13]) begin
             product_round.valid = 1'b1;
             product_round.lane  = 2'd2;
-            product_round.shift = -(step_exponent[(step == 6'd9) ? INDEX_S : INDEX_Y] + 8'sd1);
+            product_round.shift = step_shift[step_hot[9] ? INDEX_S : INDEX_Y];
             product_round.wide  = 1'b1;
             product_round.kind  = ROUND_STEP;
-            product_round.index = 4'((step == 6'd9) ? INDEX_S : INDEX_Y);
+            product_round.index = 4'(step_hot[9] ? INDEX_S : INDEX_Y);
           end
-          if (step == 6'd19) begin
-            lane_a[0]           = 19'(solution[INDEX_X]);
-            lane_b[0]           = 19'(accepted_width);
+          if (step_hot[19]) begin
             product_round.valid = 1'b1;
             product_round.lane  = 2'd0;
-            product_round.shift = -(step_exponent[INDEX_X] + 8'sd1);
+            product_round.shift = step_shift[INDEX_X];
             product_round.wide  = 1'b1;
             product_round.kind  = ROUND_STEP;
             product_round.index = 4'(INDEX_X);
           end
-          if (step == 6'd22) begin
+          if (step_hot[22]) begin
             direct_round = 1'b1;
             direct_value = 41'(solution[INDEX_B]);
-            direct_shift = -step_exponent[INDEX_B];
+            direct_shift = step_shift[INDEX_B];
             direct_wide  = 1'b1;
             direct_kind  = ROUND_STEP;
             direct_index = 4'(INDEX_B);
           end
-          if (step == 6'd26) begin
+          if (step_hot[26]) begin
             direct_round = 1'b1;
             direct_value = 41'(solution[INDEX_A]);
-            direct_shift = -(step_exponent[INDEX_A] + 8'sd15);
+            direct_shift = step_shift[INDEX_A];
             direct_wide  = 1'b1;
             direct_kind  = ROUND_STEP;
             direct_index = 4'(INDEX_A);
           end
-          if (step == 6'd14) begin
+          if (step_hot[14]) begin
             reciprocal_start = 1'b1;
           end
         end
       end
 
+      default: begin
+      end
+    endcase
+  end
+
+  // ------------------------------------------------------------------------
+  // Lane operand selects
+  // ------------------------------------------------------------------------
+
+  // The selects are decoded from the sequencer's next state and registered,
+  // so that a lane operand passes only an AND-OR of registered selects on
+  // its way to the multiplier. The operands themselves are read in the
+  // cycle of use, because several are written in the cycle before.
+  localparam int SOURCE_UPPER       = 0;
+  localparam int SOURCE_LOWER       = 10;
+  localparam int SOURCE_FORWARD     = 20;
+  localparam int SOURCE_SOLUTION    = 25;
+  localparam int SOURCE_MANTISSA    = 30;
+  localparam int SOURCE_WIDTH       = 35;
+  localparam int SOURCE_CHI2        = 36;
+  localparam int SOURCE_CHAIN       = 37;
+  localparam int SOURCE_VARIANCE    = 38;
+  localparam int SOURCE_NORMALISED  = 39;
+  localparam int SOURCE_SEED        = 40;
+  localparam int SOURCE_CORRECTION  = 41;
+  localparam int SOURCES            = 42;
+
+  logic signed [18:0] source [SOURCES];
+  logic [SOURCES-1:0] select_a [3];
+  logic [SOURCES-1:0] select_b [3];
+  logic [SOURCES-1:0] select_a_next [3];
+  logic [SOURCES-1:0] select_b_next [3];
+
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      source[SOURCE_UPPER + i] = 19'(upper[i]);
+      source[SOURCE_LOWER + i] = 19'(lower[i]);
+    end
+    for (int i = 0; i < 5; i++) begin
+      source[SOURCE_FORWARD + i]  = 19'(forward[i]);
+      source[SOURCE_SOLUTION + i] = 19'(solution[i]);
+      source[SOURCE_MANTISSA + i] = 19'(mantissa[i]);
+    end
+    source[SOURCE_WIDTH]       = 19'(accepted_width);
+    source[SOURCE_CHI2]        = 19'(chi2_mantissa);
+    source[SOURCE_CHAIN]       = 19'(chain_mantissa);
+    source[SOURCE_VARIANCE]    = VARIANCE_FACTOR;
+    source[SOURCE_NORMALISED]  = 19'(reciprocal_normalised);
+    source[SOURCE_SEED]        = 19'(reciprocal_seed);
+    source[SOURCE_CORRECTION]  = 19'(reciprocal_correction);
+  end
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      select_a_next[l] = '0;
+      select_b_next[l] = '0;
+    end
+
+    unique case (phase_next)
+      FACTOR: begin
+        for (int j = 0; j < 5; j++) begin
+          if (column_hot_next[j]) begin
+            // pivot entry
+            if (step_hot_next[0]) begin
+              for (int k = 0; k < 3; k++) begin
+                if (k < j) begin
+                  select_a_next[k] = one_source(SOURCE_UPPER + pair_index(j, k));
+                  select_b_next[k] = one_source(SOURCE_LOWER + pair_index(j, k));
+                end
+              end
+            end
+            if (j == 4 && step_hot_next[1]) begin
+              select_a_next[0] = one_source(SOURCE_UPPER + pair_index(4, 3));
+              select_b_next[0] = one_source(SOURCE_LOWER + pair_index(4, 3));
+            end
+
+            // rows below the pivot
+            for (int i = 1; i < 5; i++) begin
+              if (i > j && step_hot_next[i - j]) begin
+                for (int k = 0; k < 3; k++) begin
+                  if (k < j) begin
+                    select_a_next[k] = one_source(SOURCE_UPPER + pair_index(i, k));
+                    select_b_next[k] = one_source(SOURCE_LOWER + pair_index(j, k));
+                  end
+                end
+              end
+            end
+
+            // forward substitution of the gradient
+            if (!bounding_next && j < 4 && step_hot_next[6]) begin
+              for (int k = 0; k < 3; k++) begin
+                if (k < j) begin
+                  select_a_next[k] = one_source(SOURCE_LOWER + pair_index(j, k));
+                  select_b_next[k] = one_source(SOURCE_FORWARD + k);
+                end
+              end
+            end
+            if (!bounding_next && j == 4 && step_hot_next[7]) begin
+              for (int k = 0; k < 3; k++) begin
+                select_a_next[k] = one_source(SOURCE_LOWER + pair_index(4, k));
+                select_b_next[k] = one_source(SOURCE_FORWARD + k);
+              end
+            end
+            if (!bounding_next && j == 4 && step_hot_next[8]) begin
+              select_a_next[0] = one_source(SOURCE_LOWER + pair_index(4, 3));
+              select_b_next[0] = one_source(SOURCE_FORWARD + 3);
+            end
+
+            // multipliers of the column
+            for (int i = 1; i < 5; i++) begin
+              if (i > j && step_hot_next[10 + i - j]) begin
+                select_a_next[0] = one_source(SOURCE_UPPER + pair_index(i, j));
+                select_b_next[0] = one_source(SOURCE_MANTISSA + j);
+              end
+            end
+          end
+        end
+      end
+
+      FORWARD: begin
+        for (int i = 0; i < 5; i++) begin
+          if (step_hot_next[4 * i]) begin
+            for (int k = 0; k < 3; k++) begin
+              if (k < i) begin
+                select_a_next[k] = one_source(SOURCE_LOWER + pair_index(i, k));
+                select_b_next[k] = one_source(SOURCE_FORWARD + k);
+              end
+            end
+          end
+        end
+        if (step_hot_next[17]) begin
+          select_a_next[0] = one_source(SOURCE_LOWER + pair_index(4, 3));
+          select_b_next[0] = one_source(SOURCE_FORWARD + 3);
+        end
+      end
+
+      SOLUTION: begin
+        // diagonal products
+        if (step_hot_next[0]) begin
+          for (int k = 0; k < 3; k++) begin
+            select_a_next[k] = one_source(SOURCE_FORWARD + 4 - k);
+            select_b_next[k] = one_source(SOURCE_MANTISSA + 4 - k);
+          end
+        end
+        if (step_hot_next[1]) begin
+          for (int k = 0; k < 2; k++) begin
+            select_a_next[k] = one_source(SOURCE_FORWARD + 1 - k);
+            select_b_next[k] = one_source(SOURCE_MANTISSA + 1 - k);
+          end
+        end
+
+        // back substitution
+        if (step_hot_next[9]) begin
+          select_a_next[0] = one_source(SOURCE_LOWER + pair_index(4, 3));
+          select_b_next[0] = one_source(SOURCE_SOLUTION + 4);
+        end
+        if (step_hot_next[13]) begin
+          select_a_next[0] = one_source(SOURCE_LOWER + pair_index(3, 2));
+          select_b_next[0] = one_source(SOURCE_SOLUTION + 3);
+          select_a_next[1] = one_source(SOURCE_LOWER + pair_index(4, 2));
+          select_b_next[1] = one_source(SOURCE_SOLUTION + 4);
+        end
+        if (step_hot_next[17]) begin
+          for (int k = 0; k < 3; k++) begin
+            select_a_next[k] = one_source(SOURCE_LOWER + pair_index(k + 2, 1));
+            select_b_next[k] = one_source(SOURCE_SOLUTION + k + 2);
+          end
+        end
+        if (step_hot_next[21]) begin
+          for (int k = 0; k < 3; k++) begin
+            select_a_next[k] = one_source(SOURCE_LOWER + pair_index(k + 1, 0));
+            select_b_next[k] = one_source(SOURCE_SOLUTION + k + 1);
+          end
+        end
+        if (step_hot_next[22]) begin
+          select_a_next[0] = one_source(SOURCE_LOWER + pair_index(4, 0));
+          select_b_next[0] = one_source(SOURCE_SOLUTION + 4);
+        end
+
+        // parameter steps
+        if (!bounding_next && step_hot_next[9]) begin
+          select_a_next[2] = one_source(SOURCE_SOLUTION + INDEX_S);
+          select_b_next[2] = one_source(SOURCE_WIDTH);
+        end
+        if (!bounding_next && step_hot_next[13]) begin
+          select_a_next[2] = one_source(SOURCE_SOLUTION + INDEX_Y);
+          select_b_next[2] = one_source(SOURCE_WIDTH);
+        end
+        if (!bounding_next && step_hot_next[19]) begin
+          select_a_next[0] = one_source(SOURCE_SOLUTION + INDEX_X);
+          select_b_next[0] = one_source(SOURCE_WIDTH);
+        end
+      end
+
       FLOAT: begin
-        if (step == 6'd0) begin
-          lane_a[0] = 19'(chi2_mantissa);
-          lane_b[0] = 19'(bound_solution);
+        if (step_hot_next[0]) begin
+          select_a_next[0] = one_source(SOURCE_CHI2);
+          select_b_next[0] = one_source(SOURCE_SOLUTION + (bound_second_next ? INDEX_Y : INDEX_X));
         end
-        if (step == 6'd3 || step == 6'd6) begin
-          lane_a[0] = 19'(chain_mantissa);
-          lane_b[0] = 19'(accepted_width);
+        if (step_hot_next[3] || step_hot_next[6]) begin
+          select_a_next[0] = one_source(SOURCE_CHAIN);
+          select_b_next[0] = one_source(SOURCE_WIDTH);
         end
-        if (step == 6'd9) begin
-          lane_a[0] = 19'(chain_mantissa);
-          lane_b[0] = VARIANCE_FACTOR;
+        if (step_hot_next[9]) begin
+          select_a_next[0] = one_source(SOURCE_CHAIN);
+          select_b_next[0] = one_source(SOURCE_VARIANCE);
         end
       end
 
@@ -947,14 +1206,51 @@ module fit_solver (
     endcase
 
     // reciprocal products on lane 2
-    if (reciprocal_stage[0]) begin
-      lane_a[2] = 19'(reciprocal_normalised);
-      lane_b[2] = 19'(reciprocal_seed);
+    if (reciprocal_start) begin
+      select_a_next[2] = one_source(SOURCE_NORMALISED);
+      select_b_next[2] = one_source(SOURCE_SEED);
     end
-    if (reciprocal_stage[3]) begin
-      lane_a[2] = 19'(reciprocal_seed);
-      lane_b[2] = 19'(reciprocal_correction);
+    if (reciprocal_stage[2]) begin
+      select_a_next[2] = one_source(SOURCE_SEED);
+      select_b_next[2] = one_source(SOURCE_CORRECTION);
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < 3; l++) begin
+        select_a[l] <= '0;
+        select_b[l] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < 3; l++) begin
+        select_a[l] <= select_a_next[l];
+        select_b[l] <= select_b_next[l];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      lane_a[l] = '0;
+      lane_b[l] = '0;
+      for (int i = 0; i < SOURCES; i++) begin
+        lane_a[l] = lane_a[l] | (select_a[l][i] ? source[i] : 19'd0);
+        lane_b[l] = lane_b[l] | (select_b[l][i] ? source[i] : 19'd0);
+      end
+    end
+  end
+
+  function automatic logic [SOURCES-1:0] one_source(int index);
+    return SOURCES'(1) << index;
+  endfunction
+
+  // The chi-square comparison is registered in the cycle of pass_done. The
+  // sums are already final in that cycle.
+  logic chi2_lower;
+
+  always_ff @(posedge clk) begin
+    chi2_lower <= sum_value[CHI2_SUM] < accepted_chi2;
   end
 
   // ------------------------------------------------------------------------
@@ -983,11 +1279,227 @@ module fit_solver (
     return quotient;
   endfunction
 
+  // next state
+  always_comb begin
+    phase_next            = phase;
+    column_hot_next       = column_hot;
+    bounding_next         = bounding;
+    bound_second_next     = bound_second;
+    have_copy_next        = have_copy;
+    accepting_next        = accepting;
+    damping_next          = damping;
+    cap_next              = cap;
+    iterations_next       = iterations;
+    requested_next        = requested;
+    converged_next        = converged;
+    capped_next           = capped;
+    failed_next           = failed;
+    bound_invalid_next    = bound_invalid;
+    normalise_active_next = normalise_active;
+    normalise_count_next  = normalise_count;
+
+    pass_request_next    = 1'b0;
+    iteration_start_next = 1'b0;
+    iteration_end_next   = 1'b0;
+    step_hot_next        = {step_hot[30:0], 1'b0};
+
+    if (normalise_active) begin
+      normalise_count_next = normalise_count + 5'd1;
+      if (normalise_count == 5'd19) begin
+        normalise_active_next = 1'b0;
+      end
+    end
+
+    unique case (phase)
+      IDLE: begin
+        step_hot_next = 32'd1;
+        if (fit_start) begin
+          phase_next        = INIT;
+          have_copy_next    = 1'b0;
+          damping_next      = DAMPING_START;
+          cap_next          = (start_cap == 6'd0) ? 6'd1 : start_cap;
+          iterations_next   = 6'd0;
+          converged_next    = 1'b0;
+          capped_next       = 1'b0;
+          failed_next       = 1'b0;
+          bounding_next     = 1'b0;
+          pass_request_next = 1'b1;
+        end
+      end
+
+      INIT: begin
+        if (step_hot[9]) begin
+          phase_next = WAIT_PASS;
+        end
+      end
+
+      WAIT_PASS: begin
+        step_hot_next = 32'd1;
+        if (pass_done) begin
+          phase_next = DECIDE;
+        end
+      end
+
+      DECIDE: begin
+        if (step_hot[0]) begin
+          accepting_next = !have_copy || chi2_lower;
+          if (!have_copy || chi2_lower) begin
+            have_copy_next = 1'b1;
+            damping_next   = (damping + DAMPING_STEP > DAMPING_WEAKEST) ? DAMPING_WEAKEST : damping + DAMPING_STEP;
+          end else if (damping == 4'd0) begin
+            failed_next = 1'b1;
+          end else begin
+            damping_next = damping - DAMPING_STEP;
+          end
+        end
+        if (step_hot[1]) begin
+          if (failed) begin
+            phase_next      = FACTOR;
+            bounding_next   = 1'b1;
+            column_hot_next = 5'd1;
+            step_hot_next   = 32'd1;
+          end
+        end
+        if (step_hot[1]) begin
+          normalise_active_next = accepting;
+          normalise_count_next  = 5'd0;
+        end
+        if (step_hot[4]) begin
+          phase_next      = FACTOR;
+          column_hot_next = 5'd1;
+          step_hot_next   = 32'd1;
+        end
+      end
+
+      FACTOR: begin
+        if (pivot_check && pivot_failed) begin
+          if (bounding) begin
+            bound_invalid_next = 1'b1;
+            phase_next         = DONE;
+          end else begin
+            iteration_end_next = 1'b1;
+            iterations_next    = iterations + 6'd1;
+            if (damping == 4'd0) begin
+              failed_next   = 1'b1;
+              bounding_next = 1'b1;
+              phase_next    = RESTART;
+            end else begin
+              damping_next = damping - DAMPING_STEP;
+              if (last_iteration) begin
+                capped_next   = 1'b1;
+                bounding_next = 1'b1;
+              end else begin
+                iteration_start_next = 1'b1;
+              end
+              phase_next = RESTART;
+            end
+          end
+          step_hot_next = 32'd1;
+        end else if (factor_end) begin
+          step_hot_next   = 32'd1;
+          column_hot_next = {column_hot[3:0], 1'b0};
+          if (column_hot[4] && bounding) begin
+            phase_next = FORWARD;
+          end else if (column_hot[4]) begin
+            phase_next = SOLUTION;
+          end
+        end
+      end
+
+      RESTART: begin
+        if (step_hot[4]) begin
+          phase_next      = FACTOR;
+          column_hot_next = 5'd1;
+          step_hot_next   = 32'd1;
+        end
+      end
+
+      FORWARD: begin
+        if (step_hot[20]) begin
+          phase_next    = SOLUTION;
+          step_hot_next = 32'd1;
+        end
+      end
+
+      SOLUTION: begin
+        if (bounding) begin
+          if (step_hot[26]) begin
+            phase_next    = FLOAT;
+            step_hot_next = 32'd1;
+          end
+        end else begin
+          if ((step_hot[19] && known_large) || (step_hot[25] && !step_small[INDEX_X])
+              || (step_hot[26] && !step_small[INDEX_B]) || (step_hot[30] && !step_small[INDEX_A])) begin
+            if (!requested && !last_iteration) begin
+              requested_next    = 1'b1;
+              pass_request_next = 1'b1;
+            end
+          end
+          if (step_hot[30]) begin
+            iteration_end_next = 1'b1;
+            iterations_next    = iterations + 6'd1;
+            requested_next     = 1'b0;
+            if (step_small == 5'b11111) begin
+              converged_next  = 1'b1;
+              bounding_next   = 1'b1;
+              phase_next      = FACTOR;
+              column_hot_next = 5'd1;
+              step_hot_next   = 32'd1;
+            end else if (last_iteration) begin
+              capped_next     = 1'b1;
+              bounding_next   = 1'b1;
+              phase_next      = FACTOR;
+              column_hot_next = 5'd1;
+              step_hot_next   = 32'd1;
+            end else begin
+              phase_next = WAIT_PASS;
+            end
+          end
+        end
+      end
+
+      FLOAT: begin
+        if (step_hot[13]) begin
+          phase_next    = ROOT;
+          step_hot_next = 32'd1;
+        end
+      end
+
+      ROOT: begin
+        if (step_hot[16]) begin
+          step_hot_next = 32'd1;
+          if (bound_second) begin
+            phase_next = DONE;
+          end else begin
+            bound_second_next = 1'b1;
+            phase_next        = FORWARD;
+          end
+        end
+      end
+
+      DONE: begin
+        step_hot_next = 32'd1;
+        if (release_result) begin
+          phase_next         = IDLE;
+          bound_second_next  = 1'b0;
+          bound_invalid_next = 1'b0;
+        end
+      end
+
+      default: begin
+        phase_next = IDLE;
+      end
+    endcase
+  end
+
+  assign phase_hot_next = 11'(1) << phase_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase            <= IDLE;
-      step             <= 6'd0;
-      column           <= 3'd0;
+      phase_hot        <= 11'(1) << IDLE;
+      step_hot         <= 32'd1;
+      column_hot       <= 5'd1;
       bounding         <= 1'b0;
       bound_second     <= 1'b0;
       have_copy        <= 1'b0;
@@ -1006,198 +1518,27 @@ module fit_solver (
       iteration_start  <= 1'b0;
       iteration_end    <= 1'b0;
     end else begin
-      pass_request    <= 1'b0;
-      iteration_start <= 1'b0;
-      iteration_end   <= 1'b0;
-      step            <= step + 6'd1;
-
-      if (normalise_active) begin
-        normalise_count <= normalise_count + 5'd1;
-        if (normalise_count == 5'd19) begin
-          normalise_active <= 1'b0;
-        end
-      end
-
-      unique case (phase)
-        IDLE: begin
-          step <= 6'd0;
-          if (fit_start) begin
-            phase        <= INIT;
-            have_copy    <= 1'b0;
-            damping      <= DAMPING_START;
-            cap          <= (start_cap == 6'd0) ? 6'd1 : start_cap;
-            iterations   <= 6'd0;
-            converged    <= 1'b0;
-            capped       <= 1'b0;
-            failed       <= 1'b0;
-            bounding     <= 1'b0;
-            pass_request <= 1'b1;
-          end
-        end
-
-        INIT: begin
-          if (step == 6'd9) begin
-            phase <= WAIT_PASS;
-          end
-        end
-
-        WAIT_PASS: begin
-          step <= 6'd0;
-          if (pass_done) begin
-            phase <= DECIDE;
-          end
-        end
-
-        DECIDE: begin
-          if (step == 6'd0) begin
-            accepting <= !have_copy || (sum_value[CHI2_SUM] < accepted_chi2);
-            if (!have_copy || (sum_value[CHI2_SUM] < accepted_chi2)) begin
-              have_copy <= 1'b1;
-              damping   <= (damping + DAMPING_STEP > DAMPING_WEAKEST) ? DAMPING_WEAKEST : damping + DAMPING_STEP;
-            end else if (damping == 4'd0) begin
-              failed <= 1'b1;
-            end else begin
-              damping <= damping - DAMPING_STEP;
-            end
-          end
-          if (step == 6'd1) begin
-            if (failed) begin
-              phase    <= FACTOR;
-              bounding <= 1'b1;
-              column   <= 3'd0;
-              step     <= 6'd0;
-            end
-          end
-          if (step == 6'd1) begin
-            normalise_active <= accepting;
-            normalise_count  <= 5'd0;
-          end
-          if (step == 6'd4) begin
-            phase  <= FACTOR;
-            column <= 3'd0;
-            step   <= 6'd0;
-          end
-        end
-
-        FACTOR: begin
-          if (pivot_check && pivot_failed) begin
-            if (bounding) begin
-              bound_invalid <= 1'b1;
-              phase         <= DONE;
-            end else begin
-              iteration_end <= 1'b1;
-              iterations    <= iterations + 6'd1;
-              if (damping == 4'd0) begin
-                failed   <= 1'b1;
-                bounding <= 1'b1;
-                phase    <= RESTART;
-              end else begin
-                damping <= damping - DAMPING_STEP;
-                if (last_iteration) begin
-                  capped   <= 1'b1;
-                  bounding <= 1'b1;
-                end else begin
-                  iteration_start <= 1'b1;
-                end
-                phase <= RESTART;
-              end
-            end
-            step <= 6'd0;
-          end else if (factor_end) begin
-            step   <= 6'd0;
-            column <= column + 3'd1;
-            if (column == 3'd4 && bounding) begin
-              phase <= FORWARD;
-            end else if (column == 3'd4) begin
-              phase <= SOLUTION;
-            end
-          end
-        end
-
-        RESTART: begin
-          if (step == 6'd4) begin
-            phase  <= FACTOR;
-            column <= 3'd0;
-            step   <= 6'd0;
-          end
-        end
-
-        FORWARD: begin
-          if (step == 6'd20) begin
-            phase <= SOLUTION;
-            step  <= 6'd0;
-          end
-        end
-
-        SOLUTION: begin
-          if (bounding) begin
-            if (step == 6'd26) begin
-              phase <= FLOAT;
-              step  <= 6'd0;
-            end
-          end else begin
-            if ((step == 6'd19 && known_large) || (step == 6'd25 && !step_small[INDEX_X])
-                || (step == 6'd26 && !step_small[INDEX_B]) || (step == 6'd30 && !step_small[INDEX_A])) begin
-              if (!requested && !last_iteration) begin
-                requested    <= 1'b1;
-                pass_request <= 1'b1;
-              end
-            end
-            if (step == 6'd30) begin
-              iteration_end <= 1'b1;
-              iterations    <= iterations + 6'd1;
-              requested     <= 1'b0;
-              if (step_small == 5'b11111) begin
-                converged <= 1'b1;
-                bounding  <= 1'b1;
-                phase     <= FACTOR;
-                column    <= 3'd0;
-                step      <= 6'd0;
-              end else if (last_iteration) begin
-                capped   <= 1'b1;
-                bounding <= 1'b1;
-                phase    <= FACTOR;
-                column   <= 3'd0;
-                step     <= 6'd0;
-              end else begin
-                phase <= WAIT_PASS;
-              end
-            end
-          end
-        end
-
-        FLOAT: begin
-          if (step == 6'd13) begin
-            phase <= ROOT;
-            step  <= 6'd0;
-          end
-        end
-
-        ROOT: begin
-          if (step == 6'd16) begin
-            step <= 6'd0;
-            if (bound_second) begin
-              phase <= DONE;
-            end else begin
-              bound_second <= 1'b1;
-              phase        <= FORWARD;
-            end
-          end
-        end
-
-        DONE: begin
-          step <= 6'd0;
-          if (release_result) begin
-            phase         <= IDLE;
-            bound_second  <= 1'b0;
-            bound_invalid <= 1'b0;
-          end
-        end
-
-        default: begin
-          phase <= IDLE;
-        end
-      endcase
+      phase            <= phase_next;
+      phase_hot        <= phase_hot_next;
+      step_hot         <= step_hot_next;
+      column_hot       <= column_hot_next;
+      bounding         <= bounding_next;
+      bound_second     <= bound_second_next;
+      have_copy        <= have_copy_next;
+      accepting        <= accepting_next;
+      damping          <= damping_next;
+      cap              <= cap_next;
+      iterations       <= iterations_next;
+      requested        <= requested_next;
+      converged        <= converged_next;
+      capped           <= capped_next;
+      failed           <= failed_next;
+      bound_invalid    <= bound_invalid_next;
+      normalise_active <= normalise_active_next;
+      normalise_count  <= normalise_count_next;
+      pass_request     <= pass_request_next;
+      iteration_start  <= iteration_start_next;
+      iteration_end    <= iteration_end_next;
     end
   end
 
@@ -1207,7 +1548,7 @@ module fit_solver (
 
   always_ff @(posedge clk) begin
     // job start
-    if (phase == IDLE && fit_start) begin
+    if (phase_hot[IDLE] && fit_start) begin
       amplitude  <= start_amplitude;
       background <= start_background;
       position_x <= CENTRE;
@@ -1222,8 +1563,8 @@ module fit_solver (
     end
 
     // step decision
-    if (phase == DECIDE && step == 6'd0) begin
-      if (!have_copy || (sum_value[CHI2_SUM] < accepted_chi2)) begin
+    if (phase_hot[DECIDE] && step_hot[0]) begin
+      if (!have_copy || chi2_lower) begin
         accepted_amplitude  <= amplitude;
         accepted_background <= background;
         accepted_x          <= position_x;
@@ -1252,7 +1593,7 @@ module fit_solver (
     end
 
     // exponents of the copy
-    if (phase == DECIDE && step == 6'd1 && accepting) begin
+    if (phase_hot[DECIDE] && step_hot[1] && accepting) begin
       for (int p = 0; p < 5; p++) begin
         if (diagonal_length[p] != 6'd0 && !(p == INDEX_A && sum_value[0][39]) && !(p == INDEX_X && sum_value[4][39])
             && !(p == INDEX_Y && sum_value[7][39]) && !(p == INDEX_S && sum_value[9][39])) begin
@@ -1262,13 +1603,13 @@ module fit_solver (
         end
       end
     end
-    if (phase == DECIDE && step == 6'd2) begin
+    if (phase_hot[DECIDE] && step_hot[2]) begin
       for (int p = 0; p < 5; p++) begin
         gradient_magnitude[p] <= 8'(gradient_length[p]) - 8'(exponent[p]);
         gradient_nonzero[p]   <= gradient_length[p] != 6'd0;
       end
     end
-    if (phase == DECIDE && step == 6'd3 && accepting) begin
+    if (phase_hot[DECIDE] && step_hot[3] && accepting) begin
       gradient_exponent <= 7'(largest(gradient_magnitude, gradient_nonzero, 8'sd13));
     end
 
@@ -1321,49 +1662,49 @@ module fit_solver (
     end
 
     // pass constant
-    if ((phase == INIT && step == 6'd8) || (phase == SOLUTION && !bounding && step == 6'd21)) begin
+    if ((phase_hot[INIT] && step_hot[8]) || (phase_hot[SOLUTION] && !bounding && step_hot[21])) begin
       inverse <= inverse_rounded;
     end
 
     // diagonal products and block exponent
-    if (phase == SOLUTION && step == 6'd2) begin
+    if (phase_hot[SOLUTION] && step_hot[2]) begin
       for (int k = 0; k < 3; k++) begin
         diagonal_product[4 - k] <= product_value[k][35:0];
       end
     end
-    if (phase == SOLUTION && step == 6'd3) begin
+    if (phase_hot[SOLUTION] && step_hot[3]) begin
       for (int k = 0; k < 2; k++) begin
         diagonal_product[1 - k] <= product_value[k][35:0];
       end
     end
-    if (phase == SOLUTION && step == 6'd4) begin
+    if (phase_hot[SOLUTION] && step_hot[4]) begin
       for (int i = 0; i < 5; i++) begin
         product_length[i]  <= 8'(bit_length(magnitude(40'(diagonal_product[i])))) - 8'sd17 - 8'(mantissa_exponent[i]);
         product_nonzero[i] <= diagonal_product[i] != 36'sd0;
       end
     end
-    if (phase == SOLUTION && step == 6'd5) begin
+    if (phase_hot[SOLUTION] && step_hot[5]) begin
       block <= 7'(largest(product_length, product_nonzero, 8'sd13));
     end
 
     // applied steps and stopping rule
-    if (phase == DECIDE) begin
+    if (phase_hot[DECIDE]) begin
       step_small <= 5'b00000;
     end
-    if (phase == SOLUTION && !bounding) begin
-      if (step == 6'd13) begin
+    if (phase_hot[SOLUTION] && !bounding) begin
+      if (step_hot[13]) begin
         width <= clamped[12:0];
       end
-      if (step == 6'd17) begin
+      if (step_hot[17]) begin
         position_y <= clamped[12:0];
       end
-      if (step == 6'd23) begin
+      if (step_hot[23]) begin
         position_x <= clamped[12:0];
       end
-      if (step == 6'd24) begin
+      if (step_hot[24]) begin
         background <= clamped;
       end
-      if (step == 6'd28) begin
+      if (step_hot[28]) begin
         amplitude <= clamped;
       end
       if (change_valid) begin
@@ -1371,25 +1712,25 @@ module fit_solver (
       end
     end
 
-    change_valid   <= (phase == SOLUTION) && !bounding
-                      && (step == 6'd13 || step == 6'd17 || step == 6'd23 || step == 6'd24 || step == 6'd28);
+    change_valid   <= phase_hot[SOLUTION] && !bounding
+                      && (step_hot[13] || step_hot[17] || step_hot[23] || step_hot[24] || step_hot[28]);
     change_index   <= update_index;
     change_base    <= update_base;
     change_clamped <= clamped;
 
     // bound chain
-    if (phase == FACTOR && bounding && column == 3'd0 && step == 6'd0) begin
-      chi2_shift    <= (bit_length(accepted_chi2) > 6'd18) ? bit_length(accepted_chi2) - 6'd18 : 6'd0;
-      chi2_mantissa <= 18'(accepted_chi2 >> ((bit_length(accepted_chi2) > 6'd18) ? bit_length(accepted_chi2) - 6'd18 : 6'd0));
+    if (phase_hot[FACTOR] && bounding && column_hot[0] && step_hot[0]) begin
+      chi2_shift    <= chi2_excess;
+      chi2_mantissa <= 18'(accepted_chi2 >> chi2_excess);
     end
-    if (phase == FLOAT && step == 6'd0) begin
+    if (phase_hot[FLOAT] && step_hot[0]) begin
       chain_exponent <= 8'(chi2_shift);
     end
-    if (phase == FLOAT && (step == 6'd2 || step == 6'd5 || step == 6'd8 || step == 6'd11)) begin
+    if (phase_hot[FLOAT] && (step_hot[2] || step_hot[5] || step_hot[8] || step_hot[11])) begin
       chain_mantissa <= 18'(product_value[0] >>> chain_shift);
       chain_exponent <= chain_exponent + 8'(chain_shift);
     end
-    if (phase == FLOAT && step == 6'd12) begin
+    if (phase_hot[FLOAT] && step_hot[12]) begin
       square_exponent <= chain_exponent + 8'(block) - 8'sd12 - 8'(exponent[bound_second ? INDEX_Y : INDEX_X]) * 8'sd2
                          + 8'sd2 - 8'sd21;
     end
@@ -1406,22 +1747,22 @@ module fit_solver (
   end
 
   always_ff @(posedge clk) begin
-    if (phase == FLOAT && step == 6'd13) begin
+    if (phase_hot[FLOAT] && step_hot[13]) begin
       root_saturated <= (square_shifted[50:32] != '0) || (!square_exponent[7] && square_exponent > 8'sd32);
       root_remainder <= square_shifted[31:0];
       root_value     <= 32'd0;
       root_bit       <= 32'h4000_0000;
     end
-    if (phase == ROOT && step != 6'd16) begin
-      if (root_remainder >= root_trial) begin
-        root_remainder <= root_remainder - root_trial;
-        root_value     <= (root_value >> 1) + root_bit;
+    if (phase_hot[ROOT] && !step_hot[16]) begin
+      if (!root_difference[32]) begin
+        root_remainder <= root_difference[31:0];
+        root_value     <= (root_value >> 1) | root_bit;
       end else begin
         root_value <= root_value >> 1;
       end
       root_bit <= root_bit >> 2;
     end
-    if (phase == ROOT && step == 6'd16) begin
+    if (phase_hot[ROOT] && step_hot[16]) begin
       if (bound_solution <= 18'sd0 || chi2_mantissa == 18'd0) begin
         if (bound_second) begin
           bound_y <= 16'd0;
@@ -1465,10 +1806,10 @@ module fit_solver (
   // Outputs
   // ------------------------------------------------------------------------
 
-  assign waiting_pass = (phase == WAIT_PASS);
-  assign finished     = (phase == DONE);
-  assign idle         = (phase == IDLE);
-  assign busy         = (phase != IDLE) && (phase != WAIT_PASS) && (phase != DONE);
+  assign waiting_pass = phase_hot[WAIT_PASS];
+  assign finished     = phase_hot[DONE];
+  assign idle         = phase_hot[IDLE];
+  assign busy         = !phase_hot[IDLE] && !phase_hot[WAIT_PASS] && !phase_hot[DONE];
 
   assign final_x          = converged ? position_x : accepted_x;
   assign final_y          = converged ? position_y : accepted_y;

@@ -219,12 +219,14 @@ module fit_tile #(
   logic signed [4:0][17:0]         term;
   logic [PHASES-1:0]               term_phase;
   logic                            term_first;
+  logic                            term_load;
+  logic                            term_active;
   logic signed [2:0][18:0]         solver_a;
   logic signed [2:0][18:0]         solver_b;
   logic signed [2:0][37:0]         solver_product;
   logic signed [LANES-1:0][35:0]   lane_product;
   logic [LANES-1:0][PHASES-1:0]    lane_phase;
-  logic [LANES-1:0]                lane_clear;
+  logic [LANES-1:0][PHASES-1:0]    lane_load;
   logic signed [4:0][35:0]         direct_term;
   logic signed [19:0][39:0]        sum;
 
@@ -246,6 +248,8 @@ module fit_tile #(
     .term         (term),
     .term_phase   (term_phase),
     .term_first   (term_first),
+    .term_load    (term_load),
+    .term_active  (term_active),
     .pass_done    (pass_done),
     .pass_closing (pass_closing),
     .busy         (front_busy)
@@ -260,11 +264,12 @@ module fit_tile #(
     .term           (term),
     .term_phase     (term_phase),
     .term_first     (term_first),
+    .term_active    (term_active),
     .solver_a       (solver_a),
     .solver_b       (solver_b),
     .lane_product   (lane_product),
     .lane_phase     (lane_phase),
-    .lane_clear     (lane_clear),
+    .lane_load      (lane_load),
     .solver_product (solver_product)
   );
 
@@ -283,10 +288,10 @@ module fit_tile #(
     .clk          (sums_clk),
     .lane_product (lane_product),
     .lane_phase   (lane_phase),
-    .lane_clear   (lane_clear),
+    .lane_load    (lane_load),
     .direct_term  (direct_term),
     .direct_add   (term_phase[0]),
-    .direct_clear (term_first),
+    .direct_load  (term_load),
     .sum          (sum)
   );
 
