@@ -77,7 +77,8 @@
       "+test=backpressure",
       "+test=resets",
       "+test=reset_min",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=tiles"
     ]
   },
   "spec": "doc/interface.rst",

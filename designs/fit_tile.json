@@ -35,13 +35,17 @@
     "data": [
       "tests/cases/fit/workload.hex",
       "tests/cases/fit/review.hex",
-      "tests/cases/fit/stress.hex"
+      "tests/cases/fit/stress.hex",
+      "tests/cases/fit/bound.hex",
+      "tests/cases/fit/delays.hex"
     ],
     "timescale": "1ns/1ps",
     "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=review",
+      "+test=bound",
+      "+test=delays",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=stalls +seed=3",

@@ -46,8 +46,12 @@ generator changes. The files are committed and are read by ``$readmemh``.
    File              Cases  Contents
    ================  =====  ====================================================
    ``workload.hex``  32     realistic spots
-   ``review.hex``    14     the review cases of section 1.6
+   ``review.hex``    15     the review cases of section 1.6
+   ``bound.hex``     38     one pass and the bound, over the range of chi2,
+                            and four faint spots
    ``stress.hex``    16     realistic spots, one failed pivot and one cap of 1
+   ``delays.hex``    14     one fit whose width pivot fails after an update,
+                            repeated
    ================  =====  ====================================================
 
 A realistic spot has its centre within 0.6 pixel of the region centre in x
@@ -60,6 +64,22 @@ and the reset width of 0x0140.
 The first word of a file is the number of cases. Each case then takes 60
 words of 32 bits, laid out as below. A comment line before each case gives
 its name, cap, starting width, iterations, passes and status.
+
+A bound case fits a noise-free spot at the region centre with a cap of 1,
+starting from its true amplitude and width and a background that is off by
+a chosen amount. The offsets are chosen so that the accepted chi2 takes
+every bit length from 8 to 39 for which the bound is valid, and 3 and 6.
+The bound of these cases is 0 for a chi2 of up to 14 bits, so they do not
+test the short end of the bound's mantissa chain. Four faint spots therefore
+follow, with amplitudes under 12 counts and a background off by 1 to 5
+counts. In each, the first product of the chain (the chi2 mantissa times the
+inverse element) is 18, 19, 20 or 21 bits long, and the bound would change
+if that product kept only ten bits.
+
+The fit of ``delays.hex`` starts far from its spot (width 0x00A0) and is
+taken from seeded candidates. One of its iterations ends in an update and
+the next, which has a pass, fails its pivot at the width column. The fit
+ends by the cap and its bound is invalid.
 
 .. table:: Words of one case
 
@@ -131,12 +151,24 @@ of the longest interval measured for the same fit, and must itself keep
 to the same bound. Both checks apply only in the runs whose region reader never
 stalls, and only to fits with at least two adjacent passes.
 
+A tighter check uses the iteration length of *Fitting tile*, section 4: a
+solve that ends in an update takes 374 cycles plus the reader latency from
+the fetch transfer to the first pixel. The bench records that latency for
+every pass. A pass leads to an update when the next trace record has a pass,
+or when it is the last record of a converged fit. ``result_longest`` must
+equal the largest length of these passes. The last record of a capped fit
+may instead end at a failed pivot, so where its length exceeds the others
+``result_longest`` may equal either value. A fit whose only candidate is such
+a record must report no more than its length, and a fit with neither is not
+checked by this rule. The check was seen to fail on every fit of the
+workload with 373 cycles in place of 374.
+
 1.5 Runs
 --------
 
 The runs are listed below. The stall and reset runs are made with
 ``+seed`` of 1, 2 and 3, which draws their gaps and reset points, so the
-bench has eight runs.
+bench has ten runs.
 
 .. table:: Runs of the tile bench
 
@@ -147,6 +179,12 @@ bench has eight runs.
                                             while a fit runs, reader and result
                                             sink always ready, iteration time
    ``+test=review``           review.hex    as the workload                         ``iteration_cycles``
+   ``+test=bound``            bound.hex     as the workload, no iteration time      none
+   ``+test=delays``           delays.hex    as the workload, but ``fetch_ready``    ``iteration_cycles``
+                                            rises only after ``fetch_valid`` has
+                                            been high for n cycles in case n, so
+                                            a fetch transfer falls 1 to 13 cycles
+                                            after each request
    ``+test=stalls +seed=N``   stress.hex    gaps in ``region_valid`` (single        none
                                             cycles and bursts up to 64),
                                             ``fetch_ready`` low one cycle in four,
@@ -196,6 +234,8 @@ error if none has it.
    cap     ``cap_reached``          cap of 3, ended by the cap
    cap     ``cap_one``              cap of 1
    cap     ``cap_zero``             cap of 0, taken as 1
+   cap     ``cap_at_failed_pivot``  a failed pivot on the last allowed iteration ends
+                                    the fit by the cap
    width   ``width_below_range``    start width 0x0040, clamped to 0x0080
    width   ``width_above_range``    start width 0x0700, clamped to 0x0400
    ======  =======================  ==================================================
@@ -203,32 +243,37 @@ error if none has it.
 1.7 Results
 -----------
 
-The bench was run on the tile RTL with the functional checks of the
-sign-off command (``signoff run signoff/fit_tile.toml --only
-lock,design,bench``). The checks ``lock``, ``design`` and ``bench`` pass,
-and the verdict is SIGNOFF PARTIAL because the other checks were left out.
-The eight runs take 0.9 s of simulation after a build of about 10 s. Their
-results are given below.
+The bench was run on the tile RTL with the functional and mutant checks of
+the sign-off command (``signoff run signoff/fit_tile.toml --only
+lock,design,bench,mutants``). The checks ``lock``, ``design`` and ``bench``
+pass. The ten runs take about 1 s of simulation together. Their results
+are given below.
 
 .. table:: Tile bench results
 
-   =========================  =======  =============  ===============================
-   Run                        Verdict  Results exact  Longest iteration (ports, tile)
-   =========================  =======  =============  ===============================
-   ``+test=workload``         pass     32 of 32       383, 386
-   ``+test=review``           pass     14 of 14       387, 386
-   ``+test=stalls +seed=1``   pass     16 of 16       not measured
-   ``+test=stalls +seed=2``   pass     16 of 16       not measured
-   ``+test=stalls +seed=3``   pass     16 of 16       not measured
-   ``+test=reset +seed=1``    pass     10 of 10       not measured
-   ``+test=reset +seed=2``    pass     10 of 10       not measured
-   ``+test=reset +seed=3``    pass     10 of 10       not measured
-   =========================  =======  =============  ===============================
+   =========================  =======  =============  ===============================  =====================
+   Run                        Verdict  Results exact  Longest iteration (ports, tile)  ``result_longest``
+                                                                                       exact
+   =========================  =======  =============  ===============================  =====================
+   ``+test=workload``         pass     32 of 32       383, 386                         32 fits
+   ``+test=review``           pass     15 of 15       383, 386                         12 fits
+   ``+test=bound``            pass     38 of 38       not measured                     not checked
+   ``+test=delays``           pass     14 of 14       379, 385                         14 fits
+   ``+test=stalls +seed=1``   pass     16 of 16       not measured                     not checked
+   ``+test=stalls +seed=2``   pass     16 of 16       not measured                     not checked
+   ``+test=stalls +seed=3``   pass     16 of 16       not measured                     not checked
+   ``+test=reset +seed=1``    pass     10 of 10       not measured                     not checked
+   ``+test=reset +seed=2``    pass     10 of 10       not measured                     not checked
+   ``+test=reset +seed=3``    pass     10 of 10       not measured                     not checked
+   =========================  =======  =============  ===============================  =====================
 
-The sign-off figure ``bench_max_iteration_cycles`` is 387, against the
-specification's bound of 400. In the stall runs a later fit fetched its
-passes 24 to 35 times while a result waited. Each reset run discards six
-jobs in its three resets.
+The sign-off figure ``bench_max_iteration_cycles`` is 383, against the
+specification's bound of 400. In the review run, ``result_longest`` of
+``cap_one`` and ``cap_zero`` must not exceed the length of their single
+pass, and ``r4_zero_amplitude``, which has no full iteration, is not checked
+by the exact rule. In the stall runs a later fit fetched its passes 24 to 35
+times while a result waited. Each reset run discards six jobs in its three
+resets.
 
 An earlier RTL held ``job_ready`` high while ``core_rst_n`` was low and in
 the two cycles of the reset synchronizer after it rose, so a job offered
@@ -236,8 +281,71 @@ then was taken and lost. Every run failed with the reset check and the
 lost cases, and the reset runs ended at the watchdog. With the current
 RTL the reset check passes and no job is lost.
 
-The bench has not been run on the synthesised or final netlists, and its
-coverage and mutant scores have not been measured.
+1.8 Mutants
+-----------
+
+The mutant check was run before the changes of this section, after the
+faint bound cases and the exact check of ``result_longest`` were added, and
+after the delay run was added. The RTL changed between the first two runs,
+so a few mutants of the draw moved. The counts are given below.
+
+.. table:: Mutant check of the tile
+
+   ======================  ===============  =================  ======================
+   Bench                   All modules      Control logic      Proved equivalent
+                                                               (all, control)
+   ======================  ===============  =================  ======================
+   before                  21 of 30         18 of 20           1, 4
+   faint bound cases       23 of 30         18 of 20           2, 4
+   delay run               24 of 30         19 of 20           2, 5
+   ======================  ===============  =================  ======================
+
+The item over all modules still fails against the 26 required, and the
+control item passes. The mutant of the bound's chain length (bit 3 of the
+running length forced at bit 21 of the product) is caught by the faint bound
+case whose first product has 21 bits. Two mutants of the early timer, which
+drop the ``!iteration_end`` term of its start condition, are caught by the
+delay run. A fetch transfer in the last cycle of an iteration then leaves
+the early count running, and in case 10 of that run ``result_longest``
+reaches 511 cycles against 376 from the ports. Every survivor of the current draw
+was worked through, and none of them can change a port value in simulation.
+The reasons are listed below.
+
+.. table:: Surviving mutants over all modules
+
+   ==============================================  ==============================================================
+   Mutant                                          Reason it survives
+   ==============================================  ==============================================================
+   ``fit_round.sv``, negative saturation value of  No normalised word can saturate. By the Cauchy-Schwarz
+   the narrow normalising round                    inequality an off-diagonal sum is at most the geometric mean
+                                                   of its diagonal sums, which keeps every matrix word under
+                                                   2\ :sup:`16` even when a diagonal sum saturates, because each
+                                                   Jacobian term is held to 18 bits. The gradient's block
+                                                   exponent holds its words to 13 bits. The largest word over
+                                                   320 model fits, saturating ones included, is 32,768.
+   ``fit_tile.sv``, solver wait term of            Only the lane clock changes, while the lanes are idle. The
+   ``lanes_enable``                                front end's busy flag opens the lane gate long before the
+                                                   first terms reach the lanes in cycle 18 of a pixel.
+   ``fit_solver.sv``, bit 8 of the index of        The index of that part-select is 0 to 95. Verilator reads the
+   ``NORMALISE_ORDER``                             select through the low index bits and ignores the added ninth
+                                                   bit, so the simulated tile is unchanged and no bench can show
+                                                   the mutant.
+   ``fit_solver.sv``, forward-step operand         The bound's factorisation then loads the forward-step operands
+   select kept on in the bound                     onto the lanes at step 6, but no MAC is issued for them in the
+                                                   bound and nothing else reads those lanes then.
+   ``fit_solver.sv``, address bit 2 of             The read of product 1 moves to index 5, outside the array, and
+   ``diagonal_product`` in ``product_nonzero``     simulates as a random nonzero value. A zero product 1 then
+                                                   adds a length of -13 to the block exponent's maximum. Every
+                                                   nonzero product has at least 17 bits, because its reciprocal
+                                                   mantissa is at least 2\ :sup:`16`, and an exponent of at most
+                                                   12, so its length is at least -12 and always wins.
+   ``fit_solver.sv``, bit 10 of the rounding       The shift of that rounding is at most 7, so bits 7 and above
+   mask of ``inverse_rounded``                     of the mask are always 0.
+   ==============================================  ==============================================================
+
+The control survivor is the inverted condition of ``reciprocal_slot_tag``,
+which was not analysed. The bench has not been run on the synthesised or
+final netlists.
 
 2 Top-level bench
 =================
@@ -334,6 +442,9 @@ starts with ``ERROR``, and the run then ends with ``BENCH FAIL``.
                            ``longest_iteration`` equals the model's record of
                            the same frame and origin, the zero fields included
    timing fields           ``longest_iteration`` is 1 to 511
+   repeated fits           two records with equal beats 1 and 2, iterations
+                           and status, of a fit of two or more iterations,
+                           carry the same ``longest_iteration``
    framing                 ``res_tlast`` is high on the third beat of each
                            record and low on the others
    uniqueness              a record matches a candidate of the current epoch
@@ -354,6 +465,16 @@ starts with ``ERROR``, and the run then ends with ``BENCH FAIL``.
    watchdog                the program ends within its cycle limit, each drain
                            within its time
    ======================  ==================================================
+
+The repeated-fit check holds because the four tiles and their region
+readers are identical, and the longest iteration of a fit of two or more
+iterations is one whose pass was fetched during the previous update
+(*Fitting tile*, section 4). The first iteration of a fit is left out,
+because its length includes the reader's latency from the fetch, which at
+the top varies by one cycle between trials of the sweep run (385 or 386
+cycles for a fit of one iteration). The
+specification gives no latency for the top-level region reader, so the
+bench cannot check ``longest_iteration`` against a figure of its own.
 
 2.4 Resets
 ----------
@@ -386,7 +507,13 @@ The sweep run first measures, in a reference trial, the core cycle at which
 the first beat of a record appears. Each later trial starts at the same
 clock phase and sends the same frame, so its record crosses at the same
 cycle, and a reset lands 16 core cycles before to 10 core cycles after that
-point. This covers the write into the result FIFO, the pointer
+point. The bench checks this premise. The reference trial is repeated once,
+one 125-cycle period later so that the core cycle count since power-up has
+the other parity, and must give the same cycle. In every trial the first
+result beat must not appear before that cycle, and must appear at exactly
+that cycle when the reset comes after it. Every control flip-flop is
+cleared by the core reset (*Clocks, resets and crossings*, section 4.1),
+so a trial cannot depend on the state that preceded its reset. This covers the write into the result FIFO, the pointer
 synchronizers, the load of the output stage, the three beats and the return
 of the read pointer. Each trial then sends a second frame, whose record must
 arrive once, and an earlier record may arrive at most once.
@@ -415,8 +542,10 @@ records) and ``FIGURE spots_dropped``.
    ``+test=framing``        beats ahead of the first start of frame, short and long
                             lines, a start of frame in mid-line, idle cycles inside
                             lines and between frames
-   ``+test=detector``       a bead of 40,000 counts and three equal pairs of maxima
-                            (side by side, stacked and diagonal), one candidate each
+   ``+test=detector``       a bead of 40,000 counts, three equal pairs of maxima
+                            (side by side, stacked and diagonal) and a falling
+                            diagonal ridge, one candidate each, and the ridge again in
+                            the next frame, which is fitted by another tile
    ``+test=short_lines``    the detector scene at a ``line_length`` of 32, frames back to
                             back, drops allowed
    ``+test=backpressure``   ``res_tready`` random at 30%, then low for up to 3,000 fabric
@@ -427,9 +556,23 @@ records) and ``FIGURE spots_dropped``.
    ``+test=reset_min``      twelve resets at minimum length, alone and together, at a
                             random point of random traffic, a random phase and a random
                             release order
-   ``+test=reset_sweep``    a reference trial, then each reset alone and both together at
-                            every core cycle of a record's crossing
+   ``+test=reset_sweep``    a reference trial and its repeat, then each reset alone and
+                            both together at every core cycle of a record's crossing
+   ``+test=tiles``          one frame of 1,024 pixels on a flat background at an
+                            iteration cap of 20, four candidates in one row that take
+                            the four tiles, three equal spots and a double spot of seven
+                            iterations, then five candidates in a later row after the
+                            third tile has freed its slot
    =======================  =============================================================
+
+In the ridge of the detector run every pixel of a falling diagonal line is
+exceeded only by its upper-left neighbour, so each pixel of the line depends
+on that one comparison of the suppression. The tile run places the second
+row of candidates while the fourth tile still fits its double spot, so a
+dispatcher that marks that tile's slot free early offers it again, and the
+new region overwrites the spot being fitted. Its three equal spots are
+fitted by three different tiles, so the repeated-fit check compares their
+``longest_iteration``.
 
 The workload keeps the per-pixel load of the full frame. The specified
 density of one spot per 1,050 pixels gives 11.7 spots in 256 x 48 pixels,
@@ -439,43 +582,47 @@ spots in 3.2 iterations on average, fewer than the five of the throughput
 estimate, so the run does not load the tiles to their limit. The full-line
 run applies the same density at the full line length.
 
-The other runs follow the limits of *Stream front*, section 10. Their
-frames use line lengths that are multiples of four and at least 96 pixels,
-and place at most one spot in each pair of lines, so no candidate misses
-its extraction time and any drop fails them. A short line, or a line cut by
-a start of frame, is followed by as many idle cycles as it lacks, because
-the detector's pass still covers the whole line. The frame of 8-pixel lines
-has 72 idle cycles after each line, which is enough for one region copy.
-Below 64 pixels an isolated candidate may miss its deadline, so the
-short-line run and the sweep allow drops or send one frame at a time.
+The other runs follow the limits of *Stream front*, section 10. Their frames
+use line lengths that are multiples of four and at least 96 pixels, and
+place at most one spot in each pair of lines, so no candidate misses its
+extraction time and any drop fails them. The tile run instead places up to
+five candidates in one row of 1,024 pixels, fewer than the seven to nine
+regions that meet the extraction deadline at that length (*Stream front*,
+section 7.1). A short line, or a line cut by a start of frame, is followed
+by as many idle cycles as it lacks, because the detector's pass still covers
+the whole line. The frame of 8-pixel lines has 72 idle cycles after each
+line, which is enough for one region copy. Below 64 pixels an isolated
+candidate may miss its deadline, so the short-line run and the sweep allow
+drops or send one frame at a time.
 
 2.6 Results
 -----------
 
 The results below are from ``signoff run`` with ``--only
-lock,design,bench`` on the RTL at the time of writing. The ten runs take
-about 3 s of simulation together.
+lock,design,bench`` on the RTL at the time of writing. The eleven runs
+take about 5.3 s of simulation together.
 
 .. table:: Results of the top-level bench
 
    ======================  ======  =======  ===========  ==========  =======
    Run                     Result  Records  Input stall  Iteration   Dropped
    ======================  ======  =======  ===========  ==========  =======
-   ``+test=workload``      pass    48       0            384         0
-   ``+test=full_lines``    pass    32       0            384         0
-   ``+test=config``        pass    13       0            384         0
-   ``+test=framing``       pass    9        0            384         0
-   ``+test=detector``      pass    4        0            384         0
-   ``+test=short_lines``   pass    0        0            0           4
-   ``+test=backpressure``  pass    26       0            384         0
-   ``+test=resets``        pass    87       0            384         0
-   ``+test=reset_min``     pass    56       0            384         0
-   ``+test=reset_sweep``   pass    118      0            384         0
+   ``+test=workload``      pass    48       0            386         0
+   ``+test=full_lines``    pass    32       0            386         0
+   ``+test=config``        pass    13       0            386         0
+   ``+test=framing``       pass    9        0            386         0
+   ``+test=detector``      pass    6        0            386         0
+   ``+test=short_lines``   pass    0        0            0           6
+   ``+test=backpressure``  pass    26       0            386         0
+   ``+test=resets``        pass    87       0            386         0
+   ``+test=reset_min``     pass    57       0            386         0
+   ``+test=reset_sweep``   pass    118      0            386         0
+   ``+test=tiles``         pass    9        0            386         0
    ======================  ======  =======  ===========  ==========  =======
 
 The workload takes 24,580 beats in 24,580 consecutive cycles, with
 ``pix_tvalid`` high throughout and no stall, and every one of its 48
-records equals the model. The longest iteration is 384 cycles, against the
+records equals the model. The longest iteration is 386 cycles, against the
 specification's 400.
 
 The scoreboard checks were each seen to fail on a stand-in for the design
@@ -504,3 +651,244 @@ core cycles from the reference point, the first core edge at which
 
 No record was sent twice in any trial, and the record of the second frame
 arrived in every trial.
+
+2.7 Mutants
+-----------
+
+The mutant check of sign-off draws 30 mutants over all modules and 20 more
+in control logic, and needs 26 and 14 of them caught. The last run
+(``signoff run signoff/localizer.toml --only lock,design,bench,mutants``)
+caught 26 of 30 and 16 of 20. Before the repeated-fit check, the trial
+timing checks, the ridge and the tile run were added, the benches caught 22
+of 30 and 15 of 20. The mutants that those additions catch are given below.
+Each addition was seen to fail with its mutant and to pass without it.
+
+.. table:: Mutants caught by the added checks
+
+   ==============================  ==================================================  ==========================
+   Place                           Change                                              Failing run
+   ==============================  ==================================================  ==========================
+   ``fit_control.sv``, tile 1      early fetch does not start the early timer, so      ``+test=detector``
+                                   the iteration after it reads one cycle short
+   ``fit_control.sv``, tile 2      bit 8 of the early timer inverted                   ``+test=tiles``
+   ``dispatcher.sv``               tile 3 marked free by the frees of tile 2           ``+test=tiles``
+   ``detector_peak.sv``            odd column compared with the pixel above instead    ``+test=detector``
+                                   of its upper-left neighbour
+   ``stream_front.sv``             access phase not cleared by the core reset          ``+test=reset_sweep``
+   ==============================  ==================================================  ==========================
+
+The survivors of the last run and the reason that no bench run catches them
+are given below.
+
+.. table:: Survivors
+
+   ==============================  ==================================================  ==============================================
+   Place                           Change                                              Reason
+   ==============================  ==================================================  ==============================================
+   ``fit_solver.sv``, MAC, tile 0  bit 4 of a lane 0 product inverted                  The change of 16 comes ahead of a rounding by
+                                                                                       2^11, so it moves a factor word by one unit
+                                                                                       only near a rounding boundary, and no run showed
+                                                                                       a changed record. No stimulus was found.
+   ``fit_round.sv``                negative saturation of a 22-bit step taken as       Equivalent at the ports. A step saturates only
+                                   -2^21 + 1                                           far outside every parameter range, and the clamp
+                                                                                       after the add gives the same point either way.
+   ``accumulator.sv``, sum 17      bit 22 of the saturated value stuck at 1            Unreachable. Sum 17 is H(B,y), 49 terms of 18
+                                                                                       bits, which stays below 2^24 and never reaches
+                                                                                       the limit of 2^39.
+   ``clock_gate.sv``, tile 0       front-end gate enable stuck at 1                    The front end is clocked in every cycle. The
+                                                                                       specification states no consequence at the
+                                                                                       ports other than power.
+   ``fit_solver.sv``, tile 2       ``DECIDE`` arm of the normalisation start taken     Not analysed.
+                                   in every phase
+   ``extractor.sv``                late test for a stream one or more lines past the   Redundant. The queue's own expiry already
+                                   overwriting line removed                            drops such a head.
+   ``fit_solver.sv``, tile 0       ``bounding`` not cleared by reset                   Equivalent. It is cleared at every job start
+                                                                                       before it is read.
+   ``region_reader.sv``            job reads not stopped after the third word          The extra reads were not seen to change any
+                                                                                       output. Not analysed further.
+   ==============================  ==================================================  ==============================================
+
+3 Four-state reset check
+========================
+
+3.1 Benches
+-----------
+
+The reset check runs each level in Icarus Verilog, where every variable
+starts unknown. ``tb/xcheck_tile_tb.sv`` instantiates ``fit_tile`` and
+``tb/xcheck_tb.sv`` instantiates ``localizer`` with its four tiles. Both read
+the kit's clock gate cell and its UDPs from ``sg13g2_stdcell.v`` and
+``sg13g2_udp.v``, and the top also reads the kit's SRAM models with
+``FUNCTIONAL`` defined. The kit files are read in place from ``$PDK_ROOT``.
+
+``core_clk`` runs at 7.52 ns. At the top, ``fabric_clk`` runs at 10.0 ns
+and starts 1.7 ns later, so no edges of the two clocks coincide. The clocks
+run for three core cycles with every register unknown before the reset pins
+fall, 1.3 ns after a core edge. Each pin is held low for the minimum length
+of *Clocks, resets and crossings*, section 4.3, counted in edges: 7 core
+edges at the tile, and 7 core edges and 5 fabric edges at the top, where
+both resets fall and rise together. The pins rise 2.1 ns after a core edge.
+
+The inputs stay at idle values throughout the reset. Every valid input is
+low, ``fetch_ready``, ``result_ready`` and ``res_tready`` are high, and
+``test_mode``, ``scan_en`` and ``scan_in`` are low. The stimulus that
+follows the reset is given below.
+
+.. table:: Stimulus after the reset
+
+   ==============  =============================================================
+   Level           Stimulus
+   ==============  =============================================================
+   ``fit_tile``    one job (slot 5, amplitude 1,500, background 120, cap 1,
+                   width 0x0140), offered four core cycles after the pin rises
+                   and held until taken. A region source answers every fetch
+                   with the 49 pixels of a symmetric spot on a background of
+                   120. The run ends 200 cycles after the result, or 3,000
+                   cycles after the job is offered.
+   ``localizer``   a configuration packet (threshold 0x0080, cap 1, line length
+                   96), then one frame of 12 lines of 96 pixels with one spot
+                   centred at row 5, column 40. The run ends 200 core cycles
+                   after the first record, or 6,000 core cycles after the frame.
+   ==============  =============================================================
+
+The job is offered late because the tile releases its own reset two or
+three edges after the pin, and the main bench already covers an access in
+the first cycle after a reset.
+
+3.2 Checks
+----------
+
+Each output is sampled at every falling edge of its own clock, from the
+first falling edge after the reset pins fall to the end of the run. A
+failed check prints a line that starts with ``ERROR``, and the run ends with
+``XCHECK FAIL`` and a non-zero exit. A passing run ends with
+``XCHECK PASS fit_tile`` or ``XCHECK PASS localizer``.
+
+.. table:: Checks of the reset runs
+
+   ==============  ===================================  ==============================================
+   Level           Outputs                              Rule
+   ==============  ===================================  ==============================================
+   ``fit_tile``    ``job_ready``, ``fetch_valid``,      0 or 1 at every sample
+                   ``region_ready``, ``result_valid``,
+                   ``scan_out``
+   ``fit_tile``    ``job_ready``, ``fetch_valid``,      low while ``core_rst_n`` is low
+                   ``region_ready``, ``result_valid``
+   ``fit_tile``    ``fetch_slot``                       known while ``fetch_valid`` is high
+   ``fit_tile``    every ``result_*`` payload port      known while ``result_valid`` is high
+   ``fit_tile``    stimulus                             the job is taken and at least one pass is sent
+   ``localizer``   ``pix_tready``, ``spots_dropped``,   0 or 1 at every core sample
+                   ``scan_out``
+   ``localizer``   ``pix_tready``                       low while ``core_rst_n`` is low
+   ``localizer``   ``res_tvalid``, ``res_tlast``        0 or 1 at every fabric sample
+   ``localizer``   ``res_tvalid``                       low while ``fabric_rst_n`` is low
+   ``localizer``   ``res_tdata``                        known while ``res_tvalid`` is high
+   ``localizer``   stimulus                             every configuration and pixel beat is taken
+   ==============  ===================================  ==============================================
+
+Data outputs may be unknown while their valid is low, because data
+flip-flops that a valid bit qualifies have no reset. Each run prints the
+number of such samples without checking it. It also prints whether each
+handshake output was seen both low and high after the reset, and the
+number of jobs, passes, results, beats and records, so that a run whose
+stimulus stalled can be told from one that ran.
+
+An RTL simulation takes the ``else`` branch of an ``if`` whose condition is
+unknown, so a flip-flop without a reset can still be cleared by the first
+clock edge when its idle inputs force it. The reset of ``result_valid`` in
+``fit_control``, for example, can be removed without failing the RTL run,
+because ``result_ready`` is high. A netlist run, in which the kit's cell
+models propagate unknowns, does not have this weakness.
+
+3.3 Running the check
+---------------------
+
+``python3 scripts/xcheck.py`` compiles and runs both levels and exits
+non-zero unless both pass. The options are listed below.
+
+.. table:: Options of ``scripts/xcheck.py``
+
+   ====================  =====================================================
+   Option                Effect
+   ====================  =====================================================
+   ``--level LEVEL``     ``tile``, ``top`` or ``all`` (default)
+   ``--fault``           runs the RTL with one reset removed, see section 3.4
+   ``--netlist FILE``    reads a netlist instead of the RTL. It is given once
+                           at the tile, and at the top twice, for the top's
+                           netlist and the tile's.
+   ====================  =====================================================
+
+The outputs go to ``build/xcheck/LEVEL_MODE/``, where MODE is ``rtl``,
+``fault`` or ``netlist``, with ``compile.log`` and ``run.log``. The script
+fails when ``iverilog`` exits non-zero or prints any line but the messages
+below, when ``vvp`` exits non-zero or runs for more than an hour, and when
+the run does not print its pass line. A run of the RTL takes a few
+seconds. A netlist run takes about 25 s at the tile and 2 minutes at the
+top.
+
+.. table:: Compiler messages accepted
+
+   ===============  ====================================================  ==========================================
+   Source           Message                                               Reason
+   ===============  ====================================================  ==========================================
+   RTL              ``constant selects in always_* processes are not      the process is also woken by the other
+                    fully supported``                                     bits, which changes no result
+   RTL              ``Case unique/unique0 qualities are ignored``         the qualifier only adds a check
+   cell models      ``ifnone with an edge-sensitive path is not           path delays, which the zero-delay run
+                    supported``                                           does not use
+   ===============  ====================================================  ==========================================
+
+Icarus 13 rejects two constructs that the synthesis and Verilator accept: a
+member select on an element of an unpacked array of structures (for
+example ``queue[0].enable``, read or written), and a whole unpacked array in
+a nonblocking assignment. Icarus 13 also reports every concatenation as
+unknown in ``$isunknown``, so each bench assigns a group of outputs to a
+vector of its own before testing it.
+
+3.4 Fault demonstration
+-----------------------
+
+``--fault`` copies one RTL file of each level to
+``build/xcheck/LEVEL_fault/fault/`` and changes the reset value of one
+control flip-flop into its own value, so that it leaves the reset unknown.
+The repository's RTL is not changed. The faults are listed below.
+
+.. table:: Faults made by ``--fault``
+
+   ==============  ===================================  =======================================
+   Level           File                                 Flip-flop left without a reset
+   ==============  ===================================  =======================================
+   ``fit_tile``    ``rtl/fit_tile/fit_control.sv``      ``queue_valid``, which drives ``job_ready``
+   ``localizer``   ``rtl/localizer/result_output.sv``   ``res_tvalid``
+   ==============  ===================================  =======================================
+
+Both faults were run with ``python3 scripts/xcheck.py --fault``, and the
+check failed at both levels as intended. At the tile, ``job_ready`` is
+unknown at every sample from the first falling edge after the reset falls,
+and no job is taken. At the top, ``res_tvalid`` is unknown from the first
+fabric sample on, and no record leaves.
+
+3.5 Results
+-----------
+
+The results at the time of writing are given below.
+
+.. table:: Results of the reset check
+
+   ==============  ==========  ======  ===========================================================
+   Level           Source      Result  Notes
+   ==============  ==========  ======  ===========================================================
+   ``fit_tile``    RTL         fail    ``job_ready`` is high during the reset, because it is
+                                       ``!queue_valid``. No control output is unknown. The job is
+                                       taken, one pass is sent and the result leaves 621 cycles
+                                       after the job is offered, with every payload bit known.
+   ``fit_tile``    netlist     fail    as the RTL, on the first synthesized netlist
+   ``localizer``   RTL         pass    all 579 beats are taken and one record of three beats
+                                       leaves 593 core cycles after the frame ends
+   ``localizer``   netlist     pass    as the RTL, on the first synthesized netlists of the top and
+                                       the tile
+   ==============  ==========  ======  ===========================================================
+
+A ``job_ready`` that is high while ``core_rst_n`` is low accepts a job that
+the tile then loses, against the rule that no port accepts a transfer while
+the logic behind it is in reset.

@@ -29,9 +29,14 @@ module fit_tile_tb;
   localparam int WORD_FIT_BACKGROUND = 10;
   localparam int WORD_PIXELS         = 11;
 
+  // status bits
+  localparam int STATUS_CONVERGED    = 0;
+  localparam int STATUS_CAP          = 1;
+
   // limits
   localparam int ITERATION_LIMIT     = 400;
   localparam int LONGEST_TOLERANCE   = 16;
+  localparam int PIXEL_TO_UPDATE     = 374;
   localparam int RESET_CYCLES        = 2;
   localparam int PROGRESS_LIMIT      = 40000;
   localparam int RUN_LIMIT           = 1500000;
@@ -46,6 +51,10 @@ module fit_tile_tb;
 
   function automatic logic [63:0] pass_mask(int case_index);
     return {case_word(case_index, WORD_PASS_MASK + 1), case_word(case_index, WORD_PASS_MASK)};
+  endfunction
+
+  function automatic int trace_total(int case_index);
+    return int'(case_word(case_index, WORD_OUTCOME)[22:16]);
   endfunction
 
   function automatic int pass_total(int case_index);
@@ -67,6 +76,24 @@ module fit_tile_tb;
       end
     end
     return -1;
+  endfunction
+
+  // 1 for a record whose solve ends in an update, 0 for one that ends at a
+  // failed pivot or a final rejection, 2 for the last record of a capped
+  // fit, which may be either.
+  function automatic int full_iteration(int case_index, int record);
+    logic [31:0] outcome;
+    outcome = case_word(case_index, WORD_OUTCOME);
+    if (record + 1 < trace_total(case_index)) begin
+      return pass_mask(case_index)[record + 1] ? 1 : 0;
+    end
+    if (outcome[8 + STATUS_CONVERGED]) begin
+      return 1;
+    end
+    if (outcome[8 + STATUS_CAP]) begin
+      return 2;
+    end
+    return 0;
   endfunction
 
   // ------------------------------------------------------------------------
@@ -157,6 +184,7 @@ module fit_tile_tb;
   bit    measure_iterations = 1'b0;
   bit    region_gaps = 1'b0;
   bit    fetch_gaps = 1'b0;
+  bit    fetch_delays = 1'b0;
   bit    job_gaps = 1'b0;
   bit    hold_results = 1'b0;
   int    outstanding_limit = SLOTS;
@@ -195,6 +223,14 @@ module fit_tile_tb;
       "review": begin
         vector_name = "review";
         measure_iterations = 1'b1;
+      end
+      "bound": begin
+        vector_name = "bound";
+      end
+      "delays": begin
+        vector_name = "delays";
+        measure_iterations = 1'b1;
+        fetch_delays = 1'b1;
       end
       "stalls": begin
         vector_name = "stress";
@@ -241,6 +277,8 @@ module fit_tile_tb;
   longint     last_fetch_cycle [JOB_LIMIT];
   int         last_fetch_record [JOB_LIMIT];
   int         longest_interval [JOB_LIMIT];
+  int         longest_full [JOB_LIMIT];
+  int         longest_open [JOB_LIMIT];
   int         issue_count = 0;
   int         retire_count = 0;
   int         next_case = 0;
@@ -250,6 +288,10 @@ module fit_tile_tb;
 
   // region reader
   int         fetch_queue [FETCH_DEPTH];
+  longint     fetch_queue_cycle [FETCH_DEPTH];
+  int         fetch_queue_record [FETCH_DEPTH];
+  longint     stream_fetch_cycle = 0;
+  int         stream_record = 0;
   int         fetch_count = 0;
   bit         streaming = 1'b0;
   int         stream_job = 0;
@@ -260,6 +302,7 @@ module fit_tile_tb;
   int         longest_measured = 0;
   int         longest_reported = 0;
   int         intervals_measured = 0;
+  int         exact_checked = 0;
   int         fetches_while_waiting = 0;
   int         waiting_cycles = 0;
   longint     last_progress = 0;
@@ -273,6 +316,7 @@ module fit_tile_tb;
 
   // handshake history
   bit          fetch_waiting = 1'b0;
+  int          fetch_waited = 0;
   logic [2:0]  fetch_slot_held;
   bit          result_waiting = 1'b0;
   logic [141:0] result_held;
@@ -350,9 +394,13 @@ module fit_tile_tb;
     if (!streaming && fetch_count > 0) begin
       streaming = 1'b1;
       stream_job = fetch_queue[0];
+      stream_fetch_cycle = fetch_queue_cycle[0];
+      stream_record = fetch_queue_record[0];
       pixel_index = 0;
       for (int entry = 1; entry < FETCH_DEPTH; entry++) begin
         fetch_queue[entry-1] = fetch_queue[entry];
+        fetch_queue_cycle[entry-1] = fetch_queue_cycle[entry];
+        fetch_queue_record[entry-1] = fetch_queue_record[entry];
       end
       fetch_count--;
     end
@@ -379,10 +427,21 @@ module fit_tile_tb;
     end
   endtask
 
-  task automatic drive_fetch_ready();
+  // Case n of the delay run holds fetch_ready low for the first n cycles of
+  // each request, so the transfer lands on every cycle near an iteration end.
+  task automatic drive_fetch_ready(bit transfer);
+    int job;
     fetch_random = scramble(fetch_random);
+    if (fetch_valid && !transfer) begin
+      fetch_waited++;
+    end else begin
+      fetch_waited = 0;
+    end
     if (fetch_count >= FETCH_DEPTH) begin
       fetch_ready <= 1'b0;
+    end else if (fetch_delays) begin
+      job = live_job(fetch_slot);
+      fetch_ready <= fetch_valid && !transfer && job >= 0 && fetch_waited >= issued_case[job];
     end else if (fetch_gaps && fetch_random[1:0] == 2'd0) begin
       fetch_ready <= 1'b0;
     end else begin
@@ -401,6 +460,8 @@ module fit_tile_tb;
     last_fetch_cycle[issue_count] = 0;
     last_fetch_record[issue_count] = -2;
     longest_interval[issue_count] = 0;
+    longest_full[issue_count] = -1;
+    longest_open[issue_count] = -1;
     issue_count++;
     next_case++;
     slot_pointer = (int'(job_slot) + 1) % SLOTS;
@@ -420,11 +481,12 @@ module fit_tile_tb;
       fail("fetch accepted with the reader queue full");
       return;
     end
-    fetch_queue[fetch_count] = job;
-    fetch_count++;
-
     // iteration interval between passes of adjacent trace records
     record = pass_record(issued_case[job], passes[job]);
+    fetch_queue[fetch_count] = job;
+    fetch_queue_cycle[fetch_count] = cycle;
+    fetch_queue_record[fetch_count] = record;
+    fetch_count++;
     if (record < 0) begin
       fail($sformatf("case %0d of %s.hex: pass %0d is beyond the model's %0d passes",
                      issued_case[job], vector_name, passes[job] + 1, pass_total(issued_case[job])));
@@ -447,9 +509,27 @@ module fit_tile_tb;
   endtask
 
   task automatic record_pixel();
+    int length;
     if (!streaming) begin
       fail("region pixel taken with no pass open");
       return;
+    end
+    if (pixel_index == 0 && stream_record >= 0 && stream_job >= retire_count && stream_job < issue_count) begin
+      length = PIXEL_TO_UPDATE + int'(cycle - stream_fetch_cycle);
+      case (full_iteration(issued_case[stream_job], stream_record))
+        1: begin
+          if (length > longest_full[stream_job]) begin
+            longest_full[stream_job] = length;
+          end
+        end
+        2: begin
+          if (length > longest_open[stream_job]) begin
+            longest_open[stream_job] = length;
+          end
+        end
+        default: begin
+        end
+      endcase
     end
     pixel_index++;
     if (pixel_index == PIXELS) begin
@@ -518,9 +598,35 @@ module fit_tile_tb;
       end
     end
 
+    if (measure_iterations) begin
+      check_longest(case_index, job);
+    end
+
     retire_count++;
     results_checked++;
     last_progress = cycle;
+  endtask
+
+  // The iteration of a full solve lasts the reader latency from the fetch
+  // transfer to the first pixel plus 374 cycles. The longest of a fit is
+  // then known exactly, except for a last record that may end at a pivot.
+  task automatic check_longest(int case_index, int job);
+    int full;
+    int open;
+    full = (longest_full[job] > 511) ? 511 : longest_full[job];
+    open = (longest_open[job] > 511) ? 511 : longest_open[job];
+    if (full >= 0) begin
+      exact_checked++;
+      if (int'(result_longest) != full && !(open > full && int'(result_longest) == open)) begin
+        fail($sformatf("case %0d of %s.hex: result_longest %0d, expected %0d from the ports",
+                       case_index, vector_name, result_longest, (open > full) ? open : full));
+      end
+    end else if (open >= 0) begin
+      if (int'(result_longest) > open) begin
+        fail($sformatf("case %0d of %s.hex: result_longest %0d, expected at most %0d from the ports",
+                       case_index, vector_name, result_longest, open));
+      end
+    end
   endtask
 
   task automatic check_handshakes();
@@ -594,7 +700,7 @@ module fit_tile_tb;
 
       drive_jobs(job_transfer);
       drive_region(region_transfer);
-      drive_fetch_ready();
+      drive_fetch_ready(fetch_transfer);
       result_ready <= !hold_results;
     end
   end
@@ -624,6 +730,7 @@ module fit_tile_tb;
       end
       $display("longest iteration %0d cycles at the ports, %0d reported by the tile",
                longest_measured, longest_reported);
+      $display("result_longest exact on %0d fits", exact_checked);
       $display("FIGURE iteration_cycles %0d", longest_measured);
       if (longest_measured > ITERATION_LIMIT) begin
         fail($sformatf("iteration of %0d cycles, over %0d", longest_measured, ITERATION_LIMIT));

@@ -244,6 +244,7 @@ module localizer_tb;
   bit          force_ready_low = 1'b0;
   longint      trial_start = 0;
   longint      reference_cycles = 0;
+  longint      trial_valid_cycle = -1;
 
   // epoch of the scoreboard
   int epoch_first = 0;
@@ -252,6 +253,11 @@ module localizer_tb;
   int required_matched = 0;
   int records_received = 0;
   int longest_seen = 0;
+
+  // longest_iteration of each fit outcome seen, keyed by beats 1 and 2, iterations and status
+  // Only fits of two or more iterations are kept. Their longest iteration has its pass
+  // fetched during the previous update, so the reader's latency does not enter it.
+  logic [8:0] longest_of_fit [logic [137:0]];
 
   // record being received
   int          sink_beat = 0;
@@ -382,6 +388,11 @@ module localizer_tb;
       finish_run();
     end
 
+    // first result beat of the trial
+    if (res_tvalid && trial_valid_cycle < 0) begin
+      trial_valid_cycle = core_cycle;
+    end
+
     // blocking states
     case (state)
       STATE_START: begin
@@ -427,13 +438,19 @@ module localizer_tb;
       STATE_TRIAL: begin
         if (core_cycle % alignment_cycles == 0) begin
           trial_start = core_cycle;
+          trial_valid_cycle = -1;
           state = STATE_RUN;
         end
       end
       STATE_REFERENCE: begin
         if (res_tvalid) begin
-          reference_cycles = core_cycle - trial_start;
-          $display("reference: first result beat %0d core cycles after the trial start", reference_cycles);
+          $display("reference: first result beat %0d core cycles after the trial start", core_cycle - trial_start);
+          if (reference_cycles == 0) begin
+            reference_cycles = core_cycle - trial_start;
+          end else if (core_cycle - trial_start != reference_cycles) begin
+            fail($sformatf("repeated reference trial gave %0d core cycles, the first %0d",
+                           core_cycle - trial_start, reference_cycles));
+          end
           state = STATE_RUN;
         end else if (core_cycle >= wait_until) begin
           fail("reference trial gave no result");
@@ -663,6 +680,16 @@ module localizer_tb;
           while (core_cycle < limit) begin
             @(posedge core_clk);
           end
+
+          // Every trial repeats the reference from the same reset and clock phase,
+          // so its record must appear at the same core cycle.
+          if (trial_valid_cycle < 0 && $signed(word[42:32]) > 0) begin
+            fail($sformatf("no trial record by core cycle %0d of the trial, the reference at %0d",
+                           core_cycle - trial_start, reference_cycles));
+          end else if (trial_valid_cycle >= 0 && trial_valid_cycle != trial_start + reference_cycles) begin
+            fail($sformatf("trial record at core cycle %0d of the trial, the reference at %0d",
+                           trial_valid_cycle - trial_start, reference_cycles));
+          end
         end
         TRIGGER_ALIGNED: begin
           @(posedge core_clk);
@@ -783,7 +810,8 @@ module localizer_tb;
   endfunction
 
   function automatic void score(logic [191:0] record);
-    int found;
+    int           found;
+    logic [137:0] fit_key;
     found = -1;
     records_received++;
     for (int index = epoch_first; index < epoch_first + epoch_count; index++) begin
@@ -810,6 +838,15 @@ module localizer_tb;
     end
     if (record[59:51] == 9'd0) begin
       fail({"longest_iteration is zero: ", describe(record)});
+    end
+    fit_key = {record[191:64], record[45:36]};
+    if (record[41:36] >= 6'd2) begin
+      if (!longest_of_fit.exists(fit_key)) begin
+        longest_of_fit[fit_key] = record[59:51];
+      end else if (longest_of_fit[fit_key] != record[59:51]) begin
+        fail($sformatf("longest_iteration %0d, but %0d for the same fit on another occasion: %s",
+                       record[59:51], longest_of_fit[fit_key], describe(record)));
+      end
     end
     if (int'(record[59:51]) > longest_seen) begin
       longest_seen = int'(record[59:51]);

@@ -185,6 +185,23 @@ def reached_cap(case):
     return case.result.status & fit.STATUS_CAP and case.result.iterations == 3
 
 
+def failed_pivot_at_cap(case):
+    last = case.result.trace[-1]
+    return last.pivot_failed and case.result.status & fit.STATUS_CAP
+
+
+def capped_amplitude_to_zero(rng):
+    flat = region(3.0, 3.0, 1.0, 0.0, rng.uniform(200, 2000), rng)
+    return Case("", flat, amplitude=rng.randrange(20, 400), cap=rng.randrange(2, 6))
+
+
+def width_pivot_after_update(case):
+    trace = case.result.trace
+    return any(trace[index].had_pass and trace[index].pivot_failed and len(trace[index].pivots) == 4
+               and trace[index - 1].had_pass and not trace[index - 1].pivot_failed
+               for index in range(1, len(trace)))
+
+
 def review_cases(rng):
     cases = [
         first_match("dr3_overshoot", rng, poor_start, first_step_rejected),
@@ -205,11 +222,100 @@ def review_cases(rng):
     cases.append(zero_start)
 
     cases.append(first_match("cap_reached", rng, slow_spot, reached_cap))
+    cases.append(first_match("cap_at_failed_pivot", rng, capped_amplitude_to_zero, failed_pivot_at_cap))
     cases.append(Case("cap_one", random_spot(rng), cap=1))
     cases.append(Case("cap_zero", random_spot(rng), cap=0))
     cases.append(Case("width_below_range", region(3.2, 2.9, 0.9, 5000.0, 300.0, rng), width=0x0040))
     cases.append(Case("width_above_range", region(2.8, 3.1, 2.4, 5000.0, 300.0, rng), width=0x0700))
     return cases
+
+
+# --------------------------------------------------------------------------
+# Bound cases
+# --------------------------------------------------------------------------
+
+def accepted_chi2(case):
+    return [record.chi2 for record in case.result.trace if record.accepted][-1]
+
+
+# One pass from a start whose background is off by a chosen amount, so the
+# accepted chi2 of the bound takes every bit length that a valid bound allows.
+def bound_cases():
+    spot = region(3.0, 3.0, DEFAULT_WIDTH / 256, 3000.0, 400.0)
+    amplitude = 3000
+    background = 400
+    cases = {}
+    for step in range(1200):
+        offset = int(round(1.02 ** step)) - 1
+        for sign in (1, -1):
+            start = max(0, min(fit.PARAMETER_MAX, background + sign * offset))
+            case = Case("", spot, amplitude=amplitude, background=start, cap=1)
+            length = accepted_chi2(case).bit_length()
+            if length not in cases and not case.result.status & fit.STATUS_CRB_INVALID:
+                case.name = f"bound_chi2_{length}"
+                cases[length] = case
+    return [cases[length] for length in sorted(cases)]
+
+
+# The bound's first product is chi2 times the inverse element. A faint spot
+# with a small chi2 keeps that product under 22 bits while the bound stays
+# large enough to show a loss of its low bits.
+def chain_products(case):
+    lengths = []
+    original = fit.float_multiply
+
+    def recorder(mantissa, exponent, factor):
+        lengths.append((mantissa * factor).bit_length())
+        return original(mantissa, exponent, factor)
+
+    fit.float_multiply = recorder
+    try:
+        fit.fit_spot(case.pixels, case.amplitude, case.background, case.cap, case.width)
+    finally:
+        fit.float_multiply = original
+    return lengths
+
+
+# first product of each bound kept to ten bits
+def coarse_bound(case):
+    original = fit.float_multiply
+    calls = []
+
+    def coarse(mantissa, exponent, factor):
+        calls.append(factor)
+        if len(calls) in (1, 5):
+            product = mantissa * factor
+            shift = max(0, product.bit_length() - 10)
+            return product >> shift, exponent + shift
+        return original(mantissa, exponent, factor)
+
+    fit.float_multiply = coarse
+    try:
+        result = fit.fit_spot(case.pixels, case.amplitude, case.background, case.cap, case.width)
+    finally:
+        fit.float_multiply = original
+    return result.crb_x, result.crb_y
+
+
+def faint_spot(rng):
+    amplitude = rng.randrange(1, 12)
+    width = rng.choice([0x0080, 0x00A0, 0x00C0, 0x0100, 0x0140, 0x0200, 0x0300, 0x0400])
+    background = rng.randrange(0, 300)
+    spot = region(3.0 + rng.uniform(-0.5, 0.5), 3.0 + rng.uniform(-0.5, 0.5), width / 256, amplitude, background)
+    return Case("", spot, amplitude=amplitude, background=background + rng.randrange(1, 6), cap=1, width=width)
+
+
+def short_chain(length):
+    def accept(case):
+        lengths = chain_products(case)
+        return (len(lengths) == 8 and lengths[0] == length
+                and coarse_bound(case) != (case.result.crb_x, case.result.crb_y))
+    return accept
+
+
+def faint_cases(rng):
+    return [first_match(f"bound_product_{length}", rng, faint_spot, short_chain(length), tries=20000)
+            for length in (18, 19, 20, 21)]
 
 
 # --------------------------------------------------------------------------
@@ -241,6 +347,14 @@ def main():
 
     rng = random.Random(20262)
     write("review", "review cases for the fitting tile", review_cases(rng))
+
+    rng = random.Random(20264)
+    write("bound", "Cramer-Rao bound over the range of chi2", bound_cases() + faint_cases(rng))
+
+    # The same fit once for each delay of the fetch handshake.
+    rng = random.Random(20265)
+    pivot = first_match("width_pivot", rng, poor_start, width_pivot_after_update, tries=20000)
+    write("delays", "one fit under every fetch delay", [pivot] * 14)
 
     rng = random.Random(20263)
     stress = [Case(f"spot_{number}", random_spot(rng)) for number in range(14)]

@@ -490,6 +490,17 @@ def detection(name="detector", length=96, drops=False):
         program.patch(pairs, top, left, values)
     program.frame(pairs, height, length)
 
+    # falling diagonal ridge, each pixel held below only by its upper-left neighbour
+    ridge = program.image(0x4002, 200, 0)
+    values = [200] * 81
+    for step, level in enumerate((3000, 2600, 2200, 1800, 1400)):
+        values[step * 9 + step] = level
+    program.patch(ridge, 4, 5, values)
+    program.frame(ridge, height, length)
+
+    # the same ridge again, which the dispatcher gives to another tile
+    program.frame(ridge, height, length)
+
     program.checksum_check()
     program.drain(15000, drops)
     program.finish()
@@ -499,7 +510,7 @@ def detection(name="detector", length=96, drops=False):
     for beats, _ in program.expected:
         fields = localizer.unpack_record(beats)
         found[fields["frame"]] = found.get(fields["frame"], 0) + 1
-    if found != {0: 1, 1: 3}:
+    if found != {0: 1, 1: 3, 2: 1, 3: 1}:
         raise ValueError(f"detector scene gives {found} candidates per frame")
     return program
 
@@ -634,6 +645,9 @@ def minimum_resets():
 SWEEP_FIRST = -16
 SWEEP_LAST = 10
 
+# core cycles after which the phase of fabric_clk repeats
+ALIGNMENT_CYCLES = 125
+
 
 def sweep_trial(program, images, domain, offset):
     """One spot crosses the result FIFO while a reset lands at a swept cycle."""
@@ -665,6 +679,10 @@ def sweep():
     second = program.image(0x7001, 100, 5)
     program.spot(second, 4.6, 9.4, 1800, 1.3)
 
+    sweep_trial(program, (first, second), 0, 0)
+
+    # the reference again after an odd number of alignment periods
+    program.idle(ALIGNMENT_CYCLES)
     sweep_trial(program, (first, second), 0, 0)
     for domain in (DOMAIN_CORE, DOMAIN_FABRIC, DOMAIN_BOTH):
         for offset in range(SWEEP_FIRST, SWEEP_LAST + 1):
@@ -702,8 +720,35 @@ def full_lines():
     return program
 
 
+def tiles():
+    program = Program("tiles", 10)
+    start(program, 60000)
+    program.config(settings(threshold=0x30, cap=20, length=FULL_LENGTH))
+    image = program.image(0xA000, 100, 0)
+
+    # four candidates in one row fill the four tiles, the last with a slow double spot
+    for column in (100.3, 300.3, 500.3):
+        program.spot(image, 6.2, column, 3000, 1.25, noise=False)
+    program.spot(image, 6.0, 700.0, 2500, 0.92, noise=False)
+    program.spot(image, 6.0 + 2.49 * math.sin(0.51), 700.0 + 2.49 * math.cos(0.51), 1604, 1.57, noise=False)
+
+    # five more arrive after the third tile has freed its slot and while the fourth still fits
+    for column in (200.0, 400.0, 600.0, 800.0, 900.0):
+        program.spot(image, 10.3, column, 2000, 1.3)
+    program.frame(image, 16, FULL_LENGTH)
+    program.checksum_check()
+    program.drain(20000)
+    program.finish()
+
+    iterations = {fields["origin_col"] + detector.MARGIN: fields["iterations"]
+                  for fields in map(localizer.unpack_record, (beats for beats, _ in program.expected))}
+    if len(iterations) != 9 or iterations[500] > 3 or iterations[700] < 7:
+        raise ValueError(f"tile scene gives iterations {iterations}")
+    return program
+
+
 RUNS = [workload, full_lines, configuration, framing, detection, short_lines, back_pressure, resets, minimum_resets,
-        sweep]
+        sweep, tiles]
 
 
 def main():
