@@ -141,3 +141,53 @@ before the tree and the router have run, so the check that no signal wire
 lies above Metal5 passes trivially here. The timing views in
 ``build/fit_tile/views`` come from this placed database with ideal clocks
 and are estimates for the top's first floorplan.
+
+7 Run 6, registered solver selects
+==================================
+
+Run 5's worst paths started at the solver's step and column counters
+(``step_hot`` and ``column_hot``), which were decoded into the lane operand
+selects, the parameter updates and the MAC tags in the same cycle as the
+data moved, at -3.870 ns.
+
+The sequencer now computes its next state and keeps one-hot phase, step and
+column registers, and the lane operand selects are registered from that next
+state. The MAC's subtractions are carry-save with one final adder, and the
+normaliser select, reciprocal source, step shifts and chi-square comparison
+each moved one cycle earlier into slack that the schedule already had. The
+iteration length did not change. The figures before and after are given
+below, from ``build/fit_tile/reports/critical_paths.txt`` and
+``loop_slack.txt``.
+
+.. table:: Run 5 against run 6
+
+   ==================================  ==========  ==========
+   Figure                              Run 5       Run 6
+   ==================================  ==========  ==========
+   worst setup slack (ns)              -3.870      -1.142
+   total negative slack (ns)           -2610.1     -198.3
+   accumulate loop slack (ns)          +0.205      -0.046
+   worst hold slack (ns)               0.228       0.228
+   synthesized logic cells             62,518      61,438
+   utilization over the core           55.1%       52%
+   ==================================  ==========  ==========
+
+The worst groups of run 6 are listed below.
+
+.. code-block:: text
+
+    worst ns  levels  endpoints  start -> end
+      -1.142      50         70  u_solver.select_a -> u_lanes.g_multiplier.u_multiplier.partial
+      -0.986      42         27  u_solver.select_b -> u_lanes.g_multiplier.u_multiplier.partial
+      -0.940      32          6  u_solver.step_hot -> u_solver.update_floor
+
+The worst paths of run 6 run from the registered selects ``select_a`` and
+``select_b`` through the operand AND-OR into the multipliers' first partial
+product stage (-1.142 ns), from ``step_hot`` into ``update_floor``
+(-0.940 ns) and from the sums into ``gradient_length``. The remaining cost
+is mostly the 19 x 5 partial product after the operand select. In earlier
+placed reports, paths that close before placement lost 2 to 5 ns to chains
+of 20 to 40 ``buf_1`` cells inserted by the placement repair, which the next
+run must look at. The
+accumulate loop lost 0.25 ns, most likely because the load select now
+follows the adder.

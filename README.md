@@ -21,18 +21,23 @@ Each figure names the run that produced it and the commit of the sources.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 7.52 ns | placed WNS tile -3.87 ns, top -0.12 ns (no clock tree) | tile placement run 5, top placement run 7; b07e103 |
-| Accumulate loop setup slack | >= 0 ns | +0.205 ns at placement | tile placement run 5; b07e103 |
-| Input accepted at two pixels per cycle | 0 stall cycles | 0 | `localizer` bench, test=workload; f389c67 |
-| Longest iteration | <= 400 cycles | 383 at the tile's ports, 386 in the records | `fit_tile` and `localizer` benches; f389c67 |
-| Spots dropped, sustained run | stated and reported | 0 of 48 | `localizer` bench, test=workload; f389c67 |
-| Tile size (synthesized logic cells) | 36,000 x 1.5 | 62,518 | tile placement run 5; b07e103 |
-| Top size (own logic cells) | 30,000 x 1.5 | 32,836 | top placement run 7; b07e103 |
-| Tile utilization | 58% | 55.1% over a 1,320 um core | tile placement run 5; b07e103 |
-| Top utilization (plan's definition) | 52% | 36.5% | top placement run 7; b07e103 |
+| Core clock, slow corner, tile | 7.52 ns (placed WNS >= -0.38 ns) | placed WNS -1.142 ns, TNS -198 ns, no clock tree | tile run 6; 6fd8715 |
+| Core and fabric clocks, top | 7.52 ns and 10.0 ns (placed WNS >= -0.38 ns) | placed WNS +0.044 ns, TNS 0, tile by its placed views | top run 8; 6fd8715 |
+| Accumulate loop setup slack | >= 0 ns | -0.046 ns at placement | tile run 6; 6fd8715 |
+| Input accepted at two pixels per cycle | 0 stall cycles | 0 | `localizer` bench, test=workload; f11ef0d |
+| Longest iteration | <= 400 cycles | 383 at the tile's ports, 386 in the records | `fit_tile` and `localizer` benches; f11ef0d |
+| Spots dropped, sustained run | stated and reported | 0 of 48 | `localizer` bench, test=workload; f11ef0d |
+| Tile size (synthesized logic cells) | 36,000 x 1.5 | 61,438 | tile run 6; 6fd8715 |
+| Top size (own logic cells) | 30,000 x 1.5 | 32,836 | top run 7; b07e103 |
+| Tile utilization | 58% | 52% over a 1,320 um core | tile run 6; 6fd8715 |
+| Top utilization (plan's definition) | 52% | 36.5% | top run 7; b07e103 |
+| Die | L of 6.73 mm2 bounding box (estimate) | 4.567 x 3.364 mm, 15.4 mm2 | top run 8; 6fd8715 |
 | Channel between tiles | <= 30 um | 20 um by construction | top floorplan script |
 | Static IR drop | tile 1.0%, top 1.9% | not run | |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | tile 23 of 30, top 22 of 30 / control passes | `signoff --only mutants`; f389c67 |
+| Mutants caught, all modules | 26 of 30 | tile 24, top 26 | `signoff --only mutants`; f11ef0d |
+| Mutants caught, control logic | 14 of 20 | tile 19, top 16 | `signoff --only mutants`; f11ef0d |
+
+The runs are listed in `runs/runs.rst`, with their records beside it.
 
 ## Status
 
@@ -45,10 +50,13 @@ Closed:
   at both levels.
 
 Open (each is a row of `signoff/pending`):
-- The tile is three times the planned size and misses placed timing by
-  3.9 ns, so the tile and therefore the die (15.2 mm2 against 6.73 mm2
-  planned) are far larger than the plan.
-- Mutant scores below the bar at both levels.
+- The tile is over three times the planned size (61,438 logic cells against
+  18,000 planned and 54,000 allowed) and misses placed timing by 0.76 ns
+  beyond the allowance, so the tile (1,320 um square) and the die
+  (15.4 mm2 against 6.73 mm2 estimated) are far larger than the plan.
+- The accumulate loop is 46 ps short at placement.
+- The tile's mutant score is 24 of 30, below the bar of 26. The six
+  survivors are analysed in the verification document.
 - Clock trees, routing, GDS, hand-off views from a routed tile, and every
   sign-off check past placement.
 - The scan shift simulation, flat timing across the hierarchy and the clock
