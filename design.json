@@ -78,7 +78,8 @@
       "+test=resets",
       "+test=reset_min",
       "+test=reset_sweep",
-      "+test=tiles"
+      "+test=tiles",
+      "+test=full_rate_errors"
     ]
   },
   "spec": "doc/interface.rst",

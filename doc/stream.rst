@@ -318,8 +318,8 @@ and are not counted.
 =========
 
 The sustained rate and the extraction deadline depend on the line length,
-as given below. They were measured with the private smoke bench against the
-reference model, and the project testbench covers L = 1,024.
+as given below. They were measured in simulation against the reference
+model.
 
 .. table:: Limits at the full input rate
 
@@ -332,3 +332,8 @@ reference model, and the project testbench covers L = 1,024.
    lines shorter than L with no idle cycles    the detector falls behind by the missing words, and
                                                an overrun occurs at two lines behind
    ==========================================  ==================================================
+
+After an overrun the rest of that frame's candidates are suppressed and are
+not counted on ``spots_dropped``. This breaks the rule that every candidate
+which is not fitted is counted, and the testbench run ``full_rate_errors``
+fails on it (one of six candidates lost without a count).

@@ -527,43 +527,46 @@ records) and ``FIGURE spots_dropped``.
 
 .. table:: Runs of the top-level bench
 
-   =======================  =============================================================
-   Run                      Stimulus
-   =======================  =============================================================
-   ``+test=workload``       four frames back to back, two pixels every cycle, 256 pixels
-                            by 48 lines, 12 realistic spots a frame, ``res_tready`` high,
-                            drops allowed
-   ``+test=full_lines``     two frames back to back of 1,024 pixels by 16 lines, 16
-                            realistic spots a frame, drops allowed
-   ``+test=config``         every register changed at a frame boundary with spots
-                            queued and weak spots in the last candidate rows, a packet
-                            inside the last line of a frame, a packet split across a
-                            start of frame, and a ``line_length`` of 3 clamped to 8
-   ``+test=framing``        beats ahead of the first start of frame, short and long
-                            lines, a start of frame in mid-line, idle cycles inside
-                            lines and between frames
-   ``+test=detector``       a bead of 40,000 counts, three equal pairs of maxima
-                            (side by side, stacked and diagonal) and a falling
-                            diagonal ridge, one candidate each, and the ridge again in
-                            the next frame, which is fitted by another tile
-   ``+test=short_lines``    the detector scene at a ``line_length`` of 32, frames back to
-                            back, drops allowed
-   ``+test=backpressure``   ``res_tready`` random at 30%, then low for up to 3,000 fabric
-                            cycles at a time, drops allowed
-   ``+test=resets``         each reset alone and both in mid-frame, at minimum length and
-                            longer, both released in each order, and each reset alone in
-                            every beat of a record with ``res_tready`` high and low
-   ``+test=reset_min``      twelve resets at minimum length, alone and together, at a
-                            random point of random traffic, a random phase and a random
-                            release order
-   ``+test=reset_sweep``    a reference trial and its repeat, then each reset alone and
-                            both together at every core cycle of a record's crossing
-   ``+test=tiles``          one frame of 1,024 pixels on a flat background at an
-                            iteration cap of 20, four candidates in one row that take
-                            the four tiles, three equal spots and a double spot of seven
-                            iterations, then five candidates in a later row after the
-                            third tile has freed its slot
-   =======================  =============================================================
+   ============================  =============================================================
+   Run                           Stimulus
+   ============================  =============================================================
+   ``+test=workload``            four frames back to back, two pixels every cycle, 256 pixels
+                                 by 48 lines, 12 realistic spots a frame, ``res_tready`` high,
+                                 drops allowed
+   ``+test=full_lines``          two frames back to back of 1,024 pixels by 16 lines, 16
+                                 realistic spots a frame, drops allowed
+   ``+test=config``              every register changed at a frame boundary with spots
+                                 queued and weak spots in the last candidate rows, a packet
+                                 inside the last line of a frame, a packet split across a
+                                 start of frame, and a ``line_length`` of 3 clamped to 8
+   ``+test=framing``             beats ahead of the first start of frame, short and long
+                                 lines, a start of frame in mid-line, idle cycles inside
+                                 lines and between frames
+   ``+test=detector``            a bead of 40,000 counts, three equal pairs of maxima
+                                 (side by side, stacked and diagonal) and a falling
+                                 diagonal ridge, one candidate each, and the ridge again in
+                                 the next frame, which is fitted by another tile
+   ``+test=short_lines``         the detector scene at a ``line_length`` of 32, frames back to
+                                 back, drops allowed
+   ``+test=backpressure``        ``res_tready`` random at 30%, then low for up to 3,000 fabric
+                                 cycles at a time, drops allowed
+   ``+test=resets``              each reset alone and both in mid-frame, at minimum length and
+                                 longer, both released in each order, and each reset alone in
+                                 every beat of a record with ``res_tready`` high and low
+   ``+test=reset_min``           twelve resets at minimum length, alone and together, at a
+                                 random point of random traffic, a random phase and a random
+                                 release order
+   ``+test=reset_sweep``         a reference trial and its repeat, then each reset alone and
+                                 both together at every core cycle of a record's crossing
+   ``+test=tiles``               one frame of 1,024 pixels on a flat background at an
+                                 iteration cap of 20, four candidates in one row that take
+                                 the four tiles, three equal spots and a double spot of seven
+                                 iterations, then five candidates in a later row after the
+                                 third tile has freed its slot
+   ``+test=full_rate_errors``    the short lines, the line cut by a start of frame and the
+                                 8-pixel frame of the framing and configuration runs, sent at
+                                 the full rate with no idle cycle, drops allowed
+   ============================  =============================================================
 
 In the ridge of the detector run every pixel of a falling diagonal line is
 exceeded only by its upper-left neighbour, so each pixel of the line depends
@@ -594,6 +597,13 @@ the whole line. The frame of 8-pixel lines has 72 idle cycles after each
 line, which is enough for one region copy. Below 64 pixels an isolated
 candidate may miss its deadline, so the short-line run and the sweep allow
 drops or send one frame at a time.
+
+The idle cycles of the framing and configuration runs hide a fault, so the
+run ``full_rate_errors`` sends the same cases at the full rate. There every
+candidate must still be either delivered or counted on ``spots_dropped``.
+The run fails: of six candidates, two records arrive and three are counted
+as dropped, so one is lost without being counted. It stays in the bench as
+a listed miss, and while it fails the mutant check cannot judge the top.
 
 2.6 Results
 -----------

@@ -747,8 +747,45 @@ def tiles():
     return program
 
 
+def full_rate_errors():
+    # The framing and configuration runs give the detector idle cycles after
+    # a short line, a cut line and an 8-pixel line. This run sends the same
+    # cases at the full rate with no idle cycle, and every candidate must be
+    # either received or counted as dropped.
+    program = Program("full_rate_errors", 11)
+    start(program, 120000)
+    length = 96
+    height = 14
+    program.config(settings(threshold=0x30, cap=4, length=length))
+
+    short = program.image(0x3101, 100, 5)
+    scatter(program, short, height, length, 3, spacing=9)
+    for row in range(height):
+        count = length // 2 - (3 if row in (4, 9) else 0)
+        program.line(short, row, 0, count, user=row == 0)
+
+    cut = program.image(0x3103, 100, 5)
+    scatter(program, cut, height, length, 3, rows=(3.5, 7.5), spacing=9)
+    for row in range(10):
+        program.line(cut, row, 0, length // 2, user=row == 0)
+    program.line(cut, 10, 0, 5, last=False)
+    after = program.image(0x3104, 100, 5)
+    scatter(program, after, height, length, 3, spacing=9)
+    program.frame(after, height, length)
+
+    clamp = program.image(0x3105, 100, 5)
+    scatter(program, clamp, 16, 8, 1, rows=(6.0, 9.0), margin=3.4)
+    program.config({localizer.REGISTER_LINE_LENGTH: 3})
+    program.frame(clamp, 16, 8)
+    program.idle(40)
+    program.checksum_check()
+    program.drain(20000, drops=True)
+    program.finish()
+    return program
+
+
 RUNS = [workload, full_lines, configuration, framing, detection, short_lines, back_pressure, resets, minimum_resets,
-        sweep, tiles]
+        sweep, tiles, full_rate_errors]
 
 
 def main():

@@ -34,8 +34,9 @@ Each figure names the run that produced it and the commit of the sources.
 | Die | L of 6.73 mm2 bounding box (estimate) | 4.567 x 3.364 mm, 15.4 mm2 | top run 8; 6fd8715 |
 | Channel between tiles | <= 30 um | 20 um by construction | top floorplan script |
 | Static IR drop | tile 1.0%, top 1.9% | not run | |
-| Mutants caught, all modules | 26 of 30 | tile 24, top 26 | `signoff --only mutants`; f11ef0d |
-| Mutants caught, control logic | 14 of 20 | tile 19, top 16 | `signoff --only mutants`; f11ef0d |
+| Mutants caught, all modules | 26 of 30 | tile 24; top 26 before the failing run below was added | `signoff --only mutants`; f11ef0d |
+| Mutants caught, control logic | 14 of 20 | tile 19; top 16 | `signoff --only mutants`; f11ef0d |
+| Every candidate fitted or counted | no silent loss | one of six lost at full rate after short lines | `localizer` bench, test=full_rate_errors |
 
 The runs are listed in `runs/runs.rst`, with their records beside it.
 
@@ -44,7 +45,8 @@ The runs are listed in `runs/runs.rst`, with their records beside it.
 Closed:
 - Specification, interface, design review table, bit-exact reference model.
 - Full RTL of both levels at LANES = 3, bit-exact with the model in both
-  benches, which pass through `signoff run --only lock,design,bench`.
+  benches. The tile bench passes through `signoff run --only
+  lock,design,bench`, and the top bench passes every run but one.
 - Constraints by mode, the flow through placement at both levels on a
   floorplan computed from the data flow, and `signoff run --early` passing
   at both levels.
@@ -55,6 +57,10 @@ Open (each is a row of `signoff/pending`):
   beyond the allowance, so the tile (1,320 um square) and the die
   (15.4 mm2 against 6.73 mm2 estimated) are far larger than the plan.
 - The accumulate loop is 46 ps short at placement.
+- Short lines, a line cut by a start of frame or an 8-pixel frame at the
+  full rate with no idle cycle make the stream front overrun and lose a
+  candidate without counting it (top bench run `full_rate_errors`, a listed
+  miss). While that run fails, the top's mutant check cannot pass.
 - The tile's mutant score is 24 of 30, below the bar of 26. The six
   survivors are analysed in the verification document.
 - Clock trees, routing, GDS, hand-off views from a routed tile, and every
