@@ -2,9 +2,7 @@
 # Makefile : localizer build, test and hand-off targets
 # ==========================================================================
 
-LEVELS := fit_tile localizer
-
-.PHONY: ci test model-test vectors function xcheck synth place views signoff clean
+.PHONY: ci test model-test vectors function xcheck synth place views clean
 
 # continuous integration
 ci:
@@ -31,9 +29,17 @@ xcheck:
 	python3 scripts/xcheck.py
 
 # implementation, tile first
-synth place:
-	$(MAKE) -C flow/fit_tile $@
-	$(MAKE) -C flow/localizer $@
+synth:
+	$(MAKE) -C flow/fit_tile synth
+	$(MAKE) -C flow/localizer synth
+
+place:
+	$(MAKE) -C flow/fit_tile place views
+	$(MAKE) -C flow/localizer place
+
+# tile views for the top
+views:
+	$(MAKE) -C flow/fit_tile views
 
 clean:
 	rm -rf build/*

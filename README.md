@@ -51,7 +51,7 @@ Closed:
   floorplan computed from the data flow, and `signoff run --early` passing
   at both levels.
 
-Open (each is a row of `signoff/pending`):
+Open (the misses with figures are rows of `signoff/pending`):
 - The tile is over three times the planned size (61,438 logic cells against
   18,000 planned and 54,000 allowed) and misses placed timing by 0.76 ns
   beyond the allowance, so the tile (1,320 um square) and the die
