@@ -5,23 +5,55 @@
 import argparse
 import fnmatch
 import json
+import os
 import re
 import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import utilization  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-SIDES = ("north", "south", "east", "west")
+SIDES = ("north", "south", "east", "west", "notch")
 
 
 class Findings:
-    def __init__(self):
-        self.failures = 0
+    """Results by pending key. A failure whose key is listed in the pending file is open."""
 
-    def check(self, passed, message):
-        print(("PASS  " if passed else "FAIL  ") + message)
-        if not passed:
+    def __init__(self, pending, default_key):
+        self.pending = pending
+        self.default_key = default_key
+        self.failures = 0
+        self.open = 0
+        self.used = {}
+
+    def check(self, passed, message, key=None):
+        key = key or self.default_key
+        self.used[key] = self.used.get(key, True) and passed
+        if passed:
+            print("PASS  " + message)
+        elif key in self.pending:
+            print(f"OPEN  {message} (pending {key})")
+            self.open += 1
+        else:
+            print("FAIL  " + message)
             self.failures += 1
+
+    def notes(self):
+        for key, passed in sorted(self.used.items()):
+            if passed and key in self.pending:
+                print(f"NOTE  pending row {key} has no failure on this level")
+
+
+def read_pending(path):
+    keys = set()
+    for line in open(path):
+        fields = line.split()
+        if fields and not fields[0].startswith("#"):
+            keys.add(fields[0])
+    return keys
 
 
 def read_settings(path):
@@ -39,7 +71,46 @@ def layer_rank(name):
     return LAYER_ORDER.index(name)
 
 
-def pin_side(box, die):
+def rect(box):
+    return box.xMin(), box.yMin(), box.xMax(), box.yMax()
+
+
+def intersects(box, area):
+    x0, y0, x1, y1 = area
+    return box.xMax() > x0 and box.xMin() < x1 and box.yMax() > y0 and box.yMin() < y1
+
+
+def covers(box, area):
+    x0, y0, x1, y1 = area
+    return box.xMin() <= x0 and box.yMin() <= y0 and box.xMax() >= x1 and box.yMax() >= y1
+
+
+def separation(first, second):
+    # Largest axis gap between two boxes, negative where they overlap
+    return max(second.xMin() - first.xMax(), first.xMin() - second.xMax(),
+               second.yMin() - first.yMax(), first.yMin() - second.yMax())
+
+
+def site_size(block):
+    rows = block.getRows()
+    if not rows:
+        raise SystemExit("the database has no rows")
+    site = rows[0].getSite()
+    return site.getWidth(), site.getHeight()
+
+
+def notch_edge(box, notch):
+    if notch is None:
+        return None
+    x0, y0, x1, y1 = notch
+    if box.yMin() == y1 and box.xMin() >= x0 and box.xMax() <= x1:
+        return "horizontal"
+    if box.xMin() == x1 and box.yMin() >= y0 and box.yMax() <= y1:
+        return "vertical"
+    return None
+
+
+def pin_side(box, die, notch):
     distances = {
         "north": die.yMax() - box.yMax(),
         "south": box.yMin() - die.yMin(),
@@ -47,7 +118,9 @@ def pin_side(box, die):
         "west": box.xMin() - die.xMin(),
     }
     side = min(distances, key=distances.get)
-    return side if distances[side] == 0 else "inside"
+    if distances[side] == 0:
+        return side
+    return "notch" if notch_edge(box, notch) else "inside"
 
 
 def signal_pins(block):
@@ -60,44 +133,106 @@ def signal_pins(block):
     return pins
 
 
+def macros_of(block, master_name=None):
+    return [inst for inst in block.getInsts() if inst.getMaster().isBlock()
+            and (master_name is None or inst.getMaster().getName() == master_name)]
+
+
 # --------------------------------------------------------------------------
-# utilization and outline
+# outline and utilization
 # --------------------------------------------------------------------------
 
-def check_outline(block, settings, targets, findings, dbu):
+def check_outline(block, settings, targets, findings):
+    dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
-    core = block.getCoreArea()
+    found = [die.xMin(), die.yMin(), die.xMax(), die.yMax()]
     if "DIE_AREA" in settings:
         wanted = [round(float(value) * dbu) for value in settings["DIE_AREA"].split()]
-        found = [die.xMin(), die.yMin(), die.xMax(), die.yMax()]
         findings.check(wanted == found, f"die {found} against DIE_AREA {wanted} (dbu)")
+    else:
+        print(f"die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um from the database")
 
-    core_area = core.dx() * core.dy()
-    cell_area = 0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isFiller():
-            continue
-        cell_area += master.getWidth() * master.getHeight()
-    utilization = 100.0 * cell_area / core_area
-    limits = targets["utilization_pct"]
-    findings.check(limits["min"] <= utilization <= limits["max"],
-                   f"utilization {utilization:.1f}% within {limits['min']} to {limits['max']}%")
+    figures = utilization.measure(block, targets)
+    utilization.report(figures)
+    passed, message = utilization.verdict(figures, targets["utilization"])
+    findings.check(passed, message, "utilization")
+
+
+# --------------------------------------------------------------------------
+# notch
+# --------------------------------------------------------------------------
+
+def check_notch(block, targets, findings):
+    """Returns the notch as blocked in the database, or None."""
+    notch = targets.get("notch")
+    if notch is None:
+        return None
+    dbu = block.getDbUnitsPerMicron()
+    site_width, row_height = site_size(block)
+
+    # placement blockage against the stated share of the die
+    expected = utilization.expected_notch(block, notch)
+    found = utilization.find_notch(block, notch)
+    if found is None:
+        findings.check(False, "hard placement blockage at the notch corner")
+        return None
+    excess_x = found[2] - expected[2]
+    excess_y = found[3] - expected[3]
+    findings.check(-1 <= excess_x < site_width and -1 <= excess_y < row_height,
+                   f"notch {found[2] / dbu:.2f} x {found[3] / dbu:.2f} um against "
+                   f"{expected[2] / dbu:.2f} x {expected[3] / dbu:.2f} um rounded up to the rows")
+
+    # routing obstructions
+    tech = block.getTech()
+    for name in notch["blocked_layers"]:
+        if tech.findLayer(name) is None:
+            raise SystemExit(f"unknown layer {name}")
+        covered = any(covers(obstruction.getBBox(), found) for obstruction in block.getObstructions()
+                      if obstruction.getBBox().getTechLayer() is not None
+                      and obstruction.getBBox().getTechLayer().getName() == name)
+        findings.check(covered, f"obstruction on {name} covers the notch")
+    for name in notch["open_layers"]:
+        taken = [obstruction for obstruction in block.getObstructions()
+                 if obstruction.getBBox().getTechLayer() is not None
+                 and obstruction.getBBox().getTechLayer().getName() == name
+                 and intersects(obstruction.getBBox(), found)]
+        findings.check(not taken, f"no obstruction on {name} over the notch")
+
+    # nothing placed, no rows, no grid and no pin inside
+    intruders = [inst.getName() for inst in block.getInsts() if intersects(inst.getBBox(), found)]
+    findings.check(not intruders, "no cell or macro in the notch"
+                   + (f", not {' '.join(intruders[:5])}" if intruders else ""))
+    rows = [row.getName() for row in block.getRows() if intersects(row.getBBox(), found)]
+    findings.check(not rows, "no row in the notch" + (f", not {' '.join(rows[:5])}" if rows else ""))
+    wires = set()
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if intersects(box, found):
+                    wires.add(net.getName())
+    findings.check(not wires, "no supply wire in the notch"
+                   + (f", not {' '.join(sorted(wires))}" if wires else ""))
+    pins = [bterm.getName() for bterm in block.getBTerms() for bpin in bterm.getBPins()
+            for box in bpin.getBoxes() if intersects(box, found)]
+    findings.check(not pins, "no pin shape inside the notch"
+                   + (f", not {' '.join(sorted(set(pins))[:5])}" if pins else ""))
+    return found
 
 
 # --------------------------------------------------------------------------
 # pins
 # --------------------------------------------------------------------------
 
-def check_pins(block, targets, findings):
+def check_pins(block, targets, notch, findings):
     die = block.getDieArea()
+    dbu = block.getDbUnitsPerMicron()
     pins = signal_pins(block)
     for name, boxes in sorted(pins.items()):
         if not boxes:
             findings.check(False, f"pin {name} is placed")
     allowed_sides = {}
     for side, patterns in targets["pin_sides"].items():
-        if side not in SIDES:
+        if side not in SIDES or (side == "notch" and "notch" not in targets):
             raise SystemExit(f"unknown side {side}")
         for pattern in patterns:
             allowed_sides.setdefault(pattern, set()).add(side)
@@ -109,10 +244,37 @@ def check_pins(block, targets, findings):
                 sides |= allowed
         if not sides:
             raise SystemExit(f"no side is stated for pin {name}")
-        if any(pin_side(box, die) not in sides for box in boxes):
+        if any(pin_side(box, die, notch) not in sides for box in boxes):
             misplaced.append(name)
     findings.check(not misplaced, f"{len(pins)} signal pins on their stated sides"
                    + (f", not {' '.join(sorted(misplaced)[:10])}" if misplaced else ""))
+
+    # notch pins near its corner, and on the vertical edge clear of the tiles below
+    if notch is not None:
+        window = round(targets["notch"]["pin_window_um"] * dbu)
+        clearance = round(targets["notch"]["vertical_clearance_um"] * dbu)
+        tile_master = targets.get("tiles", {}).get("master")
+        tile_tops = [inst.getBBox().yMax() for inst in macros_of(block)
+                     if inst.getMaster().getName() == tile_master and inst.getBBox().yMin() < notch[3]]
+        lowest = max(tile_tops, default=notch[1]) + clearance
+        distant = []
+        low = []
+        count = 0
+        for name, boxes in pins.items():
+            for box in boxes:
+                edge = notch_edge(box, notch)
+                if edge == "horizontal" and notch[2] - box.xMin() > window:
+                    distant.append(name)
+                if edge == "vertical" and notch[3] - box.yMin() > window:
+                    distant.append(name)
+                if edge == "vertical" and box.yMin() < lowest:
+                    low.append(name)
+                count += edge is not None
+        findings.check(count > 0 and not distant,
+                       f"{count} pins on the notch edges within {window / dbu:g} um of its corner"
+                       + (f", not {' '.join(sorted(distant)[:10])}" if distant else ""))
+        findings.check(not low, f"notch pins on the vertical edge above {lowest / dbu:.2f} um"
+                       + (f", not {' '.join(sorted(low)[:10])}" if low else ""))
 
     order = targets.get("pin_order")
     if order:
@@ -132,18 +294,19 @@ def check_pins(block, targets, findings):
         if not boxes:
             raise SystemExit(f"pin {middle['pin']} not found")
         centre = (boxes[0].xMin() + boxes[0].xMax()) / 2
-        offset = abs(centre - (die.xMin() + die.xMax()) / 2) / block.getDbUnitsPerMicron()
+        offset = abs(centre - (die.xMin() + die.xMax()) / 2) / dbu
         findings.check(offset <= middle["tolerance_um"],
                        f"{middle['pin']} {offset:.2f} um from the middle of the edge")
 
 
 # --------------------------------------------------------------------------
-# macros and keep-outs
+# macros, halos and keep-outs
 # --------------------------------------------------------------------------
 
-def check_macros(block, targets, findings):
+def check_macros(block, targets, notch, findings):
     core = block.getCoreArea()
-    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    dbu = block.getDbUnitsPerMicron()
+    macros = macros_of(block)
     findings.check(len(macros) == targets["macros"]["count"],
                    f"{len(macros)} macros against {targets['macros']['count']}")
     for inst in macros:
@@ -160,14 +323,85 @@ def check_macros(block, targets, findings):
         findings.check(inst.isFixed() and inside and inst.getOrient() in orientations,
                        f"macro {name} fixed, inside the core, {inst.getOrient()} in {orientations}")
 
-    dbu = block.getDbUnitsPerMicron()
+    # halos between macros and to the notch; tile pairs are held to the channel instead
+    tile_master = targets.get("tiles", {}).get("master")
+    halo = round(targets["macros"].get("halo_um", 0.0) * dbu)
+    if halo:
+        close = []
+        for index, first in enumerate(macros):
+            for second in macros[index + 1:]:
+                both_tiles = first.getMaster().getName() == second.getMaster().getName() == tile_master
+                if not both_tiles and separation(first.getBBox(), second.getBBox()) < halo:
+                    close.append(f"{first.getName()}/{second.getName()}")
+            if notch is not None:
+                gap = max(notch[0] - first.getBBox().xMax(), first.getBBox().xMin() - notch[2],
+                          notch[1] - first.getBBox().yMax(), first.getBBox().yMin() - notch[3])
+                if gap < halo:
+                    close.append(f"{first.getName()}/notch")
+        findings.check(not close, f"macros at least {halo / dbu:g} um from other macros and the notch"
+                       + (f", not {' '.join(close[:6])}" if close else ""))
+
     for keepout in targets.get("keepouts", []):
-        x0, y0, x1, y1 = (round(value * dbu) for value in keepout["box"])
+        area = tuple(round(value * dbu) for value in keepout["box"])
         intruders = [inst.getName() for inst in block.getInsts()
-                     if not inst.getMaster().isBlock()
-                     and inst.getBBox().xMax() > x0 and inst.getBBox().xMin() < x1
-                     and inst.getBBox().yMax() > y0 and inst.getBBox().yMin() < y1]
+                     if not inst.getMaster().isBlock() and intersects(inst.getBBox(), area)]
         findings.check(not intruders, f"keep-out {keepout['box']} holds no cell")
+
+    if "tiles" in targets:
+        check_tiles(block, targets["tiles"], notch, findings)
+
+
+def check_tiles(block, tiles, notch, findings):
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    site_width, _ = site_size(block)
+    placed = macros_of(block, tiles["master"])
+    if len(placed) < 2:
+        findings.check(False, f"{len(placed)} {tiles['master']} macros, no channel to measure",
+                       "tile_channel")
+        return
+
+    # Channel from each tile to its nearest facing neighbour
+    channels = {}
+    for tile in placed:
+        box = tile.getBBox()
+        gaps = []
+        for other in placed:
+            if other is tile:
+                continue
+            neighbour = other.getBBox()
+            if min(box.yMax(), neighbour.yMax()) > max(box.yMin(), neighbour.yMin()):
+                gaps.append(max(neighbour.xMin() - box.xMax(), box.xMin() - neighbour.xMax()))
+            elif min(box.xMax(), neighbour.xMax()) > max(box.xMin(), neighbour.xMin()):
+                gaps.append(max(neighbour.yMin() - box.yMax(), box.yMin() - neighbour.yMax()))
+        if gaps:
+            channels[tile.getName()] = min(gaps)
+    if not channels:
+        findings.check(False, "no two tiles face each other", "tile_channel")
+        return
+    widest = max(channels.values())
+    limit = round(tiles["max_channel_um"] * dbu)
+    print(f"FIGURE tile_channel_um {widest / dbu:.2f}")
+    listing = " ".join(f"{name} {gap / dbu:.2f}" for name, gap in sorted(channels.items()))
+    findings.check(min(channels.values()) > 0 and widest <= limit,
+                   f"tile channels ({listing} um) within 0 to {limit / dbu:g} um", "tile_channel")
+
+    # The die and the notch corner are rounded up to the site grid, so the gap
+    # to the east edge may come out short of the stated one by less than a site.
+    gap = round(tiles["edge_gap_um"] * dbu)
+    short = []
+    least = None
+    for tile in placed:
+        box = tile.getBBox()
+        edges = {"west": box.xMin() - die.xMin(), "east": die.xMax() - box.xMax()}
+        if notch is not None and box.yMin() < notch[3]:
+            edges["notch"] = box.xMin() - notch[2]
+        for edge, distance in edges.items():
+            least = distance if least is None else min(least, distance)
+            if distance <= gap - site_width:
+                short.append(f"{tile.getName()} {edge} {distance / dbu:.2f}")
+    findings.check(not short, f"tiles at least {gap / dbu:g} um from the notch and the east and west edges"
+                   f" (least {least / dbu:.2f} um)" + (f", not {', '.join(short)}" if short else ""))
 
 
 # --------------------------------------------------------------------------
@@ -231,61 +465,94 @@ def driver_of(net):
     return None
 
 
-def trace_chain(block, scan_in, scan_out, scan_data_pin, through_cells):
-    # Walk back from scan_out through buffers and scan flops until scan_in is reached.
+def pin_index(template, name):
+    prefix, suffix = template.split("{}")
+    match = re.fullmatch(re.escape(prefix) + r"(\d+)" + re.escape(suffix), name)
+    return int(match.group(1)) if match else None
+
+
+def trace_chain(block, scan_in, scan_out, scan):
+    """Walks back from scan_out through buffers, scan flops and hardened blocks to scan_in."""
+    blocks = scan.get("through_blocks")
     bterm = block.findBTerm(scan_out)
     if bterm is None:
-        return None, f"port {scan_out} not found"
+        return [], [], f"port {scan_out} not found"
     net = bterm.getNet()
     flops = []
+    passed = []
     seen = set()
     while net is not None:
         if any(bterm.getName() == scan_in for bterm in net.getBTerms()):
-            return flops, None
+            return flops, passed, None
         driver = driver_of(net)
         if driver is None:
-            return flops, f"net {net.getName()} has no driver and reaches no scan input"
+            return flops, passed, f"net {net.getName()} has no driver and reaches no scan input"
         inst = driver.getInst()
-        if inst.getName() in seen:
-            return flops, f"loop at {inst.getName()}"
-        seen.add(inst.getName())
+        key = (inst.getName(), driver.getMTerm().getName())
+        if key in seen:
+            return flops, passed, f"loop at {inst.getName()}"
+        seen.add(key)
         master = inst.getMaster()
-        data = inst.findITerm(scan_data_pin)
-        if data is not None:
+        data = inst.findITerm(scan["data_pin"])
+        if blocks and master.getName() == blocks["master"]:
+            index = pin_index(blocks["scan_out"], driver.getMTerm().getName())
+            source = inst.findITerm(blocks["scan_in"].format(index)) if index is not None else None
+            if source is None:
+                return flops, passed, f"{inst.getName()} pin {driver.getMTerm().getName()} breaks the chain"
+            passed.append((inst.getName(), index))
+            net = source.getNet()
+        elif data is not None:
             flops.append(inst.getName())
             net = data.getNet()
-        elif any(fnmatch.fnmatchcase(master.getName(), pattern) for pattern in through_cells):
+        elif any(fnmatch.fnmatchcase(master.getName(), pattern) for pattern in scan["through_cells"]):
             inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
             net = inputs[0].getNet()
         else:
-            return flops, f"{inst.getName()} ({master.getName()}) breaks the chain"
-    return flops, "chain ends on an unconnected pin"
+            return flops, passed, f"{inst.getName()} ({master.getName()}) breaks the chain"
+    return flops, passed, "chain ends on an unconnected pin"
 
 
 def check_scan(block, targets, findings):
     scan = targets["scan"]
-    lengths = []
+    blocks = scan.get("through_blocks")
+    through = set(scan.get("chains_through_blocks", []))
+    lengths = {}
+    used = []
     for index in range(scan["chains"]):
         scan_in = scan["scan_in"].format(index)
         scan_out = scan["scan_out"].format(index)
-        flops, problem = trace_chain(block, scan_in, scan_out, scan["data_pin"], scan["through_cells"])
+        flops, passed, problem = trace_chain(block, scan_in, scan_out, scan)
         if problem:
             findings.check(False, f"chain {scan_in} to {scan_out}: {problem}")
             continue
-        lengths.append(len(flops))
+        lengths[index] = len(flops)
+        used += passed
         last = flops[0] if flops else ""
         forbidden = [pattern for pattern in scan.get("forbidden_ends", [])
                      if fnmatch.fnmatchcase(last, pattern)]
-        findings.check(len(flops) > 0 and not forbidden,
-                       f"chain {scan_in} to {scan_out}: {len(flops)} flops, last {last}")
+        wanted = 1 if index in through else 0
+        route = "".join(f", through {name} chain {chain}" for name, chain in reversed(passed))
+        findings.check(len(flops) > 0 and not forbidden and len(passed) == wanted,
+                       f"chain {scan_in} to {scan_out}: {len(flops)} flops{route}, last flop {last}")
     extra = block.findBTerm(scan["scan_in"].format(scan["chains"]))
     findings.check(extra is None and len(lengths) == scan["chains"],
                    f"{len(lengths)} chains against {scan['chains']}")
-    if lengths:
-        findings.check(max(lengths) - min(lengths) <= scan["max_length_difference"],
-                       f"chain lengths {lengths} within {scan['max_length_difference']} of each other")
+
+    # every chain of every hardened block joined exactly once
+    if blocks:
+        expected = sorted((inst.getName(), chain) for inst in macros_of(block, blocks["master"])
+                          for chain in range(blocks["chains"]))
+        findings.check(sorted(used) == expected,
+                       f"{len(used)} of {len(expected)} {blocks['master']} chains joined into the top's chains")
+
+    for group in scan.get("balanced_groups", [list(range(scan["chains"]))]):
+        found = [lengths[index] for index in group if index in lengths]
+        if found:
+            findings.check(max(found) - min(found) <= scan["max_length_difference"],
+                           f"chain lengths {found} within {scan['max_length_difference']} of each other")
     scan_flops = sum(1 for inst in block.getInsts() if inst.findITerm(scan["data_pin"]) is not None)
-    findings.check(scan_flops == sum(lengths), f"{scan_flops} scan flops, {sum(lengths)} on chains")
+    findings.check(scan_flops == sum(lengths.values()),
+                   f"{scan_flops} scan flops, {sum(lengths.values())} on chains")
 
 
 def main():
@@ -293,10 +560,12 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--targets", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"))
     args = parser.parse_args()
 
     targets = json.load(open(args.targets))
     settings = read_settings(args.config)
+    pending = read_pending(args.pending)
     database = odb.read_db(odb.dbDatabase.create(), args.odb)
     if database is None or database.getChip() is None:
         raise SystemExit(f"cannot read {args.odb}")
@@ -304,14 +573,16 @@ def main():
     if block.getName() != targets["design"]:
         raise SystemExit(f"{args.odb} holds {block.getName()}, not {targets['design']}")
 
-    findings = Findings()
-    check_outline(block, settings, targets, findings, block.getDbUnitsPerMicron())
-    check_pins(block, targets, findings)
-    check_macros(block, targets, findings)
+    findings = Findings(pending, targets["pending_key"])
+    check_outline(block, settings, targets, findings)
+    notch = check_notch(block, targets, findings)
+    check_pins(block, targets, notch, findings)
+    check_macros(block, targets, notch, findings)
     check_layers(block, settings, targets, findings)
     check_scan(block, targets, findings)
+    findings.notes()
 
-    print(f"check_floorplan: {findings.failures} failed")
+    print(f"check_floorplan: {findings.failures} failed, {findings.open} open")
     sys.exit(1 if findings.failures else 0)
 
 
