@@ -126,7 +126,8 @@ length field is the low 11 bits of the value, clamped to 8 to 1,024 and
 rounded down to a multiple of 4. An iteration cap of 0 is passed on unchanged, and the
 tile takes it as 1.
 
-The start of frame travels with the first line of the frame. The pass stage
+The start of frame travels with the first line of the frame, or with the
+line kept after an overflow that discards it (section 9.1). The pass stage
 takes the line length from the active set when it starts that line. The
 confirmation stage takes the threshold and line length, and opens a new
 entry of a four-entry table holding the frame number, cap and starting
@@ -257,8 +258,8 @@ order 25, 26, 29, 28, 27, and ``job_post`` is asserted in the cycle after
 the last of them is written.
 
 The slot is written before it is taken. ``alloc_take`` is asserted once every
-read of the region has passed its check, in the cycle of the write of word
-25. A region that fails a check is dropped, and the words already written
+read of the region has passed its check, in the cycle in which word 25 is
+written. A region that fails a check is dropped, and the words already written
 stay in a slot that is still free and is overwritten before it is next
 posted. The dispatcher must therefore hold its offer stable while
 ``alloc_valid`` is high and ``alloc_take`` is low.
@@ -305,14 +306,45 @@ for the reasons below. Up to two can be counted in one cycle.
    overrun                             queued and in-progress regions when an overrun occurs
    ==================================  ==========================================================
 
-An overrun occurs when the write queue overflows, when a third line
-waits for its pass, or when a stream write meets a pass read. Each means the
+9.1 Overruns
+------------
+
+An overrun occurs when a third line waits for its pass, when a stream write
+meets a pass read, or when the write queue overflows. Each means that the
 input has closed lines faster than the line store can take them, which only
-short lines at the full rate can do. On an overrun the waiting lines and the
-running pass are discarded, every queued candidate expires, and no candidate
-is confirmed until the settings of a newer frame than the one being input
-reach the confirmation stage. Candidates lost this way are never confirmed
-and are not counted.
+lines shorter than L at the full rate can do, because every pass covers L
+pixels at the input rate.
+
+When a third line waits, the running pass and the two waiting lines are
+discarded, and the newest line is passed next, because its five rows are
+still intact. A start of frame carried by a discarded line moves to the kept
+line, so the pass length and the confirmation settings switch to the new
+frame as they would without the overrun. A discarded pass, or one that met a
+stream write, leaves an incomplete filtered row. Its own candidates and
+those of the next two passes, which judge their rows against that filtered
+row, are not confirmed. Every other row of the frame is judged as usual.
+
+A write queue overflow loses a word or the end of a line, so the raw line is
+wrong for every pass that reads it. No further candidate is then confirmed
+until the settings of a newer frame than the one being input reach the
+confirmation stage.
+
+On every overrun the queued candidates expire and a region copy in progress
+is abandoned, and each of them is counted as dropped. Candidates in rows
+that an overrun leaves unjudged are never confirmed, so they are not
+counted. These rows are given below for an overrun in the pass of line m,
+which judges row m-3.
+
+.. table:: Rows not judged after an overrun
+
+   ==========================================  ==================================================
+   Overrun                                     Rows not judged
+   ==========================================  ==================================================
+   third waiting line                          m-3 from the pair reached, to m+1
+   stream write meeting the pass read          m-3 from the pair reached, to m-1, or to m when
+                                               the next pass has already started
+   write queue overflow                        every row of the frame that follows
+   ==========================================  ==================================================
 
 10 Limits
 =========
@@ -329,11 +361,18 @@ model.
    L, always a multiple of 4                   every line is examined with no idle cycle
    L below 64                                  an isolated candidate can miss its deadline and be
                                                dropped, unless idle cycles lengthen the deadline
-   lines shorter than L with no idle cycles    the detector falls behind by the missing words, and
-                                               an overrun occurs at two lines behind
+   lines shorter than L with no idle cycles    the detector falls behind by the missing words,
+                                               and an overrun occurs when a third line waits
+   frame with lines less than a third as long  the last pass of the earlier frame overruns
+   as the frame before, with no idle cycles    within the first three lines
    ==========================================  ==================================================
 
-After an overrun the rest of that frame's candidates are suppressed and are
-not counted on ``spots_dropped``. This breaks the rule that every candidate
-which is not fitted is counted, and the testbench run ``full_rate_errors``
-fails on it (one of six candidates lost without a count).
+A detector that has fallen one line behind stays behind until idle cycles
+arrive. The regions of its candidates are then overwritten by the time they
+are confirmed, so every candidate of that stretch expires and is counted.
+The testbench run ``full_rate_errors`` shows both cases. After a line cut to
+10 pixels, the last candidate of the cut frame and every candidate of the
+following frame expire this way. The frame of 8-pixel lines that follows a
+frame of 96-pixel lines overruns at its second line. Its candidate is still
+confirmed and is then dropped, because regions of 8-pixel lines cannot be
+copied in time.
