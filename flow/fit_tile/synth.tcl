@@ -41,7 +41,35 @@ opt
 setundef -zero
 
 # logic
-log_cmd abc {*}$abc_args
+# The sums, the solver with its step rounding unit and the lane multipliers hold the long
+# paths, and are mapped by the flow's delay-first script. The front end, the table, the
+# control, the lane selects and the normaliser's rounding unit are mapped by ABC's
+# area-first mapper and then buffered and sized, which takes about a fifth fewer cells.
+set sized_script $::env(OBJECTS_DIR)/abc_sized.script
+set script_file [open $sized_script w]
+puts $script_file "strash
+&get -n
+&fraig -x
+&put
+scorr
+dc2
+dretime
+strash
+&get -n
+&dch -f
+&nf
+&put
+buffer -c
+topo
+stime -c
+upsize -c
+dnsize -c"
+close $script_file
+
+set delay_modules {accumulator* fit_solver* fit_round*u_round fit_multiplier*u_lanes*}
+log_cmd abc {*}$abc_args {*}$delay_modules
+log_cmd abc {*}[lreplace $abc_args 1 1 $sized_script] * {*}$delay_modules %u %u %u %d
+tee -q -o $::env(REPORTS_DIR)/synth_stat_modules.txt stat {*}$lib_args
 setattr -mod -unset keep_hierarchy *
 flatten
 splitnets

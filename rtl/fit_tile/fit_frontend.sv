@@ -275,6 +275,7 @@ module fit_frontend #(
 
   // Gaussian part and residual
   logic signed [22:0] gaussian;
+  logic signed [22:0] pixel_level;
   logic signed [22:0] residual_full;
   logic signed [17:0] residual;
 
@@ -289,7 +290,13 @@ module fit_frontend #(
     .product (gaussian)
   );
 
-  assign residual_full = 23'(pixel_store[pixel_read]) - 23'(background) - gaussian;
+  // The pixel less the background is registered every cycle. Its store
+  // entry and read pointer are settled a cycle before the residual stage.
+  always_ff @(posedge clk) begin
+    pixel_level <= 23'(pixel_store[pixel_read]) - 23'(background);
+  end
+
+  assign residual_full = pixel_level - gaussian;
 
   always_ff @(posedge clk) begin
     if (stage[11]) begin

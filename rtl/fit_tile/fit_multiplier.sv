@@ -13,40 +13,131 @@ module fit_multiplier #(
   output logic signed [A_WIDTH+B_WIDTH-ROUND-1:0] product
 );
 
-  localparam int WIDTH       = A_WIDTH + B_WIDTH;
-  localparam int PIECE       = (B_WIDTH + 3) / 4;
-  localparam int LAST_OFFSET = 3 * PIECE;
+  localparam int WIDTH  = A_WIDTH + B_WIDTH;
+  localparam int DIGITS = (B_WIDTH + 1) / 2;
+  localparam int ROWS   = DIGITS + 2;
+  localparam int KEPT   = 4;
 
-  // Operands arrive straight from registers and usually through a select,
-  // so the first stage forms only four narrow partial products.
-  logic signed [WIDTH-1:0] partial [4];
+  // rows left after a number of carry-save levels
+  function automatic int rows_after(int levels);
+    int count;
+    count = ROWS;
+    for (int l = 0; l < levels; l++) begin
+      count = (count / 3) * 2 + count % 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int levels_to_kept();
+    int levels;
+    levels = 0;
+    while (rows_after(levels) > KEPT) begin
+      levels = levels + 1;
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = levels_to_kept();
+
+  // Each Booth row is a signed (A_WIDTH + 1)-bit value whose sign bit enters
+  // inverted. The correction of all sign bits is one constant row, which
+  // also holds the rounding half of 2^ROUND.
+  function automatic logic [WIDTH-1:0] constant_row();
+    logic [WIDTH-1:0] value;
+    value = '0;
+    for (int k = 0; k < DIGITS; k++) begin
+      value = value - (WIDTH'(1) << (A_WIDTH + 2 * k));
+    end
+    if (ROUND > 0) begin
+      value = value + (WIDTH'(1) << ((ROUND > 0) ? ROUND - 1 : 0));
+    end
+    return value;
+  endfunction
+
+  localparam logic [WIDTH-1:0] CONSTANT_ROW = constant_row();
+
+  // stage 1, radix-4 Booth rows reduced to four rows
+  // The operands usually arrive through a select, so this stage holds only
+  // the recoding, the row selects and carry-save levels, never a carry chain.
+  function automatic logic [KEPT-1:0][WIDTH-1:0] reduce(logic [A_WIDTH-1:0] a_value, logic [B_WIDTH-1:0] b_value);
+    logic [ROWS-1:0][WIDTH-1:0] row;
+    logic [ROWS-1:0][WIDTH-1:0] next_row;
+    logic [KEPT-1:0][WIDTH-1:0] kept;
+    logic [B_WIDTH+1:0]         recoded;
+    logic [A_WIDTH:0]           multiplicand;
+    logic [A_WIDTH+1:0]         shifted;
+    logic                       one;
+    logic                       two;
+    logic                       negative;
+    logic [A_WIDTH:0]           digit;
+    int                         count;
+    int                         groups;
+
+    recoded      = {b_value[B_WIDTH-1], b_value, 1'b0};
+    multiplicand = {a_value[A_WIDTH-1], a_value};
+    shifted      = {multiplicand, 1'b0};
+
+    row = '0;
+    for (int k = 0; k < DIGITS; k++) begin
+      one      = recoded[2 * k + 1] ^ recoded[2 * k];
+      two      = (recoded[2 * k + 2] & !recoded[2 * k + 1] & !recoded[2 * k])
+                 | (!recoded[2 * k + 2] & recoded[2 * k + 1] & recoded[2 * k]);
+      negative = recoded[2 * k + 2];
+      digit    = ({(A_WIDTH + 1){one}} & multiplicand) | ({(A_WIDTH + 1){two}} & shifted[A_WIDTH:0]);
+      digit    = digit ^ {!negative, {A_WIDTH{negative}}};
+      row[k]   = WIDTH'(digit) << (2 * k);
+    end
+    for (int k = 0; k < DIGITS; k++) begin
+      row[DIGITS] = row[DIGITS] | (WIDTH'(recoded[2 * k + 2]) << (2 * k));
+    end
+    row[DIGITS + 1] = CONSTANT_ROW;
+
+    for (int l = 0; l < LEVELS; l++) begin
+      count    = rows_after(l);
+      groups   = count / 3;
+      next_row = '0;
+      for (int g = 0; g < ROWS / 3; g++) begin
+        if (g < groups) begin
+          next_row[2 * g]     = row[3 * g] ^ row[3 * g + 1] ^ row[3 * g + 2];
+          next_row[2 * g + 1] = ((row[3 * g] & row[3 * g + 1]) | (row[3 * g] & row[3 * g + 2])
+                                | (row[3 * g + 1] & row[3 * g + 2])) << 1;
+        end
+      end
+      for (int r = 0; r < ROWS; r++) begin
+        if (r >= 3 * groups && r < count) begin
+          next_row[2 * groups + r - 3 * groups] = row[r];
+        end
+      end
+      row = next_row;
+    end
+
+    kept = '0;
+    for (int k = 0; k < KEPT; k++) begin
+      if (k < rows_after(LEVELS)) begin
+        kept[k] = row[k];
+      end
+    end
+    return kept;
+  endfunction
+
+  logic [KEPT-1:0][WIDTH-1:0] partial;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      partial[k] <= WIDTH'(a * signed'({1'b0, b[k * PIECE +: PIECE]})) <<< (k * PIECE);
-    end
-    partial[3] <= WIDTH'(a * signed'(b[B_WIDTH-1:LAST_OFFSET])) <<< LAST_OFFSET;
+    partial <= reduce(a, b);
   end
 
-  // carry-save reduction
+  // stage 2, two carry-save levels and the carry-propagate add
   logic [WIDTH-1:0] first_sum;
   logic [WIDTH-1:0] first_carry;
   logic [WIDTH-1:0] second_sum;
   logic [WIDTH-1:0] second_carry;
-  logic [WIDTH-1:0] third_operand;
-  logic [WIDTH-1:0] final_sum;
-  logic [WIDTH-1:0] final_carry;
   logic [WIDTH-1:0] total;
 
-  assign first_sum     = partial[0] ^ partial[1] ^ partial[2];
-  assign first_carry   = ((partial[0] & partial[1]) | (partial[0] & partial[2]) | (partial[1] & partial[2])) << 1;
-  assign second_sum    = first_sum ^ first_carry ^ partial[3];
-  assign second_carry  = ((first_sum & first_carry) | (first_sum & partial[3]) | (first_carry & partial[3])) << 1;
-  assign third_operand = (ROUND > 0) ? WIDTH'(1) << ((ROUND > 0) ? ROUND - 1 : 0) : '0;
-  assign final_sum     = second_sum ^ second_carry ^ third_operand;
-  assign final_carry   = ((second_sum & second_carry) | (second_sum & third_operand)
-                         | (second_carry & third_operand)) << 1;
-  assign total         = final_sum + final_carry;
+  assign first_sum    = partial[0] ^ partial[1] ^ partial[2];
+  assign first_carry  = ((partial[0] & partial[1]) | (partial[0] & partial[2]) | (partial[1] & partial[2])) << 1;
+  assign second_sum   = first_sum ^ first_carry ^ partial[3];
+  assign second_carry = ((first_sum & first_carry) | (first_sum & partial[3]) | (first_carry & partial[3])) << 1;
+  assign total        = second_sum + second_carry;
 
   if (ROUND == 0) begin : g_exact
     always_ff @(posedge clk) begin
@@ -55,8 +146,8 @@ module fit_multiplier #(
   end else begin : g_rounded
     logic [WIDTH-ROUND-1:0] quotient;
 
-    // Half an LSB goes into the carry-save sum. A tie leaves the low bits at
-    // zero, and its result is then forced to even.
+    // A tie leaves the low bits at zero, and its result is then forced to
+    // even.
     assign quotient = total[WIDTH-1:ROUND];
 
     always_ff @(posedge clk) begin

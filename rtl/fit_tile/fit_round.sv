@@ -3,7 +3,8 @@
 // ==========================================================================
 
 module fit_round #(
-  parameter int IN_WIDTH = 41
+  parameter int IN_WIDTH = 41,
+  parameter int WIDE     = 1
 ) (
   input  logic                       clk,
   input  logic signed [IN_WIDTH-1:0] value,
@@ -70,7 +71,7 @@ module fit_round #(
   always_ff @(posedge clk) begin
     quotient_reg  <= shifted;
     increment_reg <= guard && (sticky || shifted[0]);
-    wide_reg      <= wide;
+    wide_reg      <= (WIDE != 0) && wide;
   end
 
   // stage 2, increment and saturate, registered by the caller

@@ -75,19 +75,37 @@ module fit_solver (
     return (i * (i - 1)) / 2 + j;
   endfunction
 
+  // The leading one is found by a tree of pairs, so the encoder is six
+  // selects deep rather than a chain of forty.
   function automatic logic [5:0] bit_length(logic [39:0] value);
-    logic [5:0] length;
-    length = 6'd0;
-    for (int b = 0; b < 40; b++) begin
-      if (value[b]) begin
-        length = 6'(b + 1);
+    logic [63:0] found;
+    logic [5:0]  position [64];
+    for (int n = 0; n < 64; n++) begin
+      found[n]    = (n < 40) ? value[n] : 1'b0;
+      position[n] = 6'd0;
+    end
+    for (int level = 1; level <= 6; level++) begin
+      for (int n = 0; n < (64 >> level); n++) begin
+        if (found[2 * n + 1]) begin
+          position[n] = position[2 * n + 1] | 6'(1 << (level - 1));
+        end else begin
+          position[n] = position[2 * n];
+        end
+        found[n] = found[2 * n + 1] | found[2 * n];
       end
     end
-    return length;
+    return found[0] ? position[0] + 6'd1 : 6'd0;
   endfunction
 
-  function automatic logic [39:0] magnitude(logic signed [39:0] value);
-    return value[39] ? 40'(-value) : 40'(value);
+  // The ones' complement of a negative value is measured instead of its
+  // negation, to keep a carry chain out of the length. A complement of the
+  // form 2^k - 1 stands for a power of two, which takes one more bit.
+  function automatic logic [5:0] magnitude_length(logic signed [39:0] value);
+    logic [39:0] complement;
+    logic        contiguous;
+    complement = value ^ {40{value[39]}};
+    contiguous = ((complement >> 1) & ~complement) == 40'd0;
+    return bit_length(complement) + 6'(value[39] && contiguous);
   endfunction
 
   // Seeds are 2^25 / (257 + 2 i) rounded, entry 0 in the low bits.
@@ -289,6 +307,18 @@ module fit_solver (
     end
   end
 
+  // The product enables and the start select are decoded into flops of
+  // their own, so that each drives the 40 bits of one operand only.
+  logic [2:0] mac_use;
+  logic       mac_first;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      mac_use[k] <= 2'(k) < mac_tag_1.count;
+    end
+    mac_first <= mac_tag_1.first;
+  end
+
   always_ff @(posedge clk) begin
     mac_upper_slot_1 <= mac_upper_slot;
     mac_upper_slot_2 <= mac_upper_slot_1;
@@ -312,9 +342,9 @@ module fit_solver (
   logic [39:0]        mac_half_carry;
 
   always_comb begin
-    mac_start = mac_tag_2.first ? (40'(mac_tag_2.base) <<< 11) : mac_sum;
+    mac_start = mac_first ? (40'(mac_tag_2.base) <<< 11) : mac_sum;
     for (int k = 0; k < 3; k++) begin
-      mac_inverted[k] = (2'(k) < mac_tag_2.count) ? ~40'(product_value[k]) : '1;
+      mac_inverted[k] = mac_use[k] ? ~40'(product_value[k]) : '1;
     end
   end
 
@@ -495,7 +525,9 @@ module fit_solver (
     normalise_shift_reg <= normalise_shift;
   end
 
-  fit_round u_normalise_round (
+  fit_round #(
+    .WIDE (0)
+  ) u_normalise_round (
     .clk    (clk),
     .value  (normalise_value_reg),
     .shift  (normalise_shift_reg),
@@ -518,12 +550,34 @@ module fit_solver (
     normalise_target      <= normalise_issued_word;
   end
 
+  // shared length encoders
+  // Four encoders take the diagonal lengths of A, x, y and s in the first
+  // decision cycle and their gradient lengths in the second. The sums hold
+  // still until the next pass.
+  localparam logic [11:0] SHARED_INDEX    = {3'd4, 3'd3, 3'd2, 3'd0};
+  localparam logic [19:0] SHARED_DIAGONAL = {5'd9, 5'd7, 5'd4, 5'd0};
+  localparam logic [19:0] SHARED_GRADIENT = {5'd13, 5'd12, 5'd11, 5'd10};
+
+  logic [5:0] shared_length [4];
+  logic [3:0] shared_power;
+
+  always_comb begin
+    logic [39:0] complement;
+    for (int q = 0; q < 4; q++) begin
+      complement       = sum_value[SHARED_GRADIENT[q * 5 +: 5]] ^ {40{sum_value[SHARED_GRADIENT[q * 5 +: 5]][39]}};
+      shared_power[q]  = sum_value[SHARED_GRADIENT[q * 5 +: 5]][39] && (((complement >> 1) & ~complement) == 40'd0);
+      shared_length[q] = bit_length(step_hot[0] ? sum_value[SHARED_DIAGONAL[q * 5 +: 5]] : complement);
+    end
+  end
+
   // ------------------------------------------------------------------------
   // Reciprocal unit
   // ------------------------------------------------------------------------
 
   // Stage 0 normalises the input and looks up the seed. Lane 2 forms
-  // M * y0 one cycle later and y0 * c four cycles later.
+  // M * y0 one cycle later and y0 * c four cycles later. The correction
+  // c = (2^35 - M y0) / 2^17 is formed from the upper product bits and a
+  // borrow from the lower ones.
   logic        reciprocal_start;
   logic [16:0] reciprocal_input;
   logic        reciprocal_to_inverse;
@@ -583,7 +637,7 @@ module fit_solver (
       reciprocal_slot_tag    <= reciprocal_slot;
     end
     if (reciprocal_stage[2]) begin
-      reciprocal_correction <= 19'(((38'd1 << 35) - 38'(product_value[2])) >> 17);
+      reciprocal_correction <= 19'h40000 - 19'(product_value[2][35:17]) - 19'(product_value[2][16:0] != 17'd0);
     end
   end
 
@@ -622,6 +676,7 @@ module fit_solver (
   logic [5:0]         chi2_shift;
   logic [5:0]         chain_length;
   logic [5:0]         chain_shift;
+  logic [5:0]         chain_step;
   logic signed [17:0] bound_solution;
   logic signed [7:0]  square_exponent;
   logic [50:0]        square_shifted;
@@ -658,57 +713,72 @@ module fit_solver (
     end
   end
 
-  // one parameter a cycle, selected one cycle ahead
+  // one parameter a cycle, selected two cycles ahead
   // The margins to the limits are registered with the accepted value, so
-  // the limit tests run beside the add.
-  logic [19:0]        update_low;
-  logic [19:0]        update_high;
+  // the limit tests run beside the add. The limits follow from the index.
   logic signed [23:0] update_floor;
   logic signed [23:0] update_ceiling;
+  logic [19:0]        update_low;
+  logic [19:0]        update_high;
   logic [19:0]        select_base;
-  logic [19:0]        select_low;
-  logic [19:0]        select_high;
   logic [2:0]         select_index;
+  logic [2:0]         selected_index;
+  logic [19:0]        selected_base;
+  logic [19:0]        selected_low;
+  logic [19:0]        selected_high;
   logic signed [23:0] step_extended;
   logic               below;
   logic               above;
 
   always_comb begin
-    if (step_hot[12]) begin
+    if (step_hot[11]) begin
       select_index = 3'(INDEX_S);
       select_base  = 20'(accepted_width);
-      select_low   = 20'(WIDTH_MIN);
-      select_high  = 20'(WIDTH_MAX);
-    end else if (step_hot[16]) begin
+    end else if (step_hot[15]) begin
       select_index = 3'(INDEX_Y);
       select_base  = 20'(accepted_y);
-      select_low   = 20'd0;
-      select_high  = 20'(POSITION_MAX);
-    end else if (step_hot[22]) begin
+    end else if (step_hot[21]) begin
       select_index = 3'(INDEX_X);
       select_base  = 20'(accepted_x);
-      select_low   = 20'd0;
-      select_high  = 20'(POSITION_MAX);
-    end else if (step_hot[23]) begin
+    end else if (step_hot[22]) begin
       select_index = 3'(INDEX_B);
       select_base  = accepted_background;
-      select_low   = 20'd0;
-      select_high  = 20'hfffff;
     end else begin
       select_index = 3'(INDEX_A);
       select_base  = accepted_amplitude;
-      select_low   = 20'd0;
-      select_high  = 20'hfffff;
     end
   end
 
+  function automatic logic [19:0] lower_limit(logic [2:0] index);
+    return (index == 3'(INDEX_S)) ? 20'(WIDTH_MIN) : 20'd0;
+  endfunction
+
+  function automatic logic [19:0] upper_limit(logic [2:0] index);
+    if (index == 3'(INDEX_S)) begin
+      return 20'(WIDTH_MAX);
+    end else if (index == 3'(INDEX_X) || index == 3'(INDEX_Y)) begin
+      return 20'(POSITION_MAX);
+    end
+    return 20'hfffff;
+  endfunction
+
+  // The parameter is selected a cycle ahead of its margins, so that the
+  // step decode and the margin subtractions take a cycle each.
   always_ff @(posedge clk) begin
-    update_index   <= select_index;
-    update_base    <= select_base;
-    update_low     <= select_low;
-    update_high    <= select_high;
-    update_floor   <= signed'(24'(select_low)) - signed'(24'(select_base));
-    update_ceiling <= signed'(24'(select_high)) - signed'(24'(select_base));
+    selected_index <= select_index;
+    selected_base  <= select_base;
+  end
+
+  assign selected_low  = lower_limit(selected_index);
+  assign selected_high = upper_limit(selected_index);
+  assign update_low    = lower_limit(update_index);
+  assign update_high   = upper_limit(update_index);
+
+  always_ff @(posedge clk) begin
+    update_index   <= selected_index;
+    update_base    <= selected_base;
+    update_floor   <= signed'(24'(selected_low)) - signed'(24'(selected_base));
+    update_ceiling <= signed'(24'(selected_high)) - signed'(24'(selected_base));
   end
 
   assign step_extended = 24'(step_latest);
@@ -748,12 +818,23 @@ module fit_solver (
 
   assign chi2_excess = (chi2_length > 6'd18) ? chi2_length - 6'd18 : 6'd0;
 
-  // scaling shift less the block exponent
-  logic signed [7:0] scaled_offset [5];
+  // scaling shifts
+  // The shift with the block exponent is registered every cycle. The block
+  // exponent is written two cycles before the first scaled word.
+  logic signed [7:0]  scaled_offset [5];
+  logic signed [7:0]  scaled_shift [5];
+  logic signed [35:0] late_product [2];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 5; i++) begin
       scaled_offset[i] <= 8'd17 + 8'(mantissa_exponent[i]);
+      scaled_shift[i]  <= scaled_offset[i] + 8'(block);
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      late_product[k] = product_value[k][35:0];
     end
   end
 
@@ -902,7 +983,7 @@ module fit_solver (
           if (step_hot[10 - i]) begin
             direct_round = 1'b1;
             direct_value = 41'(diagonal_product[i]);
-            direct_shift = scaled_offset[i] + 8'(block);
+            direct_shift = scaled_shift[i];
             direct_kind  = ROUND_SCALED;
             direct_index = 4'(i);
           end
@@ -1187,15 +1268,17 @@ module fit_solver (
       end
 
       FLOAT: begin
-        if (step_hot_next[0]) begin
+        // Each product is held for two cycles, so that its length and its
+        // shift can be taken in separate cycles.
+        if (step_hot_next[0] || step_hot_next[1]) begin
           select_a_next[0] = one_source(SOURCE_CHI2);
           select_b_next[0] = one_source(SOURCE_SOLUTION + (bound_second_next ? INDEX_Y : INDEX_X));
         end
-        if (step_hot_next[3] || step_hot_next[6]) begin
+        if (step_hot_next[4] || step_hot_next[5] || step_hot_next[8] || step_hot_next[9]) begin
           select_a_next[0] = one_source(SOURCE_CHAIN);
           select_b_next[0] = one_source(SOURCE_WIDTH);
         end
-        if (step_hot_next[9]) begin
+        if (step_hot_next[12] || step_hot_next[13]) begin
           select_a_next[0] = one_source(SOURCE_CHAIN);
           select_b_next[0] = one_source(SOURCE_VARIANCE);
         end
@@ -1257,7 +1340,11 @@ module fit_solver (
   // Phase sequence
   // ------------------------------------------------------------------------
 
+  // The rounded constant is registered every cycle and loaded a cycle after
+  // its reciprocal is written, because the variable shift and the rounding
+  // add fill a cycle of their own.
   logic [17:0] inverse_rounded;
+  logic [17:0] inverse_candidate;
   logic [2:0]  inverse_shift;
 
   always_comb begin
@@ -1279,6 +1366,27 @@ module fit_solver (
     return quotient;
   endfunction
 
+  // normaliser count
+  // The count is decoded on its own, to keep the sequencer's next state out
+  // of the word lookup that follows it.
+  logic normalise_start;
+
+  assign normalise_start = phase_hot[DECIDE] && step_hot[1];
+
+  always_comb begin
+    normalise_active_next = normalise_active;
+    normalise_count_next  = normalise_count;
+    if (normalise_start) begin
+      normalise_active_next = accepting;
+      normalise_count_next  = 5'd0;
+    end else if (normalise_active) begin
+      normalise_count_next = normalise_count + 5'd1;
+      if (normalise_count == 5'd19) begin
+        normalise_active_next = 1'b0;
+      end
+    end
+  end
+
   // next state
   always_comb begin
     phase_next            = phase;
@@ -1295,20 +1403,11 @@ module fit_solver (
     capped_next           = capped;
     failed_next           = failed;
     bound_invalid_next    = bound_invalid;
-    normalise_active_next = normalise_active;
-    normalise_count_next  = normalise_count;
 
     pass_request_next    = 1'b0;
     iteration_start_next = 1'b0;
     iteration_end_next   = 1'b0;
     step_hot_next        = {step_hot[30:0], 1'b0};
-
-    if (normalise_active) begin
-      normalise_count_next = normalise_count + 5'd1;
-      if (normalise_count == 5'd19) begin
-        normalise_active_next = 1'b0;
-      end
-    end
 
     unique case (phase)
       IDLE: begin
@@ -1359,10 +1458,6 @@ module fit_solver (
             column_hot_next = 5'd1;
             step_hot_next   = 32'd1;
           end
-        end
-        if (step_hot[1]) begin
-          normalise_active_next = accepting;
-          normalise_count_next  = 5'd0;
         end
         if (step_hot[4]) begin
           phase_next      = FACTOR;
@@ -1459,7 +1554,7 @@ module fit_solver (
       end
 
       FLOAT: begin
-        if (step_hot[13]) begin
+        if (step_hot[17]) begin
           phase_next    = ROOT;
           step_hot_next = 32'd1;
         end
@@ -1580,16 +1675,16 @@ module fit_solver (
         width      <= accepted_width;
         inverse    <= accepted_inverse;
       end
-      diagonal_length[INDEX_A] <= bit_length(sum_value[0]);
       diagonal_length[INDEX_B] <= 6'd6;
-      diagonal_length[INDEX_X] <= bit_length(sum_value[4]);
-      diagonal_length[INDEX_Y] <= bit_length(sum_value[7]);
-      diagonal_length[INDEX_S] <= bit_length(sum_value[9]);
-      gradient_length[INDEX_A] <= bit_length(magnitude(sum_value[10]));
-      gradient_length[INDEX_B] <= bit_length(magnitude(sum_value[19]));
-      gradient_length[INDEX_X] <= bit_length(magnitude(sum_value[11]));
-      gradient_length[INDEX_Y] <= bit_length(magnitude(sum_value[12]));
-      gradient_length[INDEX_S] <= bit_length(magnitude(sum_value[13]));
+      for (int q = 0; q < 4; q++) begin
+        diagonal_length[SHARED_INDEX[q * 3 +: 3]] <= shared_length[q];
+      end
+    end
+    if (phase_hot[DECIDE] && step_hot[1]) begin
+      gradient_length[INDEX_B] <= magnitude_length(sum_value[19]);
+      for (int q = 0; q < 4; q++) begin
+        gradient_length[SHARED_INDEX[q * 3 +: 3]] <= shared_length[q] + 6'(shared_power[q]);
+      end
     end
 
     // exponents of the copy
@@ -1662,11 +1757,14 @@ module fit_solver (
     end
 
     // pass constant
-    if ((phase_hot[INIT] && step_hot[8]) || (phase_hot[SOLUTION] && !bounding && step_hot[21])) begin
-      inverse <= inverse_rounded;
+    inverse_candidate <= inverse_rounded;
+    if ((phase_hot[INIT] && step_hot[9]) || (phase_hot[SOLUTION] && !bounding && step_hot[22])) begin
+      inverse <= inverse_candidate;
     end
 
     // diagonal products and block exponent
+    // The last two lengths are taken from the lane products as they are
+    // registered, so that the block exponent is known a cycle earlier.
     if (phase_hot[SOLUTION] && step_hot[2]) begin
       for (int k = 0; k < 3; k++) begin
         diagonal_product[4 - k] <= product_value[k][35:0];
@@ -1677,13 +1775,17 @@ module fit_solver (
         diagonal_product[1 - k] <= product_value[k][35:0];
       end
     end
-    if (phase_hot[SOLUTION] && step_hot[4]) begin
-      for (int i = 0; i < 5; i++) begin
-        product_length[i]  <= 8'(bit_length(magnitude(40'(diagonal_product[i])))) - 8'sd17 - 8'(mantissa_exponent[i]);
+    if (phase_hot[SOLUTION] && step_hot[3]) begin
+      for (int i = 2; i < 5; i++) begin
+        product_length[i]  <= 8'(magnitude_length(40'(diagonal_product[i]))) - scaled_offset[i];
         product_nonzero[i] <= diagonal_product[i] != 36'sd0;
       end
+      for (int k = 0; k < 2; k++) begin
+        product_length[1 - k]  <= 8'(magnitude_length(40'(late_product[k]))) - scaled_offset[1 - k];
+        product_nonzero[1 - k] <= late_product[k] != 36'sd0;
+      end
     end
-    if (phase_hot[SOLUTION] && step_hot[5]) begin
+    if (phase_hot[SOLUTION] && step_hot[4]) begin
       block <= 7'(largest(product_length, product_nonzero, 8'sd13));
     end
 
@@ -1726,11 +1828,14 @@ module fit_solver (
     if (phase_hot[FLOAT] && step_hot[0]) begin
       chain_exponent <= 8'(chi2_shift);
     end
-    if (phase_hot[FLOAT] && (step_hot[2] || step_hot[5] || step_hot[8] || step_hot[11])) begin
-      chain_mantissa <= 18'(product_value[0] >>> chain_shift);
-      chain_exponent <= chain_exponent + 8'(chain_shift);
+    if (phase_hot[FLOAT] && (step_hot[2] || step_hot[6] || step_hot[10] || step_hot[14])) begin
+      chain_step <= chain_shift;
     end
-    if (phase_hot[FLOAT] && step_hot[12]) begin
+    if (phase_hot[FLOAT] && (step_hot[3] || step_hot[7] || step_hot[11] || step_hot[15])) begin
+      chain_mantissa <= 18'(product_value[0] >>> chain_step);
+      chain_exponent <= chain_exponent + 8'(chain_step);
+    end
+    if (phase_hot[FLOAT] && step_hot[16]) begin
       square_exponent <= chain_exponent + 8'(block) - 8'sd12 - 8'(exponent[bound_second ? INDEX_Y : INDEX_X]) * 8'sd2
                          + 8'sd2 - 8'sd21;
     end
@@ -1747,7 +1852,7 @@ module fit_solver (
   end
 
   always_ff @(posedge clk) begin
-    if (phase_hot[FLOAT] && step_hot[13]) begin
+    if (phase_hot[FLOAT] && step_hot[17]) begin
       root_saturated <= (square_shifted[50:32] != '0) || (!square_exponent[7] && square_exponent > 8'sd32);
       root_remainder <= square_shifted[31:0];
       root_value     <= 32'd0;
@@ -1787,19 +1892,30 @@ module fit_solver (
     return 6'(offset >>> 1);
   endfunction
 
+  // All pairs are compared at once. The first of equal values wins, so
+  // exactly one valid value is selected.
   function automatic logic signed [7:0] largest(logic signed [4:0][7:0] values, logic [4:0] valid,
                                                  logic signed [7:0] offset);
+    logic [4:0]        wins;
     logic signed [7:0] best;
-    logic              found;
-    best  = 8'sd0;
-    found = 1'b0;
     for (int i = 0; i < 5; i++) begin
-      if (valid[i] && (!found || signed'(values[i]) > best)) begin
-        best  = signed'(values[i]);
-        found = 1'b1;
+      wins[i] = valid[i];
+      for (int j = 0; j < 5; j++) begin
+        if (j < i && valid[j] && !(signed'(values[i]) > signed'(values[j]))) begin
+          wins[i] = 1'b0;
+        end
+        if (j > i && valid[j] && signed'(values[j]) > signed'(values[i])) begin
+          wins[i] = 1'b0;
+        end
       end
     end
-    return found ? best - offset : 8'sd0;
+    best = 8'sd0;
+    for (int i = 0; i < 5; i++) begin
+      if (wins[i]) begin
+        best = best | (signed'(values[i]) - offset);
+      end
+    end
+    return best;
   endfunction
 
   // ------------------------------------------------------------------------
