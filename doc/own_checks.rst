@@ -1,0 +1,293 @@
+.. ==========================================================================
+.. own_checks.rst : scan shift, flat timing and clock level checks
+.. ==========================================================================
+
+====================================
+Scan, flat timing and clock checks
+====================================
+
+1 Scan shift
+============
+
+1.1 Check
+---------
+
+``scripts/scan_shift.py`` takes the netlist of each level, traces every
+chain from ``scan_in`` to ``scan_out`` and then shifts a random pattern
+through all chains at once in Verilator. At the top each ``u_tile`` is
+replaced by the tile's own netlist, so chains 0 to 7 are shifted through the
+tile chains as well. The tile is checked before the top, because the top's
+chain lengths include the tile chains.
+
+The trace follows each scan output through buffers and inverters to the
+next ``SCD`` pin, tile scan input or scan output. It fails when a chain is
+broken, forks, loops, inverts, mixes clocks or ends on another port, and
+when a scan flip-flop is on no chain. It also fails when a net has two
+drivers, because the simulation of such a net decides nothing. The length
+of a chain is its count of flip-flops in the netlist, with a tile chain
+counted at its own traced length.
+
+A synchronizer's first stage is a flip-flop inside an instance of
+``sync_bits`` or ``reset_sync`` (found in the RTL by name) with no register
+of its own clock in its fan-in. Synthesis names some last stages after the
+net they drive, so the stage after it is found by connection. A chain fails
+when it ends on a first stage, or when a first stage is followed by any
+flip-flop other than its own second stage.
+
+The testbench ``tb/scan/scan_shift_tb.sv`` holds ``scan_en`` and
+``test_mode`` at 1, pulses both resets and releases them, and runs both
+clocks at 50 ns, with the fabric clock offset by 15 ns. Each chain is
+shifted for twice the longest chain plus 256 cycles. The output must repeat
+the input exactly one chain length later, over at least 256 bits. On a
+mismatch the bench searches for the delay and polarity at which the pattern
+does arrive and prints them.
+
+The cell models are generated at run time from the kit's typical Liberty by
+Yosys. Liberty gives the clock gates no function, so their models are in
+``tb/scan/clock_gates.sv``. The SRAMs are empty shells with their ports.
+The kit's own Verilog models cannot be used, because their flip-flop tables
+only react to edges from an unknown value, which Verilator never produces.
+
+1.2 Use
+-------
+
+The script is run from the project root, as shown below. Without arguments
+it takes each level's ``6_final.v``, or else writes a netlist from the
+latest database (``5_route``, ``4_cts`` or ``3_place``) with
+``scripts/export_netlist.tcl``.
+
+.. code-block:: sh
+
+   python3 scripts/scan_shift.py
+   python3 scripts/scan_shift.py --tile-netlist T.v --top-netlist L.v
+   python3 scripts/scan_shift.py --trace-only
+
+A register that samples its neighbour's new value in the same time step
+would make a chain one flip-flop short and fail. ``--clock-to-output 0.1``
+gives every register 100 ps of delay to separate such a race from a netlist
+fault, at about four times the build time. Every tool run has a time-out
+(``--timeout``, 3600 s by default). A missing file, a statement that the
+reader does not know, a tool failure or a time-out fails the check, and the
+last line is ``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``.
+
+1.3 Results
+-----------
+
+The results on the current databases are given below. The tile's chains
+are 2,680 flip-flops long, and each top core chain carries 882 top
+flip-flops ahead of its tile chain.
+
+.. table:: Scan shift results
+
+   ====================================  ======  ==============================  =======
+   Netlist                               Chains  Lengths                         Result
+   ====================================  ======  ==============================  =======
+   tile ``3_place.odb``                  2       2,680 and 2,680                 FAIL
+   tile ``6_final.v``                    2       2,680 and 2,680                 FAIL
+   tile ``3_place.odb``, ties removed    2       2,680 and 2,680                 PASS
+   top ``3_place.odb`` on that tile      9       3,562 (0 to 7), 202 (8)         PASS
+   tile ``6_final.v``, ties removed      2       2,680 and 2,680                 PASS
+   top ``4_cts.odb`` on that tile        9       3,564 (0 to 6), 3,557 (7),      PASS
+                                                 202 (8)
+   ====================================  ======  ==============================  =======
+
+The tile fails because ``execute_dft_plan`` moves each ``scan_out`` port to
+the last flip-flop of its chain and leaves the RTL's ``sg13g2_tielo`` on a
+net of the port's name. ``write_verilog`` then writes that tie cell onto the
+port, so the netlist has two drivers on each scan output. The trace reports
+it, and the simulation loses chain 1 (125 of 256 bits wrong). In the layout
+the tie cells only drive unconnected nets, but every netlist written from
+the database carries the short. With the two tie cells removed from a copy
+of the netlist, both levels pass. The top itself has no such fault, because
+its stitching script removes the tie cell of ``scan_out[8]``.
+
+At the top, the eight synchronizer first stages are found (two reset
+synchronizers, the two reset indications and two bits of each pointer), and
+every one is followed by its own second stage.
+
+1.4 Failure shown
+-----------------
+
+The check was seen to fail on the inputs listed below.
+
+.. table:: Scan shift on bad inputs
+
+   ===================================  ==============================================
+   Input                                Output
+   ===================================  ==============================================
+   tile ``6_final.v``                   ``net sum[481] has two drivers``
+   tile netlist from ``3_place.odb``    chain 1 ``125 of 256 bits wrong`` in simulation
+   one ``SCD`` pin moved to a constant  ``chain 1 is broken after _117176_``
+   netlist path that does not exist     ``netlist ... does not exist``
+   stand-in, length given one short     ``the pattern arrives after 3562 cycles``
+   ===================================  ==============================================
+
+The stand-in is a module of plain shift registers with the top's ports,
+which tests the testbench alone.
+
+2 Flat timing
+=============
+
+2.1 Check
+---------
+
+``scripts/flat_timing.tcl`` is an OpenSTA session that reads the top's
+netlist and the tile's netlist, never the tile's Liberty view, links
+``localizer``, reads the top's parasitics and the tile's once for each copy
+with ``-path u_tileN``, and reads ``constraints/localizer.func.sdc`` or
+``localizer.shift.sdc``. Clocks are propagated once both levels have a
+clock tree. One corner is loaded in each session (standard cells at
+1.08 V and 125 C or 1.32 V and -40 C, SRAMs at their slow or fast view).
+The session reports the worst setup and hold paths, and the worst of those
+that pass a tile pin.
+
+``scripts/flat_run.py timing`` runs the four sessions (``func`` and
+``shift`` at ``slow`` and ``fast``), three at a time, and prints one figure
+for each, as shown below. It passes when all sixteen figures are measured
+and none is below 0, and when no driver is only partly annotated.
+
+.. code-block:: text
+
+   FIGURE flat_setup_slack_ns_func_slow -1.008
+   FIGURE flat_boundary_hold_slack_ns_func_fast -0.181
+
+Note that the SDC's port budgets count from the mean clock arrival over
+every register of the session, which in a flat run includes the tiles'.
+Sign-off times the top with the tile as a Liberty view, so its mean is
+taken over the top's registers only.
+
+2.2 Use
+-------
+
+By default the script reads each level's sign-off output:
+``build/signoff/NAME/layout/final.v`` and
+``build/signoff/NAME/parasitics/CORNER.spef``. A missing file fails the
+check. ``--dry`` instead writes a netlist and placement-estimated
+parasitics from each level's latest database. A dry run always exits with
+an error and ends in ``FLAT TIMING DRY FAIL`` or ``FLAT TIMING DRY, limits
+met on estimates``, followed by ``not a sign-off result``.
+
+.. code-block:: sh
+
+   python3 scripts/flat_run.py timing
+   python3 scripts/flat_run.py timing --dry
+
+2.3 Results
+-----------
+
+The dry run on the tile's and the top's ``4_cts.odb`` with estimated
+parasitics gave the figures below, in ns. It took 17 minutes. The top's
+tree was built against the tile's placed timing views.
+
+.. table:: Flat timing, dry run on the clock-tree databases
+
+   ======  ======  =======  ======  ==============  =============
+   Mode    Corner  Setup    Hold    Boundary setup  Boundary hold
+   ======  ======  =======  ======  ==============  =============
+   func    slow    -1.008   -0.601  0.084           0.155
+   func    fast    1.611    -0.311  3.956           -0.181
+   shift   slow    -16.723  -0.601  -1.249          0.155
+   shift   fast    -15.558  -0.280  2.584           -0.181
+   ======  ======  =======  ======  ==============  =============
+
+The worst setup path in ``func`` lies inside ``u_tile3`` (solver to lane
+multiplier). The worst hold path runs between two ``u_result_output``
+beat registers on ``fabric_clk``, and the worst boundary hold path runs
+from ``link[3].u_job_slices`` into ``u_tile3``. In ``shift`` the worst
+setup path runs from ``core_rst_n`` to ``pix_tready``, which the test-mode
+reset bypass makes combinational. Its 6.0 ns bound from the reset pins
+ends at an output with 20 ns of external delay, so it can never be met, and
+the same bound is the worst boundary setup path (``core_rst_n`` into
+``u_tile0``). Each tile's two scan outputs are partly without parasitics,
+because of the tie cells of section 1.3.
+
+2.4 Failure shown
+-----------------
+
+Run without ``--dry`` before sign-off has been run, the check stops at
+``missing build/signoff/localizer/layout/final.v``. The dry run above fails
+on its negative slacks and on the eight partly annotated drivers.
+
+3 Clock levels
+==============
+
+3.1 Check
+---------
+
+``scripts/clock_levels.tcl`` reads the same flat setup and measures the
+latency of the rising edge at every register clock pin, as the midpoint of
+its early and late arrival, so that the derates do not count as skew. It
+prints a table by clock and level (the top's own registers and each tile),
+and the figures below at each corner.
+
+.. table:: Clock level figures
+
+   ========================================  ===============================================
+   Figure                                    Meaning
+   ========================================  ===============================================
+   ``clock_latency_ns_CLOCK_LEVEL_CORNER``   mean latency of the level's registers
+   ``clock_skew_ns_CLOCK_CORNER``            latest less earliest register of the clock,
+                                             over both levels
+   ``clock_level_offset_ns_TILE_CORNER``     tile mean less the top's mean
+   ``sram_clock_lead_min_ns_CORNER``         least lead of an SRAM clock pin
+   ``sram_clock_lead_max_ns_CORNER``         greatest lead of an SRAM clock pin
+   ========================================  ===============================================
+
+The lead of an SRAM port is the mean latency of the registers that drive
+its inputs or take its read data, less the latency at its clock pin. The
+plan asks for about 0.6 ns. The check fails when a clock is ideal, when a
+figure is missing and when any SRAM port lags its registers (a lead of 0 or
+less), because the input hold of the SRAMs then rests on delay cells alone.
+
+3.2 Use
+-------
+
+``scripts/flat_run.py clocks`` runs the ``func`` sessions at ``slow`` and
+``fast`` with the same inputs and options as the timing check. A dry run
+on a database without a clock tree fails, because every latency would be
+zero.
+
+3.3 Results
+-----------
+
+The dry run on the top's ``4_cts.odb`` and the tile's ``6_final.odb``,
+both with estimated parasitics, gave the latencies below, in ns. The top's
+tree was built against the tile's placed timing views, which have no clock
+tree inside, so the tile registers arrive about 2 ns after the top's at the
+slow corner.
+
+.. table:: Clock latency by level, dry run
+
+   ===========  =========  ==========  =========  =========
+   Clock        Level      Registers   Slow mean  Fast mean
+   ===========  =========  ==========  =========  =========
+   core_clk     top        7,083       3.828      2.028
+   core_clk     u_tile0    5,362       5.655      2.973
+   core_clk     u_tile1    5,362       5.682      2.989
+   core_clk     u_tile2    5,362       5.871      3.192
+   core_clk     u_tile3    5,362       5.901      3.220
+   fabric_clk   top        202         1.385      0.764
+   ===========  =========  ==========  =========  =========
+
+The spread over every ``core_clk`` register of both levels is 2.910 ns at
+the slow corner and 1.775 ns at the fast corner, and 0.251 and 0.160 ns for
+``fabric_clk``. The fourteen SRAM ports lead their registers by 0.177 to
+0.716 ns at the slow corner and by 0.053 to 0.465 ns at the fast corner,
+against the 0.6 ns planned. The run ends in ``CLOCK LEVELS DRY, limits met
+on estimates`` and exits with an error, as every dry run does.
+
+3.4 Failure shown
+-----------------
+
+On the placed databases, whose clocks are ideal, each session stops at
+``the clocks are ideal, so no insertion delay can be measured`` and the
+check fails. Without ``--dry`` before sign-off it fails on the missing
+netlists and parasitics, as the timing check does.
+
+4 Not covered
+=============
+
+No check has been run on routed results of both levels with extracted
+parasitics, because the top is not yet routed. The scan shift does not
+exercise capture, the clock gates' functional enables or the reset paths
+in test mode, and it uses zero-delay cell models.
