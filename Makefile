@@ -2,7 +2,7 @@
 # Makefile : localizer build, test and hand-off targets
 # ==========================================================================
 
-.PHONY: ci test model-test vectors function xcheck synth place views clean
+.PHONY: ci test model-test vectors function xcheck synth place views gds signoff clean
 
 # continuous integration
 ci:
@@ -29,17 +29,27 @@ xcheck:
 	python3 scripts/xcheck.py
 
 # implementation, tile first
+# The top is placed against the tile's routed views when they exist, and against
+# stand-in views before that.
 synth:
 	$(MAKE) -C flow/fit_tile synth
 	$(MAKE) -C flow/localizer synth
 
 place:
-	$(MAKE) -C flow/fit_tile place views
+	$(MAKE) -C flow/fit_tile place
 	$(MAKE) -C flow/localizer place
 
-# tile views for the top
+# tile hand-off views: LEF, Liberty at three corners, GDS and netlist
 views:
 	$(MAKE) -C flow/fit_tile views
+
+gds: views
+	$(MAKE) -C flow/localizer final
+
+# full sign-off of both levels, tile first, with the project's own checks
+signoff: gds
+	signoff run signoff/fit_tile.toml --out build/signoff/fit_tile
+	signoff run signoff/localizer.toml --out build/signoff/localizer
 
 clean:
 	rm -rf build/*

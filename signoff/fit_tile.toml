@@ -5,14 +5,18 @@
 include = "signoff/fit_tile.limits.toml"
 design  = "designs/fit_tile.json"
 
+# The flow variant; -D variant=NAME judges another build of the tile.
+[vars]
+variant = "base"
+
 # --------------------------------------------------------------------------
 # files
 # --------------------------------------------------------------------------
 
 [files]
-synth = "build/fit_tile/results/ihp-sg13g2/fit_tile/base/1_2_yosys.v"
-odb   = "build/fit_tile/results/ihp-sg13g2/fit_tile/base/6_final.odb"
-gds   = "build/fit_tile/results/ihp-sg13g2/fit_tile/base/6_final.gds"
+synth = "build/fit_tile/results/ihp-sg13g2/fit_tile/$variant/1_2_yosys.v"
+odb   = "build/fit_tile/results/ihp-sg13g2/fit_tile/$variant/6_final.odb"
+gds   = "build/fit_tile/results/ihp-sg13g2/fit_tile/$variant/6_final.gds"
 
 # --------------------------------------------------------------------------
 # modes

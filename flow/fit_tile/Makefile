@@ -1,13 +1,14 @@
 # ==========================================================================
-# Makefile : fitting tile flow through placement, views and checks
+# Makefile : fitting tile flow, synthesis to GDS and views
 # ==========================================================================
 
 ROOT      := $(abspath ../..)
 VARIANT   ?= base
 NUM_CORES := 4
+ROUTE_CORES := 8
 BUILD     := $(ROOT)/build/fit_tile
 RESULTS   := $(BUILD)/results/ihp-sg13g2/fit_tile/$(VARIANT)
-REPORTS   := $(BUILD)/reports
+REPORTS   := $(BUILD)/reports/$(VARIANT)
 VIEWS     := $(BUILD)/views
 OPENROAD  := openroad -no_init -threads $(NUM_CORES) -exit
 
@@ -39,18 +40,33 @@ synth_hash     := $(call hash,$(RTL) $(SDC) flow/fit_tile/config.mk flow/fit_til
 floorplan_hash := $(call hash,$(addprefix flow/fit_tile/,floorplan.tcl pins.tcl pdn.tcl \
                     supply_check.tcl tracks.tcl fastroute.tcl),$(synth_hash))
 place_hash     := $(call hash,$(addprefix flow/fit_tile/,scan_stitch.tcl place_repair.tcl place_check.tcl \
-                    timing_report.tcl) scripts/loop_slack.tcl,$(floorplan_hash))
+                    timing_report.tcl) scripts/loop_slack.tcl flow/common/buffer_chains.tcl,$(floorplan_hash))
+
+cts_hash       := $(call hash,$(addprefix flow/fit_tile/,cts_repair.tcl) flow/common/buffer_chains.tcl,$(place_hash))
+route_hash     := $(call hash,flow/fit_tile/grt_layers.tcl,$(cts_hash))
+final_hash     := $(call hash,flow/fit_tile/write_lef.tcl flow/fit_tile/write_lib.tcl,$(route_hash))
 
 SYNTH_STAMP     := $(RESULTS)/synth.$(synth_hash).stamp
 FLOORPLAN_STAMP := $(RESULTS)/floorplan.$(floorplan_hash).stamp
 PLACE_STAMP     := $(RESULTS)/place.$(place_hash).stamp
-VIEWS_STAMP     := $(RESULTS)/views.$(place_hash).stamp
+CTS_STAMP       := $(RESULTS)/cts.$(cts_hash).stamp
+ROUTE_STAMP     := $(RESULTS)/route.$(route_hash).stamp
+FINAL_STAMP     := $(RESULTS)/final.$(final_hash).stamp
+VIEWS_STAMP     := $(RESULTS)/views.$(final_hash).stamp
 
-.PHONY: synth floorplan place views early check-floorplan loop-slack ci-check image clean
+# The routing stages run on more threads than placement. Detailed routing repeats exactly
+# only at a fixed thread count, so both counts are pinned here.
+ORFS_ROUTE = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(ORFS))
+
+.PHONY: synth floorplan place cts route final views early check-floorplan loop-slack ci-check \
+        image clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
 views: $(VIEWS_STAMP)
 
 # --------------------------------------------------------------------------
@@ -71,11 +87,9 @@ $(SYNTH_STAMP):
 # --------------------------------------------------------------------------
 
 $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
-	rm -f $(RESULTS)/floorplan.*.stamp $(RESULTS)/place.*.stamp $(RESULTS)/views.*.stamp
+	rm -f $(RESULTS)/floorplan.*.stamp $(RESULTS)/place.*.stamp $(RESULTS)/cts.*.stamp \
+	  $(RESULTS)/route.*.stamp $(RESULTS)/final.*.stamp $(RESULTS)/views.*.stamp
 	$(ORFS) do-floorplan
-	mkdir -p $(VIEWS)
-	cd $(ROOT) && DESIGN_ODB=$(RESULTS)/2_floorplan.odb VIEW_LEF=$(VIEWS)/fit_tile.lef \
-	  $(OPENROAD) flow/fit_tile/write_lef.tcl
 	touch $@
 
 # --------------------------------------------------------------------------
@@ -83,7 +97,8 @@ $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
 # --------------------------------------------------------------------------
 
 $(PLACE_STAMP): $(FLOORPLAN_STAMP)
-	rm -f $(RESULTS)/place.*.stamp $(RESULTS)/views.*.stamp
+	rm -f $(RESULTS)/place.*.stamp $(RESULTS)/cts.*.stamp $(RESULTS)/route.*.stamp \
+	  $(RESULTS)/final.*.stamp $(RESULTS)/views.*.stamp
 	$(ORFS) do-place
 	mkdir -p $(REPORTS)
 	cd $(ROOT) && DESIGN_ODB=$(RESULTS)/3_place.odb REPORT=$(REPORTS)/critical_paths.txt \
@@ -99,17 +114,42 @@ loop-slack:
 	  $(OPENROAD) scripts/loop_slack.tcl | tee $(REPORTS)/loop_slack.txt
 
 # --------------------------------------------------------------------------
-# timing views
+# clock tree, routing and GDS
+# --------------------------------------------------------------------------
+
+$(CTS_STAMP): $(PLACE_STAMP)
+	rm -f $(RESULTS)/cts.*.stamp $(RESULTS)/route.*.stamp $(RESULTS)/final.*.stamp \
+	  $(RESULTS)/views.*.stamp
+	$(ORFS_ROUTE) do-cts
+	touch $@
+
+$(ROUTE_STAMP): $(CTS_STAMP)
+	rm -f $(RESULTS)/route.*.stamp $(RESULTS)/final.*.stamp $(RESULTS)/views.*.stamp
+	$(ORFS_ROUTE) do-route
+	touch $@
+
+$(FINAL_STAMP): $(ROUTE_STAMP)
+	rm -f $(RESULTS)/final.*.stamp $(RESULTS)/views.*.stamp
+	$(ORFS_ROUTE) do-finish do-gds
+	touch $@
+
+# --------------------------------------------------------------------------
+# hand-off views
 # --------------------------------------------------------------------------
 
 # One session a corner, since with several corners loaded every view takes the slow
 # corner's clock-to-output.
-$(VIEWS_STAMP): $(PLACE_STAMP)
+$(VIEWS_STAMP): $(FINAL_STAMP)
 	mkdir -p $(VIEWS)
+	cd $(ROOT) && DESIGN_ODB=$(RESULTS)/6_final.odb VIEW_LEF=$(VIEWS)/fit_tile.lef \
+	  $(OPENROAD) flow/fit_tile/write_lef.tcl
 	for corner in slow typ fast; do \
-	  (cd $(ROOT) && DESIGN_ODB=$(RESULTS)/3_place.odb CORNER=$$corner \
-	   VIEW_LIB=$(VIEWS)/fit_tile_$$corner.lib $(OPENROAD) flow/fit_tile/write_lib.tcl) || exit 1; \
+	  (cd $(ROOT) && DESIGN_ODB=$(RESULTS)/6_final.odb DESIGN_SPEF=$(RESULTS)/6_final.spef \
+	   CORNER=$$corner VIEW_LIB=$(VIEWS)/fit_tile_$$corner.lib \
+	   $(OPENROAD) flow/fit_tile/write_lib.tcl) || exit 1; \
 	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/fit_tile.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/fit_tile.v
 	touch $@
 
 # --------------------------------------------------------------------------

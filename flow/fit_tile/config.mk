@@ -74,10 +74,30 @@ export POST_DETAIL_PLACE_TCL    =  $(TILE_FLOW)/place_check.tcl
 # The kit's fanout limit of 8 holds on the tree as well.
 export CTS_CLUSTER_SIZE         =  8
 export CTS_BUF_DISTANCE         =  100
+
+# Port budgets follow the built tree, so the flow's own repair is replaced by one that
+# reads the SDC again first.
 export SKIP_CTS_REPAIR_TIMING   =  1
+export POST_CTS_TCL             =  $(TILE_FLOW)/cts_repair.tcl
+export TILE_SDC                 =  $(TILE_FLOW)/fit_tile.sdc
+
+# Repair after the tree drives the worst fifth of the failing endpoints. Past that it
+# only strings buffers onto paths whose logic is too deep.
+export TNS_END_PERCENT          =  20
 
 # --------------------------------------------------------------------------
-# routing and finishing
+# routing
 # --------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL     =  $(TILE_FLOW)/grt_layers.tcl
+
+# Repair at global route parasitics is slow at this size and reads about 0.6 ns
+# pessimistic. Timing is repaired after the tree and by the post-route stage instead.
+export SKIP_INCREMENTAL_REPAIR  =  1
+
+# --------------------------------------------------------------------------
+# finishing
+# --------------------------------------------------------------------------
+
+# Decap cells break Metal1 spacing next to some cells, so only fill cells are used.
 export FILL_CELLS               =  sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -12,9 +12,15 @@ read_db $::env(DESIGN_ODB)
 
 # TIMING_VIEW leaves the clock pin's driving cell out of the SDC.
 set ::env(TIMING_VIEW) 1
+set ::clock_tree_built 1
 read_sdc constraints/fit_tile.func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+if { [info exists ::env(DESIGN_SPEF)] } {
+  read_spef $::env(DESIGN_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # The model carries the insertion delay inside the tile, not a source latency.
 set_clock_latency -source 0 [all_clocks]

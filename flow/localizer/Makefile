@@ -1,5 +1,5 @@
 # ==========================================================================
-# Makefile : localizer top level, synthesis through placement
+# Makefile : localizer top level, synthesis to GDS
 # ==========================================================================
 
 SHELL       := /bin/bash
@@ -28,6 +28,9 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth config.mk geometry.tcl outline.tcl post_floor
                    scan_enable.tcl pins.tcl tracks.tcl fastroute.tcl macros.tcl pdn.tcl $(TILE_VIEWS)
 PLACE_INPUTS     = $(STAMPS)/floorplan config.mk post_global_place.tcl scan_stitch.tcl repair_setup.tcl \
                    critical_paths.tcl $(TILE_VIEWS)
+CTS_INPUTS       = $(STAMPS)/place config.mk cts_repair.tcl localizer.sdc ../common/buffer_chains.tcl
+ROUTE_INPUTS     = $(STAMPS)/cts config.mk grt_layers.tcl
+FINAL_INPUTS     = $(STAMPS)/route config.mk $(wildcard $(TILE)/fit_tile.gds)
 
 # A stage reruns when the content of its inputs changes: the stamp holds
 # a hash of every input file, and of the stamp of the stage before. The
@@ -43,7 +46,8 @@ define run_stage
 	fi
 endef
 
-.PHONY: all provisional synth floorplan place image early early-placed check-floorplan clean
+.PHONY: all provisional synth floorplan place cts route final image early early-placed \
+        check-floorplan clean
 
 all: place
 
@@ -59,6 +63,17 @@ floorplan: synth
 
 place: floorplan
 	$(call run_stage,place,$(PLACE_INPUTS),$(RESULTS)/3_place.odb,do-place)
+
+# The routing stages run on eight threads. Detailed routing repeats exactly only at a
+# fixed thread count, so it is pinned here.
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,NUM_CORES=8 do-cts)
+
+route: cts
+	$(call run_stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,NUM_CORES=8 do-route)
+
+final: route
+	$(call run_stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,NUM_CORES=8 do-finish do-gds)
 
 # Small picture of the placed layout
 image: place

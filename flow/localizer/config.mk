@@ -84,13 +84,45 @@ export POST_RESIZE_TCL                 = $(LEVEL_DIR)/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL           = $(LEVEL_DIR)/critical_paths.tcl
 
 # ==========================================================================
-# Clock tree and routing
+# Clock tree
 # ==========================================================================
 
+# The kit's fanout limit of 8 holds on the tree as well. The tiles' clock pins carry their
+# insertion delay in the views, which the tree builder balances against.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+
+# Port budgets follow the built tree, so the flow's own repair is replaced by one that
+# reads the SDC again first.
 export SKIP_CTS_REPAIR_TIMING = 1
-export MIN_ROUTING_LAYER      = Metal2
-export MAX_ROUTING_LAYER      = TopMetal1
+export POST_CTS_TCL           = $(LEVEL_DIR)/cts_repair.tcl
+export PROJECT_ROOT
+export LEVEL_SDC              = $(LEVEL_DIR)/localizer.sdc
 export SETUP_SLACK_MARGIN     = 0.05
 export HOLD_SLACK_MARGIN      = 0.05
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+# TopMetal2 belongs to the chip.
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = TopMetal1
+
+# The row buffer column leaves a few gcells beside the SRAMs' Metal5 straps over
+# capacity by one to three tracks, which the global router never clears. The detailed
+# router takes them up, so the global route stops after ten extra passes.
+export PRE_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/grt_layers.tcl
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_iter_step 5 \
+                                -allow_congestion -verbose
+
+# Repair at global route parasitics is slow and reads pessimistic. Timing is repaired
+# after the tree and on the routed database instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ==========================================================================
+# Finishing
+# ==========================================================================
+
+# Decap cells break Metal1 spacing next to some cells, so only fill cells are used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
