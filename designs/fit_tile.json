@@ -51,7 +51,7 @@
       "+test=stalls +seed=3",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
-      "+test=reset +seed=3"
+      "+test=reset +seed=3 +test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -46,9 +46,10 @@ generator changes. The files are committed and are read by ``$readmemh``.
    File              Cases  Contents
    ================  =====  ====================================================
    ``workload.hex``  32     realistic spots
-   ``review.hex``    15     the review cases of section 1.6
-   ``bound.hex``     38     one pass and the bound, over the range of chi2,
-                            and four faint spots
+   ``review.hex``    18     the review cases of section 1.6
+   ``bound.hex``     40     one pass and the bound, over the range of chi2,
+                            four faint spots, an exact fit and a saturated
+                            bound
    ``stress.hex``    16     realistic spots, one failed pivot and one cap of 1
    ``delays.hex``    14     one fit whose width pivot fails after an update,
                             repeated
@@ -75,6 +76,14 @@ follow, with amplitudes under 12 counts and a background off by 1 to 5
 counts. In each, the first product of the chain (the chi2 mantissa times the
 inverse element) is 18, 19, 20 or 21 bits long, and the bound would change
 if that product kept only ten bits.
+
+Two more bound cases reach the ends of the bound's range. In
+``exact_fit`` every pixel equals the model's value at the start point, so
+chi2, the gradient and every step are 0, the fit converges in one
+iteration, the block exponent has no nonzero product, and both bounds are
+0. In ``bound_saturated`` a spot of 1 to 3 counts lies on a background of
+30,000 to 60,000 with a width of 3 to 4 pixels, and both bounds saturate at
+0xFFFF without a failed pivot.
 
 The fit of ``delays.hex`` starts far from its spot (width 0x00A0) and is
 taken from seeded candidates. One of its iterations ends in an update and
@@ -151,24 +160,34 @@ of the longest interval measured for the same fit, and must itself keep
 to the same bound. Both checks apply only in the runs whose region reader never
 stalls, and only to fits with at least two adjacent passes.
 
-A tighter check uses the iteration length of *Fitting tile*, section 4: a
-solve that ends in an update takes 374 cycles plus the reader latency from
-the fetch transfer to the first pixel. The bench records that latency for
-every pass. A pass leads to an update when the next trace record has a pass,
-or when it is the last record of a converged fit. ``result_longest`` must
-equal the largest length of these passes. The last record of a capped fit
-may instead end at a failed pivot, so where its length exceeds the others
-``result_longest`` may equal either value. A fit whose only candidate is such
-a record must report no more than its length, and a fit with neither is not
-checked by this rule. The check was seen to fail on every fit of the
-workload with 373 cycles in place of 374.
+A tighter check rests on *Fitting tile*, section 4. A solve that ends in
+an update takes a fixed number of cycles after its first pixel, the update
+length, so its iteration lasts that number plus the reader latency from the
+fetch transfer to the first pixel. The bench records that latency for every
+pass. A pass leads to an update when the next trace record has a pass, or
+when it is the last record of a converged fit. The last record of a capped
+fit may instead end at a failed pivot, so where its latency exceeds the
+others ``result_longest`` may follow from either.
+
+The update length is not written into the bench, because the tile's
+pipeline depth may still change. It is taken from the first fit of the run
+whose longest iteration is known to be a full one, and it is printed (374
+cycles with the current RTL, as in that section). Every fit of the run must
+then report exactly the length that its own latencies give, and a fit whose
+only candidate is a last record of a capped fit must report no more than
+that. A fit with neither is not checked by this rule. The check was seen to
+fail on a copy of the RTL that adds one cycle to ``result_longest`` of every
+fit in an odd slot: the workload run then reports 16 errors of 387 cycles
+against 386.
 
 1.5 Runs
 --------
 
 The runs are listed below. The stall and reset runs are made with
 ``+seed`` of 1, 2 and 3, which draws their gaps and reset points, so the
-bench has ten runs.
+bench has ten runs. The reset run with seed 3 also holds ``test_mode`` high
+(``+test_mode``), so that the reset pin acts on the tile's registers past
+its synchronizer.
 
 .. table:: Runs of the tile bench
 
@@ -238,42 +257,51 @@ error if none has it.
                                     the fit by the cap
    width   ``width_below_range``    start width 0x0040, clamped to 0x0080
    width   ``width_above_range``    start width 0x0700, clamped to 0x0400
+   R-1     ``r1_level_step``        x, y and width move by less than 1/64 pixel while
+                                    amplitude or background moves past its limit, and
+                                    the fit goes on
+   steps   ``step_saturation``      the amplitude step saturates at the positive and
+                                    the background step at the negative 22-bit limit
+   MAC     ``mac_rounding``         the fit changes when every lane 0 product of the
+                                    solver's MAC is off by 16, which the generator finds
+                                    with a copy of the model's solve
    ======  =======================  ==================================================
 
 1.7 Results
 -----------
 
-The bench was run on the tile RTL with the functional and mutant checks of
-the sign-off command (``signoff run signoff/fit_tile.toml --only
-lock,design,bench,mutants``). The checks ``lock``, ``design`` and ``bench``
-pass. The ten runs take about 1 s of simulation together. Their results
-are given below.
+The bench was run with ``signoff run signoff/fit_tile.toml --only
+lock,design,bench,coverage`` on the tile RTL of the working tree, which
+already holds part of the pipelining of the tile's solver. The checks
+``lock``, ``design``, ``bench`` and ``coverage`` pass. The ten runs take
+about 3 s of processor time together. Their results are given below.
 
 .. table:: Tile bench results
 
-   =========================  =======  =============  ===============================  =====================
-   Run                        Verdict  Results exact  Longest iteration (ports, tile)  ``result_longest``
-                                                                                       exact
-   =========================  =======  =============  ===============================  =====================
-   ``+test=workload``         pass     32 of 32       383, 386                         32 fits
-   ``+test=review``           pass     15 of 15       383, 386                         12 fits
-   ``+test=bound``            pass     38 of 38       not measured                     not checked
-   ``+test=delays``           pass     14 of 14       379, 385                         14 fits
-   ``+test=stalls +seed=1``   pass     16 of 16       not measured                     not checked
-   ``+test=stalls +seed=2``   pass     16 of 16       not measured                     not checked
-   ``+test=stalls +seed=3``   pass     16 of 16       not measured                     not checked
-   ``+test=reset +seed=1``    pass     10 of 10       not measured                     not checked
-   ``+test=reset +seed=2``    pass     10 of 10       not measured                     not checked
-   ``+test=reset +seed=3``    pass     10 of 10       not measured                     not checked
-   =========================  =======  =============  ===============================  =====================
+   ======================================  =======  =============  ===============================  =====================
+   Run                                     Verdict  Results exact  Longest iteration (ports, tile)  ``result_longest``
+                                                                                                    exact
+   ======================================  =======  =============  ===============================  =====================
+   ``+test=workload``                      pass     32 of 32       383, 386                         32 fits
+   ``+test=review``                        pass     18 of 18       383, 386                         14 fits
+   ``+test=bound``                         pass     40 of 40       not measured                     not checked
+   ``+test=delays``                        pass     14 of 14       379, 385                         14 fits
+   ``+test=stalls +seed=1``                pass     16 of 16       not measured                     not checked
+   ``+test=stalls +seed=2``                pass     16 of 16       not measured                     not checked
+   ``+test=stalls +seed=3``                pass     16 of 16       not measured                     not checked
+   ``+test=reset +seed=1``                 pass     10 of 10       not measured                     not checked
+   ``+test=reset +seed=2``                 pass     10 of 10       not measured                     not checked
+   ``+test=reset +seed=3 +test_mode``      pass     10 of 10       not measured                     not checked
+   ======================================  =======  =============  ===============================  =====================
 
 The sign-off figure ``bench_max_iteration_cycles`` is 383, against the
-specification's bound of 400. In the review run, ``result_longest`` of
-``cap_one`` and ``cap_zero`` must not exceed the length of their single
-pass, and ``r4_zero_amplitude``, which has no full iteration, is not checked
-by the exact rule. In the stall runs a later fit fetched its passes 24 to 35
-times while a result waited. Each reset run discards six jobs in its three
-resets.
+specification's bound of 400, and the update length is 374 cycles in the
+three runs that measure it. In the review run, ``result_longest`` of
+``cap_one``, ``cap_zero`` and ``step_saturation`` must not exceed the length
+of their single pass, and ``r4_zero_amplitude``, which has no full
+iteration, is not checked by the exact rule. In the stall runs a later fit
+fetched its passes 23 to 37 times while a result waited. Each reset run
+discards six jobs in its three resets.
 
 An earlier RTL held ``job_ready`` high while ``core_rst_n`` was low and in
 the two cycles of the reset synchronizer after it rose, so a job offered
@@ -281,71 +309,123 @@ then was taken and lost. Every run failed with the reset check and the
 lost cases, and the reset runs ended at the watchdog. With the current
 RTL the reset check passes and no job is lost.
 
-1.8 Mutants
+1.8 Coverage
+------------
+
+The coverage check of sign-off counts the lines and branches that the ten
+runs reach. Its results are given below, before and after the cases and the
+``test_mode`` run of this section were added.
+
+.. table:: Coverage of the tile
+
+   =====================================  ===================  ===================
+   Bench                                  Lines                Branches
+   =====================================  ===================  ===================
+   before (committed RTL)                 98.57 %, 1241/1259   96.69 %, 526/544
+   after (RTL of the working tree)        99.18 %, 1329/1340   98.57 %, 552/560
+   after, with the exclusion below        99.33 %, 1329/1338   98.75 %, 552/559
+   =====================================  ===================  ===================
+
+The bar is 90 % of each. The exact fit reaches the zero-chi2 bound and the
+block exponent without a nonzero product, the saturated bound reaches the
+saturation of the square root, and ``step_saturation`` reaches both limits
+of the wide rounding. The points still missed are the positive saturation
+of the residual, the caps of the rounding unit's shift (above 63 places to
+the right and 23 to the left), the negative saturation of the narrow
+rounding, the saturations of the MAC quotient and the default arms of the
+solver's phase decode. A search of about 10,000 model fits, random and
+extreme, saturated no factor, forward or back substitution word and no
+normalised word, and never shifted past either cap.
+
+One exclusion is proposed, given below. It was tested with a copy of the
+configuration that adds it, and it matches exactly one point.
+
+.. table:: Proposed coverage exclusion
+
+   ================  ===============================  ==================================================
+   Module            Text                             Reason
+   ================  ===============================  ==================================================
+   ``fit_frontend``  ``residual_full > 23'sd131071``  A pixel is at most 65,535 and neither the
+                                                      background nor the model value is negative, so the
+                                                      residual never exceeds 65,535. Only its negative
+                                                      limit can be reached.
+   ================  ===============================  ==================================================
+
+1.9 Mutants
 -----------
 
-The mutant check was run before the changes of this section, after the
-faint bound cases and the exact check of ``result_longest`` were added, and
-after the delay run was added. The RTL changed between the first two runs,
-so a few mutants of the draw moved. The counts are given below.
+The mutant check was run with ``signoff run signoff/fit_tile.toml --only
+lock,design,bench,mutants``, first on the committed RTL and bench, then
+twice on the RTL of the working tree with the bench of this section, while
+the tile's pipelining was being edited. The edits to ``fit_multiplier.sv``,
+``fit_round.sv`` and ``fit_solver.sv`` moved several mutants of the draw,
+so the rows do not draw the same mutants.
 
 .. table:: Mutant check of the tile
 
-   ======================  ===============  =================  ======================
-   Bench                   All modules      Control logic      Proved equivalent
-                                                               (all, control)
-   ======================  ===============  =================  ======================
-   before                  21 of 30         18 of 20           1, 4
-   faint bound cases       23 of 30         18 of 20           2, 4
-   delay run               24 of 30         19 of 20           2, 5
-   ======================  ===============  =================  ======================
+   ======================================  ===============  =================  ======================
+   Bench and RTL                           All modules      Control logic      Proved equivalent
+                                                                               (all, control)
+   ======================================  ===============  =================  ======================
+   committed bench and RTL                 24 of 30         18 of 20           2, 4
+   this bench, RTL of the working tree     25 of 30         17 of 20           1, 0
+   this bench, later RTL of the working    24 of 30         17 of 20           1, 0
+   tree
+   ======================================  ===============  =================  ======================
 
-The item over all modules still fails against the 26 required, and the
-control item passes. The mutant of the bound's chain length (bit 3 of the
-running length forced at bit 21 of the product) is caught by the faint bound
-case whose first product has 21 bits. Two mutants of the early timer, which
-drop the ``!iteration_end`` term of its start condition, are caught by the
-delay run. A fetch transfer in the last cycle of an iteration then leaves
-the early count running, and in case 10 of that run ``result_longest``
-reaches 511 cycles against 376 from the ports. Every survivor of the current draw
-was worked through, and none of them can change a port value in simulation.
-The reasons are listed below.
+The item over all modules fails against the 26 required, and the control
+item passes against 14. Every survivor of the three draws was worked through,
+and none of them can change a port value in a simulation of the bench. The
+reasons are given below.
 
-.. table:: Surviving mutants over all modules
+.. table:: Surviving mutants
 
    ==============================================  ==============================================================
    Mutant                                          Reason it survives
    ==============================================  ==============================================================
    ``fit_round.sv``, negative saturation value of  No normalised word can saturate. By the Cauchy-Schwarz
-   the narrow normalising round                    inequality an off-diagonal sum is at most the geometric mean
-                                                   of its diagonal sums, which keeps every matrix word under
-                                                   2\ :sup:`16` even when a diagonal sum saturates, because each
-                                                   Jacobian term is held to 18 bits. The gradient's block
-                                                   exponent holds its words to 13 bits. The largest word over
-                                                   320 model fits, saturating ones included, is 32,768.
+   the narrow normalising round (all)              inequality an off-diagonal sum is at most the geometric mean
+                                                   of its diagonal sums. Each diagonal exponent takes its word
+                                                   under 2\ :sup:`15`, and a saturated diagonal sum is at most
+                                                   1.24 times too small, so no matrix word reaches
+                                                   2\ :sup:`16`. The gradient's block exponent holds its words to
+                                                   13 bits.
    ``fit_tile.sv``, solver wait term of            Only the lane clock changes, while the lanes are idle. The
-   ``lanes_enable``                                front end's busy flag opens the lane gate long before the
-                                                   first terms reach the lanes in cycle 18 of a pixel.
-   ``fit_solver.sv``, bit 8 of the index of        The index of that part-select is 0 to 95. Verilator reads the
-   ``NORMALISE_ORDER``                             select through the low index bits and ignores the added ninth
-                                                   bit, so the simulated tile is unchanged and no bench can show
-                                                   the mutant.
-   ``fit_solver.sv``, forward-step operand         The bound's factorisation then loads the forward-step operands
-   select kept on in the bound                     onto the lanes at step 6, but no MAC is issued for them in the
-                                                   bound and nothing else reads those lanes then.
-   ``fit_solver.sv``, address bit 2 of             The read of product 1 moves to index 5, outside the array, and
-   ``diagonal_product`` in ``product_nonzero``     simulates as a random nonzero value. A zero product 1 then
-                                                   adds a length of -13 to the block exponent's maximum. Every
-                                                   nonzero product has at least 17 bits, because its reciprocal
-                                                   mantissa is at least 2\ :sup:`16`, and an exponent of at most
-                                                   12, so its length is at least -12 and always wins.
-   ``fit_solver.sv``, bit 10 of the rounding       The shift of that rounding is at most 7, so bits 7 and above
-   mask of ``inverse_rounded``                     of the mask are always 0.
+   ``lanes_enable`` (all)                          front end's busy flag opens the lane gate long before the
+                                                   first terms reach the lanes in cycle 18 of a pixel, and it
+                                                   stays high until the lane tags are clear.
+   ``fit_solver.sv``, bit 8 of the index of        The inverted bit is the sign of the signed index, which then
+   ``NORMALISE_ORDER`` (all)                       points below the constant. Verilator reads the select through
+                                                   the low index bits, so the simulated tile is unchanged and no
+                                                   bench can show the mutant.
+   ``fit_solver.sv``, forward-step operand         In the bound the forward-step operands are loaded onto the
+   select kept on in the bound (all)               lanes at step 6, but no MAC is issued for them, and no other
+                                                   unit reads those lanes two cycles later.
+   ``fit_solver.sv``, address bit 2 of             The read of product 1 moves to index 5, outside the array,
+   ``diagonal_product`` in ``product_nonzero``     and simulates as a nonzero value. A zero product 1 then offers
+   (all)                                           the length of an empty value to the block exponent, 17 bits
+                                                   below any nonzero product of the same scale. The scales of two
+                                                   pivots' reciprocals differ by less than 17 bits, so the zero
+                                                   product never wins. Where every product is 0, every scaled
+                                                   word is 0 at any block exponent.
+   ``fit_solver.sv``, ``bit_length`` tree, the     The group of bits 12 to 15 is then found when it is empty and
+   found flag of bits 12 and 13 inverted in        missed when only bit 12 or 13 is set, so a length goes wrong
+   ``product_length`` (all, last draw)             only where the value has no bit above 15. A nonzero diagonal
+                                                   product always has one, because its reciprocal mantissa is at
+                                                   least 2\ :sup:`16`, and the length of a zero product is masked
+                                                   by ``product_nonzero``.
+   ``fit_solver.sv``, bit 10 of the rounding       The shift of that rounding is at most 7, so bits 8 and above
+   mask of ``inverse_rounded`` (all, first draw)   of the mask are always 0.
+   ``fit_solver.sv``, bit 1 of                     Both assignments in question write 5'd1 or keep the column of
+   ``column_hot_next`` stuck at 0 after            column 4, so bit 1 is already 0.
+   ``step_hot[30]`` and after ``last_iteration``
+   (control)
+   ``fit_solver.sv``, inverted condition of        The tag then follows the column in every cycle but the start.
+   ``reciprocal_slot_tag`` (control)               The column does not change between a reciprocal's start and
+                                                   its result, so the result is written to the same slot.
    ==============================================  ==============================================================
 
-The control survivor is the inverted condition of ``reciprocal_slot_tag``,
-which was not analysed. The bench has not been run on the synthesised or
-final netlists.
+The bench has not been run on the synthesised or final netlists.
 
 2 Top-level bench
 =================
@@ -413,7 +493,8 @@ The program words are listed below. The opcode is held in bits
                            arrived, and states whether drops are allowed
    0x0A    baseline        takes ``spots_dropped`` as the base of the drop count,
                            and checks that it is 0 after a core reset
-   0x0B    ready           ``res_tready`` policy: high, random, or long low stretches
+   0x0B    ready           ``res_tready`` policy: high, random, long low stretches, or
+                           low until the next ready word
    0x0C    trial           waits for the start of the 125-cycle clock phase pattern
    0x0D    reference       measures the first ``res_tvalid`` after the trial start
    0x0E    checksum        compares the beat checksum with the generator's
@@ -534,7 +615,8 @@ records) and ``FIGURE spots_dropped``.
                                  by 48 lines, 12 realistic spots a frame, ``res_tready`` high,
                                  drops allowed
    ``+test=full_lines``          two frames back to back of 1,024 pixels by 16 lines, 16
-                                 realistic spots a frame, drops allowed
+                                 realistic spots a frame and the region of ``mac_rounding``
+                                 in the corner of the first, drops allowed
    ``+test=config``              every register changed at a frame boundary with spots
                                  queued and weak spots in the last candidate rows, a packet
                                  inside the last line of a frame, a packet split across a
@@ -549,7 +631,8 @@ records) and ``FIGURE spots_dropped``.
    ``+test=short_lines``         the detector scene at a ``line_length`` of 32, frames back to
                                  back, drops allowed
    ``+test=backpressure``        ``res_tready`` random at 30%, then low for up to 3,000 fabric
-                                 cycles at a time, drops allowed
+                                 cycles at a time, then low throughout five frames of six
+                                 spots, drops allowed
    ``+test=resets``              each reset alone and both in mid-frame, at minimum length and
                                  longer, both released in each order, and each reset alone in
                                  every beat of a record with ``res_tready`` high and low
@@ -583,7 +666,14 @@ rounded to 12, at the same two pixels per cycle, so the tiles receive spots
 at the rate of 1,000 spots per 1,024 x 1,024 frame. The model fits these
 spots in 3.2 iterations on average, fewer than the five of the throughput
 estimate, so the run does not load the tiles to their limit. The full-line
-run applies the same density at the full line length.
+run applies the same density at the full line length. It also places the
+49 pixels of the tile case ``mac_rounding`` (section 1.6) at rows 0 to 6
+and columns 0 to 6 of its first frame, with no other spot within 12 pixels.
+That region is the first candidate of the run and is fitted by tile 0. Its
+fit depends on the rounding of the solver's MAC, so a change in a low bit
+of a lane 0 product of that tile changes its record. The generator checks
+that the model detects the region at its centre and fits it as in the tile
+bench.
 
 The other runs follow the limits of *Stream front*, section 10. Their frames
 use line lengths that are multiples of four and at least 96 pixels, and
@@ -601,34 +691,43 @@ drops or send one frame at a time.
 The idle cycles of the framing and configuration runs hide a fault, so the
 run ``full_rate_errors`` sends the same cases at the full rate. There every
 candidate must still be either delivered or counted on ``spots_dropped``.
-The run fails: of six candidates, two records arrive and three are counted
-as dropped, so one is lost without being counted. It stays in the bench as
-a listed miss, and while it fails the mutant check cannot judge the top.
+The run failed on the first stream front: of six candidates, two records
+arrived and three were counted as dropped, so one was lost without being
+counted. The detector now keeps the newest line on an overflow, and the run
+passes with two records and four counted drops.
+
+In the last part of the back-pressure run ``res_tready`` stays low while
+five frames arrive. The result FIFO fills, and then each tile holds a
+result, a finished fit, a queued job and a job in its slices, so the next
+job waits in its region reader with ``job_ready`` low. A job payload that
+changes while it waits then reaches the tile, and its record differs from
+the model.
 
 2.6 Results
 -----------
 
-The results below are from ``signoff run`` with ``--only
-lock,design,bench`` on the RTL at the time of writing. The eleven runs
-take about 5.3 s of simulation together.
+The results below are from ``signoff run signoff/localizer.toml --only
+lock,design,bench`` on the current RTL. The twelve runs take about 7 s of
+processor time together.
 
 .. table:: Results of the top-level bench
 
-   ======================  ======  =======  ===========  ==========  =======
-   Run                     Result  Records  Input stall  Iteration   Dropped
-   ======================  ======  =======  ===========  ==========  =======
-   ``+test=workload``      pass    48       0            386         0
-   ``+test=full_lines``    pass    32       0            386         0
-   ``+test=config``        pass    13       0            386         0
-   ``+test=framing``       pass    9        0            386         0
-   ``+test=detector``      pass    6        0            386         0
-   ``+test=short_lines``   pass    0        0            0           6
-   ``+test=backpressure``  pass    26       0            386         0
-   ``+test=resets``        pass    87       0            386         0
-   ``+test=reset_min``     pass    57       0            386         0
-   ``+test=reset_sweep``   pass    118      0            386         0
-   ``+test=tiles``         pass    9        0            386         0
-   ======================  ======  =======  ===========  ==========  =======
+   ==========================  ======  =======  ===========  ==========  =======
+   Run                         Result  Records  Input stall  Iteration   Dropped
+   ==========================  ======  =======  ===========  ==========  =======
+   ``+test=workload``          pass    48       0            386         0
+   ``+test=full_lines``        pass    33       0            386         0
+   ``+test=config``            pass    13       0            386         0
+   ``+test=framing``           pass    9        0            386         0
+   ``+test=detector``          pass    6        0            386         0
+   ``+test=short_lines``       pass    0        0            0           6
+   ``+test=backpressure``      pass    47       0            386         0
+   ``+test=resets``            pass    87       0            386         0
+   ``+test=reset_min``         pass    56       0            386         0
+   ``+test=reset_sweep``       pass    118      0            386         0
+   ``+test=tiles``             pass    9        0            386         0
+   ``+test=full_rate_errors``  pass    2        0            386         4
+   ==========================  ======  =======  ===========  ==========  =======
 
 The workload takes 24,580 beats in 24,580 consecutive cycles, with
 ``pix_tvalid`` high throughout and no stall, and every one of its 48
@@ -666,12 +765,26 @@ arrived in every trial.
 -----------
 
 The mutant check of sign-off draws 30 mutants over all modules and 20 more
-in control logic, and needs 26 and 14 of them caught. The last run
-(``signoff run signoff/localizer.toml --only lock,design,bench,mutants``)
-caught 26 of 30 and 16 of 20. Before the repeated-fit check, the trial
-timing checks, the ridge and the tile run were added, the benches caught 22
-of 30 and 15 of 20. The mutants that those additions catch are given below.
-Each addition was seen to fail with its mutant and to pass without it.
+in control logic, and needs 26 and 14 of them caught. It was run with
+``signoff run signoff/localizer.toml --only lock,design,bench,mutants``.
+Its results are given below, from the first benches to the current ones.
+The last two rows were run once the full-rate error run passed, the last on
+the current RTL, which already holds part of the pipelining of the tile.
+
+.. table:: Mutant check of the top level
+
+   ===============================================  ============  ==============
+   Bench                                            All modules   Control logic
+   ===============================================  ============  ==============
+   first benches                                    22 of 30      15 of 20
+   repeated-fit check, trial timing, ridge, tiles   26 of 30      16 of 20
+   full-rate error run added, RTL fixed             26 of 30      18 of 20
+   held result stream and ``mac_rounding`` added    27 of 30      18 of 20
+   ===============================================  ============  ==============
+
+Both items pass. The mutants caught by the additions are given below. Each
+addition was seen to fail with its mutant and to pass without it, the last
+two on copies of the RTL built with the mutant by hand.
 
 .. table:: Mutants caught by the added checks
 
@@ -685,22 +798,23 @@ Each addition was seen to fail with its mutant and to pass without it.
    ``detector_peak.sv``            odd column compared with the pixel above instead    ``+test=detector``
                                    of its upper-left neighbour
    ``stream_front.sv``             access phase not cleared by the core reset          ``+test=reset_sweep``
+   ``region_reader.sv``, tile 2    job reads not stopped after the third word, so a    ``+test=backpressure``
+                                   waiting job takes the cap and width of word 30
+   ``fit_solver.sv``, MAC, tile 0  bit 4 of a lane 0 product inverted                  ``+test=full_lines``
    ==============================  ==================================================  ==========================
 
 The survivors of the last run and the reason that no bench run catches them
 are given below.
 
-.. table:: Survivors
+.. table:: Survivors of the top level
 
    ==============================  ==================================================  ==============================================
    Place                           Change                                              Reason
    ==============================  ==================================================  ==============================================
-   ``fit_solver.sv``, MAC, tile 0  bit 4 of a lane 0 product inverted                  The change of 16 comes ahead of a rounding by
-                                                                                       2^11, so it moves a factor word by one unit
-                                                                                       only near a rounding boundary, and no run showed
-                                                                                       a changed record. No stimulus was found.
-   ``fit_round.sv``                negative saturation of a 22-bit step taken as       Equivalent at the ports. A step saturates only
-                                   -2^21 + 1                                           far outside every parameter range, and the clamp
+   ``fit_round.sv``, tile 0        negative saturation of a 22-bit step taken as       A step saturates only from a start far outside
+                                   -2^21 + 1                                           the spot, which the extractor's starting
+                                                                                       estimates never give. The tile bench reaches
+                                                                                       it with ``step_saturation``, and the clamp
                                                                                        after the add gives the same point either way.
    ``accumulator.sv``, sum 17      bit 22 of the saturated value stuck at 1            Unreachable. Sum 17 is H(B,y), 49 terms of 18
                                                                                        bits, which stays below 2^24 and never reaches
@@ -708,15 +822,36 @@ are given below.
    ``clock_gate.sv``, tile 0       front-end gate enable stuck at 1                    The front end is clocked in every cycle. The
                                                                                        specification states no consequence at the
                                                                                        ports other than power.
-   ``fit_solver.sv``, tile 2       ``DECIDE`` arm of the normalisation start taken     Not analysed.
-                                   in every phase
-   ``extractor.sv``                late test for a stream one or more lines past the   Redundant. The queue's own expiry already
-                                   overwriting line removed                            drops such a head.
+   ``extractor.sv``                late test for a head one or more lines past the     The queue marks such an entry expired one
+                                   overwriting line removed                            cycle after the line changes. A head that meets
+                                                                                       that cycle starts, and its first read is then
+                                                                                       found expired and aborted, which counts the
+                                                                                       same drop.
    ``fit_solver.sv``, tile 0       ``bounding`` not cleared by reset                   Equivalent. It is cleared at every job start
                                                                                        before it is read.
-   ``region_reader.sv``            job reads not stopped after the third word          The extra reads were not seen to change any
-                                                                                       output. Not analysed further.
    ==============================  ==================================================  ==============================================
+
+2.8 Coverage
+------------
+
+The coverage check of sign-off was run with ``signoff run
+signoff/localizer.toml --only lock,design,bench,coverage``. The results are
+given below.
+
+.. table:: Coverage of the top level
+
+   ===========================================  ===================  ===================
+   Bench and RTL                                Lines                Branches
+   ===========================================  ===================  ===================
+   eleven runs, full-rate error run left out    97.15 %, 2111/2173   95.50 %, 892/934
+   twelve runs, detector fixed                  97.62 %, 2213/2267   96.14 %, 921/958
+   held result stream and ``mac_rounding``      97.63 %, 2224/2278   96.16 %, 926/963
+   ===========================================  ===================  ===================
+
+The bar is 90 % of each. Most of the points still missed are in the tile,
+where the top's frames reach no saturated sum, residual or Jacobian term
+and no start width outside its range, and in the overflow and abort paths of
+the stream front. The exclusion of section 1.8 applies here as well.
 
 3 Four-state reset check
 ========================

@@ -76,3 +76,12 @@ scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
 reason = "asynchronous assert, released through the two-stage reset synchronizer u_reset_sync"
+
+# --------------------------------------------------------------------------
+# coverage
+# --------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "fit_frontend"
+text   = ["residual_full > 23'sd131071"]
+reason = "a pixel is at most 65,535 and the background and the model value are never negative, so the residual never exceeds 65,535 and only its negative limit can be reached"

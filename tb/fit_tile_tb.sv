@@ -9,7 +9,7 @@ module fit_tile_tb;
   // ------------------------------------------------------------------------
 
   localparam int RECORD_WORDS        = 60;
-  localparam int MAXIMUM_CASES       = 40;
+  localparam int MAXIMUM_CASES       = 48;
   localparam int VECTOR_WORDS        = 1 + RECORD_WORDS * MAXIMUM_CASES;
   localparam int PIXELS              = 49;
   localparam int SLOTS               = 8;
@@ -36,7 +36,7 @@ module fit_tile_tb;
   // limits
   localparam int ITERATION_LIMIT     = 400;
   localparam int LONGEST_TOLERANCE   = 16;
-  localparam int PIXEL_TO_UPDATE     = 374;
+  localparam int LONGEST_LIMIT       = 511;
   localparam int RESET_CYCLES        = 2;
   localparam int PROGRESS_LIMIT      = 40000;
   localparam int RUN_LIMIT           = 1500000;
@@ -102,6 +102,7 @@ module fit_tile_tb;
 
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b1;
+  logic        test_mode = 1'b0;
   logic [1:0]  scan_out;
 
   logic        job_valid = 1'b0;
@@ -139,7 +140,7 @@ module fit_tile_tb;
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_n),
     .scan_en           (1'b0),
-    .test_mode         (1'b0),
+    .test_mode         (test_mode),
     .scan_in           (2'b00),
     .scan_out          (scan_out),
     .job_valid         (job_valid),
@@ -215,6 +216,11 @@ module fit_tile_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
 
+    // The reset pin then drives the tile's registers past its synchronizer.
+    if ($test$plusargs("test_mode")) begin
+      test_mode = 1'b1;
+    end
+
     case (test_name)
       "workload": begin
         vector_name = "workload";
@@ -255,8 +261,8 @@ module fit_tile_tb;
       $display("BENCH FAIL vector file %s.hex holds %0d cases", vector_name, case_count);
       $finish;
     end
-    $display("test %s seed %0d period %0.3f ns, %0d cases from %s.hex",
-             test_name, seed, period_ns, case_count, vector_name);
+    $display("test %s seed %0d period %0.3f ns, test_mode %0d, %0d cases from %s.hex",
+             test_name, seed, period_ns, test_mode, case_count, vector_name);
     setup_done = 1'b1;
 
     // clock
@@ -277,8 +283,8 @@ module fit_tile_tb;
   longint     last_fetch_cycle [JOB_LIMIT];
   int         last_fetch_record [JOB_LIMIT];
   int         longest_interval [JOB_LIMIT];
-  int         longest_full [JOB_LIMIT];
-  int         longest_open [JOB_LIMIT];
+  int         full_latency [JOB_LIMIT];
+  int         open_latency [JOB_LIMIT];
   int         issue_count = 0;
   int         retire_count = 0;
   int         next_case = 0;
@@ -303,6 +309,14 @@ module fit_tile_tb;
   int         longest_reported = 0;
   int         intervals_measured = 0;
   int         exact_checked = 0;
+  int         update_cycles = -1;
+
+  // fits kept for the update length check at the end of the run
+  int         fit_case [JOB_LIMIT];
+  int         fit_longest [JOB_LIMIT];
+  int         fit_full [JOB_LIMIT];
+  int         fit_open [JOB_LIMIT];
+  int         fits_kept = 0;
   int         fetches_while_waiting = 0;
   int         waiting_cycles = 0;
   longint     last_progress = 0;
@@ -460,8 +474,8 @@ module fit_tile_tb;
     last_fetch_cycle[issue_count] = 0;
     last_fetch_record[issue_count] = -2;
     longest_interval[issue_count] = 0;
-    longest_full[issue_count] = -1;
-    longest_open[issue_count] = -1;
+    full_latency[issue_count] = -1;
+    open_latency[issue_count] = -1;
     issue_count++;
     next_case++;
     slot_pointer = (int'(job_slot) + 1) % SLOTS;
@@ -515,16 +529,16 @@ module fit_tile_tb;
       return;
     end
     if (pixel_index == 0 && stream_record >= 0 && stream_job >= retire_count && stream_job < issue_count) begin
-      length = PIXEL_TO_UPDATE + int'(cycle - stream_fetch_cycle);
+      length = int'(cycle - stream_fetch_cycle);
       case (full_iteration(issued_case[stream_job], stream_record))
         1: begin
-          if (length > longest_full[stream_job]) begin
-            longest_full[stream_job] = length;
+          if (length > full_latency[stream_job]) begin
+            full_latency[stream_job] = length;
           end
         end
         2: begin
-          if (length > longest_open[stream_job]) begin
-            longest_open[stream_job] = length;
+          if (length > open_latency[stream_job]) begin
+            open_latency[stream_job] = length;
           end
         end
         default: begin
@@ -598,8 +612,12 @@ module fit_tile_tb;
       end
     end
 
-    if (measure_iterations) begin
-      check_longest(case_index, job);
+    if (measure_iterations && fits_kept < JOB_LIMIT) begin
+      fit_case[fits_kept] = case_index;
+      fit_longest[fits_kept] = int'(result_longest);
+      fit_full[fits_kept] = full_latency[job];
+      fit_open[fits_kept] = open_latency[job];
+      fits_kept++;
     end
 
     retire_count++;
@@ -607,24 +625,46 @@ module fit_tile_tb;
     last_progress = cycle;
   endtask
 
-  // The iteration of a full solve lasts the reader latency from the fetch
-  // transfer to the first pixel plus 374 cycles. The longest of a fit is
-  // then known exactly, except for a last record that may end at a pivot.
-  task automatic check_longest(int case_index, int job);
+  // Every solve that ends in an update lasts the reader latency from the
+  // fetch transfer to the first pixel plus one fixed length. That length is
+  // taken from the first fit that fixes it, and result_longest of every fit
+  // must then follow from its latencies. A last record of a capped fit may
+  // end at a failed pivot instead, so either length is accepted there.
+  function automatic int capped_length(int latency);
+    if (latency < 0) begin
+      return -1;
+    end
+    return (update_cycles + latency > LONGEST_LIMIT) ? LONGEST_LIMIT : update_cycles + latency;
+  endfunction
+
+  task automatic check_longest();
     int full;
     int open;
-    full = (longest_full[job] > 511) ? 511 : longest_full[job];
-    open = (longest_open[job] > 511) ? 511 : longest_open[job];
-    if (full >= 0) begin
-      exact_checked++;
-      if (int'(result_longest) != full && !(open > full && int'(result_longest) == open)) begin
-        fail($sformatf("case %0d of %s.hex: result_longest %0d, expected %0d from the ports",
-                       case_index, vector_name, result_longest, (open > full) ? open : full));
+    for (int fit = 0; fit < fits_kept && update_cycles < 0; fit++) begin
+      if (fit_full[fit] >= 0 && fit_open[fit] <= fit_full[fit] && fit_longest[fit] < LONGEST_LIMIT) begin
+        update_cycles = fit_longest[fit] - fit_full[fit];
+        $display("update length %0d cycles after the first pixel, from case %0d of %s.hex",
+                 update_cycles, fit_case[fit], vector_name);
       end
-    end else if (open >= 0) begin
-      if (int'(result_longest) > open) begin
-        fail($sformatf("case %0d of %s.hex: result_longest %0d, expected at most %0d from the ports",
-                       case_index, vector_name, result_longest, open));
+    end
+    if (update_cycles < 0) begin
+      fail("no fit fixes the update length");
+      return;
+    end
+    for (int fit = 0; fit < fits_kept; fit++) begin
+      full = capped_length(fit_full[fit]);
+      open = capped_length(fit_open[fit]);
+      if (full >= 0) begin
+        exact_checked++;
+        if (fit_longest[fit] != full && !(open > full && fit_longest[fit] == open)) begin
+          fail($sformatf("case %0d of %s.hex: result_longest %0d, expected %0d from the ports",
+                         fit_case[fit], vector_name, fit_longest[fit], (open > full) ? open : full));
+        end
+      end else if (open >= 0) begin
+        if (fit_longest[fit] > open) begin
+          fail($sformatf("case %0d of %s.hex: result_longest %0d, expected at most %0d from the ports",
+                         fit_case[fit], vector_name, fit_longest[fit], open));
+        end
       end
     end
   endtask
@@ -725,6 +765,7 @@ module fit_tile_tb;
     $display("results checked %0d, jobs discarded by reset %0d, cycles %0d",
              results_checked, jobs_discarded, cycle);
     if (measure_iterations) begin
+      check_longest();
       if (intervals_measured == 0) begin
         fail("no iteration interval was measured");
       end

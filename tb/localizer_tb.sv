@@ -47,6 +47,7 @@ module localizer_tb;
   localparam int READY_HIGH    = 0;
   localparam int READY_RANDOM  = 1;
   localparam int READY_STRETCH = 2;
+  localparam int READY_LOW     = 3;
 
   // record fields set by timing, compared by range only
   localparam logic [63:0] BEAT0_TIMED = 64'h0FFF_C000_0000_0000;
@@ -783,6 +784,9 @@ module localizer_tb;
       case (ready_mode)
         READY_RANDOM: begin
           ready_random <= ($urandom % 100) < ready_percent;
+        end
+        READY_LOW: begin
+          ready_random <= 1'b0;
         end
         READY_STRETCH: begin
           if (stretch_count <= 0) begin

@@ -202,6 +202,35 @@ def width_pivot_after_update(case):
                for index in range(1, len(trace)))
 
 
+# x, y and width move by less than 1/64 pixel while amplitude or background
+# still moves past its limit, so the fit must go on
+def level_step_only(case):
+    trace = case.result.trace
+    for record in trace[:-1]:
+        if record.steps is None:
+            continue
+        base, params = record.base, record.params
+        still = all(abs(params[p] - base[p]) < fit.POSITION_STEP_LIMIT for p in (fit.INDEX_X, fit.INDEX_Y, fit.INDEX_S))
+        if still and not fit.has_converged(base, params):
+            return True
+    return False
+
+
+# A broad, bright spot on a start with a high background drives the
+# amplitude and background steps past 22 bits, one each way.
+def overshoot_start(rng):
+    spot = region(3.0 + rng.uniform(-1.0, 1.0), 3.0 + rng.uniform(-1.0, 1.0), rng.uniform(2.0, 4.0),
+                  rng.uniform(20000, 200000), rng.uniform(0, 30000), rng)
+    return Case("", spot, amplitude=rng.randrange(0, 400000), background=rng.randrange(30000, 70000),
+                cap=rng.randrange(1, 4), width=rng.choice([0x0300, 0x0400]))
+
+
+def steps_saturate(case):
+    high = (1 << (fit.STEP_BITS - 1)) - 1
+    steps = [step for record in case.result.trace if record.steps for step in record.steps]
+    return high in steps and -high - 1 in steps
+
+
 def review_cases(rng):
     cases = [
         first_match("dr3_overshoot", rng, poor_start, first_step_rejected),
@@ -227,7 +256,102 @@ def review_cases(rng):
     cases.append(Case("cap_zero", random_spot(rng), cap=0))
     cases.append(Case("width_below_range", region(3.2, 2.9, 0.9, 5000.0, 300.0, rng), width=0x0040))
     cases.append(Case("width_above_range", region(2.8, 3.1, 2.4, 5000.0, 300.0, rng), width=0x0700))
+    cases.append(first_match("r1_level_step", rng, lambda source: Case("", random_spot(source)), level_step_only))
     return cases
+
+
+# --------------------------------------------------------------------------
+# MAC rounding
+# --------------------------------------------------------------------------
+
+# The solver's MAC subtracts lane products and rounds by 2^11, so an error in
+# the low bits of a product shows only in a fit that depends on a word near a
+# rounding boundary. These are the model's factorisation and substitution with
+# every product of lane 0 changed in bit 4. Lane k carries product k of a
+# column or row, lane 0 also the fourth product of column and row 4, and the
+# back substitution puts the first product of each row and v[4] of row 0 on
+# lane 0.
+LANE_ERROR = 16
+
+
+def lane_zero(product, first, second):
+    return product ^ LANE_ERROR if first == 0 or (second == 4 and first == 3) else product
+
+
+def factorise_with_error(words, damping):
+    upper = [[0] * fit.PARAMETERS for _ in range(fit.PARAMETERS)]
+    lower = [[0] * fit.PARAMETERS for _ in range(fit.PARAMETERS)]
+    pivots = []
+    reciprocals = []
+    for j in range(fit.PARAMETERS):
+        for i in range(j, fit.PARAMETERS):
+            total = words[(j, i)]
+            if i == j and damping is not None:
+                total += total >> damping
+            total <<= fit.L_FRACTION
+            for k in range(j):
+                total -= lane_zero(upper[i][k] * lower[j][k], k, j)
+            upper[i][j] = fit.saturate(fit.round_shift(total, fit.L_FRACTION), fit.WORD_BITS)
+        pivot = upper[j][j]
+        if pivot < fit.PIVOT_FLOOR:
+            return None, pivots
+        mantissa, exponent = fit.reciprocal(pivot)
+        pivots.append(pivot)
+        reciprocals.append((mantissa, exponent))
+        for i in range(j + 1, fit.PARAMETERS):
+            quotient = fit.round_shift(upper[i][j] * mantissa, 17 + exponent - fit.L_FRACTION)
+            lower[i][j] = fit.saturate(quotient, fit.WORD_BITS)
+    return (lower, pivots, reciprocals), pivots
+
+
+def substitute_with_error(factors, right_side):
+    lower, _, reciprocals = factors
+    size = fit.PARAMETERS
+    forward = [0] * size
+    for i in range(size):
+        total = right_side[i] << fit.L_FRACTION
+        for k in range(i):
+            total -= lane_zero(lower[i][k] * forward[k], k, i)
+        forward[i] = fit.saturate(fit.round_shift(total, fit.L_FRACTION), fit.WORD_BITS)
+    products = [(forward[i] * mantissa, 17 + exponent) for i, (mantissa, exponent) in enumerate(reciprocals)]
+    magnitudes = [fit.bit_length(product) - shift for product, shift in products if product != 0]
+    block = max(magnitudes) - fit.SOLUTION_TARGET if magnitudes else 0
+    scaled = [fit.saturate(fit.round_shift(product, shift + block), fit.WORD_BITS) for product, shift in products]
+    solution = [0] * size
+    for i in reversed(range(size)):
+        total = scaled[i] << fit.L_FRACTION
+        for k in range(i + 1, size):
+            product = lower[k][i] * solution[k]
+            total -= product ^ LANE_ERROR if k == i + 1 or (i == 0 and k == 4) else product
+        solution[i] = fit.saturate(fit.round_shift(total, fit.L_FRACTION), fit.WORD_BITS)
+    return solution, block
+
+
+def outcome(result):
+    return (result.x, result.y, result.width, result.amplitude, result.background, result.crb_x, result.crb_y,
+            result.iterations, result.status)
+
+
+def rounding_sensitive(case):
+    original = fit.factorise, fit.substitute
+    fit.factorise, fit.substitute = factorise_with_error, substitute_with_error
+    try:
+        changed = fit.fit_spot(case.pixels, case.amplitude, case.background, case.cap, case.width)
+    finally:
+        fit.factorise, fit.substitute = original
+    return outcome(changed) != outcome(case.result)
+
+
+# A bright, realistic spot on a low background and near the region centre,
+# so that its region can also be placed in a frame of the top-level bench
+# and is detected there at its centre.
+def mac_rounding_case():
+    def accept(case):
+        result = case.result
+        centred = abs(result.x - fit.CENTRE) < 90 and abs(result.y - fit.CENTRE) < 90
+        return (case.background < 300 and case.amplitude >= 800 and centred
+                and result.status & fit.STATUS_CONVERGED and rounding_sensitive(case))
+    return first_match("mac_rounding", random.Random(20268), lambda source: Case("", random_spot(source)), accept)
 
 
 # --------------------------------------------------------------------------
@@ -318,6 +442,41 @@ def faint_cases(rng):
             for length in (18, 19, 20, 21)]
 
 
+# A region that equals the model at the start point leaves every residual at
+# 0, so chi2, the gradient and the steps are 0 and both bounds are 0.
+def exact_region(amplitude, background, width):
+    inverse = fit.inverse_width(width)
+    pixels = []
+    for row in range(fit.REGION):
+        for column in range(fit.REGION):
+            offset_x = fit.round_shift(((column << 8) - fit.CENTRE) * inverse, 12)
+            offset_y = fit.round_shift(((row << 8) - fit.CENTRE) * inverse, 12)
+            argument = fit.round_shift(offset_x * offset_x + offset_y * offset_y, 14)
+            pixels.append(background + fit.round_shift(amplitude * fit.exponential(argument), 15))
+    return pixels
+
+
+def exact_case():
+    case = Case("exact_fit", exact_region(3000, 400, DEFAULT_WIDTH), amplitude=3000, background=400)
+    assert accepted_chi2(case) == 0 and case.result.crb_x == 0 and case.result.crb_y == 0
+    return case
+
+
+# A faint spot on a bright background gives a bound past the Q8.8 range,
+# which saturates without a failed pivot.
+def buried_spot(rng):
+    width = rng.choice([0x0300, 0x0380, 0x0400])
+    background = rng.randrange(30000, 60000)
+    spot = region(3.0 + rng.uniform(-0.5, 0.5), 3.0 + rng.uniform(-0.5, 0.5), width / 256, rng.randrange(1, 4),
+                  background, rng)
+    return Case("", spot, amplitude=1, background=background, cap=1, width=width)
+
+
+def bound_saturates(case):
+    result = case.result
+    return result.crb_x == fit.CRB_MAX and result.crb_y == fit.CRB_MAX and not result.status & fit.STATUS_CRB_INVALID
+
+
 # --------------------------------------------------------------------------
 # Files
 # --------------------------------------------------------------------------
@@ -346,10 +505,14 @@ def main():
     write("workload", "realistic spots for the fitting tile", workload)
 
     rng = random.Random(20262)
-    write("review", "review cases for the fitting tile", review_cases(rng))
+    review = review_cases(rng)
+    review.append(first_match("step_saturation", random.Random(20266), overshoot_start, steps_saturate, tries=20000))
+    review.append(mac_rounding_case())
+    write("review", "review cases for the fitting tile", review)
 
     rng = random.Random(20264)
-    write("bound", "Cramer-Rao bound over the range of chi2", bound_cases() + faint_cases(rng))
+    limits = [exact_case(), first_match("bound_saturated", rng, buried_spot, bound_saturates)]
+    write("bound", "Cramer-Rao bound over the range of chi2", bound_cases() + faint_cases(rng) + limits)
 
     # The same fit once for each delay of the fetch handshake.
     rng = random.Random(20265)

@@ -12,6 +12,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from model import detector, localizer  # noqa: E402
+from tests import gen_fit_cases  # noqa: E402
 
 OUTPUT = ROOT / "tests" / "cases" / "frames"
 
@@ -48,6 +49,7 @@ TRIGGER_ALIGNED = 3
 READY_HIGH = 0
 READY_RANDOM = 1
 READY_STRETCH = 2
+READY_LOW = 3
 
 CORE_PERIOD_PS = 7520
 PATCH_SIZE = 9
@@ -532,6 +534,14 @@ def back_pressure():
         image = program.image(program.random.getrandbits(24), 100, 5)
         scatter(program, image, height, length, 6, spacing=9, row_gap=2)
         program.frame(image, height, length)
+
+    # With the result stream held, every tile ends up with a result waiting, a finished fit,
+    # a queued job and full job slices, so the next job waits at its region reader.
+    program.ready(READY_LOW)
+    for _ in range(5):
+        image = program.image(program.random.getrandbits(24), 100, 5)
+        scatter(program, image, height, length, 6, spacing=9, row_gap=2)
+        program.frame(image, height, length)
     program.checksum_check()
     program.idle(6000)
     program.ready(READY_RANDOM, percent=60)
@@ -709,14 +719,31 @@ def full_lines():
     start(program, 100000)
     images = [program.image(0x9000 + number, 100, 5) for number in range(FULL_FRAMES)]
     count = round(FULL_LENGTH * FULL_HEIGHT / PIXELS_PER_SPOT)
+    placed = []
     for image in images:
-        scatter(program, image, FULL_HEIGHT, FULL_LENGTH, count, margin=3, spacing=9, row_gap=0)
+        placed.append(scatter(program, image, FULL_HEIGHT, FULL_LENGTH, count, margin=3, spacing=9, row_gap=0))
+
+    # The first candidate of the run, and so the first job of tile 0, is the tile bench's
+    # case whose fit depends on the rounding of the solver's lane 0 products.
+    sensitive = gen_fit_cases.mac_rounding_case()
+    if any(row < 12 and column < 12 for row, column in placed[0]):
+        raise ValueError("full-line scene: a spot lies near the region of the rounding case")
+    program.patch(images[0], 0, 0, sensitive.pixels)
+
     program.config(settings(length=FULL_LENGTH))
     for image in images:
         program.frame(image, FULL_HEIGHT, FULL_LENGTH)
     program.checksum_check()
     program.drain(30000, drops=True)
     program.finish()
+
+    records = [localizer.unpack_record(beats) for beats, _ in program.expected]
+    corner = [fields for fields in records if fields["frame"] == 0 and fields["origin_row"] == 0
+              and fields["origin_col"] == 0]
+    result = sensitive.result
+    if len(corner) != 1 or (corner[0]["x"], corner[0]["y"], corner[0]["iterations"]) != (result.x, result.y,
+                                                                                          result.iterations):
+        raise ValueError("full-line scene: the rounding case is not fitted as in the tile bench")
     return program
 
 
