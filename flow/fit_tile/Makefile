@@ -39,7 +39,7 @@ synth_hash     := $(call hash,$(RTL) $(SDC) flow/fit_tile/config.mk flow/fit_til
                     flow/fit_tile/check_constraints.tcl flow/fit_tile/setup_check.tcl,$(VARIANT) $(TOOLS))
 floorplan_hash := $(call hash,$(addprefix flow/fit_tile/,floorplan.tcl pins.tcl pdn.tcl \
                     supply_check.tcl tracks.tcl fastroute.tcl),$(synth_hash))
-place_hash     := $(call hash,$(addprefix flow/fit_tile/,scan_stitch.tcl place_repair.tcl place_check.tcl \
+place_hash     := $(call hash,$(addprefix flow/fit_tile/,scan_stitch.tcl port_buffers.tcl place_repair.tcl place_check.tcl \
                     timing_report.tcl) scripts/loop_slack.tcl flow/common/buffer_chains.tcl,$(floorplan_hash))
 
 cts_hash       := $(call hash,$(addprefix flow/fit_tile/,cts_repair.tcl) flow/common/buffer_chains.tcl,$(place_hash))

@@ -35,7 +35,7 @@ export LIB_FILES                =  $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2
 # --------------------------------------------------------------------------
 
 export CORNERS                  =  slow fast
-export HOLD_SLACK_MARGIN        =  0.05
+export HOLD_SLACK_MARGIN        =  0.10
 
 # --------------------------------------------------------------------------
 # floorplan

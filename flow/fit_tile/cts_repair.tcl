@@ -18,6 +18,11 @@ report_clock_skew -digits 3 > $tree_report
 report_checks -path_delay max -format full_clock_expanded -digits 3 >> $tree_report
 report_checks -path_delay min -format full_clock_expanded -digits 3 >> $tree_report
 
+# slew and capacitance
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+
 # setup
 repair_timing_helper -setup
 remove_buffer_chains

@@ -34,3 +34,5 @@ foreach {inst net} $dangling {
   odb::dbNet_destroy $net
 }
 puts "scan stitch: [expr {[llength $dangling] / 2}] dangling tie cells removed"
+
+source $::env(TILE_FLOW)/port_buffers.tcl
