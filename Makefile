@@ -47,9 +47,21 @@ gds: views
 	$(MAKE) -C flow/localizer final
 
 # full sign-off of both levels, tile first, with the project's own checks
+# Every step runs even when one before it fails, and the target fails at the end if
+# any did, so that one run shows every remaining miss.
+OWN_CHECKS = "signoff run signoff/fit_tile.toml --out build/signoff/fit_tile" \
+             "signoff run signoff/localizer.toml --out build/signoff/localizer" \
+             "python3 scripts/xcheck.py" \
+             "python3 scripts/scan_shift.py" \
+             "python3 scripts/flat_run.py timing" \
+             "python3 scripts/flat_run.py clocks" \
+             "$(MAKE) -C flow/fit_tile check-floorplan loop-slack" \
+             "$(MAKE) -C flow/localizer check-floorplan"
+
 signoff: gds
-	signoff run signoff/fit_tile.toml --out build/signoff/fit_tile
-	signoff run signoff/localizer.toml --out build/signoff/localizer
+	@failed=0; for step in $(OWN_CHECKS); do \
+	  echo "== $$step"; eval "$$step" || { echo "FAILED: $$step"; failed=1; }; \
+	done; exit $$failed
 
 clean:
 	rm -rf build/*

@@ -39,8 +39,11 @@ named in the table below, except the resets and the test inputs.
    ===================  =====  ===========  ==========================================
 
 ``spots_dropped`` is ``spots_dropped[15:0]``. It counts every confirmed
-candidate that was not fitted (extractor queue full or no free slot), holds at
-65,535 and is cleared only by the core reset.
+candidate that was not fitted, for the reasons that *Stream front*, section 9
+lists (a full extractor queue, no free slot, an expired or overwritten region,
+or an overrun). It holds at 65,535 and is cleared only by the core reset. Rows
+that an overrun leaves unjudged give no confirmed candidate, so nothing in
+them is counted (*Stream front*, section 9.1).
 
 2 Pixel stream
 ==============
