@@ -78,6 +78,22 @@ modes  = ["func"]
 reason = "asynchronous assert, released through the two-stage reset synchronizer u_reset_sync"
 
 # --------------------------------------------------------------------------
+# structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["result_x[13]", "result_x[14]", "result_x[15]",
+          "result_y[13]", "result_y[14]", "result_y[15]",
+          "result_width[13]", "result_width[14]", "result_width[15]"]
+reason = "x and y are clamped to 0 to 6 pixels and the width to 0.5 to 4 pixels in Q8.8, so the top three bits never rise; the ports keep the interface's 16-bit fields"
+
+[[allow]]
+what   = "unread_input"
+names  = ["region_last"]
+reason = "the tile counts the 49 pixels of a pass itself, so the region interface's last flag is not needed inside"
+
+# --------------------------------------------------------------------------
 # coverage
 # --------------------------------------------------------------------------
 

@@ -558,16 +558,28 @@ module fit_solver (
   localparam logic [19:0] SHARED_DIAGONAL = {5'd9, 5'd7, 5'd4, 5'd0};
   localparam logic [19:0] SHARED_GRADIENT = {5'd13, 5'd12, 5'd11, 5'd10};
 
-  logic [5:0] shared_length [4];
-  logic [3:0] shared_power;
+  logic [5:0]  shared_length [4];
+  logic [3:0]  shared_power;
+  logic [39:0] shared_complement [4];
+
+  // Each encoder has its own complement. One variable reused across the loop
+  // retriggers the block forever in event-driven simulators.
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      shared_complement[q] = sum_value[SHARED_GRADIENT[q * 5 +: 5]] ^ {40{sum_value[SHARED_GRADIENT[q * 5 +: 5]][39]}};
+    end
+  end
 
   always_comb begin
-    logic [39:0] complement;
     for (int q = 0; q < 4; q++) begin
-      complement       = sum_value[SHARED_GRADIENT[q * 5 +: 5]] ^ {40{sum_value[SHARED_GRADIENT[q * 5 +: 5]][39]}};
-      shared_power[q]  = sum_value[SHARED_GRADIENT[q * 5 +: 5]][39] && (((complement >> 1) & ~complement) == 40'd0);
-      shared_length[q] = bit_length(step_hot[0] ? sum_value[SHARED_DIAGONAL[q * 5 +: 5]] : complement);
+      shared_power[q] = sum_value[SHARED_GRADIENT[q * 5 +: 5]][39] && (((shared_complement[q] >> 1) & ~shared_complement[q]) == 40'd0);
     end
+  end
+
+  // Lengths are continuous assignments, because an always_comb that calls
+  // bit_length is retriggered by the function's own locals in Icarus.
+  for (genvar q = 0; q < 4; q++) begin : g_shared_length
+    assign shared_length[q] = bit_length(step_hot[0] ? sum_value[SHARED_DIAGONAL[q * 5 +: 5]] : shared_complement[q]);
   end
 
   // ------------------------------------------------------------------------
@@ -614,8 +626,12 @@ module fit_solver (
     end
   end
 
+  logic [5:0] input_length;
+
+  assign input_length = bit_length(40'(reciprocal_input));
+
   always_comb begin
-    input_exponent   = 5'(bit_length(40'(reciprocal_input)) - 6'd1);
+    input_exponent   = 5'(input_length - 6'd1);
     input_normalised = 18'(reciprocal_input) << (5'd17 - input_exponent);
     seed_index       = input_normalised[16:10];
   end
@@ -681,10 +697,8 @@ module fit_solver (
   logic signed [7:0]  square_exponent;
   logic [50:0]        square_shifted;
 
-  always_comb begin
-    chain_length = bit_length(40'(product_value[0]));
-    chain_shift  = (chain_length > 6'd18) ? chain_length - 6'd18 : 6'd0;
-  end
+  assign chain_length = bit_length(40'(product_value[0]));
+  assign chain_shift  = (chain_length > 6'd18) ? chain_length - 6'd18 : 6'd0;
 
   assign bound_solution = bound_second ? solution[INDEX_Y] : solution[INDEX_X];
 
