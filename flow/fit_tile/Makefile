@@ -44,7 +44,7 @@ place_hash     := $(call hash,$(addprefix flow/fit_tile/,scan_stitch.tcl port_bu
 
 cts_hash       := $(call hash,$(addprefix flow/fit_tile/,cts_repair.tcl) flow/common/buffer_chains.tcl,$(place_hash))
 route_hash     := $(call hash,flow/fit_tile/grt_layers.tcl,$(cts_hash))
-final_hash     := $(call hash,flow/fit_tile/write_lef.tcl flow/fit_tile/write_lib.tcl,$(route_hash))
+final_hash     := $(call hash,$(addprefix flow/fit_tile/,eco.tcl write_lef.tcl write_lib.tcl),$(route_hash))
 
 SYNTH_STAMP     := $(RESULTS)/synth.$(synth_hash).stamp
 FLOORPLAN_STAMP := $(RESULTS)/floorplan.$(floorplan_hash).stamp
@@ -131,6 +131,8 @@ $(ROUTE_STAMP): $(CTS_STAMP)
 $(FINAL_STAMP): $(ROUTE_STAMP)
 	rm -f $(RESULTS)/final.*.stamp $(RESULTS)/views.*.stamp
 	$(ORFS_ROUTE) do-finish do-gds
+	cd $(ROOT) && DESIGN_ODB=$(RESULTS)/6_final.odb DESIGN_NETLIST=$(RESULTS)/6_final.v \
+	  $(OPENROAD) flow/fit_tile/eco.tcl
 	touch $@
 
 # --------------------------------------------------------------------------

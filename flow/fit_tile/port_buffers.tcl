@@ -11,7 +11,12 @@ foreach {port direction} {scan_in[0] input scan_in[1] input scan_out[0] output s
   set chain_net [$bterm getNet]
   regsub -all {[][]} $port {} suffix
   set buffer [odb::dbInst_create $block $port_buffer ${suffix}_buffer]
-  set port_net [odb::dbNet_create $block ${suffix}_port]
+
+  # The netlist names a port's net after the port, so the chain side gives up the name.
+  if { [$chain_net getName] eq $port } {
+    $chain_net rename ${suffix}_chain
+  }
+  set port_net [odb::dbNet_create $block $port]
   $bterm disconnect
   $bterm connect $port_net
   if { $direction eq "input" } {
