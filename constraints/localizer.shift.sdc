@@ -75,10 +75,6 @@ set_output_delay {*}$fabric_outside -min 0.0  $fabric_outputs
 # also covers the reset indications between the domains, which the pins
 # drive in test mode.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
-# Through the bypass and the registers' asynchronous resets the pins also reach the
-# outputs, which the tester strobes 20 ns before the next 50 ns edge.
-set_max_delay 30.0 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] \
-  -to [all_outputs]
 # asynchronous reset inputs have no hold relation to either clock
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
