@@ -5,16 +5,19 @@
 include = "signoff/fit_tile.limits.toml"
 design  = "designs/fit_tile.json"
 
-# The flow variant; -D variant=NAME judges another build of the tile.
+# The flow variants of the synthesized netlist and of the layout; -D judges another build.
+# The layout is the routed database after its timing repair, which the flow finishes as
+# a variant of its own.
 [vars]
-variant = "base"
+synth_variant = "base"
+variant       = "base_eco"
 
 # --------------------------------------------------------------------------
 # files
 # --------------------------------------------------------------------------
 
 [files]
-synth = "build/fit_tile/results/ihp-sg13g2/fit_tile/$variant/1_2_yosys.v"
+synth = "build/fit_tile/results/ihp-sg13g2/fit_tile/$synth_variant/1_2_yosys.v"
 odb   = "build/fit_tile/results/ihp-sg13g2/fit_tile/$variant/6_final.odb"
 gds   = "build/fit_tile/results/ihp-sg13g2/fit_tile/$variant/6_final.gds"
 

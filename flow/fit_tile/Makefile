@@ -45,6 +45,7 @@ place_hash     := $(call hash,$(addprefix flow/fit_tile/,scan_stitch.tcl port_bu
 cts_hash       := $(call hash,$(addprefix flow/fit_tile/,cts_repair.tcl) flow/common/buffer_chains.tcl,$(place_hash))
 route_hash     := $(call hash,flow/fit_tile/grt_layers.tcl,$(cts_hash))
 final_hash     := $(call hash,$(addprefix flow/fit_tile/,eco.tcl write_lef.tcl write_lib.tcl),$(route_hash))
+eco_hash       := $(call hash,flow/fit_tile/eco_timing.tcl,$(final_hash))
 
 SYNTH_STAMP     := $(RESULTS)/synth.$(synth_hash).stamp
 FLOORPLAN_STAMP := $(RESULTS)/floorplan.$(floorplan_hash).stamp
@@ -52,13 +53,16 @@ PLACE_STAMP     := $(RESULTS)/place.$(place_hash).stamp
 CTS_STAMP       := $(RESULTS)/cts.$(cts_hash).stamp
 ROUTE_STAMP     := $(RESULTS)/route.$(route_hash).stamp
 FINAL_STAMP     := $(RESULTS)/final.$(final_hash).stamp
-VIEWS_STAMP     := $(RESULTS)/views.$(final_hash).stamp
+ECO_RESULTS     := $(BUILD)/results/ihp-sg13g2/fit_tile/$(VARIANT)_eco
+ECO_STAMP       := $(ECO_RESULTS)/eco.$(eco_hash).stamp
+VIEWS_STAMP     := $(ECO_RESULTS)/views.$(eco_hash).stamp
 
 # The routing stages run on more threads than placement. Detailed routing repeats exactly
 # only at a fixed thread count, so both counts are pinned here.
 ORFS_ROUTE = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(ORFS))
+ORFS_ECO   = $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(VARIANT)_eco,$(ORFS_ROUTE))
 
-.PHONY: synth floorplan place cts route final views early check-floorplan loop-slack ci-check \
+.PHONY: synth floorplan place cts route final eco views early check-floorplan loop-slack ci-check \
         image clean
 
 synth: $(SYNTH_STAMP)
@@ -67,6 +71,7 @@ place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
 final: $(FINAL_STAMP)
+eco: $(ECO_STAMP)
 views: $(VIEWS_STAMP)
 
 # --------------------------------------------------------------------------
@@ -136,22 +141,44 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 	touch $@
 
 # --------------------------------------------------------------------------
+# timing repair on the routed database
+# --------------------------------------------------------------------------
+
+# The repair reads the parasitics that sign-off extracts from the routed layout, and
+# the flow then finishes the repaired database as its own variant.
+$(ECO_STAMP): $(FINAL_STAMP)
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(BUILD)/reports/$(VARIANT)_eco
+	cd $(ROOT) && signoff run signoff/fit_tile.toml --only parasitics -D variant=$(VARIANT) \
+	  --out build/fit_tile/parasitics_$(VARIANT)
+	cd $(ROOT) && ROUTED_ODB=$(RESULTS)/5_route.odb TILE_SDC=flow/fit_tile/fit_tile.sdc \
+	  SPEF_SLOW=build/fit_tile/parasitics_$(VARIANT)/parasitics/slow_1p08V_125C.spef \
+	  SPEF_FAST=build/fit_tile/parasitics_$(VARIANT)/parasitics/fast_1p32V_m40C.spef \
+	  ECO_ODB=$(ECO_RESULTS)/5_route.odb ECO_SDC=$(ECO_RESULTS)/5_route.sdc \
+	  REPORTS_DIR=$(BUILD)/reports/$(VARIANT)_eco \
+	  openroad -no_init -threads $(ROUTE_CORES) -exit flow/fit_tile/eco_timing.tcl
+	$(ORFS_ECO) do-finish do-gds
+	cd $(ROOT) && DESIGN_ODB=$(ECO_RESULTS)/6_final.odb DESIGN_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  $(OPENROAD) flow/fit_tile/eco.tcl
+	touch $@
+
+# --------------------------------------------------------------------------
 # hand-off views
 # --------------------------------------------------------------------------
 
 # One session a corner, since with several corners loaded every view takes the slow
 # corner's clock-to-output.
-$(VIEWS_STAMP): $(FINAL_STAMP)
+$(VIEWS_STAMP): $(ECO_STAMP)
 	mkdir -p $(VIEWS)
-	cd $(ROOT) && DESIGN_ODB=$(RESULTS)/6_final.odb VIEW_LEF=$(VIEWS)/fit_tile.lef \
+	cd $(ROOT) && DESIGN_ODB=$(ECO_RESULTS)/6_final.odb VIEW_LEF=$(VIEWS)/fit_tile.lef \
 	  $(OPENROAD) flow/fit_tile/write_lef.tcl
 	for corner in slow typ fast; do \
-	  (cd $(ROOT) && DESIGN_ODB=$(RESULTS)/6_final.odb DESIGN_SPEF=$(RESULTS)/6_final.spef \
+	  (cd $(ROOT) && DESIGN_ODB=$(ECO_RESULTS)/6_final.odb DESIGN_SPEF=$(ECO_RESULTS)/6_final.spef \
 	   CORNER=$$corner VIEW_LIB=$(VIEWS)/fit_tile_$$corner.lib \
 	   $(OPENROAD) flow/fit_tile/write_lib.tcl) || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/fit_tile.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/fit_tile.v
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/fit_tile.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/fit_tile.v
 	touch $@
 
 # --------------------------------------------------------------------------

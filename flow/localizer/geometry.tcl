@@ -7,7 +7,7 @@ namespace eval floorplan {
   variable tile_spacing      20.0
   variable notch_share       0.4
   variable macro_halo        40.0
-  variable sram_channel      50.0
+  variable sram_channel      80.0
   variable margin_x          10.08
   variable margin_y          11.34
   variable site_width        0.48

@@ -1,0 +1,114 @@
+# ==========================================================================
+# eco_timing.tcl : timing repair on the routed tile
+# ==========================================================================
+
+# Placement parasitics hide some long single-fanout wires that extraction
+# finds (118 fF behind an a221oi_1 in tile run 8), so the routed database is
+# repaired once more with sign-off's own parasitics and rerouted in place.
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_db $::env(ROUTED_ODB)
+
+# port net names, as eco.tcl gives them
+set block [ord::get_db_block]
+foreach port {scan_in[0] scan_in[1] scan_out[0] scan_out[1]} {
+  regsub -all {[][]} $port {} suffix
+  set port_net [[$block findBTerm $port] getNet]
+  if { [$port_net getName] ne $port } {
+    set named [$block findNet $port]
+    if { $named ne "NULL" } {
+      $named rename ${suffix}_chain
+    }
+    $port_net rename $port
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -violators
+
+# repair
+source flow/common/buffer_chains.tcl
+set_dont_use [concat sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2]
+remove_fillers
+
+# placement and connections before the repair
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
+    dict set before_pins [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50
+remove_buffer_chains
+repair_timing -hold -hold_margin 0.10
+detailed_placement
+check_placement -verbose
+
+# Nets whose pins were added, removed, moved or resized lose their wires, so
+# that the detailed router routes them again from the incremental guides.
+set touched 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { [$net getSigType] ne "SIGNAL" || $wire eq "NULL" } {
+    continue
+  }
+  set changed [expr { ![dict exists $before_pins [$net getName]]
+                      || [dict get $before_pins [$net getName]] ne [net_pins $net] }]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if { $changed || ![dict exists $before_cells $name]
+         || [dict get $before_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]] } {
+      set changed 1
+      break
+    }
+  }
+  if { $changed } {
+    odb::dbWire_destroy $wire
+    incr touched
+  }
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# route
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+if { [check_antennas] } {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
+check_placement
+write_db $::env(ECO_ODB)
+write_sdc $::env(ECO_SDC)
