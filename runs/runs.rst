@@ -9,12 +9,16 @@ Implementation runs
 1 Runs
 ======
 
-Every run so far stopped at placement, so no overflow or DRC count exists
-yet. Slacks are at the slow corner (1.08 V, 125 C) in mode ``func``, with
-ideal clocks, placement parasitics, 5% OCV and the specification's setup
-uncertainty. Area is the placed standard-cell area. The runs of both levels
-are listed below in order. The cause and fix behind each run are recorded in
-*Fitting tile, first placements* and *Localizer top level, first placement*.
+Slacks are at the slow corner (1.08 V, 125 C) in mode ``func`` with 5% OCV
+and the specification's setup uncertainty. Up to placement they are read
+with ideal clocks and placement parasitics. After the clock tree they are
+the flow's own figures, and at GDS they are sign-off's, with parasitics
+extracted from the routed layout. Hold is at the fast corner after the tree.
+Area is the standard-cell area at the last stage reached. Overflow is the
+global router's total, and DRC is the sign-off deck's count. The cause and fix
+behind each run are recorded in *Fitting tile, first placements*, *Fitting
+tile, first routed runs*, *Localizer top level, first placement* and
+*Localizer top level, first routing*.
 
 .. table:: Runs
 
@@ -27,18 +31,20 @@ are listed below in order. The cause and fix behind each run are recorded in
    fit_tile  4    synthesis by module, flattened after mapping    place      -4.494   -2732.6    0.232   --        --     0.938
    fit_tile  5    core sized from run 4's synthesis               place      -3.870   -2610.1    0.228   --        --     0.928
    fit_tile  6    registered solver selects, one-hot sequencer    place      -1.142   -198.3     0.228   --        --     0.877
+   fit_tile  7    run 6 taken through tree, routing and GDS       GDS        -1.977   -232.7     -0.008  0         0      1.007
+   fit_tile  8    size under the limit, deeper solver pipeline    GDS        RUN8WNS  RUN8TNS    RUN8H   0         RUN8D  0.962
    top       1    macro placement                                 floorplan  --       --         --      --        --     --
    top       5    stand-in tile views, no setup repair            place      -2.30    -64.8      --      --        --     --
    top       6    tile's own views, setup repair                  place      -0.116   -1.08      --      --        --     --
    top       7    1,310 um tile, pin channels open                place      -0.120   -0.13      --      --        --     --
    top       8    views of tile run 6, 1,320 um tile              place      +0.044   0.0        --      --        --     --
+   top       9    run 8 taken through the tree, trial route       grt        -0.492   --         0.049   123       --     --
+   top       10   rebuilt with the detector fix, test inputs free grt        -0.334   --         0.048   237       --     --
+   top       11   80 um SRAM pin channels                         grt        -0.802   --         0.050   192        --     --
    ========  ===  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
 Hold is not repaired before the clock tree, so it is given only where it was
-read. The top's hold and cell area were not read at placement.
-
-2 Not run
-=========
-
-No clock tree, global or detailed routing, GDS or full sign-off run has been
-made at either level.
+read. The top's hold and cell area were not read at placement. Run 7's
+sign-off compared an older netlist with newer sources, so only its layout
+checks and slacks are meaningful. The slacks of top runs 9 and 10 are the
+flow's after the tree.

@@ -107,3 +107,65 @@ The equivalence failure was a real short. The DFT pass moves each
 cell on a dangling net of the port's name, and the netlist writer then joins
 that tie to the chain output. The scan shift simulation found the same
 fault.
+
+5 Run 8
+=======
+
+Run 8 is the RTL of 53,395 logic cells with the flow fixes above. The
+placement read -0.505 ns (TNS -119 ns) with the accumulate loop at
++0.066 ns. After the tree, slew repair and the two setup passes gave
+-0.025 ns, with 155 hold buffers and +0.099 ns of hold. Global routing had no
+overflow (Metal2 at 60.9%), and detailed routing converged in 38 minutes
+(9,180, 4,474, 4,178, 126, 3 and 0 violations), followed by one antenna
+round of 12 violations.
+
+The full ``signoff run`` on run 8 (49 minutes, 6 cores) passed 24 checks,
+among them routing, antenna, DRC (0), LVS, grid, power, IR drop, gate-level
+simulation, equivalence, structure, crossings, clocks, SDC and coverage.
+Its figures are in ``runs/signoff.csv``.
+
+.. table:: Run 8 sign-off figures
+
+   ==============================  ==================
+   Figure                          Value
+   ==============================  ==================
+   setup slack, func, slow         -1.938 ns
+   setup slack, shift, slow        +0.779 ns
+   hold slack, fast                +0.018 ns
+   clock latency, slow             2.07 ns
+   clock skew                      0.371 ns
+   cell area                       961,558 um2 (57.1%)
+   wire length                     2.76 m
+   power on the workload           69.6 mW
+   static IR drop                  0.076% (0.91 mV)
+   DRC violations                  0
+   ==============================  ==================
+
+The setup miss was not in the flow's figures. Extraction found long
+single-fanout wires behind weak cells on the lane operand selects, which
+placement parasitics had put short:
+
+.. code-block:: text
+
+     1  117.9505    2.3243    1.5393    5.1501 ^ _088136_/Y (sg13g2_a221oi_1)
+     1   62.1898    1.4298    1.8801    7.0303 v _088144_/Y (sg13g2_nand4_1)
+                                       -1.9383   slack (VIOLATED)
+
+The same wires give the 41 slew misses (3.67 ns against 2.51 ns). The
+``rtl`` check found 393 registers whose next states differ from the RTL and
+19 RTL registers without a partner, which synthesis removed; this is not
+traced yet. The mutant draw on the frozen RTL caught 22 of 30.
+
+6 Run 8, repair on the routed database
+======================================
+
+``flow/fit_tile/eco_timing.tcl`` reads run 8's routed database with
+sign-off's extracted parasitics at the slow and fast corners, repairs slew,
+setup and hold, legalizes, removes the wires of the 2,281 nets whose pins
+were added, moved or resized, and routes them again. Its own reading before
+the repair equalled sign-off's (-1.938 ns). Resizing alone took the worst
+slack to -0.960 ns with 41 endpoints left, because the resizer could not
+buffer the long nets (``RSZ-0075 makeBufferedNet failed``). The reroute
+converged in four passes and one antenna round. The flow finished the
+result as the variant ``base_eco``, which the tile's sign-off configuration
+now judges.

@@ -1,0 +1,112 @@
+.. ==========================================================================
+.. routing.rst : clock tree and routing runs of the localizer top level
+.. ==========================================================================
+
+====================================
+Localizer top level, first routing
+====================================
+
+1 Runs
+======
+
+Run 9 took the placed database of run 8 through the clock tree and into
+global routing, to prove the stages. Run 10 is a full rebuild from synthesis
+on the RTL with the corrected detector, against the views of tile run 7.
+Run 11 repeats run 10 from the floorplan with wider SRAM pin channels. The
+routing stages ran on 8 threads, except the trial global routes of run 9 on
+6. Slacks are at the slow corner in mode ``func``.
+
+2 Run 9, clock tree
+===================
+
+The first tree read a worst setup slack of -190.8 ns. Two faults of the flow
+set it, neither of the design:
+
+* The tile's views from placement gave its clock pin a clock tree path of
+  33 ns, written from an unbuffered clock net. The tree builder balanced the
+  register tree against it and built 24 to 25 buffer levels. The top now
+  waits for views written from the tile's clock tree or its routed
+  database (1.94 ns at the slow corner in tile run 8).
+* ``scan_en`` and ``test_mode`` are held by case analysis in the top's
+  functional SDC, so placement never buffered them. Freed after the tree,
+  ``scan_en`` drove 7,271 pins unbuffered (37.7 ns). The flow SDC
+  ``flow/localizer/localizer.sdc`` now frees both with hold timing only,
+  and the repair after the tree starts with slew and fanout repair.
+
+.. code-block:: text
+
+   7271   33.086   37.712   71.498 ^ scan_en (in)
+                   0.000   71.498 ^ u_stream_front.u_input.beat_data[29]$_DFF_P_/SCE
+                          -45.625   slack (VIOLATED)
+
+After both fixes the tree and its repair gave -0.492 ns, all of it on the
+scan outputs' functional budget, and +0.049 ns of hold.
+
+3 Run 9 and 10, global routing
+==============================
+
+Global routing overflowed around the line SRAM column, in gcells of two to
+six tracks near the SRAMs' pin edges at their east end:
+
+.. code-block:: text
+
+   Metal3         1012496        309752           30.59%             2 /  0 / 30
+   Metal5         1534371        151982            9.91%             2 /  0 / 90
+   Total          4193636        697231           16.63%             5 /  1 / 123
+
+Less reserve on Metal3 and Metal5 did not clear it (123 and then 237 edges
+over). With the overflow allowed, the antenna repair inserted 334 diodes
+and its incremental route then stopped the run:
+
+.. code-block:: text
+
+   [INFO GRT-0015] Inserted 334 diodes.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Each pair of line SRAMs faces its pin edges across a 50 um channel, which
+carries both SRAMs' 64-bit read and write data, address and controls out of
+its east end. Run 11 widened that channel to 80 um, which made the die
+49 um taller (3,413 um), and every global route call now allows the
+residual overflow so that the detailed router can take it up.
+
+4 Run 11
+========
+
+Run 11 placed at -0.234 ns and read -0.802 ns after the tree, with +0.050 ns
+of hold. Its global route still overflowed, by 192 edges, and in the same
+places: the east ends of the channels between ``g_raw[4]`` and ``g_raw[5]``
+and between ``g_raw[6]`` and ``g_raw[7]``.
+
+.. code-block:: text
+
+   Metal3         1051382        296158           28.17%             2 /  0 / 51
+   Metal5         1594953        137309            8.61%             4 /  0 / 129
+   [INFO GRT-0015] Inserted 382 diodes.
+
+Of the 377 net names in the overflowing gcells, all are read data and
+write data (``macro_out``) of the line SRAMs. The channel width is
+therefore not the cause. Every pin of a pair sits on the channel's edges
+and its net must run east along the channel to the row buffer logic, on
+Metal3 and Metal5 only, because Metal2, Metal4 and TopMetal1 are vertical.
+Near the east end nearly all of a pair's 300-odd nets cross one vertical
+cut. The run was stopped in the antenna repair, and the top is not routed
+in this pass.
+
+The fix is in the floorplan: turn the line SRAMs so that their pin edges
+face the row buffer logic (R90 or R270), or place that logic in the
+channels, so that no channel carries a pair's whole bus to one mouth. Both
+change the outline arithmetic in ``flow/localizer/geometry.tcl``.
+
+.. table:: Top runs after placement
+
+   =====  ==================================  =========  ===========  ==========  ==========
+   Run    Change                              Placed     After tree   Hold        Routing
+   =====  ==================================  =========  ===========  ==========  ==========
+   9      trial on run 8's placement          +0.060     -0.492       +0.049      overflow
+   10     rebuilt RTL, freed test inputs      -0.296     -0.334       +0.048      stopped
+   11     80 um SRAM pin channels             -0.234     -0.802       +0.050      overflow
+   =====  ==================================  =========  ===========  ==========  ==========
+
+Run 10's placed worst path ends at ``u_stream_front.u_detector.peak``,
+through the gate that the detector's overflow fix added to the
+confirmation path.
