@@ -27,7 +27,8 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 remove_buffer_chains
 estimate_parasitics -placement
-repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone"
+repair_timing_helper -setup -sequence "sizeup,swap,clone"
+repair_design_helper
 
 # hold
 repair_timing_helper -hold

@@ -65,8 +65,12 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50
+
+# Buffer removal is off, because it undid the fanout repair above and left a
+# nand3_1 driving 41 loads in the first repair of tile run 8.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50 -skip_buffer_removal
 remove_buffer_chains
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 check_placement -verbose
