@@ -32,15 +32,16 @@ tile, first routed runs*, *Localizer top level, first placement* and
    fit_tile  5    core sized from run 4's synthesis               place      -3.870   -2610.1    0.228   --        --     0.928
    fit_tile  6    registered solver selects, one-hot sequencer    place      -1.142   -198.3     0.228   --        --     0.877
    fit_tile  7    run 6 taken through tree, routing and GDS       GDS        -1.977   -232.7     -0.008  0         0      1.007
-   fit_tile  8    size under the limit, deeper solver pipeline    GDS        RUN8WNS  RUN8TNS    RUN8H   0         RUN8D  0.962
+   fit_tile  8    size under the limit, deeper solver pipeline    GDS        -1.938   -173.0     0.018   0         0      0.962
+   fit_tile  8e   run 8 repaired on the routed database           GDS        -1.392   -163.7     --      --        --     --  
    top       1    macro placement                                 floorplan  --       --         --      --        --     --
    top       5    stand-in tile views, no setup repair            place      -2.30    -64.8      --      --        --     --
    top       6    tile's own views, setup repair                  place      -0.116   -1.08      --      --        --     --
    top       7    1,310 um tile, pin channels open                place      -0.120   -0.13      --      --        --     --
    top       8    views of tile run 6, 1,320 um tile              place      +0.044   0.0        --      --        --     --
    top       9    run 8 taken through the tree, trial route       grt        -0.492   --         0.049   123       --     --
-   top       10   rebuilt with the detector fix, test inputs free grt        -0.334   --         0.048   237       --     --
-   top       11   80 um SRAM pin channels                         grt        -0.802   --         0.050   192        --     --
+   top       10   rebuilt with the detector fix                   grt        -0.334   --         0.048   237       --     --
+   top       11   80 um SRAM pin channels                         grt        -0.802   --         0.050   192       --     --
    ========  ===  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
 Hold is not repaired before the clock tree, so it is given only where it was
