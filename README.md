@@ -14,15 +14,16 @@ project's own hook scripts.
 
 The design is **not signed off**. The fitting tile is routed to GDS and has
 been through a full `signoff run`, which failed on setup, slew and the RTL
-comparison; the top level has its clock tree but does not route yet. RTL freeze is declared at commit 9f566b6 (see
-Status).
+comparison. The top level has its clock tree but does not route yet. RTL
+freeze is declared at commit 9f566b6 (see Status).
 
 ## Targets and results
 
 Each figure names the run that produced it and the commit of the sources.
 Tile run 8 was built from commit 2257aab (RTL of 020d2b2); its sign-off ran
-on the sources of db61b60, whose RTL differs from the run's only by the
-equivalent rewrite of 9f566b6, which the sign-off check `rtl` proves.
+on the sources of db61b60, whose RTL differs from the run's by the rewrite
+of 9f566b6, meant to be equivalent. The sign-off check `rtl` fails on that
+run (see Open), so the equivalence is not proven.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -44,9 +45,9 @@ equivalent rewrite of 9f566b6, which the sign-off check `rtl` proves.
 | Static IR drop, tile | 1.0% | 0.076% (0.91 mV) at 69.6 mW, fed over all its straps | tile run 8 sign-off; db61b60 |
 | Static IR drop, top | 1.9% | not run | |
 | DRC and LVS, tile | clean | DRC 0 violations, LVS clean | tile run 8 sign-off; db61b60 |
-| Coverage, lines and branches | 90% | tile 99.2% / 98.6%; top 97.6% / 96.2% | `signoff --only coverage`; eef2442 |
-| Mutants caught, all modules | 26 of 30 | tile 24; top 27 | `signoff --only mutants`; eef2442 |
-| Mutants caught, control logic | 14 of 20 | tile 17; top 18 | `signoff --only mutants`; eef2442 |
+| Coverage, lines and branches | 90% | tile 99.3% / 98.7% (tile run 8 sign-off, db61b60); top 97.6% / 96.2% (eef2442) | `signoff`, coverage |
+| Mutants caught, all modules | 26 of 30 | tile 22 (tile run 8 sign-off, db61b60); top 27 (eef2442) | `signoff`, mutants |
+| Mutants caught, control logic | 14 of 20 | tile 18 (db61b60); top 18 (eef2442) | `signoff`, mutants |
 | Four-state check after reset | no unknown control output | passes at both levels | `scripts/xcheck.py`; 9f566b6 |
 | Scan shift through every chain | every chain | passes at both levels once the tie-cell short (fixed since) is removed | `scripts/scan_shift.py` on tile run 7 and top run 9 |
 
@@ -75,16 +76,21 @@ Open (the misses with figures are rows of `signoff/pending`):
 - Tile setup at sign-off: -1.938 ns on tile run 8, -1.392 ns after the
   first repair on the routed database, because extraction finds long
   single-fanout wires behind weak cells on the lane operand selects that
-  placement parasitics put short. The same wires give 41 slew misses. A
-  second repair with buffer removal off is the next run.
+  placement parasitics put short. The same wires give 41 slew misses. The
+  repair on the routed database cannot buffer those nets with extracted
+  parasitics (RSZ-0075), so it only resizes; buffering them needs another
+  approach.
 - The sign-off check `rtl` finds 393 registers whose next states differ from
   the RTL and 19 RTL registers removed by synthesis; not yet traced.
-- The top level is not yet routed: its global route overflowed at the pin
-  edges of the line SRAM column in runs 9 and 10; run 11 widens those
-  channels. No top sign-off has run, so the top's timing, IR drop, DRC and
-  LVS are unknown.
-- The tile's mutant score is 24 of 30, below the bar of 26; the survivors
-  are argued in the verification document.
+- The top level is not routed: its global route overflows at the east ends
+  of the line SRAM pin channels in runs 9 to 11, whatever the channel width,
+  because each pair funnels its whole buses to one mouth on Metal3 and
+  Metal5. The SRAMs must be turned so that their pin edges face the row
+  buffer logic. No top sign-off has run, so the top's timing, IR drop, DRC
+  and LVS are unknown.
+- The tile's mutant score is 22 of 30 on the frozen RTL, below the bar of
+  26; the survivors are argued in the verification document.
+- The tile misses the placed-timing allowance (-0.505 ns against -0.38 ns).
 - The top's utilization (37% against 52%) and die (about 15 mm2 against the
   6.73 mm2 estimate) follow from the tile's size and the upper arm's stack.
 - Flat timing and clock levels have only run on clock-tree databases with
