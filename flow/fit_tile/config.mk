@@ -61,7 +61,9 @@ export POST_PDN_TCL             =  $(TILE_FLOW)/supply_check.tcl
 # --------------------------------------------------------------------------
 
 export PLACE_DENSITY            =  0.66
-export GPL_TIMING_DRIVEN        =  0
+# Timing-driven global placement: the worst paths of tile run 8 cross from the solver's
+# operand selects to the lanes' multipliers over 200 to 300 um.
+export GPL_TIMING_DRIVEN        =  1
 export GPL_ROUTABILITY_DRIVEN   =  1
 export POST_GLOBAL_PLACE_TCL    =  $(TILE_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL          =  $(TILE_FLOW)/place_repair.tcl
@@ -91,9 +93,11 @@ export TNS_END_PERCENT          =  20
 
 export PRE_GLOBAL_ROUTE_TCL     =  $(TILE_FLOW)/grt_layers.tcl
 
-# Repair at global route parasitics is slow at this size and reads about 0.6 ns
-# pessimistic. Timing is repaired after the tree and by the post-route stage instead.
-export SKIP_INCREMENTAL_REPAIR  =  1
+# Repair with global route parasitics. Without it (tile run 8) the flow read -0.025 ns
+# after the tree and sign-off -1.938 ns: single-load nets that routing made long, behind
+# weak cells (a221oi_1 into 118 fF), and one nand3_1 into 41 loads, were never seen by
+# a repair that ran on placement estimates.
+export SKIP_INCREMENTAL_REPAIR  =  0
 
 # --------------------------------------------------------------------------
 # finishing
