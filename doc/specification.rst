@@ -205,8 +205,8 @@ neighbour.
 6.2 Placement of blocks
 -----------------------
 
-The tile is about 800 x 800 um with all its signal pins on its north edge.
-T0 and T1 lie along the top edge at the far end of the upper arm, mirrored
+The tile die measures 1,320 x 1,320 um, with all its signal pins on its
+north edge. T0 and T1 lie along the top edge at the far end of the upper arm, mirrored
 about the x axis, so their pins face down into the corridor above the notch.
 T2 and T3 lie along the bottom edge at the far end of the right arm in R0,
 pins up. Tiles are never rotated by 90 degrees. Each pair is 20 um apart,
@@ -216,9 +216,14 @@ the same gap from the right edge.
 The pixel pins and ``core_clk`` sit on the notch's inner edges within 300 um
 of the notch corner, and on the vertical edge only above the tile height plus
 g. The row buffer SRAMs are placed in facing pairs (R0 over MX) whose pin
-edges face a shared logic channel of about 50 um, with a halo of 40 um
-elsewhere. Four pairs and one spot SRAM stand in the column right of T1, the
-spot SRAM lowest. The fifth pair and three spot SRAMs stand under T0 and T1
+edges face a shared logic channel, with a halo of 40 um elsewhere. Four pairs
+and one spot SRAM stand in a column right of T1, the spot SRAM lowest. The
+column stands midway between T1 and the right edge, so that both ends of each
+pair's channel open onto logic, and these channels are 110 um wide. Because
+the SRAMs block Metal2 to Metal4, a pair's data and address buses (about 280
+nets) leave its channel only at the ends, on Metal3 and Metal5. With the
+column against T1 and one end open, global routing overflowed at that end
+with channels of 50 and 80 um. The fifth pair keeps an 80 um channel. The fifth pair and three spot SRAMs stand under T0 and T1
 beside the notch corner, with the spot SRAM pins towards the dispatcher. The
 region streams run in the corridors under T0 and T1 and over T2 and T3, with
 a register slice at each end and one midway where a route exceeds 1.2 mm.
@@ -294,5 +299,6 @@ The main risks and the measures taken are listed below.
    region streams across the arms              narrow streams, register slices, pins facing the
                                                corridors
    SRAM read path of 5.3 ns                    read registers at the macro pins, SRAM clocks early
-   congestion at SRAM pin edges                facing pairs with a shared channel, halos
+   congestion at SRAM pin edges                facing pairs with a shared channel open at
+                                               both ends, halos
    ==========================================  ===================================================

@@ -2,7 +2,7 @@
 # localizer.toml : sign-off configuration of the localizer top level
 # ==========================================================================
 
-include = "signoff/localizer.limits.toml"
+include = ["signoff/localizer.limits.toml", "signoff/localizer.power.toml"]
 design  = "design.json"
 
 # The tile's views; -D tile_views=build/localizer/provisional points an

@@ -8,6 +8,11 @@ namespace eval floorplan {
   variable notch_share       0.4
   variable macro_halo        40.0
   variable sram_channel      80.0
+
+  # Each raw pair's channel carries both SRAMs' data and address buses out
+  # of its ends on Metal3 and Metal5, so it is wider than the filter pair's.
+  variable column_channel    110.0
+
   variable margin_x          10.08
   variable margin_y          11.34
   variable site_width        0.48
@@ -149,6 +154,7 @@ proc floorplan::outline {} {
   variable notch_share
   variable macro_halo
   variable sram_channel
+  variable column_channel
   variable margin_y
   variable site_width
   variable row_height
@@ -164,6 +170,7 @@ proc floorplan::outline {} {
   lassign [size $line_master] line_width line_height
   lassign [size $spot_master] spot_width spot_height
   set pair_height [expr {2 * $line_height + $sram_channel}]
+  set column_pair_height [expr {2 * $line_height + $column_channel}]
 
   # synthesized cells, without the buffers that floorplan removes
   set cell_area 0.0
@@ -204,14 +211,15 @@ proc floorplan::outline {} {
   set l_share [expr {1.0 - $notch_share * $notch_share}]
   set height_area [expr {$l_area / ($l_share * $width)}]
 
-  # upper arm: tiles, corridor, spot SRAM row, fifth pair
+  # Upper arm: tiles, corridor, spot SRAM row, fifth pair. The notch edge is
+  # rounded up to a row, which takes up to one row from the arm.
   set stack [expr {$margin_y + $tile_height + $corridor + $spot_height + $macro_halo \
-    + $pair_height + $macro_halo}]
+    + $pair_height + $macro_halo + $row_height}]
   set height_stack [expr {$stack / $arm}]
 
   # right column: four pairs and a spot SRAM above the lower corridor
   set column [expr {2 * $margin_y + $tile_height + $corridor + $macro_halo + $spot_height \
-    + $macro_halo + 4 * $pair_height + 3 * $macro_halo}]
+    + $macro_halo + 4 * $column_pair_height + 3 * $macro_halo}]
 
   set height [snap [tcl::mathfunc::max $height_area $height_stack $column] $row_height]
 
@@ -230,10 +238,12 @@ proc floorplan::outline {} {
 
 # Lower-left corner and orientation of every block, keyed by instance name
 proc floorplan::positions {} {
+  variable site_width
   variable tile_gap
   variable tile_spacing
   variable macro_halo
   variable sram_channel
+  variable column_channel
   variable margin_x
   variable margin_y
   variable tile_master
@@ -249,6 +259,7 @@ proc floorplan::positions {} {
   lassign [size $line_master] line_width line_height
   lassign [size $spot_master] spot_width spot_height
   set pair_height [expr {2 * $line_height + $sram_channel}]
+  set column_pair_height [expr {2 * $line_height + $column_channel}]
   set top [expr {$height - $margin_y}]
 
   set place [dict create]
@@ -274,14 +285,19 @@ proc floorplan::positions {} {
   dict set place filter1 [list $tile_gap [expr {$row1_y + $line_height + $sram_channel}] R0]
   dict set place spot2 [list [expr {$tile_gap + $line_width + $macro_halo}] $row1_y MX]
 
-  # row buffer column right of T1, pairs from the top edge down
-  set column_x [expr {$tile1_x + $tile_width + $macro_halo}]
+  # Row buffer column right of T1, pairs from the top edge down. The column
+  # stands midway between T1 and the right edge, so both ends of each pair's
+  # channel open onto logic. With one end open, a pair's buses (about 280
+  # nets) met about 310 horizontal tracks inside the channel at its mouth.
+  set arm_left [expr {$tile1_x + $tile_width + $macro_halo}]
+  set arm_right [expr {$width - $margin_x}]
+  set column_x [snap [expr {($arm_left + $arm_right - $line_width) / 2.0}] $site_width]
   for {set pair 0} {$pair < 4} {incr pair} {
-    set pair_top [expr {$top - $pair * ($pair_height + $macro_halo)}]
-    dict set place raw[expr {2 * $pair}] [list $column_x [expr {$pair_top - $pair_height}] MX]
+    set pair_top [expr {$top - $pair * ($column_pair_height + $macro_halo)}]
+    dict set place raw[expr {2 * $pair}] [list $column_x [expr {$pair_top - $column_pair_height}] MX]
     dict set place raw[expr {2 * $pair + 1}] [list $column_x [expr {$pair_top - $line_height}] R0]
   }
-  set column_bottom [expr {$top - 4 * $pair_height - 3 * $macro_halo}]
+  set column_bottom [expr {$top - 4 * $column_pair_height - 3 * $macro_halo}]
   dict set place spot3 [list $column_x [expr {$column_bottom - $macro_halo - $spot_height}] R0]
 
   return $place

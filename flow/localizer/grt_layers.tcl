@@ -2,10 +2,10 @@
 # grt_layers.tcl : global routing capacity at route time
 # ==========================================================================
 
-# Horizontal routes beside the row buffer column cross the SRAMs' Metal5 straps, where
-# the placement-time reserve left gcells of two to six tracks and the router overflowed
-# on Metal3 and Metal5. Less is kept back on those two layers for routing.
-set_global_routing_layer_adjustment Metal3 0.30
+# Each raw SRAM pair's buses leave its channel at the two ends on Metal3 and
+# Metal5 only. The placement-time reserve left 21 gcell edges over there in
+# top run 13 (0.30 on Metal3); 0.15 cleared them, with Metal3 at 23% overall.
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal5 0.05
 
 # The flow's incremental passes after repair call global_route without
@@ -19,3 +19,5 @@ if { [info commands ::global_route_stock] eq "" } {
     ::global_route_stock {*}$args
   }
 }
+
+source $::env(LEVEL_DIR)/tile_antennas.tcl

@@ -66,12 +66,14 @@ set result [concat fabric_clk fabric_rst_n res_tvalid res_tready res_tlast [port
 place_row $result Metal3 $width [expr {$notch_y + 60.0}] 0 8.0 -force_to_die_boundary
 
 # --------------------------------------------------------------------------
-# Core reset, drop count and test pins on the top edge above the column
+# Core reset, drop count and test pins on the top edge between T1 and the column
 # --------------------------------------------------------------------------
 
-set column_x [lindex [dict get $positions raw0] 0]
+set tile1_x [lindex [dict get $positions u_tile1] 0]
+set tile_width [lindex [floorplan::size $floorplan::tile_master] 0]
+set status_x [expr {$tile1_x + $tile_width + $floorplan::macro_halo + 20.0}]
 set status [concat core_rst_n scan_en test_mode [ports scan_in*] [ports scan_out*] [ports spots_dropped*]]
-place_row $status Metal2 [expr {$column_x + 20.0}] $height 10.0 0 -force_to_die_boundary
+place_row $status Metal2 $status_x $height 10.0 0 -force_to_die_boundary
 
 # every port placed once
 foreach bterm [$block getBTerms] {
