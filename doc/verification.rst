@@ -46,7 +46,7 @@ generator changes. The files are committed and are read by ``$readmemh``.
    File              Cases  Contents
    ================  =====  ====================================================
    ``workload.hex``  32     realistic spots
-   ``review.hex``    18     the review cases of section 1.6
+   ``review.hex``    24     the review cases of section 1.6
    ``bound.hex``     40     one pass and the bound, over the range of chi2,
                             four faint spots, an exact fit and a saturated
                             bound
@@ -241,10 +241,16 @@ error if none has it.
                                     new point and is accepted, and the fit converges
    DR-3    ``reject_to_failed``     rejections run down to the strongest damping and
                                     the fit ends failed after a last pass
+   DR-3    ``reject_valid_bound``   as ``reject_to_failed``, but the bound is valid and
+                                    two iterations are left under the cap. The next
+                                    job (``dr4_flat_noise``) needs ten passes
    DR-4    ``dr4_flat_noise``       background and noise only
    DR-4    ``dr4_saturation``       the first pass saturates at least one sum
    DR-4    ``dr4_edge_low``         x is clamped to 0
    DR-4    ``dr4_edge_high``        x is clamped to 0x0600
+   norm    ``exact_start``          every pixel equals the model at the start point, so
+                                    every gradient sum is 0 and the fit converges in one
+                                    iteration. ``r1_centred_width`` follows it
    R-1     ``r1_centred_width``     a noise-free spot at the centre, width 2.0 against
                                     a start of 1.25, takes more than one iteration
    R-4     ``r4_failed_pivot``      a step clamps the amplitude to 0, that point is
@@ -262,19 +268,37 @@ error if none has it.
                                     the fit goes on
    steps   ``step_saturation``      the amplitude step saturates at the positive and
                                     the background step at the negative 22-bit limit
+   steps   ``saturated_steps``      both 22-bit step limits are reached under a cap of
+                                    2 to 10, and the fit would change if the steps
+                                    wrapped instead of saturating
    MAC     ``mac_rounding``         the fit changes when every lane 0 product of the
                                     solver's MAC is off by 16, which the generator finds
                                     with a copy of the model's solve
+   MAC     ``mac_lane_two``         the fit changes when bit 2 of every lane 2 product
+                                    of the MAC is held at 1, found in the same way
+   recip   ``reciprocal_borrow``    start width 0x00C0, whose Newton product M y0 has
+                                    17 zero low bits, and the fit changes if the
+                                    correction always took a borrow from them
+   norm    ``gradient_order``       B's gradient word is the largest, y's is above those
+                                    of A and x and not below that of s, and the fit
+                                    changes if both set the block exponent, ORed
    ======  =======================  ==================================================
+
+The expected values of ``reject_valid_bound``, ``exact_start``,
+``saturated_steps``, ``mac_lane_two``, ``reciprocal_borrow`` and
+``gradient_order`` were seen to be checked on a local copy of
+``review.hex`` in which one expected field of each was changed by one
+(``crb_y``, x, amplitude, x, x and width in that order). The review run
+then failed with exactly those six fields.
 
 1.7 Results
 -----------
 
-The bench was run with ``signoff run signoff/fit_tile.toml --only
-lock,design,bench,coverage`` on the tile RTL of the working tree, which
-already holds part of the pipelining of the tile's solver. The checks
-``lock``, ``design``, ``bench`` and ``coverage`` pass. The ten runs take
-about 3 s of processor time together. Their results are given below.
+The bench was last run with ``signoff run signoff/fit_tile.toml --only
+lock,design,bench,mutants --out build/tile_mutants/final`` on the frozen RTL of
+commit 9f566b6. The checks ``lock``, ``design`` and ``bench`` pass. The ten
+runs take 2.7 s of processor time together, and the bench check with its
+Verilator build takes 17 s. The results are given below.
 
 .. table:: Tile bench results
 
@@ -283,7 +307,7 @@ about 3 s of processor time together. Their results are given below.
                                                                                                     exact
    ======================================  =======  =============  ===============================  =====================
    ``+test=workload``                      pass     32 of 32       383, 386                         32 fits
-   ``+test=review``                        pass     18 of 18       383, 386                         14 fits
+   ``+test=review``                        pass     24 of 24       383, 386                         20 fits
    ``+test=bound``                         pass     40 of 40       not measured                     not checked
    ``+test=delays``                        pass     14 of 14       379, 385                         14 fits
    ``+test=stalls +seed=1``                pass     16 of 16       not measured                     not checked
@@ -314,7 +338,10 @@ RTL the reset check passes and no job is lost.
 
 The coverage check of sign-off counts the lines and branches that the ten
 runs reach. Its results are given below, before and after the cases and the
-``test_mode`` run of this section were added.
+``test_mode`` run of this section were added, and for the current bench on
+the frozen RTL of commit 9f566b6. The last row was made by ``signoff run
+signoff/fit_tile.toml --only lock,design,bench,coverage --out
+build/tile_mutants/cov``, with the exclusion below in the configuration.
 
 .. table:: Coverage of the tile
 
@@ -324,18 +351,20 @@ runs reach. Its results are given below, before and after the cases and the
    before (committed RTL)                 98.57 %, 1241/1259   96.69 %, 526/544
    after (RTL of the working tree)        99.18 %, 1329/1340   98.57 %, 552/560
    after, with the exclusion below        99.33 %, 1329/1338   98.75 %, 552/559
+   current bench, frozen RTL              99.33 %, 1326/1335   98.74 %, 550/557
    =====================================  ===================  ===================
 
 The bar is 90 % of each. The exact fit reaches the zero-chi2 bound and the
 block exponent without a nonzero product, the saturated bound reaches the
 saturation of the square root, and ``step_saturation`` reaches both limits
-of the wide rounding. The points still missed are the positive saturation
-of the residual, the caps of the rounding unit's shift (above 63 places to
-the right and 23 to the left), the negative saturation of the narrow
-rounding, the saturations of the MAC quotient and the default arms of the
-solver's phase decode. A search of about 10,000 model fits, random and
-extreme, saturated no factor, forward or back substitution word and no
-normalised word, and never shifted past either cap.
+of the wide rounding. In the last run the branches still missed are the
+caps of the rounding unit's shift (above 63 places to the right and 23 to
+the left), both saturations of the MAC quotient, the default arms of the
+solver's phase decode and of its rounded-result decode, and the arm of the
+multiplier's row select that its parameters never take. A search of about
+10,000 model fits, random and extreme, saturated no factor, forward or back
+substitution word and no normalised word, and never shifted past either
+cap.
 
 One exclusion is proposed, given below. It was tested with a copy of the
 configuration that adds it, and it matches exactly one point.
@@ -356,10 +385,13 @@ configuration that adds it, and it matches exactly one point.
 
 The mutant check was run with ``signoff run signoff/fit_tile.toml --only
 lock,design,bench,mutants``, first on the committed RTL and bench, then
-twice on the RTL of the working tree with the bench of this section, while
-the tile's pipelining was being edited. The edits to ``fit_multiplier.sv``,
-``fit_round.sv`` and ``fit_solver.sv`` moved several mutants of the draw,
-so the rows do not draw the same mutants.
+twice on the RTL of the working tree while the tile's pipelining was being
+edited, and then on the frozen RTL of commit 9f566b6, before and after the
+review cases ``reject_valid_bound``, ``exact_start``, ``saturated_steps``,
+``mac_lane_two``, ``reciprocal_borrow`` and ``gradient_order`` were added.
+The edits to ``fit_multiplier.sv``, ``fit_round.sv`` and ``fit_solver.sv``
+moved several mutants of the draw, so the first three rows do not draw the
+same mutants. The last two rows draw the same 30 and 20.
 
 .. table:: Mutant check of the tile
 
@@ -368,62 +400,154 @@ so the rows do not draw the same mutants.
                                                                                (all, control)
    ======================================  ===============  =================  ======================
    committed bench and RTL                 24 of 30         18 of 20           2, 4
-   this bench, RTL of the working tree     25 of 30         17 of 20           1, 0
-   this bench, later RTL of the working    24 of 30         17 of 20           1, 0
-   tree
+   earlier bench, RTL of the working tree  25 of 30         17 of 20           1, 0
+   earlier bench, later RTL of the         24 of 30         17 of 20           1, 0
+   working tree
+   earlier bench, frozen RTL               22 of 30         18 of 20           1, 4
+   (``build/tile_mutants/run1``)
+   current bench, frozen RTL               23 of 30         18 of 20           1, 4
+   (``build/tile_mutants/final``)
    ======================================  ===============  =================  ======================
 
-The item over all modules fails against the 26 required, and the control
-item passes against 14. Every survivor of the three draws was worked through,
-and none of them can change a port value in a simulation of the bench. The
-reasons are given below.
+The one mutant that the new cases add to the catch holds bit 2 of the lane
+2 product at 1 where the MAC inverts it (``fit_solver.sv``, line 347). Lane
+2 carries only the third product of a MAC, which is used in columns 3 and
+4 of the factorisation, rows 3 and 4 of the forward substitution and rows
+0 and 1 of the back substitution. The error of 4 in the 2\ :sup:`11`
+rounding changes a word only near a rounding boundary, so the generator
+searches seeded spots for one whose fit changes when the model's solve has
+the same error. The review run then reports the amplitude 0x10ca against
+0x10cb and the background 0xf5 against 0xf4 in ``mac_lane_two``, and the
+amplitude of ``saturated_steps`` is wrong as well.
 
-.. table:: Surviving mutants
+The item over all modules still fails against the 26 required, and the
+control item passes against 14. The other seven survivors of the draw over
+all modules, and the two in control logic, cannot change a port value in a
+simulation of any bench, for the reasons given below. On this draw the
+check can therefore catch 23 of 30 at most, and the item over all modules
+stays open.
+
+.. table:: Surviving mutants of the frozen RTL
 
    ==============================================  ==============================================================
    Mutant                                          Reason it survives
    ==============================================  ==============================================================
    ``fit_round.sv``, negative saturation value of  No normalised word can saturate. By the Cauchy-Schwarz
-   the narrow normalising round (all)              inequality an off-diagonal sum is at most the geometric mean
-                                                   of its diagonal sums. Each diagonal exponent takes its word
-                                                   under 2\ :sup:`15`, and a saturated diagonal sum is at most
-                                                   1.24 times too small, so no matrix word reaches
-                                                   2\ :sup:`16`. The gradient's block exponent holds its words to
-                                                   13 bits.
+   the narrow normalising round (all)              inequality an off-diagonal sum, and every partial sum of it,
+                                                   is at most the geometric mean of its diagonal sums. Each
+                                                   diagonal exponent takes its word under 2\ :sup:`15`, and a
+                                                   saturated diagonal sum is at most 1.24 times too small, so no
+                                                   matrix word reaches 2\ :sup:`16`. The gradient's block
+                                                   exponent holds its words to 13 bits.
    ``fit_tile.sv``, solver wait term of            Only the lane clock changes, while the lanes are idle. The
-   ``lanes_enable`` (all)                          front end's busy flag opens the lane gate long before the
-                                                   first terms reach the lanes in cycle 18 of a pixel, and it
-                                                   stays high until the lane tags are clear.
+   ``lanes_enable`` (all)                          solver's busy flag keeps the gate open from the pass end to the
+                                                   start of the wait, and the front end's busy flag opens it long
+                                                   before the first terms reach the lanes in cycle 18 of a pixel.
+                                                   The lane tags are clear whenever the gate closes, and no
+                                                   product is read while the solver waits.
    ``fit_solver.sv``, bit 8 of the index of        The inverted bit is the sign of the signed index, which then
    ``NORMALISE_ORDER`` (all)                       points below the constant. Verilator reads the select through
                                                    the low index bits, so the simulated tile is unchanged and no
                                                    bench can show the mutant.
-   ``fit_solver.sv``, forward-step operand         In the bound the forward-step operands are loaded onto the
-   select kept on in the bound (all)               lanes at step 6, but no MAC is issued for them, and no other
-                                                   unit reads those lanes two cycles later.
-   ``fit_solver.sv``, address bit 2 of             The read of product 1 moves to index 5, outside the array,
-   ``diagonal_product`` in ``product_nonzero``     and simulates as a nonzero value. A zero product 1 then offers
-   (all)                                           the length of an empty value to the block exponent, 17 bits
-                                                   below any nonzero product of the same scale. The scales of two
-                                                   pivots' reciprocals differ by less than 17 bits, so the zero
-                                                   product never wins. Where every product is 0, every scaled
-                                                   word is 0 at any block exponent.
    ``fit_solver.sv``, ``bit_length`` tree, the     The group of bits 12 to 15 is then found when it is empty and
    found flag of bits 12 and 13 inverted in        missed when only bit 12 or 13 is set, so a length goes wrong
-   ``product_length`` (all, last draw)             only where the value has no bit above 15. A nonzero diagonal
+   ``product_length`` (all)                        only where the value has no bit above 15. A nonzero diagonal
                                                    product always has one, because its reciprocal mantissa is at
                                                    least 2\ :sup:`16`, and the length of a zero product is masked
                                                    by ``product_nonzero``.
+   ``fit_solver.sv``, forward-step operand         In the bound the forward-step operands are loaded onto the
+   select kept on in the bound (all)               lanes at step 6 of a column, and their products appear at step
+                                                   8. No MAC is issued for them, the reciprocal reads lane 2 at
+                                                   steps 7 and 10 and the multipliers of the column read lane 0
+                                                   from step 13, so nothing reads them.
+   ``fit_solver.sv``, address bit 2 of             The read of product 3 moves to index 7, outside the array,
+   ``diagonal_product`` in ``product_nonzero``     and simulates as a nonzero value. A zero product 3 then offers
+   (all)                                           the length of an empty value to the block exponent, at least
+                                                   17 bits below any nonzero product of the same scale. The
+                                                   exponents of two pivots' reciprocals lie between 5 and 16, so
+                                                   the zero product never wins. Where every product is 0, every
+                                                   scaled word and every step is 0 at any block exponent.
    ``fit_solver.sv``, bit 10 of the rounding       The shift of that rounding is at most 7, so bits 8 and above
-   mask of ``inverse_rounded`` (all, first draw)   of the mask are always 0.
-   ``fit_solver.sv``, bit 1 of                     Both assignments in question write 5'd1 or keep the column of
-   ``column_hot_next`` stuck at 0 after            column 4, so bit 1 is already 0.
-   ``step_hot[30]`` and after ``last_iteration``
-   (control)
+   mask of ``inverse_rounded`` (all)               of the mask are always 0.
+   ``fit_solver.sv``, bit 1 of                     Both assignments in question write 5'd1 or keep the column,
+   ``column_hot_next`` stuck at 0 after            which is 0 after column 4, so bit 1 is already 0.
+   ``step_hot[30]`` (control)
    ``fit_solver.sv``, inverted condition of        The tag then follows the column in every cycle but the start.
    ``reciprocal_slot_tag`` (control)               The column does not change between a reciprocal's start and
                                                    its result, so the result is written to the same slot.
    ==============================================  ==============================================================
+
+Two more draws of the same RTL (``--seed 2`` and ``--seed 3``) were run to
+look for weak spots of the bench beyond the draw of sign-off. Their results
+are given below. The earlier run of the second draw had the bench before
+this revision's cases. The first run of the third draw, which had all but
+``exact_start``, only served to list its survivors.
+
+.. table:: Review draws of the frozen RTL
+
+   ===================================  ===============  =================  ======================
+   Draw and bench                       All modules      Control logic      Proved equivalent
+                                                                            (all, control)
+   ===================================  ===============  =================  ======================
+   ``--seed 2``, earlier bench          20 of 30         15 of 20           2, 1
+   (``build/tile_mutants/seed2``)
+   ``--seed 2``, current bench          23 of 30         17 of 20           2, 1
+   (``build/tile_mutants/seed2_final``)
+   ``--seed 3``, current bench          26 of 30         17 of 20           1, 1
+   (``build/tile_mutants/seed3_final``)
+   ===================================  ===============  =================  ======================
+
+The new cases close the gaps below, each of which left a survivor of these
+draws.
+
+.. table:: Gaps closed by the new review cases
+
+   ======================  ==================================================  ==============================
+   Case                    Mutant it catches                                   What the review run shows
+   ======================  ==================================================  ==============================
+   ``reject_valid_bound``  ``failed`` stuck at 0 as the condition of the       bound invalid, status 0xc
+                           bound start after a rejection, so that the bound    against 0x4
+                           starts at step 2 of its first column
+   ``reject_valid_bound``  ``bounding`` stuck at 0 in the pass request flag,   the next job never fetches
+                           so that the bound sets the flag                     its second pass (watchdog)
+   ``saturated_steps``     the negative fit test of the wide rounding stuck    x, y, bounds and amplitude
+                           at 0, so that a step wraps instead of saturating    wrong
+   ``reciprocal_borrow``   the borrow of the reciprocal's correction stuck     four passes too many
+                           at 1
+   ``gradient_order``      the priority select of the gradient's block         position, width, bounds and
+                           exponent lets y through beside B                    amplitude wrong
+   ``exact_start``         the nonzero flags of the gradient words loaded in   amplitude and background of
+                           every cycle but their own, so that the next job     ``r1_centred_width`` wrong
+                           uses the flags of the zero gradient
+   ======================  ==================================================  ==============================
+
+``reject_to_failed`` missed the first two, because its bound is invalid and
+its bound factorisation stops before the substitution. ``step_saturation``
+stops at its cap of 1, so its saturated steps never reach a pass.
+
+Most survivors left in these draws change only a clock enable, a value that
+no later step reads or a case that the arithmetic excludes, as for the
+draw of sign-off. Four of them could be reached by a case that the bench
+does not have yet:
+
+* the saturation of ``H(y,s)`` taking the sign of ``g(A)`` (``--seed 2``).
+  It shows only where ``H(y,s)`` overflows while ``g(A)`` has the other
+  sign, which needs saturated ``Jy`` and ``Js`` terms on more than 32
+  pixels of a region whose pixels exceed the model;
+* the MAC's negative saturation starting at -122,880 instead of -131,072
+  (``--seed 2``). It needs a factor, forward or back substitution word
+  between those two values, close to the saturation that the searches of
+  section 1.8 never reached;
+* bit 8 of the difference of table entry 469 inverted (``--seed 3``). It
+  needs a pixel whose exponent argument falls in that entry with a nonzero
+  fraction;
+* a found flag of the length encoder of ``g(B)`` inverted (``--seed 3``),
+  which gives a wrong length only where the magnitude of ``g(B)`` is below
+  256.
+
+The job start of an idle tile one cycle earlier, with the solver's gate
+held open (``--seed 2``), is seen only as a shorter latency from the job to
+the first fetch request, for which the specification gives no figure.
 
 The bench has not been run on the synthesised or final netlists.
 

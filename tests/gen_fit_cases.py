@@ -11,6 +11,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
+from model import arith  # noqa: E402
 from model import fit  # noqa: E402
 
 OUTPUT = ROOT / "tests" / "cases" / "fit"
@@ -133,6 +134,15 @@ def rejected_to_failed(case):
     return trace[-1].accepted is False and case.result.status & fit.STATUS_FAILED
 
 
+# The same ending with a valid bound and iterations to spare, so the bound
+# runs its whole schedule after the rejection and the next job must still
+# request its later passes.
+def rejected_with_bound(case):
+    trace = case.result.trace
+    return (trace[-1].accepted is False and case.result.status == fit.STATUS_FAILED
+            and case.result.iterations + 1 < case.cap)
+
+
 def flat_noise(rng):
     return Case("", region(3.0, 3.0, 1.0, 0.0, rng.uniform(200, 3000), rng))
 
@@ -231,15 +241,108 @@ def steps_saturate(case):
     return high in steps and -high - 1 in steps
 
 
+# fit of a case with one function of the model replaced
+def changed_fit(case, name, replacement):
+    original = getattr(fit, name)
+    setattr(fit, name, replacement)
+    try:
+        return fit.fit_spot(case.pixels, case.amplitude, case.background, case.cap, case.width)
+    finally:
+        setattr(fit, name, original)
+
+
+# The model's steps with the 22-bit saturation replaced by a wrap
+def wrapped_steps(solution, block, normalised, width):
+    steps = []
+    modulus = 1 << fit.STEP_BITS
+    for p in range(fit.PARAMETERS):
+        exponent = block + normalised.gradient_exponent - normalised.exponents[p]
+        if p == fit.INDEX_A:
+            product, exponent = solution[p], exponent + 15
+        elif p == fit.INDEX_B:
+            product = solution[p]
+        else:
+            product, exponent = solution[p] * width, exponent + fit.JACOBIAN_GAIN
+        step = fit.round_shift(product, -exponent) % modulus
+        steps.append(step - modulus if step >= modulus // 2 else step)
+    return steps
+
+
+# With a cap of 1 the saturated steps of step_saturation never reach a
+# pass. This case goes on after them, and its result would change if the
+# steps wrapped instead.
+def overshoot_continued(rng):
+    case = overshoot_start(rng)
+    return Case("", case.pixels, amplitude=case.amplitude, background=case.background, cap=rng.randrange(2, 11),
+                width=case.width)
+
+
+def saturation_used(case):
+    if not steps_saturate(case):
+        return False
+    return outcome(changed_fit(case, "parameter_steps", wrapped_steps)) != outcome(case.result)
+
+
+# The reciprocal's correction (2^35 - M y0) >> 17 takes a borrow from the
+# low product bits unless all 17 are zero. That happens for a start width of
+# 0x00C0, so this copy always borrows, and the case must change with it.
+def borrowed_reciprocal(value):
+    exponent = value.bit_length() - 1
+    mantissa = value >> (exponent - 17) if exponent >= 17 else value << (17 - exponent)
+    seed = arith.SEED_TABLE[(mantissa >> 10) & 127]
+    correction = (1 << 18) - ((mantissa * seed) >> 17) - 1
+    return fit.round_shift(seed * correction, 17), exponent
+
+
+def borrow_sensitive(case):
+    return outcome(changed_fit(case, "reciprocal", borrowed_reciprocal)) != outcome(case.result)
+
+
+ORIGINAL_NORMALISE = fit.normalise
+
+
+# The gradient's block exponent follows its largest word, chosen by a
+# priority select. In this case B's word is the largest and y's is above
+# those of A and x and not below that of s, so the fit must change when the
+# select lets both through and their exponents are ORed.
+def merged_normalise(matrix, gradient):
+    normalised = ORIGINAL_NORMALISE(matrix, gradient)
+    magnitudes = [arith.bit_length(gradient[p]) - normalised.exponents[p] if gradient[p] != 0 else None
+                  for p in range(fit.PARAMETERS)]
+    y, b = magnitudes[fit.INDEX_Y], magnitudes[fit.INDEX_B]
+    if y is None or b is None or not b > y:
+        return normalised
+    if any(magnitudes[p] is not None and magnitudes[p] >= y for p in (fit.INDEX_A, fit.INDEX_X)):
+        return normalised
+    if magnitudes[fit.INDEX_S] is not None and magnitudes[fit.INDEX_S] > y:
+        return normalised
+    merged = ((b - fit.GRADIENT_TARGET) | (y - fit.GRADIENT_TARGET)) & 0xFF
+    exponent = merged - 0x100 if merged & 0x80 else merged
+    scaled = [fit.saturate(fit.round_shift(gradient[p], normalised.exponents[p] + exponent), fit.WORD_BITS)
+              for p in range(fit.PARAMETERS)]
+    return fit.Normalised(normalised.matrix, scaled, normalised.exponents, exponent)
+
+
+def merge_sensitive(case):
+    return outcome(changed_fit(case, "normalise", merged_normalise)) != outcome(case.result)
+
+
 def review_cases(rng):
     cases = [
         first_match("dr3_overshoot", rng, poor_start, first_step_rejected),
         first_match("reject_to_failed", rng, poor_start, rejected_to_failed),
+        first_match("reject_valid_bound", random.Random(20270), poor_start, rejected_with_bound),
         first_match("dr4_flat_noise", rng, flat_noise, lambda case: True),
         first_match("dr4_saturation", rng, saturating, sums_saturate),
         first_match("dr4_edge_low", rng, edge_spot(True), x_clamps(0)),
         first_match("dr4_edge_high", rng, edge_spot(False), x_clamps(fit.POSITION_MAX)),
     ]
+
+    # Every gradient sum of this fit is 0, and the next job must not carry
+    # that over into its own first normalisation.
+    exact = Case("exact_start", exact_region(3000, 400, DEFAULT_WIDTH), amplitude=3000, background=400)
+    assert exact.result.iterations == 1 and exact.result.status == fit.STATUS_CONVERGED
+    cases.append(exact)
 
     centred = Case("r1_centred_width", region(3.0, 3.0, 2.0, 6000.0, 400.0))
     assert centred.result.iterations > 1
@@ -267,18 +370,33 @@ def review_cases(rng):
 # The solver's MAC subtracts lane products and rounds by 2^11, so an error in
 # the low bits of a product shows only in a fit that depends on a word near a
 # rounding boundary. These are the model's factorisation and substitution with
-# every product of lane 0 changed in bit 4. Lane k carries product k of a
-# column or row, lane 0 also the fourth product of column and row 4, and the
-# back substitution puts the first product of each row and v[4] of row 0 on
-# lane 0.
+# the products of one lane changed. Lane k carries product k of a column or
+# row, lane 0 also the fourth product of column and row 4, and the back
+# substitution puts the first product of each row and v[4] of row 0 on lane 0.
 LANE_ERROR = 16
+LANE_TWO_BIT = 4
 
 
-def lane_zero(product, first, second):
-    return product ^ LANE_ERROR if first == 0 or (second == 4 and first == 3) else product
+def column_lane(k):
+    return k if k < 3 else 0
 
 
-def factorise_with_error(words, damping):
+def back_lane(i, k):
+    position = k - i - 1
+    return position if position < 3 else 0
+
+
+# every lane 0 product off by 16
+def lane_zero_error(product, lane):
+    return product ^ LANE_ERROR if lane == 0 else product
+
+
+# bit 2 of every lane 2 product held at 1
+def lane_two_error(product, lane):
+    return product | LANE_TWO_BIT if lane == 2 else product
+
+
+def factorise_with_error(words, damping, error):
     upper = [[0] * fit.PARAMETERS for _ in range(fit.PARAMETERS)]
     lower = [[0] * fit.PARAMETERS for _ in range(fit.PARAMETERS)]
     pivots = []
@@ -290,7 +408,7 @@ def factorise_with_error(words, damping):
                 total += total >> damping
             total <<= fit.L_FRACTION
             for k in range(j):
-                total -= lane_zero(upper[i][k] * lower[j][k], k, j)
+                total -= error(upper[i][k] * lower[j][k], column_lane(k))
             upper[i][j] = fit.saturate(fit.round_shift(total, fit.L_FRACTION), fit.WORD_BITS)
         pivot = upper[j][j]
         if pivot < fit.PIVOT_FLOOR:
@@ -304,14 +422,14 @@ def factorise_with_error(words, damping):
     return (lower, pivots, reciprocals), pivots
 
 
-def substitute_with_error(factors, right_side):
+def substitute_with_error(factors, right_side, error):
     lower, _, reciprocals = factors
     size = fit.PARAMETERS
     forward = [0] * size
     for i in range(size):
         total = right_side[i] << fit.L_FRACTION
         for k in range(i):
-            total -= lane_zero(lower[i][k] * forward[k], k, i)
+            total -= error(lower[i][k] * forward[k], column_lane(k))
         forward[i] = fit.saturate(fit.round_shift(total, fit.L_FRACTION), fit.WORD_BITS)
     products = [(forward[i] * mantissa, 17 + exponent) for i, (mantissa, exponent) in enumerate(reciprocals)]
     magnitudes = [fit.bit_length(product) - shift for product, shift in products if product != 0]
@@ -321,8 +439,7 @@ def substitute_with_error(factors, right_side):
     for i in reversed(range(size)):
         total = scaled[i] << fit.L_FRACTION
         for k in range(i + 1, size):
-            product = lower[k][i] * solution[k]
-            total -= product ^ LANE_ERROR if k == i + 1 or (i == 0 and k == 4) else product
+            total -= error(lower[k][i] * solution[k], back_lane(i, k))
         solution[i] = fit.saturate(fit.round_shift(total, fit.L_FRACTION), fit.WORD_BITS)
     return solution, block
 
@@ -332,9 +449,10 @@ def outcome(result):
             result.iterations, result.status)
 
 
-def rounding_sensitive(case):
+def rounding_sensitive(case, error=lane_zero_error):
     original = fit.factorise, fit.substitute
-    fit.factorise, fit.substitute = factorise_with_error, substitute_with_error
+    fit.factorise = lambda words, damping: factorise_with_error(words, damping, error)
+    fit.substitute = lambda factors, right_side: substitute_with_error(factors, right_side, error)
     try:
         changed = fit.fit_spot(case.pixels, case.amplitude, case.background, case.cap, case.width)
     finally:
@@ -352,6 +470,13 @@ def mac_rounding_case():
         return (case.background < 300 and case.amplitude >= 800 and centred
                 and result.status & fit.STATUS_CONVERGED and rounding_sensitive(case))
     return first_match("mac_rounding", random.Random(20268), lambda source: Case("", random_spot(source)), accept)
+
+
+# Lane 2 carries only the third product of a MAC, so few words depend on it.
+def mac_lane_two_case():
+    def accept(case):
+        return case.result.status & fit.STATUS_CONVERGED and rounding_sensitive(case, lane_two_error)
+    return first_match("mac_lane_two", random.Random(20269), lambda source: Case("", random_spot(source)), accept)
 
 
 # --------------------------------------------------------------------------
@@ -507,7 +632,13 @@ def main():
     rng = random.Random(20262)
     review = review_cases(rng)
     review.append(first_match("step_saturation", random.Random(20266), overshoot_start, steps_saturate, tries=20000))
+    review.append(first_match("saturated_steps", random.Random(20271), overshoot_continued, saturation_used,
+                              tries=20000))
     review.append(mac_rounding_case())
+    review.append(mac_lane_two_case())
+    review.append(first_match("reciprocal_borrow", random.Random(20272),
+                              lambda source: Case("", random_spot(source), width=0x00C0), borrow_sensitive))
+    review.append(first_match("gradient_order", random.Random(20273), poor_start, merge_sensitive))
     write("review", "review cases for the fitting tile", review)
 
     rng = random.Random(20264)
