@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth config.mk geometry.tcl outline.tcl post_floor
 PLACE_INPUTS     = $(STAMPS)/floorplan config.mk post_global_place.tcl scan_stitch.tcl repair_setup.tcl \
                    critical_paths.tcl $(TILE_VIEWS)
 CTS_INPUTS       = $(STAMPS)/place config.mk cts_repair.tcl localizer.sdc ../common/buffer_chains.tcl
-ROUTE_INPUTS     = $(STAMPS)/cts config.mk grt_layers.tcl tile_antennas.tcl
+ROUTE_INPUTS     = $(STAMPS)/cts config.mk grt_layers.tcl tile_antennas.tcl sram_blockages.tcl
 FINAL_INPUTS     = $(STAMPS)/route config.mk $(wildcard $(TILE)/fit_tile.gds)
 
 # A stage reruns when the content of its inputs changes: the stamp holds

@@ -21,3 +21,4 @@ if { [info commands ::global_route_stock] eq "" } {
 }
 
 source $::env(LEVEL_DIR)/tile_antennas.tcl
+source $::env(LEVEL_DIR)/sram_blockages.tcl
