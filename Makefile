@@ -55,7 +55,7 @@ OWN_CHECKS = "signoff run signoff/fit_tile.toml --out build/signoff/fit_tile" \
              "python3 scripts/scan_shift.py" \
              "python3 scripts/flat_run.py timing" \
              "python3 scripts/flat_run.py clocks" \
-             "$(MAKE) -C flow/fit_tile check-floorplan loop-slack" \
+             "$(MAKE) -C flow/fit_tile check-floorplan loop-slack loop-slack-routed" \
              "$(MAKE) -C flow/localizer check-floorplan"
 
 signoff: gds

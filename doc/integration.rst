@@ -68,7 +68,9 @@ the chip keeps the rest of the 3% rail budget.
 In scan shift both clocks run at 50 ns with ``scan_en`` and ``test_mode`` at
 1. Chains 0 to 7 are on ``core_clk`` and each passes through one tile chain.
 Chain 8 is on ``fabric_clk``. ``test_mode`` bypasses the reset
-synchronizers, so the reset pins drive the flip-flops directly.
+synchronizers, so the reset pins drive the flip-flops directly. Both reset
+pins must be held high for the whole shift. The path from ``core_rst_n`` to
+``pix_tready`` through the bypass is not timed in shift for that reason.
 
 6 Floorplan checks
 ==================

@@ -34,6 +34,9 @@ tile, first routed runs*, *Localizer top level, first placement* and
    fit_tile  7    run 6 taken through tree, routing and GDS       GDS        -1.977   -232.7     -0.008  0         0      1.007
    fit_tile  8    size under the limit, deeper solver pipeline    GDS        -1.938   -173.0     0.018   0         0      0.962
    fit_tile  8e   run 8 repaired on the routed database           GDS        -1.392   -163.7     --      --        --     --  
+   fit_tile  9    timing-driven placement, repair at GRT          place      -0.077   --         --      --        --     --
+   fit_tile  9e   run 9 to GDS, repaired on the routed database   GDS        -0.031   -0.1       0.100   0         0      0.967
+   fit_tile  9f   9e repaired again, 0.15 ns margin, slew buffer    GDS        -0.032   -0.0       0.100   0         0      0.967
    top       1    macro placement                                 floorplan  --       --         --      --        --     --
    top       5    stand-in tile views, no setup repair            place      -2.30    -64.8      --      --        --     --
    top       6    tile's own views, setup repair                  place      -0.116   -1.08      --      --        --     --
@@ -42,6 +45,10 @@ tile, first routed runs*, *Localizer top level, first placement* and
    top       9    run 8 taken through the tree, trial route       grt        -0.492   --         0.049   123       --     --
    top       10   rebuilt with the detector fix                   grt        -0.334   --         0.048   237       --     --
    top       11   80 um SRAM pin channels                         grt        -0.802   --         0.050   192       --     --
+   top       12   row buffer column in the middle of the arm      grt        -0.213   --         0.050   25        --     --
+   top       13   110 um raw pair channels                        grt        -0.248   --         0.052   21        --     --
+   top       14   notch rounding allowed for, Metal3 at 0.15      route      -0.216   --         0.049   0         --     --
+   top       15   run 14 routed, SRAM keep-outs, TM1 at 3.28       GDS        -3.728   -300.0     -0.456  0         --     --
    ========  ===  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
 Hold is not repaired before the clock tree, so it is given only where it was

@@ -5,11 +5,16 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_db $::env(DESIGN_ODB)
+
+# Parasitics come from SPEF when one is given, with the built tree's clocks,
+# else from placement estimates with ideal clocks.
+if { [info exists ::env(SPEF)] } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
-
-# Parasitics come from SPEF when one is given, else from placement estimates.
 if { [info exists ::env(SPEF)] } {
+  set_propagated_clock [all_clocks]
   read_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement

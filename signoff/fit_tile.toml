@@ -97,6 +97,17 @@ names  = ["region_last"]
 reason = "the tile counts the 49 pixels of a pass itself, so the region interface's last flag is not needed inside"
 
 # --------------------------------------------------------------------------
+# register names
+# --------------------------------------------------------------------------
+
+# The twenty 40-bit sums are one array in the RTL. Synthesis merges its
+# write ports into five 160-bit words, so the netlist's sum_reg[w][b] holds
+# another sum's bit than the RTL's register of the same name.
+[[retimed]]
+registers = ["u_accumulator.sum_reg*"]
+reason    = "synthesis stores the twenty 40-bit sums as five 160-bit words, so no netlist register keeps the name of its RTL register"
+
+# --------------------------------------------------------------------------
 # coverage
 # --------------------------------------------------------------------------
 

@@ -5,6 +5,10 @@
 include = ["signoff/localizer.limits.toml", "signoff/localizer.power.toml"]
 design  = "design.json"
 
+# The top is 15.6 mm2 with four tile layouts inside, so its tools get four
+# times the default time-outs.
+patience = 4
+
 # The tile's views; -D tile_views=build/localizer/provisional points an
 # early run at the stand-in views before the tile's own exist.
 [vars]
@@ -56,10 +60,11 @@ scheme = "synchroniser"
 from   = ["u_result_fifo.u_write_pointer_sync.async_in*"]
 reason = "Gray write pointer into the fabric domain, four stages"
 
-# Synthesis shares the Gray pointer's top bit with the binary count's.
+# Synthesis shares one bit of the Gray pointer with the binary count, and
+# which bit it keeps varies between runs.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_result_fifo.read_gray*", "u_result_fifo.read_binary[2]*"]
+from   = ["u_result_fifo.read_gray*", "u_result_fifo.read_binary*"]
 reason = "Gray read pointer into the core domain, four stages"
 
 [[crossing]]
@@ -76,6 +81,18 @@ reason = "fabric reset indication into the core domain"
 scheme = "synchroniser"
 from   = ["u_core_reset.stage2*"]
 reason = "core reset indication into the fabric domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_tile*.result_width", "u_tile*.result_x", "u_tile*.result_y"]
+reason = "the top bits of the tiles' position and width results are tied low inside the tile, so its timing view gives them no clock"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_tile*.core_rst_n"]
+reason = "each tile synchronizes its own reset, which the tile's sign-off checks"
 
 [[crossing]]
 scheme = "reset"

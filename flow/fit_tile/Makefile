@@ -62,7 +62,7 @@ VIEWS_STAMP     := $(ECO_RESULTS)/views.$(eco_hash).stamp
 ORFS_ROUTE = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(ORFS))
 ORFS_ECO   = $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(VARIANT)_eco,$(ORFS_ROUTE))
 
-.PHONY: synth floorplan place cts route final eco views early check-floorplan loop-slack ci-check \
+.PHONY: synth floorplan place cts route final eco views early check-floorplan loop-slack loop-slack-routed ci-check \
         image clean
 
 synth: $(SYNTH_STAMP)
@@ -112,6 +112,13 @@ $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 	  $(OPENROAD) scripts/loop_slack.tcl > $(REPORTS)/loop_slack.txt
 	grep FIGURE $(REPORTS)/loop_slack.txt
 	touch $@
+
+# The routed tile, with the parasitics that its sign-off run extracted.
+loop-slack-routed:
+	cd $(ROOT) && DESIGN_ODB=$(ECO_RESULTS)/6_final.odb SDC=constraints/fit_tile.func.sdc \
+	  SPEF=build/signoff/fit_tile/parasitics/slow_1p08V_125C.spef \
+	  $(OPENROAD) scripts/loop_slack.tcl | tee $(BUILD)/reports/loop_slack_routed.txt
+	grep -q "FIGURE loop_setup_slack_ns [0-9]" $(BUILD)/reports/loop_slack_routed.txt
 
 # Reports the last placed database as it stands, without rebuilding it.
 loop-slack:

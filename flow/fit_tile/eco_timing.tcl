@@ -37,7 +37,6 @@ report_worst_slack -min -digits 3
 report_check_types -max_slew -violators
 
 # repair
-source flow/common/buffer_chains.tcl
 set_dont_use [concat sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2]
 remove_fillers
 
@@ -66,10 +65,62 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 
+# A net that only constants reach has no timing paths, and repair_design
+# leaves it alone, but sign-off holds its slew to the limit (a nand3_1 into
+# 40 loads in tile run 9). Each such net gets one buffer for all its loads.
+sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set slow_nets {}
+foreach line [split $slew_report "\n"] {
+  if { [regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name] } {
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
+    }
+    if { $inst eq "NULL" } {
+      error "eco: no instance $inst_name in the slew report"
+    }
+    lappend slow_nets [[[$inst findITerm $pin_name] getNet] getName]
+  }
+}
+set slew_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set count 0
+foreach name [lsort -unique $slow_nets] {
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || [llength $loads] < 2 } {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $slew_buffer slew_buffer_$count]
+  set buffered [odb::dbNet_create $block slew_net_$count]
+  incr count
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  lassign [[$driver getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+puts "eco: $count buffers on nets over the slew limit"
+
 # Buffer removal is off, because it undid the fanout repair above and left a
 # nand3_1 driving 41 loads in the first repair of tile run 8.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50 -skip_buffer_removal
-remove_buffer_chains
+# The flow's rebuffer chains stay, because removing buffers from routed nets
+# stops the incremental router (GRT-0703 in tile run 9). Rerouting the
+# repaired nets cost 0.08 ns in run 9 (+0.051 ns before, -0.031 ns at
+# sign-off), so the setup margin covers it.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 50 -skip_buffer_removal
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.10
 detailed_placement

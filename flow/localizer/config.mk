@@ -116,9 +116,10 @@ export PRE_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/grt_layers.tcl
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_iter_step 5 \
                                 -allow_congestion -verbose
 
-# Repair at global route parasitics is slow and reads pessimistic. Timing is repaired
-# after the tree and on the routed database instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair with global-route parasitics. Without it, top run 15 signed off at -3.73 ns
+# setup, -0.46 ns hold and 137 SRAM outputs over their 64 fF limit, all on nets that
+# routing made longer than placement estimated.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # ==========================================================================
 # Finishing

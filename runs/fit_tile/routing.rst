@@ -169,3 +169,90 @@ buffer the long nets (``RSZ-0075 makeBufferedNet failed``). The reroute
 converged in four passes and one antenna round. The flow finished the
 result as the variant ``base_eco``, which the tile's sign-off configuration
 now judges.
+
+7 Run 9
+=======
+
+Run 9 rebuilt the tile from the frozen RTL of commit 9f566b6 with two
+changes to the flow, both aimed at run 8's setup miss. Global placement is
+timing driven, and the flow repairs slew, fanout and setup with
+global-route parasitics before detailed routing, which run 8 skipped. The
+repair at global route took the worst slack from the tree's +0.001 ns to
+-0.049 ns, with 54 buffers and 92 resized cells:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 357 endpoints with setup violations.
+       final |       2 |      92 |       54 |      0 |    65 |    +0.1% |   -0.049 |       -5.4 |
+   [INFO GRT-0096] Final congestion report:
+   Total          1220396        354804           29.07%             0 /  0 /  0
+
+Detailed routing converged to no violation in 36 minutes on 8 threads. On
+sign-off's extracted parasitics the routed tile read -0.302 ns before its
+repair on the routed database (run 8: -1.938 ns). That repair resized 14
+cells, added 7 fanout buffers and 73 hold buffers and rerouted 394 nets.
+The first version of the repair script stopped in ``remove_buffer_chains``
+with ``GRT-0703`` (no segment connects to the pin), because it removed
+buffers from routed nets; the chain removal was taken out of it.
+
+Sign-off of the repaired tile (run 9e, ``signoff run signoff/fit_tile.toml
+-j 6 --record``, 50 minutes) passed 24 checks and left four open:
+
+.. table:: Sign-off of tile runs 8 and 9e
+
+   ==============================  ====================  ====================
+   Figure                          Run 8                 Run 9e
+   ==============================  ====================  ====================
+   setup slack, func, slow         -1.938 ns (602)       -0.031 ns (3)
+   setup slack, shift, slow        +0.779 ns             +2.901 ns
+   hold slack, fast                +0.018 ns             +0.100 ns
+   slew misses                     41 pins               41 pins
+   clock latency, slow             2.07 ns               2.08 ns
+   clock skew                      0.371 ns              0.335 ns
+   cell area                       961,558 um2 (57.1%)   967,075 um2 (57.4%)
+   wire length                     2.76 m                2.61 m
+   power on the workload           69.6 mW               71.8 mW
+   static IR drop                  0.076%                0.127%
+   DRC violations, LVS             0, clean              0, clean
+   ==============================  ====================  ====================
+
+The repair had read +0.051 ns before the 394 nets were routed again, so the
+reroute cost about 0.08 ns on three paths from the solver's operand selects
+into lane 0's multiplier:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.030729 ns (at least 0),
+   u_solver.select_b[116]$_DFF_PN0_/Q to u_lanes.g_multiplier[0].u_multiplier.partial[28]$_DFF_P_/D;
+   3 of 11148 endpoints miss, by 0.03
+
+The 41 slew misses are the loads of one net, a ``sg13g2_nand3_1`` driving
+40 gates with 3.36 ns of slew. Its inputs come from a ``sg13g2_tielo`` and
+the accumulator's top sum bit. Synthesis maps each module on its own and
+flattens after ABC, so a constant that crosses a module boundary is never
+folded, and the timer, which propagates the tie cell's constant, sees no
+path through the net. The flow's ``repair_design`` therefore leaves it
+alone at every stage, while sign-off holds its slew to the limit.
+
+The ``rtl`` check still finds 393 registers whose next states differ from
+the RTL. In the final netlist the accumulator's sum registers are named
+``sum_reg[0..3][0..159]``, while the RTL declares twenty 40-bit words
+(``sum_reg[0..19][0..39]``), so the check pairs the wrong registers and 126
+of them have no partner. The cause is read from the names only: synthesis
+has merged the array's write ports into 160-bit words. The ``equiv`` check
+(final netlist against the synthesized one) and the gate-level simulation
+of the bench both pass.
+
+8 Run 9f, second repair on the routed database
+==============================================
+
+The repair script then buffers every net still over the slew limit after
+``repair_design`` (one buffer per net, for all its loads), and repairs setup
+with a margin of 0.15 ns. It took run 9's routed database to +0.126 ns on
+sign-off's parasitics, added one buffer on the constant net and rerouted 465
+nets. Sign-off of the result (run 9f, 61 minutes) passed the electrical
+check (no slew miss), DRC, LVS, IR drop and gate-level simulation, and read
+-0.032 ns on one endpoint of the same solver-to-multiplier paths. Its
+verdict was FAIL only because the pending row of the slew misses was still
+listed. The accumulate loop reads +0.789 ns on this database with its
+extracted parasitics (``make -C flow/fit_tile loop-slack-routed``).

@@ -97,6 +97,81 @@ face the row buffer logic (R90 or R270), or place that logic in the
 channels, so that no channel carries a pair's whole bus to one mouth. Both
 change the outline arithmetic in ``flow/localizer/geometry.tcl``.
 
+5 Runs 12 to 14, both channel ends open
+======================================
+
+Global route of run 11's tree database, repeated in a scratch session in
+under a minute, reproduced its overflow (194 edges). Taking every Metal5
+strap off the SRAMs did not lower it (225 edges), so the straps were not
+the cause. The overflowing gcells lie in the last 170 um of the channel of
+the third pair and over its SRAMs next to it. Metal2 to Metal4 are blocked
+over the SRAMs, so a pair's 64-bit read and write buses, its address and
+its controls can leave the channel only at its ends, on the channel's own
+Metal3 and Metal5 tracks (about 310 at 80 um).
+
+Run 12 moved the column to the middle of the right arm, so that both ends
+of every channel open onto logic, and run 13 widened the four raw pair
+channels to 110 um, which the right column's height allows without raising
+the die. Run 14 is run 13 with the upper arm's height corrected for the
+notch edge's rounding to a row, which had left spot SRAMs 0 and 1 37.2 um
+from the fifth pair, against the halo of 40 um. The die is now
+4,566.7 x 3,420.9 um. The overflow on the tree database went as shown
+below; the Metal3 reserve at route time was then lowered from 0.30 to
+0.15, with Metal3 at 23% of its capacity overall.
+
+.. table:: Global route overflow on the tree database
+
+   ==========================================  ===============  ===============
+   Floorplan                                   Metal3 reserve   Overflow edges
+   ==========================================  ===============  ===============
+   run 11, column against T1, 80 um channels   0.30             194
+   run 12, column in the middle                0.30             25
+   run 13, 110 um channels                     0.30             21
+   run 13, 110 um channels                     0.15             0
+   ==========================================  ===============  ===============
+
+Diodes now stand beside the 364 tile inputs and the 600 gates that tile
+outputs drive, since the tile's abstract carries no antenna areas and the
+top's repair cannot see those nets. Run 14's global route had no overflow,
+and its antenna repair inserted 140 diodes without a routing failure.
+
+6 Runs 14 and 15, detailed routing
+==================================
+
+Run 14's detailed route fell from 15,686 markers to 1,451 in nine passes
+and then stalled, in the row buffer column. Two faults of the abstracts
+and the kit, not of the design, made most of them:
+
+.. code-block:: text
+
+    838 Short          Metal4     signal net against VDD over a line SRAM
+    225 Metal Spacing  Metal5
+    206 Metal Spacing  TopMetal1  two signal nets on neighbouring tracks
+    108 Short          TopMetal1
+
+* The line SRAM's abstract obstructs Metal2 and Metal4 only in part (201
+  Metal4 rectangles), so the router ran signal wires over the array between
+  its Metal4 supply pins and shorted to them. The route stage now blocks
+  Metal2 and Metal4 over every SRAM except a 1 um strip along its pin edge
+  (``flow/localizer/sram_blockages.tcl``).
+* The kit's TopMetal1 pitch is 2.28 um while its width and spacing are
+  1.64 um each, so wires on neighbouring tracks always break the spacing
+  rule. The route stage makes TopMetal1 tracks at 3.28 um.
+
+Run 14 was stopped, and run 15 routed run 14's tree database again with
+both changes. Global route had no overflow and the antenna repair inserted
+139 diodes. Detailed routing went to 0 markers in the ninth pass:
+
+.. code-block:: text
+
+   14828  2898  2399  51  33  32  31  31  0
+
+Runs 12 to 15 were synthesized and placed against the tile views of tile
+run 8e. The tile views were replaced by those of run 9e while run 15
+routed. The tile's abstract (pins and obstructions) is the same in both,
+so the routing holds, but the top's repair worked with the older tile
+timing, and a rebuild from these sources places against the newer views.
+
 .. table:: Top runs after placement
 
    =====  ==================================  =========  ===========  ==========  ==========
@@ -105,6 +180,9 @@ change the outline arithmetic in ``flow/localizer/geometry.tcl``.
    9      trial on run 8's placement          +0.060     -0.492       +0.049      overflow
    10     rebuilt RTL, freed test inputs      -0.296     -0.334       +0.048      stopped
    11     80 um SRAM pin channels             -0.234     -0.802       +0.050      overflow
+   12     column in the middle of the arm     -0.23      -0.213       +0.050      25 edges
+   13     110 um raw pair channels            -0.02      -0.248       +0.052      21 edges
+   14     run 13, notch rounding allowed for  -0.05      -0.216       +0.049      no overflow
    =====  ==================================  =========  ===========  ==========  ==========
 
 Run 10's placed worst path ends at ``u_stream_front.u_detector.peak``,

@@ -10,93 +10,68 @@ Cramer-Rao bounds. The process is IHP SG13G2, the core clock 133 MHz
 (7.52 ns) at the slow corner, and the flow OpenROAD-flow-scripts with the
 project's own hook scripts.
 
-![Fitting tile after routing, tile run 8](runs/fit_tile/fit_tile_routed.png)
+![Localizer after routing, top run 15](runs/localizer/routed.png)
 
-The design is **not signed off**. The fitting tile is routed to GDS and has
-been through a full `signoff run`, which failed on setup, slew and the RTL
-comparison. The top level has its clock tree but does not route yet. RTL
-freeze is declared at commit 9f566b6 (see Status).
+The design is **not signed off**. Both levels are routed to GDS and have
+been through a full `signoff run`. The fitting tile (run 9f) passes every
+check but setup at the slow corner (-0.032 ns on one endpoint), the mutant
+score and the `rtl` comparison. The top level (run 15) routes without
+violations but misses setup, hold, slew and capacitance, because it was not
+repaired with routed parasitics. RTL freeze is declared at commit 9f566b6.
 
 ## Targets and results
 
-Each figure names the run that produced it and the commit of the sources.
-Tile run 8 was built from commit 2257aab (RTL of 020d2b2); its sign-off ran
-on the sources of db61b60, whose RTL differs from the run's by the rewrite
-of 9f566b6, meant to be equivalent. The sign-off check `rtl` fails on that
-run (see Open), so the equivalence is not proven.
+Each figure names its run. Tile runs 9 to 9f were built from the frozen RTL
+with the flow of commit 6b77207 and the repair script of this commit; top
+runs 14 and 15 with the floorplan of commits 0477b37 and cb27aae.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, signed-off setup | 7.52 ns, slack >= 0 | -1.938 ns (602 endpoints); -1.392 ns (437 endpoints) after the repair on the routed database | tile run 8; db61b60 |
-| Core clock, tile, hold | slack >= 0 | met at every corner and mode | tile run 8 sign-off; db61b60 |
-| Tile placed timing | WNS >= -0.38 ns | -0.505 ns (TNS -119 ns); -0.025 ns after the tree | tile run 8; 2257aab |
-| Top placed timing | WNS >= -0.38 ns | -0.234 ns; -0.802 ns after the tree | top run 11; 2da12cf |
-| Accumulate loop setup slack | >= 0 ns | +0.066 ns at placement | tile run 8; 2257aab |
-| Input accepted at two pixels per cycle | 0 stall cycles | 0 | `localizer` bench, test=workload; eef2442 |
-| Longest iteration | <= 400 cycles | 383 at the tile's ports, 386 in the records | `fit_tile` and `localizer` benches; eef2442 |
-| Spots dropped, sustained run | stated and reported | 0 of 48 | `localizer` bench, test=workload; eef2442 |
-| Every candidate fitted or counted | no silent loss | met in every bench run; rows an overrun leaves unjudged are lost uncounted, as the stream front states | `localizer` bench, test=full_rate_errors; d3195a5 |
-| Tile size (synthesized logic cells) | 36,000 x 1.5 | 53,395 (passes) | tile run 8 sign-off, size; db61b60 |
-| Top size (own logic cells) | 30,000 x 1.5 | 32,836 | top run 7; b07e103 |
-| Tile utilization | 58% | 57% after routing (55.0% placed) | tile run 8; 2257aab |
-| Top utilization (plan's definition) | 52% | 37.0% | top run 8; check_floorplan.py |
-| Die | L of 6.73 mm2 bounding box (estimate) | 4.567 x 3.413 mm, 15.6 mm2 | top run 11 |
-| Channel between tiles | <= 30 um | 20.0 um | top run 8; check_floorplan.py |
-| Static IR drop, tile | 1.0% | 0.076% (0.91 mV) at 69.6 mW, fed over all its straps | tile run 8 sign-off; db61b60 |
-| Static IR drop, top | 1.9% | not run | |
-| DRC and LVS, tile | clean | DRC 0 violations, LVS clean | tile run 8 sign-off; db61b60 |
-| Coverage, lines and branches | 90% | tile 99.3% / 98.7% (tile run 8 sign-off, db61b60); top 97.6% / 96.2% (eef2442) | `signoff`, coverage |
-| Mutants caught, all modules | 26 of 30 | tile 22 (tile run 8 sign-off, db61b60); top 27 (eef2442) | `signoff`, mutants |
-| Mutants caught, control logic | 14 of 20 | tile 18 (db61b60); top 18 (eef2442) | `signoff`, mutants |
-| Four-state check after reset | no unknown control output | passes at both levels | `scripts/xcheck.py`; 9f566b6 |
-| Scan shift through every chain | every chain | passes at both levels once the tie-cell short (fixed since) is removed | `scripts/scan_shift.py` on tile run 7 and top run 9 |
+| Tile setup, signed off | slack >= 0 at 7.52 ns | -0.032 ns, 1 of 11,148 endpoints (run 8: -1.938 ns) | tile run 9f sign-off |
+| Tile hold, signed off | slack >= 0 | +0.100 ns | tile run 9f sign-off |
+| Tile slew, capacitance, fanout | kit and SDC limits | met | tile run 9f sign-off |
+| Tile placed timing | WNS >= -0.38 ns | -0.077 ns (run 8: -0.505 ns) | tile run 9 |
+| Accumulate loop setup slack | >= 0 ns | +0.850 ns placed, +0.789 ns routed with extracted parasitics | tile runs 9 and 9f |
+| Tile DRC, LVS, antennas | clean | clean | tile run 9f sign-off |
+| Tile IR drop | 1.0% | 0.127% at 71.8 mW, fed over its Metal5 pins | tile run 9e sign-off |
+| Tile utilization | 58% | 57.4% after routing | tile run 9f |
+| Top setup, signed off | slack >= 0 | -3.728 ns, 377 endpoints | top run 15 sign-off |
+| Top hold, signed off | slack >= 0 | -0.456 ns, 43 endpoints (SRAM inputs) | top run 15 sign-off |
+| Top routing | no violation | 0 after 9 passes, no global overflow | top run 15 |
+| Top IR drop | 1.9% | see runs/localizer/routing.rst when measured | top run 15 sign-off |
+| Top utilization (plan's definition) | 52% | 35.6% placed | top run 14 |
+| Die | L outline | 4.567 x 3.421 mm bounding box, 15.6 mm2 | top run 14 |
+| Channel between tiles | <= 30 um | 20.0 um | top run 14, check_floorplan.py |
+| Input accepted at two pixels per cycle | 0 stall cycles | 0 | `localizer` bench, test=workload |
+| Longest iteration | <= 400 cycles | 383 at the tile's ports, 386 in the records | both benches |
+| Spots dropped, sustained run | stated and reported | 0 of 48 | `localizer` bench, test=workload |
+| Coverage, lines and branches | 90% | tile 99.3% / 98.7%, top 97.6% / 96.2% | sign-off, coverage |
+| Mutants, all modules | 26 of 30 | tile 23, top passes | tile run 9f and top run 15 sign-off |
+| Scan shift through every chain | every chain | passes at both levels | `scripts/scan_shift.py` on tile run 9f and top run 15 |
+| Four-state check after reset | no unknown control output | passes at both levels | `scripts/xcheck.py` |
 
 The runs are listed in `runs/runs.rst`, with their records beside it.
 
 ## Status
 
-Closed:
-- Specification, interface, design review table, bit-exact reference model.
-- Full RTL of both levels at LANES = 3, bit-exact with the model in both
-  benches, all of whose runs pass. Coverage passes at both levels and runs
-  in CI.
-- The tile's size is under the limit, and the tile is routed to GDS with no
-  overflow, no routing or antenna violation, LVS clean, and the tile's
-  sign-off checks of function, logic, grid, power, IR drop, clocks and
-  constraints passing (tile run 8).
-- Constraints by mode, flows through GDS at both levels with content-hashed
-  stages, `make signoff`, and the project's own scripts: the floorplan
-  check (both levels), the four-state check, the scan shift simulation,
-  flat timing and clock levels across the hierarchy.
-
 RTL freeze: the RTL of commit 9f566b6 is frozen. Later changes need a
 reason from a report, a review or a failing test.
 
-Open (the misses with figures are rows of `signoff/pending`):
-- Tile setup at sign-off: -1.938 ns on tile run 8, -1.392 ns after the
-  first repair on the routed database, because extraction finds long
-  single-fanout wires behind weak cells on the lane operand selects that
-  placement parasitics put short. The same wires give 41 slew misses. The
-  repair on the routed database cannot buffer those nets with extracted
-  parasitics (RSZ-0075), so it only resizes; buffering them needs another
-  approach.
-- The sign-off check `rtl` finds 393 registers whose next states differ from
-  the RTL and 19 RTL registers removed by synthesis; not yet traced.
-- The top level is not routed: its global route overflows at the east ends
-  of the line SRAM pin channels in runs 9 to 11, whatever the channel width,
-  because each pair funnels its whole buses to one mouth on Metal3 and
-  Metal5. The SRAMs must be turned so that their pin edges face the row
-  buffer logic. No top sign-off has run, so the top's timing, IR drop, DRC
-  and LVS are unknown.
-- The tile's mutant score is 22 of 30 on the frozen RTL, below the bar of
-  26; the survivors are argued in the verification document.
-- The tile misses the placed-timing allowance (-0.505 ns against -0.38 ns).
-- The top's utilization (37% against 52%) and die (about 15 mm2 against the
-  6.73 mm2 estimate) follow from the tile's size and the upper arm's stack.
-- Flat timing and clock levels have only run on clock-tree databases with
-  estimated parasitics. They show the tiles' registers clocked about 2 ns
-  after the top's, and the SRAMs leading their registers by 0.05 to 0.72 ns
-  rather than the 0.6 ns that the design review asks for.
+Open (each miss is a row of `signoff/pending`):
+- Top timing and electrical limits. Top run 15 had no repair with
+  global-route parasitics. A trial of that repair on run 14's tree database
+  (run 16, stopped) left -0.016 ns of setup and no hold miss before detailed
+  routing, and run 17 rebuilds the top with it against the current tile views.
+- Top gate-level simulation: every bench run fails on the top's synthesized
+  and final netlists with wrong fit records; not yet traced.
+- The `rtl` and `equiv` comparisons at both levels: synthesis merges the
+  accumulator sums and the result FIFO storage into wide words, so register
+  names do not pair, and the tile scan inputs are stitched after synthesis.
+- Top LVS treats the tile as a black box until the tile is signed off.
+- Tile setup (-0.032 ns) and the tile mutant score (23 of 30).
+- Flat timing and clock levels across the hierarchy have only run on
+  clock-tree databases; utilization is below the specification's at both
+  levels because the tile's size and the upper arm's stack set the outline.
 
 ## Building and testing
 
