@@ -49,6 +49,8 @@ tile, first routed runs*, *Localizer top level, first placement* and
    top       13   110 um raw pair channels                        grt        -0.248   --         0.052   21        --     --
    top       14   notch rounding allowed for, Metal3 at 0.15      route      -0.216   --         0.049   0         --     --
    top       15   run 14 routed, SRAM keep-outs, TM1 at 3.28       GDS        -3.728   -300.0     -0.456  0         --     --
+   top       16   run 15 with repair at global route, stopped      grt        -0.016   --         0.050   0         --     --
+   top       17   rebuilt on tile 9f views, repair at GRT           GDS        -2.205   -93.6      -0.268  0         --     --
    ========  ===  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
 Hold is not repaired before the clock tree, so it is given only where it was

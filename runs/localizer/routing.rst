@@ -188,3 +188,49 @@ timing, and a rebuild from these sources places against the newer views.
 Run 10's placed worst path ends at ``u_stream_front.u_detector.peak``,
 through the gate that the detector's overflow fix added to the
 confirmation path.
+
+7 Runs 16 and 17, repair at global route
+========================================
+
+Top run 15's sign-off (``signoff run signoff/localizer.toml -j 8``) read
+-3.728 ns of setup on 377 endpoints and -0.456 ns of hold on 43, with 411
+slew and 137 capacitance misses, led by the line SRAMs' ``A_DOUT`` pins at
+273 fF against their 64 fF limit. The flow had never repaired the top with
+routed or global-route parasitics, so long routed nets behind weak cells
+went unseen, as in tile run 8. Its other findings were the tiles' constant
+result bits and reset pins without a crossing entry, the shift-mode path
+from ``core_rst_n`` through the reset bypass to ``pix_tready`` against the
+port's 20 ns budget, and an abstract mismatch, because runs 12 to 15 were
+placed against the views of tile run 8e. Each was mended in the
+configuration or the shift SDC. Its IR drop passed with the chip feed
+points, and its gate-level simulation failed in every run (not traced).
+
+Run 16 tried the repair with global-route parasitics on run 14's tree
+database and reached -0.016 ns of setup with no hold miss before detailed
+routing. It was stopped, and run 17 rebuilt the top from synthesis against
+the views of tile run 9f with that repair. After the tree it read +0.026 ns
+(1,185 hold buffers), after the repair at global route -0.107 ns and
++0.051 ns, with no overflow, and detailed routing ended with no marker
+after three antenna rounds. A partial sign-off (timing, electrical, clocks,
+crossings, constraints, macros, routing and antennas) gave the figures
+below. Its DRC, LVS, IR drop, gate-level and equivalence checks have not run.
+
+.. table:: Top sign-off, runs 15 and 17
+
+   ==============================  ====================  ====================
+   Figure                          Run 15                Run 17
+   ==============================  ====================  ====================
+   setup slack, func, slow         -3.728 ns (377)       -2.205 ns (210)
+   hold slack, slow                -0.456 ns (43)        -0.268 ns (20)
+   slew misses, slow               411 pins              146 pins
+   capacitance misses, slow        137 pins              109 pins
+   clock pin slew, typical         593 ps (5 pins)       311 ps (9 pins)
+   shift output setup              -15.68 ns             met
+   abstract of the tile            differs               matches
+   ==============================  ====================  ====================
+
+The worst setup path still runs from the stream front's pass line register
+into the row buffer's pass masks, and the capacitance misses are the line
+SRAM read registers driving their loads across the channel ends. A repair
+on the routed top with sign-off's parasitics, as the tile has, is the next
+step.

@@ -10,14 +10,15 @@ Cramer-Rao bounds. The process is IHP SG13G2, the core clock 133 MHz
 (7.52 ns) at the slow corner, and the flow OpenROAD-flow-scripts with the
 project's own hook scripts.
 
-![Localizer after routing, top run 15](runs/localizer/routed.png)
+![Localizer after routing, top run 17](runs/localizer/routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have
 been through a full `signoff run`. The fitting tile (run 9f) passes every
 check but setup at the slow corner (-0.032 ns on one endpoint), the mutant
-score and the `rtl` comparison. The top level (run 15) routes without
-violations but misses setup, hold, slew and capacitance, because it was not
-repaired with routed parasitics. RTL freeze is declared at commit 9f566b6.
+score and the `rtl` comparison. The top level routes without violations.
+Its full sign-off (run 15) missed setup, hold, slew, capacitance and
+gate-level simulation; run 17, rebuilt with repair on global-route
+parasitics, halved the timing and electrical misses in a partial sign-off. RTL freeze is declared at commit 9f566b6.
 
 ## Targets and results
 
@@ -35,10 +36,10 @@ runs 14 and 15 with the floorplan of commits 0477b37 and cb27aae.
 | Tile DRC, LVS, antennas | clean | clean | tile run 9f sign-off |
 | Tile IR drop | 1.0% | 0.127% at 71.8 mW, fed over its Metal5 pins | tile run 9e sign-off |
 | Tile utilization | 58% | 57.4% after routing | tile run 9f |
-| Top setup, signed off | slack >= 0 | -3.728 ns, 377 endpoints | top run 15 sign-off |
-| Top hold, signed off | slack >= 0 | -0.456 ns, 43 endpoints (SRAM inputs) | top run 15 sign-off |
-| Top routing | no violation | 0 after 9 passes, no global overflow | top run 15 |
-| Top IR drop | 1.9% | see runs/localizer/routing.rst when measured | top run 15 sign-off |
+| Top setup, signed off | slack >= 0 | -2.205 ns, 210 endpoints (run 15: -3.728 ns) | top run 17 partial sign-off |
+| Top hold, signed off | slack >= 0 | -0.268 ns, 20 endpoints (SRAM inputs) | top run 17 partial sign-off |
+| Top routing | no violation | 0 markers, no global overflow | top runs 15 and 17 |
+| Top IR drop | 1.9% | passes, fed at a chip TopMetal2 grid of 200 um per net (tile power from Liberty only, so an estimate) | top run 15 sign-off |
 | Top utilization (plan's definition) | 52% | 35.6% placed | top run 14 |
 | Die | L outline | 4.567 x 3.421 mm bounding box, 15.6 mm2 | top run 14 |
 | Channel between tiles | <= 30 um | 20.0 um | top run 14, check_floorplan.py |
@@ -58,10 +59,10 @@ RTL freeze: the RTL of commit 9f566b6 is frozen. Later changes need a
 reason from a report, a review or a failing test.
 
 Open (each miss is a row of `signoff/pending`):
-- Top timing and electrical limits. Top run 15 had no repair with
-  global-route parasitics. A trial of that repair on run 14's tree database
-  (run 16, stopped) left -0.016 ns of setup and no hold miss before detailed
-  routing, and run 17 rebuilds the top with it against the current tile views.
+- Top timing and electrical limits: run 17 reads -2.205 ns setup, -0.268 ns
+  hold, 146 slew and 109 capacitance misses. A repair on the routed top with
+  sign-off's parasitics, as the tile has, is the next step. Run 17's DRC,
+  LVS, IR drop, gate-level and equivalence checks have not run.
 - Top gate-level simulation: every bench run fails on the top's synthesized
   and final netlists with wrong fit records; not yet traced.
 - The `rtl` and `equiv` comparisons at both levels: synthesis merges the
