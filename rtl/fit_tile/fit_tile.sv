@@ -87,12 +87,14 @@ module fit_tile #(
 
   // Every enable is a flop, so each gate opens one cycle after its unit is
   // known to need it. The starts of a fit and of a pass wait for that cycle.
+  // The gates stay open in reset. The synchronized reset can power up low
+  // and never fall, and a simulator clears a gated flop only on a clock edge.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      front_enable  <= 1'b0;
-      lanes_enable  <= 1'b0;
-      sums_enable   <= 1'b0;
-      solver_enable <= 1'b0;
+      front_enable  <= 1'b1;
+      lanes_enable  <= 1'b1;
+      sums_enable   <= 1'b1;
+      solver_enable <= 1'b1;
     end else begin
       front_enable  <= waiting_pass || front_busy;
       sums_enable   <= waiting_pass || front_busy;
