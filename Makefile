@@ -44,7 +44,7 @@ views:
 	$(MAKE) -C flow/fit_tile views
 
 gds: views
-	$(MAKE) -C flow/localizer final
+	$(MAKE) -C flow/localizer eco
 
 # full sign-off of both levels, tile first, with the project's own checks
 # Every step runs even when one before it fails, and the target fails at the end if

@@ -14,14 +14,19 @@ patience = 4
 [vars]
 tile_views = "build/fit_tile/views"
 
+# The layout is the routed database after its repair with extracted parasitics,
+# which the flow finishes as a variant of its own; -D variant=base judges the
+# routed database before it.
+variant = "base_eco"
+
 # --------------------------------------------------------------------------
 # files
 # --------------------------------------------------------------------------
 
 [files]
 synth = "build/localizer/results/ihp-sg13g2/localizer/base/1_2_yosys.v"
-odb   = "build/localizer/results/ihp-sg13g2/localizer/base/6_final.odb"
-gds   = "build/localizer/results/ihp-sg13g2/localizer/base/6_final.gds"
+odb   = "build/localizer/results/ihp-sg13g2/localizer/$variant/6_final.odb"
+gds   = "build/localizer/results/ihp-sg13g2/localizer/$variant/6_final.gds"
 
 # --------------------------------------------------------------------------
 # modes
@@ -110,8 +115,11 @@ reason = "test mode bypasses the reset synchronizers, and the tester holds both 
 # scan
 # --------------------------------------------------------------------------
 
+# The stitch moves each tile's scan inputs from the top's ports to the end of a top
+# segment. With scan_en low the tile ignores them, which the tile's own comparison
+# shows, so both designs hold them low.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after floorplan and stitched with the tile chains after global placement"

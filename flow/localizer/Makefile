@@ -31,6 +31,7 @@ PLACE_INPUTS     = $(STAMPS)/floorplan config.mk post_global_place.tcl scan_stit
 CTS_INPUTS       = $(STAMPS)/place config.mk cts_repair.tcl localizer.sdc ../common/buffer_chains.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts config.mk grt_layers.tcl tile_antennas.tcl sram_blockages.tcl
 FINAL_INPUTS     = $(STAMPS)/route config.mk $(wildcard $(TILE)/fit_tile.gds)
+ECO_INPUTS       = config.mk eco_timing.tcl localizer.sdc fastroute.tcl geometry.tcl $(SDC) $(TILE_LIBS)
 
 # A stage reruns when the content of its inputs changes: the stamp holds
 # a hash of every input file, and of the stamp of the stage before. The
@@ -46,7 +47,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all provisional synth floorplan place cts route final image early early-placed \
+.PHONY: all provisional synth floorplan place cts route final eco eco2 image early early-placed \
         check-floorplan clean
 
 all: place
@@ -74,6 +75,48 @@ route: cts
 
 final: route
 	$(call run_stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,NUM_CORES=8 do-finish do-gds)
+
+# Repair on the routed database with sign-off's extracted parasitics, finished by the
+# flow as the variant base_eco, which sign-off judges. A second round (eco2) reads the
+# first one's parasitics; the tile's stopped with RSZ-0074, so it is not in the chain.
+STDCELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+SRAM_LIB    = $(foreach name,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(SRAMS)/lib/$(name))
+export ECO_SETUP_MARGIN = 0.20
+export ECO_HOLD_MARGIN  = 0.05
+
+# stamp name, input variant, output variant
+define run_eco
+	@mkdir -p $(STAMPS)
+	@exec 9>$(STAMPS)/lock && flock 9 && \
+	hash=$$(sha256sum $(ECO_INPUTS) $(STAMPS)/$(4) | sha256sum | cut -c1-64) || exit 1; \
+	out=$(BUILD)/results/ihp-sg13g2/localizer/$(3); reports=$(BUILD)/reports/ihp-sg13g2/localizer/$(3); \
+	spef=$(BUILD)/parasitics_$(2)/parasitics; \
+	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ] && [ -f $$out/6_final.gds ]; then \
+	  echo "$(1): inputs unchanged, 6_final.gds kept"; \
+	else \
+	  rm -rf $(STAMPS)/$(1) $$out && mkdir -p $$out $$reports && \
+	  (cd $(ROOT) && signoff run signoff/localizer.toml --only parasitics -D variant=$(2) \
+	     --out build/localizer/parasitics_$(2)) && \
+	  (cd $(ROOT) && ROUTED_ODB=$(BUILD)/results/ihp-sg13g2/localizer/$(2)/5_route.odb \
+	     LEVEL_SDC=$(CURDIR)/localizer.sdc LEVEL_DIR=$(CURDIR) PROJECT_ROOT=$(ROOT) \
+	     LIBS_SLOW="$(STDCELL_LIB)_slow_1p08V_125C.lib $(addsuffix _slow_1p08V_125C.lib,$(SRAM_LIB)) $(TILE)/fit_tile_slow.lib" \
+	     LIBS_TYP="$(STDCELL_LIB)_typ_1p20V_25C.lib $(addsuffix _typ_1p20V_25C.lib,$(SRAM_LIB)) $(TILE)/fit_tile_typ.lib" \
+	     LIBS_FAST="$(STDCELL_LIB)_fast_1p32V_m40C.lib $(addsuffix _fast_1p32V_m55C.lib,$(SRAM_LIB)) $(TILE)/fit_tile_fast.lib" \
+	     SPEF_SLOW=$$spef/slow_1p08V_125C.spef SPEF_TYP=$$spef/typ_1p20V_25C.spef \
+	     SPEF_FAST=$$spef/fast_1p32V_m40C.spef \
+	     ECO_ODB=$$out/5_route.odb ECO_SDC=$$out/5_route.sdc REPORTS_DIR=$$reports \
+	     openroad -no_init -threads 8 -exit flow/localizer/eco_timing.tcl \
+	     2>&1 | tee $$reports/eco_timing.log) && \
+	  $(ORFS) FLOW_VARIANT=$(3) NUM_CORES=8 do-finish do-gds && \
+	  echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+eco: final
+	$(call run_eco,eco,base,base_eco,final)
+
+eco2: eco
+	$(call run_eco,eco2,base_eco,base_eco2,eco)
 
 # Small picture of the placed layout
 image: place

@@ -1,0 +1,259 @@
+# ==========================================================================
+# eco_timing.tcl : timing and electrical repair on the routed top level
+# ==========================================================================
+
+# Global-route parasitics underestimate the top's long nets: top run 17
+# signed off at -2.205 ns setup behind an o21ai_1 driving 255 fF of routed
+# wire, with 146 pins over the slew limit and the line SRAMs' read
+# registers at 389 fF. The routed database is repaired once more with
+# sign-off's own extracted parasitics at all three corners, and only the
+# touched nets are routed again.
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+define_corners slow typ fast
+foreach corner {slow typ fast} {
+  set variable LIBS_[string toupper $corner]
+  if { ![info exists ::env($variable)] || [llength $::env($variable)] == 0 } {
+    error "eco: no Liberty files given in $variable"
+  }
+  foreach lib $::env($variable) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ROUTED_ODB)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# Global-route capacity and layers as the route stage had them. The
+# SRAM keep-outs, the TopMetal1 tracks and the tile antenna diodes are
+# already in the routed database.
+source $::env(LEVEL_DIR)/fastroute.tcl
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal5 0.05
+
+set_dont_use [concat sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2]
+remove_fillers
+
+# placement and connections before the repair
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
+    dict set before_pins [$net getName] [net_pins $net]
+  }
+}
+
+# tile scan inputs
+# The tile's timing view takes its hold checks in functional mode, where the
+# scan inputs have none. Flat timing of top run 17 read -0.336 ns of hold
+# at the slow corner and -0.249 ns at the fast one from the last register of
+# a top scan segment into each tile's first chain flop, so every tile scan
+# input gets two delay cells (about 0.6 ns at the fast corner).
+set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set delays 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "fit_tile" } {
+    continue
+  }
+  foreach pin_name {scan_in[0] scan_in[1]} {
+    set pin [$inst findITerm $pin_name]
+    set net [$pin getNet]
+    if { [string match eco_scan_delay* [$net getName]] } {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" } {
+      error "eco: no driver on [$net getName] into [$inst getName]/$pin_name"
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set input $net
+    foreach stage {0 1} {
+      set name eco_scan_delay_${delays}_$stage
+      set cell [odb::dbInst_create $block $delay_cell $name]
+      set output [odb::dbNet_create $block $name]
+      [$cell findITerm A] connect $input
+      [$cell findITerm X] connect $output
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      set input $output
+    }
+    $pin disconnect
+    $pin connect $input
+    incr delays
+  }
+}
+global_connect
+puts "eco: delay cells on $delays tile scan inputs"
+
+# Parasitics: placement estimates first, so that every net the repair
+# changes or adds is estimated again, then sign-off's extraction over them
+# for every routed net. With the extraction alone, nets added by the
+# repair had no parasitics, and top run 17e's new buffers were sized for
+# no wire (a buf_1 into 272 fF). Global-route estimates stopped the repair
+# with RSZ-0074 on a net that the congested route left partly unrouted.
+estimate_parasitics -placement
+foreach corner {slow typ fast} {
+  set variable SPEF_[string toupper $corner]
+  if { ![file exists $::env($variable)] } {
+    error "eco: no parasitics at $::env($variable)"
+  }
+  read_spef -corner $corner $::env($variable)
+}
+puts "eco: before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Long nets are buffered whatever their estimate, and the repair uses no
+# buffer below buf_4, which drives a mis-estimated wire within its limits.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
+
+# A net that only constants reach has no timing paths, and repair_design
+# leaves it alone, while sign-off holds its slew to the limit. Each such
+# net gets one buffer for all its loads, as at the tile.
+sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set slow_nets {}
+foreach line [split $slew_report "\n"] {
+  if { [regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name] } {
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
+    }
+    if { $inst eq "NULL" } {
+      error "eco: no instance $inst_name in the slew report"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      error "eco: no net on $inst_name/$pin_name in the slew report"
+    }
+    lappend slow_nets [[$iterm getNet] getName]
+  }
+}
+set slew_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set count 0
+foreach name [lsort -unique $slow_nets] {
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || [llength $loads] < 2 || [[[$driver getInst] getMaster] isBlock] } {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $slew_buffer eco_slew_buffer_$count]
+  set buffered [odb::dbNet_create $block eco_slew_net_$count]
+  incr count
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  lassign [[$driver getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+puts "eco: $count buffers on nets over the slew limit"
+
+# No buffer removal on routed nets: it stops the incremental router
+# (GRT-0703 at the tile). The setup margin covers the cost of routing the
+# repaired nets again (0.08 ns at the tile).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 50 \
+  -skip_buffer_removal
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Nets whose pins were added, removed, moved or resized lose their wires,
+# so that the detailed router routes them again from the incremental guides.
+set touched 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { [$net getSigType] ne "SIGNAL" || $wire eq "NULL" } {
+    continue
+  }
+  set changed [expr { ![dict exists $before_pins [$net getName]]
+                      || [dict get $before_pins [$net getName]] ne [net_pins $net] }]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if { $changed || ![dict exists $before_cells $name]
+         || [dict get $before_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]] } {
+      set changed 1
+      break
+    }
+  }
+  if { $changed } {
+    odb::dbWire_destroy $wire
+    incr touched
+  }
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental -allow_congestion
+
+# Antennas are repaired on the global route, before detailed routing. After
+# a detailed route, repair_antennas left guides that the router refused
+# (DRT-0352, 127 nets in the first try of top run 18).
+repair_antennas
+estimate_parasitics -global_routing
+puts "eco: after repair, global-route parasitics on every net"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# route
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
+check_placement
+write_db $::env(ECO_ODB)
+write_sdc $::env(ECO_SDC)
+
+# Antennas that detailed routing left get further rounds. A round that the
+# router refuses leaves the database of the round before it.
+set round 0
+while { [check_antennas] && $round < 2 } {
+  incr round
+  remove_fillers
+  if { [catch {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  } message] } {
+    puts "eco: antenna round $round stopped, database of the round before kept: $message"
+    break
+  }
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+  global_connect
+  check_placement
+  write_db $::env(ECO_ODB)
+  write_sdc $::env(ECO_SDC)
+}
