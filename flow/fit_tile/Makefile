@@ -46,6 +46,7 @@ cts_hash       := $(call hash,$(addprefix flow/fit_tile/,cts_repair.tcl) flow/co
 route_hash     := $(call hash,flow/fit_tile/grt_layers.tcl,$(cts_hash))
 final_hash     := $(call hash,$(addprefix flow/fit_tile/,eco.tcl write_lef.tcl write_lib.tcl),$(route_hash))
 eco_hash       := $(call hash,flow/fit_tile/eco_timing.tcl,$(final_hash))
+eco2_hash      := $(call hash,flow/fit_tile/eco_timing.tcl,second $(eco_hash))
 
 SYNTH_STAMP     := $(RESULTS)/synth.$(synth_hash).stamp
 FLOORPLAN_STAMP := $(RESULTS)/floorplan.$(floorplan_hash).stamp
@@ -55,14 +56,17 @@ ROUTE_STAMP     := $(RESULTS)/route.$(route_hash).stamp
 FINAL_STAMP     := $(RESULTS)/final.$(final_hash).stamp
 ECO_RESULTS     := $(BUILD)/results/ihp-sg13g2/fit_tile/$(VARIANT)_eco
 ECO_STAMP       := $(ECO_RESULTS)/eco.$(eco_hash).stamp
+ECO2_RESULTS    := $(BUILD)/results/ihp-sg13g2/fit_tile/$(VARIANT)_eco2
+ECO2_STAMP      := $(ECO2_RESULTS)/eco.$(eco2_hash).stamp
 VIEWS_STAMP     := $(ECO_RESULTS)/views.$(eco_hash).stamp
 
 # The routing stages run on more threads than placement. Detailed routing repeats exactly
 # only at a fixed thread count, so both counts are pinned here.
 ORFS_ROUTE = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(ORFS))
 ORFS_ECO   = $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(VARIANT)_eco,$(ORFS_ROUTE))
+ORFS_ECO2  = $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(VARIANT)_eco2,$(ORFS_ROUTE))
 
-.PHONY: synth floorplan place cts route final eco views early check-floorplan loop-slack loop-slack-routed ci-check \
+.PHONY: synth floorplan place cts route final eco eco2 views early check-floorplan loop-slack loop-slack-routed ci-check \
         image clean
 
 synth: $(SYNTH_STAMP)
@@ -72,6 +76,7 @@ cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
 final: $(FINAL_STAMP)
 eco: $(ECO_STAMP)
+eco2: $(ECO2_STAMP)
 views: $(VIEWS_STAMP)
 
 # --------------------------------------------------------------------------
@@ -166,6 +171,27 @@ $(ECO_STAMP): $(FINAL_STAMP)
 	  openroad -no_init -threads $(ROUTE_CORES) -exit flow/fit_tile/eco_timing.tcl
 	$(ORFS_ECO) do-finish do-gds
 	cd $(ROOT) && DESIGN_ODB=$(ECO_RESULTS)/6_final.odb DESIGN_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  $(OPENROAD) flow/fit_tile/eco.tcl
+	touch $@
+
+# A second round repairs what routing the first round's nets cost: in tile run 9f one
+# endpoint read +0.126 ns before that routing and -0.032 ns at sign-off. The views
+# still come from the first round, because on tile run 10 the second stopped in
+# setup repair with RSZ-0074 (a net whose incremental route no longer reaches
+# every pin).
+$(ECO2_STAMP): $(ECO_STAMP)
+	rm -rf $(ECO2_RESULTS)
+	mkdir -p $(ECO2_RESULTS) $(BUILD)/reports/$(VARIANT)_eco2
+	cd $(ROOT) && signoff run signoff/fit_tile.toml --only parasitics -D variant=$(VARIANT)_eco \
+	  --out build/fit_tile/parasitics_$(VARIANT)_eco
+	cd $(ROOT) && ROUTED_ODB=$(ECO_RESULTS)/5_route.odb TILE_SDC=flow/fit_tile/fit_tile.sdc \
+	  SPEF_SLOW=build/fit_tile/parasitics_$(VARIANT)_eco/parasitics/slow_1p08V_125C.spef \
+	  SPEF_FAST=build/fit_tile/parasitics_$(VARIANT)_eco/parasitics/fast_1p32V_m40C.spef \
+	  ECO_ODB=$(ECO2_RESULTS)/5_route.odb ECO_SDC=$(ECO2_RESULTS)/5_route.sdc \
+	  REPORTS_DIR=$(BUILD)/reports/$(VARIANT)_eco2 \
+	  openroad -no_init -threads $(ROUTE_CORES) -exit flow/fit_tile/eco_timing.tcl
+	$(ORFS_ECO2) do-finish do-gds
+	cd $(ROOT) && DESIGN_ODB=$(ECO2_RESULTS)/6_final.odb DESIGN_NETLIST=$(ECO2_RESULTS)/6_final.v \
 	  $(OPENROAD) flow/fit_tile/eco.tcl
 	touch $@
 

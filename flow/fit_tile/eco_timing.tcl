@@ -30,11 +30,6 @@ set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-read_spef -corner slow $::env(SPEF_SLOW)
-read_spef -corner fast $::env(SPEF_FAST)
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -violators
 
 # repair
 set_dont_use [concat sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2]
@@ -62,6 +57,18 @@ foreach net [$block getNets] {
   }
 }
 
+# Placement estimates first, so that every net the repair changes is
+# estimated again, then sign-off's extraction over them. With the
+# extraction alone, a resized cell's nets had no parasitics: tile run 9g
+# read +0.150 ns before routing and -0.002 ns at sign-off. Estimates made
+# once the incremental route had started stopped the second round of tile
+# run 10 with RSZ-0074.
+estimate_parasitics -placement
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -violators
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 

@@ -256,3 +256,30 @@ check (no slew miss), DRC, LVS, IR drop and gate-level simulation, and read
 verdict was FAIL only because the pending row of the slew misses was still
 listed. The accumulate loop reads +0.789 ns on this database with its
 extracted parasitics (``make -C flow/fit_tile loop-slack-routed``).
+
+9 Run 9g, a second round on the repaired database
+=================================================
+
+A second round of the same script on run 9f's database, with sign-off's
+parasitics of that database, read -0.032 ns before the repair, resized five
+cells, reported +0.150 ns and rerouted 67 nets. Sign-off's timing checks on
+the result (``--only parasitics,slack,electrical,clocks``) then read:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.002229 ns (at least 0),
+   u_solver.select_b[115]$_DFF_PN0_/Q to u_lanes.g_multiplier[0].u_multiplier.partial[18]$_DFF_P_/D;
+   1 of 11148 endpoints miss, by 0.002229 ns in all
+
+Electrical and clock checks passed. The log of both rounds shows the cause
+of the gap between the repair's figure and sign-off's:
+
+.. code-block:: text
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+With only the extracted parasitics loaded, a net whose driver is resized
+loses its parasitics and is timed with no wire, so the repair stops short.
+The script now estimates every net from the global route first and reads
+the extraction over it, so that changed nets are estimated again from
+their incremental routes. Run 10 is the first to use it.
