@@ -13,6 +13,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CORNERS = ("slow", "fast")
+SPEF_NAMES = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 MODES = ("func", "shift")
 STAGES = ("6_final", "5_route", "4_cts", "3_place")
 LEVELS = {
@@ -37,7 +38,7 @@ def routed_inputs(options):
     for level, folder in (("top", options.top_signoff), ("tile", options.tile_signoff)):
         folder = Path(folder)
         netlist = Path(getattr(options, f"{level}_netlist") or folder / "layout/final.v")
-        spefs = {corner: folder / f"parasitics/{corner}.spef" for corner in CORNERS}
+        spefs = {corner: folder / f"parasitics/{SPEF_NAMES[corner]}.spef" for corner in CORNERS}
         missing = [str(path) for path in [netlist, *spefs.values()] if not path.is_file()]
         if missing:
             raise CheckError(f"missing {', '.join(missing)}; run sign-off on the routed {level} "

@@ -234,3 +234,92 @@ into the row buffer's pass masks, and the capacitance misses are the line
 SRAM read registers driving their loads across the channel ends. A repair
 on the routed top with sign-off's parasitics, as the tile has, is the next
 step.
+
+8 Run 17e, first repair on the routed top
+=========================================
+
+``flow/localizer/eco_timing.tcl`` repairs the routed top as the tile's
+script does: sign-off's parasitics at all three corners, ``repair_design``,
+one buffer on each constant net over the slew limit, setup repair with a
+0.20 ns margin and no buffer removal, hold repair, and a detailed route of
+the touched nets only. On run 17 it added 39 buffers in 274 nets and 55
+slew buffers, stopped setup repair at -0.581 ns, inserted 88 hold buffers,
+and routed 899 nets again to no marker after one antenna round. Sign-off of
+the result (everything but DRC, LVS, mutants and coverage, out
+``build/signoff/localizer_run17e``) read:
+
+.. table:: Top sign-off, runs 17 and 17e
+
+   ==============================  ====================  ====================
+   Figure                          Run 17                Run 17e
+   ==============================  ====================  ====================
+   setup slack, func, slow         -2.205 ns (210)       -2.617 ns (234)
+   hold slack                      -0.268 ns (20)        +0.007 ns
+   recovery, shift, slow           met                   -0.677 ns (93)
+   slew misses, slow               146 pins              17 pins
+   capacitance misses, slow        109 pins              73 pins
+   clock pin slew, typical         311 ps (9 pins)       316 ps (10 pins)
+   antenna                         clean                 4 nets over
+   gate-level simulation           not run               passes
+   equivalence, rtl                not run               pass
+   IR drop                         not run               passes
+   ==============================  ====================  ====================
+
+Setup got worse because the new buffers were sized for no wire. The log
+shows ``EST-0027 no estimated parasitics`` at every repair step: with only
+the extraction loaded, a net that the repair creates or changes has no
+parasitics. The worst path now runs through a ``sg13g2_buf_1`` that the
+repair added, driving 272 fF with 1.71 ns of slew:
+
+.. code-block:: text
+
+     4  272.7465    1.7124    1.3359    6.3686 ^ fanout40208/X (sg13g2_buf_1)
+                                       12.8463   data arrival time
+                                       -2.6166   slack (VIOLATED)
+
+The recovery misses in shift mode come from the same weak buffers on the
+reset bypass, and the four antenna nets from the second detailed route,
+which no check followed.
+
+The gate-level simulation passes because the tile's RTL changed (section
+9). Equivalence and ``rtl`` pass once both designs hold the tiles' scan
+inputs low with ``scan_en`` low (``[[inserted]]`` in the sign-off
+configuration); run 17's netlist pairs every register, so the result FIFO
+storage that run 15's netlist renamed no longer needs an entry.
+
+9 Gate-level simulation and the tile's clock gates
+==================================================
+
+Every bench run of top run 15's sign-off failed on the synthesized and the
+final netlist, with fit records of other spots, and passed on the RTL. The
+records were paired with the wrong jobs:
+
+.. code-block:: text
+
+   ERROR at core cycle 8610: record differs from the model
+       got      frame 0 origin 80,34 it 4 st 1 x 02fb y 0312 w 016b crb 0002,0002 a 1919 b 151
+       expected frame 0 origin 80,34 it 3 st 1 x 0290 y 02b3 w 0143 crb 0009,0009 a 479 b 165
+
+At the top the gate-level simulation runs the tile as its RTL, and every
+register starts at a random value. The tile's reset synchronizer can then
+power up low, so its ``rst_n`` is low from time 0 and never falls. The gate
+enables reset to 0, which closes every clock gate for the whole reset, so
+the solver, front end, lanes and sums see neither a clock edge nor a reset
+edge and keep their random state. A simulator applies an asynchronous reset
+only on an edge. In tile 1 of seed 1, ``u_solver.phase_hot`` held
+``10101111000`` through the reset and ``fetch_valid`` rose with no job in
+the first cycle after it. The same RTL started at random fails the same
+way, while from all zeros (the RTL bench) or all ones it passes. The top's
+own netlist flops get a power-on pulse in the simulation, and the tile's
+own gate-level run uses its netlist, so neither showed it. In silicon the
+reset pins are level-sensitive and clear these registers.
+
+The gate enables now reset to 1 (``rtl/fit_tile/fit_tile.sv``), so every
+gated unit is clocked during reset. With that change, 60 of 60 runs (12
+tests, five start states) pass on both of run 15's netlists in a
+reproduction of the sign-off's simulation, and run 17e's gate-level check
+passes. The tile's layout has to be rebuilt for it (tile run 10). The
+benches still check two handshake outputs at the first edge, before an
+edge-driven reset has acted. Started at random, about 6 of 20 top bench
+seeds and some tile seeds fail there; the sign-off's RTL bench starts from
+zeros and is not affected.
