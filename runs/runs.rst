@@ -36,7 +36,9 @@ tile, first routed runs*, *Localizer top level, first placement* and
    fit_tile  8e   run 8 repaired on the routed database           GDS        -1.392   -163.7     --      --        --     --  
    fit_tile  9    timing-driven placement, repair at GRT          place      -0.077   --         --      --        --     --
    fit_tile  9e   run 9 to GDS, repaired on the routed database   GDS        -0.031   -0.1       0.100   0         0      0.967
-   fit_tile  9f   9e repaired again, 0.15 ns margin, slew buffer    GDS        -0.032   -0.0       0.100   0         0      0.967
+   fit_tile  9f   9e repaired again, 0.15 ns margin, slew buffer   GDS        -0.032   -0.0       0.100   0         0      0.967
+   fit_tile  9g   9f repaired a second time, its own parasitics   route      -0.002   -0.0       --      --        --     --  
+   fit_tile  10   gate enables reset to 1, repaired once          GDS        -0.164   -0.8       met     0         --     --  
    top       1    macro placement                                 floorplan  --       --         --      --        --     --
    top       5    stand-in tile views, no setup repair            place      -2.30    -64.8      --      --        --     --
    top       6    tile's own views, setup repair                  place      -0.116   -1.08      --      --        --     --
@@ -48,9 +50,10 @@ tile, first routed runs*, *Localizer top level, first placement* and
    top       12   row buffer column in the middle of the arm      grt        -0.213   --         0.050   25        --     --
    top       13   110 um raw pair channels                        grt        -0.248   --         0.052   21        --     --
    top       14   notch rounding allowed for, Metal3 at 0.15      route      -0.216   --         0.049   0         --     --
-   top       15   run 14 routed, SRAM keep-outs, TM1 at 3.28       GDS        -3.728   -300.0     -0.456  0         --     --
+   top       15   run 14 routed, SRAM keep-outs, TM1 at 3.28      GDS        -3.728   -300.0     -0.456  0         --     --
    top       16   run 15 with repair at global route, stopped      grt        -0.016   --         0.050   0         --     --
-   top       17   rebuilt on tile 9f views, repair at GRT           GDS        -2.205   -93.6      -0.268  0         --     --
+   top       17   rebuilt on tile 9f views, repair at GRT         GDS        -2.205   -93.6      -0.268  0         --     --
+   top       17e  run 17 repaired on the routed database          GDS        -2.617   -137.1     0.007   --        --     0.964
    ========  ===  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
 Hold is not repaired before the clock tree, so it is given only where it was

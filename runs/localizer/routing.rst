@@ -98,7 +98,7 @@ channels, so that no channel carries a pair's whole bus to one mouth. Both
 change the outline arithmetic in ``flow/localizer/geometry.tcl``.
 
 5 Runs 12 to 14, both channel ends open
-======================================
+=======================================
 
 Global route of run 11's tree database, repeated in a scratch session in
 under a minute, reproduced its overflow (194 edges). Taking every Metal5

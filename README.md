@@ -13,33 +13,42 @@ project's own hook scripts.
 ![Localizer after routing, top run 17](runs/localizer/routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have
-been through a full `signoff run`. The fitting tile (run 9f) passes every
-check but setup at the slow corner (-0.032 ns on one endpoint), the mutant
-score and the `rtl` comparison. The top level routes without violations.
-Its full sign-off (run 15) missed setup, hold, slew, capacitance and
-gate-level simulation; run 17, rebuilt with repair on global-route
-parasitics, halved the timing and electrical misses in a partial sign-off. RTL freeze is declared at commit 9f566b6.
+been through a full `signoff run`. The tile's clock gate enables now reset
+to 1 (commit 0c62ff3), which cured the top's gate-level simulation, and the
+tile was rebuilt with that RTL (run 10). Tile run 10 passes every check run
+so far but setup at the slow corner (-0.164 ns on 16 endpoints) and the
+mutant score. The top level routes without violations; its repair on the
+routed database (run 17e) met hold and cut the slew misses from 146 to 17,
+and its setup misses stand at -2.617 ns in the row buffer's pass logic.
+RTL freeze is declared at commit 9f566b6, with one later change (0c62ff3)
+for a failing test.
 
 ## Targets and results
 
-Each figure names its run. Tile runs 9 to 9f were built from the frozen RTL
-with the flow of commit 6b77207 and the repair script of this commit; top
-runs 14 and 15 with the floorplan of commits 0477b37 and cb27aae.
+Each figure names its run. Tile runs 9 to 9g were built from the frozen RTL
+of commit 9f566b6, tile run 10 from commit 0c62ff3. Top run 17 was built
+from commit ece917d against the views of tile run 9f, and run 17e is its
+repair on the routed database with the first version of
+`flow/localizer/eco_timing.tcl` (commit 6cf8d75 holds the second). A
+rebuild from this commit places the top against tile run 10's views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile setup, signed off | slack >= 0 at 7.52 ns | -0.032 ns, 1 of 11,148 endpoints (run 8: -1.938 ns) | tile run 9f sign-off |
-| Tile hold, signed off | slack >= 0 | +0.100 ns | tile run 9f sign-off |
-| Tile slew, capacitance, fanout | kit and SDC limits | met | tile run 9f sign-off |
-| Tile placed timing | WNS >= -0.38 ns | -0.077 ns (run 8: -0.505 ns) | tile run 9 |
-| Accumulate loop setup slack | >= 0 ns | +0.850 ns placed, +0.789 ns routed with extracted parasitics | tile runs 9 and 9f |
-| Tile DRC, LVS, antennas | clean | clean | tile run 9f sign-off |
+| Tile setup, signed off | slack >= 0 at 7.52 ns | -0.164 ns, 16 of 11,148 endpoints (run 9g: -0.002 ns on the frozen RTL) | tile run 10 sign-off |
+| Tile hold, signed off | slack >= 0 | met | tile run 10 sign-off |
+| Tile slew, capacitance, fanout | kit and SDC limits | met | tile run 10 sign-off |
+| Tile placed timing | WNS >= -0.38 ns | -0.039 ns | tile run 10 |
+| Accumulate loop setup slack | >= 0 ns | +0.921 ns placed (run 10), +0.789 ns routed with extracted parasitics (run 9f) | tile runs 10 and 9f |
+| Tile DRC, LVS, antennas | clean | clean (run 9f); antennas clean (run 10) | tile run 9f and 10 sign-off |
 | Tile IR drop | 1.0% | 0.127% at 71.8 mW, fed over its Metal5 pins | tile run 9e sign-off |
 | Tile utilization | 58% | 57.4% after routing | tile run 9f |
-| Top setup, signed off | slack >= 0 | -2.205 ns, 210 endpoints (run 15: -3.728 ns) | top run 17 partial sign-off |
-| Top hold, signed off | slack >= 0 | -0.268 ns, 20 endpoints (SRAM inputs) | top run 17 partial sign-off |
-| Top routing | no violation | 0 markers, no global overflow | top runs 15 and 17 |
-| Top IR drop | 1.9% | passes, fed at a chip TopMetal2 grid of 200 um per net (tile power from Liberty only, so an estimate) | top run 15 sign-off |
+| Top setup, signed off | slack >= 0 | -2.617 ns, 234 endpoints (run 17: -2.205 ns) | top run 17e sign-off |
+| Top hold, signed off | slack >= 0 | +0.007 ns (run 17: -0.268 ns) | top run 17e sign-off |
+| Top slew and capacitance | kit and SDC limits | 17 slew and 73 capacitance pins over (run 17: 146 and 109) | top run 17e sign-off |
+| Top gate-level simulation, equivalence, rtl | pass | pass | top run 17e sign-off; equivalence and rtl on run 17 |
+| Top routing | no violation | 0 markers, no global overflow | top runs 17 and 17e |
+| Top IR drop | 1.9% | passes, fed at a chip TopMetal2 grid of 200 um per net (tile power from Liberty only, so an estimate) | top run 17e sign-off |
+| Top DRC | clean | not run to the end on any top run | |
 | Top utilization (plan's definition) | 52% | 35.6% placed | top run 14 |
 | Die | L outline | 4.567 x 3.421 mm bounding box, 15.6 mm2 | top run 14 |
 | Channel between tiles | <= 30 um | 20.0 um | top run 14, check_floorplan.py |
@@ -47,32 +56,35 @@ runs 14 and 15 with the floorplan of commits 0477b37 and cb27aae.
 | Longest iteration | <= 400 cycles | 383 at the tile's ports, 386 in the records | both benches |
 | Spots dropped, sustained run | stated and reported | 0 of 48 | `localizer` bench, test=workload |
 | Coverage, lines and branches | 90% | tile 99.3% / 98.7%, top 97.6% / 96.2% | sign-off, coverage |
-| Mutants, all modules | 26 of 30 | tile 23, top passes | tile run 9f and top run 15 sign-off |
+| Mutants, all modules | 26 of 30 | tile 23, top passes | tile on commit 0c62ff3, top run 15 sign-off |
 | Scan shift through every chain | every chain | passes at both levels | `scripts/scan_shift.py` on tile run 9f and top run 15 |
+| Flat timing across levels | slack >= 0 | setup -2.205 ns (the top's own path), hold -0.336 ns into the tiles' scan inputs | `scripts/flat_run.py timing`, top run 17 with tile run 9f |
 | Four-state check after reset | no unknown control output | passes at both levels | `scripts/xcheck.py` |
 
 The runs are listed in `runs/runs.rst`, with their records beside it.
 
 ## Status
 
-RTL freeze: the RTL of commit 9f566b6 is frozen. Later changes need a
-reason from a report, a review or a failing test.
+RTL freeze: the RTL of commit 9f566b6 is frozen. Commit 0c62ff3 changed
+the tile's gate enables for the failing gate-level simulation at the top.
+Later changes need a reason from a report, a review or a failing test.
 
 Open (each miss is a row of `signoff/pending`):
-- Top timing and electrical limits: run 17 reads -2.205 ns setup, -0.268 ns
-  hold, 146 slew and 109 capacitance misses. A repair on the routed top with
-  sign-off's parasitics, as the tile has, is the next step. Run 17's DRC,
-  LVS, IR drop, gate-level and equivalence checks have not run.
-- Top gate-level simulation: every bench run fails on the top's synthesized
-  and final netlists with wrong fit records; not yet traced.
-- The `rtl` and `equiv` comparisons at both levels: synthesis merges the
-  accumulator sums and the result FIFO storage into wide words, so register
-  names do not pair, and the tile scan inputs are stitched after synthesis.
-- Top LVS treats the tile as a black box until the tile is signed off.
-- Tile setup (-0.032 ns) and the tile mutant score (23 of 30).
-- Flat timing and clock levels across the hierarchy have only run on
-  clock-tree databases; utilization is below the specification's at both
-  levels because the tile's size and the upper arm's stack set the outline.
+- Top setup: the row buffer's pass-mask and pass-word paths cross the SRAM
+  column (-2.617 ns on run 17e). The second version of the repair script
+  (placement estimates under the extraction, long-wire buffering) read
+  -0.158 ns before routing on run 17 in its first try.
+- Top electrical limits, clock-pin slew at the line SRAM read registers
+  (316 ps against 150 ps), four antenna nets after run 17e's reroute.
+- Top DRC has never finished, and top LVS needs a tile sign-off with DRC
+  and LVS on the same GDS.
+- Tile setup (-0.164 ns on run 10) and the tile mutant score (23 of 30).
+- Flat timing and clock levels across the hierarchy (routed figures in the
+  pending rows); utilization is below the specification's at both levels
+  because the tile's size and the upper arm's stack set the outline.
+- Weakness: the benches check two handshake outputs at the first clock edge,
+  before an edge-driven reset has acted, so RTL runs from a random start
+  fail there (the sign-off's RTL bench starts from zeros).
 
 ## Building and testing
 
