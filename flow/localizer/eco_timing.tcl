@@ -225,10 +225,6 @@ global_route -end_incremental -allow_congestion
 # a detailed route, repair_antennas left guides that the router refused
 # (DRT-0352, 127 nets in the first try of top run 18).
 repair_antennas
-estimate_parasitics -global_routing
-puts "eco: after repair, global-route parasitics on every net"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
 # route
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
