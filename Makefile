@@ -2,7 +2,7 @@
 # Makefile : localizer build, test and hand-off targets
 # ==========================================================================
 
-.PHONY: ci test model-test vectors function xcheck synth place views gds signoff clean
+.PHONY: ci test model-test vectors function xcheck synth place views route-views top-route gds signoff clean
 
 # continuous integration
 ci:
@@ -43,7 +43,15 @@ place:
 views:
 	$(MAKE) -C flow/fit_tile views
 
-gds: views
+# The top is implemented against the routed tile's views while the tile's repair
+# rounds run (make -j2 gds runs both at once), and repaired against the hand-off views.
+route-views:
+	$(MAKE) -C flow/fit_tile route-views
+
+top-route: route-views
+	$(MAKE) -C flow/localizer final
+
+gds: views top-route
 	$(MAKE) -C flow/localizer eco
 
 # full sign-off of both levels, tile first, with the project's own checks

@@ -17,7 +17,7 @@ SPEF_NAMES = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 MODES = ("func", "shift")
 STAGES = ("6_final", "5_route", "4_cts", "3_place")
 LEVELS = {
-    "tile": {"design": "fit_tile", "results": "build/fit_tile/results/ihp-sg13g2/fit_tile/base_eco"},
+    "tile": {"design": "fit_tile", "results": "build/fit_tile/results/ihp-sg13g2/fit_tile/base_eco2"},
     "top": {"design": "localizer", "results": "build/localizer/results/ihp-sg13g2/localizer/base"},
 }
 PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"

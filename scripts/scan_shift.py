@@ -20,7 +20,7 @@ SRAM_LIBERTY = [PDK / f"libs.ref/sg13g2_sram/lib/{name}_typ_1p20V_25C.lib"
 SYNCHRONIZERS = ("sync_bits", "reset_sync")
 STAGES = ("6_final", "5_route", "4_cts", "3_place")
 LEVELS = {
-    "tile": {"design": "fit_tile", "results": "build/fit_tile/results/ihp-sg13g2/fit_tile/base_eco"},
+    "tile": {"design": "fit_tile", "results": "build/fit_tile/results/ihp-sg13g2/fit_tile/base_eco2"},
     "top": {"design": "localizer", "results": "build/localizer/results/ihp-sg13g2/localizer/base"},
 }
 

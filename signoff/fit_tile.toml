@@ -10,7 +10,7 @@ design  = "designs/fit_tile.json"
 # a variant of its own.
 [vars]
 synth_variant = "base"
-variant       = "base_eco"
+variant       = "base_eco2"
 
 # --------------------------------------------------------------------------
 # files

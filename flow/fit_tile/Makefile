@@ -58,7 +58,9 @@ ECO_RESULTS     := $(BUILD)/results/ihp-sg13g2/fit_tile/$(VARIANT)_eco
 ECO_STAMP       := $(ECO_RESULTS)/eco.$(eco_hash).stamp
 ECO2_RESULTS    := $(BUILD)/results/ihp-sg13g2/fit_tile/$(VARIANT)_eco2
 ECO2_STAMP      := $(ECO2_RESULTS)/eco.$(eco2_hash).stamp
-VIEWS_STAMP     := $(ECO_RESULTS)/views.$(eco_hash).stamp
+VIEWS_STAMP     := $(ECO2_RESULTS)/views.$(eco2_hash).stamp
+ROUTE_VIEWS     := $(BUILD)/views_route
+ROUTE_VIEWS_STAMP := $(RESULTS)/route_views.$(final_hash).stamp
 
 # The routing stages run on more threads than placement. Detailed routing repeats exactly
 # only at a fixed thread count, so both counts are pinned here.
@@ -66,7 +68,7 @@ ORFS_ROUTE = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(ORFS))
 ORFS_ECO   = $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(VARIANT)_eco,$(ORFS_ROUTE))
 ORFS_ECO2  = $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(VARIANT)_eco2,$(ORFS_ROUTE))
 
-.PHONY: synth floorplan place cts route final eco eco2 views early check-floorplan loop-slack loop-slack-routed ci-check \
+.PHONY: synth floorplan place cts route final eco eco2 views route-views early check-floorplan loop-slack loop-slack-routed ci-check \
         image clean
 
 synth: $(SYNTH_STAMP)
@@ -78,6 +80,7 @@ final: $(FINAL_STAMP)
 eco: $(ECO_STAMP)
 eco2: $(ECO2_STAMP)
 views: $(VIEWS_STAMP)
+route-views: $(ROUTE_VIEWS_STAMP)
 
 # --------------------------------------------------------------------------
 # synthesis
@@ -120,7 +123,7 @@ $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 
 # The routed tile, with the parasitics that its sign-off run extracted.
 loop-slack-routed:
-	cd $(ROOT) && DESIGN_ODB=$(ECO_RESULTS)/6_final.odb SDC=constraints/fit_tile.func.sdc \
+	cd $(ROOT) && DESIGN_ODB=$(ECO2_RESULTS)/6_final.odb SDC=constraints/fit_tile.func.sdc \
 	  SPEF=build/signoff/fit_tile/parasitics/slow_1p08V_125C.spef \
 	  $(OPENROAD) scripts/loop_slack.tcl | tee $(BUILD)/reports/loop_slack_routed.txt
 	grep -q "FIGURE loop_setup_slack_ns [0-9]" $(BUILD)/reports/loop_slack_routed.txt
@@ -175,10 +178,11 @@ $(ECO_STAMP): $(FINAL_STAMP)
 	touch $@
 
 # A second round repairs what routing the first round's nets cost: in tile run 9f one
-# endpoint read +0.126 ns before that routing and -0.032 ns at sign-off. The views
-# still come from the first round, because on tile run 10 the second stopped in
+# endpoint read +0.126 ns before that routing and -0.032 ns at sign-off, and the
+# second round of 9g left -0.002 ns. On tile run 10 the second round stopped in
 # setup repair with RSZ-0074 (a net whose incremental route no longer reaches
-# every pin).
+# every pin), from global-route estimates made after the incremental route had
+# started; the script now repairs on placement estimates under the extraction.
 $(ECO2_STAMP): $(ECO_STAMP)
 	rm -rf $(ECO2_RESULTS)
 	mkdir -p $(ECO2_RESULTS) $(BUILD)/reports/$(VARIANT)_eco2
@@ -201,17 +205,33 @@ $(ECO2_STAMP): $(ECO_STAMP)
 
 # One session a corner, since with several corners loaded every view takes the slow
 # corner's clock-to-output.
-$(VIEWS_STAMP): $(ECO_STAMP)
-	mkdir -p $(VIEWS)
-	cd $(ROOT) && DESIGN_ODB=$(ECO_RESULTS)/6_final.odb VIEW_LEF=$(VIEWS)/fit_tile.lef \
+# arguments: results folder, views folder
+define write_views
+	mkdir -p $(2)
+	cd $(ROOT) && DESIGN_ODB=$(1)/6_final.odb VIEW_LEF=$(2)/fit_tile.lef \
 	  $(OPENROAD) flow/fit_tile/write_lef.tcl
 	for corner in slow typ fast; do \
-	  (cd $(ROOT) && DESIGN_ODB=$(ECO_RESULTS)/6_final.odb DESIGN_SPEF=$(ECO_RESULTS)/6_final.spef \
-	   CORNER=$$corner VIEW_LIB=$(VIEWS)/fit_tile_$$corner.lib \
+	  (cd $(ROOT) && DESIGN_ODB=$(1)/6_final.odb DESIGN_SPEF=$(1)/6_final.spef \
+	   CORNER=$$corner VIEW_LIB=$(2)/fit_tile_$$corner.lib \
 	   $(OPENROAD) flow/fit_tile/write_lib.tcl) || exit 1; \
 	done
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/fit_tile.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/fit_tile.v
+	cp $(1)/6_final.gds $(2)/fit_tile.gds
+	cp $(1)/6_final.v $(2)/fit_tile.v
+endef
+
+# The hand-off views come from the last repair round.
+$(VIEWS_STAMP): $(ECO2_STAMP)
+	$(call write_views,$(ECO2_RESULTS),$(VIEWS))
+	touch $@
+
+# Implementation views of the routed tile before its repair rounds. The top is
+# synthesized, placed and routed against them while the tile is repaired, and
+# repaired and signed off against the hand-off views. The repair moves no pin
+# and leaves the clock tree, so the abstract is the same and the clock
+# latencies are close.
+$(ROUTE_VIEWS_STAMP): $(FINAL_STAMP)
+	rm -f $(RESULTS)/route_views.*.stamp
+	$(call write_views,$(RESULTS),$(ROUTE_VIEWS))
 	touch $@
 
 # --------------------------------------------------------------------------

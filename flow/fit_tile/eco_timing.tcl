@@ -132,6 +132,9 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 check_placement -verbose
+puts "eco: after repair, before routing"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # Nets whose pins were added, removed, moved or resized lose their wires, so
 # that the detailed router routes them again from the incremental guides.
@@ -159,18 +162,37 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets to route again"
 global_route -end_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+
+# Antennas are repaired on the global route, before detailed routing: after
+# a detailed route, repair_antennas left guides that the router refused at
+# the top (DRT-0352). The global-route estimate is not read here, because
+# after the incremental route it stopped the top's repair with EST-0005.
+repair_antennas
 
 # route
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-if { [check_antennas] } {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-}
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 check_placement
 write_db $::env(ECO_ODB)
 write_sdc $::env(ECO_SDC)
+
+# Antennas that detailed routing left get further rounds. A round that the
+# router refuses leaves the database of the round before it.
+set round 0
+while { [check_antennas] && $round < 2 } {
+  incr round
+  remove_fillers
+  if { [catch {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  } message] } {
+    puts "eco: antenna round $round stopped, database of the round before kept: $message"
+    break
+  }
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+  global_connect
+  check_placement
+  write_db $::env(ECO_ODB)
+  write_sdc $::env(ECO_SDC)
+}

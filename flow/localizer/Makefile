@@ -10,9 +10,13 @@ BUILD    := $(ROOT)/build/localizer
 RESULTS  := $(BUILD)/results/ihp-sg13g2/localizer/base
 STAMPS   := $(BUILD)/stamps
 SRAMS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-TILE     := $(ROOT)/build/fit_tile/views
-ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stages up to GDS read the tile's implementation views, the repair and
+# sign-off its hand-off views (see the tile's Makefile).
+TILE     := $(ROOT)/build/fit_tile/views_route
+TILE_HANDOFF := $(ROOT)/build/fit_tile/views
+ORFS_BASE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(BUILD)
+ORFS     := $(ORFS_BASE) TILE_VIEW_SET=views_route
 
 RTL        = $(sort $(wildcard $(ROOT)/rtl/common/*.sv $(ROOT)/rtl/localizer/*.sv))
 SDC        = $(ROOT)/constraints/localizer.func.sdc $(ROOT)/constraints/localizer.shift.sdc
@@ -31,7 +35,9 @@ PLACE_INPUTS     = $(STAMPS)/floorplan config.mk post_global_place.tcl scan_stit
 CTS_INPUTS       = $(STAMPS)/place config.mk cts_repair.tcl localizer.sdc ../common/buffer_chains.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts config.mk grt_layers.tcl tile_antennas.tcl sram_blockages.tcl
 FINAL_INPUTS     = $(STAMPS)/route config.mk $(wildcard $(TILE)/fit_tile.gds)
-ECO_INPUTS       = config.mk eco_timing.tcl localizer.sdc fastroute.tcl geometry.tcl $(SDC) $(TILE_LIBS)
+TILE_HANDOFF_LIBS = $(foreach corner,slow typ fast,$(TILE_HANDOFF)/fit_tile_$(corner).lib)
+ECO_INPUTS       = config.mk eco_timing.tcl localizer.sdc fastroute.tcl geometry.tcl $(SDC) $(TILE_HANDOFF_LIBS) \
+                   $(TILE_HANDOFF)/fit_tile.gds
 
 # A stage reruns when the content of its inputs changes: the stamp holds
 # a hash of every input file, and of the stamp of the stage before. The
@@ -99,15 +105,15 @@ define run_eco
 	     --out build/localizer/parasitics_$(2)) && \
 	  (cd $(ROOT) && ROUTED_ODB=$(BUILD)/results/ihp-sg13g2/localizer/$(2)/5_route.odb \
 	     LEVEL_SDC=$(CURDIR)/localizer.sdc LEVEL_DIR=$(CURDIR) PROJECT_ROOT=$(ROOT) \
-	     LIBS_SLOW="$(STDCELL_LIB)_slow_1p08V_125C.lib $(addsuffix _slow_1p08V_125C.lib,$(SRAM_LIB)) $(TILE)/fit_tile_slow.lib" \
-	     LIBS_TYP="$(STDCELL_LIB)_typ_1p20V_25C.lib $(addsuffix _typ_1p20V_25C.lib,$(SRAM_LIB)) $(TILE)/fit_tile_typ.lib" \
-	     LIBS_FAST="$(STDCELL_LIB)_fast_1p32V_m40C.lib $(addsuffix _fast_1p32V_m55C.lib,$(SRAM_LIB)) $(TILE)/fit_tile_fast.lib" \
+	     LIBS_SLOW="$(STDCELL_LIB)_slow_1p08V_125C.lib $(addsuffix _slow_1p08V_125C.lib,$(SRAM_LIB)) $(TILE_HANDOFF)/fit_tile_slow.lib" \
+	     LIBS_TYP="$(STDCELL_LIB)_typ_1p20V_25C.lib $(addsuffix _typ_1p20V_25C.lib,$(SRAM_LIB)) $(TILE_HANDOFF)/fit_tile_typ.lib" \
+	     LIBS_FAST="$(STDCELL_LIB)_fast_1p32V_m40C.lib $(addsuffix _fast_1p32V_m55C.lib,$(SRAM_LIB)) $(TILE_HANDOFF)/fit_tile_fast.lib" \
 	     SPEF_SLOW=$$spef/slow_1p08V_125C.spef SPEF_TYP=$$spef/typ_1p20V_25C.spef \
 	     SPEF_FAST=$$spef/fast_1p32V_m40C.spef \
 	     ECO_ODB=$$out/5_route.odb ECO_SDC=$$out/5_route.sdc REPORTS_DIR=$$reports \
 	     openroad -no_init -threads 8 -exit flow/localizer/eco_timing.tcl \
 	     2>&1 | tee $$reports/eco_timing.log) && \
-	  $(ORFS) FLOW_VARIANT=$(3) NUM_CORES=8 do-finish do-gds && \
+	  $(ORFS_BASE) TILE_VIEW_SET=views FLOW_VARIANT=$(3) NUM_CORES=8 do-finish do-gds && \
 	  echo $$hash > $(STAMPS)/$(1); \
 	fi
 endef
@@ -126,7 +132,7 @@ image: place
 # Constraint checks, on the synthesized netlist in CI and on the placed
 # database once it exists
 # The stand-in tile views serve until the tile's own Liberty exists.
-EARLY_VARS = $(if $(TILE_READY),,-D tile_views=build/localizer/provisional)
+EARLY_VARS = -D tile_views=$(if $(TILE_READY),build/fit_tile/views_route,build/localizer/provisional)
 
 early: synth
 	cd $(ROOT) && signoff run signoff/localizer.toml --early $(RESULTS)/1_2_yosys.v \

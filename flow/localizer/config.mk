@@ -19,8 +19,11 @@ export NUM_CORES = 4
 # Views of the SRAMs and the fitting tile
 # ==========================================================================
 
-# The tile's own views replace the provisional ones as soon as they exist.
-TILE_VIEWS       := $(PROJECT_ROOT)/build/fit_tile/views
+# The tile's own views replace the provisional ones as soon as they exist. The
+# stages up to GDS read its implementation views (views_route, the routed tile
+# before its repair rounds), and the repaired variants its hand-off views.
+TILE_VIEW_SET    ?= views
+TILE_VIEWS       := $(PROJECT_ROOT)/build/fit_tile/$(TILE_VIEW_SET)
 TILE_PROVISIONAL := $(LEVEL_BUILD)/provisional
 export TILE_LEF  ?= $(firstword $(wildcard $(TILE_VIEWS)/fit_tile.lef) $(TILE_PROVISIONAL)/fit_tile.lef)
 TILE_LIBS        := $(foreach corner,slow typ fast,$(TILE_VIEWS)/fit_tile_$(corner).lib)

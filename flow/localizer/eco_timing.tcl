@@ -193,6 +193,9 @@ repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
+puts "eco: after repair, before routing"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # Nets whose pins were added, removed, moved or resized lose their wires,
 # so that the detailed router routes them again from the incremental guides.

@@ -283,3 +283,38 @@ loses its parasitics and is timed with no wire, so the repair stops short.
 The script now estimates every net from the global route first and reads
 the extraction over it, so that changed nets are estimated again from
 their incremental routes. Run 10 is the first to use it.
+
+10 Run 10, gate enables reset to 1
+==================================
+
+Run 10 rebuilt the tile from commit 0c62ff3, whose gate enables reset to 1
+(see *Localizer top level, first routing*, section 9), with the flow of this
+commit. It placed at -0.039 ns with the accumulate loop at +0.921 ns, read
++0.003 ns and +0.099 ns after the tree, and routed to no marker in 46
+minutes. Sign-off's parasitics of the routed database read -0.431 ns before
+the first repair round, which then used global-route estimates under the
+extraction (the committed script uses placement estimates). The second
+round stopped in setup repair:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_086129_/Y'
+   and net '_032387_' at grid (1047600, 1134000): found route to 1 pins, expected 5
+
+The first round's database carries global routes of the nets it rerouted
+that no longer reach every pin, and rebuffering builds its trees from them.
+The views therefore still come from the first round. Sign-off of that
+round (``build/signoff/fit_tile_run10``, without ``--record``) read:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.16353 ns (at least 0),
+   u_solver.select_b[100]$_DFF_PN0_/Q to u_lanes.g_multiplier[0].u_multiplier.partial[18]$_DFF_P_/D;
+   16 of 11148 endpoints miss, by 0.8381 ns in all
+
+Hold, electrical, clocks, antennas, LVS, IR drop, gate-level simulation and
+equivalence passed. Its DRC and mutant checks had not ended when the build
+machine was replaced, which removed the build folder, so they have no
+result. The ``rtl`` check still finds 119 registers that do not
+pair. The worst paths are those of run 9, from the solver's operand selects
+into lane 0's multiplier.
