@@ -199,8 +199,13 @@ which the raw read of word j is decided. The offsets are given below.
 Both pairs are selected and registered in the cycle after the read
 register, because an extractor read in phase 1 replaces the register's
 contents at d+4, and because the selection gathers data from eight macros
-spread over the row buffer. The
-filtered high pair at d+12 relies on the macro keeping ``A_DOUT`` across a
+spread over the row buffer. Which of the eight read registers feeds each of
+the five rows, and whether a word lies past the end of its line, is decided
+in two register stages: the line length of each row and the word address
+are held from d+1, and their compare, decoded with the line into one
+select for each row and line, from d+3, so that the selection in d+3 is one
+AND-OR level.
+The filtered high pair at d+12 relies on the macro keeping ``A_DOUT`` across a
 write without ``A_REN``, as its model does.
 
 6 Detector

@@ -179,12 +179,19 @@ module row_buffer (
   // Read control delay
   // --------------------------------------------------------------------------
 
+  // The pass masks take two cycles: the selected line lengths and the
+  // address are registered in the access stage and compared in the data
+  // stage, where each is decoded with the line into one select for each
+  // raw line. In top run 17 the line select, the length multiplexer and the
+  // compare in one cycle, across the SRAM column, were the worst setup path.
   logic [9:0] row_pairs [5];
-  logic [1:0] pass_mask_decided [5];
-  logic [1:0] pass_mask_access  [5];
-  logic [1:0] pass_mask_data    [5];
+  logic [9:0] row_pairs_access [5];
+  logic [7:0] pass_address_access;
   logic [2:0] pass_line_access;
-  logic [2:0] pass_line_data;
+  logic [1:0] pass_mask_access [5];
+  logic [2:0] pass_row_access  [5];
+  logic [7:0] pass_select_low  [5];
+  logic [7:0] pass_select_high [5];
   logic       parity_access;
   logic       parity_data;
   logic [9:0] extract_pairs;
@@ -195,24 +202,31 @@ module row_buffer (
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
-      row_pairs[i]            = line_pairs[pass_line - 3'd4 + 3'(i)];
-      pass_mask_decided[i][0] = row_pairs[i] > {1'b0, pass_address, 1'b0};
-      pass_mask_decided[i][1] = row_pairs[i] > {1'b0, pass_address, 1'b1};
+      row_pairs[i] = line_pairs[pass_line - 3'd4 + 3'(i)];
     end
   end
 
-  assign extract_pairs = line_pairs[extract_line];
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      pass_mask_access[i][0] = row_pairs_access[i] > {1'b0, pass_address_access, 1'b0};
+      pass_mask_access[i][1] = row_pairs_access[i] > {1'b0, pass_address_access, 1'b1};
+      pass_row_access[i]     = pass_line_access - 3'd4 + 3'(i);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (phase) begin
       for (int i = 0; i < 5; i++) begin
-        pass_mask_access[i] <= pass_mask_decided[i];
-        pass_mask_data[i]   <= pass_mask_access[i];
+        row_pairs_access[i] <= row_pairs[i];
+        for (int k = 0; k < 8; k++) begin
+          pass_select_low[i][k]  <= pass_mask_access[i][0] & (pass_row_access[i] == 3'(k));
+          pass_select_high[i][k] <= pass_mask_access[i][1] & (pass_row_access[i] == 3'(k));
+        end
       end
-      pass_line_access <= pass_line;
-      pass_line_data   <= pass_line_access;
-      parity_access    <= filter_read_parity;
-      parity_data      <= parity_access;
+      pass_address_access <= pass_address;
+      pass_line_access    <= pass_line;
+      parity_access       <= filter_read_parity;
+      parity_data         <= parity_access;
     end else begin
       extract_mask_access[0] <= extract_pairs > {1'b0, extract_address, 1'b0};
       extract_mask_access[1] <= extract_pairs > {1'b0, extract_address, 1'b1};
@@ -222,17 +236,26 @@ module row_buffer (
     end
   end
 
+  assign extract_pairs = line_pairs[extract_line];
+
   // --------------------------------------------------------------------------
   // Read data
   // --------------------------------------------------------------------------
 
-  logic [63:0] pass_word [5];
+  logic [31:0] pass_low_word  [5];
+  logic [31:0] pass_high_word [5];
   logic [31:0] pass_high [5];
   logic [31:0] filter_pair [2];
 
+  // One-hot selects, so that each read word passes one AND-OR level.
   always_comb begin
     for (int i = 0; i < 5; i++) begin
-      pass_word[i] = raw_read[pass_line_data - 3'd4 + 3'(i)];
+      pass_low_word[i]  = 32'd0;
+      pass_high_word[i] = 32'd0;
+      for (int k = 0; k < 8; k++) begin
+        pass_low_word[i]  = pass_low_word[i]  | ({32{pass_select_low[i][k]}}  & raw_read[k][31:0]);
+        pass_high_word[i] = pass_high_word[i] | ({32{pass_select_high[i][k]}} & raw_read[k][63:32]);
+      end
     end
     for (int k = 0; k < 2; k++) begin
       filter_pair[k] = phase ? filter_read_word[k][63:32] : filter_read_word[k][31:0];
@@ -244,8 +267,8 @@ module row_buffer (
   always_ff @(posedge clk) begin
     for (int i = 0; i < 5; i++) begin
       if (!phase) begin
-        pass_pairs[i] <= pass_mask_data[i][0] ? pass_word[i][31:0] : 32'd0;
-        pass_high[i]  <= pass_mask_data[i][1] ? pass_word[i][63:32] : 32'd0;
+        pass_pairs[i] <= pass_low_word[i];
+        pass_high[i]  <= pass_high_word[i];
       end else begin
         pass_pairs[i] <= pass_high[i];
       end

@@ -323,3 +323,22 @@ benches still check two handshake outputs at the first edge, before an
 edge-driven reset has acted. Started at random, about 6 of 20 top bench
 seeds and some tile seeds fail there; the sign-off's RTL bench starts from
 zeros and is not affected.
+
+10 Run 18, second version of the repair
+=======================================
+
+Run 18 applied the second version of ``flow/localizer/eco_timing.tcl`` to
+run 17's routed database: two delay cells on each of the eight tile scan
+inputs, placement estimates under sign-off's extraction, ``repair_design``
+with a maximum wire length of 800 um, no ``sg13g2_buf_1`` or
+``sg13g2_buf_2`` in the repair, a 0.20 ns setup margin and a 0.05 ns hold
+margin. Three earlier tries stopped: with ``EST-0005`` (a global-route
+estimate before the whole design had a global route), with ``RSZ-0074``
+(trees built from global routes of a congested net), and with
+``DRT-0352`` (antenna repair after detailed routing, whose guides the
+router refused), each mended in the script. Before detailed routing the
+repair read -0.158 ns of setup at the slow corner and +0.054 ns of hold,
+with 4,762 nets to route again and 282 antenna diodes inserted on the
+global route. The build machine was replaced while detailed routing ran,
+which removed the build folder, so run 18 has no routed result and no
+sign-off.
