@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 }
 set before_pins [dict create]
 foreach net [$block getNets] {
-  if { [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
+  if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
     dict set before_pins [$net getName] [net_pins $net]
   }
 }
@@ -124,6 +124,65 @@ foreach corner {slow typ fast} {
 puts "eco: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# Clock pins over the slew target
+# Sign-off holds clock-pin slew to 150 ps at the typical corner. In top run
+# 17e ten line SRAM read registers read 316 ps, driven from a level-8 tree
+# net (clknet_8_228_0) that ran across the SRAM column to them. The sinks of
+# a clock net over 0.18 ns at the slow corner get a buffer of their own,
+# placed half-way from the net's driver to their centre, which splits the
+# long wire in two; the repair below then mends the timing that the later
+# edge costs or gives.
+set clock_slew_limit 0.18
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set slow_clock_pins [dict create]
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+  if { [get_property $pin slew_max_rise] > $clock_slew_limit
+       || [get_property $pin slew_max_fall] > $clock_slew_limit } {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      error "eco: no net on [get_full_name $pin] in the database"
+    }
+    dict lappend slow_clock_pins [[$iterm getNet] getName] $iterm
+  }
+}
+set clock_buffers 0
+dict for {name iterms} $slow_clock_pins {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "" } {
+    error "eco: no driver on clock net $name"
+  }
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  set count [llength $iterms]
+  set buffer [odb::dbInst_create $block $clock_buffer eco_clock_buffer_$clock_buffers]
+  set buffered [odb::dbNet_create $block eco_clock_net_$clock_buffers]
+  $buffered setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  lassign [[$driver getInst] getLocation] dx dy
+  $buffer setLocation [expr { ($dx + $x / $count) / 2 }] [expr { ($dy + $y / $count) / 2 }]
+  $buffer setPlacementStatus PLACED
+  puts "eco: clock buffer $clock_buffers on $name for $count pins over the slew target"
+  incr clock_buffers
+}
+global_connect
+puts "eco: $clock_buffers clock buffers"
 
 # Long nets are buffered whatever their estimate, and the repair uses no
 # buffer below buf_4, which drives a mis-estimated wire within its limits.
@@ -199,10 +258,11 @@ report_worst_slack -min -digits 3
 
 # Nets whose pins were added, removed, moved or resized lose their wires,
 # so that the detailed router routes them again from the incremental guides.
+# Clock nets count too, since the clock buffers above split some of them.
 set touched 0
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if { [$net getSigType] ne "SIGNAL" || $wire eq "NULL" } {
+  if { [$net getSigType] ni {SIGNAL CLOCK} || $wire eq "NULL" } {
     continue
   }
   set changed [expr { ![dict exists $before_pins [$net getName]]
