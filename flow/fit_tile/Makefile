@@ -17,9 +17,11 @@ export TILE_FLOW := flow/fit_tile
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
+# The flow runs one target at a time: under make -j its do-finish and do-gds ran side
+# by side, and the GDS merge found no 6_final.def (top run 19).
 # ORFS runs from the project root, so that every path in the configuration and the SDC
 # is the same for the flow and for sign-off.
-ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/fit_tile/config.mk WORK_HOME=build/fit_tile \
        FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 

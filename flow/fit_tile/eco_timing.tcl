@@ -130,7 +130,35 @@ puts "eco: $count buffers on nets over the slew limit"
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 50 -skip_buffer_removal
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.10
+# Cells that the repair left as they were are locked while the new and
+# resized ones are legalized, so that routed neighbours keep their place
+# and their pin access.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
+       && [dict get $before_cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+# The new and resized cells keep two sites from their neighbours: abutted
+# against a routed scan flop, a hold buffer left its SCD pin with no access
+# point (DRT-1231 in tile run 11).
+set moving {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE" } {
+    lappend moving $inst
+  }
+}
+if { [llength $moving] > 0 } {
+  set_placement_padding -instances $moving -left 2 -right 2
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $locked] cells held in place, [llength $moving] placed with padding"
 check_placement -verbose
 puts "eco: after repair, before routing"
 report_worst_slack -max -digits 3
@@ -170,7 +198,24 @@ global_route -end_incremental
 repair_antennas
 
 # route
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# A route that leaves markers stops the stage, since a second detailed
+# route in the same session did not converge (3,718 markers in tile run 11
+# after a DRT-1231 stop).
+proc eco_route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+  if { ![file exists $report] } {
+    error "eco: no routing report at $report"
+  }
+  set handle [open $report]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  if { $markers > 0 } {
+    error "eco: detailed routing left $markers markers ($report)"
+  }
+  puts "eco: detailed routing left no marker"
+}
+eco_route
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 check_placement
@@ -185,7 +230,7 @@ while { [check_antennas] && $round < 2 } {
   remove_fillers
   if { [catch {
     repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    eco_route
   } message] } {
     puts "eco: antenna round $round stopped, database of the round before kept: $message"
     break

@@ -10,11 +10,13 @@ BUILD    := $(ROOT)/build/localizer
 RESULTS  := $(BUILD)/results/ihp-sg13g2/localizer/base
 STAMPS   := $(BUILD)/stamps
 SRAMS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# The flow runs one target at a time: under make -j its do-finish and do-gds ran side
+# by side, and the GDS merge found no 6_final.def (top run 19).
 # The stages up to GDS read the tile's implementation views, the repair and
 # sign-off its hand-off views (see the tile's Makefile).
 TILE     := $(ROOT)/build/fit_tile/views_route
 TILE_HANDOFF := $(ROOT)/build/fit_tile/views
-ORFS_BASE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_BASE := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(BUILD)
 ORFS     := $(ORFS_BASE) TILE_VIEW_SET=views_route
 
