@@ -148,7 +148,11 @@ foreach inst [$block getInsts] {
 set moving {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE" } {
-    lappend moving $inst
+    set cell [get_cells -quiet [$inst getName]]
+    if { [llength $cell] != 1 } {
+      error "eco: no timing instance for [$inst getName]"
+    }
+    lappend moving $cell
   }
 }
 if { [llength $moving] > 0 } {
@@ -191,11 +195,11 @@ foreach net [$block getNets] {
 puts "eco: $touched nets to route again"
 global_route -end_incremental
 
-# Antennas are repaired on the global route, before detailed routing: after
-# a detailed route, repair_antennas left guides that the router refused at
-# the top (DRT-0352). The global-route estimate is not read here, because
-# after the incremental route it stopped the top's repair with EST-0005.
-repair_antennas
+# Antennas are repaired after detailed routing, in the rounds below. Diodes
+# inserted on the global route, before it, stopped the tile's detailed
+# route twice in run 11 with DRT-1231 at scan flops' SCD pins beside them.
+# The global-route estimate is not read here, because after the incremental
+# route it stopped the top's repair with EST-0005.
 
 # route
 # A route that leaves markers stops the stage, since a second detailed

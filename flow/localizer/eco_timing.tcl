@@ -268,7 +268,11 @@ foreach inst [$block getInsts] {
 set moving {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE" } {
-    lappend moving $inst
+    set cell [get_cells -quiet [$inst getName]]
+    if { [llength $cell] != 1 } {
+      error "eco: no timing instance for [$inst getName]"
+    }
+    lappend moving $cell
   }
 }
 if { [llength $moving] > 0 } {
@@ -312,10 +316,11 @@ foreach net [$block getNets] {
 puts "eco: $touched nets to route again"
 global_route -end_incremental -allow_congestion
 
-# Antennas are repaired on the global route, before detailed routing. After
-# a detailed route, repair_antennas left guides that the router refused
-# (DRT-0352, 127 nets in the first try of top run 18).
-repair_antennas
+# Antennas are repaired after detailed routing, in the rounds below, each
+# of which keeps the database of the round before if the router refuses
+# it (DRT-0352, 127 nets in the first try of top run 18). Diodes inserted
+# on the global route, before detailed routing, stopped the tile's route
+# three times in run 11 with DRT-1231 at scan flops' SCD pins beside them.
 
 # route
 # A route that leaves markers stops the stage, since a second detailed
