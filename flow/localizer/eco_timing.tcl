@@ -248,7 +248,15 @@ puts "eco: $count buffers on nets over the slew limit"
 # repaired nets again (0.08 ns at the tile).
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 50 \
   -skip_buffer_removal
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
+# The second pass can stop with RSZ-0074 on a net whose global route the
+# round before left short of its pins (tile run 11, second round, after the
+# setup repair had reached +0.080 ns). The repair already made is kept.
+if { [catch { repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800 } message] } {
+  if { ![string match "*RSZ-0074*" $message] } {
+    error $message
+  }
+  puts "eco: second electrical repair stopped ($message), repair so far kept"
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 # Cells that the repair left as they were are locked while the new and
 # resized ones are legalized, so that routed neighbours keep their place
