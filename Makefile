@@ -2,7 +2,7 @@
 # Makefile : localizer build, test and hand-off targets
 # ==========================================================================
 
-.PHONY: ci test model-test vectors function xcheck synth place views route-views top-route gds signoff clean
+.PHONY: ci test model-test vectors function xcheck synth place views route-views top-route gds signoff images clean
 
 # continuous integration
 ci:
@@ -70,6 +70,13 @@ signoff: gds
 	@failed=0; for step in $(OWN_CHECKS); do \
 	  echo "== $$step"; eval "$$step" || { echo "FAILED: $$step"; failed=1; }; \
 	done; exit $$failed
+
+# Small pictures of the routed layouts for runs/, from the flow's own pictures
+# of the sign-off variants
+IMAGE = convert $(1) -resize 700x700 -colors 32 PNG8:$(2)
+images:
+	$(call IMAGE,build/fit_tile/reports/ihp-sg13g2/fit_tile/base_eco2/final_all.webp.png,runs/fit_tile/fit_tile_routed.png)
+	$(call IMAGE,build/localizer/reports/ihp-sg13g2/localizer/base_eco/final_all.webp.png,runs/localizer/routed.png)
 
 clean:
 	rm -rf build/*

@@ -113,14 +113,17 @@ puts "eco: delay cells on $delays tile scan inputs"
 # repair had no parasitics, and top run 17e's new buffers were sized for
 # no wire (a buf_1 into 272 fF). Global-route estimates stopped the repair
 # with RSZ-0074 on a net that the congested route left partly unrouted.
-estimate_parasitics -placement
-foreach corner {slow typ fast} {
-  set variable SPEF_[string toupper $corner]
-  if { ![file exists $::env($variable)] } {
-    error "eco: no parasitics at $::env($variable)"
+proc load_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {slow typ fast} {
+    set variable SPEF_[string toupper $corner]
+    if { ![file exists $::env($variable)] } {
+      error "eco: no parasitics at $::env($variable)"
+    }
+    read_spef -corner $corner $::env($variable)
   }
-  read_spef -corner $corner $::env($variable)
 }
+load_parasitics
 puts "eco: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -183,6 +186,14 @@ dict for {name iterms} $slow_clock_pins {
 }
 global_connect
 puts "eco: $clock_buffers clock buffers"
+
+# The parasitics are loaded again for the split nets, or the repair stops
+# with EST-0104 (top run 19). The extraction of a split net keeps its wire
+# and drops the pins that the buffer took (STA-1651); the new net is
+# estimated from placement.
+if { $clock_buffers > 0 } {
+  load_parasitics
+}
 
 # Long nets are buffered whatever their estimate, and the repair uses no
 # buffer below buf_4, which drives a mis-estimated wire within its limits.
