@@ -318,3 +318,54 @@ machine was replaced, which removed the build folder, so they have no
 result. The ``rtl`` check still finds 119 registers that do not
 pair. The worst paths are those of run 9, from the solver's operand selects
 into lane 0's multiplier.
+
+11 Run 11, rebuilt with two repair rounds
+=========================================
+
+Run 11 rebuilt the tile from the committed RTL and flow after the build
+machine had been replaced; it repeats run 10 exactly up to the routed
+database (placed -0.039 ns, accumulate loop +0.921 ns), whose detailed
+route took 22 minutes on 8 threads to no marker. Sign-off's parasitics of
+it read -0.431 ns, as in run 10.
+
+The first repair round stopped three times in detailed routing:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_frontend.first_stage\[7\]$_DFF_PN0_/SCD does not have access point
+   [ERROR DRT-1231] Pin u_solver.accepted_width\[3\]$_DFFE_PP_/SCD does not have access point
+   [ERROR DRT-1231] Pin u_solver.select_a\[96\]$_DFF_PN0_/SCD does not have access point
+
+A second detailed route in the same session, with every signal wire
+removed, stayed at 3,718 markers for 64 passes, and the script wrote that
+database out. Locking the unchanged cells and padding the new ones by two
+sites did not remove the stop. Leaving out the antenna repair on the
+global route did: the incremental route then converged to no marker in
+four passes, and antennas are repaired after it, in rounds. The script
+now also stops the stage whenever a route leaves markers.
+
+The second round read -0.146 ns from the first round's parasitics, and its
+setup repair reached +0.080 ns before it stopped in the second
+``repair_design`` with the ``RSZ-0074`` of run 10 on the same net
+(``_032387_``). That message is now caught, keeping the repair made. The
+hand-off views come from the second round (``base_eco2``); its abstract is
+the same as that of the routed database before repair.
+
+Sign-off of the second round (``build/signoff/fit_tile``, with
+``--record``) read:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.057892 ns (at least 0),
+   u_solver.select_b[103]$_DFF_PN0_/Q to u_lanes.g_multiplier[0].u_multiplier.partial[18]$_DFF_P_/D;
+   3 of 11148 endpoints miss, by 0.1087 ns in all
+
+The path is that of runs 9 and 10: the operand select's multiplexer
+(``a221oi_1`` cells at 0.81 ns and 0.67 ns of slew) into lane 0's
+multiplier. The repair reported ``RSZ-0075 makeBufferedNet failed`` at one
+of its drivers (``_075067_``), and the padding moved one of the second
+round's eleven resized cells by 151 um in legalization; neither was traced
+further. Hold, electrical limits, clocks, antennas,
+LVS, IR drop, gate-level simulation, equivalence and coverage passed; the
+``rtl`` check finds 120 registers that do not pair, and the mutant check
+catches 23 of 30, as before.
