@@ -39,6 +39,7 @@ tile, first routed runs*, *Localizer top level, first placement* and
    fit_tile  9f   9e repaired again, 0.15 ns margin, slew buffer   GDS        -0.032   -0.0       0.100   0         0      0.967
    fit_tile  9g   9f repaired a second time, its own parasitics   route      -0.002   -0.0       --      --        --     --  
    fit_tile  10   gate enables reset to 1, repaired once          GDS        -0.164   -0.8       met     0         --     --  
+   fit_tile  11   run 10 rebuilt, two repair rounds               GDS        -0.058   -0.1       0.102   0         0      0.969
    top       1    macro placement                                 floorplan  --       --         --      --        --     --
    top       5    stand-in tile views, no setup repair            place      -2.30    -64.8      --      --        --     --
    top       6    tile's own views, setup repair                  place      -0.116   -1.08      --      --        --     --
@@ -54,6 +55,8 @@ tile, first routed runs*, *Localizer top level, first placement* and
    top       16   run 15 with repair at global route, stopped      grt        -0.016   --         0.050   0         --     --
    top       17   rebuilt on tile 9f views, repair at GRT         GDS        -2.205   -93.6      -0.268  0         --     --
    top       17e  run 17 repaired on the routed database          GDS        -2.617   -137.1     0.007   --        --     0.964
+   top       18   run 17, second repair version, stopped          route      -0.158   --         0.054   --        --     --  
+   top       19   two-stage pass masks, tile views before repair  GDS        -0.217   -2.3       -0.119  0         --     --  
    ========  ===  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
 Hold is not repaired before the clock tree, so it is given only where it was
@@ -61,3 +64,7 @@ read. The top's hold and cell area were not read at placement. Run 7's
 sign-off compared an older netlist with newer sources, so only its layout
 checks and slacks are meaningful. The slacks of top runs 9 and 10 are the
 flow's after the tree.
+
+Top run 18's figures are its repair script's own estimate before detailed
+routing, since the run never finished. Top run 19's are sign-off's on its
+routed database before repair, read against the tile's implementation views.

@@ -18,7 +18,7 @@ MODES = ("func", "shift")
 STAGES = ("6_final", "5_route", "4_cts", "3_place")
 LEVELS = {
     "tile": {"design": "fit_tile", "results": "build/fit_tile/results/ihp-sg13g2/fit_tile/base_eco2"},
-    "top": {"design": "localizer", "results": "build/localizer/results/ihp-sg13g2/localizer/base"},
+    "top": {"design": "localizer", "results": "build/localizer/results/ihp-sg13g2/localizer/base_eco"},
 }
 PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 FLOW = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))

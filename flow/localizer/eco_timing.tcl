@@ -60,6 +60,11 @@ foreach net [$block getNets] {
   }
 }
 
+# The incremental global route starts before the first edit, so that the
+# nets added below get guides: started after them, it left the delay-cell
+# and clock-buffer nets of top run 19 unrouted.
+global_route -start_incremental -allow_congestion
+
 # tile scan inputs
 # The tile's timing view takes its hold checks in functional mode, where the
 # scan inputs have none. Flat timing of top run 17 read -0.336 ns of hold
@@ -92,7 +97,7 @@ foreach inst [$block getInsts] {
     foreach stage {0 1} {
       set name eco_scan_delay_${delays}_$stage
       set cell [odb::dbInst_create $block $delay_cell $name]
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block ${name}_net]
       [$cell findITerm A] connect $input
       [$cell findITerm X] connect $output
       $cell setLocation $x $y
@@ -197,8 +202,10 @@ if { $clock_buffers > 0 } {
 
 # Long nets are buffered whatever their estimate, and the repair uses no
 # buffer below buf_4, which drives a mis-estimated wire within its limits.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
-global_route -start_incremental -allow_congestion
+# Delay cells serve only the hold repair: top run 19's repair_design took
+# sg13g2_dlygate4sd3_1 as a fanout buffer (2.48 ns into 361 fF on its
+# worst setup path, -1.529 ns at sign-off).
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 
 # A net that only constants reach has no timing paths, and repair_design
@@ -268,6 +275,7 @@ if { [catch { repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800 
   }
   puts "eco: second electrical repair stopped ($message), repair so far kept"
 }
+unset_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 # Cells that the repair left as they were are locked while the new and
 # resized ones are legalized, so that routed neighbours keep their place

@@ -342,3 +342,46 @@ with 4,762 nets to route again and 282 antenna diodes inserted on the
 global route. The build machine was replaced while detailed routing ran,
 which removed the build folder, so run 18 has no routed result and no
 sign-off.
+
+11 Run 19, rebuilt with the two-stage pass masks
+================================================
+
+Run 19 rebuilt the top from synthesis with the row buffer of commit
+7d97bf1 (pass masks over two register stages, one-hot read selects),
+against the implementation views of tile run 11 (its routed database
+before repair), while the tile's repair rounds ran. It placed at +0.109 ns,
+read -0.063 ns of setup and +0.051 ns of hold after the tree, and -0.237 ns
+after the repair at global route (93 endpoints repaired, no overflow).
+Detailed routing took 22 minutes on 8 threads to no marker. Sign-off's
+timing of that database (``build/signoff/localizer_base19``, slack,
+electrical and clocks only, on the implementation views) read:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.2174 ns (at least 0),
+   link[3].u_region_reader.order_head[0]$_DFFE_PN0P_/Q to u_dispatcher.occupied[19]$_DFFE_PN0P_/D;
+   26 of 16075 endpoints miss, by 2.347 ns in all
+   fail hold/func/slow_1p08V_125C: -0.1189 ns (at least 0),
+   u_stream_front.u_rows.filter_data[47]$_DFFE_PN_/Q to u_stream_front.u_rows.g_filter[0].u_line.u_macro/A_DIN[47]
+
+The row buffer's pass paths no longer lead the list, against -2.205 ns in
+run 17. The electrical misses were 113 pins over the slew limit at the slow
+corner (SRAM data inputs at 1.21 ns against 0.595 ns) and 69 over the
+capacitance limit, and seven read registers' clock pins read 231.6 ps of
+slew at the typical corner.
+
+The first repair on it stopped with ``EST-0104 inconsistent parasitics
+state``, because the clock buffers split tree nets after the extraction
+had been read; the parasitics are now loaded again after them. The
+second completed, but its sign-off was worse than the routed database
+before it: setup -1.529 ns (140 endpoints), with
+``sg13g2_dlygate4sd3_1`` taken by ``repair_design`` as a fanout buffer
+(2.48 ns into 361 fF), hold -0.337 ns at a spot SRAM's address, recovery
+-0.426 ns in shift mode, 18 nets without parasitics (the delay-cell and
+clock-buffer nets, added before the incremental global route started, had
+no guides and were never routed), 119 antenna nets (its antenna round
+stopped with ``DRT-0352``), and a netlist that Yosys and Verilator
+refused, since each delay cell and its output net shared a name. The
+script now starts the incremental route before the first edit, names the
+delay nets apart, keeps delay cells out of every repair but hold, and the
+run was stopped before its DRC and LVS ended.
