@@ -385,3 +385,41 @@ refused, since each delay cell and its output net shared a name. The
 script now starts the incremental route before the first edit, names the
 delay nets apart, keeps delay cells out of every repair but hold, and the
 run was stopped before its DRC and LVS ended.
+
+The third repair (run 19e) read -0.218 ns and -0.293 ns before it, put
+nine clock buffers on tree nets over the slew target, 1,185 buffers in
+1,283 nets by ``repair_design``, 32 slew buffers and 91 hold buffers, and
+read -0.075 ns and +0.051 ns before routing 1,275 nets again. Detailed
+routing ended with no marker; the antenna round after it stopped with
+``DRT-0352``, so the database before that round stands. Its sign-off
+(``build/signoff/localizer``, with ``--record``; its DRC had not ended
+when this record was written) read:
+
+.. table:: Top sign-off, runs 19 and 19e
+
+   ==============================  ====================  ====================
+   Figure                          Run 19                Run 19e
+   ==============================  ====================  ====================
+   setup slack, func, slow         -0.217 ns (26)        -0.277 ns (6)
+   hold slack                      -0.119 ns (10)        -0.279 ns (31)
+   recovery, shift, slow           met                   -0.199 ns (16)
+   slew misses, slow               113 pins              22 pins
+   capacitance misses, slow        69 pins               22 pins
+   clock pin slew, typical         232 ps (7 pins)       201 ps (3 pins)
+   antenna                         clean                 112 nets over
+   gate-level simulation           passes                passes
+   equivalence                     passes                passes
+   rtl register pairing            535 differ            535 differ  
+   IR drop                         passes                passes
+   ==============================  ====================  ====================
+
+Run 19's column comes from ``build/signoff/localizer_base19`` (everything
+but DRC, coverage and mutants, on the hand-off views). The new worst setup
+path runs from the row buffer's extract line register into the
+extractor's row pixels, and the hold misses sit at the spot SRAMs' read
+addresses of link 3. One of the clock buffers (``eco_clock_buffer_3``) was
+put on the tiles' clock net, whose pins read over the target, and adds
+0.094 ns to the tiles' clock at the fast corner: flat timing
+(``scripts/flat_run.py timing``) then reads -0.095 ns of hold from a region
+slice into a tile's pixel store. The buffers should leave macro clock pins
+out; that change has not been made or run.

@@ -10,55 +10,61 @@ Cramer-Rao bounds. The process is IHP SG13G2, the core clock 133 MHz
 (7.52 ns) at the slow corner, and the flow OpenROAD-flow-scripts with the
 project's own hook scripts.
 
-![Localizer after routing, top run 17](runs/localizer/routed.png)
+![Localizer after routing, top run 19e](runs/localizer/routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have
-been through a full `signoff run`. The tile's clock gate enables now reset
-to 1 (commit 0c62ff3), which cured the top's gate-level simulation, and the
-tile was rebuilt with that RTL (run 10). Tile run 10 passes every check run
-so far but setup at the slow corner (-0.164 ns on 16 endpoints) and the
-mutant score. The top level routes without violations; its repair on the
-routed database (run 17e) met hold and cut the slew misses from 146 to 17,
-and its setup misses stand at -2.617 ns in the row buffer's pass logic.
-RTL freeze is declared at commit 9f566b6, with one later change (0c62ff3)
-for a failing test.
+been through a full `signoff run`. Tile run 11 passes every check but setup
+at the slow corner (-0.058 ns on 3 endpoints), the `rtl` register pairing
+and the mutant score; its DRC and LVS are clean. Top run 19 was rebuilt
+with the two-stage pass masks of commit 7d97bf1 and signed off at -0.217 ns
+before its repair on the routed database; the repaired run 19e reads
+-0.277 ns of setup on 6 endpoints and cut the electrical misses from 113
+and 69 pins to 22 and 22, but misses hold at a spot SRAM's address pins and
+breaks the antenna rule on 112 rerouted nets. RTL freeze is declared at
+commit 9f566b6, with two later changes for a failing test and a sign-off
+report (0c62ff3, 7d97bf1).
 
 ## Targets and results
 
-Each figure names its run. Tile runs 9 to 9g were built from the frozen RTL
-of commit 9f566b6, tile run 10 from commit 0c62ff3. Top run 17 was built
-from commit ece917d against the views of tile run 9f, and run 17e is its
-repair on the routed database with the first version of
-`flow/localizer/eco_timing.tcl` (commit 6cf8d75 holds the second). A
-rebuild from this commit places the top against tile run 10's views.
+Each figure names its run. Tile run 11 and top run 19 were built from
+commit 7d97bf1 with the flow of the commits that follow it: the top is
+implemented against the tile's routed views before repair (run 11's
+`views_route`) and repaired and signed off against its hand-off views
+(run 11, second repair round). Run 19e is run 19 repaired on its routed
+database by `flow/localizer/eco_timing.tcl`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile setup, signed off | slack >= 0 at 7.52 ns | -0.164 ns, 16 of 11,148 endpoints (run 9g: -0.002 ns on the frozen RTL) | tile run 10 sign-off |
-| Tile hold, signed off | slack >= 0 | met | tile run 10 sign-off |
-| Tile slew, capacitance, fanout | kit and SDC limits | met | tile run 10 sign-off |
-| Tile placed timing | WNS >= -0.38 ns | -0.039 ns | tile run 10 |
-| Accumulate loop setup slack | >= 0 ns | +0.921 ns placed (run 10), +0.789 ns routed with extracted parasitics (run 9f) | tile runs 10 and 9f |
-| Tile DRC, LVS, antennas | clean | clean (run 9f); antennas clean (run 10) | tile run 9f and 10 sign-off |
-| Tile IR drop | 1.0% | 0.127% at 71.8 mW, fed over its Metal5 pins | tile run 9e sign-off |
-| Tile utilization | 58% | 57.4% after routing | tile run 9f |
-| Top setup, signed off | slack >= 0 | -2.617 ns, 234 endpoints (run 17: -2.205 ns) | top run 17e sign-off |
-| Top hold, signed off | slack >= 0 | +0.007 ns (run 17: -0.268 ns) | top run 17e sign-off |
-| Top slew and capacitance | kit and SDC limits | 17 slew and 73 capacitance pins over (run 17: 146 and 109) | top run 17e sign-off |
-| Top gate-level simulation, equivalence, rtl | pass | pass | top run 17e sign-off; equivalence and rtl on run 17 |
-| Top routing | no violation | 0 markers, no global overflow | top runs 17 and 17e |
-| Top IR drop | 1.9% | passes, fed at a chip TopMetal2 grid of 200 um per net (tile power from Liberty only, so an estimate) | top run 17e sign-off |
-| Top DRC | clean | not run to the end on any top run | |
-| Top utilization (plan's definition) | 52% | 35.6% placed | top run 14 |
-| Die | L outline | 4.567 x 3.421 mm bounding box, 15.6 mm2 | top run 14 |
-| Channel between tiles | <= 30 um | 20.0 um | top run 14, check_floorplan.py |
+| Tile setup, signed off | slack >= 0 at 7.52 ns | -0.058 ns, 3 of 11,148 endpoints (run 9g: -0.002 ns, run 10: -0.164 ns) | tile run 11 sign-off |
+| Tile hold, signed off | slack >= 0 | +0.102 ns | tile run 11 sign-off |
+| Tile slew, capacitance, fanout, clocks | kit and SDC limits | met | tile run 11 sign-off |
+| Tile placed timing | WNS >= -0.38 ns | -0.039 ns | tile run 11 |
+| Accumulate loop setup slack | >= 0 ns | +0.921 ns placed, +0.668 ns routed with extracted parasitics | tile run 11, `make -C flow/fit_tile loop-slack-routed` |
+| Tile DRC, LVS, antennas | clean | clean | tile run 11 sign-off |
+| Tile IR drop | 1.0% | 0.082% at 72.2 mW, fed over its Metal5 pins | tile run 11 sign-off |
+| Tile utilization | 58% | 52.5% placed, 57.5% after routing | tile run 11 |
+| Top setup, signed off | slack >= 0 | -0.277 ns, 6 of 16,075 endpoints (run 19 before repair: -0.217 ns, 26) | top run 19e sign-off |
+| Top hold, signed off | slack >= 0 | -0.279 ns, 31 endpoints at spot SRAM addresses (run 19: -0.119 ns) | top run 19e sign-off |
+| Top recovery, shift mode | slack >= 0 | -0.199 ns, 16 endpoints | top run 19e sign-off |
+| Top slew and capacitance | kit and SDC limits | 22 slew and 22 capacitance pins over at the slow corner (run 19: 113 and 69) | top run 19e sign-off |
+| Top clock-pin slew | 150 ps | 201 ps at 3 pins (run 19: 232 ps at 7) | top run 19e sign-off |
+| Top antennas | clean | 112 nets over (run 19: clean) | top run 19e sign-off |
+| Top gate-level simulation, equivalence | pass | pass | top run 19e sign-off |
+| Top rtl register pairing | pass | 535 of 7,410 registers' next states differ from the RTL, led by the result FIFO | top run 19e sign-off |
+| Top routing | no violation | 0 markers, no global overflow | top runs 19 and 19e |
+| Top IR drop | 1.9% | passes, fed at a chip TopMetal2 grid; 0.26% on run 19 (tile power from its own run) | top run 19e sign-off |
+| Top DRC | clean | not ended when this was committed | top run 19e sign-off |
+| Top utilization (plan's definition) | 52% | 35.8% placed | top run 19 |
+| Die | L outline | 4.567 x 3.421 mm bounding box, 15.6 mm2 | top run 19 |
+| Channel between tiles | <= 30 um | 20.0 um | top run 19, check_floorplan.py |
 | Input accepted at two pixels per cycle | 0 stall cycles | 0 | `localizer` bench, test=workload |
 | Longest iteration | <= 400 cycles | 383 at the tile's ports, 386 in the records | both benches |
 | Spots dropped, sustained run | stated and reported | 0 of 48 | `localizer` bench, test=workload |
-| Coverage, lines and branches | 90% | tile 99.3% / 98.7%, top 97.6% / 96.2% | sign-off, coverage |
-| Mutants, all modules | 26 of 30 | tile 23, top passes | tile on commit 0c62ff3, top run 15 sign-off |
-| Scan shift through every chain | every chain | passes at both levels | `scripts/scan_shift.py` on tile run 9f and top run 15 |
-| Flat timing across levels | slack >= 0 | setup -2.205 ns (the top's own path), hold -0.336 ns into the tiles' scan inputs | `scripts/flat_run.py timing`, top run 17 with tile run 9f |
+| Coverage, lines and branches | 90% | tile 99.3% / 98.7%, top passes | tile run 11 and top run 19e sign-off |
+| Mutants, all modules | 26 of 30 | tile 23, top passes | tile run 11 and top run 19e sign-off |
+| Scan shift through every chain | every chain | passes at both levels | `scripts/scan_shift.py` on tile run 11 and top run 19e |
+| Flat timing across levels | slack >= 0 | setup -0.277 ns (the top's own path), boundary setup +0.200 ns, boundary hold -0.095 ns at the fast corner | `scripts/flat_run.py timing`, top run 19e with tile run 11 |
+| Clock levels | tiles' insertion allowed for | tile registers 1.30 to 1.81 ns after the top's mean at the slow corner; SRAM clocks lead by 0.19 to 0.60 ns | `scripts/flat_run.py clocks`, top run 19e with tile run 11 |
 | Four-state check after reset | no unknown control output | passes at both levels | `scripts/xcheck.py` |
 
 The runs are listed in `runs/runs.rst`, with their records beside it.
@@ -66,25 +72,32 @@ The runs are listed in `runs/runs.rst`, with their records beside it.
 ## Status
 
 RTL freeze: the RTL of commit 9f566b6 is frozen. Commit 0c62ff3 changed
-the tile's gate enables for the failing gate-level simulation at the top.
-Later changes need a reason from a report, a review or a failing test.
+the tile's gate enables for the failing gate-level simulation at the top,
+and commit 7d97bf1 the row buffer's pass masks for top run 17's worst
+setup path. Later changes need a reason from a report, a review or a
+failing test.
 
 Open (each miss is a row of `signoff/pending`):
-- Top setup: the row buffer's pass-mask and pass-word paths cross the SRAM
-  column (-2.617 ns on run 17e). The second version of the repair script
-  (placement estimates under the extraction, long-wire buffering) read
-  -0.158 ns before routing on run 17 in its first try.
-- Top electrical limits, clock-pin slew at the line SRAM read registers
-  (316 ps against 150 ps), four antenna nets after run 17e's reroute.
-- Top DRC has never finished, and top LVS needs a tile sign-off with DRC
-  and LVS on the same GDS.
-- Tile setup (-0.164 ns on run 10) and the tile mutant score (23 of 30).
-- Flat timing and clock levels across the hierarchy (routed figures in the
-  pending rows); utilization is below the specification's at both levels
-  because the tile's size and the upper arm's stack set the outline.
+- Top setup and hold after the repair on the routed database (run 19e):
+  the extractor's row pixels, the spot SRAMs' read addresses, recovery in
+  shift mode. The repair's clock buffers also took the tiles' clock net
+  (0.094 ns later at the fast corner, which leaves the boundary hold at
+  -0.095 ns in flat timing); macro clock pins should be left out of them.
+- Top antennas after the repair: its antenna round after detailed routing
+  stops with DRT-0352, and diodes before it stopped the tile's route with
+  DRT-1231. Top electrical limits and clock-pin slew (see the table).
+- Top DRC has not ended on any top run. Top LVS needs the tile as a
+  checked block (pending row).
+- Tile setup (-0.058 ns on run 11), the `rtl` register pairing at both
+  levels and the tile mutant score (23 of 30).
+- Flat timing and clock levels across the hierarchy; utilization is below
+  the specification's at both levels because the tile's size and the upper
+  arm's stack set the outline.
 - Weakness: the benches check two handshake outputs at the first clock edge,
   before an edge-driven reset has acted, so RTL runs from a random start
   fail there (the sign-off's RTL bench starts from zeros).
+- Weakness: the repair scripts pad new cells by two sites, which moved one
+  resized tile cell by 151 um (tile run 11, second round).
 
 ## Building and testing
 
@@ -102,8 +115,9 @@ pytest. `.ci/run` installs pytest and calls `make ci`.
 
 Other targets: `make model-test`, `make xcheck`, `make vectors` (regenerates
 the bench vectors from the model), `make function`, `make place`, `make
-views` (the tile through routing, its timing repair on the routed database
-and its hand-off views), `make gds` (both levels) and `make signoff`, which
+views` (the tile through routing, its two timing repair rounds on the routed
+database and its hand-off views), `make -j2 gds` (both levels, the top's
+implementation beside the tile's repair), `make images` (the routed pictures) and `make signoff`, which
 rebuilds both levels to GDS and runs `signoff run` at both levels and every
 own check, and takes hours. Build outputs go to `build/`.
 
