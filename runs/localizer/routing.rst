@@ -414,7 +414,10 @@ when this record was written) read:
    ==============================  ====================  ====================
 
 Run 19's column comes from ``build/signoff/localizer_base19`` (everything
-but DRC, coverage and mutants, on the hand-off views). The new worst setup
+but DRC, coverage and mutants, on the hand-off views). Run 19e's LVS
+passes, with the tile a black box that the tile's own sign-off checked
+(run 19's LVS compared the tile's implementation GDS with the hand-off
+one, and differed). The new worst setup
 path runs from the row buffer's extract line register into the
 extractor's row pixels, and the hold misses sit at the spot SRAMs' read
 addresses of link 3. One of the clock buffers (``eco_clock_buffer_3``) was

@@ -54,6 +54,7 @@ database by `flow/localizer/eco_timing.tcl`.
 | Top routing | no violation | 0 markers, no global overflow | top runs 19 and 19e |
 | Top IR drop | 1.9% | passes, fed at a chip TopMetal2 grid; 0.26% on run 19 (tile power from its own run) | top run 19e sign-off |
 | Top DRC | clean | not ended when this was committed | top run 19e sign-off |
+| Top LVS | clean | passes, the tile and SRAMs as black boxes (the tile's own LVS passes) | top run 19e and tile run 11 sign-off |
 | Top utilization (plan's definition) | 52% | 35.8% placed | top run 19 |
 | Die | L outline | 4.567 x 3.421 mm bounding box, 15.6 mm2 | top run 19 |
 | Channel between tiles | <= 30 um | 20.0 um | top run 19, check_floorplan.py |
@@ -86,8 +87,8 @@ Open (each miss is a row of `signoff/pending`):
 - Top antennas after the repair: its antenna round after detailed routing
   stops with DRT-0352, and diodes before it stopped the tile's route with
   DRT-1231. Top electrical limits and clock-pin slew (see the table).
-- Top DRC has not ended on any top run. Top LVS needs the tile as a
-  checked block (pending row).
+- Top DRC has not ended on any top run. Top LVS passes on run 19e, with
+  the tile a black box that its own sign-off checked (tile run 11).
 - Tile setup (-0.058 ns on run 11), the `rtl` register pairing at both
   levels and the tile mutant score (23 of 30).
 - Flat timing and clock levels across the hierarchy; utilization is below
