@@ -151,6 +151,13 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
     if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
       error "eco: no net on [get_full_name $pin] in the database"
     }
+    # Macro clock pins stay on the tree: in top run 19e a buffer on the
+    # net of the tiles' and a spot SRAM's clock pins raised the SRAM's
+    # clock slew and hold time (-0.279 ns at its read address) and
+    # delayed the tiles' clock (-0.095 ns of hold across the boundary).
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
     dict lappend slow_clock_pins [[$iterm getNet] getName] $iterm
   }
 }
