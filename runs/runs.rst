@@ -58,6 +58,7 @@ tile, first routed runs*, *Localizer top level, first placement* and
    top       18   run 17, second repair version, stopped          route      -0.158   --         0.054   --        --     --  
    top       19   two-stage pass masks, tile views before repair  GDS        -0.217   -2.3       -0.119  0         --     --  
    top       19e  run 19 repaired on the routed database          GDS        -0.277   -1.3       -0.279  --        --     --  
+   top       19f  as 19e, clock buffers off macro clock pins      GDS        -1.013   -5.0       -0.011  --        --     1.006
    ========  ===  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
 Hold is not repaired before the clock tree, so it is given only where it was

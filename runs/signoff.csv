@@ -13,3 +13,19 @@ fit_tile,setup_slack_ns,-0.057892
 fit_tile,synth_cells,58429
 fit_tile,timed_endpoints,23445
 fit_tile,wire_length_um,2.61762e+06
+localizer,bench_input_stall_cycles,0
+localizer,bench_iteration_cycles,386
+localizer,bench_spots_dropped,0
+localizer,cell_area_um2,1.00652e+06
+localizer,core_area_um2,1.54502e+07
+localizer,die_area_um2,1.56223e+07
+localizer,excepted_endpoints,2437
+localizer,exceptions,25
+localizer,hold_slack_ns,-0.278947
+localizer,max_delays_ns,6
+localizer,period_ns,7.52
+localizer,power_mw,425.476
+localizer,setup_slack_ns,-0.276526
+localizer,synth_cells,42879
+localizer,timed_endpoints,33967
+localizer,wire_length_um,4.80481e+06

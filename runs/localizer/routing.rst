@@ -426,3 +426,23 @@ put on the tiles' clock net, whose pins read over the target, and adds
 (``scripts/flat_run.py timing``) then reads -0.095 ns of hold from a region
 slice into a tile's pixel store. The buffers should leave macro clock pins
 out; that change has not been made or run.
+
+Run 19f repeated the repair with clock buffers that leave macro clock
+pins alone (five buffers instead of nine). Its sign-off
+(``build/signoff/localizer_run19f``, every check but DRC, coverage and
+mutants) read hold -0.011 ns on one endpoint and recovery -0.009 ns on
+16, with the boundary hold of flat timing at +0.005 ns, LVS passing, 22
+slew and 20 capacitance misses, clock slew of 314 ps at five address
+registers and 118 antenna nets. Its setup read -1.013 ns on 8 endpoints
+from the same extract line register as 19e, through a placement
+``sg13g2_buf_1`` driving 493 fF with 3.11 ns of slew that the repair did
+not resize:
+
+.. code-block:: text
+
+     1  492.6712    3.1089    2.1477    8.9026 ^ place32246/X (sg13g2_buf_1)
+     1  115.6674    0.2027    1.0914    9.9940 ^ wire39923/X (sg13g2_buf_8)
+                                      -1.0128   slack (VIOLATED)
+
+Why the repair left that driver, and why 19e and 19f differ by 0.74 ns on
+it, has not been traced.
