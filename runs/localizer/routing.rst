@@ -446,3 +446,15 @@ not resize:
 
 Why the repair left that driver, and why 19e and 19f differ by 0.74 ns on
 it, has not been traced.
+
+Run 19e's full sign-off ended after its DRC (63 minutes), the first top
+DRC to end. It found three markers of one rule:
+
+.. code-block:: text
+
+   fail rule/NW.b1: 3 of '5.1.NW.b1 : Min. PWell width between NWell regions
+   (different net) is 1.8 um' at (3648.56, 3289.77) in localizer,
+   (4040.84, 3022.80) in localizer, (3256.31, 3022.81) in localizer
+
+They have not been traced. Its figures are the top's rows of
+``runs/signoff.csv``.

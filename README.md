@@ -57,7 +57,7 @@ commit, 19e with the one before it).
 | Top rtl register pairing | pass | 535 of 7,410 registers' next states differ from the RTL, led by the result FIFO | top run 19f sign-off |
 | Top routing | no violation | 0 markers, no global overflow | top runs 19, 19e and 19f |
 | Top IR drop | 1.9% | 0.26% at 425 mW, fed at a chip TopMetal2 grid (tile power from its own run) | top run 19f sign-off |
-| Top DRC | clean | not run on 19f; run 19e's had not ended when this was committed | |
+| Top DRC | clean | 3 markers of NW.b1 (PWell width between NWell regions of different nets, 1.8 um) on run 19e, in 63 minutes; not run on 19f | top run 19e sign-off |
 | Top LVS | clean | passes, the tile and SRAMs as black boxes (the tile's own LVS passes) | top runs 19e and 19f, tile run 11 sign-off |
 | Top utilization (plan's definition) | 52% | 35.8% placed | top run 19 |
 | Die | L outline | 4.567 x 3.421 mm bounding box, 15.6 mm2 | top run 19 |
@@ -91,7 +91,8 @@ Open (each miss is a row of `signoff/pending`):
 - Top antennas after the repair: its antenna round after detailed routing
   stops with DRT-0352, and diodes before it stopped the tile's route with
   DRT-1231. Top electrical limits and clock-pin slew (see the table).
-- Top DRC has not ended on any top run. Top LVS passes on run 19e, with
+- Top DRC: run 19e's ended with 3 markers of NW.b1, not yet traced; 19f
+  has no DRC run. Top LVS passes on runs 19e and 19f, with
   the tile a black box that its own sign-off checked (tile run 11).
 - Tile setup (-0.058 ns on run 11), the `rtl` register pairing at both
   levels and the tile mutant score (23 of 30).
