@@ -2,7 +2,7 @@
 # Makefile : localizer build, test and hand-off targets
 # ==========================================================================
 
-.PHONY: ci test model-test vectors function xcheck synth place views route-views top-route gds signoff images clean
+.PHONY: ci test model-test vectors function xcheck synth place views route-views top-route gds signoff handoff formal images clean
 
 # continuous integration
 ci:
@@ -63,13 +63,21 @@ OWN_CHECKS = "signoff run signoff/fit_tile.toml --out build/signoff/fit_tile" \
              "python3 scripts/scan_shift.py" \
              "python3 scripts/flat_run.py timing" \
              "python3 scripts/flat_run.py clocks" \
-             "$(MAKE) -C flow/fit_tile check-floorplan loop-slack loop-slack-routed" \
-             "$(MAKE) -C flow/localizer check-floorplan"
+             "$(MAKE) -C flow/fit_tile check-floorplan check-floorplan-final loop-slack loop-slack-routed" \
+             "$(MAKE) -C flow/localizer check-floorplan check-floorplan-final"
 
 signoff: gds
 	@failed=0; for step in $(OWN_CHECKS); do \
 	  echo "== $$step"; eval "$$step" || { echo "FAILED: $$step"; failed=1; }; \
 	done; exit $$failed
+
+# hand-off views of both levels from their final databases, into build/handoff
+handoff: gds
+	python3 scripts/handoff.py
+
+# equivalence proofs of surviving tile mutants, and one that must fail
+formal:
+	$(MAKE) -C tests/formal equivalence fault
 
 # Small pictures of the routed layouts for runs/, from the flow's own pictures
 # of the sign-off variants

@@ -51,7 +51,8 @@
       "+test=stalls +seed=3",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
-      "+test=reset +seed=3 +test_mode"
+      "+test=reset +seed=3 +test_mode",
+      "+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
     ]
   },
   "spec": "doc/interface.rst",

@@ -21,33 +21,35 @@ the test or run that covers it.
    =====  ==================================================  ========  ==================================================  ==================================================
    Id     Failing case                                        Severity  Fix                                                 Covered by
    =====  ==================================================  ========  ==================================================  ==================================================
-   DR-1   A core reset after the DMA took two beats of a      high      The result FIFO holds whole 192-bit records. The    Top bench runs ``test=resets`` and ``test=reset_min``: each reset alone in every
-          record loses the third beat, and the next record              fabric-side output stage is reset only by           beat of a record and with ``res_tready`` low,
-          closes a five-beat packet. A fabric reset after               ``fabric_rst_n`` and completes a record it has      every record three beats and equal to the model.
-          the first beat gives a two-beat packet.                       begun. Either reset empties the FIFO through a
-                                                                        synchronized handshake.
+   DR-1   A core reset after the DMA took two beats of a      high      The result FIFO holds whole 192-bit records. The    Top bench runs ``test=resets`` and
+          record loses the third beat, and the next record              fabric-side output stage is reset only by           ``test=reset_min``: each reset alone in every beat
+          closes a five-beat packet. A fabric reset after               ``fabric_rst_n`` and completes a record it has      of a record and with ``res_tready`` low, every
+          the first beat gives a two-beat packet.                       begun. Either reset empties the FIFO through a      record three beats and equal to the model. Fault
+                                                                        synchronized handshake.                             ``dr1_output_reset``.
    DR-2   FIFO storage written on ``core_clk`` and read       high      The storage read paths are listed crossings,        Sign-off groups ``constrained``, ``exceptions``
           through the fabric-side select is timed against               bounded by ``set_max_delay -ignore_clock_latency``  and ``crossings`` at the top in ``func``, and the
-          the 0.08 ns closest edge pair of 7.52 and 10 ns.              with a hold false path, below the pointer           early check in CI.
-                                                                        synchronizer latency.
+          the 0.08 ns closest edge pair of 7.52 and 10 ns.              with a hold false path, below the pointer           early check in CI. Fault
+                                                                        synchronizer latency.                               ``dr2_storage_unbounded``.
    DR-3   A rejected step is followed by a pass at the        high      The step decision is taken after the pass. The      Tile bench run ``test=review``: a first step that
           restored point, which is rejected again, so the               accepted normalised matrix and gradient are kept,   overshoots, bit-exact against the model, with the
-          fit idles to the cap and the bound comes from a               a rejection solves again from that copy with        iteration count.
+          fit idles to the cap and the bound comes from a               a rejection solves again from that copy with        iteration count. Fault ``dr3_rejected_copy``.
           rejected pass.                                                stronger damping, and the bound uses the copy.
    DR-4   A noise candidate drifts to x = -7, every table     high      Each update clamps x, y, width and amplitude.       Tile bench run ``test=review``: flat noise region,
-          value is 0 and a zero pivot is inverted.                      Every pivot is compared with a positive floor and   sums near saturation, spot at the region edge.
-          Saturated sums give a zero or negative pivot.                 a failure is a rejected step. A bound from a        The four-state simulation shows no unknown output.
-                                                                        failed pivot is flagged invalid.
+          value is 0 and a zero pivot is inverted.                      Every pivot is compared with a positive floor and   sums near saturation, spot at the region edge. The
+          Saturated sums give a zero or negative pivot.                 a failure is a rejected step. A bound from a        four-state simulation shows no unknown output.
+                                                                        failed pivot is flagged invalid.                    Faults ``dr4_pivot_floor`` and
+                                                                                                                            ``dr4_position_clamp``.
    DR-5   A queued spot of frame N issued after frame N+1     medium    Slot words 25 to 29 hold frame number, origin,      Top bench run ``test=config``: every field changed
           starts takes the new cap and width. A packet                  starting estimates, cap and width latched at        at a frame boundary with spots queued, and a
-          across a start of frame is applied half old.                  confirmation. Only complete packets reach the       packet split across a start of frame.
-                                                                        shadow set.
-   DR-6   Stored filtered rows clip at 16 bits while the      medium    One 16-bit filtered format for stored and live      Top bench run ``test=detector``: a bright bead and an
-          live row does not, so a bright bead is lost or                rows, and a tie rule that accepts exactly one of    equal pair of maxima, each one candidate.
-          reported twice.                                               equal neighbours.
+          across a start of frame is applied half old.                  confirmation. Only complete packets reach the       packet split across a start of frame. Fault
+                                                                        shadow set.                                         ``dr5_queue_live_settings``. Fault
+                                                                                                                            ``dr5_settings_at_input`` is missed (section 2).
+   DR-6   Stored filtered rows clip at 16 bits while the      medium    One 16-bit filtered format for stored and live      Top bench run ``test=detector``: a bright bead and
+          live row does not, so a bright bead is lost or                rows, and a tie rule that accepts exactly one of    an equal pair of maxima, each one candidate. Fault
+          reported twice.                                               equal neighbours.                                   ``dr6_tie_rule``.
    DR-7   At 2,100 cycles a spot the tiles run at 99% load    medium    Region fetch hidden during the solve and the next   Top bench run ``test=workload``, figure
-          and drop about 1% of spots.                                   spot's first pass fetched during the bound, about   ``spots_dropped``.
-                                                                        1,950 cycles a spot.
+          and drop about 1% of spots.                                   spot's first pass fetched during the bound, about   ``spots_dropped``. Fault ``dr7_fetch_after_solve``
+                                                                        1,950 cycles a spot.                                is missed (section 2).
    DR-8   A rectangular die with blockages on every layer     medium    Blockages on Metal1 to TopMetal1 only, no           CI floorplan check on the top's floorplan, and
           takes TopMetal2 over the notch, and its abstract              TopMetal2 anywhere, and an abstract that leaves     the top's LEF.
           covers the neighbour.                                         the notch free.
@@ -58,21 +60,98 @@ the test or run that covers it.
           exactly, so T2 touches the notch edge.                        g, pixel pins above the tile height plus g.         measured tile size, CI floorplan check.
    DR-11  With equal SRAM and register clocks about 900       medium    SRAM clock pins are clocked about 0.6 ns before     Post-tree timing at slow and fast corners, hold
           SRAM input pins fail hold at the slow corner.                 their registers.                                    buffer count near the SRAMs in the runs record.
-   R-1    A symmetric spot at the region centre gives x and   high      The fit stops only when the x, y and width steps    Tile bench run ``test=review``: a centred spot whose
-          y steps of 0 on the first solve, so the fit stops             are under 1/64 pixel and the amplitude and          width differs from the starting width.
-          with width and amplitude still moving.                        background steps are under their limits.
+   R-1    A symmetric spot at the region centre gives x and   high      The fit stops only when the x, y and width steps    Tile bench run ``test=review``: a centred spot
+          y steps of 0 on the first solve, so the fit stops             are under 1/64 pixel and the amplitude and          whose width differs from the starting width. Fault
+          with width and amplitude still moving.                        background steps are under their limits.            ``r1_stop_on_position``. Fault
+                                                                                                                            ``r1_stop_without_width`` is missed by this run
+                                                                                                                            (section 2).
    R-2    Frames back to back: a candidate in the last rows   high      The start-of-frame marker travels through the       Top bench run ``test=config`` with frames back to
-          of frame N is confirmed after frame N+1 starts                detector pipeline, each stage switches its          back and a candidate in the last rows.
-          and takes N+1's threshold, cap and number.                    settings at the marker, job settings are latched
+          of frame N is confirmed after frame N+1 starts                detector pipeline, each stage switches its          back and a candidate in the last rows. Fault
+          and takes N+1's threshold, cap and number.                    settings at the marker, job settings are latched    ``r2_threshold_at_input``.
                                                                         from the last stage.
-   R-3    A core reset alone clears the write pointer; its    high      The reset indication reaches the fabric side no     Top bench run ``test=reset_sweep`` with the reset phase swept
-          change is seen one fabric cycle before the reset              later than the cleared pointer, and the output      over a record's crossing, no record re-sent.
-          indication, the empty FIFO looks full and an old              stage loads an entry only while the indication is
-          record is sent again.                                         inactive.
-   R-4    A pivot fails late in the solve, the solve is       medium    A failed pivot ends the iteration and counts        Tile bench run ``test=review``: amplitude clamped to
-          repeated without a pass, and the iteration takes              against the cap. The next iteration starts at the   0, every damping level fails, iteration count and
-          490 cycles.                                                   solve with stronger damping.                        failed status checked.
+   R-3    A core reset alone clears the write pointer; its    high      The reset indication reaches the fabric side no     Top bench run ``test=reset_sweep`` with the reset
+          change is seen one fabric cycle before the reset              later than the cleared pointer, and the output      phase swept over a record's crossing, no record
+          indication, the empty FIFO looks full and an old              stage loads an entry only while the indication is   re-sent. Fault ``r3_pointer_ahead``. Fault
+          record is sent again.                                         inactive.                                           ``r3_write_pointer_stages`` is missed (section 2).
+   R-4    A pivot fails late in the solve, the solve is       medium    A failed pivot ends the iteration and counts        Tile bench run ``test=review``: amplitude clamped
+          repeated without a pass, and the iteration takes              against the cap. The next iteration starts at the   to 0, every damping level fails, iteration count
+          490 cycles.                                                   solve with stronger damping.                        and failed status checked. Fault
+                                                                                                                            ``r4_failed_pivot_pass``.
    =====  ==================================================  ========  ==================================================  ==================================================
 
 The plan also gave 1.6% of the cycles as blanking. The figure is 1.4%
 (265.96 against 262.14 Mpixel/s), and the specification says so.
+
+2 Planted faults
+================
+
+Each finding whose fault lies in the RTL or the constraints is planted by a
+``[[fault]]`` entry in the sign-off configuration of its level. The patch is
+kept in ``tests/cases/faults/`` and is applied to a copy of the project, and
+the entry names the check or bench run that must fail on the copy while it
+passes without the patch. The findings on the outline, the SRAM placement
+and the SRAM clocks (DR-8 to DR-11) need a layout of their own and have no
+entry. The floorplan check has its own fault set in
+``scripts/floorplan_faults.py``, which was not run for this section.
+
+The entries were run with ``signoff run signoff/fit_tile.toml --only faults
+--out build/h_fault/tile_faults3`` and ``signoff run signoff/localizer.toml
+--only faults --out build/h_fault/top_faults2``. Their results are listed
+below.
+
+.. table:: Planted faults and their result
+
+   ===========================  =======  ==============================================  ==========================  ======
+   Entry                        Finding  Planted fault                                   Must fail                   Result
+   ===========================  =======  ==============================================  ==========================  ======
+   ``dr3_rejected_copy``        DR-3     a rejected pass overwrites the normalised copy  tile ``test=review``        caught
+   ``dr4_pivot_floor``          DR-4     a pivot floor of 0, so a zero pivot is          tile ``test=review``        caught
+                                         inverted
+   ``dr4_position_clamp``       DR-4     x and y not clamped at the low edge             tile ``test=review``        caught
+   ``dr7_fetch_after_solve``    DR-7     the next pass requested at the end of the       tile ``test=workload``      missed
+                                         update
+   ``r1_stop_on_position``      R-1      the stop test on the x and y steps alone        tile ``test=review``        caught
+   ``r1_stop_without_width``    R-1      the stop test without the width step            tile ``test=review``        missed
+   ``r4_failed_pivot_pass``     R-4      a failed pivot before the cap requests a new    tile ``test=review``        caught
+                                         pass at the same point
+   ``dr1_output_reset``         DR-1     the output stage also reset by ``core_rst_n``   top ``test=resets``         caught
+   ``dr2_storage_unbounded``    DR-2     the storage read paths a setup false path       ``constrained`` item        caught
+                                         instead of the 6.0 ns bound                     ``crossings/func``
+   ``dr5_queue_live_settings``  DR-5     a queued candidate takes the cap and width of   top ``test=config``         caught
+                                         the newest frame
+   ``dr5_settings_at_input``    DR-5     a complete packet applied at once instead of    top ``test=config``         missed
+                                         at the next start of frame
+   ``dr6_tie_rule``             DR-6     both of two equal neighbours accepted           top ``test=detector``       caught
+   ``r2_threshold_at_input``    R-2      suppression takes the input stage's threshold   top ``test=config``         caught
+                                         instead of switching at the marker
+   ``r3_pointer_ahead``         R-3      a write pointer synchronizer of one stage       top ``test=reset_sweep``    caught
+   ``r3_write_pointer_stages``  R-3      a write pointer synchronizer of two stages, as  top ``test=reset_sweep``    missed
+                                         many as the reset indication
+   ===========================  =======  ==============================================  ==========================  ======
+
+Four faults are missed, so the ``faults`` check fails at both levels until
+their tests are improved. The entries stay as they are.
+
+``r1_stop_without_width`` fails the tile's workload, bound, stall and reset
+runs, but not the review run. In every iteration of ``r1_centred_width`` in
+which the width step is over 1/64 pixel, another step is over its limit as
+well, so the fit stops in the same iteration without the width test.
+
+``dr7_fetch_after_solve`` moves the fetch out of the solve. An iteration is
+counted from its fetch transfer, so the longest iteration grows only from
+383 to 386 cycles in the workload run and from 379 to 390 in the delay run,
+under the bound of 400. The time that a spot occupies a tile has no limit in
+either bench, and ``spots_dropped`` is a figure of a run that allows drops.
+
+``dr5_settings_at_input`` passes every top run. Each stage takes its
+settings at its own frame marker, so a set applied at once is seen only by a
+frame whose marker has not yet reached the detector's last stage, and by the
+length of the lines still to come. No packet of the configuration run falls
+where either difference shows.
+
+``r3_write_pointer_stages`` passes every top run. With two stages the
+cleared write pointer and the core reset indication reach the fabric side in
+the same cycle of a zero-delay simulation, so no bench run can show the lost
+margin, which covers skew between the pointer bits and the settling of the
+first stage. The ``crossings`` check could see it in the netlist only if the
+write pointer's crossing entry stated its stage count, and it states none.

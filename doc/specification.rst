@@ -174,6 +174,28 @@ register clock-to-output of about 0.43 ns, so with equal arrival about 900
 pins would need delay cells. The early clock closes that hold and gives the
 5.3 ns read path 0.6 ns more, while the inputs keep over 5 ns of setup slack.
 
+The top's clock tree has three parts. The tree builder clocks the top's own
+registers from a root placed behind a chain of buffers at the clock pin. Each
+tile clock pin has a branch of its own from the clock pin, which drives it
+early by the tile's insertion delay as the tile's slow timing view gives it
+(the midpoint of its minimum and maximum clock tree paths). The root chain is
+as long as the latest tile needs, and the other tiles' branches get buffers
+at their pins to match. Each SRAM clock pin gets a buffer beside it, fed from
+the tree net whose arrival is nearest to the target lead. The targets are
+given in the following table, as the mean of the early and late arrival of
+the rising edge. The flat clock check measures them on every routed top.
+
+.. table:: Clock arrival targets
+
+   ===============================================  ===================  ===================
+   Item                                             Slow corner          Fast corner
+   ===============================================  ===================  ===================
+   mean of each tile's registers less the mean      -0.25 to +0.25 ns    -0.25 to +0.25 ns
+   of the top's registers
+   lead of each SRAM clock pin on the mean of the   0.40 to 0.80 ns      0.15 to 0.80 ns
+   registers that drive and take its data
+   ===============================================  ===================  ===================
+
 6 Floorplan
 ===========
 
@@ -187,48 +209,92 @@ placement and routing blockages on Metal1 to TopMetal1 over the notch. The
 block never uses TopMetal2, and its abstract leaves the notch free for the
 neighbour.
 
+The outline was frozen at RTL freeze from the routed areas of that point
+(section 7.1). The frozen figures are given in the following table.
+
+.. table:: Frozen outline
+
+   ==============================  ========================  =====================
+   Item                            Limit                     Implemented
+   ==============================  ========================  =====================
+   tile die                        square, at most           1,315.20 x 1,312.92 um
+                                   1,315.3 um a side,
+                                   1,730,000 um2
+   tile core                       10.08 um ring margin      1,295.04 x 1,292.76 um
+   top bounding rectangle          13,720,000 um2            4,550.88 x 3,012.66 um
+                                                             (13,710,254 um2)
+   notch                           0.4 W x 0.4 H             1,820.64 x 1,205.82 um
+   ==============================  ========================  =====================
+
+W holds T2 and T3 right of the notch with their 20 um channel and a gap g of
+40 um on each side, W = (2 w + 20 + 2 g) / 0.6 for tile width w, rounded up
+to the site. H is the largest whole number of rows that keeps W x H within the
+frozen area. The notch corner is rounded up to the site and the row.
+
 .. code-block:: text
 
-    y=H +---------+---------+--------------------------------+
-        |  T0 MX  |  T1 MX  |  row buffer: four SRAM pairs,  |
-        |  pins v |  pins v |  each pair facing a channel    |
-        +---------+---------+  with detector logic           |  res_*,
-        |  fifth SRAM pair, 3 spot SRAMs, extractor,  spot   |  fabric_clk
-        |  dispatcher, region readers  SRAM, packer, FIFO    |  on the right
-   0.4H +----------------------+ notch corner                |  edge
-        |                      |  +---------+---------+      |
-        |   notch (sensor      |  |  T2 R0  |  T3 R0  |      |
-        |   correction block)  |  |  pins ^ |  pins ^ |      |
-    y=0 +----------------------+--+---------+---------+------+
-        x=0                 x=0.4W                          x=W
+    y=H +-----------+-----------+--------------------------------+
+        |  T0 MX    |  T1 MX    | raw pairs 0-1,    raw pair 3,  |
+        |           |           | 2-3 and 4-5       filter pair  |
+        | pins v    | pins v    | (column A)        (column B)   |
+        +-----------+-----------+                                |
+        | spot0 MX    spot1 MX  | detector, extractor  packer,   | res_*,
+        | region readers        | spot2 R0    spot3 R0  FIFO     | fabric_clk
+   0.4H +--------------------+ notch corner                      |
+        |                    |  +-----------+-----------+        |
+        |  notch (sensor     |  |  T2 MY    |  T3 MY    |        |
+        |  correction block) |  |    pins ^ |    pins ^ |        |
+    y=0 +--------------------+--+-----------+-----------+--------+
+        x=0               x=0.4W                                 x=W
 
 6.2 Placement of blocks
 -----------------------
 
-The tile die measures 1,320 x 1,320 um, with all its signal pins on its
-north edge. T0 and T1 lie along the top edge at the far end of the upper arm, mirrored
-about the x axis, so their pins face down into the corridor above the notch.
-T2 and T3 lie along the bottom edge at the far end of the right arm in R0,
-pins up. Tiles are never rotated by 90 degrees. Each pair is 20 um apart,
-within the 30 um channel limit. T2 keeps a gap g from the notch edge and T3
-the same gap from the right edge.
+The tile has all its signal pins on its north edge within 445 um of its west
+end (R0), from 20.16 um at a pitch of three Metal4 tracks (1.44 um), and its
+port registers stand in a strip under them. Tiles are never rotated by 90
+degrees.
 
-The pixel pins and ``core_clk`` sit on the notch's inner edges within 300 um
-of the notch corner, and on the vertical edge only above the tile height plus
-g. The row buffer SRAMs are placed in facing pairs (R0 over MX) whose pin
-edges face a shared logic channel, with a halo of 40 um elsewhere. Four pairs
-and one spot SRAM stand in a column right of T1, the spot SRAM lowest. The
-column stands midway between T1 and the right edge, so that both ends of each
-pair's channel open onto logic, and these channels are 110 um wide. Because
-the SRAMs block Metal2 to Metal4, a pair's data and address buses (about 280
-nets) leave its channel only at the ends, on Metal3 and Metal5. With the
-column against T1 and one end open, global routing overflowed at that end
-with channels of 50 and 80 um. The fifth pair keeps an 80 um channel. The fifth pair and three spot SRAMs stand under T0 and T1
-beside the notch corner, with the spot SRAM pins towards the dispatcher. The
-region streams run in the corridors under T0 and T1 and over T2 and T3, with
-a register slice at each end and one midway where a route exceeds 1.2 mm.
-The packer, the result FIFO and the output stage sit against the right edge,
-where ``res_*`` and ``fabric_clk`` enter.
+T0 and T1 lie along the top edge at the far end of the upper arm in MX, so
+their pins face down onto the band above the notch. T2 and T3 lie along the
+bottom edge of the right arm in MY, so their pins stand at their east ends
+and face the corner region right of T1. Each pair is 20 um apart, within the
+30 um channel limit. T0 keeps g from the left edge, T2 g from the notch edge
+and T3 g from the right edge. The tiles are taller than the notch, so T1
+stands about 364 um above T2. No tile has pins in that column, which carries
+the pixel stream, the spot SRAM write port of T0 and T1, and the results,
+tags and queue handshakes of T0 and T1 (about 460 wires against about 1,490
+horizontal tracks).
+
+Each tile's spot SRAM is centred on the tile's pins, with its pin edge facing
+them across a reader gap of 140 um that holds the region reader and its
+slices. The SRAMs of T0 and T3 are held at the core edge, 127 um from the
+centre of their tile's pins. The spot SRAMs of T0 and T1 stand in MX in the
+band above the notch, and those of T2 and T3 in R0 over their tiles. The band
+is 483 um tall and holds these two SRAMs in one row, the region readers of
+T0 and T1 and the input stage.
+
+The corner region right of T1 and above T2 and T3 holds the row buffer in two
+columns of facing pairs (R0 over MX) whose pin edges face a shared channel,
+110 um wide for a raw pair and 80 um for the filter pair, with a halo of
+40 um elsewhere. Because the SRAMs block Metal2 to Metal4, a pair's data and
+address buses (about 280 nets) leave its channel only at its ends, on Metal3
+and Metal5, and with one end closed global routing overflowed at the other
+in top run 11. So every channel is open at both ends. The space that the two
+columns leave in the corner region is shared equally by three mouths of
+about 94 um: between T1 and column A, between the columns, and between
+column B and the right edge. Column A holds three raw pairs and column B the
+fourth raw pair and the filter pair. The detector and the extractor stand
+beside the row buffer's read registers in these mouths. The packer, the
+result FIFO and the output stage sit under column B against the right edge,
+where ``res_*`` and ``fabric_clk`` enter above the spot SRAM of T3.
+
+The pixel pins and ``core_clk`` sit on the notch's horizontal inner edge
+within 300 um of the notch corner. The vertical inner edge carries no pins,
+because T2 stands beside it. The core reset, scan and drop-count pins sit on
+the top edge between the row buffer columns. Macro, pin and blockage
+placement are scripts that compute every position from the outline and the
+measured macro and tile sizes, including the tile's pin span.
 
 6.3 Power grid
 --------------
@@ -246,31 +312,33 @@ crosses the tiles and joins their Metal5 pins. Static IR drop is shared as
 7.1 Area
 --------
 
-The first estimate is given below. It is replaced by measured figures at the
-first synthesis, and the outline is fixed at RTL freeze.
+The outline was frozen at RTL freeze from the routed standard-cell areas of
+that point, tile run 11 and top run 19f, and the SRAM area, as shown in the
+following table.
 
-.. table:: Area estimate
+.. table:: Area at RTL freeze
 
-   =========================================================  ===============
-   Item                                                       Estimate
-   =========================================================  ===============
-   tile standard cells after scan, tree and repair            0.35 mm2
-   tile core at 58% utilization with a 10 um margin           0.60 mm2
-   top standard cells after scan, tree and repair             0.29 mm2
-   top SRAMs (10 x 0.0932 + 4 x 0.0963)                       1.317 mm2
-   top area at 52% utilization, halos and corridors included  3.09 mm2
-   L-shaped core, top area plus four tile footprints          5.65 mm2
-   bounding rectangle, of which the L is 84%                  6.73 mm2
-   =========================================================  ===============
+   ======================================================  ===============
+   Item                                                    Area
+   ======================================================  ===============
+   tile standard cells, routed (tile run 11)               968,975 um2
+   tile core at 58% utilization                            1,670,650 um2
+   tile die, core with the ring margin, at most            1,730,000 um2
+   top standard cells, routed (top run 19f)                1,005,798 um2
+   top SRAMs (10 x 93,180 + 4 x 96,266)                    1,316,871 um2
+   L core outside the tiles at 52% utilization             4,466,700 um2
+   L core with four tiles at their maximum                 11,386,700 um2
+   bounding rectangle of that L with the ring margin       13,711,000 um2
+   bounding rectangle as frozen                            13,720,000 um2
+   ======================================================  ===============
 
 Top utilization is the area of the top's own standard cells and SRAMs over
 the L-shaped core less the four tile footprints. Tile utilization is its
-standard cell area over its core. The right arm holds two tiles side by side
-with their gaps, so W = (2 w + 20 + 2 g) / 0.6 for tile width w. With
-w = 800 um and g = 40 um, W = 2.84 mm. The upper arm holds the tiles, the
-fifth SRAM pair, a spot SRAM row and the corridor, so H is at least
-(h + corridor + 288 + 40 + 137 + 40) / 0.6 for tile height h, and the larger
-of that value and the area-derived one is taken.
+standard cell area over its core. Both are measured on the final database.
+The implemented top outline leaves 4,472,271 um2 of L core outside the tiles,
+so 52% is reached at 1,008,709 um2 of the top's own cells, and the tolerance
+of 0.5% spans 986,349 to 1,031,072 um2. Top run 19f's cells (1,005,798 um2)
+would read 51.9%, and top run 19's (971,217 um2) 51.1%.
 
 7.2 Timing
 ----------
@@ -296,8 +364,8 @@ The main risks and the measures taken are listed below.
                                                adder, sums placed together, own slack figure
    solve chain within the iteration bound      cycle budget above, lanes reused for the solve,
                                                iteration time measured by the benches
-   region streams across the arms              narrow streams, register slices, pins facing the
-                                               corridors
+   region streams across the arms              each spot SRAM facing its tile's pins, register
+                                               slices on the result and job routes
    SRAM read path of 5.3 ns                    read registers at the macro pins, SRAM clocks early
    congestion at SRAM pin edges                facing pairs with a shared channel open at
                                                both ends, halos

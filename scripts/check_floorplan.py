@@ -142,7 +142,7 @@ def macros_of(block, master_name=None):
 # outline and utilization
 # --------------------------------------------------------------------------
 
-def check_outline(block, settings, targets, findings):
+def check_outline(block, settings, targets, findings, final):
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     found = [die.xMin(), die.yMin(), die.xMax(), die.yMax()]
@@ -152,17 +152,35 @@ def check_outline(block, settings, targets, findings):
     else:
         print(f"die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um from the database")
 
+    limits = targets.get("outline")
+    if limits:
+        width = die.dx() / dbu
+        height = die.dy() / dbu
+        print(f"FIGURE die_width_um {width:.2f}")
+        print(f"FIGURE die_height_um {height:.2f}")
+        if "max_width_um" in limits:
+            findings.check(width <= limits["max_width_um"] and height <= limits["max_height_um"],
+                           f"die {width:.2f} x {height:.2f} um within {limits['max_width_um']:g} x "
+                           f"{limits['max_height_um']:g} um", "outline")
+        if "max_area_um2" in limits:
+            findings.check(width * height <= limits["max_area_um2"],
+                           f"die area {width * height:.0f} um2 within {limits['max_area_um2']:.0f} um2",
+                           "outline")
+
     figures = utilization.measure(block, targets)
     utilization.report(figures)
     passed, message = utilization.verdict(figures, targets["utilization"])
-    findings.check(passed, message, "utilization")
+    if final:
+        findings.check(passed, message, "utilization")
+    else:
+        print(f"INFO  {message}; judged on the final database only")
 
 
 # --------------------------------------------------------------------------
 # notch
 # --------------------------------------------------------------------------
 
-def check_notch(block, targets, findings):
+def check_notch(block, targets, findings, floorplan_stage=False):
     """Returns the notch as blocked in the database, or None."""
     notch = targets.get("notch")
     if notch is None:
@@ -199,7 +217,11 @@ def check_notch(block, targets, findings):
         findings.check(not taken, f"no obstruction on {name} over the notch")
 
     # nothing placed, no rows, no grid and no pin inside
-    intruders = [inst.getName() for inst in block.getInsts() if intersects(inst.getBBox(), found)]
+    # Before global placement the flow's tie cells wait at the core origin, so only fixed
+    # objects are judged then.
+    intruders = [inst.getName() for inst in block.getInsts()
+                 if (not floorplan_stage or inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"))
+                 and intersects(inst.getBBox(), found)]
     findings.check(not intruders, "no cell or macro in the notch"
                    + (f", not {' '.join(intruders[:5])}" if intruders else ""))
     rows = [row.getName() for row in block.getRows() if intersects(row.getBBox(), found)]
@@ -288,6 +310,19 @@ def check_pins(block, targets, notch, findings):
         ordered = all(left[2] < right[1] for left, right in zip(positions, positions[1:]))
         findings.check(ordered, f"pin groups run {' '.join(order['groups'])} along the {order['edge']} edge")
 
+    window = targets.get("pin_window")
+    if window:
+        if window["edge"] != "north" or window["from"] != "west":
+            raise SystemExit(f"pin window on {window['edge']} from {window['from']} is not supported")
+        ends = [box.xMax() - die.xMin() for boxes in pins.values() for box in boxes]
+        farthest = max(ends, default=None)
+        if farthest is None:
+            raise SystemExit("no signal pin to measure the pin window")
+        print(f"FIGURE pin_window_um {farthest / dbu:.2f}")
+        findings.check(farthest <= round(window["max_um"] * dbu),
+                       f"signal pins within {window['max_um']:g} um of the west end of the north edge"
+                       f" (farthest {farthest / dbu:.2f} um)", "pin_window")
+
     middle = targets.get("pin_at_middle")
     if middle:
         boxes = pins.get(middle["pin"])
@@ -349,6 +384,8 @@ def check_macros(block, targets, notch, findings):
 
     if "tiles" in targets:
         check_tiles(block, targets["tiles"], notch, findings)
+    if "tile_pins" in targets:
+        check_tile_pins(block, targets["tile_pins"], notch, findings)
 
 
 def check_tiles(block, tiles, notch, findings):
@@ -402,6 +439,62 @@ def check_tiles(block, tiles, notch, findings):
                 short.append(f"{tile.getName()} {edge} {distance / dbu:.2f}")
     findings.check(not short, f"tiles at least {gap / dbu:g} um from the notch and the east and west edges"
                    f" (least {least / dbu:.2f} um)" + (f", not {', '.join(short)}" if short else ""))
+
+
+def check_tile_pins(block, wanted, notch, findings):
+    """Each tile's signal pins on the stated side of the tile and within a stated x range,
+    given as 'notch' (the notch's east edge) or the name of another macro (its east edge)."""
+    dbu = block.getDbUnitsPerMicron()
+    for name, rule in sorted(wanted.items()):
+        inst = block.findInst(name)
+        if inst is None:
+            findings.check(False, f"tile {name} is placed", "tile_pins")
+            continue
+        tile = inst.getBBox()
+        boxes = [iterm.getBBox() for iterm in inst.getITerms()
+                 if iterm.getSigType() in ("SIGNAL", "CLOCK") and iterm.getNet() is not None]
+        if not boxes:
+            findings.check(False, f"tile {name} has connected signal pins", "tile_pins")
+            continue
+        low = min(box.xMin() for box in boxes)
+        high = max(box.xMax() for box in boxes)
+        if rule["side"] == "south":
+            on_side = all(box.yMin() - tile.yMin() < dbu for box in boxes)
+        elif rule["side"] == "north":
+            on_side = all(tile.yMax() - box.yMax() < dbu for box in boxes)
+        else:
+            raise SystemExit(f"unknown tile pin side {rule['side']}")
+
+        def edge(reference):
+            if reference == "notch":
+                if notch is None:
+                    raise SystemExit("tile pin rule names the notch, which this design has not")
+                return notch[2]
+            other = block.findInst(reference)
+            if other is None:
+                raise SystemExit(f"tile pin rule names {reference}, which is not placed")
+            return other.getBBox().xMax()
+
+        inside = True
+        bounds = []
+        if "end" in rule:
+            limit = round(rule["within_um"] * dbu)
+            if rule["end"] == "west":
+                inside = high - tile.xMin() <= limit
+            elif rule["end"] == "east":
+                inside = tile.xMax() - low <= limit
+            else:
+                raise SystemExit(f"unknown tile pin end {rule['end']}")
+            bounds.append(f"within {rule['within_um']:g} um of its {rule['end']} end")
+        if "x_max" in rule:
+            inside = inside and high <= edge(rule["x_max"])
+            bounds.append(f"west of {rule['x_max']}")
+        if "x_min" in rule:
+            inside = inside and low >= edge(rule["x_min"])
+            bounds.append(f"east of {rule['x_min']}")
+        findings.check(on_side and inside,
+                       f"{name} pins on its {rule['side']} edge from {low / dbu:.2f} to {high / dbu:.2f} um, "
+                       + " and ".join(bounds), "tile_pins")
 
 
 # --------------------------------------------------------------------------
@@ -561,6 +654,8 @@ def main():
     parser.add_argument("--targets", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"))
+    parser.add_argument("--stage", choices=("floorplan", "placed", "final"), default="placed",
+                        help="floorplan: no chains yet; final: utilization is judged")
     args = parser.parse_args()
 
     targets = json.load(open(args.targets))
@@ -574,12 +669,15 @@ def main():
         raise SystemExit(f"{args.odb} holds {block.getName()}, not {targets['design']}")
 
     findings = Findings(pending, targets["pending_key"])
-    check_outline(block, settings, targets, findings)
-    notch = check_notch(block, targets, findings)
+    check_outline(block, settings, targets, findings, args.stage == "final")
+    notch = check_notch(block, targets, findings, args.stage == "floorplan")
     check_pins(block, targets, notch, findings)
     check_macros(block, targets, notch, findings)
     check_layers(block, settings, targets, findings)
-    check_scan(block, targets, findings)
+    if args.stage == "floorplan":
+        print("NOT CHECKED  scan chains, which are stitched after global placement")
+    else:
+        check_scan(block, targets, findings)
     findings.notes()
 
     print(f"check_floorplan: {findings.failures} failed, {findings.open} open")

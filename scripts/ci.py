@@ -23,7 +23,7 @@ GROUPS = [
         ("localizer_function",
          "signoff run signoff/localizer.toml --only lock,design,bench,coverage,mutants --out build/ci/localizer_function", 3600),
         ("fit_tile_place", "make -C flow/fit_tile place", 3600),
-        ("localizer_synth", "make -C flow/localizer synth", 3600),
+        ("localizer_floorplan", "make -C flow/localizer check-floorplan-ci", 3600),
     ],
     [
         ("fit_tile_early", "make -C flow/fit_tile early", 1800),

@@ -20,6 +20,11 @@ LEVELS = {
     "tile": {"design": "fit_tile", "results": "build/fit_tile/results/ihp-sg13g2/fit_tile/base_eco2"},
     "top": {"design": "localizer", "results": "build/localizer/results/ihp-sg13g2/localizer/base_eco"},
 }
+# Clock targets of the specification, section 5: the tiles' registers about the top's
+# mean, and each SRAM port's lead on its registers, by corner
+TILES = ("u_tile0", "u_tile1", "u_tile2", "u_tile3")
+TILE_OFFSET_NS = 0.25
+SRAM_LEAD_NS = {"slow": (0.40, 0.80), "fast": (0.15, 0.80)}
 PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 FLOW = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 
@@ -190,11 +195,19 @@ def main():
                             faults.append(f"{name} is {figures[name]:.3f}, below 0")
         else:
             for corner in CORNERS:
-                name = f"sram_clock_lead_min_ns_{corner}"
-                if name not in figures:
-                    faults.append(f"{name} was not measured")
-                elif figures[name] <= 0:
-                    faults.append(f"{name} is {figures[name]:.3f}: an SRAM is clocked after its registers")
+                for tile in TILES:
+                    name = f"clock_level_offset_ns_{tile}_{corner}"
+                    if name not in figures:
+                        faults.append(f"{name} was not measured")
+                    elif abs(figures[name]) > TILE_OFFSET_NS:
+                        faults.append(f"{name} is {figures[name]:.3f}, beyond +/-{TILE_OFFSET_NS} ns")
+                low, high = SRAM_LEAD_NS[corner]
+                for bound in ("min", "max"):
+                    name = f"sram_clock_lead_{bound}_ns_{corner}"
+                    if name not in figures:
+                        faults.append(f"{name} was not measured")
+                    elif not low <= figures[name] <= high:
+                        faults.append(f"{name} is {figures[name]:.3f}, outside {low} to {high} ns")
     except CheckError as error:
         faults.append(str(error))
 

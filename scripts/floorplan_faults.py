@@ -63,10 +63,12 @@ def pin_low_on_notch(block):
 
 
 def cell_in_notch(block):
+    # fixed, so that the floorplan stage, which judges only fixed objects, sees it too
     for inst in block.getInsts():
         if inst.getMaster().getName().startswith("sg13g2_buf"):
             x, y = inst.getLocation()
             move_inst(inst, micron(block, 500.0) - x, micron(block, 500.0) - y)
+            inst.setPlacementStatus("FIRM")
             return
 
 
@@ -94,8 +96,13 @@ def tile_rotated(block):
 def sram_in_halo(block):
     for inst in block.getInsts():
         if inst.getName().startswith("link\\[3\\]") and inst.getMaster().isBlock():
-            move_inst(inst, -micron(block, 20.0), 0)
+            move_inst(inst, 0, -micron(block, 110.0))
             return
+
+
+def tile_pins_west(block):
+    # R0 in place of MY puts the tile's pins at its west end, away from the corner region
+    move_inst(block.findInst("u_tile3"), 0, 0, "R0")
 
 
 def tile_chain_cut(block):
@@ -120,9 +127,12 @@ DATABASE_FAULTS = {
     "tile_channel_widened": (tile_channel_widened, "tile channels"),
     "tile_rotated": (tile_rotated, "macro u_tile2 fixed"),
     "sram_in_halo": (sram_in_halo, "macros at least 40 um"),
+    "tile_pins_west": (tile_pins_west, "u_tile3 pins on its north edge"),
     "tile_chain_cut": (tile_chain_cut, "chain scan_in[2] to scan_out[2]"),
     "tile_chain_bypassed": (tile_chain_bypassed, "fit_tile chains joined"),
 }
+# faults that need the chains, which exist only from global placement on
+CHAIN_FAULTS = ("tile_chain_cut", "tile_chain_bypassed")
 
 
 # --------------------------------------------------------------------------
@@ -144,10 +154,11 @@ SETTING_FAULTS = {
 }
 
 
-def run_check(odb_path, targets_path, config_path, pending_path, expected):
+def run_check(odb_path, targets_path, config_path, pending_path, expected, stage):
     command = ["openroad", "-no_init", "-threads", "2", "-exit", "-python",
                os.path.join(SCRIPTS, "check_floorplan.py"), "--odb", odb_path,
-               "--targets", targets_path, "--config", config_path, "--pending", pending_path]
+               "--targets", targets_path, "--config", config_path, "--pending", pending_path,
+               "--stage", stage]
     result = subprocess.run(command, capture_output=True, text=True, timeout=600)
     failed = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
     caught = result.returncode == 1 and any(expected in line for line in failed)
@@ -160,6 +171,7 @@ def main():
     parser.add_argument("--targets", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--stage", choices=("floorplan", "placed"), default="placed")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -168,6 +180,9 @@ def main():
     results = {}
 
     for name, (inject, expected) in DATABASE_FAULTS.items():
+        if args.stage == "floorplan" and name in CHAIN_FAULTS:
+            print(f"not run  {name}: no chains before global placement")
+            continue
         database = odb.read_db(odb.dbDatabase.create(), args.odb)
         if database is None or database.getChip() is None:
             raise SystemExit(f"cannot read {args.odb}")
@@ -175,7 +190,7 @@ def main():
         faulted = os.path.join(args.out, f"{name}.odb")
         odb.write_db(database, faulted)
         odb.dbDatabase.destroy(database)
-        results[name] = run_check(faulted, args.targets, args.config, pending, expected)
+        results[name] = run_check(faulted, args.targets, args.config, pending, expected, args.stage)
         os.remove(faulted)
 
     for name, (inject, expected) in SETTING_FAULTS.items():
@@ -186,7 +201,7 @@ def main():
         config_path = os.path.join(args.out, f"{name}.mk")
         json.dump(targets, open(targets_path, "w"), indent=2)
         open(config_path, "w").write("\n".join(settings) + "\n")
-        results[name] = run_check(args.odb, targets_path, config_path, pending, expected)
+        results[name] = run_check(args.odb, targets_path, config_path, pending, expected, args.stage)
 
     missed = 0
     for name, (caught, failed) in results.items():

@@ -29,3 +29,7 @@ uncertainty_ns = [0.05, 0.22]
 [[goal]]
 figure = "bench_max_iteration_cycles"
 max = 400
+
+[[goal]]
+figure = "die_area_um2"          # outline frozen at RTL freeze: 58% over the routed cell area
+max = 1730000

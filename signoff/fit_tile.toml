@@ -97,15 +97,16 @@ names  = ["region_last"]
 reason = "the tile counts the 49 pixels of a pass itself, so the region interface's last flag is not needed inside"
 
 # --------------------------------------------------------------------------
-# register names
+# merged and constant registers
 # --------------------------------------------------------------------------
 
-# The twenty 40-bit sums are one array in the RTL. Synthesis merges its
-# write ports into five 160-bit words, so the netlist's sum_reg[w][b] holds
-# another sum's bit than the RTL's register of the same name.
 [[retimed]]
-registers = ["u_accumulator.sum_reg*"]
-reason    = "synthesis stores the twenty 40-bit sums as five 160-bit words, so no netlist register keeps the name of its RTL register"
+registers = ["u_frontend.stage[17]"]
+reason    = "stage[17] and term_phase[0] both take stage[16] one cycle later and clear on the same reset, so synthesis keeps one flip-flop for the two, named term_phase[0]"
+
+[[retimed]]
+registers = ["u_solver.diagonal_length[1]", "u_solver.exponent[1]", "u_solver.reciprocal_seed[16]"]
+reason    = "these registers have no reset and only ever load one value (the background's diagonal length 6, its exponent -4 and the top bit of every reciprocal seed, which is 1), so synthesis replaces each flip-flop by its constant"
 
 # --------------------------------------------------------------------------
 # coverage
@@ -115,3 +116,46 @@ reason    = "synthesis stores the twenty 40-bit sums as five 160-bit words, so n
 module = "fit_frontend"
 text   = ["residual_full > 23'sd131071"]
 reason = "a pixel is at most 65,535 and the background and the model value are never negative, so the residual never exceeds 65,535 and only its negative limit can be reached"
+
+# --------------------------------------------------------------------------
+# planted faults
+# --------------------------------------------------------------------------
+
+[[fault]]
+name  = "dr3_rejected_copy"
+patch = "tests/cases/faults/dr3_rejected_copy.patch"
+fails = "bench:run/test=review*"
+
+[[fault]]
+name  = "dr4_pivot_floor"
+patch = "tests/cases/faults/dr4_pivot_floor.patch"
+fails = "bench:run/test=review*"
+
+[[fault]]
+name  = "dr4_position_clamp"
+patch = "tests/cases/faults/dr4_position_clamp.patch"
+fails = "bench:run/test=review*"
+
+# The bench misses this fault, because an iteration is counted from its fetch
+# and the time a spot takes has no limit.
+[[fault]]
+name  = "dr7_fetch_after_solve"
+patch = "tests/cases/faults/dr7_fetch_after_solve.patch"
+fails = "bench:run/test=workload*"
+
+# The review run misses this fault, and the workload, bound, stall and reset
+# runs catch it.
+[[fault]]
+name  = "r1_stop_without_width"
+patch = "tests/cases/faults/r1_stop_without_width.patch"
+fails = "bench:run/test=review*"
+
+[[fault]]
+name  = "r1_stop_on_position"
+patch = "tests/cases/faults/r1_stop_on_position.patch"
+fails = "bench:run/test=review*"
+
+[[fault]]
+name  = "r4_failed_pivot_pass"
+patch = "tests/cases/faults/r4_failed_pivot_pass.patch"
+fails = "bench:run/test=review*"

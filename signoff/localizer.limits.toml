@@ -77,3 +77,7 @@ max = 400
 [[goal]]
 figure = "bench_input_stall_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"          # outline frozen at RTL freeze: 52% top utilization, tiles at their 58% maximum
+max = 13720000

@@ -750,10 +750,19 @@ module fit_tile_tb;
   end
 
   // no transfer in reset
+  // The first two edges of the power-on reset are not judged. A synchronizer
+  // that powers up low gives no falling edge, so the flops clear only on a
+  // clock edge, and the gated units get their first edge one cycle after
+  // the gate enables. Every edge of a later reset is judged.
+  int reset_edges = 0;
+
   always @(posedge core_clk) begin
-    if (!core_rst_n && (job_ready || fetch_valid || region_ready || result_valid)) begin
+    if (!core_rst_n && reset_edges >= 2 && (job_ready || fetch_valid || region_ready || result_valid)) begin
       fail($sformatf("handshake output high in reset (job_ready %b fetch_valid %b region_ready %b result_valid %b)",
                      job_ready, fetch_valid, region_ready, result_valid));
+    end
+    if (!core_rst_n && reset_edges < 2) begin
+      reset_edges++;
     end
   end
 

@@ -14,6 +14,9 @@ OPENROAD  := openroad -no_init -threads $(NUM_CORES) -exit
 
 export TILE_FLOW := flow/fit_tile
 
+# Largest legalization move of a repair round (um)
+export ECO_MAX_DISPLACEMENT := 30
+
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
@@ -41,13 +44,13 @@ synth_hash     := $(call hash,$(RTL) $(SDC) flow/fit_tile/config.mk flow/fit_til
                     flow/fit_tile/check_constraints.tcl flow/fit_tile/setup_check.tcl,$(VARIANT) $(TOOLS))
 floorplan_hash := $(call hash,$(addprefix flow/fit_tile/,floorplan.tcl pins.tcl pdn.tcl \
                     supply_check.tcl tracks.tcl fastroute.tcl),$(synth_hash))
-place_hash     := $(call hash,$(addprefix flow/fit_tile/,scan_stitch.tcl port_buffers.tcl place_repair.tcl place_check.tcl \
+place_hash     := $(call hash,$(addprefix flow/fit_tile/,scan_stitch.tcl port_registers.tcl port_buffers.tcl place_repair.tcl place_check.tcl \
                     timing_report.tcl) scripts/loop_slack.tcl flow/common/buffer_chains.tcl,$(floorplan_hash))
 
 cts_hash       := $(call hash,$(addprefix flow/fit_tile/,cts_repair.tcl) flow/common/buffer_chains.tcl,$(place_hash))
 route_hash     := $(call hash,flow/fit_tile/grt_layers.tcl,$(cts_hash))
 final_hash     := $(call hash,$(addprefix flow/fit_tile/,eco.tcl write_lef.tcl write_lib.tcl),$(route_hash))
-eco_hash       := $(call hash,flow/fit_tile/eco_timing.tcl,$(final_hash))
+eco_hash       := $(call hash,flow/fit_tile/eco_timing.tcl,$(final_hash) $(ECO_MAX_DISPLACEMENT))
 eco2_hash      := $(call hash,flow/fit_tile/eco_timing.tcl,second $(eco_hash))
 
 SYNTH_STAMP     := $(RESULTS)/synth.$(synth_hash).stamp
@@ -70,7 +73,7 @@ ORFS_ROUTE = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(ORFS))
 ORFS_ECO   = $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(VARIANT)_eco,$(ORFS_ROUTE))
 ORFS_ECO2  = $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(VARIANT)_eco2,$(ORFS_ROUTE))
 
-.PHONY: synth floorplan place cts route final eco eco2 views route-views early check-floorplan loop-slack loop-slack-routed ci-check \
+.PHONY: synth floorplan place cts route final eco eco2 views route-views early check-floorplan check-floorplan-final loop-slack loop-slack-routed ci-check \
         image clean
 
 synth: $(SYNTH_STAMP)
@@ -248,6 +251,12 @@ check-floorplan: $(PLACE_STAMP)
 	cd $(ROOT) && openroad -no_init -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
 	  --odb $(RESULTS)/3_place.odb --targets flow/fit_tile/floorplan_targets.json \
 	  --config flow/fit_tile/config.mk
+
+# Utilization is judged on the final database of the last repair round.
+check-floorplan-final:
+	cd $(ROOT) && openroad -no_init -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
+	  --odb $(ECO2_RESULTS)/6_final.odb --targets flow/fit_tile/floorplan_targets.json \
+	  --config flow/fit_tile/config.mk --stage final
 
 ci-check: early check-floorplan
 

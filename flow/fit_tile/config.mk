@@ -37,14 +37,18 @@ export LIB_FILES                =  $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2
 export CORNERS                  =  slow fast
 export HOLD_SLACK_MARGIN        =  0.10
 
+# Sign-off's parasitics of the routed tile read about 0.4 ns worse than the flow's
+# estimates (run 11), so repair aims that much above zero.
+export SETUP_SLACK_MARGIN       =  0.20
+
 # --------------------------------------------------------------------------
 # floorplan
 # --------------------------------------------------------------------------
 
-# Core from the synthesized area at 58% utilization, with a 10 um margin on every side,
-# as derived in the record of the first placements, section 3.
-export DIE_AREA                 =  0 0 1320.00 1320.48
-export CORE_AREA                =  10.08 10.08 1309.92 1310.40
+# The outline frozen at RTL freeze: the routed cell area of tile run 11 at 58%, in a square
+# of at most 1,315.3 um with a 10 um ring margin. The core is 2,698 sites by 342 rows.
+export DIE_AREA                 =  0 0 1315.20 1312.92
+export CORE_AREA                =  10.08 10.08 1305.12 1302.84
 
 export MAKE_TRACKS              =  $(TILE_FLOW)/tracks.tcl
 export FASTROUTE_TCL            =  $(TILE_FLOW)/fastroute.tcl

@@ -166,7 +166,34 @@ foreach inst [$block getInsts] {
 if { [llength $moving] > 0 } {
   set_placement_padding -instances $moving -left 2 -right 2
 }
-detailed_placement
+
+# Legalization moves are bounded and the largest is reported: in tile run 11 the padding
+# pushed one resized cell 151 um from its place. A round whose cells do not fit within
+# the bound stops here rather than scatter them.
+set start_points [dict create]
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE" } {
+    dict set start_points [$inst getName] [$inst getLocation]
+  }
+}
+detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
+set largest 0
+set largest_name ""
+dict for {name start} $start_points {
+  lassign $start x0 y0
+  lassign [[$block findInst $name] getLocation] x1 y1
+  set distance [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+  if { $distance > $largest } {
+    set largest $distance
+    set largest_name $name
+  }
+}
+set largest_um [expr { double($largest) / [$block getDbUnitsPerMicron] }]
+puts [format "eco: largest legalization move %.2f um (%s), bound %s um" $largest_um $largest_name \
+  $::env(ECO_MAX_DISPLACEMENT)]
+if { $largest_um > $::env(ECO_MAX_DISPLACEMENT) } {
+  error "eco: legalization moved $largest_name by $largest_um um"
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -202,6 +229,14 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets to route again"
 global_route -end_incremental
+
+# Antennas of the rerouted nets are first mended by jumpers in their guides. A jumper adds
+# no cell, so no pin loses its access (diodes inserted here stopped the tile's route with
+# DRT-1231 in run 11), and the guides stay as the router accepts them (the diodes' own
+# reroute after detailed routing was refused with DRT-0352 in top run 19f).
+if { [catch { repair_antennas -jumper_only -allow_congestion -ratio_margin 10 } message] } {
+  puts "eco: jumper repair stopped, the rounds after routing follow: $message"
+}
 
 # Antennas are repaired after detailed routing, in the rounds below. Diodes
 # inserted on the global route, before it, stopped the tile's detailed

@@ -12,3 +12,7 @@ source constraints/fit_tile.func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+
+# Data slew is held to a tenth of the period. The operand selects' a221oi_1 cells have no
+# larger size and reached 0.81 ns on run 11, which the library's 2.5 ns left unrepaired.
+set_max_transition 0.75 [current_design]

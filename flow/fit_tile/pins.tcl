@@ -2,16 +2,17 @@
 # pins.tcl : north-edge signal pins of the fitting tile
 # ==========================================================================
 
-# The tile is placed R0 at the bottom of the top and MX at its top, so pins on the north
-# edge face the corridors. Interfaces run job, fetch, region, clock, test, result from west
-# to east, with core_clk at the middle of the edge.
+# The top places T0 and T1 in MX over the band above its notch and T2 and T3 in MY beside
+# its corner region, so every signal pin stands within the first 445 um from the west end
+# of the north edge. Interfaces run job, fetch, region, clock, test and result from west
+# to east, three Metal4 tracks apart.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 set north [expr {[$die yMax] / double($dbu)}]
-set middle [expr {round(([$die xMin] + [$die xMax]) / 2.0 / $dbu / 0.48) * 0.48}]
-set pitch 2.40
+set first 20.16
+set pitch 1.44
 
 proc ports_like {pattern} {
   set names {}
@@ -35,22 +36,12 @@ proc place_north {names x step north} {
   return $x
 }
 
-# clock
-place_north core_clk $middle 0 $north
-
-# west of the clock, region nearest
-set x [expr {$middle - 2 * $pitch}]
-foreach group {region_* fetch_* job_*} {
-  set x [place_north [lreverse [ports_like $group]] $x -$pitch $north]
-  set x [expr {$x - $pitch}]
-}
-
-# east of the clock, test and reset nearest
-set x [expr {$middle + 2 * $pitch}]
-foreach group {core_rst_n test_mode scan_en scan_in* scan_out* result_*} {
+set x $first
+foreach group {job_* fetch_* region_* core_clk core_rst_n test_mode scan_en scan_in* scan_out* result_*} {
   set x [place_north [ports_like $group] $x $pitch $north]
   set x [expr {$x + $pitch}]
 }
+utl::info FLW 903 "Signal pins from [format %.2f $first] to [format %.2f [expr {$x - 2 * $pitch}]] um"
 
 # every signal port placed
 foreach bterm [$block getBTerms] {

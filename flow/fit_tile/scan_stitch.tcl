@@ -2,6 +2,8 @@
 # scan_stitch.tcl : scan chains after global placement
 # ==========================================================================
 
+source $::env(TILE_FLOW)/port_registers.tcl
+
 # Chains are stitched by location onto the RTL's scan_in, scan_out and scan_en ports.
 set_dft_config -max_chains 2 -clock_mixing clock_mix \
   -scan_enable_name_pattern scan_en \

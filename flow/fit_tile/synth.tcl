@@ -6,6 +6,15 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# arrays to registers
+# Each array is mapped to one register per element before synth. Its memory passes join
+# the element writes into wide words and drop constant bits, and the sums and the solver's
+# shifts then lose their element names and bit indices. A read past the end of a five-entry
+# array is left undriven by the mapping and is set to X, as in the RTL.
+memory_collect
+memory_map
+setundef -undriven -undef
+
 # clock gates
 # The gates are kit cells behind clock_gate. They are kept so that no pass folds a
 # gated clock back into enable logic, and counted again after mapping.

@@ -34,7 +34,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth config.mk geometry.tcl outline.tcl post_floor
                    scan_enable.tcl pins.tcl tracks.tcl fastroute.tcl macros.tcl pdn.tcl $(TILE_VIEWS)
 PLACE_INPUTS     = $(STAMPS)/floorplan config.mk post_global_place.tcl scan_stitch.tcl repair_setup.tcl \
                    critical_paths.tcl $(TILE_VIEWS)
-CTS_INPUTS       = $(STAMPS)/place config.mk cts_repair.tcl localizer.sdc ../common/buffer_chains.tcl
+CTS_INPUTS       = $(STAMPS)/place config.mk clock_macros.tcl clock_branches.tcl geometry.tcl cts_repair.tcl localizer.sdc ../common/buffer_chains.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts config.mk grt_layers.tcl tile_antennas.tcl sram_blockages.tcl
 FINAL_INPUTS     = $(STAMPS)/route config.mk $(wildcard $(TILE)/fit_tile.gds)
 TILE_HANDOFF_LIBS = $(foreach corner,slow typ fast,$(TILE_HANDOFF)/fit_tile_$(corner).lib)
@@ -56,7 +56,7 @@ define run_stage
 endef
 
 .PHONY: all provisional synth floorplan place cts route final eco eco2 image early early-placed \
-        check-floorplan clean
+        check-floorplan check-floorplan-ci check-floorplan-final clean
 
 all: place
 
@@ -91,6 +91,7 @@ STDCELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 SRAM_LIB    = $(foreach name,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(SRAMS)/lib/$(name))
 export ECO_SETUP_MARGIN = 0.20
 export ECO_HOLD_MARGIN  = 0.05
+export ECO_MAX_DISPLACEMENT = 30
 
 # stamp name, input variant, output variant
 define run_eco
@@ -148,6 +149,21 @@ check-floorplan: place
 	cd $(ROOT) && openroad -no_init -threads 4 -exit -python scripts/check_floorplan.py \
 	  --odb $(RESULTS)/3_place.odb --targets flow/localizer/floorplan_targets.json \
 	  --config flow/localizer/config.mk
+
+# The floorplan in CI, before placement: the check, then the faulted copies it must reject
+check-floorplan-ci: floorplan
+	cd $(ROOT) && openroad -no_init -threads 4 -exit -python scripts/check_floorplan.py \
+	  --odb $(RESULTS)/2_floorplan.odb --targets flow/localizer/floorplan_targets.json \
+	  --config flow/localizer/config.mk --stage floorplan
+	cd $(ROOT) && openroad -no_init -threads 4 -exit -python scripts/floorplan_faults.py \
+	  --odb $(RESULTS)/2_floorplan.odb --targets flow/localizer/floorplan_targets.json \
+	  --config flow/localizer/config.mk --stage floorplan --out build/localizer/floorplan_faults
+
+# Utilization is judged on the final database of the repair.
+check-floorplan-final:
+	cd $(ROOT) && openroad -no_init -threads 4 -exit -python scripts/check_floorplan.py \
+	  --odb $(BUILD)/results/ihp-sg13g2/localizer/base_eco/6_final.odb \
+	  --targets flow/localizer/floorplan_targets.json --config flow/localizer/config.mk --stage final
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS)

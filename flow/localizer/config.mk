@@ -90,13 +90,14 @@ export POST_DETAIL_PLACE_TCL           = $(LEVEL_DIR)/critical_paths.tcl
 # Clock tree
 # ==========================================================================
 
-# The kit's fanout limit of 8 holds on the tree as well. The tiles' clock pins carry their
-# insertion delay in the views, which the tree builder balances against.
+# The kit's fanout limit of 8 holds on the tree as well. The tiles' and SRAMs' clock pins
+# leave the net before the tree is built and get branches of their own after it.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 
 # Port budgets follow the built tree, so the flow's own repair is replaced by one that
 # reads the SDC again first.
+export PRE_CTS_TCL            = $(LEVEL_DIR)/clock_macros.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LEVEL_DIR)/cts_repair.tcl
 export PROJECT_ROOT

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(LEVEL_DIR)/clock_branches.tcl
 
 # scan_en and test_mode were constant until now, so their trees are built here.
 repair_design_helper

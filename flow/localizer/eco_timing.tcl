@@ -268,6 +268,41 @@ foreach name [lsort -unique $slow_nets] {
 global_connect
 puts "eco: $count buffers on nets over the slew limit"
 
+# Drivers that repair_design left over the limits
+# The second repair_design of top run 19f found 34 slew and 106 capacitance violations
+# and inserted 10 buffers, without resizing a driver. A placement buf_1 driving 493 fF
+# (3.11 ns of slew) signed off among those it left. Every buffer or inverter that still
+# drives a net over the slew or capacitance limit is upsized here.
+sta::with_output_to_variable limit_report { report_check_types -max_slew -max_capacitance -violators }
+set stronger [dict create sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8 \
+  sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_8 sg13g2_inv_2 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_8]
+set upsized {}
+foreach line [split $limit_report "\n"] {
+  if { ![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name] } {
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
+  }
+  if { $inst eq "NULL" } {
+    error "eco: no instance $inst_name in the limit report"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  if { $net eq "NULL" } {
+    error "eco: no net on $inst_name/$pin_name in the limit report"
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if { [$iterm isOutputSignal] && [dict exists $stronger [[$driver getMaster] getName]]
+         && $driver ni $upsized } {
+      $driver swapMaster [[ord::get_db] findMaster [dict get $stronger [[$driver getMaster] getName]]]
+      lappend upsized $driver
+    }
+  }
+}
+puts "eco: [llength $upsized] drivers upsized on nets over the limits"
+
 # No buffer removal on routed nets: it stops the incremental router
 # (GRT-0703 at the tile). The setup margin covers the cost of routing the
 # repaired nets again (0.08 ns at the tile).
@@ -312,7 +347,34 @@ foreach inst [$block getInsts] {
 if { [llength $moving] > 0 } {
   set_placement_padding -instances $moving -left 2 -right 2
 }
-detailed_placement
+
+# Legalization moves are bounded and the largest is reported: in tile run 11 the padding
+# pushed one resized cell 151 um from its place. A round whose cells do not fit within
+# the bound stops here rather than scatter them.
+set start_points [dict create]
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE" } {
+    dict set start_points [$inst getName] [$inst getLocation]
+  }
+}
+detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
+set largest 0
+set largest_name ""
+dict for {name start} $start_points {
+  lassign $start x0 y0
+  lassign [[$block findInst $name] getLocation] x1 y1
+  set distance [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+  if { $distance > $largest } {
+    set largest $distance
+    set largest_name $name
+  }
+}
+set largest_um [expr { double($largest) / [$block getDbUnitsPerMicron] }]
+puts [format "eco: largest legalization move %.2f um (%s), bound %s um" $largest_um $largest_name \
+  $::env(ECO_MAX_DISPLACEMENT)]
+if { $largest_um > $::env(ECO_MAX_DISPLACEMENT) } {
+  error "eco: legalization moved $largest_name by $largest_um um"
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -349,6 +411,14 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets to route again"
 global_route -end_incremental -allow_congestion
+
+# Antennas of the rerouted nets are first mended by jumpers in their guides. A jumper adds
+# no cell, so no pin loses its access (diodes inserted here stopped the tile's route with
+# DRT-1231 in run 11), and the guides stay as the router accepts them (the diodes' own
+# reroute after detailed routing was refused with DRT-0352 in top run 19f).
+if { [catch { repair_antennas -jumper_only -allow_congestion -ratio_margin 10 } message] } {
+  puts "eco: jumper repair stopped, the rounds after routing follow: $message"
+}
 
 # Antennas are repaired after detailed routing, in the rounds below, each
 # of which keeps the database of the round before if the router refuses

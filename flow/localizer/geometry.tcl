@@ -9,6 +9,12 @@ namespace eval floorplan {
   variable macro_halo        40.0
   variable sram_channel      80.0
 
+  # Bounding rectangle frozen at RTL freeze (um2)
+  variable die_area_limit    13720000.0
+
+  # Between a tile's pins and its spot SRAM's pin edge: region reader, slices, port wiring
+  variable reader_gap        140.0
+
   # Each raw pair's channel carries both SRAMs' data and address buses out
   # of its ends on Metal3 and Metal5, so it is wider than the filter pair's.
   variable column_channel    110.0
@@ -18,12 +24,7 @@ namespace eval floorplan {
   variable site_width        0.48
   variable row_height        3.78
   variable top_utilization   0.52
-  variable slice_utilization 0.52
   variable pin_window        300.0
-
-  # Scan replacement, the clock tree and timing repair add 15 to 20% to
-  # the synthesized cell area, so the outline is sized for 18% more.
-  variable repair_growth     0.18
 
   # Share of each layer kept from routing, also given to the global router
   variable layer_adjustment [dict create \
@@ -101,147 +102,108 @@ proc floorplan::snap {value step} {
 }
 
 # --------------------------------------------------------------------------
-# Corridors
+# Tile pins
 # --------------------------------------------------------------------------
 
-# Every signal pin of a tile pair runs along its corridor. The corridor
-# takes them on the horizontal tracks of Metal2 to Metal5 that the router
-# keeps free, beside the straps, plus one register slice per pin placed at
-# the slice utilization.
-proc floorplan::corridor_width {} {
-  variable layer_adjustment
-  variable metal5_strap
+# West and east ends of the tile's signal pins in its own frame (R0)
+proc floorplan::tile_pin_span {} {
   variable tile_master
-  variable tile_spacing
-  variable tile_gap
-  variable slice_utilization
-  variable scan_master
-  variable row_height
-
-  set wires [expr {2 * [signal_pins $tile_master]}]
-
-  set tracks_per_micron 0.0
-  set tech [[ord::get_db] getTech]
-  foreach name {Metal2 Metal3 Metal4 Metal5} {
-    set layer [$tech findLayer $name]
-    if {[$layer getDirection] ne "HORIZONTAL"} {
+  set low {}
+  set high {}
+  foreach term [[master $tile_master] getMTerms] {
+    if {[$term getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
-    set free [expr {1.0 - [dict get $layer_adjustment $name]}]
-    if {$name eq "Metal5"} {
-      lassign $metal5_strap width pitch
-      set free [expr {$free - 2.0 * $width / $pitch}]
+    foreach pin [$term getMPins] {
+      foreach box [$pin getGeometry] {
+        set low [expr {$low eq {} ? [$box xMin] : min($low, [$box xMin])}]
+        set high [expr {$high eq {} ? [$box xMax] : max($high, [$box xMax])}]
+      }
     }
-    set tracks_per_micron [expr {$tracks_per_micron + $free / [microns [$layer getPitch]]}]
   }
-  set routing [expr {$wires / $tracks_per_micron}]
-
-  lassign [size $tile_master] tile_width
-  set length [expr {2 * $tile_width + $tile_spacing + $tile_gap}]
-  set slices [expr {$wires * [area $scan_master] / ($length * $slice_utilization)}]
-
-  set width [snap [expr {$routing + $slices}] $row_height]
-  return [list $width $wires $routing $slices]
+  return [list [microns $low] [microns $high]]
 }
 
 # --------------------------------------------------------------------------
 # Outline
 # --------------------------------------------------------------------------
 
+# The width holds T2 and T3 right of the notch with their spacing and a gap on each side.
+# The height is the largest whole number of rows that keeps the bounding rectangle
+# within the outline frozen at RTL freeze.
 proc floorplan::outline {} {
   variable tile_gap
   variable tile_spacing
   variable notch_share
   variable macro_halo
-  variable sram_channel
-  variable column_channel
+  variable reader_gap
+  variable margin_x
   variable margin_y
   variable site_width
   variable row_height
+  variable die_area_limit
   variable top_utilization
-  variable repair_growth
   variable tile_master
-  variable line_master
   variable spot_master
-  variable flop_master
-  variable scan_master
 
   lassign [size $tile_master] tile_width tile_height
-  lassign [size $line_master] line_width line_height
   lassign [size $spot_master] spot_width spot_height
-  set pair_height [expr {2 * $line_height + $sram_channel}]
-  set column_pair_height [expr {2 * $line_height + $column_channel}]
 
-  # synthesized cells, without the buffers that floorplan removes
+  set arm [expr {1.0 - $notch_share}]
+  set width [snap [expr {(2 * $tile_width + $tile_spacing + 2 * $tile_gap) / $arm}] $site_width]
+  set rows [expr {int(floor(($die_area_limit / $width - 2 * $margin_y) / $row_height))}]
+  set height [expr {2 * $margin_y + $rows * $row_height}]
+
+  # The upper arm must hold a tile and, under its pins, a spot SRAM with the reader gap
+  # and a halo to the notch.
+  set stack [expr {$margin_y + $tile_height + $reader_gap + $spot_height + $macro_halo}]
+  set band [expr {$arm * $height - $margin_y - $tile_height}]
+  if {$band < $stack - $margin_y - $tile_height} {
+    utl::error FLW 904 "floorplan: band over the notch [format %.1f $band] um is too low"
+  }
+
+  # SRAMs and the top's synthesized cells against the L core outside the tiles
   set cell_area 0.0
-  set flops 0
-  set unscanned 0
   set sram_area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set cell [$inst getMaster]
-    set name [$cell getName]
     set area [expr {[microns [$cell getWidth]] * [microns [$cell getHeight]]}]
     if {[$cell isBlock]} {
-      if {$name ne $tile_master} {
+      if {[$cell getName] ne $tile_master} {
         set sram_area [expr {$sram_area + $area}]
       }
-    } elseif {![string match sg13g2_buf_* $name]} {
+    } elseif {![string match sg13g2_buf_* [$cell getName]]} {
       set cell_area [expr {$cell_area + $area}]
-      if {[string match sg13g2_*df* $name]} {
-        incr flops
-      }
-      if {[string match sg13g2_df* $name]} {
-        incr unscanned
-      }
     }
   }
-  set scan_growth [expr {$unscanned * ([area $scan_master] - [area $flop_master])}]
-  set placed_area [expr {($cell_area + $scan_growth) * (1.0 + $repair_growth)}]
   set tiles [llength [instances $tile_master]]
-
-  lassign [corridor_width] corridor wires routing slices
-
-  # right arm: two tiles, their spacing and a gap to each side
-  set arm [expr {1.0 - $notch_share}]
-  set width [snap [expr {(2 * $tile_width + $tile_spacing + 2 * $tile_gap) / $arm}] $site_width]
-
-  # area: the top's cells and SRAMs at the top utilization, plus the tiles
-  set top_area [expr {($placed_area + $sram_area) / $top_utilization}]
-  set l_area [expr {$top_area + $tiles * $tile_width * $tile_height}]
-  set l_share [expr {1.0 - $notch_share * $notch_share}]
-  set height_area [expr {$l_area / ($l_share * $width)}]
-
-  # Upper arm: tiles, corridor, spot SRAM row, fifth pair. The notch edge is
-  # rounded up to a row, which takes up to one row from the arm.
-  set stack [expr {$margin_y + $tile_height + $corridor + $spot_height + $macro_halo \
-    + $pair_height + $macro_halo + $row_height}]
-  set height_stack [expr {$stack / $arm}]
-
-  # right column: four pairs and a spot SRAM above the lower corridor
-  set column [expr {2 * $margin_y + $tile_height + $corridor + $macro_halo + $spot_height \
-    + $macro_halo + 4 * $column_pair_height + 3 * $macro_halo}]
-
-  set height [snap [tcl::mathfunc::max $height_area $height_stack $column] $row_height]
+  set l_area [expr {(1.0 - $notch_share * $notch_share) * ($width - 2 * $margin_x) * ($height - 2 * $margin_y)}]
+  set free_area [expr {$l_area - $tiles * $tile_width * $tile_height}]
+  set cells_at_target [expr {$top_utilization * $free_area - $sram_area}]
 
   return [dict create \
-    width $width height $height \
-    height_area $height_area height_stack $height_stack height_column $column \
-    corridor $corridor wires $wires routing $routing slices $slices \
-    cell_area $cell_area flops $flops scan_growth $scan_growth \
-    placed_area $placed_area sram_area $sram_area top_area $top_area l_area $l_area \
-    tile_width $tile_width tile_height $tile_height]
+    width $width height $height rows $rows band $band \
+    tile_width $tile_width tile_height $tile_height \
+    cell_area $cell_area sram_area $sram_area l_area $l_area free_area $free_area \
+    cells_at_target $cells_at_target]
 }
 
 # --------------------------------------------------------------------------
 # Positions on a given die
 # --------------------------------------------------------------------------
 
-# Lower-left corner and orientation of every block, keyed by instance name
+# Lower-left corner and orientation of every block, keyed by instance name or role.
+# T0 and T1 stand in MX along the top edge with their pins over the band above the notch,
+# T2 and T3 in MY along the bottom edge with their pins facing the corner region right
+# of T1. Each tile's spot SRAM faces its pins across the reader gap. The row buffer
+# fills the corner region in two columns of facing pairs, and the packer takes the space
+# under the shorter column against the right edge.
 proc floorplan::positions {} {
   variable site_width
   variable tile_gap
   variable tile_spacing
   variable macro_halo
+  variable reader_gap
   variable sram_channel
   variable column_channel
   variable margin_x
@@ -254,51 +216,62 @@ proc floorplan::positions {} {
   set die [[ord::get_db_block] getDieArea]
   set width [microns [$die xMax]]
   set height [microns [$die yMax]]
-  set corridor [lindex [corridor_width] 0]
   lassign [size $tile_master] tile_width tile_height
   lassign [size $line_master] line_width line_height
   lassign [size $spot_master] spot_width spot_height
-  set pair_height [expr {2 * $line_height + $sram_channel}]
-  set column_pair_height [expr {2 * $line_height + $column_channel}]
+  lassign [tile_pin_span] pin_low pin_high
+  set raw_pair [expr {2 * $line_height + $column_channel}]
+  set filter_pair [expr {2 * $line_height + $sram_channel}]
   set top [expr {$height - $margin_y}]
+  set right [expr {$width - $margin_x}]
 
   set place [dict create]
 
   # tiles
-  set tile_top_y [expr {$top - $tile_height}]
+  set upper_y [expr {$top - $tile_height}]
   set tile1_x [expr {$tile_gap + $tile_width + $tile_spacing}]
   set tile2_x [expr {$notch_x + $tile_gap}]
   set tile3_x [expr {$tile2_x + $tile_width + $tile_spacing}]
-  dict set place u_tile0 [list $tile_gap $tile_top_y MX]
-  dict set place u_tile1 [list $tile1_x $tile_top_y MX]
-  dict set place u_tile2 [list $tile2_x $margin_y R0]
-  dict set place u_tile3 [list $tile3_x $margin_y R0]
+  dict set place u_tile0 [list $tile_gap $upper_y MX]
+  dict set place u_tile1 [list $tile1_x $upper_y MX]
+  dict set place u_tile2 [list $tile2_x $margin_y MY]
+  dict set place u_tile3 [list $tile3_x $margin_y MY]
 
-  # spot SRAMs of T0 and T1 under the upper corridor, pins down
-  set row2_y [expr {$tile_top_y - $corridor - $spot_height}]
-  dict set place spot0 [list $tile_gap $row2_y R0]
-  dict set place spot1 [list [expr {$tile_gap + $spot_width + $macro_halo}] $row2_y R0]
-
-  # fifth pair and the spot SRAM of T2 above the notch, pins facing
-  set row1_y [expr {$notch_y + $macro_halo}]
-  dict set place filter0 [list $tile_gap $row1_y MX]
-  dict set place filter1 [list $tile_gap [expr {$row1_y + $line_height + $sram_channel}] R0]
-  dict set place spot2 [list [expr {$tile_gap + $line_width + $macro_halo}] $row1_y MX]
-
-  # Row buffer column right of T1, pairs from the top edge down. The column
-  # stands midway between T1 and the right edge, so both ends of each pair's
-  # channel open onto logic. With one end open, a pair's buses (about 280
-  # nets) met about 310 horizontal tracks inside the channel at its mouth.
-  set arm_left [expr {$tile1_x + $tile_width + $macro_halo}]
-  set arm_right [expr {$width - $margin_x}]
-  set column_x [snap [expr {($arm_left + $arm_right - $line_width) / 2.0}] $site_width]
-  for {set pair 0} {$pair < 4} {incr pair} {
-    set pair_top [expr {$top - $pair * ($column_pair_height + $macro_halo)}]
-    dict set place raw[expr {2 * $pair}] [list $column_x [expr {$pair_top - $column_pair_height}] MX]
-    dict set place raw[expr {2 * $pair + 1}] [list $column_x [expr {$pair_top - $line_height}] R0]
+  # Spot SRAMs centred on their tile's pins, pins facing them across the reader gap
+  set spot_upper_y [expr {$upper_y - $reader_gap - $spot_height}]
+  set spot_lower_y [expr {$margin_y + $tile_height + $reader_gap}]
+  foreach {role tile_x low high y orientation} [list \
+    spot0 $tile_gap $pin_low $pin_high $spot_upper_y MX \
+    spot1 $tile1_x $pin_low $pin_high $spot_upper_y MX \
+    spot2 $tile2_x [expr {$tile_width - $pin_high}] [expr {$tile_width - $pin_low}] $spot_lower_y R0 \
+    spot3 $tile3_x [expr {$tile_width - $pin_high}] [expr {$tile_width - $pin_low}] $spot_lower_y R0] {
+    set centre [expr {$tile_x + ($low + $high) / 2.0}]
+    set x [expr {min(max($centre - $spot_width / 2.0, $margin_x), $right - $spot_width)}]
+    dict set place $role [list [expr {floor($x / $site_width) * $site_width}] $y $orientation]
   }
-  set column_bottom [expr {$top - 4 * $column_pair_height - 3 * $macro_halo}]
-  dict set place spot3 [list $column_x [expr {$column_bottom - $macro_halo - $spot_height}] R0]
+
+  # Row buffer: column A right of T1 with three raw pairs, column B right of it with the
+  # last raw pair and the filter pair, each pair R0 over MX around its channel. A pair's
+  # buses leave its channel at both ends (with one end closed, top run 11 overflowed at
+  # the other), so the space left in the corner region is shared equally by three
+  # mouths: between T1 and column A, between the columns, and at the right edge.
+  set mouth [expr {($right - $tile1_x - $tile_width - 2 * $line_width) / 3.0}]
+  if {$mouth < $macro_halo} {
+    utl::error FLW 905 "floorplan: row buffer mouths of [format %.1f $mouth] um"
+  }
+  set column_a [snap [expr {$tile1_x + $tile_width + $mouth}] $site_width]
+  set column_b [expr {floor(($right - $mouth - $line_width) / $site_width) * $site_width}]
+  set pair_top $top
+  foreach pair {0 1 2} {
+    dict set place raw[expr {2 * $pair}] [list $column_a [expr {$pair_top - $raw_pair}] MX]
+    dict set place raw[expr {2 * $pair + 1}] [list $column_a [expr {$pair_top - $line_height}] R0]
+    set pair_top [expr {$pair_top - $raw_pair - $macro_halo}]
+  }
+  dict set place raw6 [list $column_b [expr {$top - $raw_pair}] MX]
+  dict set place raw7 [list $column_b [expr {$top - $line_height}] R0]
+  set pair_top [expr {$top - $raw_pair - $macro_halo}]
+  dict set place filter0 [list $column_b [expr {$pair_top - $filter_pair}] MX]
+  dict set place filter1 [list $column_b [expr {$pair_top - $line_height}] R0]
 
   return $place
 }

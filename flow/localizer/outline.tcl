@@ -19,24 +19,17 @@ set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $floorplan::margin_x $floorpl
 file mkdir $::env(LEVEL_REPORTS)
 set report [open $::env(LEVEL_REPORTS)/outline.txt w]
 foreach {label key format} {
-  "tile width (um)"                       tile_width    %.2f
-  "tile height (um)"                      tile_height   %.2f
-  "corridor wires"                        wires         %d
-  "corridor routing width (um)"           routing       %.1f
-  "corridor slice width (um)"             slices        %.1f
-  "corridor width (um)"                   corridor      %.2f
-  "synthesized cell area, no buffers (um2)" cell_area   %.0f
-  "flip-flops"                            flops         %d
-  "scan replacement growth (um2)"         scan_growth   %.0f
-  "top cell area after repair (um2)"      placed_area   %.0f
-  "top SRAM area (um2)"                   sram_area     %.0f
-  "top area at 52% (um2)"                 top_area      %.0f
-  "L-shaped core (um2)"                   l_area        %.0f
-  "H from area (um)"                      height_area   %.1f
-  "H from upper arm stack (um)"           height_stack  %.1f
-  "H from right column (um)"              height_column %.1f
-  "W (um)"                                width         %.2f
-  "H (um)"                                height        %.2f
+  "tile width (um)"                         tile_width      %.2f
+  "tile height (um)"                        tile_height     %.2f
+  "W (um)"                                  width           %.2f
+  "H (um)"                                  height          %.2f
+  "rows"                                    rows            %d
+  "band over the notch (um)"                band            %.1f
+  "L-shaped core (um2)"                     l_area          %.0f
+  "L core outside the tiles (um2)"          free_area       %.0f
+  "top SRAM area (um2)"                     sram_area       %.0f
+  "synthesized cell area, no buffers (um2)" cell_area       %.0f
+  "cell area at 52% (um2)"                  cells_at_target %.0f
 } {
   puts $report [format "%-42s %12s" $label [format $format [dict get $outline $key]]]
 }

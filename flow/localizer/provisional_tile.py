@@ -10,9 +10,15 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 
-WIDTH = 800.0
-HEIGHT = 800.0
-PIN_LAYER = "Metal2"
+# The tile's frozen outline, and its pins from 20.16 um at three Metal4 tracks
+WIDTH = 1315.20
+HEIGHT = 1312.92
+PIN_FIRST = 20.16
+PIN_PITCH = 1.44
+PIN_LAYER = "Metal4"
+# pin groups from west to east, as the tile's own pin script places them
+PIN_GROUPS = ["job_", "fetch_", "region_", "core_clk", "core_rst_n", "test_mode", "scan_en",
+              "scan_in", "scan_out", "result_"]
 PIN_DEPTH = 1.0
 PIN_WIDTH = 0.2
 SUPPLY_LAYER = "Metal5"
@@ -81,7 +87,6 @@ def bits(ports):
 
 def write_lef(ports, path):
     signal = [bit for bit in bits(ports)]
-    pitch = (WIDTH - 40.0) / len(signal)
     lines = [
         "VERSION 5.8 ;",
         'BUSBITCHARS "[]" ;',
@@ -92,9 +97,18 @@ def write_lef(ports, path):
         f"  SIZE {WIDTH:.3f} BY {HEIGHT:.3f} ;",
         "  SYMMETRY X Y ;",
     ]
-    for index, (name, direction) in enumerate(signal):
-        x = 20.0 + index * pitch
-        x = round(x / 0.48) * 0.48
+    def dictionary(name):
+        return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+    placed = []
+    for group in PIN_GROUPS:
+        members = sorted((bit for bit in signal if bit[0].startswith(group)), key=lambda bit: dictionary(bit[0]))
+        for bit in members:
+            placed.append((bit, len(placed) + PIN_GROUPS.index(group)))
+    if len(placed) != len(signal):
+        raise SystemExit("provisional tile: a port belongs to no pin group")
+    for (name, direction), slot in placed:
+        x = PIN_FIRST + slot * PIN_PITCH
         lines += [
             f"  PIN {name}",
             f"    DIRECTION {'INPUT' if direction == 'in' else 'OUTPUT'} ;",

@@ -9,16 +9,27 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # --------------------------------------------------------------------------
+# Arrays
+# --------------------------------------------------------------------------
+
+memory_collect
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+
+# Each array becomes one register per element here, ahead of synth. Its memory
+# passes drop the constant bits of the FIFO words and number the rest afresh,
+# which left the record's bit 64 in storage[0][60]. A read past the end of an
+# array is left undriven by the mapping and is set to X, as in the RTL.
+memory_map
+setundef -undriven -undef
+
+# --------------------------------------------------------------------------
 # Generic synthesis
 # --------------------------------------------------------------------------
 
 synth -top $::env(DESIGN_NAME) -flatten -run :fine \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-
-json -o $::env(RESULTS_DIR)/mem.json
-exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
-  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
-
 synth -top $::env(DESIGN_NAME) -run fine:
 chformal -remove
 delete t:\$print
@@ -29,8 +40,11 @@ opt -purge
 # --------------------------------------------------------------------------
 
 # Flip-flops take the names of the signals they hold, so the constraints,
-# the crossing list and the equivalence check can name them.
+# the crossing list and the equivalence check can name them. Aliases are
+# purged first, or the next purge can leave a merged flip-flop on the other
+# register's net.
 splitnets
+opt_clean -purge
 yosys rename -wire t:\$_*DFF*
 
 # --------------------------------------------------------------------------

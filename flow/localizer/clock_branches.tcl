@@ -1,0 +1,500 @@
+# ==========================================================================
+# clock_branches.tcl : tile and SRAM clock branches after the tree
+# ==========================================================================
+
+# Targets of the specification, section 5: each tile's registers at the top's mean
+# arrival, so each tile pin is driven early by the tile's insertion delay, and each SRAM
+# clock pin about 0.6 ns ahead of the top's registers. Arrivals are the slow corner's
+# late ones, as the tile's view gives its insertion.
+source $::env(LEVEL_DIR)/geometry.tcl
+
+# The flow sources this hook inside a procedure, so what the procedures below share is
+# global.
+set ::block [ord::get_db_block]
+set ::dbu [$::block getDbUnitsPerMicron]
+set ::branch_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set ::branch_step 250.0
+set ::branch_count 0
+set block $::block
+set dbu $::dbu
+set sram_lead 0.60
+set clock_bterm [$block findBTerm core_clk]
+set port_net [$clock_bterm getNet]
+lassign [$clock_bterm getFirstPinLocation] status port_x port_y
+set port_x [expr {$port_x / double($dbu)}]
+set port_y [expr {$port_y / double($dbu)}]
+
+proc late_arrival {pin_name} {
+  set value [get_property [get_pins $pin_name] arrival_max_rise]
+  if {$value eq "" || abs($value) > 1e6} {
+    utl::error FLW 951 "clock: no arrival at $pin_name"
+  }
+  return $value
+}
+
+# mean late arrival at the top's own register clock pins
+proc register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {![string match */CLK [get_full_name $pin]]} {
+      continue
+    }
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || abs($value) > 1e6} {
+      continue
+    }
+    set total [expr {$total + $value}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 952 "clock: no top register has a core_clk arrival"
+  }
+  return [expr {$total / $count}]
+}
+
+# Buffers along a path of points (um), one every branch_step, the first at the first
+# point. The first takes its input from source_net and the last drives sink_net.
+proc clock_chain {source_net sink_net points} {
+  global branch_step
+  set positions {}
+  set carried 0.0
+  foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set at [expr {-$carried}]
+    while {$at < $length} {
+      if {$at >= 0.0} {
+        set share [expr {$length > 0 ? $at / $length : 0.0}]
+        lappend positions [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+      }
+      set at [expr {$at + $branch_step}]
+    }
+    set carried [expr {$length - ($at - $branch_step)}]
+  }
+  if {$positions eq {}} {
+    lappend positions [lindex $points 0]
+  }
+  return [chain_at $source_net $sink_net $positions]
+}
+
+# One buffer at each position, in order, from source_net to sink_net
+proc chain_at {source_net sink_net positions} {
+  global block dbu branch_buffer branch_count
+  set input $source_net
+  set buffers {}
+  set last [expr {[llength $positions] - 1}]
+  foreach position $positions {
+    lassign $position x y
+    set name clock_branch_$branch_count
+    incr branch_count
+    set buffer [odb::dbInst_create $block $branch_buffer $name]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    if {[llength $buffers] == $last} {
+      set output $sink_net
+    } else {
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+    }
+    [$buffer findITerm X] connect $output
+    set input $output
+    lappend buffers $buffer
+  }
+  return $buffers
+}
+
+# Puts count more buffers in front of a macro clock pin, near it, or takes the nearest
+# ones off again. Only buffers put there by delay_pin are taken off.
+set ::delay_buffers [dict create]
+proc delay_pin {iterm count} {
+  global block branch_count
+  set net [$iterm getNet]
+  set inner [odb::dbNet_create $block clock_delay_$branch_count]
+  $inner setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $inner
+  lassign [pin_centre $iterm] px py
+  set positions {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend positions [list $px $py]
+  }
+  foreach buffer [chain_at $net $inner $positions] {
+    dict set ::delay_buffers [$buffer getName] 1
+  }
+}
+
+proc undelay_pin {iterm} {
+  set net [$iterm getNet]
+  set buffer ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set buffer [$other getInst]
+    }
+  }
+  if {$buffer eq "" || ![dict exists $::delay_buffers [$buffer getName]]} {
+    return 0
+  }
+  set source [[$buffer findITerm A] getNet]
+  $iterm disconnect
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm X] disconnect
+  dict unset ::delay_buffers [$buffer getName]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $iterm connect $source
+  return 1
+}
+
+# Buffers at each pin until its late arrival is within about half a buffer of its
+# target. The delay of a buffer there is taken from the change that each round makes.
+proc match_arrivals {pins targets} {
+  set stages [dict create]
+  for {set round 0} {$round < 6} {incr round} {
+    set changes [dict create]
+    dict for {name iterm} $pins {
+      set arrival [late_arrival $name]
+      set error [expr {$arrival - [dict get $targets $name]}]
+      set stage [expr {[dict exists $stages $name] ? [dict get $stages $name] : 0.15}]
+      set count [expr {int(round(-$error / $stage))}]
+      if {abs($error) <= 0.6 * $stage || $count == 0} {
+        continue
+      }
+      if {$count > 0} {
+        delay_pin $iterm $count
+      } else {
+        set removed 0
+        while {$removed < -$count && [undelay_pin $iterm]} {
+          incr removed
+        }
+        if {$removed == 0} {
+          continue
+        }
+        set count [expr {-$removed}]
+      }
+      dict set changes $name [list $arrival $count]
+    }
+    if {[dict size $changes] == 0} {
+      break
+    }
+    puts "clock: round $round changes [dict size $changes] pins"
+    global_connect
+    estimate_parasitics -placement
+    dict for {name change} $changes {
+      lassign $change before count
+      set observed [expr {([late_arrival $name] - $before) / $count}]
+      if {$observed > 0.02} {
+        dict set stages $name $observed
+      }
+    }
+  }
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc microns_box {inst} {
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}] \
+               [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
+}
+
+# tile insertion delay: midpoint of the view's clock tree paths at the slow corner
+proc tile_insertion {} {
+  set lib ""
+  foreach variable {ADDITIONAL_SLOW_LIBS SLOW_LIB_FILES LIB_FILES} {
+    if {![info exists ::env($variable)]} {
+      continue
+    }
+    foreach file $::env($variable) {
+      if {[string match *fit_tile_slow.lib $file]} {
+        set lib $file
+      }
+    }
+  }
+  if {$lib eq ""} {
+    utl::error FLW 953 "clock: no slow view of fit_tile among the flow's Liberty files"
+  }
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern "timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(.(\[0-9.\]+)"
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 954 "clock: no $kind in $lib"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# --------------------------------------------------------------------------
+# Macro clock pins
+# --------------------------------------------------------------------------
+
+set tile_pins [dict create]
+set sram_pins {}
+foreach net [$block getNets] {
+  if {![string match macro_clock_* [$net getName]]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    utl::error FLW 955 "clock: [$net getName] holds [llength $iterms] pins"
+  }
+  set iterm [lindex $iterms 0]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq $floorplan::tile_master} {
+    dict set tile_pins [$inst getName] $iterm
+  } else {
+    lappend sram_pins $iterm
+  }
+}
+if {[dict size $tile_pins] != 4 || [llength $sram_pins] != 18} {
+  utl::error FLW 956 "clock: found [dict size $tile_pins] tile and [llength $sram_pins] SRAM clock pins off the tree"
+}
+set insertion [tile_insertion]
+
+# --------------------------------------------------------------------------
+# Tile branches
+# --------------------------------------------------------------------------
+
+# From the clock pin on the notch edge, the upper tiles' branch climbs west of spot1 into
+# the strip between the spot SRAMs and T0 and T1, and the lower tiles' branch climbs
+# between the notch and T2 into the strip between T2 and T3 and their spot SRAMs.
+set roles [dict create]
+foreach inst [$block getInsts] {
+  set role [floorplan::role $inst]
+  if {$role ne ""} {
+    dict set roles $role $inst
+  }
+}
+lassign [microns_box [dict get $roles spot1]] spot1_x0 spot1_y0 spot1_x1 spot1_y1
+lassign [microns_box [$block findInst u_tile1]] tile1_x0 tile1_y0
+lassign [microns_box [$block findInst u_tile2]] tile2_x0 tile2_y0 tile2_x1 tile2_y1
+lassign [microns_box [dict get $roles spot2]] spot2_x0 spot2_y0
+lassign [floorplan::notch] notch_x notch_y
+set upper_y [expr {($spot1_y1 + $tile1_y0) / 2.0}]
+set lower_y [expr {($tile2_y1 + $spot2_y0) / 2.0}]
+set climb_up_x [expr {$spot1_x0 - 50.0}]
+set climb_low_x [expr {($notch_x + $tile2_x0) / 2.0}]
+set start_y [expr {$notch_y + 20.0}]
+
+dict for {name iterm} $tile_pins {
+  lassign [pin_centre $iterm] pin_x pin_y
+  if {$pin_y > $notch_y + 200.0} {
+    set points [list [list $port_x $start_y] [list $climb_up_x $start_y] [list $climb_up_x $upper_y] \
+                     [list $pin_x $upper_y] [list $pin_x [expr {$pin_y - 10.0}]]]
+  } else {
+    set points [list [list $port_x $start_y] [list $climb_low_x $start_y] [list $climb_low_x $lower_y] \
+                     [list $pin_x $lower_y] [list $pin_x [expr {$pin_y + 10.0}]]]
+  }
+  set buffers [clock_chain $port_net [$iterm getNet] $points]
+  utl::info FLW 957 "clock: $name branch of [llength $buffers] buffers"
+}
+global_connect
+estimate_parasitics -placement
+
+set register_late [register_mean]
+set latest 0.0
+dict for {name iterm} $tile_pins {
+  set arrival [late_arrival $name/core_clk]
+  set latest [expr {max($latest, $arrival + $insertion)}]
+  puts [format "clock: %s pin %.3f ns, registers about %.3f ns, top registers %.3f ns" \
+    $name $arrival [expr {$arrival + $insertion}] $register_late]
+}
+
+# --------------------------------------------------------------------------
+# Register tree delayed to the tiles
+# --------------------------------------------------------------------------
+
+# The tiles' registers cannot be clocked earlier than their branches allow, so the top's
+# tree root is moved behind a chain of buffers at the clock pin until the top's
+# registers arrive with the latest tile.
+set root_loads {}
+foreach iterm [$port_net getITerms] {
+  if {![string match clock_branch_* [[$iterm getInst] getName]]} {
+    lappend root_loads $iterm
+  }
+}
+set root_net [odb::dbNet_create $block clock_tree_root]
+$root_net setSigType CLOCK
+foreach iterm $root_loads {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+set root_buffers [chain_at $port_net $root_net [list [list $port_x $start_y]]]
+global_connect
+estimate_parasitics -placement
+set stage_delay [expr {max([register_mean] - $register_late, 0.05)}]
+set stages 1
+proc root_stages {count} {
+  upvar root_buffers root_buffers port_net port_net port_x port_x start_y start_y stages stages
+  for {set index 0} {$index < $count} {incr index} {
+    set first [lindex $root_buffers 0]
+    set inner [odb::dbNet_create $::block clock_tree_root_$stages]
+    $inner setSigType CLOCK
+    set input [$first findITerm A]
+    $input disconnect
+    $input connect $inner
+    set root_buffers [concat [chain_at $port_net $inner [list [list $port_x $start_y]]] $root_buffers]
+    incr stages
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+set missing [expr {$latest - [register_mean]}]
+if {$missing > 0} {
+  root_stages [expr {int(ceil($missing / $stage_delay))}]
+}
+while {[register_mean] < $latest && $stages < 60} {
+  root_stages 1
+}
+set register_late [register_mean]
+utl::info FLW 958 "clock: register tree behind $stages root buffers, top registers at [format %.3f $register_late] ns"
+
+# Tiles whose registers now arrive early get buffers at their pin.
+set ::register_late $register_late
+set pins [dict create]
+set targets [dict create]
+dict for {name iterm} $tile_pins {
+  dict set pins $name/core_clk $iterm
+  dict set targets $name/core_clk [expr {$register_late - $insertion}]
+}
+match_arrivals $pins $targets
+
+# --------------------------------------------------------------------------
+# SRAM taps
+# --------------------------------------------------------------------------
+
+# Each SRAM clock pin gets a buffer beside it, fed from the tree net nearest in arrival to
+# the target, among the nets whose driver stands within reach. The target is the lead on
+# the registers that drive the SRAM's inputs and take its read data. The buffer's own
+# delay is measured on the first tap and the taps are chosen again from it.
+proc sram_registers_mean {iterm} {
+  set instance [[$iterm getInst] getName]
+  set port [string index [[$iterm getMTerm] getName] 0]
+  set inputs [get_pins -quiet "$instance/${port}_ADDR* $instance/${port}_DIN* $instance/${port}_WEN\
+    $instance/${port}_REN $instance/${port}_MEN $instance/${port}_BM*"]
+  set outputs [get_pins -quiet $instance/${port}_DOUT*]
+  set ends [get_fanin -to $inputs -startpoints_only -flat]
+  if {[llength $outputs] > 0} {
+    lappend ends {*}[get_fanout -from $outputs -endpoints_only -flat]
+  }
+  set total 0.0
+  set count 0
+  foreach end $ends {
+    set name [get_full_name $end]
+    set clock_pin [get_pins -quiet [file dirname $name]/CLK]
+    if {[llength $clock_pin] != 1} {
+      continue
+    }
+    set value [get_property $clock_pin arrival_max_rise]
+    if {$value ne "" && abs($value) < 1e6} {
+      set total [expr {$total + $value}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return $::register_late
+  }
+  return [expr {$total / $count}]
+}
+
+set taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match macro_clock_* [$net getName]]
+      || [string match clock_branch_*_net [$net getName]] || [string match clock_delay_* [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      set driver [$iterm getInst]
+      set arrival [get_property [get_pins [$driver getName]/X] arrival_max_rise]
+      if {$arrival ne "" && abs($arrival) < 1e6} {
+        lassign [$driver getLocation] x y
+        lappend taps [list $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $arrival]
+      }
+    }
+  }
+}
+
+proc nearest_tap {pin_x pin_y target} {
+  set best ""
+  foreach reach {400.0 800.0 1600.0} {
+    foreach tap $::taps {
+      lassign $tap net x y arrival
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+        continue
+      }
+      # a tap later than the target cannot be mended by buffers at the pin
+      set error [expr {$arrival > $target ? 10.0 + $arrival - $target : $target - $arrival}]
+      if {$best eq "" || $error < [lindex $best 1]} {
+        set best [list $net $error $arrival]
+      }
+    }
+    if {$best ne "" && [lindex $best 1] < 0.05} {
+      break
+    }
+  }
+  return $best
+}
+
+set ::taps $taps
+set pins [dict create]
+set targets [dict create]
+set tap_buffers [dict create]
+foreach iterm $sram_pins {
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set target [expr {[sram_registers_mean $iterm] - $sram_lead}]
+  dict set pins $pin $iterm
+  dict set targets $pin $target
+  lassign [pin_centre $iterm] pin_x pin_y
+  set best [nearest_tap $pin_x $pin_y [expr {$target - 0.2}]]
+  if {$best eq ""} {
+    utl::error FLW 959 "clock: no tree net within reach of $pin"
+  }
+  set buffer [lindex [chain_at [lindex $best 0] [$iterm getNet] [list [list $pin_x $pin_y]]] 0]
+  dict set tap_buffers $pin [list $buffer [lindex $best 2]]
+}
+global_connect
+estimate_parasitics -placement
+
+# A tap that turned out late is moved to an earlier net by the delay that its buffer and
+# wire were measured to add.
+set moved 0
+dict for {pin iterm} $pins {
+  lassign [dict get $tap_buffers $pin] buffer tap_arrival
+  set added [expr {[late_arrival $pin] - $tap_arrival}]
+  if {[late_arrival $pin] <= [dict get $targets $pin]} {
+    continue
+  }
+  lassign [pin_centre $iterm] pin_x pin_y
+  set best [nearest_tap $pin_x $pin_y [expr {[dict get $targets $pin] - $added}]]
+  if {$best ne "" && [lindex $best 2] < $tap_arrival} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex $best 0]
+    incr moved
+  }
+}
+if {$moved > 0} {
+  estimate_parasitics -placement
+}
+match_arrivals $pins $targets
+
+# summary
+set register_late [register_mean]
+dict for {name iterm} $tile_pins {
+  puts [format "clock: %s registers about %+.3f ns from the top's mean" \
+    $name [expr {[late_arrival $name/core_clk] + $insertion - $register_late}]]
+}
+dict for {pin target} $targets {
+  puts [format "clock: %s leads its registers by %.3f ns" $pin [expr {$target + $sram_lead - [late_arrival $pin]}]]
+}

@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# boundary_timing.py : tile boundary timing, Liberty views against flat
+# ==========================================================================
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CORNERS = ("slow", "fast")
+VIEWS = ("liberty", "flat")
+FIGURES = [f"boundary_{kind}_{direction}_ns" for kind in ("setup", "hold") for direction in ("into", "out")]
+
+
+def session(view, corner, handoff, work, mode, timeout, pins=None):
+    environment = {
+        "BOUNDARY_VIEW": view,
+        "BOUNDARY_TILE_LIBERTY": str(handoff / f"fit_tile_{corner}.lib"),
+        "FLAT_CORNER": corner,
+        "FLAT_MODE": mode,
+        "FLAT_TOP_NETLIST": str(handoff / "localizer.v"),
+        "FLAT_TILE_NETLIST": str(handoff / "fit_tile.v"),
+        "FLAT_TOP_SPEF": str(handoff / f"localizer_{corner}.spef"),
+        "FLAT_TILE_SPEF": str(handoff / f"fit_tile_{corner}.spef"),
+        "FLAT_PROPAGATED": "1",
+    }
+    if pins:
+        environment["BOUNDARY_PINS"] = " ".join(f"{check} {pin}" for check, pin in pins.items())
+    log = work / f"boundary_{view}_{mode}_{corner}.log"
+    command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(ROOT / "scripts/boundary_timing.tcl")]
+    faults = []
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT, timeout=timeout,
+                                    env=dict(os.environ, **environment))
+            if result.returncode != 0:
+                faults.append(f"{view} {corner}: sta failed with status {result.returncode}, see {log}")
+        except subprocess.TimeoutExpired:
+            faults.append(f"{view} {corner}: sta timed out after {timeout} s, see {log}")
+        except FileNotFoundError:
+            faults.append("sta is not installed")
+    text = log.read_text() if log.is_file() else ""
+    figures = {name: float(value) for name, value in re.findall(r"^FIGURE (\S+) (\S+)$", text, re.M)}
+    faults += [f"{view} {corner}: {line}" for line in text.splitlines() if line.startswith("FAIL")]
+    if "flat: done" not in text and not faults:
+        faults.append(f"{view} {corner}: the session ended early, see {log}")
+    notes = [line for line in text.splitlines() if line.startswith("boundary:")]
+    worst_pins = dict(re.findall(r"^PIN (\S+) (\S+)$", text, re.M))
+    return figures, faults, notes, worst_pins
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Worst setup and hold into and out of the tiles, "
+                                                 "with the tiles as Liberty views and flat.")
+    parser.add_argument("--handoff", default=str(ROOT / "build/handoff"),
+                        help="folder of make handoff: netlists, SPEF and the tile's Liberty views")
+    parser.add_argument("--work", default=str(ROOT / "build/own_checks/boundary"))
+    parser.add_argument("--mode", default="func", choices=("func", "shift"))
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
+    options = parser.parse_args()
+
+    handoff, work = Path(options.handoff).resolve(), Path(options.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    # The flat sessions also time the tile pins that the Liberty view found worst.
+    figures, faults, worst_pins = {}, [], {}
+    for view in VIEWS:
+        with ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
+            results = list(pool.map(lambda corner: session(view, corner, handoff, work, options.mode,
+                                                           options.timeout, worst_pins.get(corner)), CORNERS))
+        for corner, (found, session_faults, notes, pins) in zip(CORNERS, results):
+            for note in notes:
+                print(f"{view} {corner}: {note}")
+            figures[view, corner] = found
+            worst_pins.setdefault(corner, pins)
+            faults += session_faults
+
+    print(f"\nmode {options.mode}, slack in ns, inputs from {handoff}")
+    print(f"{'corner':<7}{'check':<13}{'liberty':>9}{'flat':>9}{'difference':>12}"
+          f"{'flat, same pin':>16}{'difference':>12}  pin")
+    for corner in CORNERS:
+        for name in FIGURES:
+            check = name.removeprefix("boundary_").removesuffix("_ns")
+            liberty, flat = figures["liberty", corner].get(name), figures["flat", corner].get(name)
+            same = figures["flat", corner].get(f"boundary_{check}_same_pin_ns")
+            if liberty is None or flat is None or same is None:
+                faults.append(f"{name} at {corner} was not measured in both views")
+                continue
+            print(f"{corner:<7}{check.replace('_', ' '):<13}{liberty:>9.3f}{flat:>9.3f}{liberty - flat:>+12.3f}"
+                  f"{same:>16.3f}{liberty - same:>+12.3f}  {worst_pins[corner].get(check, '--')}")
+            print(f"FIGURE {name}_{corner}_liberty {liberty:.3f}")
+            print(f"FIGURE {name}_{corner}_flat {flat:.3f}")
+            print(f"FIGURE {name}_{corner}_flat_same_pin {same:.3f}")
+
+    for fault in faults:
+        print(f"FAIL {fault}")
+    print("BOUNDARY TIMING " + ("FAIL" if faults else "MEASURED"))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
