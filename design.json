@@ -68,18 +68,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=full_lines",
+      "+test=workload +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=full_lines +verilator+rand+reset+2 +verilator+seed+3",
       "+test=config",
-      "+test=framing",
+      "+test=framing +verilator+rand+reset+2 +verilator+seed+5",
       "+test=detector",
-      "+test=short_lines",
-      "+test=backpressure",
+      "+test=short_lines +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=backpressure +verilator+rand+reset+2 +verilator+seed+8",
       "+test=resets",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+10",
       "+test=reset_sweep",
-      "+test=tiles",
-      "+test=full_rate_errors"
+      "+test=tiles +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=full_rate_errors +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -34,13 +34,28 @@ The input is never stalled: ``pix_tready`` is high whenever the core domain
 is out of reset. A candidate that finds no free buffer is dropped and
 counted on ``spots_dropped``.
 
-A frame time at 250 frames/s is 531,900 core cycles. At the specified
-density of about 1,000 spots per frame and five iterations a spot, a tile is
-busy for about 1,950 cycles per spot, because the first pass of the next spot
-is fetched during the Cramer-Rao step and the result leaves while the next
-fit runs. Four tiles then offer 4 x 531,900 / 1,950 = 1,090 spots per frame
-time. The expected loss at random arrival is reported by the sustained
-workload run as ``spots_dropped``.
+The rated load is the spot rate that the four tiles fit at five iterations a
+spot. A tile spends 2,130 core cycles on such a spot when its next job
+already waits, which is the shortest spacing of two records from one tile in
+the sustained workload run. The rated load is derived in the following
+table.
+
+.. table:: Rated load
+
+   ====================================================  ======================
+   Quantity                                              Value
+   ====================================================  ======================
+   frame time, 1,024 x 1,024 pixels at 250 frames/s      531,915 core cycles
+   tile time per spot at five iterations, measured       2,130 core cycles
+   rated load, four tiles, 4 x 531,915 / 2,130           998 spots per frame
+   pixels per spot at the rated load                     1,051
+   ====================================================  ======================
+
+With frames back to back a frame arrives every 524,288 cycles, so at the
+rated load 1.4% more spots arrive than the tiles fit. The slots then fill,
+and a candidate that finds no slot is dropped and counted on
+``spots_dropped``. The sustained workload run carries the rated load with
+every tile's slots full and reports the spots dropped.
 
 2 Data flow
 ===========

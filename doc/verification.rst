@@ -136,10 +136,23 @@ the run then ends with ``BENCH FAIL``.
                                with their payload unchanged, until taken
    reset                       ``job_ready``, ``fetch_valid``, ``region_ready``
                                and ``result_valid`` are low at every clock edge
-                               while ``core_rst_n`` is low
+                               while ``core_rst_n`` is low, except the first two
+                               edges of the power-on reset
    watchdog                    a job or result transfer within every 40,000
                                cycles, and 1,500,000 cycles in all
    ==========================  ==================================================
+
+The first two edges of the power-on reset are not judged, because the reset
+has not acted on every flip-flop before them. From a random start the
+synchronizer ``u_reset_sync`` can power up low, so its output never falls
+and the tile's flip-flops are cleared only by a clock edge. The gated units
+get their first edge one cycle later, once the gate enables that the reset
+sets have reached the clock gates. The power-on reset lasts three edges, so
+its last edge is judged, and so is every edge of a later reset, which
+asserts asynchronously from a known state. The check was seen to fail on a
+copy of ``fit_control.sv`` whose ``job_ready`` leaves out ``running``. The
+workload run and the random-start run then report ``job_ready`` high at
+cycle 2, the third edge of the power-on reset.
 
 1.4 Iteration time
 ------------------
@@ -184,10 +197,18 @@ against 386.
 --------
 
 The runs are listed below. The stall and reset runs are made with
-``+seed`` of 1, 2 and 3, which draws their gaps and reset points, so the
-bench has ten runs. The reset run with seed 3 also holds ``test_mode`` high
-(``+test_mode``), so that the reset pin acts on the tile's registers past
-its synchronizer.
+``+seed`` of 1, 2 and 3, which draws their gaps and reset points. The reset
+run with seed 3 also holds ``test_mode`` high (``+test_mode``), so that the
+reset pin acts on the tile's registers past its synchronizer. A fourth
+reset run, with seed 4, starts from a random state, so the bench has eleven
+runs.
+
+The sign-off command builds the bench with ``--x-initial unique``, so
+Verilator's own plusargs set the start state of a run. The random-start run
+adds ``+verilator+rand+reset+2 +verilator+seed+4``, which fills every
+flip-flop and memory of the tile and every uninitialised variable of the
+bench with seeded random values before the power-on reset. The later
+``+verilator+seed`` replaces the one that the command puts first.
 
 .. table:: Runs of the tile bench
 
@@ -219,6 +240,9 @@ its synchronizer.
                                             is offered throughout each reset and
                                             in the first cycle after it, and the
                                             next reset waits for that job's result
+   ``+test=reset +seed=4``    stress.hex    as the reset runs, from a random start  none
+                                            (``+verilator+rand+reset+2`` and
+                                            ``+verilator+seed+4`` added)
    =========================  ============  ======================================  ====================
 
 Jobs that a reset discards produce no result and are not expected.
@@ -295,10 +319,10 @@ then failed with exactly those six fields.
 -----------
 
 The bench was last run with ``signoff run signoff/fit_tile.toml --only
-lock,design,bench,mutants --out build/tile_mutants/final`` on the frozen RTL of
-commit 9f566b6. The checks ``lock``, ``design`` and ``bench`` pass. The ten
-runs take 2.7 s of processor time together, and the bench check with its
-Verilator build takes 17 s. The results are given below.
+lock,design,bench,mutants --out build/h_tile/sig`` on the frozen RTL of
+commit 9f566b6. The checks ``lock``, ``design`` and ``bench`` pass. The
+eleven runs take 1.9 s of processor time together, and the bench check with
+its Verilator build takes 42 s. The results are given below.
 
 .. table:: Tile bench results
 
@@ -316,6 +340,7 @@ Verilator build takes 17 s. The results are given below.
    ``+test=reset +seed=1``                 pass     10 of 10       not measured                     not checked
    ``+test=reset +seed=2``                 pass     10 of 10       not measured                     not checked
    ``+test=reset +seed=3 +test_mode``      pass     10 of 10       not measured                     not checked
+   ``+test=reset +seed=4``, random start   pass     10 of 10       not measured                     not checked
    ======================================  =======  =============  ===============================  =====================
 
 The sign-off figure ``bench_max_iteration_cycles`` is 383, against the
@@ -326,6 +351,15 @@ of their single pass, and ``r4_zero_amplitude``, which has no full
 iteration, is not checked by the exact rule. In the stall runs a later fit
 fetched its passes 23 to 37 times while a result waited. Each reset run
 discards six jobs in its three resets.
+
+The previous bench judged every edge of the power-on reset. It fails the
+random-start run with ``region_ready`` high at the first two edges
+(``ERROR cycle 0`` and ``ERROR cycle 1``), and the workload run from random
+starts with seeds 1 and 2 fails at the first edge with ``fetch_valid``
+high. The current bench passes the workload run and the first reset run
+from random starts with seeds 1 to 12. These runs were made outside the
+sign-off command, on Verilator builds with the bench check's options in
+``build/h_tile/``.
 
 An earlier RTL held ``job_ready`` high while ``core_rst_n`` was low and in
 the two cycles of the reset synchronizer after it rose, so a job offered
@@ -339,8 +373,8 @@ RTL the reset check passes and no job is lost.
 The coverage check of sign-off counts the lines and branches that the ten
 runs reach. Its results are given below, before and after the cases and the
 ``test_mode`` run of this section were added, and for the current bench on
-the frozen RTL of commit 9f566b6. The last row was made by ``signoff run
-signoff/fit_tile.toml --only lock,design,bench,coverage --out
+the frozen RTL of commit 9f566b6. The row of the current bench was made by
+``signoff run signoff/fit_tile.toml --only lock,design,bench,coverage --out
 build/tile_mutants/cov``, with the exclusion below in the configuration.
 
 .. table:: Coverage of the tile
@@ -352,19 +386,30 @@ build/tile_mutants/cov``, with the exclusion below in the configuration.
    after (RTL of the working tree)        99.18 %, 1329/1340   98.57 %, 552/560
    after, with the exclusion below        99.33 %, 1329/1338   98.75 %, 552/559
    current bench, frozen RTL              99.33 %, 1326/1335   98.74 %, 550/557
+   random-start run added, frozen RTL     99.78 %, 1332/1335   99.46 %, 554/557
    =====================================  ===================  ===================
+
+The last row was made by ``signoff run signoff/fit_tile.toml --only
+lock,design,bench,coverage --out build/h_tile/cov``. The points that it adds
+are the two shift caps of the rounding unit, the positive saturation of the
+MAC quotient and the default arm of the solver's phase decode. The
+random-start run reaches them only in its first cycles, from the random
+contents of registers that have no reset or that the reset has not yet
+cleared, and no case of the bench reaches them.
 
 The bar is 90 % of each. The exact fit reaches the zero-chi2 bound and the
 block exponent without a nonzero product, the saturated bound reaches the
 saturation of the square root, and ``step_saturation`` reaches both limits
-of the wide rounding. In the last run the branches still missed are the
-caps of the rounding unit's shift (above 63 places to the right and 23 to
+of the wide rounding. In the run of the current bench the branches still
+missed are the caps of the rounding unit's shift (above 63 places to the right and 23 to
 the left), both saturations of the MAC quotient, the default arms of the
 solver's phase decode and of its rounded-result decode, and the arm of the
 multiplier's row select that its parameters never take. A search of about
 10,000 model fits, random and extreme, saturated no factor, forward or back
 substitution word and no normalised word, and never shifted past either
-cap.
+cap. With the random-start run, the negative saturation of the MAC
+quotient, the default arm of the rounded-result decode and the multiplier's
+row select are still missed.
 
 One exclusion is proposed, given below. It was tested with a copy of the
 configuration that adds it, and it matches exactly one point.
@@ -407,6 +452,8 @@ same mutants. The last two rows draw the same 30 and 20.
    (``build/tile_mutants/run1``)
    current bench, frozen RTL               23 of 30         18 of 20           1, 4
    (``build/tile_mutants/final``)
+   random-start run added, frozen RTL      23 of 30         18 of 20           1, 4
+   (``build/h_tile/sig``)
    ======================================  ===============  =================  ======================
 
 The one mutant that the new cases add to the catch holds bit 2 of the lane
@@ -420,12 +467,18 @@ the same error. The review run then reports the amplitude 0x10ca against
 0x10cb and the background 0xf5 against 0xf4 in ``mac_lane_two``, and the
 amplitude of ``saturated_steps`` is wrong as well.
 
+The random-start run catches no mutant that the other runs miss, and every
+mutant of the last row is caught, proved or survives as in the row before
+it. The check took 449 s.
+
 The item over all modules still fails against the 26 required, and the
 control item passes against 14. The other seven survivors of the draw over
 all modules, and the two in control logic, cannot change a port value in a
 simulation of any bench, for the reasons given below. On this draw the
 check can therefore catch 23 of 30 at most, and the item over all modules
-stays open.
+stays open. One of the seven (the rounding mask of ``inverse_rounded``) is
+proved equivalent to the RTL by the proof of section 1.10, which the
+check's own proof did not decide within its time limit.
 
 .. table:: Surviving mutants of the frozen RTL
 
@@ -467,8 +520,8 @@ stays open.
                                                    exponents of two pivots' reciprocals lie between 5 and 16, so
                                                    the zero product never wins. Where every product is 0, every
                                                    scaled word and every step is 0 at any block exponent.
-   ``fit_solver.sv``, bit 10 of the rounding       The shift of that rounding is at most 7, so bits 8 and above
-   mask of ``inverse_rounded`` (all)               of the mask are always 0.
+   ``fit_solver.sv``, bit 10 of the rounding       Equivalent, proved in section 1.10. The shift of that rounding
+   mask of ``inverse_rounded`` (all)               is at most 7, so bits 8 and above of the mask are always 0.
    ``fit_solver.sv``, bit 1 of                     Both assignments in question write 5'd1 or keep the column,
    ``column_hot_next`` stuck at 0 after            which is 0 after column 4, so bit 1 is already 0.
    ``step_hot[30]`` (control)
@@ -485,17 +538,17 @@ this revision's cases. The first run of the third draw, which had all but
 
 .. table:: Review draws of the frozen RTL
 
-   ===================================  ===============  =================  ======================
-   Draw and bench                       All modules      Control logic      Proved equivalent
-                                                                            (all, control)
-   ===================================  ===============  =================  ======================
-   ``--seed 2``, earlier bench          20 of 30         15 of 20           2, 1
+   ======================================  ===============  =================  ======================
+   Draw and bench                          All modules      Control logic      Proved equivalent
+                                                                               (all, control)
+   ======================================  ===============  =================  ======================
+   ``--seed 2``, earlier bench             20 of 30         15 of 20           2, 1
    (``build/tile_mutants/seed2``)
-   ``--seed 2``, current bench          23 of 30         17 of 20           2, 1
+   ``--seed 2``, current bench             23 of 30         17 of 20           2, 1
    (``build/tile_mutants/seed2_final``)
-   ``--seed 3``, current bench          26 of 30         17 of 20           1, 1
+   ``--seed 3``, current bench             26 of 30         17 of 20           1, 1
    (``build/tile_mutants/seed3_final``)
-   ===================================  ===============  =================  ======================
+   ======================================  ===============  =================  ======================
 
 The new cases close the gaps below, each of which left a survivor of these
 draws.
@@ -551,6 +604,91 @@ the first fetch request, for which the specification gives no figure.
 
 The bench has not been run on the synthesised or final netlists.
 
+Each of the seven survivors of the sign-off draw was answered with a test
+where one could reach it and with an equivalence proof where one could be
+made. No test reaches any of them, and one is proved. The answers are given
+below.
+
+.. table:: Answers to the survivors of the sign-off draw
+
+   ==============================  ====================================================================
+   Survivor                        Answer
+   ==============================  ====================================================================
+   narrow normalising round,       No test, because no input saturates a normalised word. A proof of
+   negative saturation value       the mutated ``fit_round`` or ``fit_solver`` alone cannot hold,
+                                   because the sums are free inputs there and do saturate it. A proof
+                                   over the tile would have to carry the bound on the sums.
+   ``lanes_enable`` wait term      No test, because only idle lane registers change. The lane
+                                   registers hold other values in the two designs during the wait,
+                                   so a proof that matches registers by name cannot hold, and the
+                                   check's own proof was undecided.
+   ``NORMALISE_ORDER`` index       No test and no proof. The index is out of range. Verilator 5.046
+   bit 8                           reads the part select through its low index bits, which gives the
+                                   original word, while Yosys takes it as undefined.
+   ``bit_length`` found flag in    No test, because every nonzero diagonal product has a bit above
+   ``product_length``              15. A proof of the mutated ``fit_solver`` alone cannot hold,
+                                   because the lane products are its inputs.
+   forward-step select kept on     No test, because nothing reads the extra products. The mutant
+   in the bound                    changes the solver's lane operands, which are its outputs. A
+                                   proof over the whole tile, made as in section 1.10, leaves the 12
+                                   changed bits of ``select_a_next`` unproven, and a proof that
+                                   follows the bound's steps was not made.
+   ``diagonal_product`` address    No test and no proof. Index 7 is outside the array of 5.
+   bit 2 in ``product_nonzero``    Verilator 5.046 reads it as a fixed nonzero value whatever the
+                                   start state, while Yosys takes it as undefined.
+   bit 10 of the rounding mask     Proved equivalent, section 1.10.
+   of ``inverse_rounded``
+   ==============================  ====================================================================
+
+The two out-of-range reads were confirmed with a small module built with
+the bench's Verilator options (``--x-initial unique --x-assign unique``)
+and run with ``+verilator+rand+reset`` of 0, 1 and 2. Neither value depends
+on the start state, so the random-start run does not expose them either.
+
+1.10 Equivalence proofs
+-----------------------
+
+``tests/formal/prove.py`` proves a mutated copy of a module equivalent to
+the RTL with Yosys. Each mutant is one edited line of a copy in the output
+folder, and the proof stops when the line does not occur exactly once in
+the RTL. Both designs are read with ``read_slang``, flattened, their
+memories mapped to flip-flops and their asynchronous resets made
+synchronous. ``equiv_make`` matches them by signal name, ``equiv_simple``
+and ``equiv_induct`` (two steps each) prove the matched signals, and
+``equiv_status -assert`` fails on any left unproven. The induction starts
+from every state, not only from those that a reset reaches.
+
+A proof passes only when Yosys prints that equivalence is proven and exits
+with 0. A missing tool, a crash, a log without a verdict and a time-out of
+900 s fail. The targets are given below. Their outputs go to
+``build/formal/NAME/`` (``OUT=`` moves them), and neither is part of
+``make ci``.
+
+.. table:: Targets of the equivalence proofs
+
+   ==============================  ===========================================================
+   Target                          Proofs
+   ==============================  ===========================================================
+   ``make -C tests/formal``        the mutants listed as equivalent, each of which must pass
+   ``make -C tests/formal fault``  a mutant that changes the tile, whose proof must fail
+   ==============================  ===========================================================
+
+The proofs were run with both targets and ``OUT=build/h_tile/formal``. The
+results are given below.
+
+.. table:: Results of the equivalence proofs
+
+   ======================  ============  ===============================================  ======
+   Mutant                  Module        Verdict                                          Time
+   ======================  ============  ===============================================  ======
+   ``inverse_mask_bit10``  fit_solver    equivalent, 8,500 matched signals proved         21 s
+   ``inverse_mask_bit2``   fit_solver    not proved, ``inverse_rounded[0]`` left open     45 s
+   ======================  ============  ===============================================  ======
+
+The second mutant clears bit 2 of the same mask, which shifts of 3 to 7
+use, so its proof must fail and does. The sign-off check still counts the
+proved mutant as a survivor.
+
 2 Top-level bench
 =================
 
@@ -573,6 +711,18 @@ sequencer for resets. A record monitor on ``res_*`` assembles each record
 and a scoreboard compares it with the records that the model expects.
 Records may arrive in any order. The random ``res_tready`` policy draws from
 ``+seed`` (1 by default).
+
+Eight of the twelve runs start from a random state. Their plusargs add
+``+verilator+rand+reset+2`` and a Verilator seed of their own, one more
+than the run's place in the run table, so every register, SRAM word and
+uninitialised variable starts at a random value. The runs ``config``,
+``detector``, ``resets`` and ``reset_sweep`` start from zeros, because the
+fault entries of the sign-off configuration name them by their plusargs. A
+reset synchronizer that starts low holds its domain in reset without a
+falling edge, so the registers behind it are cleared only at the first
+clock edge. The bench therefore judges ``pix_tready`` and ``res_tvalid``
+from the second clock edge of the power-on reset, and at every edge of each
+later reset.
 
 2.2 Programs and expected records
 ---------------------------------
@@ -623,6 +773,8 @@ The program words are listed below. The opcode is held in bits
    0x0D    reference       measures the first ``res_tvalid`` after the trial start
    0x0E    checksum        compares the beat checksum with the generator's
    0x0F    watchdog        sets the cycle limit of the run
+   0x10    rate            opens the full-rate window, marks the first frame at the
+                           rated load, or closes the window
    ======  ==============  ===========================================================
 
 Each line of an expected file holds a record (beat 0 in bits ``[63:0]``)
@@ -646,7 +798,8 @@ starts with ``ERROR``, and the run then ends with ``BENCH FAIL``.
    record fields           every field but ``tile``, ``slot`` and
                            ``longest_iteration`` equals the model's record of
                            the same frame and origin, the zero fields included
-   timing fields           ``longest_iteration`` is 1 to 511
+   timing fields           ``longest_iteration`` is 1 to 400, the
+                           specification's bound
    repeated fits           two records with equal beats 1 and 2, iterations
                            and status, of a fit of two or more iterations,
                            carry the same ``longest_iteration``
@@ -662,10 +815,15 @@ starts with ``ERROR``, and the run then ends with ``BENCH FAIL``.
                            until ``res_tready`` takes it
    pixel ready             ``pix_tready`` is high outside reset, and high
                            by the third core edge after ``core_rst_n`` rises
+   full rate               one beat is taken at every core edge from the
+                           first beat of the full-rate window to its last
    resets                  ``res_tvalid`` is low at every ``fabric_clk`` edge
                            while ``fabric_rst_n`` is low, ``pix_tready`` is
                            low at every ``core_clk`` edge while ``core_rst_n``
-                           is low
+                           is low, the first edge of the power-on reset
+                           excepted
+   filled slots            in a run at the rated load, every tile sends a
+                           record from slot 7
    stream checksum         the beats taken equal the generator's beats
    watchdog                the program ends within its cycle limit, each drain
                            within its time
@@ -735,8 +893,10 @@ records) and ``FIGURE spots_dropped``.
    ============================  =============================================================
    Run                           Stimulus
    ============================  =============================================================
-   ``+test=workload``            four frames back to back, two pixels every cycle, 256 pixels
-                                 by 48 lines, 12 realistic spots a frame, ``res_tready`` high,
+   ``+test=workload``            a frame of 1,024 pixels by 32 lines with 60 spots that fills
+                                 the slots, then four frames of 1,024 pixels by 64 lines at the
+                                 rated load, 62 spots a frame, all back to back at two pixels
+                                 every cycle, every fit of five iterations, ``res_tready`` high,
                                  drops allowed
    ``+test=full_lines``          two frames back to back of 1,024 pixels by 16 lines, 16
                                  realistic spots a frame and the region of ``mac_rounding``
@@ -784,20 +944,36 @@ new region overwrites the spot being fitted. Its three equal spots are
 fitted by three different tiles, so the repeated-fit check compares their
 ``longest_iteration``.
 
-The workload keeps the per-pixel load of the full frame. The specified
-density of one spot per 1,050 pixels gives 11.7 spots in 256 x 48 pixels,
-rounded to 12, at the same two pixels per cycle, so the tiles receive spots
-at the rate of 1,000 spots per 1,024 x 1,024 frame. The model fits these
-spots in 3.2 iterations on average, fewer than the five of the throughput
-estimate, so the run does not load the tiles to their limit. The full-line
-run applies the same density at the full line length. It also places the
-49 pixels of the tile case ``mac_rounding`` (section 1.6) at rows 0 to 6
-and columns 0 to 6 of its first frame, with no other spot within 12 pixels.
-That region is the first candidate of the run and is fitted by tile 0. Its
-fit depends on the rounding of the solver's MAC, so a change in a low bit
-of a lane 0 product of that tile changes its record. The generator checks
-that the model detects the region at its centre and fits it as in the tile
-bench.
+The workload carries the rated load of *Single-molecule localizer*,
+section 1.1, which is 998 spots per frame of 1,024 x 1,024 pixels and 62
+spots in each of its frames of 64 lines. The spots are 0.8 to 1.0 pixels
+wide, and the configuration packet sets a starting width of 2.5 pixels and
+an iteration cap of 5. Each of these fits needs five or more iterations and
+stops at the cap. The generator checks that every record of the model has
+five iterations.
+
+With frames back to back the rated load is only 1.4% above what the tiles
+fit, so the run would need several full frames before the 32 slots filled.
+A first frame of 32 lines with 60 spots fills them, and the frames at the
+rated load then keep them full. The dispatcher gives a tile's slot 7 only
+when its other seven slots are taken, so the bench requires a record from
+slot 7 of every tile.
+
+The run measures the tile's time per spot as the shortest spacing of two
+records of one tile, which is reached when the next job already waits in
+the tile (``FIGURE spot_cycles``). It also prints the lines and the drops of
+the frames at the rated load (``rated_lines``, ``rated_spots_dropped``) and
+their start and end (``rated_start_ns``, ``rated_end_ns``). The power check
+of sign-off takes its activity from this run between those two times.
+
+The full-line run places one spot per 1,050 pixels at the full line length.
+It also places the 49 pixels of the tile case ``mac_rounding`` (section
+1.6) at rows 0 to 6 and columns 0 to 6 of its first frame, with no other
+spot within 12 pixels. That region is the first candidate of the run and is
+fitted by tile 0. Its fit depends on the rounding of the solver's MAC, so a
+change in a low bit of a lane 0 product of that tile changes its record.
+The generator checks that the model detects the region at its centre and
+fits it as in the tile bench.
 
 The other runs follow the limits of *Stream front*, section 10. Their frames
 use line lengths that are multiples of four and at least 96 pixels, and
@@ -831,15 +1007,15 @@ the model.
 -----------
 
 The results below are from ``signoff run signoff/localizer.toml --only
-lock,design,bench`` on the current RTL. The twelve runs take about 7 s of
-processor time together.
+lock,design,bench --out build/h_bench/sig`` on the current RTL. The twelve
+runs take 9.3 s of simulation together, 5.1 s of it in the workload.
 
 .. table:: Results of the top-level bench
 
    ==========================  ======  =======  ===========  ==========  =======
    Run                         Result  Records  Input stall  Iteration   Dropped
    ==========================  ======  =======  ===========  ==========  =======
-   ``+test=workload``          pass    48       0            386         0
+   ``+test=workload``          pass    293      0            386         15
    ``+test=full_lines``        pass    33       0            386         0
    ``+test=config``            pass    13       0            386         0
    ``+test=framing``           pass    9        0            386         0
@@ -853,10 +1029,54 @@ processor time together.
    ``+test=full_rate_errors``  pass    2        0            386         4
    ==========================  ======  =======  ===========  ==========  =======
 
-The workload takes 24,580 beats in 24,580 consecutive cycles, with
-``pix_tvalid`` high throughout and no stall, and every one of its 48
-records equals the model. The longest iteration is 386 cycles, against the
-specification's 400.
+Every run also passes from four further random starts (Verilator seeds 1,
+3, 4 and 21 in place of its own) and from a start of all ones. The previous
+bench, with all twelve runs started from a random state, failed three of
+them at the first ``fabric_clk`` edge, with ``res_tvalid`` high while
+``fabric_rst_n`` was low (``ERROR at core cycle 1: res_tvalid high while
+the fabric domain is in reset``). The gate-level check of sign-off
+(``signoff run signoff/localizer.toml --only gatesim --out
+build/h_bench/gates``) passes every run on the synthesised netlist and on
+the final netlist of the repaired routed database (``base_eco``), from
+three random starts and from all ones, in 200 s. The workload takes 8.4 to 9.4 s of each of those eight
+simulations and drops the same 15 spots.
+
+The figures of the workload are given below.
+
+.. table:: Sustained workload
+
+   ==============================================  ======================
+   Figure                                          Value
+   ==============================================  ======================
+   beats taken in the full-rate window             147,456 in 147,456
+                                                   consecutive core cycles
+   lines, of them at the rated load                288, 256
+   input stall cycles                              0
+   spots placed, records received                  308, 293
+   iterations of every fit                         5
+   longest iteration                               386 cycles
+   tile time per spot, shortest record spacing     2,129 to 2,130 cycles
+   records of tiles 0 to 3                         74, 74, 73, 72
+   spacings within 8 cycles of the shortest        73, 73, 72, 71
+   highest slot of every tile                      7
+   spots dropped, all at the rated load            15 of 248
+   ==============================================  ======================
+
+Every record equals the model. Every spacing of two records of one tile
+lies within 8 cycles of the shortest, so each tile fitted back to back from
+its first job to its last. The 15 drops are the loss at random arrival with
+the slots already full, 6.0% of the spots at the rated load. The power
+check of sign-off reads 428.99 mW over the frames at the rated load
+(``signoff run signoff/localizer.toml --only power --out
+build/h_bench/power``), against 425.5 mW from the earlier workload, with
+each tile counted at the 72.24 mW of its own run.
+
+The full-rate, filled-slot and iteration checks were each seen to fail. A
+program with one idle cycle after the filling frame gave ``147456 beats in
+147457 core cycles of the full-rate window``, the workload without its
+filling frame reached slot 5 at most and failed on all four tiles, and a
+copy of the bench with the bound lowered to 385 cycles failed the first
+record of the tile run.
 
 The scoreboard checks were each seen to fail on a stand-in for the design
 that changes one bit of a record or sends a record twice, and on earlier
@@ -892,8 +1112,9 @@ The mutant check of sign-off draws 30 mutants over all modules and 20 more
 in control logic, and needs 26 and 14 of them caught. It was run with
 ``signoff run signoff/localizer.toml --only lock,design,bench,mutants``.
 Its results are given below, from the first benches to the current ones.
-The last two rows were run once the full-rate error run passed, the last on
-the current RTL, which already holds part of the pipelining of the tile.
+The third and fourth rows were run once the full-rate error run passed, the
+fourth on an RTL that already held part of the pipelining of the tile. The
+last row is the current bench and RTL (``--out build/h_bench/mut``, 1,262 s).
 
 .. table:: Mutant check of the top level
 
@@ -904,6 +1125,7 @@ the current RTL, which already holds part of the pipelining of the tile.
    repeated-fit check, trial timing, ridge, tiles   26 of 30      16 of 20
    full-rate error run added, RTL fixed             26 of 30      18 of 20
    held result stream and ``mac_rounding`` added    27 of 30      18 of 20
+   random starts, workload at the rated load        27 of 30      18 of 20
    ===============================================  ============  ==============
 
 Both items pass. The mutants caught by the additions are given below. Each
@@ -927,8 +1149,8 @@ two on copies of the RTL built with the mutant by hand.
    ``fit_solver.sv``, MAC, tile 0  bit 4 of a lane 0 product inverted                  ``+test=full_lines``
    ==============================  ==================================================  ==========================
 
-The survivors of the last run and the reason that no bench run catches them
-are given below.
+The last two runs leave the same five survivors. They are given below with
+the reason that no bench run catches them.
 
 .. table:: Survivors of the top level
 
@@ -959,8 +1181,8 @@ are given below.
 ------------
 
 The coverage check of sign-off was run with ``signoff run
-signoff/localizer.toml --only lock,design,bench,coverage``. The results are
-given below.
+signoff/localizer.toml --only lock,design,bench,coverage``, last with
+``--out build/h_bench/cov``. The results are given below.
 
 .. table:: Coverage of the top level
 
@@ -970,6 +1192,7 @@ given below.
    eleven runs, full-rate error run left out    97.15 %, 2111/2173   95.50 %, 892/934
    twelve runs, detector fixed                  97.62 %, 2213/2267   96.14 %, 921/958
    held result stream and ``mac_rounding``      97.63 %, 2224/2278   96.16 %, 926/963
+   random starts, workload at the rated load    98.69 %, 2254/2284   98.12 %, 939/957
    ===========================================  ===================  ===================
 
 The bar is 90 % of each. Most of the points still missed are in the tile,

@@ -57,6 +57,17 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # --------------------------------------------------------------------------
+# power
+# --------------------------------------------------------------------------
+
+# Activity is taken over the frames at the rated load only, after the
+# filling frame and before the drain, while every tile fits back to back.
+[power]
+workload = "test=workload,verilator+rand+reset+2,verilator+seed+2"
+from_ns  = "rated_start_ns"
+to_ns    = "rated_end_ns"
+
+# --------------------------------------------------------------------------
 # crossings
 # --------------------------------------------------------------------------
 
@@ -123,3 +134,64 @@ hold   = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after floorplan and stitched with the tile chains after global placement"
+
+# --------------------------------------------------------------------------
+# merged registers
+# --------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["spot_write_tile", "spot_write_addr[5]", "spot_write_addr[6]", "spot_write_addr[7]"]
+reason    = "the extractor loads these from region_tile and region_slot in the same cycle as job_post_tile and job_post_slot, so synthesis keeps one flip-flop for each pair, named after the job post"
+
+[[retimed]]
+registers = ["u_result_fifo.read_gray[1]", "u_result_fifo.write_binary[1]"]
+reason    = "the top bit of a two-bit Gray pointer equals the top bit of its binary count, so synthesis keeps one flip-flop for each of the two pairs"
+
+# --------------------------------------------------------------------------
+# planted faults
+# --------------------------------------------------------------------------
+
+[[fault]]
+name  = "dr1_output_reset"
+patch = "tests/cases/faults/dr1_output_reset.patch"
+fails = "bench:run/test=resets*"
+
+[[fault]]
+name  = "dr2_storage_unbounded"
+patch = "tests/cases/faults/dr2_storage_unbounded.patch"
+needs = ["build/localizer/results/ihp-sg13g2/localizer/$variant/6_final.odb"]
+fails = "constrained:crossings/func"
+
+# The configuration run misses this fault, because each stage still switches
+# at its own frame marker and no packet lands where the difference shows.
+[[fault]]
+name  = "dr5_settings_at_input"
+patch = "tests/cases/faults/dr5_settings_at_input.patch"
+fails = "bench:run/test=config*"
+
+[[fault]]
+name  = "dr5_queue_live_settings"
+patch = "tests/cases/faults/dr5_queue_live_settings.patch"
+fails = "bench:run/test=config*"
+
+[[fault]]
+name  = "dr6_tie_rule"
+patch = "tests/cases/faults/dr6_tie_rule.patch"
+fails = "bench:run/test=detector*"
+
+[[fault]]
+name  = "r2_threshold_at_input"
+patch = "tests/cases/faults/r2_threshold_at_input.patch"
+fails = "bench:run/test=config*"
+
+# The sweep misses this fault, because in a zero-delay simulation two stages
+# arrive together with the reset indication.
+[[fault]]
+name  = "r3_write_pointer_stages"
+patch = "tests/cases/faults/r3_write_pointer_stages.patch"
+fails = "bench:run/test=reset_sweep*"
+
+[[fault]]
+name  = "r3_pointer_ahead"
+patch = "tests/cases/faults/r3_pointer_ahead.patch"
+fails = "bench:run/test=reset_sweep*"

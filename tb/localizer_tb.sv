@@ -22,6 +22,8 @@ module localizer_tb;
 
   localparam real FABRIC_PERIOD = 10.0;
 
+  localparam int ITERATION_BOUND = 400;
+
   localparam logic [7:0] OP_END        = 8'h00;
   localparam logic [7:0] OP_BEAT       = 8'h01;
   localparam logic [7:0] OP_LINE       = 8'h02;
@@ -38,11 +40,16 @@ module localizer_tb;
   localparam logic [7:0] OP_REFERENCE  = 8'h0D;
   localparam logic [7:0] OP_CHECKSUM   = 8'h0E;
   localparam logic [7:0] OP_WATCHDOG   = 8'h0F;
+  localparam logic [7:0] OP_RATE       = 8'h10;
 
   localparam int TRIGGER_NOW     = 0;
   localparam int TRIGGER_BEAT    = 1;
   localparam int TRIGGER_SWEEP   = 2;
   localparam int TRIGGER_ALIGNED = 3;
+
+  localparam int RATE_CLOSE = 0;
+  localparam int RATE_OPEN  = 1;
+  localparam int RATE_RATED = 2;
 
   localparam int READY_HIGH    = 0;
   localparam int READY_RANDOM  = 1;
@@ -254,6 +261,28 @@ module localizer_tb;
   int required_matched = 0;
   int records_received = 0;
   int longest_seen = 0;
+  int fewest_iterations = 63;
+  int most_iterations = 0;
+
+  // full-rate window and its section at the rated load
+  bit      rate_open = 1'b0;
+  int      rate_beats = 0;
+  int      rate_lines = 0;
+  longint  rate_first_cycle = -1;
+  longint  rate_last_cycle = 0;
+  bit      rated_pending = 1'b0;
+  bit      rated_seen = 1'b0;
+  int      rated_lines = 0;
+  int      rated_drops_before = 0;
+  int      rated_drops = 0;
+  realtime rated_start_time = 0;
+  realtime rated_end_time = 0;
+
+  // record spacing and slot use per tile
+  longint tile_last_record [4] = '{-1, -1, -1, -1};
+  int     tile_records [4] = '{0, 0, 0, 0};
+  int     tile_highest_slot [4] = '{-1, -1, -1, -1};
+  int     tile_spacings [4][$];
 
   // longest_iteration of each fit outcome seen, keyed by beats 1 and 2, iterations and status
   // Only fits of two or more iterations are kept. Their longest iteration has its pass
@@ -355,6 +384,19 @@ module localizer_tb;
              optional_matched, optional);
   endfunction
 
+  // every cycle of the window takes one beat of two pixels
+  function automatic void close_rate();
+    longint span;
+    span = rate_beats > 0 ? rate_last_cycle - rate_first_cycle + 1 : 0;
+    $display("full rate: %0d beats in %0d lines over %0d core cycles, %0d lines at the rated load",
+             rate_beats, rate_lines, span, rated_lines);
+    if (rate_beats == 0) begin
+      fail("no beat taken in the full-rate window");
+    end else if (longint'(rate_beats) != span) begin
+      fail($sformatf("%0d beats in %0d core cycles of the full-rate window", rate_beats, span));
+    end
+  endfunction
+
   always @(posedge core_clk) begin
     logic [63:0] word;
     logic [34:0] beat;
@@ -370,6 +412,21 @@ module localizer_tb;
       end
       last_beat_cycle = core_cycle;
       beats_sent++;
+      if (rate_open) begin
+        if (rate_first_cycle < 0) begin
+          rate_first_cycle = core_cycle;
+        end
+        if (rated_pending) begin
+          rated_pending = 1'b0;
+          rated_seen = 1'b1;
+          rated_start_time = $realtime;
+          rated_drops_before = int'(spots_dropped);
+        end
+        rate_last_cycle = core_cycle;
+        rate_beats++;
+        rate_lines += int'(pix_tlast);
+        rated_lines += int'(pix_tlast && rated_seen);
+      end
       pix_tvalid <= 1'b0;
     end
 
@@ -565,6 +622,25 @@ module localizer_tb;
             OP_WATCHDOG: begin
               watchdog = core_cycle + longint'(word[31:0]);
             end
+            OP_RATE: begin
+              case (int'(word[1:0]))
+                RATE_OPEN: begin
+                  rate_open = 1'b1;
+                  rate_beats = 0;
+                  rate_lines = 0;
+                  rate_first_cycle = -1;
+                end
+                RATE_RATED: begin
+                  rated_pending = 1'b1;
+                end
+                default: begin
+                  rate_open = 1'b0;
+                  rated_end_time = $realtime;
+                  rated_drops = int'(spots_dropped) - rated_drops_before;
+                  close_rate();
+                end
+              endcase
+            end
             OP_END: begin
               state = STATE_END;
               blocked = 1'b1;
@@ -735,13 +811,17 @@ module localizer_tb;
   bit     ready_seen = 1'b0;
   longint release_cycle = 0;
   bit     ready_reported = 1'b0;
+  bit     core_reset_acted = 1'b0;
 
-  // pix_tready faults are reported once between resets
+  // A synchronizer that powers up low holds its domain in reset with no
+  // falling edge, so the registers behind it clear only at the first clock
+  // edge. The outputs are judged from the second edge of the power-up reset.
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      if (pix_tready) begin
+      if (pix_tready && core_reset_acted) begin
         fail("pix_tready high while the core domain is in reset");
       end
+      core_reset_acted <= 1'b1;
       ready_seen <= 1'b0;
       ready_reported <= 1'b0;
       release_cycle <= core_cycle;
@@ -771,6 +851,7 @@ module localizer_tb;
   int          stretch_count = 0;
   bit          stretch_low = 1'b0;
   bit          fabric_reset_seen = 1'b0;
+  bit          fabric_reset_acted = 1'b0;
 
   // ready policy, high in reset and in the first cycle after it
   always @(posedge fabric_clk) begin
@@ -815,6 +896,7 @@ module localizer_tb;
 
   function automatic void score(logic [191:0] record);
     int           found;
+    int           tile;
     logic [137:0] fit_key;
     found = -1;
     records_received++;
@@ -842,6 +924,8 @@ module localizer_tb;
     end
     if (record[59:51] == 9'd0) begin
       fail({"longest_iteration is zero: ", describe(record)});
+    end else if (int'(record[59:51]) > ITERATION_BOUND) begin
+      fail({$sformatf("longest_iteration over %0d cycles: ", ITERATION_BOUND), describe(record)});
     end
     fit_key = {record[191:64], record[45:36]};
     if (record[41:36] >= 6'd2) begin
@@ -855,13 +939,31 @@ module localizer_tb;
     if (int'(record[59:51]) > longest_seen) begin
       longest_seen = int'(record[59:51]);
     end
+    if (int'(record[41:36]) < fewest_iterations) begin
+      fewest_iterations = int'(record[41:36]);
+    end
+    if (int'(record[41:36]) > most_iterations) begin
+      most_iterations = int'(record[41:36]);
+    end
+
+    // spacing of records from one tile, in core cycles
+    tile = int'(record[47:46]);
+    if (tile_last_record[tile] >= 0) begin
+      tile_spacings[tile].push_back(int'(core_cycle - tile_last_record[tile]));
+    end
+    tile_last_record[tile] = core_cycle;
+    tile_records[tile]++;
+    if (int'(record[50:48]) > tile_highest_slot[tile]) begin
+      tile_highest_slot[tile] = int'(record[50:48]);
+    end
   endfunction
 
   always @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
-      if (res_tvalid) begin
+      if (res_tvalid && fabric_reset_acted) begin
         fail("res_tvalid high while the fabric domain is in reset");
       end
+      fabric_reset_acted <= 1'b1;
       sink_beat <= 0;
       hold_valid <= 1'b0;
     end else begin
@@ -894,15 +996,58 @@ module localizer_tb;
   // End of run
   // ------------------------------------------------------------------------
 
+  // The shortest spacing of two records of one tile is its time per spot
+  // with the next job waiting. The dispatcher gives the lowest free slot,
+  // so a record from slot 7 shows that every slot of its tile was taken.
+  function automatic void report_tiles();
+    int shortest;
+    int back_to_back;
+    int spot_cycles;
+    spot_cycles = 0;
+    for (int tile = 0; tile < 4; tile++) begin
+      shortest = 0;
+      back_to_back = 0;
+      foreach (tile_spacings[tile][index]) begin
+        if (shortest == 0 || tile_spacings[tile][index] < shortest) begin
+          shortest = tile_spacings[tile][index];
+        end
+      end
+      foreach (tile_spacings[tile][index]) begin
+        back_to_back += int'(tile_spacings[tile][index] <= shortest + 8);
+      end
+      if (shortest > spot_cycles) begin
+        spot_cycles = shortest;
+      end
+      $display("tile %0d: %0d records, highest slot %0d, shortest spacing %0d core cycles, %0d spacings within 8 of it",
+               tile, tile_records[tile], tile_highest_slot[tile], shortest, back_to_back);
+      if (rated_seen && tile_highest_slot[tile] != 7) begin
+        fail($sformatf("tile %0d never had all eight slots taken in a run at the rated load", tile));
+      end
+    end
+    if (rated_seen) begin
+      $display("FIGURE spot_cycles %0d", spot_cycles);
+    end
+  endfunction
+
   task automatic finish_run();
     if (epoch_count > 0) begin
       report_epoch();
     end
     $display("records %0d, pixel port beats %0d in core cycles %0d to %0d",
              records_received, beats_sent, first_beat_cycle, last_beat_cycle);
+    report_tiles();
     $display("FIGURE input_stall_cycles %0d", stall_cycles);
     $display("FIGURE iteration_cycles %0d", longest_seen);
     $display("FIGURE spots_dropped %0d", spots_dropped);
+    if (rated_seen) begin
+      $display("FIGURE rated_lines %0d", rated_lines);
+      $display("FIGURE rated_start_ns %0.1f", rated_start_time);
+      $display("FIGURE rated_end_ns %0.1f", rated_end_time);
+      $display("FIGURE rated_spots_dropped %0d", rated_drops);
+      $display("FIGURE spots %0d", records_received);
+      $display("FIGURE fit_iterations_min %0d", fewest_iterations);
+      $display("FIGURE fit_iterations_max %0d", most_iterations);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

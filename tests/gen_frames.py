@@ -36,6 +36,7 @@ OP_TRIAL = 0x0C
 OP_REFERENCE = 0x0D
 OP_CHECKSUM = 0x0E
 OP_WATCHDOG = 0x0F
+OP_RATE = 0x10
 
 DOMAIN_CORE = 1
 DOMAIN_FABRIC = 2
@@ -338,27 +339,66 @@ def start(program, watchdog):
 # Runs
 # --------------------------------------------------------------------------
 
-WORKLOAD_LENGTH = 256
-WORKLOAD_HEIGHT = 48
+# Rated load: four tiles at five iterations a spot over the frame time of
+# 1,024 x 1,024 pixels at 250 frames/s. SPOT_CYCLES is the back-to-back
+# record spacing of one tile that the workload run measures.
+FRAME_PIXELS = 1024 * 1024
+FRAME_CYCLES = round(1.0e12 / 250 / CORE_PERIOD_PS)
+SPOT_CYCLES = 2130
+RATED_SPOTS = 4 * FRAME_CYCLES // SPOT_CYCLES
+
+WORKLOAD_LENGTH = 1024
+WORKLOAD_HEIGHT = 64
 WORKLOAD_FRAMES = 4
-PIXELS_PER_SPOT = 1050
+WORKLOAD_CAP = 5
+
+# A starting width of 2.5 pixels on spots of 0.8 to 1.0 pixels takes five or
+# more iterations, so every fit runs to the cap.
+WORKLOAD_WIDTH = 0x0280
+WORKLOAD_SIGMA = (0.8, 1.0)
+
+# The rated load exceeds what the tiles fit by only 1.4% with frames back to
+# back, so the slots would take several full frames to fill. A short dense
+# frame fills them first.
+FILL_HEIGHT = 32
+FILL_SPOTS = 60
+
+RATE_CLOSE = 0
+RATE_OPEN = 1
+RATE_RATED = 2
 
 
 def workload():
     program = Program("workload", 1)
-    start(program, 200000)
+    start(program, 300000)
+    fill = program.image(0x1100, 100, 5)
+    placed = scatter(program, fill, FILL_HEIGHT, WORKLOAD_LENGTH, FILL_SPOTS, margin=3, spacing=9,
+                     sigma=WORKLOAD_SIGMA, row_gap=0)
+    if len(placed) != FILL_SPOTS:
+        raise ValueError(f"workload: {len(placed)} of {FILL_SPOTS} spots placed in the filling frame")
     images = [program.image(0x1000 + number, 100, 5) for number in range(WORKLOAD_FRAMES)]
-    count = round(WORKLOAD_LENGTH * WORKLOAD_HEIGHT / PIXELS_PER_SPOT)
+    count = round(RATED_SPOTS * WORKLOAD_LENGTH * WORKLOAD_HEIGHT / FRAME_PIXELS)
     for image in images:
-        scatter(program, image, WORKLOAD_HEIGHT, WORKLOAD_LENGTH, count, margin=3, spacing=9, row_gap=0)
+        placed = scatter(program, image, WORKLOAD_HEIGHT, WORKLOAD_LENGTH, count, margin=3, spacing=9,
+                         sigma=WORKLOAD_SIGMA, row_gap=0)
+        if len(placed) != count:
+            raise ValueError(f"workload: {len(placed)} of {count} spots placed")
 
-    # frames back to back, no gap
-    program.config(settings(length=WORKLOAD_LENGTH))
+    # frames back to back at two pixels every cycle
+    program.config(settings(cap=WORKLOAD_CAP, width=WORKLOAD_WIDTH, length=WORKLOAD_LENGTH))
+    program.emit(OP_RATE, RATE_OPEN)
+    program.frame(fill, FILL_HEIGHT, WORKLOAD_LENGTH)
+    program.emit(OP_RATE, RATE_RATED)
     for image in images:
         program.frame(image, WORKLOAD_HEIGHT, WORKLOAD_LENGTH)
+    program.emit(OP_RATE, RATE_CLOSE)
     program.checksum_check()
-    program.drain(40000, drops=True)
+    program.drain(60000, drops=True)
     program.finish()
+
+    iterations = {localizer.unpack_record(beats)["iterations"] for beats, _ in program.expected}
+    if iterations != {WORKLOAD_CAP}:
+        raise ValueError(f"workload fits take {sorted(iterations)} iterations")
     return program
 
 
@@ -712,6 +752,7 @@ def short_lines():
 FULL_LENGTH = 1024
 FULL_HEIGHT = 16
 FULL_FRAMES = 2
+PIXELS_PER_SPOT = 1050
 
 
 def full_lines():
