@@ -70,14 +70,14 @@
     "plusargs": [
       "+test=workload +verilator+rand+reset+2 +verilator+seed+2",
       "+test=full_lines +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=config",
+      "+test=config +verilator+rand+reset+2 +verilator+seed+4",
       "+test=framing +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=detector",
+      "+test=detector +verilator+rand+reset+2 +verilator+seed+6",
       "+test=short_lines +verilator+rand+reset+2 +verilator+seed+7",
       "+test=backpressure +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+9",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=reset_sweep",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+11",
       "+test=tiles +verilator+rand+reset+2 +verilator+seed+12",
       "+test=full_rate_errors +verilator+rand+reset+2 +verilator+seed+13"
     ]

@@ -40,16 +40,21 @@ the test or run that covers it.
                                                                         failed pivot is flagged invalid.                    Faults ``dr4_pivot_floor`` and
                                                                                                                             ``dr4_position_clamp``.
    DR-5   A queued spot of frame N issued after frame N+1     medium    Slot words 25 to 29 hold frame number, origin,      Top bench run ``test=config``: every field changed
-          starts takes the new cap and width. A packet                  starting estimates, cap and width latched at        at a frame boundary with spots queued, and a
-          across a start of frame is applied half old.                  confirmation. Only complete packets reach the       packet split across a start of frame. Fault
-                                                                        shadow set.                                         ``dr5_queue_live_settings``. Fault
-                                                                                                                            ``dr5_settings_at_input`` is missed (section 2).
+          starts takes the new cap and width. A packet                  starting estimates, cap and width latched at        at a frame boundary with spots queued, a packet
+          across a start of frame is applied half old.                  confirmation. Only complete packets reach the       split across a start of frame, and a packet in
+                                                                        shadow set.                                         the first line of a frame. Faults
+                                                                                                                            ``dr5_queue_live_settings`` and
+                                                                                                                            ``dr5_settings_at_input``.
    DR-6   Stored filtered rows clip at 16 bits while the      medium    One 16-bit filtered format for stored and live      Top bench run ``test=detector``: a bright bead and
           live row does not, so a bright bead is lost or                rows, and a tie rule that accepts exactly one of    an equal pair of maxima, each one candidate. Fault
           reported twice.                                               equal neighbours.                                   ``dr6_tie_rule``.
    DR-7   At 2,100 cycles a spot the tiles run at 99% load    medium    Region fetch hidden during the solve and the next   Top bench run ``test=workload``, figure
-          and drop about 1% of spots.                                   spot's first pass fetched during the bound, about   ``spots_dropped``. Fault ``dr7_fetch_after_solve``
-                                                                        1,950 cycles a spot.                                is missed (section 2).
+          and drop about 1% of spots.                                   spot's first pass fetched during the bound, about   ``spots_dropped``. Tile bench runs
+                                                                        1,950 cycles a spot.                                ``test=workload``, ``test=review`` and
+                                                                                                                            ``test=delays``: after a width change over its
+                                                                                                                            limit the next fetch is requested 10 cycles
+                                                                                                                            before the iteration ends. Fault
+                                                                                                                            ``dr7_fetch_after_solve``.
    DR-8   A rectangular die with blockages on every layer     medium    Blockages on Metal1 to TopMetal1 only, no           CI floorplan check on the top's floorplan, and
           takes TopMetal2 over the notch, and its abstract              TopMetal2 anywhere, and an abstract that leaves     the top's LEF.
           covers the neighbour.                                         the notch free.
@@ -61,18 +66,21 @@ the test or run that covers it.
    DR-11  With equal SRAM and register clocks about 900       medium    SRAM clock pins are clocked about 0.6 ns before     Post-tree timing at slow and fast corners, hold
           SRAM input pins fail hold at the slow corner.                 their registers.                                    buffer count near the SRAMs in the runs record.
    R-1    A symmetric spot at the region centre gives x and   high      The fit stops only when the x, y and width steps    Tile bench run ``test=review``: a centred spot
-          y steps of 0 on the first solve, so the fit stops             are under 1/64 pixel and the amplitude and          whose width differs from the starting width. Fault
-          with width and amplitude still moving.                        background steps are under their limits.            ``r1_stop_on_position``. Fault
-                                                                                                                            ``r1_stop_without_width`` is missed by this run
-                                                                                                                            (section 2).
+          y steps of 0 on the first solve, so the fit stops             are under 1/64 pixel and the amplitude and          whose width differs from the starting width, and
+          with width and amplitude still moving.                        background steps are under their limits.            a spot whose width still moves by 1/64 pixel or
+                                                                                                                            more once the other four steps are under their
+                                                                                                                            limits. Faults ``r1_stop_on_position`` and
+                                                                                                                            ``r1_stop_without_width``.
    R-2    Frames back to back: a candidate in the last rows   high      The start-of-frame marker travels through the       Top bench run ``test=config`` with frames back to
           of frame N is confirmed after frame N+1 starts                detector pipeline, each stage switches its          back and a candidate in the last rows. Fault
           and takes N+1's threshold, cap and number.                    settings at the marker, job settings are latched    ``r2_threshold_at_input``.
                                                                         from the last stage.
    R-3    A core reset alone clears the write pointer; its    high      The reset indication reaches the fabric side no     Top bench run ``test=reset_sweep`` with the reset
           change is seen one fabric cycle before the reset              later than the cleared pointer, and the output      phase swept over a record's crossing, no record
-          indication, the empty FIFO looks full and an old              stage loads an entry only while the indication is   re-sent. Fault ``r3_pointer_ahead``. Fault
-          record is sent again.                                         inactive.                                           ``r3_write_pointer_stages`` is missed (section 2).
+          indication, the empty FIFO looks full and an old              stage loads an entry only while the indication is   re-sent. Fault ``r3_pointer_ahead``. Sign-off
+          record is sent again.                                         inactive.                                           check ``crossings`` with four stages stated for
+                                                                                                                            the write pointer. Fault
+                                                                                                                            ``r3_write_pointer_stages``.
    R-4    A pivot fails late in the solve, the solve is       medium    A failed pivot ends the iteration and counts        Tile bench run ``test=review``: amplitude clamped
           repeated without a pass, and the iteration takes              against the cap. The next iteration starts at the   to 0, every damping level fails, iteration count
           490 cycles.                                                   solve with stronger damping.                        and failed status checked. Fault
@@ -119,17 +127,17 @@ below.
                                          instead of the 6.0 ns bound                     ``crossings/func``
    ``dr5_queue_live_settings``  DR-5     a queued candidate takes the cap and width of   top ``test=config``         caught
                                          the newest frame
-   ``dr5_settings_at_input``    DR-5     a complete packet applied at once instead of    top ``test=config``         missed
+   ``dr5_settings_at_input``    DR-5     a complete packet applied at once instead of    top ``test=config``         caught
                                          at the next start of frame
    ``dr6_tie_rule``             DR-6     both of two equal neighbours accepted           top ``test=detector``       caught
    ``r2_threshold_at_input``    R-2      suppression takes the input stage's threshold   top ``test=config``         caught
                                          instead of switching at the marker
    ``r3_pointer_ahead``         R-3      a write pointer synchronizer of one stage       top ``test=reset_sweep``    caught
-   ``r3_write_pointer_stages``  R-3      a write pointer synchronizer of two stages, as  top ``test=reset_sweep``    missed
-                                         many as the reset indication
+   ``r3_write_pointer_stages``  R-3      a write pointer synchronizer of two stages, as  ``crossings`` item          caught
+                                         many as the reset indication                    for the write pointer
    ===========================  =======  ==============================================  ==========================  ======
 
-Four faults are missed, so the ``faults`` check fails at both levels until
+Two faults of the tile are missed, so its ``faults`` check is open until
 their tests are improved. The entries stay as they are.
 
 ``r1_stop_without_width`` fails the tile's workload, bound, stall and reset
@@ -143,15 +151,15 @@ counted from its fetch transfer, so the longest iteration grows only from
 under the bound of 400. The time that a spot occupies a tile has no limit in
 either bench, and ``spots_dropped`` is a figure of a run that allows drops.
 
-``dr5_settings_at_input`` passes every top run. Each stage takes its
-settings at its own frame marker, so a set applied at once is seen only by a
-frame whose marker has not yet reached the detector's last stage, and by the
-length of the lines still to come. No packet of the configuration run falls
-where either difference shows.
+``dr5_settings_at_input`` passed every top run at first, because each stage
+takes its settings at its own frame marker and no packet of the
+configuration run fell where the difference shows. The configuration run now
+sends a packet inside the first line of its fifth frame, before the
+suppression stage switches, and the fault fails that run on the six records
+that the model predicts lost or stopped at the new cap.
 
-``r3_write_pointer_stages`` passes every top run. With two stages the
-cleared write pointer and the core reset indication reach the fabric side in
-the same cycle of a zero-delay simulation, so no bench run can show the lost
-margin, which covers skew between the pointer bits and the settling of the
-first stage. The ``crossings`` check could see it in the netlist only if the
-write pointer's crossing entry stated its stage count, and it states none.
+``r3_write_pointer_stages`` passes every top run, because with two stages
+the cleared write pointer and the core reset indication reach the fabric side
+in the same cycle of a zero-delay simulation. The write pointer's crossing
+entries now state their four stages, so the ``crossings`` check fails on the
+synthesized two-stage copy, and the entry names that check.

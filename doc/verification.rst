@@ -46,7 +46,7 @@ generator changes. The files are committed and are read by ``$readmemh``.
    File              Cases  Contents
    ================  =====  ====================================================
    ``workload.hex``  32     realistic spots
-   ``review.hex``    24     the review cases of section 1.6
+   ``review.hex``    25     the review cases of section 1.6
    ``bound.hex``     40     one pass and the bound, over the range of chi2,
                             four faint spots, an exact fit and a saturated
                             bound
@@ -62,7 +62,7 @@ the Poisson variance on every pixel. Its starting amplitude and background
 are those of *Localizer arithmetic*, section 4, with the reset cap of 10
 and the reset width of 0x0140.
 
-The first word of a file is the number of cases. Each case then takes 60
+The first word of a file is the number of cases. Each case then takes 62
 words of 32 bits, laid out as below. A comment line before each case gives
 its name, cap, starting width, iterations, passes and status.
 
@@ -105,7 +105,9 @@ ends by the cap and its bound is invalid.
    8       ``[15:0]`` ``crb_y``
    9       ``[19:0]`` amplitude
    10      ``[19:0]`` background
-   11-59   the 49 region pixels in raster order
+   11, 12  width mask, bit ``n`` set when the width change of trace record
+           ``n`` is 1/64 pixel or more
+   13-61   the 49 region pixels in raster order
    ======  ================================================================
 
 The model keeps one trace record for each solve and one for a pass that
@@ -193,6 +195,19 @@ fail on a copy of the RTL that adds one cycle to ``result_longest`` of every
 fit in an odd slot: the workload run then reports 16 errors of 387 cycles
 against 386.
 
+The same runs check where the fetch of the next pass falls in the
+iteration. The width is stepped first (*Fitting tile*, section 3.3), so a
+width change of 1/64 pixel or more is known by cycle 19 of the substitution
+and the next pass is requested in that cycle. ``fetch_valid`` then rises
+10 cycles before the iteration ends, the end being the first pixel of the
+pass plus the update length. The bench applies this to every trace record
+that is set in the width mask and followed by a pass, and fails a run that
+times no such request. A tile that requests the pass only at the end of the
+update hides no fetch behind the solve, yet its iterations, counted from the
+fetch, stay within 400 cycles, so only this check shows it. The planted
+fault ``dr7_fetch_after_solve`` does this, and the workload run then reports
+85 errors of ``fetch_valid`` rising 1 cycle after the iteration end.
+
 1.5 Runs
 --------
 
@@ -218,6 +233,7 @@ bench with seeded random values before the power-on reset. The later
    ``+test=workload``         workload.hex  jobs back to back, the next offered     ``iteration_cycles``
                                             while a fit runs, reader and result
                                             sink always ready, iteration time
+                                            and fetch request lead
    ``+test=review``           review.hex    as the workload                         ``iteration_cycles``
    ``+test=bound``            bound.hex     as the workload, no iteration time      none
    ``+test=delays``           delays.hex    as the workload, but ``fetch_ready``    ``iteration_cycles``
@@ -290,6 +306,9 @@ error if none has it.
    R-1     ``r1_level_step``        x, y and width move by less than 1/64 pixel while
                                     amplitude or background moves past its limit, and
                                     the fit goes on
+   R-1     ``r1_width_step``        amplitude, background, x and y are under their
+                                    limits while the width moves by 1/64 pixel or
+                                    more, so the fit takes another iteration
    steps   ``step_saturation``      the amplitude step saturates at the positive and
                                     the background step at the negative 22-bit limit
    steps   ``saturated_steps``      both 22-bit step limits are reached under a cap of
@@ -308,6 +327,12 @@ error if none has it.
                                     changes if both set the block exponent, ORed
    ======  =======================  ==================================================
 
+In ``r1_centred_width`` another step is always over its limit while the
+width moves, so a stop test that leaves out the width gives the same fit.
+``r1_width_step`` is the last case of the file. With the planted fault
+``r1_stop_without_width`` the review run reports its width as 0x220 against
+0x21f and 4 iterations against 5.
+
 The expected values of ``reject_valid_bound``, ``exact_start``,
 ``saturated_steps``, ``mac_lane_two``, ``reciprocal_borrow`` and
 ``gradient_order`` were seen to be checked on a local copy of
@@ -319,10 +344,12 @@ then failed with exactly those six fields.
 -----------
 
 The bench was last run with ``signoff run signoff/fit_tile.toml --only
-lock,design,bench,mutants --out build/h_tile/sig`` on the frozen RTL of
-commit 9f566b6. The checks ``lock``, ``design`` and ``bench`` pass. The
-eleven runs take 1.9 s of processor time together, and the bench check with
-its Verilator build takes 42 s. The results are given below.
+lock,design,bench,faults --out build/h_tile2/sig2`` on the tile RTL of
+commit 0c62ff3, which changed only the gate enables of the frozen RTL. The
+checks ``lock``, ``design`` and ``bench`` pass, and every planted fault of
+the tile is caught by the run that its entry names. The eleven runs take
+2.5 s of processor time together, and the bench check with its Verilator
+build takes 13 s. The results are given below.
 
 .. table:: Tile bench results
 
@@ -331,7 +358,7 @@ its Verilator build takes 42 s. The results are given below.
                                                                                                     exact
    ======================================  =======  =============  ===============================  =====================
    ``+test=workload``                      pass     32 of 32       383, 386                         32 fits
-   ``+test=review``                        pass     24 of 24       383, 386                         20 fits
+   ``+test=review``                        pass     25 of 25       383, 386                         21 fits
    ``+test=bound``                         pass     40 of 40       not measured                     not checked
    ``+test=delays``                        pass     14 of 14       379, 385                         14 fits
    ``+test=stalls +seed=1``                pass     16 of 16       not measured                     not checked
@@ -349,7 +376,7 @@ three runs that measure it. In the review run, ``result_longest`` of
 ``cap_one``, ``cap_zero`` and ``step_saturation`` must not exceed the length
 of their single pass, and ``r4_zero_amplitude``, which has no full
 iteration, is not checked by the exact rule. In the stall runs a later fit
-fetched its passes 23 to 37 times while a result waited. Each reset run
+fetched its passes 24 to 37 times while a result waited. Each reset run
 discards six jobs in its three resets.
 
 The previous bench judged every edge of the power-on reset. It fails the
@@ -631,14 +658,29 @@ below.
    forward-step select kept on     No test, because nothing reads the extra products. The mutant
    in the bound                    changes the solver's lane operands, which are its outputs. A
                                    proof over the whole tile, made as in section 1.10, leaves the 12
-                                   changed bits of ``select_a_next`` unproven, and a proof that
-                                   follows the bound's steps was not made.
+                                   changed bits of ``select_a_next`` unproven. With the selects,
+                                   the lane multipliers and the solver's product wires left
+                                   unmatched, ``equiv_simple`` with four-cycle windows gave no
+                                   verdict within 25 minutes, and it could not prove the pivot
+                                   test's registers from their cones, which read those products
+                                   from states that no reset reaches. A proof needs the one-hot
+                                   step and phase registers as assumptions proved on their own,
+                                   and was not made.
    ``diagonal_product`` address    No test and no proof. Index 7 is outside the array of 5.
    bit 2 in ``product_nonzero``    Verilator 5.046 reads it as a fixed nonzero value whatever the
                                    start state, while Yosys takes it as undefined.
    bit 10 of the rounding mask     Proved equivalent, section 1.10.
    of ``inverse_rounded``
    ==============================  ====================================================================
+
+The narrow round and the found flag rest on arithmetic bounds that the
+proofs of section 1.10 cannot carry. The second bound was checked in the
+model: ``model.arith.reciprocal`` gives a mantissa of 65,536 to 131,070 over
+all 131,072 normalised inputs, so a nonzero diagonal product has a
+magnitude of at least 2\ :sup:`16`. Where that magnitude is exactly
+2\ :sup:`16` and the product is negative, its complement sets bits 14 and
+15, so the changed flag is not used. No test or proof of either mutant
+was found.
 
 The two out-of-range reads were confirmed with a small module built with
 the bench's Verilator options (``--x-initial unique --x-assign unique``)
@@ -712,12 +754,11 @@ and a scoreboard compares it with the records that the model expects.
 Records may arrive in any order. The random ``res_tready`` policy draws from
 ``+seed`` (1 by default).
 
-Eight of the twelve runs start from a random state. Their plusargs add
-``+verilator+rand+reset+2`` and a Verilator seed of their own, one more
-than the run's place in the run table, so every register, SRAM word and
-uninitialised variable starts at a random value. The runs ``config``,
-``detector``, ``resets`` and ``reset_sweep`` start from zeros, because the
-fault entries of the sign-off configuration name them by their plusargs. A
+Every run starts from a random state. Its plusargs add
+``+verilator+rand+reset+2`` and a Verilator seed of its own, one more than
+the run's place in the run table, so every register, SRAM word and
+uninitialised variable starts at a random value. The planted-fault entries
+of the sign-off configuration name the runs with these plusargs. A
 reset synchronizer that starts low holds its domain in reset without a
 falling edge, so the registers behind it are cleared only at the first
 clock edge. The bench therefore judges ``pix_tready`` and ``res_tvalid``
@@ -904,7 +945,8 @@ records) and ``FIGURE spots_dropped``.
    ``+test=config``              every register changed at a frame boundary with spots
                                  queued and weak spots in the last candidate rows, a packet
                                  inside the last line of a frame, a packet split across a
-                                 start of frame, and a ``line_length`` of 3 clamped to 8
+                                 start of frame, a packet inside the first line of a frame,
+                                 and a ``line_length`` of 3 clamped to 8
    ``+test=framing``             beats ahead of the first start of frame, short and long
                                  lines, a start of frame in mid-line, idle cycles inside
                                  lines and between frames
@@ -934,6 +976,21 @@ records) and ``FIGURE spots_dropped``.
                                  8-pixel frame of the framing and configuration runs, sent at
                                  the full rate with no idle cycle, drops allowed
    ============================  =============================================================
+
+The detector and the extractor switch to the settings of a frame when its
+first line pass reaches the suppression stage, which is after that line has
+been written. The packet that the configuration run sends inside the first
+line of its fifth frame raises the threshold from 0x20 to 0x50, lowers the
+cap from 6 to 2 and sets a starting width of 1.0 pixel. It must wait for the
+sixth frame, the 8-pixel frame, whose own packet then sets the line length
+of 3 and restores the other three registers. A set applied at once would
+already reach the detector for the fifth frame. The generator runs the model
+again with the packet moved ahead of that frame's start and requires that
+this loses candidates and changes fits. The model then loses four of the
+frame's six candidates, and the other two fits stop at the cap of 2. With
+the planted fault ``dr5_settings_at_input`` the run fails on exactly these
+six records (``signoff run signoff/localizer.toml --only faults -D
+variant=base --out build/h_top2/faults_base``).
 
 In the ridge of the detector run every pixel of a falling diagonal line is
 exceeded only by its upper-left neighbour, so each pixel of the line depends
@@ -1007,8 +1064,9 @@ the model.
 -----------
 
 The results below are from ``signoff run signoff/localizer.toml --only
-lock,design,bench --out build/h_bench/sig`` on the current RTL. The twelve
-runs take 9.3 s of simulation together, 5.1 s of it in the workload.
+lock,design,bench,faults --out build/h_top2/sig`` on the current RTL, with
+every run from a random start. The twelve runs take 12.6 s of simulation
+together (Verilator's CPU time), 7.3 s of it in the workload.
 
 .. table:: Results of the top-level bench
 
@@ -1017,7 +1075,7 @@ runs take 9.3 s of simulation together, 5.1 s of it in the workload.
    ==========================  ======  =======  ===========  ==========  =======
    ``+test=workload``          pass    293      0            386         15
    ``+test=full_lines``        pass    33       0            386         0
-   ``+test=config``            pass    13       0            386         0
+   ``+test=config``            pass    19       0            386         0
    ``+test=framing``           pass    9        0            386         0
    ``+test=detector``          pass    6        0            386         0
    ``+test=short_lines``       pass    0        0            0           6
@@ -1030,7 +1088,10 @@ runs take 9.3 s of simulation together, 5.1 s of it in the workload.
    ==========================  ======  =======  ===========  ==========  =======
 
 Every run also passes from four further random starts (Verilator seeds 1,
-3, 4 and 21 in place of its own) and from a start of all ones. The previous
+3, 4 and 21 in place of its own) and from a start of all ones. For the
+runs ``config``, ``detector``, ``resets`` and ``reset_sweep`` this was
+repeated on the current bench, on a Verilator build of the bench in
+``build/h_top2``. The previous
 bench, with all twelve runs started from a random state, failed three of
 them at the first ``fabric_clk`` edge, with ``res_tvalid`` high while
 ``fabric_rst_n`` was low (``ERROR at core cycle 1: res_tvalid high while

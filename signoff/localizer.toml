@@ -74,6 +74,7 @@ to_ns    = "rated_end_ns"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_result_fifo.u_write_pointer_sync.async_in*"]
+stages = 4
 reason = "Gray write pointer into the fabric domain, four stages"
 
 # Synthesis shares one bit of the Gray pointer with the binary count, and
@@ -81,6 +82,7 @@ reason = "Gray write pointer into the fabric domain, four stages"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_result_fifo.read_gray*", "u_result_fifo.read_binary*"]
+stages = 4
 reason = "Gray read pointer into the core domain, four stages"
 
 [[crossing]]
@@ -154,7 +156,7 @@ reason    = "the top bit of a two-bit Gray pointer equals the top bit of its bin
 [[fault]]
 name  = "dr1_output_reset"
 patch = "tests/cases/faults/dr1_output_reset.patch"
-fails = "bench:run/test=resets*"
+fails = "bench:run/test=resets,verilator+rand+reset+2,verilator+seed+9"
 
 [[fault]]
 name  = "dr2_storage_unbounded"
@@ -162,36 +164,40 @@ patch = "tests/cases/faults/dr2_storage_unbounded.patch"
 needs = ["build/localizer/results/ihp-sg13g2/localizer/$variant/6_final.odb"]
 fails = "constrained:crossings/func"
 
-# The configuration run misses this fault, because each stage still switches
-# at its own frame marker and no packet lands where the difference shows.
+# Caught by the packet in the first line of the fifth frame, which reaches the
+# detector before its switch to that frame when it is applied at once.
 [[fault]]
 name  = "dr5_settings_at_input"
 patch = "tests/cases/faults/dr5_settings_at_input.patch"
-fails = "bench:run/test=config*"
+fails = "bench:run/test=config,verilator+rand+reset+2,verilator+seed+4"
 
 [[fault]]
 name  = "dr5_queue_live_settings"
 patch = "tests/cases/faults/dr5_queue_live_settings.patch"
-fails = "bench:run/test=config*"
+fails = "bench:run/test=config,verilator+rand+reset+2,verilator+seed+4"
 
 [[fault]]
 name  = "dr6_tie_rule"
 patch = "tests/cases/faults/dr6_tie_rule.patch"
-fails = "bench:run/test=detector*"
+fails = "bench:run/test=detector,verilator+rand+reset+2,verilator+seed+6"
 
 [[fault]]
 name  = "r2_threshold_at_input"
 patch = "tests/cases/faults/r2_threshold_at_input.patch"
-fails = "bench:run/test=config*"
+fails = "bench:run/test=config,verilator+rand+reset+2,verilator+seed+4"
 
-# The sweep misses this fault, because in a zero-delay simulation two stages
-# arrive together with the reset indication.
+# No bench run can show this fault, because in a zero-delay simulation the
+# cleared pointer still arrives with the reset indication, and the margin lost
+# is only for skew between the bits and the settling of the first stage. The
+# crossing entry states four stages, so the build synthesizes the patched RTL
+# and puts its netlist where the crossings check reads the final one.
 [[fault]]
 name  = "r3_write_pointer_stages"
 patch = "tests/cases/faults/r3_write_pointer_stages.patch"
-fails = "bench:run/test=reset_sweep*"
+build = "make -C flow/localizer synth && cp build/localizer/results/ihp-sg13g2/localizer/base/1_synth.odb build/localizer/results/ihp-sg13g2/localizer/$variant/6_final.odb"
+fails = "crossings:synchroniser/u_result_fifo.u_write_pointer_sync.async_in*"
 
 [[fault]]
 name  = "r3_pointer_ahead"
 patch = "tests/cases/faults/r3_pointer_ahead.patch"
-fails = "bench:run/test=reset_sweep*"
+fails = "bench:run/test=reset_sweep,verilator+rand+reset+2,verilator+seed+11"

@@ -409,6 +409,7 @@ def configuration():
     first_settings = settings(threshold=0x28, cap=3, width=0x0100, length=256)
     second_settings = settings(threshold=0x60, cap=12, width=0x01A0, length=192)
     third_settings = settings(threshold=0x20, cap=6, width=0x0180, length=256)
+    early_settings = settings(threshold=0x50, cap=2, width=0x0100, length=256)
 
     # frame N: weak spots in its last rows, queued behind brighter ones
     first = program.image(0x2000, 100, 5)
@@ -424,6 +425,9 @@ def configuration():
     scatter(program, fourth, height, 256, 5, rows=(4.0, 12.4), spacing=9)
     clamp = program.image(0x2004, 100, 5)
     scatter(program, clamp, height, 8, 1, rows=(6.0, 9.0), margin=3.4)
+    fifth = program.image(0x2005, 100, 5)
+    scatter(program, fifth, height, 256, 4, rows=(4.0, 12.4), spacing=9)
+    scatter(program, fifth, height, 256, 3, rows=(4.0, 12.4), spacing=9, amplitude=(260, 400))
 
     # every field changes at N+1, the packet sent inside the last line of N
     program.config(first_settings)
@@ -435,14 +439,23 @@ def configuration():
     program.frame(third, height, 192, inserts={1: split[2:]})
     program.frame(fourth, height, 256)
 
+    # A packet in the first line of N+4 waits for N+5. Applied at once, it would reach
+    # the detector and extractor before their switch to N+4, which starts with the
+    # first line pass.
+    early_first = len(program.segment)
+    early_packet = localizer.config_beats(early_settings)
+    program.frame(fifth, height, 256, inserts={0: early_packet})
+    early_last = len(program.segment)
+
     # out-of-range line length is clamped, with idle cycles because a line below 64 pixels
     # would overrun the detector at the full rate
-    program.config({localizer.REGISTER_LINE_LENGTH: 3})
+    program.config({**third_settings, localizer.REGISTER_LINE_LENGTH: 3})
     program.idle(300)
     program.frame(clamp, height, 8, gap=72)
     program.checksum_check()
     program.drain(30000)
-    frames = localizer.split_frames(program.segment)
+    stream = list(program.segment)
+    frames = localizer.split_frames(stream)
     program.finish()
 
     # the last candidate row of N holds a spot that only N's threshold accepts
@@ -452,6 +465,25 @@ def configuration():
             if fields["frame"] == 0 and fields["origin_row"] + detector.MARGIN == last_row]
     if not any(filtered[last_row][fields["origin_col"] + detector.MARGIN] <= second_settings[0] for fields in weak):
         raise ValueError("config scene: no weak candidate in the last row of frame N")
+
+    # the packet of N+4 moved ahead of its start of frame must change the records of N+4
+    inside = stream[early_first:early_last]
+    packet = [index for index, beat in enumerate(inside) if beat[3]]
+    moved = inside[:packet[0]] + inside[packet[-1] + 1:]
+    at_once = stream[:early_first] + early_packet + moved + stream[early_last:]
+
+    def frame_records(beats):
+        return {(record.origin_col, record.origin_row): record
+                for record in localizer.process(beats) if record.frame == 4}
+
+    applied = frame_records(stream)
+    changed = frame_records(at_once)
+    lost = applied.keys() - changed.keys()
+    refitted = [key for key in applied.keys() & changed.keys()
+                if localizer.pack_record(applied[key]) != localizer.pack_record(changed[key])]
+    if not lost or not refitted:
+        raise ValueError(f"config scene: settings applied at once in N+4 lose {len(lost)} candidates "
+                         f"and change {len(refitted)} fits")
     return program
 
 
