@@ -90,6 +90,52 @@ the test or run that covers it.
 The plan also gave 1.6% of the cycles as blanking. The figure is 1.4%
 (265.96 against 262.14 Mpixel/s), and the specification says so.
 
+Freezing the outline at RTL freeze changed the floorplan, and the changed
+plan was reviewed again in the same way. The frozen areas gave cases DR-12 to
+DR-15. A review of the redrawn floorplan (section 6 of the specification and
+the floorplan scripts, on a floorplan built with stand-in tile views) gave
+FR-1 to FR-6. They are listed in the table below.
+
+.. table:: Faults found in the frozen outline and its floorplan
+
+   =====  ==================================================  ========  ==================================================  ==================================================
+   Id     Failing case                                        Severity  Fix                                                 Covered by
+   =====  ==================================================  ========  ==================================================  ==================================================
+   DR-12  At W = 4,549 and H = 3,012 um the column where T1   high      Tile pins within the first 445 um of the north      Trial placements and top run 20: congestion of the
+          stands over T2 needs 3,013.6 um for two tiles and             edge. T0 and T1 in MX with pins over the band,      column and layout picture, *Localizer top level
+          two corridors, with the pixel stream and SRAM                 T2 and T3 in MY with pins facing the corner         on the frozen outline*. CI floorplan check of the
+          write ports still to cross it.                                region, so no corridor crosses the column.          tile pin window and the top's tile pin positions.
+   DR-13  The band over the notch holds one row of macros,    high      The band holds the input stage and the spot         Trial placements and top run 20: global-route
+          and with all other SRAMs and logic in the corner              SRAMs of T0 and T1 with their readers; the corner   overflow and layout picture.
+          region that region is about 87% dense.                        holds the row buffer, detector, extractor, the
+                                                                        other spot SRAMs, packer and FIFO.
+   DR-14  The top's maximum was derived with tiles of         medium    The top's maximum follows the tile's:               Locked ``die_area_um2`` goals at both levels, and
+          1,728,002 um2, not 1,730,000, so the example                  13,711,000 um2, frozen at 13,720,000 um2.           the floorplan check's outline area.
+          rectangle exceeds its own limit.
+   DR-15  A flat tile of 1,600 x 1,081 um meets its own       medium    The tile stays square, at most 1,315.3 um a side.   CI floorplan check of the tile's width and height.
+          outline but needs a top of at least 14.07 mm2.
+   FR-1   Every row-buffer channel opened at one end only:    high      Three equal mouths, between T1 and column A,        Trial 2 and top run 20: global-route overflow at
+          column A's west ends faced T1 across 40 um and                between the columns and at the right edge, so       the channel mouths (116 and 88 against 3,463 for
+          column B's east ends the core edge, the layout                every channel opens at both ends. With five pairs   trial 1).
+          that overflowed in top run 11.                                in two columns the mouths were the only vertical
+                                                                        tracks, so column A takes the four raw pairs with
+                                                                        80 um channels and column B the filter pair.
+   FR-2   The register slices follow the old distances: the   medium    No change of the frozen RTL. The reader gap is      Top run 20: setup at global route and sign-off,
+          reader-to-tile routes are now 100 to 300 um with              100 um, the most that column A's four pairs         and the flat boundary timing.
+          two or three stages, while tags, queue handshakes             leave. The long unsliced routes measure 0.5 to
+          and T0's results run about 4 mm.                              1.1 ns per 3 to 3.5 mm on run 19f.
+   FR-3   The 52% figure rests on one run's area, and the     medium    The floorplan check judges utilization on the       ``make -C flow/localizer check-floorplan-final``
+          check read the placed database.                               final database (``--stage final``) and reports      and its tile counterpart in ``make signoff``.
+                                                                        the placed figure for information. The margin is
+                                                                        stated in the specification.
+   FR-4   The column between T1 and T2 carries about 460      low       Text corrected.                                     Specification, section 6.2.
+          wires, not the 82 stated.
+   FR-5   The spot SRAMs of T0 and T3 are held at the core    low       Text corrected.                                     Specification, section 6.2.
+          edge, 127 um from their tiles' pin centre.
+   FR-6   The stand-in tile's pins were on Metal2 in port     low       The stand-in takes the tile's group order, layer,   ``flow/localizer/provisional_tile.py``.
+          order, not the tile's layer and groups.                       first pin and pitch.
+   =====  ==================================================  ========  ==================================================  ==================================================
+
 2 Planted faults
 ================
 

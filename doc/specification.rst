@@ -282,7 +282,7 @@ tags and queue handshakes of T0 and T1 (about 460 wires against about 1,490
 horizontal tracks).
 
 Each tile's spot SRAM is centred on the tile's pins, with its pin edge facing
-them across a reader gap of 140 um that holds the region reader and its
+them across a reader gap of 100 um that holds the region reader and its
 slices. The SRAMs of T0 and T3 are held at the core edge, 127 um from the
 centre of their tile's pins. The spot SRAMs of T0 and T1 stand in MX in the
 band above the notch, and those of T2 and T3 in R0 over their tiles. The band
@@ -290,24 +290,33 @@ is 483 um tall and holds these two SRAMs in one row, the region readers of
 T0 and T1 and the input stage.
 
 The corner region right of T1 and above T2 and T3 holds the row buffer in two
-columns of facing pairs (R0 over MX) whose pin edges face a shared channel,
-110 um wide for a raw pair and 80 um for the filter pair, with a halo of
-40 um elsewhere. Because the SRAMs block Metal2 to Metal4, a pair's data and
-address buses (about 280 nets) leave its channel only at its ends, on Metal3
-and Metal5, and with one end closed global routing overflowed at the other
-in top run 11. So every channel is open at both ends. The space that the two
-columns leave in the corner region is shared equally by three mouths of
-about 94 um: between T1 and column A, between the columns, and between
-column B and the right edge. Column A holds three raw pairs and column B the
-fourth raw pair and the filter pair. The detector and the extractor stand
-beside the row buffer's read registers in these mouths. The packer, the
-result FIFO and the output stage sit under column B against the right edge,
-where ``res_*`` and ``fabric_clk`` enter above the spot SRAM of T3.
+columns of facing pairs (R0 over MX) whose pin edges face a shared channel of
+80 um, with a halo of 40 um elsewhere. Because the SRAMs block Metal2 to
+Metal4, a pair's data and address buses (about 280 nets) leave its channel
+only at its ends, on Metal3 and Metal5, and with one end closed global
+routing overflowed at the other in top run 11. So every channel is open at
+both ends. The space that the two columns leave in the corner region is
+shared equally by three mouths of about 94 um: between T1 and column A,
+between the columns, and between column B and the right edge. Column A holds
+the four raw pairs and reaches down to 40 um above the spot SRAMs of T2 and
+T3. Column B holds only the filter pair, at the top edge. With a second raw
+pair in column B, the mouths were the only vertical tracks on Metal2 and
+Metal4 across the corner region, and the trial global route of this outline
+overflowed there by 3,463 (*Localizer top level on the frozen outline*,
+section 1). The detector and the
+extractor stand beside the row buffer's read registers in the mouths and
+under column B. The packer, the result FIFO and the output stage sit under
+column B against the right edge, where ``res_*`` and ``fabric_clk`` enter
+above the spot SRAM of T3.
 
 The pixel pins and ``core_clk`` sit on the notch's horizontal inner edge
 within 300 um of the notch corner. The vertical inner edge carries no pins,
-because T2 stands beside it. The core reset, scan and drop-count pins sit on
-the top edge between the row buffer columns. Macro, pin and blockage
+because T2 stands beside it. The core reset, test, fabric chain and
+drop-count pins sit on the top edge between the row buffer columns. Each tile
+chain ends on a top scan output with the 3.0 ns budget of every port, so the
+chains of T0 and T1 enter and leave on the left edge between spot0 and T0,
+and those of T2 and T3 on the right edge between T3 and its spot SRAM. On
+the top edge they were 4.8 mm from T0 (-2.01 ns at the trial placement). Macro, pin and blockage
 placement are scripts that compute every position from the outline and the
 measured macro and tile sizes, including the tile's pin span.
 

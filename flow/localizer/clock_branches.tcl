@@ -374,7 +374,8 @@ match_arrivals $pins $targets
 # --------------------------------------------------------------------------
 
 # Each SRAM clock pin gets a buffer beside it, fed from the tree net nearest in arrival to
-# the target, among the nets whose driver stands within reach. The target is the lead on
+# the target, among the nets whose driver stands within reach. The tile branches count
+# as tree nets: in the band they are the only early ones near spot0 and spot1. The target is the lead on
 # the registers that drive the SRAM's inputs and take its read data. The buffer's own
 # delay is measured on the first tap and the taps are chosen again from it.
 proc sram_registers_mean {iterm} {
@@ -410,7 +411,7 @@ proc sram_registers_mean {iterm} {
 set taps {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [string match macro_clock_* [$net getName]]
-      || [string match clock_branch_*_net [$net getName]] || [string match clock_delay_* [$net getName]]} {
+      || [string match clock_delay_* [$net getName]]} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -488,6 +489,16 @@ if {$moved > 0} {
   estimate_parasitics -placement
 }
 match_arrivals $pins $targets
+set sram_targets $targets
+
+# The taps on the tile branches loaded them a little, so the tiles are matched again.
+set pins [dict create]
+set targets [dict create]
+dict for {name iterm} $tile_pins {
+  dict set pins $name/core_clk $iterm
+  dict set targets $name/core_clk [expr {$register_late - $insertion}]
+}
+match_arrivals $pins $targets
 
 # summary
 set register_late [register_mean]
@@ -495,6 +506,6 @@ dict for {name iterm} $tile_pins {
   puts [format "clock: %s registers about %+.3f ns from the top's mean" \
     $name [expr {[late_arrival $name/core_clk] + $insertion - $register_late}]]
 }
-dict for {pin target} $targets {
+dict for {pin target} $sram_targets {
   puts [format "clock: %s leads its registers by %.3f ns" $pin [expr {$target + $sram_lead - [late_arrival $pin]}]]
 }

@@ -13,11 +13,11 @@ namespace eval floorplan {
   variable die_area_limit    13720000.0
 
   # Between a tile's pins and its spot SRAM's pin edge: region reader, slices, port wiring
-  variable reader_gap        140.0
+  variable reader_gap        100.0
 
   # Each raw pair's channel carries both SRAMs' data and address buses out
-  # of its ends on Metal3 and Metal5, so it is wider than the filter pair's.
-  variable column_channel    110.0
+  # of both its ends on Metal3 and Metal5.
+  variable column_channel    80.0
 
   variable margin_x          10.08
   variable margin_y          11.34
@@ -250,11 +250,14 @@ proc floorplan::positions {} {
     dict set place $role [list [expr {floor($x / $site_width) * $site_width}] $y $orientation]
   }
 
-  # Row buffer: column A right of T1 with three raw pairs, column B right of it with the
-  # last raw pair and the filter pair, each pair R0 over MX around its channel. A pair's
-  # buses leave its channel at both ends (with one end closed, top run 11 overflowed at
-  # the other), so the space left in the corner region is shared equally by three
-  # mouths: between T1 and column A, between the columns, and at the right edge.
+  # Row buffer: column A right of T1 with the four raw pairs, column B right of it with
+  # the filter pair at the top, each pair R0 over MX around its channel. A pair's buses
+  # leave its channel at both ends (with one end closed, top run 11 overflowed at the
+  # other), so the space left in the corner region is shared equally by three mouths:
+  # between T1 and column A, between the columns, and at the right edge. Column B is
+  # kept short because the SRAMs block Metal2 and Metal4: with a second raw pair in it,
+  # the only vertical tracks across the corner region were the mouths, and global
+  # routing overflowed by 3,463 there at the placed trial of this outline.
   set mouth [expr {($right - $tile1_x - $tile_width - 2 * $line_width) / 3.0}]
   if {$mouth < $macro_halo} {
     utl::error FLW 905 "floorplan: row buffer mouths of [format %.1f $mouth] um"
@@ -262,16 +265,18 @@ proc floorplan::positions {} {
   set column_a [snap [expr {$tile1_x + $tile_width + $mouth}] $site_width]
   set column_b [expr {floor(($right - $mouth - $line_width) / $site_width) * $site_width}]
   set pair_top $top
-  foreach pair {0 1 2} {
+  foreach pair {0 1 2 3} {
     dict set place raw[expr {2 * $pair}] [list $column_a [expr {$pair_top - $raw_pair}] MX]
     dict set place raw[expr {2 * $pair + 1}] [list $column_a [expr {$pair_top - $line_height}] R0]
     set pair_top [expr {$pair_top - $raw_pair - $macro_halo}]
   }
-  dict set place raw6 [list $column_b [expr {$top - $raw_pair}] MX]
-  dict set place raw7 [list $column_b [expr {$top - $line_height}] R0]
-  set pair_top [expr {$top - $raw_pair - $macro_halo}]
-  dict set place filter0 [list $column_b [expr {$pair_top - $filter_pair}] MX]
-  dict set place filter1 [list $column_b [expr {$pair_top - $line_height}] R0]
+  set lowest [expr {$pair_top + $macro_halo}]
+  set spot_top [expr {$spot_lower_y + $spot_height + $macro_halo}]
+  if {$lowest < $spot_top} {
+    utl::error FLW 906 "floorplan: column A reaches [format %.1f $lowest] um, below the spot SRAMs at [format %.1f $spot_top] um"
+  }
+  dict set place filter0 [list $column_b [expr {$top - $filter_pair}] MX]
+  dict set place filter1 [list $column_b [expr {$top - $line_height}] R0]
 
   return $place
 }

@@ -73,7 +73,7 @@ place_row $result Metal3 $width $result_y 0 8.0 -force_to_die_boundary
 # --------------------------------------------------------------------------
 
 set column_a_right [expr {[lindex [dict get $positions raw0] 0] + [lindex [floorplan::size $floorplan::line_master] 0]}]
-set column_b [lindex [dict get $positions raw6] 0]
+set column_b [lindex [dict get $positions filter0] 0]
 set status [concat core_rst_n scan_en test_mode scan_in\[8\] scan_out\[8\] [ports spots_dropped*]]
 set status_step [expr {min(10.0, ($column_b - $column_a_right - 40.0) / ([llength $status] - 1))}]
 place_row $status Metal2 [expr {$column_a_right + 20.0}] $height $status_step 0 -force_to_die_boundary
