@@ -148,10 +148,10 @@ and the SRAM clocks (DR-8 to DR-11) need a layout of their own and have no
 entry. The floorplan check has its own fault set in
 ``scripts/floorplan_faults.py``, which was not run for this section.
 
-The entries were run with ``signoff run signoff/fit_tile.toml --only faults
---out build/h_fault/tile_faults3`` and ``signoff run signoff/localizer.toml
---only faults --out build/h_fault/top_faults2``. Their results are listed
-below.
+The entries were run with ``signoff run signoff/fit_tile.toml --only
+lock,design,bench,faults`` and ``signoff run signoff/localizer.toml --only
+lock,design,bench,faults`` on the benches of this commit. Their results are
+listed below.
 
 .. table:: Planted faults and their result
 
@@ -162,10 +162,10 @@ below.
    ``dr4_pivot_floor``          DR-4     a pivot floor of 0, so a zero pivot is          tile ``test=review``        caught
                                          inverted
    ``dr4_position_clamp``       DR-4     x and y not clamped at the low edge             tile ``test=review``        caught
-   ``dr7_fetch_after_solve``    DR-7     the next pass requested at the end of the       tile ``test=workload``      missed
+   ``dr7_fetch_after_solve``    DR-7     the next pass requested at the end of the       tile ``test=workload``      caught
                                          update
    ``r1_stop_on_position``      R-1      the stop test on the x and y steps alone        tile ``test=review``        caught
-   ``r1_stop_without_width``    R-1      the stop test without the width step            tile ``test=review``        missed
+   ``r1_stop_without_width``    R-1      the stop test without the width step            tile ``test=review``        caught
    ``r4_failed_pivot_pass``     R-4      a failed pivot before the cap requests a new    tile ``test=review``        caught
                                          pass at the same point
    ``dr1_output_reset``         DR-1     the output stage also reset by ``core_rst_n``   top ``test=resets``         caught
@@ -183,19 +183,22 @@ below.
                                          many as the reset indication                    for the write pointer
    ===========================  =======  ==============================================  ==========================  ======
 
-Two faults of the tile are missed, so its ``faults`` check is open until
-their tests are improved. The entries stay as they are.
+Every planted fault is caught. Four were missed at first, and their tests
+were improved as described below.
 
-``r1_stop_without_width`` fails the tile's workload, bound, stall and reset
-runs, but not the review run. In every iteration of ``r1_centred_width`` in
-which the width step is over 1/64 pixel, another step is over its limit as
-well, so the fit stops in the same iteration without the width test.
+``r1_stop_without_width`` failed the tile's workload, bound, stall and reset
+runs, but not the review run, because in every iteration of
+``r1_centred_width`` in which the width step was over 1/64 pixel another step
+was over its limit as well. The review run now ends with case
+``r1_width_step``, in which amplitude, background, x and y are under their
+limits while the width still moves by 1/64 pixel or more, and the fault fails
+it (width 0x220 against 0x21f, 4 iterations against 5).
 
-``dr7_fetch_after_solve`` moves the fetch out of the solve. An iteration is
-counted from its fetch transfer, so the longest iteration grows only from
-383 to 386 cycles in the workload run and from 379 to 390 in the delay run,
-under the bound of 400. The time that a spot occupies a tile has no limit in
-either bench, and ``spots_dropped`` is a figure of a run that allows drops.
+``dr7_fetch_after_solve`` moved the fetch out of the solve, which lengthened
+the longest iteration only from 383 to 386 cycles. The tile specification
+states when the next pass is requested after a width change over its limit,
+and the workload, review and delays runs now check that ``fetch_valid`` rises
+exactly 10 cycles before the iteration ends. The fault fails all three.
 
 ``dr5_settings_at_input`` passed every top run at first, because each stage
 takes its settings at its own frame marker and no packet of the

@@ -386,7 +386,8 @@ starts with seeds 1 and 2 fails at the first edge with ``fetch_valid``
 high. The current bench passes the workload run and the first reset run
 from random starts with seeds 1 to 12. These runs were made outside the
 sign-off command, on Verilator builds with the bench check's options in
-``build/h_tile/``.
+``build/h_tile/``, and repeated for this revision of the bench in
+``build/h_tile2/``.
 
 An earlier RTL held ``job_ready`` high while ``core_rst_n`` was low and in
 the two cycles of the reset synchronizer after it rose, so a job offered
@@ -481,6 +482,9 @@ same mutants. The last two rows draw the same 30 and 20.
    (``build/tile_mutants/final``)
    random-start run added, frozen RTL      23 of 30         18 of 20           1, 4
    (``build/h_tile/sig``)
+   request lead and ``r1_width_step``      23 of 30         19 of 20           1, 4
+   added, RTL of commit 0c62ff3
+   (``build/h_tile2/mut2``)
    ======================================  ===============  =================  ======================
 
 The one mutant that the new cases add to the catch holds bit 2 of the lane
@@ -495,8 +499,12 @@ the same error. The review run then reports the amplitude 0x10ca against
 amplitude of ``saturated_steps`` is wrong as well.
 
 The random-start run catches no mutant that the other runs miss, and every
-mutant of the last row is caught, proved or survives as in the row before
-it. The check took 449 s.
+mutant of the row that adds it is caught, proved or survives as in the row
+before it. The check took 449 s. The request lead and ``r1_width_step``
+catch no further mutant of the draw. In the last row the check sets one
+control mutant aside by its rule and draws another in its place (bit 1 of
+``column_hot_next`` after ``step_hot[30]``), which gives 19 of 20. The
+report kept in ``build/h_tile/sig`` reads the same. The check took 412 s.
 
 The item over all modules still fails against the 26 required, and the
 control item passes against 14. The other seven survivors of the draw over
@@ -663,9 +671,11 @@ below.
                                    unmatched, ``equiv_simple`` with four-cycle windows gave no
                                    verdict within 25 minutes, and it could not prove the pivot
                                    test's registers from their cones, which read those products
-                                   from states that no reset reaches. A proof needs the one-hot
-                                   step and phase registers as assumptions proved on their own,
-                                   and was not made.
+                                   from states that no reset reaches. ``equiv_induct`` over four
+                                   steps alone gave no verdict within 14 minutes (4.8 GB). A
+                                   proof needs the one-hot step and phase registers as
+                                   assumptions proved on their own, and was not made. These
+                                   runs are kept in ``build/h_tile2/f17`` and are no target.
    ``diagonal_product`` address    No test and no proof. Index 7 is outside the array of 5.
    bit 2 in ``product_nonzero``    Verilator 5.046 reads it as a fixed nonzero value whatever the
                                    start state, while Yosys takes it as undefined.

@@ -136,15 +136,14 @@ name  = "dr4_position_clamp"
 patch = "tests/cases/faults/dr4_position_clamp.patch"
 fails = "bench:run/test=review*"
 
-# The bench misses this fault, because an iteration is counted from its fetch
-# and the time a spot takes has no limit.
+# Caught by the request lead after a width change over its limit.
 [[fault]]
 name  = "dr7_fetch_after_solve"
 patch = "tests/cases/faults/dr7_fetch_after_solve.patch"
 fails = "bench:run/test=workload*"
 
-# The review run misses this fault, and the workload, bound, stall and reset
-# runs catch it.
+# Caught by r1_width_step, whose width still moves after the other four
+# parameters have converged.
 [[fault]]
 name  = "r1_stop_without_width"
 patch = "tests/cases/faults/r1_stop_without_width.patch"

@@ -8,7 +8,7 @@ module fit_tile_tb;
   // Vector records
   // ------------------------------------------------------------------------
 
-  localparam int RECORD_WORDS        = 60;
+  localparam int RECORD_WORDS        = 62;
   localparam int MAXIMUM_CASES       = 48;
   localparam int VECTOR_WORDS        = 1 + RECORD_WORDS * MAXIMUM_CASES;
   localparam int PIXELS              = 49;
@@ -27,7 +27,8 @@ module fit_tile_tb;
   localparam int WORD_CRB_Y          = 8;
   localparam int WORD_FIT_AMPLITUDE  = 9;
   localparam int WORD_FIT_BACKGROUND = 10;
-  localparam int WORD_PIXELS         = 11;
+  localparam int WORD_WIDTH_MASK     = 11;
+  localparam int WORD_PIXELS         = 13;
 
   // status bits
   localparam int STATUS_CONVERGED    = 0;
@@ -37,6 +38,7 @@ module fit_tile_tb;
   localparam int ITERATION_LIMIT     = 400;
   localparam int LONGEST_TOLERANCE   = 16;
   localparam int LONGEST_LIMIT       = 511;
+  localparam int REQUEST_LEAD        = 10;
   localparam int RESET_CYCLES        = 2;
   localparam int PROGRESS_LIMIT      = 40000;
   localparam int RUN_LIMIT           = 1500000;
@@ -51,6 +53,10 @@ module fit_tile_tb;
 
   function automatic logic [63:0] pass_mask(int case_index);
     return {case_word(case_index, WORD_PASS_MASK + 1), case_word(case_index, WORD_PASS_MASK)};
+  endfunction
+
+  function automatic logic [63:0] width_mask(int case_index);
+    return {case_word(case_index, WORD_WIDTH_MASK + 1), case_word(case_index, WORD_WIDTH_MASK)};
   endfunction
 
   function automatic int trace_total(int case_index);
@@ -285,6 +291,7 @@ module fit_tile_tb;
   int         longest_interval [JOB_LIMIT];
   int         full_latency [JOB_LIMIT];
   int         open_latency [JOB_LIMIT];
+  longint     first_pixel_cycle [JOB_LIMIT];
   int         issue_count = 0;
   int         retire_count = 0;
   int         next_case = 0;
@@ -310,6 +317,13 @@ module fit_tile_tb;
   int         intervals_measured = 0;
   int         exact_checked = 0;
   int         update_cycles = -1;
+  longint     request_cycle = 0;
+
+  // fetch requests after a width change over its limit, judged at the end
+  int         request_case [JOB_LIMIT];
+  int         request_record [JOB_LIMIT];
+  int         request_offset [JOB_LIMIT];
+  int         requests_kept = 0;
 
   // fits kept for the update length check at the end of the run
   int         fit_case [JOB_LIMIT];
@@ -476,6 +490,7 @@ module fit_tile_tb;
     longest_interval[issue_count] = 0;
     full_latency[issue_count] = -1;
     open_latency[issue_count] = -1;
+    first_pixel_cycle[issue_count] = -1;
     issue_count++;
     next_case++;
     slot_pointer = (int'(job_slot) + 1) % SLOTS;
@@ -505,6 +520,13 @@ module fit_tile_tb;
       fail($sformatf("case %0d of %s.hex: pass %0d is beyond the model's %0d passes",
                      issued_case[job], vector_name, passes[job] + 1, pass_total(issued_case[job])));
     end else if (record == last_fetch_record[job] + 1) begin
+      if (measure_iterations && width_mask(issued_case[job])[record - 1] && first_pixel_cycle[job] >= 0
+          && requests_kept < JOB_LIMIT) begin
+        request_case[requests_kept] = issued_case[job];
+        request_record[requests_kept] = record - 1;
+        request_offset[requests_kept] = int'(request_cycle - first_pixel_cycle[job]);
+        requests_kept++;
+      end
       interval = int'(cycle - last_fetch_cycle[job]);
       intervals_measured++;
       if (interval > longest_interval[job]) begin
@@ -529,6 +551,7 @@ module fit_tile_tb;
       return;
     end
     if (pixel_index == 0 && stream_record >= 0 && stream_job >= retire_count && stream_job < issue_count) begin
+      first_pixel_cycle[stream_job] = cycle;
       length = int'(cycle - stream_fetch_cycle);
       case (full_iteration(issued_case[stream_job], stream_record))
         1: begin
@@ -669,6 +692,28 @@ module fit_tile_tb;
     end
   endtask
 
+  // The width is stepped first, so a width change over its limit is known
+  // by cycle 19 of the substitution and the next pass is requested there.
+  // fetch_valid then rises ten cycles before the iteration ends.
+  task automatic check_requests();
+    int lead;
+    if (update_cycles < 0) begin
+      return;
+    end
+    if (requests_kept == 0) begin
+      fail("no fetch request after a width change over its limit was timed");
+      return;
+    end
+    for (int request = 0; request < requests_kept; request++) begin
+      lead = update_cycles - request_offset[request];
+      if (lead != REQUEST_LEAD) begin
+        fail($sformatf("case %0d of %s.hex: fetch_valid after record %0d rose %0d cycles before the iteration end, expected %0d",
+                       request_case[request], vector_name, request_record[request], lead, REQUEST_LEAD));
+      end
+    end
+    $display("fetch request lead checked after %0d width changes over the limit", requests_kept);
+  endtask
+
   task automatic check_handshakes();
     if (fetch_waiting && (!fetch_valid || fetch_slot !== fetch_slot_held)) begin
       fail("fetch request withdrawn or changed before it was taken");
@@ -720,6 +765,10 @@ module fit_tile_tb;
       region_transfer = region_valid && region_ready;
       result_transfer = result_valid && result_ready;
 
+      // first cycle of each fetch request
+      if (fetch_valid && !fetch_waiting) begin
+        request_cycle = cycle;
+      end
       check_handshakes();
       if (result_valid && !result_ready) begin
         waiting_cycles++;
@@ -775,6 +824,7 @@ module fit_tile_tb;
              results_checked, jobs_discarded, cycle);
     if (measure_iterations) begin
       check_longest();
+      check_requests();
       if (intervals_measured == 0) begin
         fail("no iteration interval was measured");
       end

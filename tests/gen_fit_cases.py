@@ -15,7 +15,7 @@ from model import arith  # noqa: E402
 from model import fit  # noqa: E402
 
 OUTPUT = ROOT / "tests" / "cases" / "fit"
-RECORD_WORDS = 60
+RECORD_WORDS = 62
 MASK_BITS = 64
 DEFAULT_CAP = 10
 DEFAULT_WIDTH = 0x0140
@@ -73,9 +73,18 @@ class Case:
             raise ValueError(f"{self.name}: trace longer than {MASK_BITS} records")
         return mask
 
+    # records whose width change is at or over 1/64 pixel
+    def width_mask(self):
+        mask = 0
+        for index, record in enumerate(self.result.trace):
+            if record.steps is not None and width_moved(record):
+                mask |= 1 << index
+        return mask
+
     def words(self):
         result = self.result
         mask = self.pass_mask()
+        width_mask = self.width_mask()
         words = [
             (self.width << 16) | (self.cap & 0x3F),
             self.amplitude,
@@ -88,6 +97,8 @@ class Case:
             result.crb_y,
             result.amplitude,
             result.background,
+            width_mask & 0xFFFFFFFF,
+            width_mask >> 32,
         ]
         words += self.pixels
         assert len(words) == RECORD_WORDS
@@ -98,6 +109,10 @@ class Case:
         passes = bin(self.pass_mask()).count("1")
         return (f"{self.name} cap {self.cap} width 0x{self.width:04x} iterations {result.iterations} "
                 f"passes {passes} status 0x{result.status:x}")
+
+
+def width_moved(record):
+    return abs(record.params[fit.INDEX_S] - record.base[fit.INDEX_S]) >= fit.POSITION_STEP_LIMIT
 
 
 def first_match(name, rng, make, accept, tries=4000):
@@ -222,6 +237,18 @@ def level_step_only(case):
         base, params = record.base, record.params
         still = all(abs(params[p] - base[p]) < fit.POSITION_STEP_LIMIT for p in (fit.INDEX_X, fit.INDEX_Y, fit.INDEX_S))
         if still and not fit.has_converged(base, params):
+            return True
+    return False
+
+
+# Amplitude, background, x and y have converged while the width still moves
+# by 1/64 pixel or more, so the fit must take one more iteration.
+def width_step_only(case):
+    for record in case.result.trace:
+        if record.steps is None or not width_moved(record):
+            continue
+        held = tuple(record.base[p] if p == fit.INDEX_S else record.params[p] for p in range(fit.PARAMETERS))
+        if fit.has_converged(record.base, held):
             return True
     return False
 
@@ -639,6 +666,8 @@ def main():
     review.append(first_match("reciprocal_borrow", random.Random(20272),
                               lambda source: Case("", random_spot(source), width=0x00C0), borrow_sensitive))
     review.append(first_match("gradient_order", random.Random(20273), poor_start, merge_sensitive))
+    review.append(first_match("r1_width_step", random.Random(20274), lambda source: Case("", random_spot(source)),
+                              width_step_only))
     write("review", "review cases for the fitting tile", review)
 
     rng = random.Random(20264)

@@ -150,14 +150,13 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# The new cells keep two sites from their neighbours: abutted against a routed
-# scan flop, a hold buffer left its SCD pin with no access point (DRT-1231 in
-# tile run 11). Resized cells are not padded, so that they stay near their
-# place among the locked ones.
+# The new and resized cells keep two sites from their neighbours: abutted
+# against a routed scan flop, a hold buffer left its SCD pin with no access
+# point (DRT-1231 in tile run 11). With the resized cells unpadded, tile run
+# 13's route stopped with DRT-1231 at another cell's input pin.
 set moving {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"
-       && ![dict exists $before_cells [$inst getName]] } {
+  if { [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE" } {
     set cell [get_cells -quiet [$inst getName]]
     if { [llength $cell] != 1 } {
       error "eco: no timing instance for [$inst getName]"
@@ -241,13 +240,6 @@ foreach net [$block getNets] {
 puts "eco: $touched nets to route again"
 global_route -end_incremental
 
-# Antennas of the rerouted nets are first mended by jumpers in their guides. A jumper adds
-# no cell, so no pin loses its access (diodes inserted here stopped the tile's route with
-# DRT-1231 in run 11), and the guides stay as the router accepts them (the diodes' own
-# reroute after detailed routing was refused with DRT-0352 in top run 19f).
-if { [catch { repair_antennas -jumper_only -allow_congestion -ratio_margin 10 } message] } {
-  puts "eco: jumper repair stopped, the rounds after routing follow: $message"
-}
 
 # Antennas are repaired after detailed routing, in the rounds below. Diodes
 # inserted on the global route, before it, stopped the tile's detailed

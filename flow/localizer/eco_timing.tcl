@@ -331,14 +331,13 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# The new cells keep two sites from their neighbours: abutted against a routed
-# scan flop, a hold buffer left its SCD pin with no access point (DRT-1231 in
-# tile run 11). Resized cells are not padded, so that they stay near their
-# place among the locked ones.
+# The new and resized cells keep two sites from their neighbours: abutted
+# against a routed scan flop, a hold buffer left its SCD pin with no access
+# point (DRT-1231 in tile run 11). With the resized cells unpadded, tile run
+# 13's route stopped with DRT-1231 at another cell's input pin.
 set moving {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"
-       && ![dict exists $before_cells [$inst getName]] } {
+  if { [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE" } {
     set cell [get_cells -quiet [$inst getName]]
     if { [llength $cell] != 1 } {
       error "eco: no timing instance for [$inst getName]"

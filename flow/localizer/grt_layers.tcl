@@ -20,5 +20,17 @@ if { [info commands ::global_route_stock] eq "" } {
   }
 }
 
+# The flow's antenna repair reroutes the nets it gives diodes without -allow_congestion,
+# and stopped top run 20 with GRT-0232 on the same gcells, so it gets it too.
+if { [info commands ::repair_antennas_stock] eq "" } {
+  rename ::repair_antennas ::repair_antennas_stock
+  proc ::repair_antennas { args } {
+    if { "-allow_congestion" ni $args } {
+      lappend args -allow_congestion
+    }
+    ::repair_antennas_stock {*}$args
+  }
+}
+
 source $::env(LEVEL_DIR)/tile_antennas.tcl
 source $::env(LEVEL_DIR)/sram_blockages.tcl

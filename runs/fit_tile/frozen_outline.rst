@@ -1,0 +1,56 @@
+.. ==========================================================================
+.. frozen_outline.rst : tile runs on the frozen outline
+.. ==========================================================================
+
+====================================
+Fitting tile on the frozen outline
+====================================
+
+1 Runs 12 and 13
+================
+
+The frozen outline takes the tile from 1,320.00 x 1,320.48 um to
+1,315.20 x 1,312.92 um, with all 243 signal pins from 20.16 to 381.60 um of
+the north edge at three Metal4 tracks. A script after global placement moves
+the 138 registers behind the pins into a strip under them, at half density in
+pin order, before the chains are stitched. Two changes came from run 11's
+failing path, where the operand selects' ``a221oi_1`` cells (the only size
+of that cell in the kit) left 0.81 ns of slew that the library's 2.5 ns limit
+let pass: the flow's SDC holds data slew to 0.75 ns, a tenth of the period,
+and repair aims at 0.20 ns of setup slack, because sign-off's parasitics read
+about 0.4 ns worse than the flow's on run 11.
+
+Run 12 was built with run 11's synthesis script, run 13 with the script that
+maps arrays to one register per element before ``synth``, which keeps the
+RTL's register names (the ``rtl`` check read 0 of 6,087 registers differing
+on its synthesized netlist, against 120).
+
+.. table:: Runs 12 and 13 before repair
+
+   ==========================================  ===========  ===========  ===========
+   Figure                                      Run 11       Run 12       Run 13
+   ==========================================  ===========  ===========  ===========
+   placed setup, slow (ns)                     -0.039       +0.023       -0.094
+   accumulate loop, placed (ns)                +0.921       +0.807       +0.974
+   after the tree's repair (ns)                                +0.179       -0.057
+   global route overflow                       0            0            0
+   flow's setup after global route (ns)                     -0.006       -0.538
+   routed cell area (um2)                      968,975      964,163
+   sign-off parasitics before repair (ns)      -0.431                    -0.363
+   ==========================================  ===========  ===========  ===========
+
+Run 12's routed cells fill 58% of the new core. Run 13's repair at global
+route reached +0.077 ns against its 0.20 ns margin, and the flow's report
+after the incremental route of the repaired nets read -0.538 ns.
+
+2 Repair rounds of run 13
+=========================
+
+The repair script's legalization had no bound in run 11, where the padding
+moved one resized cell 151 um. With a bound of 30 um, run 13's first round
+stopped with ``DPL-0036`` on 97 cells, and with 90 um on 34. The bound now
+widens from 30 to 90 um and is then lifted, and the largest move is
+reported: 154.62 um for a hold buffer (``hold27067``). Padding only the new
+cells, so that resized ones stay near their place, stopped the route with
+``DRT-1231`` at another cell's input pin, so every new and resized cell is
+padded again.
