@@ -422,13 +422,6 @@ foreach net [$block getNets] {
 puts "eco: $touched nets to route again"
 global_route -end_incremental -allow_congestion
 
-# Antennas of the rerouted nets are first mended by jumpers in their guides. A jumper adds
-# no cell, so no pin loses its access (diodes inserted here stopped the tile's route with
-# DRT-1231 in run 11), and the guides stay as the router accepts them (the diodes' own
-# reroute after detailed routing was refused with DRT-0352 in top run 19f).
-if { [catch { repair_antennas -jumper_only -allow_congestion -ratio_margin 10 } message] } {
-  puts "eco: jumper repair stopped, the rounds after routing follow: $message"
-}
 
 # Antennas are repaired after detailed routing, in the rounds below, each
 # of which keeps the database of the round before if the router refuses
