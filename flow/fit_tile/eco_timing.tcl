@@ -207,6 +207,11 @@ if { $bound ne "none" && $largest_um > $bound } {
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# The padding served the legalization only. Left on, it failed the placement check
+# after the antenna round's diodes stood beside padded cells (tile run 13).
+if { [llength $moving] > 0 } {
+  set_placement_padding -instances $moving -left 0 -right 0
+}
 puts "eco: [llength $locked] cells held in place, [llength $moving] placed with padding"
 check_placement -verbose
 puts "eco: after repair, before routing"
