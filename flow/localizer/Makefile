@@ -113,6 +113,7 @@ define run_eco
 	     LIBS_FAST="$(STDCELL_LIB)_fast_1p32V_m40C.lib $(addsuffix _fast_1p32V_m55C.lib,$(SRAM_LIB)) $(TILE_HANDOFF)/fit_tile_fast.lib" \
 	     SPEF_SLOW=$$spef/slow_1p08V_125C.spef SPEF_TYP=$$spef/typ_1p20V_25C.spef \
 	     SPEF_FAST=$$spef/fast_1p32V_m40C.spef \
+	     ROUTE_DRC=$(BUILD)/reports/ihp-sg13g2/localizer/$(2)/5_route_drc.rpt \
 	     ECO_ODB=$$out/5_route.odb ECO_SDC=$$out/5_route.sdc REPORTS_DIR=$$reports \
 	     openroad -no_init -threads 8 -exit flow/localizer/eco_timing.tcl \
 	     2>&1 | tee $$reports/eco_timing.log) && \

@@ -425,6 +425,43 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $touched nets to route again"
+
+# Nets that the route stage left in a marker are routed again too. Top run 20's route
+# ended with 7 Metal4 spacing and short markers between neighbouring pin wires at the
+# tile pins of T0 and T1, unchanged over its last 40 iterations.
+if { ![file exists $::env(ROUTE_DRC)] } {
+  error "eco: no routing report of the route stage at $::env(ROUTE_DRC)"
+}
+set handle [open $::env(ROUTE_DRC)]
+set marker_nets {}
+foreach line [split [read $handle] "\n"] {
+  if { [string match "*srcs:*" $line] } {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend marker_nets $name
+    }
+  }
+}
+close $handle
+set rerouted 0
+foreach name [lsort -unique $marker_nets] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    set net [$block findNet [regsub -all {\\} $name {}]]
+  }
+  if { $net eq "NULL" } {
+    error "eco: no net $name from the route stage's report"
+  }
+  # A pin taken off and put back marks the net for the incremental global route, which
+  # gives it new guides.
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets of the route stage's markers to route again"
 global_route -end_incremental -allow_congestion
 
 
