@@ -17,8 +17,9 @@ extracted from the routed layout. Hold is at the fast corner after the tree.
 Area is the standard-cell area at the last stage reached. Overflow is the
 global router's total, and DRC is the sign-off deck's count. The cause and fix
 behind each run are recorded in *Fitting tile, first placements*, *Fitting
-tile, first routed runs*, *Localizer top level, first placement* and
-*Localizer top level, first routing*.
+tile, first routed runs*, *Localizer top level, first placement*,
+*Localizer top level, first routing*, *Fitting tile on the frozen outline*
+and *Localizer top level on the frozen outline*.
 
 .. table:: Runs
 
@@ -59,6 +60,11 @@ tile, first routed runs*, *Localizer top level, first placement* and
    top       19   two-stage pass masks, tile views before repair  GDS        -0.217   -2.3       -0.119  0         --     --  
    top       19e  run 19 repaired on the routed database          GDS        -0.277   -1.3       -0.279  --        --     --  
    top       19f  as 19e, clock buffers off macro clock pins      GDS        -1.013   -5.0       -0.011  --        --     1.006
+   fit_tile  12   frozen outline, pins in the west 445 um         route      -0.006   --         0.099   0         --     0.964
+   fit_tile  13   as 12, register names kept by synthesis         GDS        -5.391   -51.3      0.094   0         0      0.964
+   top       t1   frozen outline, trial with stand-in tile        grt        -3.21    --         0.050   3463      --     --
+   top       t2   four raw pairs in one column, trial             grt        -0.638   --         0.050   116       --     --
+   top       20   frozen outline, tile run 13 views               route      -0.207   --         0.020   88        --     --
    ========  ===  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
 Hold is not repaired before the clock tree, so it is given only where it was
@@ -70,3 +76,10 @@ flow's after the tree.
 Top run 18's figures are its repair script's own estimate before detailed
 routing, since the run never finished. Top run 19's are sign-off's on its
 routed database before repair, read against the tile's implementation views.
+
+Tile run 12's figures are the flow's at global route, and its routed cell
+area. Tile run 13's are sign-off's on its second repair round, whose setup
+miss comes from a chain of 41 buffers that the first round made. The top
+trials t1 and t2 used stand-in tile views and run 19's netlist; their hold
+is the flow's after the tree. Top run 20 was stopped in detailed routing, so
+its figures are those at global route.

@@ -128,6 +128,38 @@ puts "eco: $count buffers on nets over the slew limit"
 # repaired nets cost 0.08 ns in run 9 (+0.051 ns before, -0.031 ns at
 # sign-off), so the setup margin covers it.
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 50 -skip_buffer_removal
+
+# Chains of rebuffer cells that this round made are removed: their nets are new, so no
+# routed net loses a buffer. Left in, tile run 13's first round strung 41 buf_1 cells on
+# one side path of the Jacobian multiplier, all at one point, which legalization spread
+# and sign-off read at -5.391 ns.
+proc remove_new_buffer_chains { before } {
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![string match rebuffer* $name] || [dict exists $before $name] } {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if { $input eq "NULL" || $output eq "NULL" || [llength [$output getITerms]] != 2 } {
+      continue
+    }
+    foreach iterm [$input getITerms] {
+      if { [$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]
+           && ![dict exists $before [[$iterm getInst] getName]] } {
+        lappend chain $name
+      }
+    }
+  }
+  puts "eco: [llength $chain] new rebuffer cells in chains removed"
+  if { [llength $chain] > 0 } {
+    remove_buffers {*}$chain
+  }
+}
+remove_new_buffer_chains $before_cells
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 20 -skip_buffer_removal \
+  -sequence "sizeup,swap"
 # The second pass can stop with RSZ-0074 on a net whose global route the
 # round before left short of its pins (tile run 11, second round, after the
 # setup repair had reached +0.080 ns). The repair already made is kept.

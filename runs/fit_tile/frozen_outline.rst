@@ -32,7 +32,7 @@ on its synthesized netlist, against 120).
    ==========================================  ===========  ===========  ===========
    placed setup, slow (ns)                     -0.039       +0.023       -0.094
    accumulate loop, placed (ns)                +0.921       +0.807       +0.974
-   after the tree's repair (ns)                                +0.179       -0.057
+   after the tree's repair (ns)                             +0.179       -0.057
    global route overflow                       0            0            0
    flow's setup after global route (ns)                     -0.006       -0.538
    routed cell area (um2)                      968,975      964,163
@@ -54,3 +54,56 @@ reported: 154.62 um for a hold buffer (``hold27067``). Padding only the new
 cells, so that resized ones stay near their place, stopped the route with
 ``DRT-1231`` at another cell's input pin, so every new and resized cell is
 padded again.
+
+Without the jumper insertion that the repair script had gained for the top
+(antennas mended in the guides before detailed routing), the first round
+routed to no marker; with it, the same round had stopped twice with
+``DRT-1231`` at the same untouched pin (``_063615_/A1``). The antenna round
+after routing then failed the placement check (``DPL-0011``, padding check
+failed on 27 cells), because the padding was still set when the antenna
+round placed its diodes. The padding is now cleared after legalization.
+
+3 Sign-off of run 13
+====================
+
+The full sign-off of the second round (``build/signoff/fit_tile``, with
+``--record``) read:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -5.391 ns (at least 0),
+   u_frontend.u_jacobian_multiplier.partial[2]$_DFF_P_/Q to
+   u_frontend.u_jacobian_multiplier.product[9]$_DFF_P_/D; 25 of 11148 endpoints miss
+   fail setup/func/typ_1p20V_25C: -0.22085 ns, 2 of 11148 endpoints miss
+
+The path runs through 41 ``buf_1`` cells in a row (``rebuffer27225`` to
+``rebuffer27265``) that the first round's setup repair had strung on one side
+path. The repair placed them at one point, where its own estimate saw no
+wire, and legalization then spread them. The first round read -0.235 ns before routing, and the second round's start
+read -0.655 ns from the first round's extraction. Everything else passed:
+hold +0.094 ns, electrical limits, clocks, antennas, DRC (0), LVS,
+equivalence, gate-level simulation, IR drop (0.075% at 65.6 mW), the
+planted faults (7 of 7) and the ``rtl`` check, which now pairs every register
+(it failed only on its stale pending row). The mutants stay at 23 of 30.
+Cell area is 963,552 um2, 57.7% of the core by sign-off's measure, and the
+die 1,726,752 um2 against the goal of 1,730,000 um2.
+
+The repair script now removes the rebuffer chains that its own round made,
+whose nets are all new, and repairs the rest by sizing and pin swaps. On the
+rerun of the first round this removed 44 cells, and the round's estimate
+before routing went from -0.235 to +0.158 ns. The rerun's sign-off had not
+been reached when this record was written.
+
+.. table:: Run 13 against run 11
+
+   ==========================================  ===========  ===========
+   Figure                                      Run 11       Run 13
+   ==========================================  ===========  ===========
+   die (um2)                                   1,743,033    1,726,752
+   signed-off setup, slow (ns)                 -0.058       -5.391
+   signed-off hold, fast (ns)                  +0.102       +0.094
+   registers that do not pair (rtl)            120          0
+   planted faults caught                       --           7 of 7
+   mutants caught                              23 of 30     23 of 30
+   IR drop                                     0.082%       0.075%
+   ==========================================  ===========  ===========

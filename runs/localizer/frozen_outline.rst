@@ -67,4 +67,68 @@ mean and the SRAM clock pins led their registers by 0.19 to 0.66 ns.
 ========
 
 Run 20 is the first top run on the frozen outline against the tile's own
-views (tile run 13), with the synthesis of the rtl pairing fix.
+views before repair (tile run 13's ``views_route``), with the synthesis that
+keeps the RTL's register names. It was built with the floorplan of trial 2.
+
+.. table:: Run 20 by stage
+
+   ==========================================  ==============================
+   Stage                                       Figure
+   ==========================================  ==============================
+   placement, setup, slow (ns)                 -0.156 (core_clk), -0.030
+                                               (fabric_clk), TNS -1.196
+   after the tree's repair, setup / hold (ns)  +0.012 / +0.026
+   global route overflow                       88 (Metal3 20, Metal4 32,
+                                               Metal5 30, TopMetal1 5)
+   after repair at global route (ns)           -0.207 / +0.020
+   detailed route, first pass                  7 markers after 64 iterations
+   ==========================================  ==============================
+
+The clock branches put the tiles' registers 0.030 to 0.093 ns before the
+top's mean at the slow corner, by the flow's estimate. Fourteen of the 18
+SRAM clock pins led their registers by 0.48 to 0.68 ns. The write port of
+spot2 (0.357 ns), the read port of spot0 (0.387 ns) and raw lines 4 and 5
+(0.263 and 0.259 ns) were short of the 0.40 ns floor, because no tree net
+within reach of them arrived early enough.
+
+The worst path at global route is the detector's 5x5 column sum
+(``u_stream_front.u_detector.u_filter.column5[0][16]``). The global route's
+antenna repair first stopped the stage with ``GRT-0232`` (congestion too
+high), because the flow reroutes the nets it gives diodes without
+``-allow_congestion``. The repair now gets that option, as every global
+route of this level does, and 195 diodes were placed.
+
+Detailed routing ended its first pass with 7 markers, all on Metal4 between
+neighbouring pin wires at the tile pins of T0 and T1 (MX), within 0.5 um of
+the tiles' south edges, and unchanged over the last 40 iterations:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:link\[0\].u_result_slices.in_data\[14\] net:link\[0\].u_result_slices.in_data\[15\]
+     bbox = (322.1400, 1687.8800) - (322.1800, 1688.0800) on Layer Metal4
+   violation type: Metal Spacing
+     srcs: net:link\[0\].u_job_slices.out_data\[24\] net:link\[0\].u_job_slices.out_data\[25\]
+     bbox = (91.9400, 1687.8800) - (92.0600, 1688.0800) on Layer Metal4
+
+T2 and T3 (MY), whose pins have the same pitch, have none, and the cause
+was not traced further. The flow's antenna rounds after detailed routing
+(up to five, each a full detailed route) then found 4 antenna nets, and the
+second detailed route stayed at 21 markers from its 50th iteration on, at
+several minutes an iteration. The run was stopped there, in the second
+antenna round, and has no routed database. The top's repair script now
+routes again every net that the route stage leaves in a marker, so a routed
+database with these markers can be repaired, but it has not run.
+
+.. table:: Run 20 against run 19
+
+   ==========================================  ===========  ===========
+   Figure                                      Run 19       Run 20
+   ==========================================  ===========  ===========
+   bounding rectangle (mm2)                    15.62        13.71
+   placed setup (ns)                           +0.109       -0.156
+   after the tree (ns)                         -0.063       +0.012
+   setup at global route (ns)                  -0.237       -0.207
+   global route overflow                       0            88
+   detailed route markers                      0            7, then 21
+   ==========================================  ===========  ===========
