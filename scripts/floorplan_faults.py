@@ -64,12 +64,14 @@ def pin_low_on_notch(block):
 
 def cell_in_notch(block):
     # fixed, so that the floorplan stage, which judges only fixed objects, sees it too
+    # any logic cell, since the floorplan has no buffers yet
     for inst in block.getInsts():
-        if inst.getMaster().getName().startswith("sg13g2_buf"):
+        if inst.getMaster().getType() == "CORE" and not inst.getName().startswith("TAP"):
             x, y = inst.getLocation()
             move_inst(inst, micron(block, 500.0) - x, micron(block, 500.0) - y)
             inst.setPlacementStatus("FIRM")
             return
+    raise SystemExit("no logic cell to move into the notch")
 
 
 def obstruction_removed(block):
