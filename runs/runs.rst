@@ -62,6 +62,7 @@ and *Localizer top level on the frozen outline*.
    top       19f  as 19e, clock buffers off macro clock pins      GDS        -1.013   -5.0       -0.011  --        --     1.006
    fit_tile  12   frozen outline, pins in the west 445 um         route      -0.006   --         0.099   0         --     0.964
    fit_tile  13   as 12, register names kept by synthesis         GDS        -5.391   -51.3      0.094   0         0      0.964
+   fit_tile  13r  run 13 repaired again, own chains removed       GDS        -0.186   -0.2       --      --        --     --
    top       t1   frozen outline, trial with stand-in tile        grt        -3.21    --         0.050   3463      --     --
    top       t2   four raw pairs in one column, trial             grt        -0.638   --         0.050   116       --     --
    top       20   frozen outline, tile run 13 views               route      -0.207   --         0.020   88        --     --
@@ -79,7 +80,9 @@ routed database before repair, read against the tile's implementation views.
 
 Tile run 12's figures are the flow's at global route, and its routed cell
 area. Tile run 13's are sign-off's on its second repair round, whose setup
-miss comes from a chain of 41 buffers that the first round made. The top
+miss comes from a chain of 41 buffers that the first round made. Run 13r is
+run 13's routed database repaired again by the script that removes such
+chains; its sign-off left out the bench and simulation checks. The top
 trials t1 and t2 used stand-in tile views and run 19's netlist; their hold
 is the flow's after the tree. Top run 20 was stopped in detailed routing, so
 its figures are those at global route.

@@ -89,10 +89,27 @@ Cell area is 963,552 um2, 57.7% of the core by sign-off's measure, and the
 die 1,726,752 um2 against the goal of 1,730,000 um2.
 
 The repair script now removes the rebuffer chains that its own round made,
-whose nets are all new, and repairs the rest by sizing and pin swaps. On the
-rerun of the first round this removed 44 cells, and the round's estimate
-before routing went from -0.235 to +0.158 ns. The rerun's sign-off had not
-been reached when this record was written.
+whose nets are all new, and repairs the rest by sizing and pin swaps. Run 13r
+is run 13's routed database repaired again with it: the first round removed
+44 chain cells and the second 79. Each round's estimate before routing was
++0.158 and +0.153 ns, and the extraction after each read -0.401 ns (start of
+the second round) and, at sign-off, -0.186 ns. Sign-off of run 13r
+(``build/signoff/fit_tile_13r``, layout and timing checks only, without the
+bench, coverage, mutant, gate-level and planted-fault checks of run 13,
+whose RTL is the same) read:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.18554 ns (at least 0),
+   u_frontend.u_jacobian_multiplier.partial[3]$_DFF_P_/Q to
+   u_frontend.u_jacobian_multiplier.product[5]$_DFF_P_/D; 2 of 11148 endpoints miss
+   fail port_skew/func/slow_1p08V_125C/core_clk: 0.3084 ns (at most 0.3),
+   u_control.result_crb_x[15]$_DFFE_PP_/CLK at 2.386, mean 2.078; 4 of 340 port registers over
+
+The port skew is new: both rounds' legalization had to lift its bound, and
+moved resized port registers 204 and 248 um out of the strip under the pins,
+away from the clock leaves there. Electrical limits, antennas, routing, LVS,
+the ``rtl`` check and the die-area goal passed.
 
 .. table:: Run 13 against run 11
 
@@ -100,7 +117,7 @@ been reached when this record was written.
    Figure                                      Run 11       Run 13
    ==========================================  ===========  ===========
    die (um2)                                   1,743,033    1,726,752
-   signed-off setup, slow (ns)                 -0.058       -5.391
+   signed-off setup, slow (ns)                 -0.058       -5.391 (13r: -0.186)
    signed-off hold, fast (ns)                  +0.102       +0.094
    registers that do not pair (rtl)            120          0
    planted faults caught                       --           7 of 7

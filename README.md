@@ -16,8 +16,10 @@ The design is **not signed off**. The outline was frozen at RTL freeze
 (tile die at most 1,730,000 um2 and square, top bounding rectangle at most
 13,720,000 um2) and both levels were rebuilt on it. Tile run 13 went to GDS
 through two repair rounds and a full `signoff run`: every check passes but
-setup, where a chain of 41 buffers that its first repair round made reads
--5.391 ns, and the mutant score. Top run 20, on the redrawn floorplan, was
+setup, where a chain of 41 buffers that its first repair round made read
+-5.391 ns, and the mutant score. Repaired again by rounds that remove their
+own buffer chains (run 13r), it reads -0.186 ns of setup on 2 endpoints and
+0.308 ns of port skew against 0.3 ns. Top run 20, on the redrawn floorplan, was
 stopped in detailed routing with 7 Metal4 markers at the pins of T0 and T1,
 so the top has no routed database or sign-off on the frozen outline. RTL
 freeze is declared at commit 9f566b6, with two later changes for a failing
@@ -34,7 +36,8 @@ runs 19e and 19f are on the outline before the freeze.
 |---|---|---|---|
 | Tile outline | square, at most 1,315.3 um a side, 1,730,000 um2 | 1,315.20 x 1,312.92 um, 1,726,752 um2 | tile run 13 sign-off (goal passes) |
 | Tile pins | within 445 um of the west end of the north edge | 20.16 to 381.60 um | tile run 13, check_floorplan.py |
-| Tile setup, signed off | slack >= 0 at 7.52 ns | -5.391 ns, 25 of 11,148 endpoints, through a 41-buffer repair chain (run 11: -0.058 ns) | tile run 13 sign-off |
+| Tile setup, signed off | slack >= 0 at 7.52 ns | -0.186 ns, 2 of 11,148 endpoints (run 13: -5.391 ns through a 41-buffer repair chain; run 11: -0.058 ns) | tile run 13r sign-off (layout and timing checks) |
+| Tile port skew | 0.3 ns | 0.308 ns at 4 of 340 port registers moved by the repair's legalization (run 13: met) | tile run 13r sign-off |
 | Tile hold, signed off | slack >= 0 | +0.094 ns | tile run 13 sign-off |
 | Tile slew, capacitance, fanout, clocks | kit and SDC limits | met | tile run 13 sign-off |
 | Tile placed timing | WNS >= -0.38 ns | -0.094 ns | tile run 13 |
@@ -70,9 +73,9 @@ setup path. Later changes need a reason from a report, a review or a
 failing test.
 
 Open (each miss is a row of `signoff/pending`):
-- Tile setup: the repair script now removes the buffer chains that its own
-  round makes; its rerun estimated +0.158 ns before routing but has not been
-  signed off.
+- Tile setup (-0.186 ns on run 13r) and port skew (0.308 ns): the repair's
+  legalization moves resized port registers out of their strip, and the
+  extraction after each round reads 0.4 to 0.55 ns worse than its estimate.
 - Top routing on the frozen outline: the Metal4 markers between
   neighbouring pin wires at the tile pins of T0 and T1 (MX), whose cause is
   not traced, and the flow's antenna rounds after detailed routing, each a
