@@ -386,6 +386,72 @@ def check_macros(block, targets, notch, findings):
         check_tiles(block, targets["tiles"], notch, findings)
     if "tile_pins" in targets:
         check_tile_pins(block, targets["tile_pins"], notch, findings)
+    if targets["macros"].get("pins_on_tracks"):
+        check_macro_tracks(block, findings)
+
+
+def pin_centres(inst):
+    """Signal pin centres of a placed macro across its layer's direction,
+    with the layer's track positions along that axis."""
+    master = inst.getMaster()
+    box = inst.getBBox()
+    mirrored_x = inst.getOrient() in ("MY", "R180")
+    mirrored_y = inst.getOrient() in ("MX", "R180")
+    centres = []
+    for mterm in master.getMTerms():
+        if mterm.getSigType() not in ("SIGNAL", "CLOCK"):
+            continue
+        for mpin in mterm.getMPins():
+            for shape in mpin.getGeometry():
+                layer = shape.getTechLayer()
+                if layer is None or layer.getType() != "ROUTING":
+                    continue
+                if layer.getDirection() == "VERTICAL":
+                    local = (shape.xMin() + shape.xMax()) // 2
+                    centre = box.xMax() - local if mirrored_x else box.xMin() + local
+                    axis = "x"
+                else:
+                    local = (shape.yMin() + shape.yMax()) // 2
+                    centre = box.yMax() - local if mirrored_y else box.yMin() + local
+                    axis = "y"
+                centres.append((layer, axis, centre))
+    return centres
+
+
+def check_macro_tracks(block, findings):
+    """Every macro stands where the most of its signal pins lie on the top's tracks.
+    A tile's pins are on its own track grid, so all of them must be on track; an
+    SRAM's pins lie at every offset, so the count must equal the best any origin gives."""
+    grids = {}
+
+    def tracks(layer, axis):
+        key = (layer.getName(), axis)
+        if key not in grids:
+            grid = block.findTrackGrid(layer)
+            if grid is None:
+                raise SystemExit(f"no tracks on {layer.getName()}")
+            lines = grid.getGridX() if axis == "x" else grid.getGridY()
+            if len(lines) < 2:
+                raise SystemExit(f"no {axis} tracks on {layer.getName()}")
+            grids[key] = (set(lines), lines[0], lines[1] - lines[0])
+        return grids[key]
+
+    for inst in sorted(macros_of(block), key=lambda item: item.getName()):
+        centres = pin_centres(inst)
+        if not centres:
+            findings.check(False, f"macro {inst.getName()} has signal pins on routing layers", "pins_on_tracks")
+            continue
+        on_track = 0
+        residues = {}
+        for layer, axis, centre in centres:
+            lines, origin, pitch = tracks(layer, axis)
+            on_track += centre in lines
+            residue = (layer.getName(), axis, (centre - origin) % pitch)
+            residues[residue] = residues.get(residue, 0) + 1
+        best = max(residues.values())
+        findings.check(on_track >= best,
+                       f"macro {inst.getName()}: {on_track} of {len(centres)} signal pins on the top's tracks"
+                       f" (best origin {best})", "pins_on_tracks")
 
 
 def check_tiles(block, tiles, notch, findings):

@@ -107,6 +107,11 @@ def tile_pins_west(block):
     move_inst(block.findInst("u_tile3"), 0, 0, "R0")
 
 
+def tile_off_track(block):
+    # 0.16 um east takes every Metal4 pin of T0 off the top's tracks, as in run 20
+    move_inst(block.findInst("u_tile0"), micron(block, 0.16), 0)
+
+
 def tile_chain_cut(block):
     block.findInst("u_tile1").findITerm("scan_out[0]").disconnect()
 
@@ -130,6 +135,7 @@ DATABASE_FAULTS = {
     "tile_rotated": (tile_rotated, "macro u_tile2 fixed"),
     "sram_in_halo": (sram_in_halo, "macros at least 40 um"),
     "tile_pins_west": (tile_pins_west, "u_tile3 pins on its north edge"),
+    "tile_off_track": (tile_off_track, "macro u_tile0: 0 of 243 signal pins on the top's tracks"),
     "tile_chain_cut": (tile_chain_cut, "chain scan_in[2] to scan_out[2]"),
     "tile_chain_bypassed": (tile_chain_bypassed, "fit_tile chains joined"),
 }

@@ -120,6 +120,12 @@ export PRE_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/grt_layers.tcl
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_iter_step 5 \
                                 -allow_congestion -verbose
 
+# Antennas are repaired at global route, with a margin (grt_layers.tcl). After detailed
+# routing the flow repairs them once more and routes once; top run 20 routed five
+# times there, the second time for over an hour without getting below 21 markers.
+# What is left goes to the scripted repair on the routed database.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
 # Repair with global-route parasitics. Without it, top run 15 signed off at -3.73 ns
 # setup, -0.46 ns hold and 137 SRAM outputs over their 64 fF limit, all on nets that
 # routing made longer than placement estimated.

@@ -278,7 +278,72 @@ proc floorplan::positions {} {
   dict set place filter0 [list $column_b [expr {$top - $filter_pair}] MX]
   dict set place filter1 [list $column_b [expr {$top - $line_height}] R0]
 
+  # Every macro onto the routing tracks of its pins' layer
+  dict for {key entry} $place {
+    lassign $entry x y orientation
+    set master [expr {[string match u_tile* $key] ? $tile_master :
+                      [string match spot* $key] ? $spot_master : $line_master}]
+    set x [expr {[snap $x $site_width] + [track_shift $master $orientation]}]
+    dict set place $key [list $x $y $orientation]
+  }
   return $place
+}
+
+# Shift (um, below one pitch) from a site-grid origin that puts the most signal pins
+# of a master on the top's tracks in the given orientation. The tile's Metal4 pins
+# stand on its own 0.48 um grid, so every one lands on a track at a shift of 0.
+# Run 20 placed T0 and T2 at x = 40.00 and 1,860.64 um, 0.16 um off the Metal4
+# tracks, and detailed routing left shorts between neighbouring pin wires at T0.
+# The SRAMs' Metal2 pins sit on a 5 nm grid at every offset from the tracks, so
+# no origin puts them all on tracks; the shift that puts the most on is taken.
+proc floorplan::track_shift {master_name orientation} {
+  set master [master $master_name]
+  set block [ord::get_db_block]
+  set width [$master getWidth]
+  set counts [dict create]
+  set pitch {}
+  foreach term [$master getMTerms] {
+    if {[$term getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach pin [$term getMPins] {
+      foreach box [$pin getGeometry] {
+        set layer [$box getTechLayer]
+        if {[$layer getDirection] ne "VERTICAL"} {
+          continue
+        }
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} {
+          utl::error FLW 907 "floorplan: no tracks on [$layer getName]"
+        }
+        set lines [$grid getGridX]
+        set origin [lindex $lines 0]
+        set step [expr {[lindex $lines 1] - $origin}]
+        if {$pitch eq {}} {
+          set pitch $step
+        } elseif {$pitch != $step} {
+          utl::error FLW 908 "floorplan: $master_name has pins on layers of different pitches"
+        }
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$orientation in {MY R180}} {
+          set centre [expr {$width - $centre}]
+        }
+        dict incr counts [expr {(($origin - $centre) % $step + $step) % $step}]
+      }
+    }
+  }
+  if {$pitch eq {}} {
+    return 0.0
+  }
+  set best 0
+  set most -1
+  foreach shift [lsort -integer [dict keys $counts]] {
+    if {[dict get $counts $shift] > $most} {
+      set most [dict get $counts $shift]
+      set best $shift
+    }
+  }
+  return [microns $best]
 }
 
 # Role of an SRAM instance from its place in the hierarchy. The database

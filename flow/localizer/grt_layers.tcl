@@ -22,11 +22,17 @@ if { [info commands ::global_route_stock] eq "" } {
 
 # The flow's antenna repair reroutes the nets it gives diodes without -allow_congestion,
 # and stopped top run 20 with GRT-0232 on the same gcells, so it gets it too.
+# The global route's wires underestimate the detailed route's: top run 20 had no
+# antenna violation left at global route and 72 after detailed routing. Nets within
+# 30% of the ratio get their diodes at global route.
 if { [info commands ::repair_antennas_stock] eq "" } {
   rename ::repair_antennas ::repair_antennas_stock
   proc ::repair_antennas { args } {
     if { "-allow_congestion" ni $args } {
       lappend args -allow_congestion
+    }
+    if { "-ratio_margin" ni $args } {
+      lappend args -ratio_margin 30
     }
     ::repair_antennas_stock {*}$args
   }
