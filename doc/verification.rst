@@ -464,7 +464,8 @@ review cases ``reject_valid_bound``, ``exact_start``, ``saturated_steps``,
 ``mac_lane_two``, ``reciprocal_borrow`` and ``gradient_order`` were added.
 The edits to ``fit_multiplier.sv``, ``fit_round.sv`` and ``fit_solver.sv``
 moved several mutants of the draw, so the first three rows do not draw the
-same mutants. The last two rows draw the same 30 and 20.
+same mutants. The two rows after them draw the same 30 and 20, and so do
+the last three.
 
 .. table:: Mutant check of the tile
 
@@ -485,6 +486,8 @@ same mutants. The last two rows draw the same 30 and 20.
    request lead and ``r1_width_step``      23 of 30         19 of 20           1, 4
    added, RTL of commit 0c62ff3
    (``build/h_tile2/mut2``)
+   same bench, RTL of commit f35e8a6       23 of 30         19 of 20           1, 4
+   (``build/h_mut/final``)
    ======================================  ===============  =================  ======================
 
 The one mutant that the new cases add to the catch holds bit 2 of the lane
@@ -501,10 +504,14 @@ amplitude of ``saturated_steps`` is wrong as well.
 The random-start run catches no mutant that the other runs miss, and every
 mutant of the row that adds it is caught, proved or survives as in the row
 before it. The check took 449 s. The request lead and ``r1_width_step``
-catch no further mutant of the draw. In the last row the check sets one
+catch no further mutant of the draw. In their row the check sets one
 control mutant aside by its rule and draws another in its place (bit 1 of
 ``column_hot_next`` after ``step_hot[30]``), which gives 19 of 20. The
 report kept in ``build/h_tile/sig`` reads the same. The check took 412 s.
+The last row was made by ``signoff run signoff/fit_tile.toml --only
+lock,design,bench,mutants -j 4 --out build/h_mut/final``. It draws the same
+mutants, every verdict is that of the row before, and the check took 324 s.
+The bench, its vectors and the tile RTL are those of the row before.
 
 The item over all modules still fails against the 26 required, and the
 control item passes against 14. The other seven survivors of the draw over
@@ -532,7 +539,8 @@ check's own proof did not decide within its time limit.
                                                    start of the wait, and the front end's busy flag opens it long
                                                    before the first terms reach the lanes in cycle 18 of a pixel.
                                                    The lane tags are clear whenever the gate closes, and no
-                                                   product is read while the solver waits.
+                                                   product is read while the solver waits. The gate then breaks
+                                                   the rule of *Fitting tile*, section 6, which no port shows.
    ``fit_solver.sv``, bit 8 of the index of        The inverted bit is the sign of the signed index, which then
    ``NORMALISE_ORDER`` (all)                       points below the constant. Verilator reads the select through
                                                    the low index bits, so the simulated tile is unchanged and no
@@ -653,10 +661,13 @@ below.
    negative saturation value       the mutated ``fit_round`` or ``fit_solver`` alone cannot hold,
                                    because the sums are free inputs there and do saturate it. A proof
                                    over the tile would have to carry the bound on the sums.
-   ``lanes_enable`` wait term      No test, because only idle lane registers change. The lane
-                                   registers hold other values in the two designs during the wait,
-                                   so a proof that matches registers by name cannot hold, and the
-                                   check's own proof was undecided.
+   ``lanes_enable`` wait term      No test, because only the lane clock changes. The bench sees only
+                                   the ports, and the mutant check runs it on a flattened netlist in
+                                   which the enable has no name. The property ``lanes_gate_open``
+                                   below checks the enable against its rule and refutes the mutant.
+                                   An equivalence proof cannot hold, because the lane registers hold
+                                   other values during the wait, and the check's own proof was
+                                   undecided.
    ``NORMALISE_ORDER`` index       No test and no proof. The index is out of range. Verilator 5.046
    bit 8                           reads the part select through its low index bits, which gives the
                                    original word, while Yosys takes it as undefined.
@@ -696,6 +707,39 @@ The two out-of-range reads were confirmed with a small module built with
 the bench's Verilator options (``--x-initial unique --x-assign unique``)
 and run with ``+verilator+rand+reset`` of 0, 1 and 2. Neither value depends
 on the start state, so the random-start run does not expose them either.
+
+The rule for the lanes' gate in *Fitting tile*, section 6, is checked by
+``make formal`` with Yosys rather than by the bench. The bench was built
+against the mutant check's netlist with one line that counts the cycles of
+``dut.lanes_enable``, and Verilator stopped with ``Can't find definition of
+'lanes_enable' in dotted variable/method: 'dut.lanes_enable'``
+(``build/h_mut/hier``). Yosys reads ``fit_tile`` with every unit as a
+black box, and ``tests/formal/lanes_gate_check.sv`` instantiates it and
+asserts that ``lanes_enable`` equals a register that is set in reset and otherwise takes
+the OR of the solver's wait, the front end's busy flag and the solver's busy
+flag. The units' flags and the synchronized reset are then free inputs, so
+the property holds for any behaviour of the units. A temporal induction
+from a zero start (``sat -tempinduct``) must succeed for the RTL and find a
+counterexample for the copy without the wait term. A check that ends
+without either, or whose exposed nets or checker ports do not match the
+RTL, fails.
+
+The results of ``make formal OUT=build/h_mut/formal_final`` are given
+below.
+
+.. table:: Results of the lanes' gate property
+
+   ===========================  =========================  =========================================  ======
+   Check                        Copy                       Verdict                                    Time
+   ===========================  =========================  =========================================  ======
+   ``lanes_gate_open``          RTL                        holds, induction of length 1               < 1 s
+   ``lanes_gate_without_wait``  wait term left out         refuted, counterexample at step 2          < 1 s
+   ===========================  =========================  =========================================  ======
+
+The check was also seen to fail when the refuted copy was expected to hold,
+when an exposed net was misnamed and when a checker port was misnamed. The
+sign-off count does not change, because the property is not part of the
+mutant check.
 
 1.10 Equivalence proofs
 -----------------------

@@ -1,5 +1,5 @@
 # ==========================================================================
-# Makefile : equivalence proofs of surviving tile mutants
+# Makefile : formal checks of surviving tile mutants
 # ==========================================================================
 
 OUT ?= ../../build/formal
@@ -8,10 +8,10 @@ OUT ?= ../../build/formal
 
 all: equivalence
 
-# mutants that must be proved equivalent
+# equivalent mutants and properties of the RTL, each of which must hold
 equivalence:
 	python3 prove.py --out $(OUT)
 
-# mutants that change the tile, each of whose proofs must fail
+# changed copies of the RTL, each of whose checks must fail
 fault:
 	python3 prove.py --fault --out $(OUT)
