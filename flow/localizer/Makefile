@@ -38,7 +38,7 @@ CTS_INPUTS       = $(STAMPS)/place config.mk clock_macros.tcl clock_branches.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts config.mk grt_layers.tcl tile_antennas.tcl sram_blockages.tcl
 FINAL_INPUTS     = $(STAMPS)/route config.mk $(wildcard $(TILE)/fit_tile.gds)
 TILE_HANDOFF_LIBS = $(foreach corner,slow typ fast,$(TILE_HANDOFF)/fit_tile_$(corner).lib)
-ECO_INPUTS       = config.mk eco_timing.tcl localizer.sdc fastroute.tcl geometry.tcl $(SDC) $(TILE_HANDOFF_LIBS) \
+ECO_INPUTS       = config.mk eco_timing.tcl ../common/eco_legalize.tcl ../common/layer_parasitics.tcl localizer.sdc fastroute.tcl geometry.tcl $(SDC) $(TILE_HANDOFF_LIBS) \
                    $(TILE_HANDOFF)/fit_tile.gds
 
 # A stage reruns when the content of its inputs changes: the stamp holds
@@ -92,6 +92,9 @@ SRAM_LIB    = $(foreach name,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x3
 export ECO_SETUP_MARGIN = 0.20
 export ECO_HOLD_MARGIN  = 0.05
 export ECO_MAX_DISPLACEMENT = 30
+# Unchanged cells this close to a new or resized one may move in its legalization (um)
+export ECO_NEIGHBOUR_RADIUS = 10
+export LAYER_PARASITICS_FILE = $(ROOT)/flow/common/layer_parasitics.tcl
 
 # stamp name, input variant, output variant
 define run_eco

@@ -27,6 +27,7 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # Global-route capacity and layers as the route stage had them. The
 # SRAM keep-outs, the TopMetal1 tracks and the tile antenna diodes are
@@ -319,81 +320,9 @@ if { [catch { repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800 
 }
 unset_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-# Cells that the repair left as they were are locked while the new and
-# resized ones are legalized, so that routed neighbours keep their place
-# and their pin access.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
-       && [dict get $before_cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-# The new and resized cells keep two sites from their neighbours: abutted
-# against a routed scan flop, a hold buffer left its SCD pin with no access
-# point (DRT-1231 in tile run 11). With the resized cells unpadded, tile run
-# 13's route stopped with DRT-1231 at another cell's input pin.
-set moving {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE" } {
-    set cell [get_cells -quiet [$inst getName]]
-    if { [llength $cell] != 1 } {
-      error "eco: no timing instance for [$inst getName]"
-    }
-    lappend moving $cell
-  }
-}
-if { [llength $moving] > 0 } {
-  set_placement_padding -instances $moving -left 2 -right 2
-}
-
-# Legalization moves are bounded and the largest is reported: in tile run 11 the padding
-# pushed one resized cell 151 um from its place. Where the cells do not fit within the
-# bound among the locked ones (DPL-0036 at 30 um in tile run 13), the bound is widened
-# to three times its value, and then lifted, and the largest move is reported.
-set start_points [dict create]
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE" } {
-    dict set start_points [$inst getName] [$inst getLocation]
-  }
-}
-set bound $::env(ECO_MAX_DISPLACEMENT)
-if { [catch { detailed_placement -max_displacement $bound } message] } {
-  puts "eco: legalization within $bound um failed ($message)"
-  set bound [expr { 3 * $bound }]
-  if { [catch { detailed_placement -max_displacement $bound } message] } {
-    puts "eco: legalization within $bound um failed ($message), bound lifted"
-    set bound none
-    detailed_placement
-  }
-}
-set largest 0
-set largest_name ""
-dict for {name start} $start_points {
-  lassign $start x0 y0
-  lassign [[$block findInst $name] getLocation] x1 y1
-  set distance [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
-  if { $distance > $largest } {
-    set largest $distance
-    set largest_name $name
-  }
-}
-set largest_um [expr { double($largest) / [$block getDbUnitsPerMicron] }]
-puts [format "eco: largest legalization move %.2f um (%s), bound %s um" $largest_um $largest_name $bound]
-if { $bound ne "none" && $largest_um > $bound } {
-  error "eco: legalization moved $largest_name by $largest_um um"
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-# The padding served the legalization only. Left on, it failed the placement check
-# after the antenna round's diodes stood beside padded cells (tile run 13).
-if { [llength $moving] > 0 } {
-  set_placement_padding -instances $moving -left 0 -right 0
-}
-puts "eco: [llength $locked] cells held in place, [llength $moving] placed with padding"
+# legalization
+source $::env(PROJECT_ROOT)/flow/common/eco_legalize.tcl
+eco::legalize $before_cells $::env(ECO_NEIGHBOUR_RADIUS) $::env(ECO_MAX_DISPLACEMENT)
 check_placement -verbose
 puts "eco: after repair, before routing"
 report_worst_slack -max -digits 3
@@ -401,7 +330,9 @@ report_worst_slack -min -digits 3
 
 # Nets whose pins were added, removed, moved or resized lose their wires,
 # so that the detailed router routes them again from the incremental guides.
-# Clock nets count too, since the clock buffers above split some of them.
+# Clock nets count too, since the clock buffers above split some of them, and so
+# do the nets of every cell that abuts one of those.
+set abutting [eco::rerouted_cells $before_cells]
 set touched 0
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -413,8 +344,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set name [$inst getName]
-    if { $changed || ![dict exists $before_cells $name]
-         || [dict get $before_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    if { $changed || [dict exists $abutting $name] } {
       set changed 1
       break
     }
