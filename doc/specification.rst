@@ -289,6 +289,14 @@ band above the notch, and those of T2 and T3 in R0 over their tiles. The band
 is 483 um tall and holds these two SRAMs in one row, the region readers of
 T0 and T1 and the input stage.
 
+Every macro origin is taken from the routing tracks, so that a tile's Metal4
+pins all lie on the top's Metal4 tracks. In top run 20, T0 and T2 stood at
+x = 40.00 and 1,860.64 um, 0.16 um off those tracks. The core grid keeps a
+halo of 5 um from the tiles. Its Metal4 straps otherwise ended 0.76 um short
+of the pin edges of T0 and T1, and a pin above a strap could be reached only
+by a jog across the next pin's track (*Localizer top level on the frozen
+outline*, section 3).
+
 The corner region right of T1 and above T2 and T3 holds the row buffer in two
 columns of facing pairs (R0 over MX) whose pin edges face a shared channel of
 80 um, with a halo of 40 um elsewhere. Because the SRAMs block Metal2 to
