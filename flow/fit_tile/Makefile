@@ -16,6 +16,11 @@ export TILE_FLOW := flow/fit_tile
 
 # Largest legalization move of a repair round (um)
 export ECO_MAX_DISPLACEMENT := 30
+# Unchanged cells this close to a new or resized one may move in its legalization (um)
+export ECO_NEIGHBOUR_RADIUS := 10
+
+# Wire RC fitted to sign-off's extraction, for the scripts that run outside the flow
+export LAYER_PARASITICS_FILE := $(ROOT)/flow/common/layer_parasitics.tcl
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -40,17 +45,17 @@ RTL       := $(shell $(ORFS) -s print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: 
 SDC       := constraints/fit_tile.func.sdc constraints/fit_tile.shift.sdc flow/fit_tile/fit_tile.sdc
 TOOLS     := $(shell yosys -V; openroad -version)
 
-synth_hash     := $(call hash,$(RTL) $(SDC) flow/fit_tile/config.mk flow/fit_tile/synth.tcl \
+synth_hash     := $(call hash,$(RTL) $(SDC) flow/fit_tile/config.mk flow/common/layer_parasitics.tcl flow/fit_tile/synth.tcl \
                     flow/fit_tile/check_constraints.tcl flow/fit_tile/setup_check.tcl,$(VARIANT) $(TOOLS))
 floorplan_hash := $(call hash,$(addprefix flow/fit_tile/,floorplan.tcl pins.tcl pdn.tcl \
                     supply_check.tcl tracks.tcl fastroute.tcl),$(synth_hash))
-place_hash     := $(call hash,$(addprefix flow/fit_tile/,scan_stitch.tcl port_registers.tcl port_buffers.tcl place_repair.tcl place_check.tcl \
+place_hash     := $(call hash,$(addprefix flow/fit_tile/,scan_stitch.tcl port_registers.tcl port_register_list.tcl port_buffers.tcl place_repair.tcl place_check.tcl \
                     timing_report.tcl) scripts/loop_slack.tcl flow/common/buffer_chains.tcl,$(floorplan_hash))
 
 cts_hash       := $(call hash,$(addprefix flow/fit_tile/,cts_repair.tcl) flow/common/buffer_chains.tcl,$(place_hash))
 route_hash     := $(call hash,flow/fit_tile/grt_layers.tcl,$(cts_hash))
 final_hash     := $(call hash,$(addprefix flow/fit_tile/,eco.tcl write_lef.tcl write_lib.tcl),$(route_hash))
-eco_hash       := $(call hash,flow/fit_tile/eco_timing.tcl,$(final_hash) $(ECO_MAX_DISPLACEMENT))
+eco_hash       := $(call hash,flow/fit_tile/eco_timing.tcl flow/fit_tile/port_register_list.tcl,$(final_hash) $(ECO_MAX_DISPLACEMENT) $(ECO_NEIGHBOUR_RADIUS))
 eco2_hash      := $(call hash,flow/fit_tile/eco_timing.tcl,second $(eco_hash))
 
 SYNTH_STAMP     := $(RESULTS)/synth.$(synth_hash).stamp

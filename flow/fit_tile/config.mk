@@ -37,9 +37,12 @@ export LIB_FILES                =  $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2
 export CORNERS                  =  slow fast
 export HOLD_SLACK_MARGIN        =  0.10
 
-# Sign-off's parasitics of the routed tile read about 0.4 ns worse than the flow's
-# estimates (run 11), so repair aims that much above zero.
-export SETUP_SLACK_MARGIN       =  0.20
+# Wire RC fitted to sign-off's extraction (see the parasitics document). With it the
+# placement estimate still reads 0.23 ns better than sign-off on average over tile
+# run 13r's worst endpoints, against 0.39 ns with the platform's values, so placement
+# and the tree repair to that margin. Global routing sets its own (grt_layers.tcl).
+export LAYER_PARASITICS_FILE    =  $(abspath flow/common/layer_parasitics.tcl)
+export SETUP_SLACK_MARGIN       =  0.25
 
 # --------------------------------------------------------------------------
 # floorplan

@@ -30,9 +30,23 @@ set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # repair
 set_dont_use [concat sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2]
+
+# Port registers and their buffers are left as they are. They fill a strip under the
+# pins, where the first repair of tile run 13r found no room within 90 um for 8 resized
+# registers, and the ones it moved out of the strip broke the port skew limit.
+source $::env(TILE_FLOW)/port_register_list.tcl
+set port_cells {}
+foreach pin [port_register_list $block] {
+  foreach inst [concat [lindex $pin 1] [lindex $pin 2]] {
+    lappend port_cells [get_cells [$inst getName]]
+  }
+}
+set_dont_touch $port_cells
+puts "eco: [llength $port_cells] port registers and buffers left untouched"
 remove_fillers
 
 # placement and connections before the repair
@@ -170,35 +184,64 @@ if { [catch { repair_design -slew_margin 10 -cap_margin 10 } message] } {
   puts "eco: second electrical repair stopped ($message), repair so far kept"
 }
 repair_timing -hold -hold_margin 0.10
-# Cells that the repair left as they were are locked while the new and
-# resized ones are legalized, so that routed neighbours keep their place
-# and their pin access.
-set locked {}
+# Legalization room
+# Every cell that the repair added or resized may move, and so may its unchanged
+# neighbours within ECO_NEIGHBOUR_RADIUS, by a few sites; every other cell is locked.
+# Locking all unchanged cells and padding the changed ones by two sites left only
+# room 150 to 250 um away in the dense regions, and moved resized port registers of
+# tile run 13r up to 248 um out of their strip.
+set radius [expr { round($::env(ECO_NEIGHBOUR_RADIUS) * [$block getDbUnitsPerMicron]) }]
+set bucket_size [expr { 4 * $radius }]
+set changed_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
-       && [dict get $before_cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if { [[$inst getMaster] getType] ne "CORE" } {
+    continue
+  }
+  if { ![dict exists $before_cells $name]
+       || [lindex [dict get $before_cells $name] 1] ne [[$inst getMaster] getName] } {
+    lassign [$inst getLocation] x y
+    dict lappend changed_cells "[expr { $x / $bucket_size }],[expr { $y / $bucket_size }]" $inst
   }
 }
-# The new and resized cells keep two sites from their neighbours: abutted
-# against a routed scan flop, a hold buffer left its SCD pin with no access
-# point (DRT-1231 in tile run 11). With the resized cells unpadded, tile run
-# 13's route stopped with DRT-1231 at another cell's input pin.
-set moving {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE" } {
-    set cell [get_cells -quiet [$inst getName]]
-    if { [llength $cell] != 1 } {
-      error "eco: no timing instance for [$inst getName]"
+proc near_changed { inst changed radius bucket_size } {
+  set box [$inst getBBox]
+  set column [expr { [$box xMin] / $bucket_size }]
+  set row [expr { [$box yMin] / $bucket_size }]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr { $column + $dx }],[expr { $row + $dy }]"
+      if { ![dict exists $changed $key] } {
+        continue
+      }
+      foreach other [dict get $changed $key] {
+        set other_box [$other getBBox]
+        set gap_x [expr { max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax], 0) }]
+        set gap_y [expr { max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax], 0) }]
+        if { $gap_x <= $radius && $gap_y <= $radius } {
+          return 1
+        }
+      }
     }
-    lappend moving $cell
   }
+  return 0
 }
-if { [llength $moving] > 0 } {
-  set_placement_padding -instances $moving -left 2 -right 2
+set locked {}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_cells $name]
+       || [dict get $before_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [[$inst getMaster] getType] eq "CORE" && [near_changed $inst $changed_cells $radius $bucket_size] } {
+    incr neighbours
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
+puts "eco: [dict size $changed_cells] buckets of changed cells, $neighbours neighbours free to move"
 
 # Legalization moves are bounded and the largest is reported: in tile run 11 the padding
 # pushed one resized cell 151 um from its place. Where the cells do not fit within the
@@ -239,12 +282,7 @@ if { $bound ne "none" && $largest_um > $bound } {
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-# The padding served the legalization only. Left on, it failed the placement check
-# after the antenna round's diodes stood beside padded cells (tile run 13).
-if { [llength $moving] > 0 } {
-  set_placement_padding -instances $moving -left 0 -right 0
-}
-puts "eco: [llength $locked] cells held in place, [llength $moving] placed with padding"
+puts "eco: [llength $locked] cells held in place"
 check_placement -verbose
 puts "eco: after repair, before routing"
 report_worst_slack -max -digits 3
@@ -252,6 +290,29 @@ report_worst_slack -min -digits 3
 
 # Nets whose pins were added, removed, moved or resized lose their wires, so
 # that the detailed router routes them again from the incremental guides.
+# So do the nets of every cell that abuts a moved or changed one in its row: a
+# new cell beside a routed scan flop left the flop's SCD pin with no access
+# point for its old wire (DRT-1231 in tile runs 11 and 13).
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [[$inst getMaster] getType] eq "CORE" && (![dict exists $before_cells $name]
+       || [dict get $before_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]) } {
+    lassign [$inst getLocation] x y
+    dict lappend moved "[expr { $x / $bucket_size }],[expr { $y / $bucket_size }]" $inst
+  }
+}
+set abutting [dict create]
+set site [expr { round(0.48 * [$block getDbUnitsPerMicron]) }]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "CORE" } {
+    continue
+  }
+  if { [near_changed $inst $moved $site $bucket_size] } {
+    dict set abutting [$inst getName] 1
+  }
+}
+puts "eco: [dict size $abutting] cells moved, changed or abutting one"
 set touched 0
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -263,8 +324,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set name [$inst getName]
-    if { $changed || ![dict exists $before_cells $name]
-         || [dict get $before_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    if { $changed || [dict exists $abutting $name] } {
       set changed 1
       break
     }

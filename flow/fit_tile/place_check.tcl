@@ -3,6 +3,9 @@
 # ==========================================================================
 
 source $::env(TILE_FLOW)/supply_check.tcl
+
+# The detailed placement step reads the platform's wire RC again.
+source $::env(LAYER_PARASITICS_FILE)
 source $::env(TILE_FLOW)/setup_check.tcl
 
 # placement and macros

@@ -13,47 +13,10 @@ set core [$block getCoreArea]
 set row_height [expr {round(3.78 * $dbu)}]
 set strip_density 0.5
 
-proc port_register_side {iterm} {
-  set inst [$iterm getInst]
-  if {[$iterm isOutputSignal]} {
-    return [list $inst input]
-  }
-  return [list $inst output]
-}
+source $::env(TILE_FLOW)/port_register_list.tcl
 
 # registers reached from each pin through at most one buffer
-set pins {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] ne "SIGNAL" || [string match scan_* $name] || $name in {core_clk core_rst_n test_mode}} {
-    continue
-  }
-  set net [$bterm getNet]
-  set buffers {}
-  set registers {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential]} {
-      lappend registers $inst
-    } elseif {[string match sg13g2_buf_* [$master getName]]} {
-      lappend buffers $inst
-      foreach other [$inst getITerms] {
-        if {[$other getSigType] ne "SIGNAL" || [$other getNet] eq "NULL" || [$other getNet] eq $net} {
-          continue
-        }
-        foreach far [[$other getNet] getITerms] {
-          if {[[[$far getInst] getMaster] isSequential]} {
-            lappend registers [$far getInst]
-          }
-        }
-      }
-    }
-  }
-  set location [$bterm getFirstPinLocation]
-  lappend pins [list [lindex $location 1] $buffers [lsort -unique $registers]]
-}
-set pins [lsort -integer -index 0 $pins]
+set pins [port_register_list $block]
 
 # strip under the pins
 set moved {}

@@ -3,10 +3,12 @@
 # ==========================================================================
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+define_corners slow
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_db $::env(DESIGN_ODB)
 read_sdc constraints/fit_tile.func.sdc
 source $platform/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 set report [open $::env(REPORT) w]
