@@ -184,105 +184,9 @@ if { [catch { repair_design -slew_margin 10 -cap_margin 10 } message] } {
   puts "eco: second electrical repair stopped ($message), repair so far kept"
 }
 repair_timing -hold -hold_margin 0.10
-# Legalization room
-# Every cell that the repair added or resized may move, and so may its unchanged
-# neighbours within ECO_NEIGHBOUR_RADIUS, by a few sites; every other cell is locked.
-# Locking all unchanged cells and padding the changed ones by two sites left only
-# room 150 to 250 um away in the dense regions, and moved resized port registers of
-# tile run 13r up to 248 um out of their strip.
-set radius [expr { round($::env(ECO_NEIGHBOUR_RADIUS) * [$block getDbUnitsPerMicron]) }]
-set bucket_size [expr { 4 * $radius }]
-set changed_cells [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [[$inst getMaster] getType] ne "CORE" } {
-    continue
-  }
-  if { ![dict exists $before_cells $name]
-       || [lindex [dict get $before_cells $name] 1] ne [[$inst getMaster] getName] } {
-    lassign [$inst getLocation] x y
-    dict lappend changed_cells "[expr { $x / $bucket_size }],[expr { $y / $bucket_size }]" $inst
-  }
-}
-proc near_changed { inst changed radius bucket_size } {
-  set box [$inst getBBox]
-  set column [expr { [$box xMin] / $bucket_size }]
-  set row [expr { [$box yMin] / $bucket_size }]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key "[expr { $column + $dx }],[expr { $row + $dy }]"
-      if { ![dict exists $changed $key] } {
-        continue
-      }
-      foreach other [dict get $changed $key] {
-        set other_box [$other getBBox]
-        set gap_x [expr { max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax], 0) }]
-        set gap_y [expr { max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax], 0) }]
-        if { $gap_x <= $radius && $gap_y <= $radius } {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-set locked {}
-set neighbours 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_cells $name]
-       || [dict get $before_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]] } {
-    continue
-  }
-  if { [[$inst getMaster] getType] eq "CORE" && [near_changed $inst $changed_cells $radius $bucket_size] } {
-    incr neighbours
-    continue
-  }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-puts "eco: [dict size $changed_cells] buckets of changed cells, $neighbours neighbours free to move"
-
-# Legalization moves are bounded and the largest is reported: in tile run 11 the padding
-# pushed one resized cell 151 um from its place. Where the cells do not fit within the
-# bound among the locked ones (DPL-0036 at 30 um in tile run 13), the bound is widened
-# to three times its value, and then lifted, and the largest move is reported.
-set start_points [dict create]
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE" } {
-    dict set start_points [$inst getName] [$inst getLocation]
-  }
-}
-set bound $::env(ECO_MAX_DISPLACEMENT)
-if { [catch { detailed_placement -max_displacement $bound } message] } {
-  puts "eco: legalization within $bound um failed ($message)"
-  set bound [expr { 3 * $bound }]
-  if { [catch { detailed_placement -max_displacement $bound } message] } {
-    puts "eco: legalization within $bound um failed ($message), bound lifted"
-    set bound none
-    detailed_placement
-  }
-}
-set largest 0
-set largest_name ""
-dict for {name start} $start_points {
-  lassign $start x0 y0
-  lassign [[$block findInst $name] getLocation] x1 y1
-  set distance [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
-  if { $distance > $largest } {
-    set largest $distance
-    set largest_name $name
-  }
-}
-set largest_um [expr { double($largest) / [$block getDbUnitsPerMicron] }]
-puts [format "eco: largest legalization move %.2f um (%s), bound %s um" $largest_um $largest_name $bound]
-if { $bound ne "none" && $largest_um > $bound } {
-  error "eco: legalization moved $largest_name by $largest_um um"
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts "eco: [llength $locked] cells held in place"
+# legalization
+source flow/common/eco_legalize.tcl
+eco::legalize $before_cells $::env(ECO_NEIGHBOUR_RADIUS) $::env(ECO_MAX_DISPLACEMENT)
 check_placement -verbose
 puts "eco: after repair, before routing"
 report_worst_slack -max -digits 3
@@ -290,29 +194,8 @@ report_worst_slack -min -digits 3
 
 # Nets whose pins were added, removed, moved or resized lose their wires, so
 # that the detailed router routes them again from the incremental guides.
-# So do the nets of every cell that abuts a moved or changed one in its row: a
-# new cell beside a routed scan flop left the flop's SCD pin with no access
-# point for its old wire (DRT-1231 in tile runs 11 and 13).
-set moved [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [[$inst getMaster] getType] eq "CORE" && (![dict exists $before_cells $name]
-       || [dict get $before_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]) } {
-    lassign [$inst getLocation] x y
-    dict lappend moved "[expr { $x / $bucket_size }],[expr { $y / $bucket_size }]" $inst
-  }
-}
-set abutting [dict create]
-set site [expr { round(0.48 * [$block getDbUnitsPerMicron]) }]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] ne "CORE" } {
-    continue
-  }
-  if { [near_changed $inst $moved $site $bucket_size] } {
-    dict set abutting [$inst getName] 1
-  }
-}
-puts "eco: [dict size $abutting] cells moved, changed or abutting one"
+# So do the nets of every cell that abuts one of those.
+set abutting [eco::rerouted_cells $before_cells]
 set touched 0
 foreach net [$block getNets] {
   set wire [$net getWire]
