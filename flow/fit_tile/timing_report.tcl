@@ -3,8 +3,9 @@
 # ==========================================================================
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-define_corners slow
+define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_db $::env(DESIGN_ODB)
 read_sdc constraints/fit_tile.func.sdc
 source $platform/setRC.tcl
