@@ -218,7 +218,9 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $touched nets to route again"
-global_route -end_incremental
+# A few gcells over capacity are left to the detailed router: the incremental route
+# of 2,141 nets stopped with GRT-0232 in a trial on tile run 13.
+global_route -end_incremental -allow_congestion
 
 
 # Antennas are repaired after detailed routing, in the rounds below. Diodes
