@@ -48,8 +48,9 @@ proc eco::unchanged { inst before } {
 # of one, by a few sites; every other cell is locked. Locking every unchanged cell and
 # padding the changed ones by two sites left room only 150 to 250 um away in the dense
 # regions of tile run 13r. The bound is widened to three times its value where the
-# cells do not fit, then lifted, and the largest move is reported.
-proc eco::legalize { before radius_um bound } {
+# cells do not fit, then lifted, and the largest move is reported. Cells named in held
+# stay locked whatever their neighbours.
+proc eco::legalize { before radius_um bound {held {}} } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set radius [expr { round($radius_um * $dbu) }]
@@ -73,7 +74,9 @@ proc eco::legalize { before radius_um bound } {
       continue
     }
     set core [expr { [[$inst getMaster] getType] eq "CORE" }]
-    if { [eco::unchanged $inst $before] && !($core && [eco::near $inst $buckets $size $radius]) } {
+    set keep [expr { [dict exists $held [$inst getName]]
+                     || !($core && [eco::near $inst $buckets $size $radius]) }]
+    if { [eco::unchanged $inst $before] && $keep } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
       continue

@@ -40,9 +40,11 @@ set_dont_use [concat sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2]
 # registers, and the ones it moved out of the strip broke the port skew limit.
 source $::env(TILE_FLOW)/port_register_list.tcl
 set port_cells {}
+set port_names [dict create]
 foreach pin [port_register_list $block] {
   foreach inst [concat [lindex $pin 1] [lindex $pin 2]] {
     lappend port_cells [get_cells [$inst getName]]
+    dict set port_names [$inst getName] 1
   }
 }
 set_dont_touch $port_cells
@@ -186,7 +188,9 @@ if { [catch { repair_design -slew_margin 10 -cap_margin 10 } message] } {
 repair_timing -hold -hold_margin 0.10
 # legalization
 source flow/common/eco_legalize.tcl
-eco::legalize $before_cells $::env(ECO_NEIGHBOUR_RADIUS) $::env(ECO_MAX_DISPLACEMENT)
+# Port cells stay in place as neighbours too: freed, two port registers found no room
+# within 30 um and a port buffer moved 73 um in tile run 14's first round.
+eco::legalize $before_cells $::env(ECO_NEIGHBOUR_RADIUS) $::env(ECO_MAX_DISPLACEMENT) $port_names
 check_placement -verbose
 puts "eco: after repair, before routing"
 report_worst_slack -max -digits 3
