@@ -66,6 +66,9 @@ and *Localizer top level on the frozen outline*.
    top       t1   frozen outline, trial with stand-in tile        grt        -3.21    --         0.050   3463      --     --
    top       t2   four raw pairs in one column, trial             grt        -0.638   --         0.050   116       --     --
    top       20   frozen outline, tile run 13 views               route      -0.207   --         0.020   88        --     --
+   top       21   macros on the tracks, antenna margin            route      -0.413   --         -0.003  65        --     --
+   fit_tile  14   fitted wire RC, port cells held in repair       GDS        0.123    0          0.104   0         0      0.959
+   top       22   fitted wire RC, grid halo at the tiles          route      -0.211   --         0.051   75        --     --
    ========  ===  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
 Hold is not repaired before the clock tree, so it is given only where it was
@@ -85,4 +88,5 @@ run 13's routed database repaired again by the script that removes such
 chains; its sign-off left out the bench and simulation checks. The top
 trials t1 and t2 used stand-in tile views and run 19's netlist; their hold
 is the flow's after the tree. Top run 20 was stopped in detailed routing, so
-its figures are those at global route.
+its figures are those at global route, as are top run 21's and, until its
+sign-off, top run 22's. Tile run 14 is signed off except for its mutants.

@@ -124,3 +124,68 @@ the ``rtl`` check and the die-area goal passed.
    mutants caught                              23 of 30     23 of 30
    IR drop                                     0.082%       0.075%
    ==========================================  ===========  ===========
+
+4 Run 14
+========
+
+Run 14 reaches the tile's closure before routing. Its flow estimates wire
+RC with values fitted to sign-off's extraction (*Wire parasitics*,
+section 3). The platform's values read Metal2 to Metal5 resistance up to
+six times too high, Metal5 capacitance less than half the extracted, and via
+resistance a tenth of it, so the estimate read 0.39 ns better than sign-off
+over run 13r's worst endpoints, and 0.23 ns with the fitted values.
+Placement and the tree's repair therefore aim at 0.25 ns, and the repair at
+global route, whose estimate read worse than sign-off, at 0.
+
+The repair rounds on the routed database leave the port registers and their
+buffers as they are, and lock them, because the strip under the pins has no
+room for a resized register (8 of them found none within 90 um in a trial
+of the new legalization on run 13). Every other unchanged cell within 10 um
+of a new or resized one may move, and the nets of every cell that abuts a
+changed one are routed again, which removes the cause of the DRT-1231 stops
+that the two-site padding had covered.
+
+.. table:: Run 14 through the stages (slow corner)
+
+   ==========================================  ===========
+   Stage                                       Setup (ns)
+   ==========================================  ===========
+   placed, fitted RC                           +0.095
+   after the tree's repair                     +0.180
+   global route, before and after repair       -0.450, -0.161
+   routed, sign-off extraction                 +0.001
+   first round (27 cells), extracted           +0.140
+   second round (3 cells), sign-off            +0.123
+   ==========================================  ===========
+
+Detailed routing ended with no marker, and neither round left one. The
+first round's legalization found no room within 30 um for the reset
+synchronizer's second stage, and within 90 um moved one fanout buffer by
+73 um. Sign-off (``build/signoff/fit_tile14``, ``--record``) passed every
+check except the mutants (23 of 30, pending) and the slack and clock rows of
+the pending list, which no longer had anything to cover:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C: 0.12253 ns, u_solver.select_a[89]$_DFF_PN0_/Q to
+   u_lanes.g_multiplier[0].u_multiplier.partial[13]$_DFF_P_/D
+   port_skew/func/slow_1p08V_125C/core_clk: 0.16564 ns (at most 0.3), 0 of 339 over
+   drop/VSS: 0.0715 %, drc: 0 markers, lvs: pass, power 65.2 mW
+
+.. table:: Run 14 against run 13r
+
+   ==========================================  ===========  ===========
+   Figure                                      Run 13r      Run 14
+   ==========================================  ===========  ===========
+   signed-off setup, slow (ns)                 -0.186       +0.123
+   signed-off hold, fast (ns)                  --           +0.104
+   port skew, slow (ns)                        0.308        0.166
+   cells changed by the repair rounds          hundreds     27 and 3
+   cell area (um2)                             963,552      959,240
+   ==========================================  ===========  ===========
+
+The lock check was not applicable in this run, since it ran from a second
+working tree without the locked limits beside it; the limits file is the
+same. The top's run 22 was placed and routed against run 13's implementation
+views (``views_route``), with the same abstract, and repaired and signed off
+against run 14's hand-off views.

@@ -132,3 +132,102 @@ database with these markers can be repaired, but it has not run.
    global route overflow                       0            88
    detailed route markers                      0            7, then 21
    ==========================================  ===========  ===========
+
+3 Run 21
+========
+
+Run 20's markers came from T0's and T2's positions: at x = 40.00 and
+1,860.64 um, neither a multiple of the 0.48 um Metal4 pitch, every pin of
+both tiles lay 0.16 um off the top's Metal4 tracks. Every macro origin is
+now taken from the tracks (``floorplan::track_shift``), and
+``scripts/check_floorplan.py`` counts each macro's pins on track. All 243
+pins of each tile are on track, and each SRAM has the best count any origin
+gives (13 of 346 and 9 of 372), since the SRAM pins lie at every offset. The
+check rejects a copy with T0 moved by 0.16 um (12 of 12 planted floorplan
+faults caught). Antennas are repaired at global route with a ratio margin
+of 30%, and the flow's antenna rounds after detailed routing are limited to
+one.
+
+.. table:: Run 21 by stage
+
+   ==========================================  ==============================
+   Stage                                       Figure
+   ==========================================  ==============================
+   after the tree's repair, setup / hold (ns)  +0.034 / +0.046
+   global route overflow                       65 (Metal3 19, Metal4 20,
+                                               Metal5 18, TopMetal1 7)
+   after repair at global route (ns)           -0.413 / -0.003
+   antenna violations at global route          406, then 0 (207 diodes)
+   detailed route, first pass                  8 markers
+   antenna round                               81 nets, 145 diodes
+   detailed route, second pass                 16 markers, 5 antenna nets
+   ==========================================  ==============================
+
+Five of the first pass's markers were still Metal4 shorts at the south
+pins of T0 and T1, now with the pins on track. The routed wires show the
+cause: the core grid's Metal4 VSS straps ended 0.76 um below those tiles'
+south edges (at y = 1,687.64 um, against the edge at 1,688.40 um), under
+five pins. A wire into such a pin could only leave it by a Metal4 jog at
+y = 1,687.98 um across the neighbouring pin's track:
+
+.. code-block:: text
+
+   net in_data[136] (pin at x = 396.00 um):
+     Metal4 395.90 1687.88 396.10 1688.40     stub out of the pin
+     Metal4 393.98 1687.88 396.10 1688.08     jog west, across x = 394.56
+     Metal4 393.98 1641.50 394.18 1688.08     down the track at 394.08
+   net in_data[135] (pin at x = 394.56 um):
+     Metal4 394.46 1644.20 394.66 1688.40
+   VSS strap Metal4 394.98 1591.16 397.18 1687.64
+
+Above T2 and T3 the straps stopped 2.30 um from the pin edge, where a via
+fits, so those tiles had none. The other three markers were Metal2 spacing
+between the pixel pins on the notch edge and wires of cells placed under
+them.
+
+The top's repair round was tried on this run's routed database with
+sign-off's extraction, which read -5.401 ns: a line SRAM read register
+(``g_raw[3].u_line.read_data[25]``, ``sdfrbpq_1``) drove 1.067 pF into 16
+loads at a slew of 6.65 ns. The flow had estimated that net with the
+platform's Metal5 capacitance, less than half the extracted. The round made
+1,638 new or resized cells and routed 12,241 nets again, and was stopped in
+detailed routing. Run 21 has no signed-off figure.
+
+4 Run 22
+========
+
+Run 22 takes the fitted wire RC (*Wire parasitics*), setup margins of
+0.20 ns at placement and the tree and 0.05 ns at global route, a halo of
+5 um between the core grid and the tiles, and two rows free of cells under
+the pixel pins. The clock script's removal of a delay buffer now leaves a
+buffer whose net also feeds an SRAM tap: with the new arrivals, the tree
+stage stopped with ``FLW-0951`` after removing one whose net fed the tap of
+spot1's ``A_CLK``.
+
+.. table:: Run 22 by stage
+
+   ==========================================  ==============================
+   Stage                                       Figure
+   ==========================================  ==============================
+   placement, setup, slow (ns)                 +0.105 (core_clk), +0.382
+                                               (fabric_clk)
+   after the tree's repair, setup / hold (ns)  +0.180 / +0.050
+   global route overflow                       75 (Metal3 13, Metal4 35,
+                                               Metal5 25, TopMetal1 2)
+   after repair at global route (ns)           -0.211 / +0.051
+   antenna violations at global route          314, then 0 (186 diodes)
+   detailed route, first pass                  0 markers
+   antenna round                               77 nets, 173 diodes
+   detailed route, second pass                 0 markers, 4 antenna nets
+   ==========================================  ==============================
+
+The global route's overflow was not brought to 0. It lies at the east end
+of column A's channels (x = 3,500 to 3,600 um, y = 2,000 to 2,600 um,
+horizontal) and at the west mouth (x = 2,800 um, vertical), in gcells that
+straddle the SRAMs' pin edges, where only Metal5 crosses the SRAM and its
+straps take part of that. Detailed routing cleared it in both runs.
+
+The tiles' registers stand 0.025 to 0.084 ns before the top's mean and
+0.018 ns after it, by the flow's estimate. Fifteen of the 18 SRAM clock pins
+lead their registers by 0.42 to 0.69 ns. Raw line 7 (0.028 ns), raw line 5
+(0.322 ns) and spot1's read port (0.399 ns) are short of the 0.40 ns floor.
