@@ -231,3 +231,12 @@ The tiles' registers stand 0.025 to 0.084 ns before the top's mean and
 0.018 ns after it, by the flow's estimate. Fifteen of the 18 SRAM clock pins
 lead their registers by 0.42 to 0.69 ns. Raw line 7 (0.028 ns), raw line 5
 (0.322 ns) and spot1's read port (0.399 ns) are short of the 0.40 ns floor.
+
+The flow's final report of run 22 stopped with ``PSM-0069``: 398 fill cells
+in the first row over the notch, west of the pixel pins, were off VSS. That
+row has no VSS rail of its own, because the notch's Metal1 obstruction takes
+the lower half of it, and its cells had reached the grid only through their
+neighbours' rails east of the notch, a chain that the keep-out under the
+pixel pins broke. The keep-out is now removed before the final report and
+the window gets fill cells (``flow/localizer/fill_window.tcl``, 144 cells),
+after which every shape of both supplies is connected.
