@@ -487,7 +487,7 @@ the last three.
    added, RTL of commit 0c62ff3
    (``build/h_tile2/mut2``)
    same bench, RTL of commit f35e8a6       23 of 30         19 of 20           1, 4
-   (``build/h_mut/final``)
+   (``build/mutants_review/final``)
    ======================================  ===============  =================  ======================
 
 The one mutant that the new cases add to the catch holds bit 2 of the lane
@@ -509,7 +509,7 @@ control mutant aside by its rule and draws another in its place (bit 1 of
 ``column_hot_next`` after ``step_hot[30]``), which gives 19 of 20. The
 report kept in ``build/h_tile/sig`` reads the same. The check took 412 s.
 The last row was made by ``signoff run signoff/fit_tile.toml --only
-lock,design,bench,mutants -j 4 --out build/h_mut/final``. It draws the same
+lock,design,bench,mutants -j 4 --out build/mutants_review/final``. It draws the same
 mutants, every verdict is that of the row before, and the check took 324 s.
 The bench, its vectors and the tile RTL are those of the row before.
 
@@ -713,7 +713,7 @@ The rule for the lanes' gate in *Fitting tile*, section 6, is checked by
 against the mutant check's netlist with one line that counts the cycles of
 ``dut.lanes_enable``, and Verilator stopped with ``Can't find definition of
 'lanes_enable' in dotted variable/method: 'dut.lanes_enable'``
-(``build/h_mut/hier``). Yosys reads ``fit_tile`` with every unit as a
+(``build/mutants_review/hier``). Yosys reads ``fit_tile`` with every unit as a
 black box, and ``tests/formal/lanes_gate_check.sv`` instantiates it and
 asserts that ``lanes_enable`` equals a register that is set in reset and otherwise takes
 the OR of the solver's wait, the front end's busy flag and the solver's busy
@@ -724,7 +724,7 @@ counterexample for the copy without the wait term. A check that ends
 without either, or whose exposed nets or checker ports do not match the
 RTL, fails.
 
-The results of ``make formal OUT=build/h_mut/formal_final`` are given
+The results of ``make formal OUT=build/mutants_review/formal_final`` are given
 below.
 
 .. table:: Results of the lanes' gate property
