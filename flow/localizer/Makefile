@@ -36,9 +36,9 @@ PLACE_INPUTS     = $(STAMPS)/floorplan config.mk post_global_place.tcl scan_stit
                    critical_paths.tcl $(TILE_VIEWS)
 CTS_INPUTS       = $(STAMPS)/place config.mk clock_macros.tcl clock_branches.tcl geometry.tcl cts_repair.tcl localizer.sdc ../common/buffer_chains.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts config.mk grt_layers.tcl tile_antennas.tcl sram_blockages.tcl
-FINAL_INPUTS     = $(STAMPS)/route config.mk $(wildcard $(TILE)/fit_tile.gds)
+FINAL_INPUTS     = $(STAMPS)/route config.mk fill_window.tcl $(wildcard $(TILE)/fit_tile.gds)
 TILE_HANDOFF_LIBS = $(foreach corner,slow typ fast,$(TILE_HANDOFF)/fit_tile_$(corner).lib)
-ECO_INPUTS       = config.mk eco_timing.tcl ../common/eco_legalize.tcl ../common/layer_parasitics.tcl localizer.sdc fastroute.tcl geometry.tcl $(SDC) $(TILE_HANDOFF_LIBS) \
+ECO_INPUTS       = config.mk eco_timing.tcl fill_window.tcl ../common/eco_legalize.tcl ../common/layer_parasitics.tcl localizer.sdc fastroute.tcl geometry.tcl $(SDC) $(TILE_HANDOFF_LIBS) \
                    $(TILE_HANDOFF)/fit_tile.gds
 
 # A stage reruns when the content of its inputs changes: the stamp holds
@@ -81,8 +81,11 @@ cts: place
 route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,NUM_CORES=8 do-route)
 
+# Given on the command line, so that the stages before it keep their inputs
+FINISH_HOOK = PRE_FINAL_REPORT_TCL=$(CURDIR)/fill_window.tcl
+
 final: route
-	$(call run_stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,NUM_CORES=8 do-finish do-gds)
+	$(call run_stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,NUM_CORES=8 $(FINISH_HOOK) do-finish do-gds)
 
 # Repair on the routed database with sign-off's extracted parasitics, finished by the
 # flow as the variant base_eco, which sign-off judges. A second round (eco2) reads the
@@ -120,7 +123,7 @@ define run_eco
 	     ECO_ODB=$$out/5_route.odb ECO_SDC=$$out/5_route.sdc REPORTS_DIR=$$reports \
 	     openroad -no_init -threads 8 -exit flow/localizer/eco_timing.tcl \
 	     2>&1 | tee $$reports/eco_timing.log) && \
-	  $(ORFS_BASE) TILE_VIEW_SET=views FLOW_VARIANT=$(3) NUM_CORES=8 do-finish do-gds && \
+	  $(ORFS_BASE) TILE_VIEW_SET=views FLOW_VARIANT=$(3) NUM_CORES=8 $(FINISH_HOOK) do-finish do-gds && \
 	  echo $$hash > $(STAMPS)/$(1); \
 	fi
 endef

@@ -137,6 +137,11 @@ proc undelay_pin {iterm} {
   if {$buffer eq "" || ![dict exists $::delay_buffers [$buffer getName]]} {
     return 0
   }
+  # A delay buffer that drives other pins as well stays: removing it left the other
+  # clock pin of a two-port SRAM on a destroyed net (top run 22, FLW-0951).
+  if {[llength [$net getITerms]] != 2} {
+    return 0
+  }
   set source [[$buffer findITerm A] getNet]
   $iterm disconnect
   [$buffer findITerm A] disconnect

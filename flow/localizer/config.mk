@@ -102,7 +102,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LEVEL_DIR)/cts_repair.tcl
 export PROJECT_ROOT
 export LEVEL_SDC              = $(LEVEL_DIR)/localizer.sdc
-export SETUP_SLACK_MARGIN     = 0.05
+# Wire RC fitted to sign-off's extraction (see the parasitics document). With it the
+# placement estimate of the tile still read 0.23 ns better than sign-off, so placement
+# and the tree repair to 0.20 ns. Global routing sets its own (grt_layers.tcl).
+export LAYER_PARASITICS_FILE  = $(PROJECT_ROOT)/flow/common/layer_parasitics.tcl
+export SETUP_SLACK_MARGIN     = 0.20
 export HOLD_SLACK_MARGIN      = 0.05
 
 # ==========================================================================

@@ -10,6 +10,10 @@ if {[info exists ::env(CORNERS)] && "slow" in $::env(CORNERS)} {
   set corner_args {-corner slow}
 }
 
+# The detailed placement step reads the platform's wire RC again.
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+  source $::env(LAYER_PARASITICS_FILE)
+}
 estimate_parasitics -placement
 
 file mkdir $::env(LEVEL_REPORTS)

@@ -8,6 +8,10 @@
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal5 0.05
 
+# With the fitted wire RC the global-route estimate read worse than sign-off on the
+# tile, so the repair here keeps only a small setup margin.
+set ::env(SETUP_SLACK_MARGIN) 0.05
+
 # The flow's incremental passes after repair call global_route without
 # -allow_congestion and stop on the same few gcells, so every call gets it.
 if { [info commands ::global_route_stock] eq "" } {

@@ -40,3 +40,16 @@ set tech [$block getTech]
 foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   odb::dbObstruction_create $block [$tech findLayer $name] 0 0 $notch_right $notch_top
 }
+
+# --------------------------------------------------------------------------
+# Pixel pins
+# --------------------------------------------------------------------------
+
+# The pixel pins stand on Metal2 in the first rows above the notch. Cells placed
+# under them left three Metal2 spacing markers against pix_tdata pins that
+# detailed routing never cleared (top run 21), so the two rows under the pin
+# window hold no cell.
+set window_right [expr {round(($notch_x - 15.0) * $dbu)}]
+set window_left [expr {round(($notch_x - $floorplan::pin_window + 15.0) * $dbu)}]
+set window_top [expr {$notch_top + round(2 * $floorplan::row_height * $dbu)}]
+odb::dbBlockage_create $block $window_left $notch_top $window_right $window_top
