@@ -452,10 +452,104 @@ proc nearest_tap {pin_x pin_y target} {
   return $best
 }
 
+# A point inside a macro (with its halo) is moved out across the nearer of its lower and
+# upper edges, so that a branch buffer starts on a free row.
+proc free_point {x y} {
+  for {set round 0} {$round < 8} {incr round} {
+    set inside ""
+    foreach inst [$::block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [microns_box $inst] x0 y0 x1 y1
+      if {$x > $x0 - 2.0 && $x < $x1 + 2.0 && $y > $y0 - 2.0 && $y < $y1 + 2.0} {
+        set inside [list $y0 $y1]
+        break
+      }
+    }
+    if {$inside eq ""} {
+      return [list $x $y]
+    }
+    lassign $inside y0 y1
+    set y [expr {$y - $y0 < $y1 - $y ? $y0 - 4.0 : $y1 + 4.0}]
+  }
+  return [list $x $y]
+}
+
+# Where no tree net within reach arrives early enough (top runs 20 to 22: raw lines 4, 5
+# and 7, spot0 and spot2 short of the 0.40 ns floor), the pin's tap gets a branch of its
+# own: a chain of buffers from the nearest net that still arrives in time after the
+# branch's own delay, the clock port's net included. A branch stage is reckoned at
+# branch_stage_ns, on the early side, since buffers at the pin can add delay but
+# nothing can take it away.
+set ::branch_stage_ns 0.12
+proc branch_source {pin_x pin_y target} {
+  set best ""
+  foreach tap [concat $::taps [list [list $::port_net $::port_x $::port_y 0.0]]] {
+    lassign $tap net x y arrival
+    set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set arrives [expr {$arrival + $::branch_stage_ns * (ceil($length / $::branch_step) + 1)}]
+    set late [expr {max($arrives - $target, 0.0)}]
+    # the earliest in time first, then the shortest branch
+    set score [list [expr {$late > 0.0 ? 1 : 0}] [expr {$late > 0.0 ? $late : $length}]]
+    if {$best eq "" || [lindex $score 0] < [lindex $best 0 0]
+        || ([lindex $score 0] == [lindex $best 0 0] && [lindex $score 1] < [lindex $best 0 1])} {
+      set best [list $score $net $x $y $arrives]
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+# The branch runs upright from the source, then along the channel that the pin faces.
+proc sram_branch {iterm source_net source_x source_y} {
+  global block
+  lassign [pin_centre $iterm] pin_x pin_y
+  lassign [microns_box [$iterm getInst]] x0 y0 x1 y1
+  set channel_y [expr {$pin_y - $y0 < $y1 - $pin_y ? $y0 - 6.0 : $y1 + 6.0}]
+  set path [list [list $source_x $source_y] [list $source_x $channel_y] [list $pin_x $channel_y]]
+  set branch_net [odb::dbNet_create $block sram_branch_$::branch_count]
+  $branch_net setSigType CLOCK
+  set positions {}
+  foreach point [chain_points $path] {
+    lappend positions [free_point {*}$point]
+  }
+  chain_at $source_net $branch_net $positions
+  return $branch_net
+}
+
+# positions of clock_chain's buffers along a path, without building them
+proc chain_points {points} {
+  global branch_step
+  set positions {}
+  set carried 0.0
+  foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set at [expr {-$carried}]
+    while {$at < $length} {
+      if {$at >= 0.0} {
+        set share [expr {$length > 0 ? $at / $length : 0.0}]
+        lappend positions [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+      }
+      set at [expr {$at + $branch_step}]
+    }
+    set carried [expr {$length - ($at - $branch_step)}]
+  }
+  if {$positions eq {}} {
+    lappend positions [lindex $points 0]
+  }
+  return $positions
+}
+
 set ::taps $taps
+set ::port_net $port_net
+set ::port_x $port_x
+set ::port_y $port_y
 set pins [dict create]
 set targets [dict create]
 set tap_buffers [dict create]
+set branched {}
 foreach iterm $sram_pins {
   set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set target [expr {[sram_registers_mean $iterm] - $sram_lead}]
@@ -466,8 +560,18 @@ foreach iterm $sram_pins {
   if {$best eq ""} {
     utl::error FLW 959 "clock: no tree net within reach of $pin"
   }
-  set buffer [lindex [chain_at [lindex $best 0] [$iterm getNet] [list [list $pin_x $pin_y]]] 0]
-  dict set tap_buffers $pin [list $buffer [lindex $best 2]]
+  set source [lindex $best 0]
+  set source_arrival [lindex $best 2]
+  if {[lindex $best 1] >= 10.0} {
+    lassign [branch_source $pin_x $pin_y [expr {$target - 0.2}]] net x y arrives
+    set source [sram_branch $iterm $net $x $y]
+    set source_arrival $arrives
+    lappend branched $pin
+    utl::info FLW 961 [format "clock: %s tapped by a branch from %s (%.0f, %.0f um), about %.3f ns against %.3f" \
+      $pin [$net getName] $x $y $arrives $target]
+  }
+  set buffer [lindex [chain_at $source [$iterm getNet] [list [list $pin_x $pin_y]]] 0]
+  dict set tap_buffers $pin [list $buffer $source_arrival]
 }
 global_connect
 estimate_parasitics -placement
@@ -476,6 +580,9 @@ estimate_parasitics -placement
 # wire were measured to add.
 set moved 0
 dict for {pin iterm} $pins {
+  if {$pin in $branched} {
+    continue
+  }
   lassign [dict get $tap_buffers $pin] buffer tap_arrival
   set added [expr {[late_arrival $pin] - $tap_arrival}]
   if {[late_arrival $pin] <= [dict get $targets $pin]} {
