@@ -39,7 +39,8 @@ namespace eval floorplan {
   variable metal5_strap    {2.2 75.6 12.0}
   variable topmetal1_strap {5.0 75.6 30.0}
   variable sram_strap      {2.0 20.0  6.0}
-  variable tile_grid_halo  5.0
+  # left, bottom, right, top: only the pin edges need it (pdn.tcl)
+  variable tile_grid_halo  {0.0 5.0 0.0 5.0}
 
   variable tile_master    fit_tile
   variable line_master    RM_IHPSG13_1P_256x64_c2_bm_bist

@@ -50,9 +50,11 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 # Tiles: TopMetal1 straps land on their Metal5 supply pins
 # --------------------------------------------------------------------------
 
-# The core grid keeps a halo from the tiles. Its Metal4 straps ended 0.76 um short of
-# the south edge of T0 and T1, under five of their pins, whose wires could then reach
-# the pin only by a jog across the next pin's track (five Metal4 shorts in top run 21).
+# The core grid keeps a halo from the tiles' north and south edges. Its Metal4 straps
+# ended 0.76 um short of the south edge of T0 and T1, under five of their pins, whose
+# wires could then reach the pin only by a jog across the next pin's track (five Metal4
+# shorts in top run 21). The west and east edges get none: with a halo there the 20 um
+# channel between two tiles kept too little room for a Metal5 strap (PDN-0179).
 define_pdn_grid -macro -name tile -voltage_domains CORE -grid_over_boundary \
   -cells $floorplan::tile_master -halo $floorplan::tile_grid_halo
 add_pdn_connect -grid tile -layers {Metal5 TopMetal1}
