@@ -422,6 +422,12 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
       set driver [$iterm getInst]
+      # only core_clk's tree: the first try of run 23 tapped raw lines 6 and 7 from
+      # fabric_clk's tree, the nearest early nets
+      set domains [lsort -unique [get_full_name [get_property [get_pins [$driver getName]/X] clocks]]]
+      if {$domains ne "core_clk"} {
+        continue
+      }
       set arrival [get_property [get_pins [$driver getName]/X] arrival_max_rise]
       if {$arrival ne "" && abs($arrival) < 1e6} {
         lassign [$driver getLocation] x y
@@ -436,13 +442,14 @@ proc nearest_tap {pin_x pin_y target} {
   foreach reach {400.0 800.0 1600.0} {
     foreach tap $::taps {
       lassign $tap net x y arrival
-      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance > $reach} {
         continue
       }
       # a tap later than the target cannot be mended by buffers at the pin
       set error [expr {$arrival > $target ? 10.0 + $arrival - $target : $target - $arrival}]
       if {$best eq "" || $error < [lindex $best 1]} {
-        set best [list $net $error $arrival]
+        set best [list $net $error $arrival $distance]
       }
     }
     if {$best ne "" && [lindex $best 1] < 0.05} {
@@ -476,13 +483,17 @@ proc free_point {x y} {
   return [list $x $y]
 }
 
-# Where no tree net within reach arrives early enough (top runs 20 to 22: raw lines 4, 5
-# and 7, spot0 and spot2 short of the 0.40 ns floor), the pin's tap gets a branch of its
-# own: a chain of buffers from the nearest net that still arrives in time after the
-# branch's own delay, the clock port's net included. A branch stage is reckoned at
-# branch_stage_ns, on the early side, since buffers at the pin can add delay but
-# nothing can take it away.
-set ::branch_stage_ns 0.12
+# Where no tree net within reach arrives early enough, or the pin turns out late once
+# its tap is built, the pin gets a branch of its own: a chain of buffers, one every
+# branch_step, from a net that still arrives in time after the branch's own delay, the
+# clock port's net included. Of those, the one that needs the fewest buffers in all,
+# the branch's and those that match the pin to its target afterwards, is taken. In top
+# runs 20 to 22 raw lines 4, 5 and 7, spot0 and spot2 fell short of the 0.40 ns floor,
+# and in the first try of run 23 raw line 7 was tapped 0.2 ns early from a net so far
+# away that its single buffer's wire made it 0.61 ns late. A branch stage is reckoned at
+# branch_stage_ns, the slope of the tile branches of that try (0.158 ns a buffer), on
+# the early side, since buffers at the pin can add delay but nothing can take it away.
+set ::branch_stage_ns 0.16
 proc branch_source {pin_x pin_y target} {
   set best ""
   foreach tap [concat $::taps [list [list $::port_net $::port_x $::port_y 0.0]]] {
@@ -490,8 +501,10 @@ proc branch_source {pin_x pin_y target} {
     set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     set arrives [expr {$arrival + $::branch_stage_ns * (ceil($length / $::branch_step) + 1)}]
     set late [expr {max($arrives - $target, 0.0)}]
-    # the earliest in time first, then the shortest branch
-    set score [list [expr {$late > 0.0 ? 1 : 0}] [expr {$late > 0.0 ? $late : $length}]]
+    # in time first, then the fewest buffers: the branch's and the delay buffers at the
+    # pin (about 0.15 ns each)
+    set buffers [expr {ceil($length / $::branch_step) + ($target - $arrives) / 0.15}]
+    set score [list [expr {$late > 0.0 ? 1 : 0}] [expr {$late > 0.0 ? $late : $buffers}]]
     if {$best eq "" || [lindex $score 0] < [lindex $best 0 0]
         || ([lindex $score 0] == [lindex $best 0 0] && [lindex $score 1] < [lindex $best 0 1])} {
       set best [list $score $net $x $y $arrives]
@@ -598,6 +611,29 @@ dict for {pin iterm} $pins {
   }
 }
 if {$moved > 0} {
+  estimate_parasitics -placement
+}
+
+# A pin that is still late gets a branch, from a source early by what it is late.
+set late_branches 0
+dict for {pin iterm} $pins {
+  set excess [expr {[late_arrival $pin] - [dict get $targets $pin]}]
+  if {$excess <= 0.0} {
+    continue
+  }
+  lassign [dict get $tap_buffers $pin] buffer tap_arrival
+  lassign [pin_centre $iterm] pin_x pin_y
+  lassign [branch_source $pin_x $pin_y [expr {[dict get $targets $pin] - 0.2 - $excess}]] net x y arrives
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [sram_branch $iterm $net $x $y]
+  lappend branched $pin
+  incr late_branches
+  utl::info FLW 962 [format "clock: %s %.3f ns late, tapped by a branch from %s (%.0f, %.0f um)" \
+    $pin $excess [$net getName] $x $y]
+}
+if {$late_branches > 0} {
+  global_connect
   estimate_parasitics -placement
 }
 match_arrivals $pins $targets
