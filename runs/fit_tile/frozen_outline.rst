@@ -187,5 +187,20 @@ the pending list, which no longer had anything to cover:
 The lock check was not applicable in this run, since it ran from a second
 working tree without the locked limits beside it; the limits file is the
 same. The top's run 22 was placed and routed against run 13's implementation
-views (``views_route``), with the same abstract, and repaired and signed off
-against run 14's hand-off views.
+views (``views_route``), with the same abstract, and its repair round read
+run 14's hand-off views.
+
+Run 14 was rebuilt from an empty build folder with the same sources and
+thread counts, for the top's run 23. Its stages repeated the figures above
+(+0.180 ns after the tree, 27 and 3 cells in the repair rounds, largest
+legalization moves 72.78 and 3.36 um), and its full sign-off
+(``signoff run signoff/fit_tile.toml --record -j 6``, 26 minutes, out
+``build/signoff/fit_tile``) wrote the same figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   setup_slack_ns=0.12253 hold_slack_ns=0.10396 cell_area_um2=9.5924e+05 power_mw=65.172
+   SIGNOFF OPEN fit_tile (not signed off): 28 passed; open: mutants; not applicable:
+   frozen, macros, rebuilt, levels, record
+
+The lock check passed in this run.

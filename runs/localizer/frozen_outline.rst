@@ -240,3 +240,67 @@ neighbours' rails east of the notch, a chain that the keep-out under the
 pixel pins broke. The keep-out is now removed before the final report and
 the window gets fill cells (``flow/localizer/fill_window.tcl``, 144 cells),
 after which every shape of both supplies is connected.
+
+Run 22's repair round on the routed database did not finish, and its
+databases were not kept, so run 22 has no sign-off.
+
+5 Run 23
+========
+
+Run 23 is rebuilt from an empty build folder, against the views of tile
+run 14 rebuilt from the same sources (its stages repeated run 14's figures:
++0.180 ns after the tree, 27 and 3 cells in the two repair rounds). It takes
+three changes over run 22.
+
+The tiles' grid halo is kept on their north and south edges only. With 5 um
+on every side, the 20 um channel between T0 and T1 kept 9.2 um, too little
+for the grid generator to repair a Metal5 strap on the stand-in tile views
+of the CI floorplan:
+
+.. code-block:: text
+
+   [WARNING PDN-0178] Remaining channel (1360.7600, 1609.8400) - (1369.9600, 3001.5400) on Metal5 for nets: VSS
+   [ERROR PDN-0179] Unable to repair all channels.
+
+The first try of run 23, with run 22's clock script, again left SRAM clock
+pins short of the 0.40 ns lead: raw line 7 at -0.010 ns, raw line 5 at
+0.246 ns and raw line 6 at 0.371 ns. Raw line 7's tap had been chosen 0.2 ns
+before its target on a tree net far enough away that the wire to the single
+buffer at the pin made it 0.61 ns late, and no earlier net was within reach.
+A pin that is late once its tap is built now gets a branch of its own: a
+chain of buffers, one every 250 um, from the net that needs the fewest
+buffers in all, and is then matched to its target. The second try built such
+branches for every pin that had no close tap, and chose fabric_clk's tree
+for raw lines 6 and 7, because the tap search took every clock net; it was
+stopped before global routing. That search had the same fault in runs 20 to
+22, whose SRAM taps were not checked for it. Taps now come only from nets
+whose driver carries core_clk alone.
+
+.. table:: Run 23 by stage
+
+   ==========================================  ==============================
+   Stage                                       Figure
+   ==========================================  ==============================
+   placement, setup, slow (ns)                 -0.07
+   after the tree's repair, setup / hold (ns)  +0.176 / +0.049
+   global route overflow                       63 (Metal3 15, Metal4 25,
+                                               Metal5 20, TopMetal1 3)
+   after repair at global route (ns)           +0.051 / +0.050
+   antenna violations at global route          352, then 0
+   detailed route, first pass                  0 markers
+   antenna round                               91 nets, 165 diodes
+   detailed route, second pass                 0 markers, 4 antenna nets
+   ==========================================  ==============================
+
+After the tree all 18 SRAM clock pins lead their registers by 0.426 to
+0.682 ns, seven of them through a branch, and the tiles' registers stand
+0.027 to 0.084 ns before the top's mean, by the flow's estimate at the slow
+corner.
+
+The global route's overflow lies where run 22's did, in gcells at the east
+and west ends of the raw pairs' channels that straddle the SRAMs' pin edges
+(x = 3,450 to 3,600 um at y = 2,050 to 2,150 and 2,400 to 2,500 um, and
+x = 2,750 to 2,850 um at y = 2,400 um). Each channel carries both SRAMs'
+buses out of its two ends on Metal3 and Metal5, and its core straps cross
+it as elsewhere. It was not brought to 0, and detailed routing cleared it in
+its first pass, as in runs 21 and 22.
