@@ -69,6 +69,7 @@ and *Localizer top level on the frozen outline*.
    top       21   macros on the tracks, antenna margin            route      -0.413   --         -0.003  65        --     --
    fit_tile  14   fitted wire RC, port cells held in repair       GDS        0.123    0          0.104   0         0      0.959
    top       22   fitted wire RC, grid halo at the tiles          route      -0.211   --         0.051   75        --     --
+   top       23   SRAM clock branches, rebuilt from empty build   GDS        -1.126   -27.7      -0.081  63        @DRC   @AREA
    ========  ===  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
 Hold is not repaired before the clock tree, so it is given only where it was
@@ -88,5 +89,8 @@ run 13's routed database repaired again by the script that removes such
 chains; its sign-off left out the bench and simulation checks. The top
 trials t1 and t2 used stand-in tile views and run 19's netlist; their hold
 is the flow's after the tree. Top run 20 was stopped in detailed routing, so
-its figures are those at global route, as are top run 21's and, until its
-sign-off, top run 22's. Tile run 14 is signed off except for its mutants.
+its figures are those at global route, as are top run 21's and top
+run 22's (whose repair round did not finish). Tile run 14 is
+signed off except for its mutants. Top run 23's figures are sign-off's on
+its routed database before the repair round, whose hold is at the slow
+corner (-0.010 ns at the fast one).

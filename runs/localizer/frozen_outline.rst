@@ -304,3 +304,80 @@ x = 2,750 to 2,850 um at y = 2,400 um). Each channel carries both SRAMs'
 buses out of its two ends on Metal3 and Metal5, and its core straps cross
 it as elsewhere. It was not brought to 0, and detailed routing cleared it in
 its first pass, as in runs 21 and 22.
+
+Sign-off before the repair round
+--------------------------------
+
+The routed database before the repair round (variant ``base``) was signed
+off in full (``signoff run signoff/localizer.toml -D variant=base -j 6``, out
+``build/signoff/localizer23_base``). The bench, gate-level simulation,
+coverage, mutants, crossings, equivalence, rtl pairing (the pending row had
+nothing left to cover), grid, routing, power, macros and the planted faults
+passed. IR drop first stopped on the feed-point list, which had been written
+on run 14's floorplan:
+
+.. code-block:: text
+
+   error drop/VDD: power.sources: ['TopMetal1', 21.98, 1450.0] lies on no wire of VDD
+
+Regenerated from this floorplan (``scripts/power_sources.py``), it passed at
+1.256% against 1.9% (``--only ir``, out ``build/signoff/localizer23_base_ir``).
+The misses:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C: -1.1262 ns, u_stream_front.u_rows.g_raw[2].u_line.read_data[28]$_DFF_P_/Q
+     to u_stream_front.u_extractor.row_pixel[0][12]$_DFFE_PP_/D; 104 of 16073 endpoints miss
+   hold/func/slow_1p08V_125C: -0.080787 ns, u_stream_front.u_rows.g_raw[7].u_line.address[6]$_DFF_P_/Q
+     to u_stream_front.u_rows.g_raw[7].u_line.u_macro/A_ADDR[6]; 5 of 16055 endpoints miss
+   slew/func/slow_1p08V_125C: 100 pins over; capacitance/func/slow_1p08V_125C: 83 pins over
+   clock slew/func/typ_1p20V_25C: 438.51 ps (at most 150), 2 of 7379 pins
+   antenna: 4 nets, ratios 254 to 327 against 200
+   lvs gds/macros: 1 macros differ from their own GDS files: fit_tile
+
+The worst path starts at a register whose output drives 524 fF with a
+3.3 ns slew, which the flow's estimate at global route (+0.051 ns) did not
+show. The LVS miss is the base variant's: it merges the tile's routed view
+from before the tile's repair rounds, while sign-off compares the tile with
+its hand-off GDS. The repair round's variant merges the hand-off GDS.
+
+The own checks on the same database, with tile run 14's sign-off:
+
+.. table:: Flat timing and clock levels of run 23 before its repair round
+
+   ==============================================  ==================
+   Figure                                          ns
+   ==============================================  ==================
+   boundary setup, func / shift, slow              -0.046 / -0.785
+   boundary hold, fast                             -0.011
+   top registers' mean clock latency, slow         3.860
+   tiles' registers after the top's mean, slow     0.639 to 0.845
+   tiles' registers after the top's mean, fast     0.150 to 0.257
+   SRAM clock leads, slow                          -0.306 to 0.690
+   ==============================================  ==================
+
+The clock levels fail by a wide margin, although the flow's estimate after
+the tree had put every tile and SRAM inside its band. The flow read the top's
+register tree at 4.455 ns and sign-off's extraction at 3.860 ns: the fitted
+wire RC (*Wire parasitics*) comes from the tile, whose clock nets are short
+and cross many vias, and it gives clock wires 1.48 ohm/um, three times the
+layer resistance of the long Metal4 and Metal5 wires of the top's tree. The
+tile branches, a buffer every 250 um, lose less of their estimate, so the
+tiles, balanced to the estimate, end up 0.6 to 0.85 ns late. The next step
+is a correlation of the top's own routed database, so that the clock
+branches are balanced to figures that sign-off confirms.
+
+Utilization by the plan's definition is 50.8% against 52%
+(``check_floorplan.py --stage final`` on the base database).
+
+Repair round
+------------
+
+The repair round read the sign-off extraction at -1.127 ns setup and
+-0.081 ns hold, added 2 clock buffers, 17 slew buffers and 2 upsized
+drivers, and estimated +0.006 / +0.051 ns after 1,557 new or resized cells.
+Its legalization failed within 30 and 90 um and moved a cell 149.14 um with
+the bound lifted; with the neighbours of each changed cell free to move,
+12,530 nets were to be routed again. Its incremental global route was still
+in maze routing on the congested channel ends after over 100 minutes, on one
+thread, when this record was written.

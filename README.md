@@ -10,56 +10,60 @@ Cramer-Rao bounds. The process is IHP SG13G2, the core clock 133 MHz
 (7.52 ns) at the slow corner, and the flow OpenROAD-flow-scripts with the
 project's own hook scripts.
 
-![Localizer top run 20 after placement, frozen outline](runs/localizer/placed.png)
+![Localizer top run 23 after routing, frozen outline](runs/localizer/routed.png)
 
 The design is **not signed off**. The outline was frozen at RTL freeze
 (tile die at most 1,730,000 um2 and square, top bounding rectangle at most
-13,720,000 um2) and both levels were rebuilt on it. Tile run 13 went to GDS
-through two repair rounds and a full `signoff run`: every check passes but
-setup, where a chain of 41 buffers that its first repair round made read
--5.391 ns, and the mutant score. Repaired again by rounds that remove their
-own buffer chains (run 13r), it reads -0.186 ns of setup on 2 endpoints and
-0.308 ns of port skew against 0.3 ns. Top run 20, on the redrawn floorplan, was
-stopped in detailed routing with 7 Metal4 markers at the pins of T0 and T1,
-so the top has no routed database or sign-off on the frozen outline. RTL
+13,720,000 um2) and both levels were rebuilt on it from an empty build
+folder. The tile (run 14) passes every sign-off check but the mutant score
+(23 of 30 against 26). The top (run 23) is routed with no marker; its
+sign-off before the repair round on the routed database passes the bench,
+gate-level simulation, coverage, mutants, crossings, equivalence, rtl
+pairing and IR drop, and misses setup (-1.126 ns), hold (-0.081 ns), the
+electrical limits, clock slew at two pins and antennas on four nets. RTL
 freeze is declared at commit 9f566b6, with two later changes for a failing
 test and a sign-off report (0c62ff3, 7d97bf1).
 
 ## Targets and results
 
-Each figure names its run. Tile run 13 and top run 20 were built from the
-RTL of commit 7d97bf1 with the flow of commit 775575d and the fixes that
-followed it, which the run records name. Figures of tile run 11 and top
-runs 19e and 19f are on the outline before the freeze.
+Each figure names its run. Tile run 14 and top run 23 were built from the
+RTL of commit 7d97bf1; the flow of each is the commit that its record names.
+"Top run 23 base" is the routed top before its repair round on the routed
+database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile outline | square, at most 1,315.3 um a side, 1,730,000 um2 | 1,315.20 x 1,312.92 um, 1,726,752 um2 | tile run 13 sign-off (goal passes) |
+| Tile outline | square, at most 1,315.3 um a side, 1,730,000 um2 | 1,315.20 x 1,312.92 um, 1,726,752 um2 | tile run 14 sign-off (goal passes) |
 | Tile pins | within 445 um of the west end of the north edge | 20.16 to 381.60 um | tile run 13, check_floorplan.py |
-| Tile setup, signed off | slack >= 0 at 7.52 ns | -0.186 ns, 2 of 11,148 endpoints (run 13: -5.391 ns through a 41-buffer repair chain; run 11: -0.058 ns) | tile run 13r sign-off (layout and timing checks) |
-| Tile port skew | 0.3 ns | 0.308 ns at 4 of 340 port registers moved by the repair's legalization (run 13: met) | tile run 13r sign-off |
-| Tile hold, signed off | slack >= 0 | +0.094 ns | tile run 13 sign-off |
-| Tile slew, capacitance, fanout, clocks | kit and SDC limits | met | tile run 13 sign-off |
-| Tile placed timing | WNS >= -0.38 ns | -0.094 ns | tile run 13 |
-| Accumulate loop setup slack | >= 0 ns | +0.974 ns placed | tile run 13 |
-| Tile DRC, LVS, antennas | clean | clean | tile run 13 sign-off |
-| Tile IR drop | 1.0% | 0.075% at 65.6 mW | tile run 13 sign-off |
-| Tile utilization | 58% | 57.7% of the core after routing | tile run 13 sign-off |
-| Tile rtl register pairing | pass | every register pairs (run 11: 120 differ) | tile run 13 sign-off |
-| Planted faults of the review findings | caught | tile 7 of 7, top 8 of 8 | tile run 13 sign-off; top `--only lock,design,bench,faults` on top run 19's database |
+| Tile setup, signed off | slack >= 0 at 7.52 ns | +0.123 ns | tile run 14 sign-off |
+| Tile hold, signed off | slack >= 0 | +0.104 ns | tile run 14 sign-off |
+| Tile port skew | 0.3 ns | 0.166 ns, 0 of 339 port registers over | tile run 14 sign-off |
+| Tile slew, capacitance, fanout, clocks | kit and SDC limits | met | tile run 14 sign-off |
+| Tile placed timing | WNS >= -0.38 ns | +0.095 ns | tile run 14 |
+| Tile DRC, LVS, antennas | clean | clean | tile run 14 sign-off |
+| Tile IR drop | 1.0% | 0.0715% at 65.2 mW | tile run 14 sign-off |
+| Tile utilization | 58% | 57.5% of the core after routing | tile run 14 sign-off |
+| Tile rtl register pairing | pass | every register pairs | tile run 14 sign-off |
+| Planted faults of the review findings | caught | tile 7 of 7, top 8 of 8 | tile run 14 sign-off; top run 23 base sign-off |
 | Top outline | at most 13,720,000 um2 | 4,550.88 x 3,012.66 um, 13,710,254 um2 | top run 20, check_floorplan.py |
-| Top placed timing | WNS >= -0.38 ns | -0.156 ns | top run 20 |
-| Top setup and hold at global route | slack >= 0 | -0.207 ns and +0.020 ns, overflow 88 | top run 20 |
-| Top routing | no violation | stopped: 7 markers after the first pass, 21 in the second | top run 20 |
-| Top sign-off | SIGNOFF PASS | not run on the frozen outline (run 19f on the old one: setup -1.013 ns, hold -0.011 ns, 118 antenna nets, 3 NW.b1 DRC markers on 19e) | top runs 19e and 19f |
-| Top utilization (plan's definition) | 52% | no final database; 52% is reached at 1,008,709 um2 of the top's cells | top run 20 |
-| Clock levels | tiles at the top's mean within 0.25 ns, SRAMs 0.40 to 0.80 ns early | tiles 0.030 to 0.093 ns early, 14 of 18 SRAM pins 0.48 to 0.68 ns early, 4 at 0.26 to 0.39 ns (flow's estimate after the tree) | top run 20 |
+| Top placed timing | WNS >= -0.38 ns | -0.07 ns | top run 23 |
+| Top setup and hold at global route | slack >= 0 | +0.051 ns and +0.050 ns, overflow 63 | top run 23 |
+| Top routing | no violation | 0 markers after both detailed routes | top run 23 |
+| Top setup and hold, signed off | slack >= 0 | -1.126 ns (104 of 16,073 endpoints), hold -0.081 ns (5) | top run 23 base sign-off |
+| Top slew, capacitance, clocks | kit and SDC limits | 100 slew and 83 capacitance pins over at the slow corner; clock slew 439 ps at 2 pins | top run 23 base sign-off |
+| Top antennas | clean | 4 nets over | top run 23 base sign-off |
+| Top IR drop | 1.9% | 1.256% from the chip's feed points | top run 23 base, `--only ir` |
+| Top rtl pairing, equivalence, gate-level simulation | pass | pass | top run 23 base sign-off |
+| Top LVS | clean | fails only on the tile's GDS: the base variant merges the tile's routed view from before its repair rounds | top run 23 base sign-off |
+| Clock levels | tiles at the top's mean within 0.25 ns, SRAMs 0.40 to 0.80 ns early | tiles 0.639 to 0.845 ns late, SRAM leads -0.306 to 0.690 ns, at the slow corner (flow's estimate after the tree: tiles 0.027 to 0.084 ns early, SRAMs 0.426 to 0.682 ns) | top run 23 base, `flat_run.py clocks` |
+| Flat timing across the tile boundary | slack >= 0 | setup -0.046 ns (func) and -0.785 ns (shift) at slow, hold -0.011 ns at fast | top run 23 base with tile run 14, `flat_run.py timing` |
+| Top utilization (plan's definition) | 52% | 50.8% | top run 23 base, check_floorplan.py |
 | Channel between tiles | <= 30 um | 20.0 um | top run 20, check_floorplan.py |
 | Input accepted at two pixels per cycle | 0 stall cycles | 0 in 147,456 cycles at the rated load | `localizer` bench, test=workload |
 | Longest iteration | <= 400 cycles | 383 at the tile's ports, 386 in the records | both benches |
 | Rated load and spots dropped | stated and reported | 998 spots per frame at five iterations; 15 of 248 dropped with every slot full | `localizer` bench, test=workload |
 | Coverage, lines and branches | 90% | tile 99.8% / 99.5%, top 98.7% / 98.1% | tile run 13 sign-off, top `--only coverage` |
-| Mutants, all modules | 26 of 30 | tile 23 (one more proved equivalent), top 27 | tile run 13 sign-off, top `--only mutants` |
+| Mutants, all modules | 26 of 30 | tile 23 (one more proved equivalent), top passes | tile run 14 sign-off, top run 23 base sign-off |
 | Four-state check after reset | no unknown control output | passes at both levels | `scripts/xcheck.py` |
 
 The runs are listed in `runs/runs.rst`, with their records beside it.
@@ -73,21 +77,24 @@ setup path. Later changes need a reason from a report, a review or a
 failing test.
 
 Open (each miss is a row of `signoff/pending`):
-- Tile setup (-0.186 ns on run 13r) and port skew (0.308 ns): the repair's
-  legalization moves resized port registers out of their strip, and the
-  extraction after each round reads 0.4 to 0.55 ns worse than its estimate.
-- Top routing on the frozen outline: the Metal4 markers between
-  neighbouring pin wires at the tile pins of T0 and T1 (MX), whose cause is
-  not traced, and the flow's antenna rounds after detailed routing, each a
-  full detailed route. Nothing after global routing has run on the frozen
-  outline at the top, so its slack, electrical limits, clocks, antennas, DRC,
-  rtl pairing, utilization, flat timing and clock levels are open.
+- Top timing and electrical limits on the routed database: sign-off's
+  extraction reads the routed top 1.18 ns worse than the flow's estimate
+  at global route. The worst path starts at a raw line's read-data register
+  driving 524 fF through a 3.3 ns slew. The repair round on the routed
+  database (`make -C flow/localizer eco`) is the step that closes it.
+- Top antennas (4 nets after the flow's one antenna round), left to the
+  repair round.
+- Clock levels: the flow reads the top's register tree 0.6 ns slower than
+  sign-off's extraction (its wire RC was fitted on the tile's short clock
+  nets), so the clock branches, balanced to that estimate, leave the tiles
+  0.64 to 0.85 ns late and some SRAMs late at sign-off. A correlation on the
+  top's own routed database comes next.
+- The global route's overflow (63) at the ends of the raw pairs' channels,
+  which detailed routing clears in its first pass.
 - The tile mutant score (23 of 30, one survivor proved equivalent).
-- Weakness: the port register strip leaves the tile's repair little room,
-  so its legalization bound (30, then 90 um) is lifted in every round, and
-  a resized port register moved 204 um in tile run 13.
-- Weakness: the top's repair script (driver upsizing, marker nets routed
-  again, bounded legalization) has not run since these changes.
+- Weakness: the top's repair round routes about 12,500 nets again, since it
+  lets the neighbours of each of some 1,500 changed cells move, and its
+  incremental global route takes over an hour on the congested channel ends.
 
 ## Building and testing
 
