@@ -392,7 +392,12 @@ foreach name [lsort -unique $marker_nets] {
   incr rerouted
 }
 puts "eco: $rerouted nets of the route stage's markers to route again"
-global_route -end_incremental -allow_congestion
+# The raw pairs' channel ends are over capacity before any edit (overflow 63 at the
+# route stage), and the incremental router's default of 50 congestion iterations
+# kept ripping up the 12,530 dirty nets there for over 115 minutes on one thread in
+# top run 23. The route stage itself stops after 10 (config.mk), and the detailed
+# router clears those gcells, so the incremental route gets the same bound.
+global_route -end_incremental -allow_congestion -congestion_iterations 10
 
 
 # Antennas are repaired after detailed routing, in the rounds below, each

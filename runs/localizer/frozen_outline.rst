@@ -357,15 +357,29 @@ The own checks on the same database, with tile run 14's sign-off:
    ==============================================  ==================
 
 The clock levels fail by a wide margin, although the flow's estimate after
-the tree had put every tile and SRAM inside its band. The flow read the top's
-register tree at 4.455 ns and sign-off's extraction at 3.860 ns: the fitted
-wire RC (*Wire parasitics*) comes from the tile, whose clock nets are short
-and cross many vias, and it gives clock wires 1.48 ohm/um, three times the
-layer resistance of the long Metal4 and Metal5 wires of the top's tree. The
-tile branches, a buffer every 250 um, lose less of their estimate, so the
-tiles, balanced to the estimate, end up 0.6 to 0.85 ns late. The next step
-is a correlation of the top's own routed database, so that the clock
-branches are balanced to figures that sign-off confirms.
+the tree had put every tile and SRAM inside its band. On the routed netlist
+at the slow corner, without derating, the three estimates read:
+
+.. table:: Clock arrivals of run 23's routed netlist, slow corner (ns)
+
+   ===============================  ===================  ====================
+   Parasitics                       top registers' mean  tile clock pins
+   ===============================  ===================  ====================
+   placement estimate, fitted RC    4.502                2.687 to 2.767
+   global-route estimate            4.088                2.735 to 2.976
+   sign-off extraction              4.054                2.793 to 2.915
+   ===============================  ===================  ====================
+
+The placement estimate, which the clock script balances against, reads the
+top's register tree 0.45 ns slower than sign-off and the tile branches up to
+0.15 ns faster, so the tiles end up about 0.6 ns late. The correlation of this
+routed database (``scripts/rc_correlation.py``, out ``build/top_rc``) fits the
+top's clock wires at 1.069 ohm/um and 0.196 fF/um against the tile's 1.482
+and 0.174, and its layers within 0.03 fF/um of the tile's, so the wire values
+alone do not explain the gap; the placement estimate's trees of the top's
+large clock nets are the next suspect. The branches should be balanced with
+the global-route estimate, which sign-off confirms within 0.04 ns here, and
+that needs a global route of the clock nets inside the tree stage.
 
 Utilization by the plan's definition is 50.8% against 52%
 (``check_floorplan.py --stage final`` on the base database).
@@ -378,6 +392,11 @@ The repair round read the sign-off extraction at -1.127 ns setup and
 drivers, and estimated +0.006 / +0.051 ns after 1,557 new or resized cells.
 Its legalization failed within 30 and 90 um and moved a cell 149.14 um with
 the bound lifted; with the neighbours of each changed cell free to move,
-12,530 nets were to be routed again. Its incremental global route was still
-in maze routing on the congested channel ends after over 100 minutes, on one
-thread, when this record was written.
+12,530 nets were to be routed again. Its incremental global route
+(``global_route -end_incremental``) was still in FastRoute's maze routing,
+on one thread, after 115 minutes, and the round was stopped there. With the
+channel ends over capacity from the start, the incremental router keeps
+ripping up and rerouting the dirty nets that cross them; the round needs
+either far fewer nets to route again (only the changed cells' own nets, not
+their neighbours') or a bound on the incremental router's congestion
+iterations.

@@ -84,11 +84,12 @@ Open (each miss is a row of `signoff/pending`):
   database (`make -C flow/localizer eco`) is the step that closes it.
 - Top antennas (4 nets after the flow's one antenna round), left to the
   repair round.
-- Clock levels: the flow reads the top's register tree 0.6 ns slower than
-  sign-off's extraction (its wire RC was fitted on the tile's short clock
-  nets), so the clock branches, balanced to that estimate, leave the tiles
-  0.64 to 0.85 ns late and some SRAMs late at sign-off. A correlation on the
-  top's own routed database comes next.
+- Clock levels: the placement estimate that the clock script balances
+  against reads the top's register tree 0.45 ns slower than sign-off's
+  extraction, and the tile branches up to 0.15 ns faster, so the tiles end
+  up 0.64 to 0.85 ns late and some SRAMs late at sign-off. The global-route
+  estimate agrees with sign-off within 0.04 ns on the same netlist; the
+  branches are to be balanced with it.
 - The global route's overflow (63) at the ends of the raw pairs' channels,
   which detailed routing clears in its first pass.
 - The tile mutant score (23 of 30, one survivor proved equivalent).
