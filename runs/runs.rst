@@ -69,7 +69,7 @@ and *Localizer top level on the frozen outline*.
    top       21   macros on the tracks, antenna margin            route      -0.413   --         -0.003  65        --     --
    fit_tile  14   fitted wire RC, port cells held in repair       GDS        0.123    0          0.104   0         0      0.959
    top       22   fitted wire RC, grid halo at the tiles          route      -0.211   --         0.051   75        --     --
-   top       23   SRAM clock branches, rebuilt from empty build   GDS        -1.126   -27.7      -0.081  63        @DRC   @AREA
+   top       23   SRAM clock branches, rebuilt from empty build   GDS        -1.126   -27.7      -0.081  63        --     0.959
    ========  ===  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
 Hold is not repaired before the clock tree, so it is given only where it was

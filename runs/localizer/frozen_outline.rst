@@ -396,7 +396,18 @@ the bound lifted; with the neighbours of each changed cell free to move,
 (``global_route -end_incremental``) was still in FastRoute's maze routing,
 on one thread, after 115 minutes, and the round was stopped there. With the
 channel ends over capacity from the start, the incremental router keeps
-ripping up and rerouting the dirty nets that cross them; the round needs
-either far fewer nets to route again (only the changed cells' own nets, not
-their neighbours') or a bound on the incremental router's congestion
-iterations.
+ripping up and rerouting the dirty nets that cross them. A second try
+bounded the incremental route at 10 congestion iterations, the route stage's
+own bound; it was still in maze routing after about 30 minutes and was
+stopped as well, so the bound alone does not make the round finish in time.
+The round needs far fewer nets to route again: only the changed cells' own
+nets, not those of their neighbours, whose freedom to move was meant for the
+tile's crowded port strip. Top run 23 therefore has no repaired database
+and no sign-off after repair.
+
+The full sign-off's DRC gave no figure: one of its deck runs was killed by
+the kernel for want of memory (``klayout exited with -9``, two KLayout
+processes of 12 to 17 GB killed) while the repair round and the own checks
+ran beside it, so the top still has no DRC result on the frozen outline.
+Its record check failed against the figures recorded from top run 19e (this
+run was not recorded with ``--record``).

@@ -54,6 +54,7 @@ database.
 | Top antennas | clean | 4 nets over | top run 23 base sign-off |
 | Top IR drop | 1.9% | 1.256% from the chip's feed points | top run 23 base, `--only ir` |
 | Top rtl pairing, equivalence, gate-level simulation | pass | pass | top run 23 base sign-off |
+| Top DRC | clean | no figure: a deck run was killed for want of memory while other runs shared the machine; detailed routing ended with 0 markers | top run 23 base sign-off |
 | Top LVS | clean | fails only on the tile's GDS: the base variant merges the tile's routed view from before its repair rounds | top run 23 base sign-off |
 | Clock levels | tiles at the top's mean within 0.25 ns, SRAMs 0.40 to 0.80 ns early | tiles 0.639 to 0.845 ns late, SRAM leads -0.306 to 0.690 ns, at the slow corner (flow's estimate after the tree: tiles 0.027 to 0.084 ns early, SRAMs 0.426 to 0.682 ns) | top run 23 base, `flat_run.py clocks` |
 | Flat timing across the tile boundary | slack >= 0 | setup -0.046 ns (func) and -0.785 ns (shift) at slow, hold -0.011 ns at fast | top run 23 base with tile run 14, `flat_run.py timing` |
@@ -81,7 +82,12 @@ Open (each miss is a row of `signoff/pending`):
   extraction reads the routed top 1.18 ns worse than the flow's estimate
   at global route. The worst path starts at a raw line's read-data register
   driving 524 fF through a 3.3 ns slew. The repair round on the routed
-  database (`make -C flow/localizer eco`) is the step that closes it.
+  database (`make -C flow/localizer eco`) estimated +0.006 ns after 1,557
+  changes, but its incremental global route, with 12,530 nets to route
+  again, was stopped twice (115 and about 30 minutes), so the top has no
+  repaired database. The round must route far fewer nets again.
+- Top DRC: no figure on the frozen outline (a deck run was killed for want
+  of memory).
 - Top antennas (4 nets after the flow's one antenna round), left to the
   repair round.
 - Clock levels: the placement estimate that the clock script balances
@@ -93,9 +99,8 @@ Open (each miss is a row of `signoff/pending`):
 - The global route's overflow (63) at the ends of the raw pairs' channels,
   which detailed routing clears in its first pass.
 - The tile mutant score (23 of 30, one survivor proved equivalent).
-- Weakness: the top's repair round routes about 12,500 nets again, since it
-  lets the neighbours of each of some 1,500 changed cells move, and its
-  incremental global route takes over an hour on the congested channel ends.
+- `runs/signoff.csv` still holds the top's figures of run 19e, since top
+  run 23 was not signed off with `--record`.
 
 ## Building and testing
 
