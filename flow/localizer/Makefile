@@ -34,7 +34,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth config.mk geometry.tcl outline.tcl post_floor
                    scan_enable.tcl pins.tcl tracks.tcl fastroute.tcl macros.tcl pdn.tcl $(TILE_VIEWS)
 PLACE_INPUTS     = $(STAMPS)/floorplan config.mk post_global_place.tcl scan_stitch.tcl repair_setup.tcl \
                    critical_paths.tcl $(TILE_VIEWS)
-CTS_INPUTS       = $(STAMPS)/place config.mk clock_macros.tcl clock_branches.tcl geometry.tcl cts_repair.tcl localizer.sdc ../common/buffer_chains.tcl
+CTS_INPUTS       = $(STAMPS)/place config.mk clock_macros.tcl clock_branches.tcl clock_wire_rc.tcl ../common/layer_parasitics.tcl geometry.tcl cts_repair.tcl localizer.sdc ../common/buffer_chains.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts config.mk grt_layers.tcl tile_antennas.tcl sram_blockages.tcl
 FINAL_INPUTS     = $(STAMPS)/route config.mk fill_window.tcl $(wildcard $(TILE)/fit_tile.gds)
 TILE_HANDOFF_LIBS = $(foreach corner,slow typ fast,$(TILE_HANDOFF)/fit_tile_$(corner).lib)

@@ -209,6 +209,88 @@ proc microns_box {inst} {
                [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
 }
 
+# Paths of clock wires around the macros. An SRAM blocks the upright routing layers
+# (Metal2 and Metal4) over it, and a tile every layer that the top routes across it, so
+# a straight branch across them is routed round the macro's end. In top run 23, raw line
+# 4's branch ran upright from above raw line 2 across raw lines 2 and 5: the placement
+# estimate took that stage as 360 um of wire, sign-off's extraction as 0.36 pF (about
+# 1,900 um), and the pin arrived 0.88 ns later than estimated (4.479 against 3.599 ns
+# with Metal4's wire RC). Each upright segment across a macro, and each level one across
+# a tile, is replaced by a jog round the macro's nearer end, and a tap whose wire would
+# have to go round a macro is not taken, since the estimate would see it straight.
+proc macro_boxes {} {
+  if {![info exists ::macro_boxes]} {
+    set ::macro_boxes {}
+    foreach inst [$::block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set tile [expr {[[$inst getMaster] getName] eq $floorplan::tile_master}]
+        lappend ::macro_boxes [concat [microns_box $inst] $tile]
+      }
+    }
+  }
+  return $::macro_boxes
+}
+
+proc crossing {xa ya xb yb} {
+  foreach box [macro_boxes] {
+    lassign $box x0 y0 x1 y1 tile
+    if {$xa == $xb} {
+      if {$xa > $x0 && $xa < $x1 && min($ya, $yb) < $y0 && max($ya, $yb) > $y1} {
+        return $box
+      }
+    } elseif {$tile && $ya > $y0 && $ya < $y1 && min($xa, $xb) < $x0 && max($xa, $xb) > $x1} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc detour {points} {
+  for {set round 0} {$round < 8} {incr round} {
+    set result [list [lindex $points 0]]
+    set changed 0
+    foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+      lassign $start xa ya
+      lassign $end xb yb
+      set box [crossing $xa $ya $xb $yb]
+      if {$box eq ""} {
+        lappend result $end
+        continue
+      }
+      lassign $box x0 y0 x1 y1
+      if {$xa == $xb} {
+        set side [expr {$xa - $x0 < $x1 - $xa ? $x0 - 10.0 : $x1 + 10.0}]
+        lappend result [list $side $ya] [list $side $yb] $end
+      } else {
+        set side [expr {$ya - $y0 < $y1 - $ya ? $y0 - 10.0 : $y1 + 10.0}]
+        lappend result [list $xa $side] [list $xb $side] $end
+      }
+      set changed 1
+    }
+    set points $result
+    if {!$changed} {
+      break
+    }
+  }
+  return $points
+}
+
+proc path_length {points} {
+  set length 0.0
+  foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+    lassign $start xa ya
+    lassign $end xb yb
+    set length [expr {$length + abs($xb - $xa) + abs($yb - $ya)}]
+  }
+  return $length
+}
+
+# wire length between two points, the shorter of the two L-shaped routes round the macros
+proc route_length {xa ya xb yb} {
+  return [expr {min([path_length [detour [list [list $xa $ya] [list $xa $yb] [list $xb $yb]]]],
+                    [path_length [detour [list [list $xa $ya] [list $xb $ya] [list $xb $yb]]]])}]
+}
+
 # tile insertion delay: midpoint of the view's clock tree paths at the slow corner
 proc tile_insertion {} {
   set lib ""
@@ -442,8 +524,11 @@ proc nearest_tap {pin_x pin_y target} {
   foreach reach {400.0 800.0 1600.0} {
     foreach tap $::taps {
       lassign $tap net x y arrival
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance > $reach} {
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+        continue
+      }
+      set distance [route_length $x $y $pin_x $pin_y]
+      if {$distance > $reach || $distance > abs($x - $pin_x) + abs($y - $pin_y) + 20.0} {
         continue
       }
       # a tap later than the target cannot be mended by buffers at the pin
@@ -494,11 +579,11 @@ proc free_point {x y} {
 # branch_stage_ns, the slope of the tile branches of that try (0.158 ns a buffer), on
 # the early side, since buffers at the pin can add delay but nothing can take it away.
 set ::branch_stage_ns 0.16
-proc branch_source {pin_x pin_y target} {
+proc branch_source {pin_x pin_y channel_y target} {
   set best ""
   foreach tap [concat $::taps [list [list $::port_net $::port_x $::port_y 0.0]]] {
     lassign $tap net x y arrival
-    set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set length [path_length [branch_path $x $y $pin_x $channel_y]]
     set arrives [expr {$arrival + $::branch_stage_ns * (ceil($length / $::branch_step) + 1)}]
     set late [expr {max($arrives - $target, 0.0)}]
     # in time first, then the fewest buffers: the branch's and the delay buffers at the
@@ -514,12 +599,20 @@ proc branch_source {pin_x pin_y target} {
 }
 
 # The branch runs upright from the source, then along the channel that the pin faces.
+proc channel_y {iterm} {
+  lassign [pin_centre $iterm] pin_x pin_y
+  lassign [microns_box [$iterm getInst]] x0 y0 x1 y1
+  return [expr {$pin_y - $y0 < $y1 - $pin_y ? $y0 - 6.0 : $y1 + 6.0}]
+}
+
+proc branch_path {source_x source_y pin_x channel_y} {
+  return [detour [list [list $source_x $source_y] [list $source_x $channel_y] [list $pin_x $channel_y]]]
+}
+
 proc sram_branch {iterm source_net source_x source_y} {
   global block
   lassign [pin_centre $iterm] pin_x pin_y
-  lassign [microns_box [$iterm getInst]] x0 y0 x1 y1
-  set channel_y [expr {$pin_y - $y0 < $y1 - $pin_y ? $y0 - 6.0 : $y1 + 6.0}]
-  set path [list [list $source_x $source_y] [list $source_x $channel_y] [list $pin_x $channel_y]]
+  set path [branch_path $source_x $source_y $pin_x [channel_y $iterm]]
   set branch_net [odb::dbNet_create $block sram_branch_$::branch_count]
   $branch_net setSigType CLOCK
   set positions {}
@@ -576,7 +669,7 @@ foreach iterm $sram_pins {
   set source [lindex $best 0]
   set source_arrival [lindex $best 2]
   if {[lindex $best 1] >= 10.0} {
-    lassign [branch_source $pin_x $pin_y [expr {$target - 0.2}]] net x y arrives
+    lassign [branch_source $pin_x $pin_y [channel_y $iterm] [expr {$target - 0.2}]] net x y arrives
     set source [sram_branch $iterm $net $x $y]
     set source_arrival $arrives
     lappend branched $pin
@@ -614,39 +707,72 @@ if {$moved > 0} {
   estimate_parasitics -placement
 }
 
-# A pin that is still late gets a branch, from a source early by what it is late.
-set late_branches 0
-dict for {pin iterm} $pins {
-  set excess [expr {[late_arrival $pin] - [dict get $targets $pin]}]
-  if {$excess <= 0.0} {
-    continue
+# A branch left without loads when its pin is fed anew is taken out, buffer by buffer
+# back to the net that still has other loads.
+proc remove_unloaded_branch {net} {
+  while {$net ne "NULL" && ([string match sram_branch_* [$net getName]] || [string match clock_branch_*_net [$net getName]])} {
+    set driver ""
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![string match clock_branch_* [$driver getName]]} {
+      return
+    }
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
   }
-  lassign [dict get $tap_buffers $pin] buffer tap_arrival
-  lassign [pin_centre $iterm] pin_x pin_y
-  lassign [branch_source $pin_x $pin_y [expr {[dict get $targets $pin] - 0.2 - $excess}]] net x y arrives
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect [sram_branch $iterm $net $x $y]
-  lappend branched $pin
-  incr late_branches
-  utl::info FLW 962 [format "clock: %s %.3f ns late, tapped by a branch from %s (%.0f, %.0f um)" \
-    $pin $excess [$net getName] $x $y]
 }
-if {$late_branches > 0} {
-  global_connect
-  estimate_parasitics -placement
-}
-match_arrivals $pins $targets
-set sram_targets $targets
 
-# The taps on the tile branches loaded them a little, so the tiles are matched again.
-set pins [dict create]
-set targets [dict create]
+# A pin that is still late gets a branch, from a source early by what it is late. The
+# tiles are then matched again, since the taps on their branches loaded them a little;
+# that can make an SRAM pin that was tapped from a tile branch late again (in the first
+# try of run 24, spot0's A_CLK led by 0.347 ns), so the pass is made twice, the second
+# time for pins more than 0.1 ns late.
+set sram_pin_dict $pins
+set sram_targets $targets
+set tile_pin_dict [dict create]
+set tile_targets [dict create]
 dict for {name iterm} $tile_pins {
-  dict set pins $name/core_clk $iterm
-  dict set targets $name/core_clk [expr {$register_late - $insertion}]
+  dict set tile_pin_dict $name/core_clk $iterm
+  dict set tile_targets $name/core_clk [expr {$register_late - $insertion}]
 }
-match_arrivals $pins $targets
+foreach tolerance {0.0 0.1} {
+  set late_branches 0
+  dict for {pin iterm} $sram_pin_dict {
+    set excess [expr {[late_arrival $pin] - [dict get $sram_targets $pin]}]
+    if {$excess <= $tolerance} {
+      continue
+    }
+    lassign [dict get $tap_buffers $pin] buffer tap_arrival
+    lassign [pin_centre $iterm] pin_x pin_y
+    lassign [branch_source $pin_x $pin_y [channel_y $iterm] [expr {[dict get $sram_targets $pin] - 0.2 - $excess}]] net x y arrives
+    set input [$buffer findITerm A]
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect [sram_branch $iterm $net $x $y]
+    remove_unloaded_branch $old_net
+    lappend branched $pin
+    incr late_branches
+    utl::info FLW 962 [format "clock: %s %.3f ns late, tapped by a branch from %s (%.0f, %.0f um)" \
+      $pin $excess [$net getName] $x $y]
+  }
+  if {$tolerance > 0.0 && $late_branches == 0} {
+    break
+  }
+  if {$late_branches > 0} {
+    global_connect
+    estimate_parasitics -placement
+  }
+  match_arrivals $sram_pin_dict $sram_targets
+  match_arrivals $tile_pin_dict $tile_targets
+}
 
 # summary
 set register_late [register_mean]

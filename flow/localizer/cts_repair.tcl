@@ -9,6 +9,7 @@ source $::env(LEVEL_DIR)/../common/buffer_chains.tcl
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
+source $::env(LEVEL_DIR)/clock_wire_rc.tcl
 estimate_parasitics -placement
 source $::env(LEVEL_DIR)/clock_branches.tcl
 

@@ -208,13 +208,16 @@ if { $clock_buffers > 0 } {
   load_parasitics
 }
 
-# Long nets are buffered whatever their estimate, and the repair uses no
-# buffer below buf_4, which drives a mis-estimated wire within its limits.
-# Delay cells serve only the hold repair: top run 19's repair_design took
-# sg13g2_dlygate4sd3_1 as a fanout buffer (2.48 ns into 361 fF on its
-# worst setup path, -1.529 ns at sign-off).
+# The repair uses no buffer below buf_4, which drives a mis-estimated wire within
+# its limits. Delay cells serve only the hold repair: top run 19's repair_design took
+# sg13g2_dlygate4sd3_1 as a fanout buffer (2.48 ns into 361 fF on its worst setup
+# path, -1.529 ns at sign-off). No wire length limit is given: the routed wires carry
+# sign-off's extraction, so slew and capacitance are read, not estimated. With a
+# limit of 800 um, top run 23's round found 1,078 long wires, inserted 1,362 buffers
+# in 1,437 nets, and so left 12,530 nets to route again, which its incremental
+# global route did not finish.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
+repair_design -slew_margin 20 -cap_margin 20
 
 # A net that only constants reach has no timing paths, and repair_design
 # leaves it alone, while sign-off holds its slew to the limit. Each such
@@ -312,7 +315,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max
 # The second pass can stop with RSZ-0074 on a net whose global route the
 # round before left short of its pins (tile run 11, second round, after the
 # setup repair had reached +0.080 ns). The repair already made is kept.
-if { [catch { repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800 } message] } {
+if { [catch { repair_design -slew_margin 20 -cap_margin 20 } message] } {
   if { ![string match "*RSZ-0074*" $message] } {
     error $message
   }
