@@ -70,6 +70,8 @@ and *Localizer top level on the frozen outline*.
    fit_tile  14   fitted wire RC, port cells held in repair       GDS        0.123    0          0.104   0         0      0.959
    top       22   fitted wire RC, grid halo at the tiles          route      -0.211   --         0.051   75        --     --
    top       23   SRAM clock branches, rebuilt from empty build   GDS        -1.126   -27.7      -0.081  63        --     0.959
+   top       24   clock wires at Metal4 RC, branches round SRAMs  GDS        -1.710   -29.3      -0.085  63        --     --
+   top       24r  repair round without a wire length limit        ECO        -1.991   -17.6      -0.350  63        4      0.950
    ========  ===  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
 Hold is not repaired before the clock tree, so it is given only where it was
@@ -93,4 +95,7 @@ its figures are those at global route, as are top run 21's and top
 run 22's (whose repair round did not finish). Tile run 14 is
 signed off except for its mutants. Top run 23's figures are sign-off's on
 its routed database before the repair round, whose hold is at the slow
-corner (-0.010 ns at the fast one).
+corner (-0.010 ns at the fast one). Top run 24's are sign-off's on its
+routed database before the repair round (stopped during its DRC, so it has
+no DRC or area figure), and run 24r's sign-off's after the round, recorded
+with ``--record``; both holds are at the fast corner.

@@ -13,19 +13,27 @@ fit_tile,setup_slack_ns,0.122531
 fit_tile,synth_cells,57958
 fit_tile,timed_endpoints,23458
 fit_tile,wire_length_um,2.69225e+06
+localizer,bench_fit_iterations_max,5
+localizer,bench_fit_iterations_min,5
 localizer,bench_input_stall_cycles,0
 localizer,bench_iteration_cycles,386
-localizer,bench_spots_dropped,0
-localizer,cell_area_um2,1.00652e+06
-localizer,core_area_um2,1.54502e+07
-localizer,die_area_um2,1.56223e+07
-localizer,excepted_endpoints,2437
+localizer,bench_rated_end_ns,1.10896e+06
+localizer,bench_rated_lines,256
+localizer,bench_rated_spots_dropped,15
+localizer,bench_rated_start_ns,123309
+localizer,bench_spot_cycles,2130
+localizer,bench_spots,293
+localizer,bench_spots_dropped,15
+localizer,cell_area_um2,949722
+localizer,core_area_um2,1.35468e+07
+localizer,die_area_um2,1.37103e+07
+localizer,excepted_endpoints,2425
 localizer,exceptions,25
-localizer,hold_slack_ns,-0.278947
+localizer,hold_slack_ns,-0.349855
 localizer,max_delays_ns,6
 localizer,period_ns,7.52
-localizer,power_mw,425.476
-localizer,setup_slack_ns,-0.276526
-localizer,synth_cells,42879
-localizer,timed_endpoints,33967
-localizer,wire_length_um,4.80481e+06
+localizer,power_mw,398.588
+localizer,setup_slack_ns,-1.99062
+localizer,synth_cells,43339
+localizer,timed_endpoints,33953
+localizer,wire_length_um,5.41854e+06

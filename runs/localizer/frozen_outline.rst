@@ -411,3 +411,164 @@ processes of 12 to 17 GB killed) while the repair round and the own checks
 ran beside it, so the top still has no DRC result on the frozen outline.
 Its record check failed against the figures recorded from top run 19e (this
 run was not recorded with ``--record``).
+
+6 Run 24
+========
+
+Run 24 starts from run 23's placement (same synthesis, floorplan and
+placement, whose stamps were unchanged) and takes three changes at the
+clock tree stage and one in the repair round:
+
+* The tree stage estimates clock wires with Metal4's fitted values
+  (``flow/localizer/clock_wire_rc.tcl``). On run 23's routed netlist the
+  placement estimate with the fit's average clock wire (1.48 ohm/um) read the
+  top's register tree 0.45 ns slower than sign-off; with Metal4's values the
+  tiles' offsets from the top's mean agree with sign-off within 0.12 ns
+  (*Wire parasitics of the flow*, section 5.1).
+* Clock branches are routed round the SRAMs and tiles, and no SRAM is tapped
+  from a net whose wire would have to go round a macro. Raw line 4's branch
+  in run 23 crossed raw lines 2 and 5 and arrived 0.88 ns later than the
+  estimate.
+* A second pass for SRAM pins still more than 0.1 ns late after the tiles
+  are matched again. The first try of run 24's tree stage, without it, left
+  spot0's ``A_CLK`` at a 0.347 ns lead.
+* The repair round gives ``repair_design`` no wire length limit, since the
+  routed wires carry sign-off's extraction.
+
+.. table:: Run 24 by stage
+
+   ==========================================  ==============================
+   Stage                                       Figure
+   ==========================================  ==============================
+   placement, setup, slow (ns)                 -0.07 (run 23's placement)
+   after the tree's repair, setup / hold (ns)  +0.195 / +0.053
+   global route overflow                       63 (Metal3 10, Metal4 30,
+                                               Metal5 19, TopMetal1 4)
+   after repair at global route (ns)           -0.081 / +0.050
+   antenna violations at global route          360, then 0 (410 jumpers,
+                                               134 diodes)
+   detailed route, first pass                  0 markers
+   antenna round                               74 nets, 147 diodes
+   detailed route, second pass                 0 markers, 4 antenna nets
+   ==========================================  ==============================
+
+After the tree the tiles' registers stood 0.046 to 0.164 ns before the top's
+mean and all 18 SRAM clock pins led their registers by 0.600 to 0.681 ns, by
+the flow's estimate. On the database after global routing, the placement
+estimate with Metal4's values and the global-route estimate agreed within
+0.10 ns at 17 of the 18 SRAM clock pins; raw line 3's read 0.25 ns later in
+the global-route estimate, where the tree net that feeds its branch
+(``clknet_4_12_1_core_clk``) had 0.36 pF against 0.18 pF.
+
+The global route's overflow is 63 again, concentrated at the two ends of
+the channel between raw lines 2 and 3: horizontal in gcells at x = 3,450 to
+3,600 um, y = 2,400 to 2,550 um, and vertical at x = 2,750 to 2,850 um over
+the same rows, with a few gcells at the east end of raw lines 4 and 5's
+channel. That channel holds the most cells of the four (1,932, 35% of its
+area; the channels of raw lines 4 and 5, 6 and 7, 0 and 1 hold 1,677, 1,304
+and 807), and the channel of raw lines 6 and 7 also holds 78 cells of raw
+line 0 and 66 of the result FIFO's storage. Detailed routing cleared the
+overflow, with detours that the global-route estimate does not show.
+
+Sign-off before the repair round
+--------------------------------
+
+The routed database before the repair round (variant ``base``) was signed
+off with ``-D variant=base -j 6`` (out ``build/signoff/localizer24_base``)
+and stopped during its DRC so that the repair round's variant could be
+signed off in full; the checks that had reported:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C: -1.71 ns, u_stream_front.u_rows.pass_select_low[1][5]$_DFFE_PP_/Q
+     to u_stream_front.pass_pairs[125]$_DFF_P_/D; 94 of 16073 endpoints miss, by 29.3 ns in all
+   hold/func/fast_1p32V_m40C: -0.085418 ns, u_stream_front.u_rows.pass_line_access[0]$_DFFE_PP_/Q
+     to u_stream_front.u_rows.pass_select_low[1][3]$_DFFE_PP_/D; 14 of 16055 endpoints miss
+   slew/func/slow_1p08V_125C: 112 pins over; capacitance/func/slow_1p08V_125C: 74 pins over
+   port_skew/func/slow_1p08V_125C/core_clk: 0.60252 ns (at most 0.5), u_stream_front.u_input.beat_data[29]
+   clock slew/func/typ_1p20V_25C: 304.33 ps (at most 150), 5 of 7379 pins
+   antenna: 4 nets
+   lvs gds/macros: fit_tile (the base variant merges the tile's view from before its repair)
+
+Bench, gate-level simulation, coverage, crossings, equivalence, rtl pairing,
+grid, IR drop, power, placement, structure and the SDC checks passed. The
+worst path runs through an ``sg13g2_inv_1`` that drives 758 fF over nine
+loads, a net of the row buffer's pass masks that detailed routing took round
+the congested channel ends.
+
+Repair round and sign-off
+-------------------------
+
+The repair round (``make -C flow/localizer eco``) read sign-off's extraction
+at -1.710 ns setup and -0.085 ns hold, added 4 clock buffers, and with no
+wire length limit its first electrical repair inserted 157 buffers in 418
+nets (run 23's, with an 800 um limit, had buffered 1,078 long wires with
+1,362 buffers). After 371 new or resized cells it estimated +0.202 /
++0.050 ns. Legalization failed within 30 um and passed within 90 um
+(largest move 89.56 um), 874 cells moved or changed, and 3,764 nets were to
+be routed again, against 12,530 in run 23. The incremental global route
+finished, with congestion (``GRT-0115``), detailed routing left no marker,
+and the antenna round stopped with ``DRT-0352`` (input route guides are
+congested), so the database before it was kept with 43 antenna nets. The
+whole round took 18 minutes.
+
+The repaired database (variant ``base_eco``) was signed off in full with
+``--record`` (``signoff run signoff/localizer.toml -j 8 --record``, out
+``build/signoff/localizer``):
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C: -1.9906 ns, u_stream_front.u_rows.pass_select_low[0][5]$_DFFE_PP_/Q
+     to u_stream_front.pass_pairs[131]$_DFF_P_/D; 43 of 16073 endpoints miss, by 17.64 ns in all
+   hold/func/fast_1p32V_m40C: -0.34985 ns, u_stream_front.u_rows.g_raw[2].u_line.read_data[6]$_DFF_P_/Q
+     to u_stream_front.u_rows.g_raw[2].u_line.read_data[7]$_DFF_P_/SCD; 5 of 16055 endpoints miss
+   slew/func/slow_1p08V_125C: 66 pins over (worst 5.533 ns); capacitance: 29 pins over (worst 804.5 fF)
+   port_skew/func/slow_1p08V_125C/core_clk: 0.6048 ns (at most 0.5), u_stream_front.u_input.beat_data[29]
+   clock slew/func/typ_1p20V_25C: 780.04 ps (at most 150), 2 of 7379 pins
+   antenna: 43 nets
+   drc rule/NW.b1: 4 markers, at (3176.74, 2881.53), (4054.66, 2881.53), (4054.66, 2803.57) and one more
+
+LVS passes with the tile's hand-off GDS merged (the pending row had nothing
+left to cover and was removed), as do DRC's other items, IR drop, power,
+routing, macros, the bench, gate-level simulation, coverage, mutants,
+crossings, equivalence, rtl pairing and the SDC checks. The DRC took 50
+minutes with nothing else heavy on the machine.
+
+The repair round made setup, hold and the electrical limits worse. Its
+worst path now runs through ``place32507``, an ``sg13g2_buf_1`` that drives
+804.5 fF over four loads, and the worst slews are at raw line 2's data
+inputs: nets that the round routed again through the congested channel ends
+came back far longer than before. Setup's total miss fell from 29.3 to
+17.6 ns and the failing endpoints from 94 to 43, but the worst slack and
+hold did not improve. A repair on a routed database cannot help while the
+channels that its nets must cross are over capacity.
+
+The four NW.b1 markers lie 1 um inside the channels of raw lines 0 and 1
+and of the filter pair, beside the SRAMs' pin edges; the other channels have
+none. They were not traced further.
+
+The own checks on the repaired database, with tile run 14's sign-off:
+
+.. table:: Flat timing and clock levels of run 24 after its repair round
+
+   ==============================================  ==================
+   Figure                                          ns
+   ==============================================  ==================
+   boundary setup, func / shift, slow              +1.436 / -1.132
+   boundary hold, fast                             +0.061
+   whole-design setup / hold, func, slow           -1.991 / -0.115
+   whole-design hold, fast                         -0.350
+   tiles' registers after the top's mean, slow     +0.085 to +0.218
+   tiles' registers after the top's mean, fast     -0.070 to +0.011
+   SRAM clock leads, slow                          0.449 to 0.866
+   SRAM clock leads, fast                          0.171 to 0.489
+   ==============================================  ==================
+
+The tiles now sit within the 0.25 ns band at both corners (run 23: 0.639 to
+0.845 ns late at the slow corner). The SRAM leads fail only above the band:
+six raw lines lead by 0.807 to 0.866 ns at the slow corner, against the
+flow's 0.596 to 0.684 ns after the tree, because their own registers, in
+the congested channels, are clocked about 0.2 ns later than estimated.
+Clock levels therefore still fail, on the SRAM leads alone
+(``build/own_checks/flat24_eco_clocks``; flat timing in
+``build/own_checks/flat24_eco_timing``).

@@ -10,26 +10,29 @@ Cramer-Rao bounds. The process is IHP SG13G2, the core clock 133 MHz
 (7.52 ns) at the slow corner, and the flow OpenROAD-flow-scripts with the
 project's own hook scripts.
 
-![Localizer top run 23 after routing, frozen outline](runs/localizer/routed.png)
+![Localizer top run 24 after its repair round, frozen outline](runs/localizer/routed.png)
 
 The design is **not signed off**. The outline was frozen at RTL freeze
 (tile die at most 1,730,000 um2 and square, top bounding rectangle at most
 13,720,000 um2) and both levels were rebuilt on it from an empty build
 folder. The tile (run 14) passes every sign-off check but the mutant score
-(23 of 30 against 26). The top (run 23) is routed with no marker; its
-sign-off before the repair round on the routed database passes the bench,
-gate-level simulation, coverage, mutants, crossings, equivalence, rtl
-pairing and IR drop, and misses setup (-1.126 ns), hold (-0.081 ns), the
-electrical limits, clock slew at two pins and antennas on four nets. RTL
+(23 of 30 against 26). The top (run 24, after its repair round on the
+routed database) passes the bench, gate-level simulation, coverage,
+mutants, crossings, equivalence, rtl pairing, LVS, IR drop and every DRC
+rule but one, and misses setup (-1.991 ns), hold (-0.350 ns), the
+electrical limits, clock slew at two pins, port skew at one register,
+antennas on 43 nets and DRC's NW.b1 at four places. The cause of the
+timing and electrical misses is the global route's overflow at the ends of
+the raw line channels, which detailed routing clears with long detours. RTL
 freeze is declared at commit 9f566b6, with two later changes for a failing
 test and a sign-off report (0c62ff3, 7d97bf1).
 
 ## Targets and results
 
-Each figure names its run. Tile run 14 and top run 23 were built from the
-RTL of commit 7d97bf1; the flow of each is the commit that its record names.
-"Top run 23 base" is the routed top before its repair round on the routed
-database.
+Each figure names its run. Tile run 14 and top runs 23 and 24 were built
+from the RTL of commit 7d97bf1; the flow of each is the commit that its
+record names. "Top run 24 base" is the routed top before its repair round
+on the routed database, "top run 24" the database after it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,27 +47,27 @@ database.
 | Tile IR drop | 1.0% | 0.0715% at 65.2 mW | tile run 14 sign-off |
 | Tile utilization | 58% | 57.5% of the core after routing | tile run 14 sign-off |
 | Tile rtl register pairing | pass | every register pairs | tile run 14 sign-off |
-| Planted faults of the review findings | caught | tile 7 of 7, top 8 of 8 | tile run 14 sign-off; top run 23 base sign-off |
+| Planted faults of the review findings | caught | tile 7 of 7, top 8 of 8 | tile run 14 sign-off; top run 24 sign-off |
 | Top outline | at most 13,720,000 um2 | 4,550.88 x 3,012.66 um, 13,710,254 um2 | top run 20, check_floorplan.py |
-| Top placed timing | WNS >= -0.38 ns | -0.07 ns | top run 23 |
-| Top setup and hold at global route | slack >= 0 | +0.051 ns and +0.050 ns, overflow 63 | top run 23 |
-| Top routing | no violation | 0 markers after both detailed routes | top run 23 |
-| Top setup and hold, signed off | slack >= 0 | -1.126 ns (104 of 16,073 endpoints), hold -0.081 ns (5) | top run 23 base sign-off |
-| Top slew, capacitance, clocks | kit and SDC limits | 100 slew and 83 capacitance pins over at the slow corner; clock slew 439 ps at 2 pins | top run 23 base sign-off |
-| Top antennas | clean | 4 nets over | top run 23 base sign-off |
-| Top IR drop | 1.9% | 1.256% from the chip's feed points | top run 23 base, `--only ir` |
-| Top rtl pairing, equivalence, gate-level simulation | pass | pass | top run 23 base sign-off |
-| Top DRC | clean | no figure: a deck run was killed for want of memory while other runs shared the machine; detailed routing ended with 0 markers | top run 23 base sign-off |
-| Top LVS | clean | fails only on the tile's GDS: the base variant merges the tile's routed view from before its repair rounds | top run 23 base sign-off |
-| Clock levels | tiles at the top's mean within 0.25 ns, SRAMs 0.40 to 0.80 ns early | tiles 0.639 to 0.845 ns late, SRAM leads -0.306 to 0.690 ns, at the slow corner (flow's estimate after the tree: tiles 0.027 to 0.084 ns early, SRAMs 0.426 to 0.682 ns) | top run 23 base, `flat_run.py clocks` |
-| Flat timing across the tile boundary | slack >= 0 | setup -0.046 ns (func) and -0.785 ns (shift) at slow, hold -0.011 ns at fast | top run 23 base with tile run 14, `flat_run.py timing` |
-| Top utilization (plan's definition) | 52% | 50.8% | top run 23 base, check_floorplan.py |
+| Top placed timing | WNS >= -0.38 ns | -0.07 ns | top runs 23 and 24 (same placement) |
+| Top setup and hold at global route | slack >= 0 | -0.081 ns and +0.050 ns, overflow 63 | top run 24 |
+| Top routing | no violation | 0 markers after both detailed routes and the repair round's | top run 24 sign-off (routing passes) |
+| Top setup and hold, signed off | slack >= 0 | -1.991 ns (43 of 16,073 endpoints), hold -0.350 ns (5); before the repair round -1.71 ns (94) and -0.085 ns (14) | top run 24 sign-off; top run 24 base sign-off |
+| Top slew, capacitance, clocks | kit and SDC limits | 66 slew and 29 capacitance pins over at the slow corner; clock slew 780 ps at 2 pins; port skew 0.605 ns at 1 of 60 port registers | top run 24 sign-off |
+| Top antennas | clean | 43 nets over (4 before the repair round) | top run 24 sign-off |
+| Top IR drop | 1.9% | passes from the chip's feed points (run 23 base: 1.256%) | top run 24 sign-off |
+| Top rtl pairing, equivalence, gate-level simulation | pass | pass | top run 24 sign-off |
+| Top DRC | clean | 4 markers of NW.b1 beside SRAM pin edges; every other rule passes | top run 24 sign-off |
+| Top LVS | clean | clean | top run 24 sign-off |
+| Clock levels | tiles at the top's mean within 0.25 ns, SRAMs 0.40 to 0.80 ns early | tiles +0.085 to +0.218 ns from the top's mean at slow and -0.070 to +0.011 ns at fast (run 23: 0.639 to 0.845 ns late); SRAM leads 0.449 to 0.866 ns at slow, six raw lines over 0.80 | top run 24, `flat_run.py clocks` |
+| Flat timing across the tile boundary | slack >= 0 | boundary setup +1.436 ns (func) and -1.132 ns (shift) at slow, boundary hold +0.061 ns at fast | top run 24 with tile run 14, `flat_run.py timing` |
+| Top utilization (plan's definition) | 52% | 50.6% | top run 24, check_floorplan.py |
 | Channel between tiles | <= 30 um | 20.0 um | top run 20, check_floorplan.py |
 | Input accepted at two pixels per cycle | 0 stall cycles | 0 in 147,456 cycles at the rated load | `localizer` bench, test=workload |
 | Longest iteration | <= 400 cycles | 383 at the tile's ports, 386 in the records | both benches |
 | Rated load and spots dropped | stated and reported | 998 spots per frame at five iterations; 15 of 248 dropped with every slot full | `localizer` bench, test=workload |
 | Coverage, lines and branches | 90% | tile 99.8% / 99.5%, top 98.7% / 98.1% | tile run 13 sign-off, top `--only coverage` |
-| Mutants, all modules | 26 of 30 | tile 23 (one more proved equivalent), top passes | tile run 14 sign-off, top run 23 base sign-off |
+| Mutants, all modules | 26 of 30 | tile 23 (one more proved equivalent), top passes | tile run 14 sign-off, top run 24 sign-off |
 | Four-state check after reset | no unknown control output | passes at both levels | `scripts/xcheck.py` |
 
 The runs are listed in `runs/runs.rst`, with their records beside it.
@@ -78,29 +81,26 @@ setup path. Later changes need a reason from a report, a review or a
 failing test.
 
 Open (each miss is a row of `signoff/pending`):
-- Top timing and electrical limits on the routed database: sign-off's
-  extraction reads the routed top 1.18 ns worse than the flow's estimate
-  at global route. The worst path starts at a raw line's read-data register
-  driving 524 fF through a 3.3 ns slew. The repair round on the routed
-  database (`make -C flow/localizer eco`) estimated +0.006 ns after 1,557
-  changes, but its incremental global route, with 12,530 nets to route
-  again, was stopped twice (115 and about 30 minutes), so the top has no
-  repaired database. The round must route far fewer nets again.
-- Top DRC: no figure on the frozen outline (a deck run was killed for want
-  of memory).
-- Top antennas (4 nets after the flow's one antenna round), left to the
-  repair round.
-- Clock levels: the placement estimate that the clock script balances
-  against reads the top's register tree 0.45 ns slower than sign-off's
-  extraction, and the tile branches up to 0.15 ns faster, so the tiles end
-  up 0.64 to 0.85 ns late and some SRAMs late at sign-off. The global-route
-  estimate agrees with sign-off within 0.04 ns on the same netlist; the
-  branches are to be balanced with it.
-- The global route's overflow (63) at the ends of the raw pairs' channels,
-  which detailed routing clears in its first pass.
+- Top timing, electrical limits and antennas on the routed database. The
+  global route overflows by 63 at the ends of the raw line channels, mostly
+  at both ends of raw lines 2 and 3's channel, and detailed routing clears
+  it with detours that no estimate shows: a placement buffer ends up driving
+  804.5 fF. The repair round on the routed database now finishes (371
+  changed cells, 3,764 nets routed again, 18 minutes), but the nets that it
+  routes again through the congested channel ends come back longer, so
+  setup (-1.71 to -1.991 ns), hold (-0.085 to -0.350 ns) and antennas (4 to
+  43 nets) got worse. The fix belongs in the floorplan: a stack with one
+  channel per raw line is being tried.
+- Top DRC: four NW.b1 markers beside SRAM pin edges, not traced.
+- Clock levels: the tiles are now within their band at both corners; six
+  raw lines' SRAM clocks lead by 0.807 to 0.866 ns against 0.80 at the slow
+  corner, because their registers in the congested channels are clocked
+  about 0.2 ns later than estimated. Port skew 0.605 ns at one register and
+  clock slew at two pins.
+- Flat timing: the shift mode's boundary setup (-1.132 ns) and the
+  whole-design misses above.
+- Utilization: 50.6% at the top and 57.5% in the tile, against 52% and 58%.
 - The tile mutant score (23 of 30, one survivor proved equivalent).
-- `runs/signoff.csv` still holds the top's figures of run 19e, since top
-  run 23 was not signed off with `--record`.
 
 ## Building and testing
 
