@@ -72,6 +72,7 @@ and *Localizer top level on the frozen outline*.
    top       23   SRAM clock branches, rebuilt from empty build   GDS        -1.126   -27.7      -0.081  63        --     0.959
    top       24   clock wires at Metal4 RC, branches round SRAMs  GDS        -1.710   -29.3      -0.085  63        --     --
    top       24r  repair round without a wire length limit        ECO        -1.991   -17.6      -0.350  63        4      0.950
+   top       t3   one channel per raw line, trial                 grt        -0.546   --         0.050   223       --     --
    ========  ===  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
 Hold is not repaired before the clock tree, so it is given only where it was
@@ -98,4 +99,6 @@ its routed database before the repair round, whose hold is at the slow
 corner (-0.010 ns at the fast one). Top run 24's are sign-off's on its
 routed database before the repair round (stopped during its DRC, so it has
 no DRC or area figure), and run 24r's sign-off's after the round, recorded
-with ``--record``; both holds are at the fast corner.
+with ``--record``; both holds are at the fast corner. Trial t3 was built from run 24's flow
+with a floorplan change that was not committed; its figures are the flow's
+at global route.

@@ -572,3 +572,50 @@ the congested channels, are clocked about 0.2 ns later than estimated.
 Clock levels therefore still fail, on the SRAM leads alone
 (``build/own_checks/flat24_eco_clocks``; flat timing in
 ``build/own_checks/flat24_eco_timing``).
+
+Where the overflow comes from
+-----------------------------
+
+The nets named in run 24's congestion report at global route (721 net
+entries over the overflowed gcells) were traced through buffers to their
+logical source and loads on the database after global routing (a scratch
+script). Most are buffered long nets of the raw lines: 30 between cells of
+raw line 2, 18 between cells of raw line 3, and 39 from the register
+that synthesis named ``g_raw[0].u_line.write_data`` to raw lines 1, 3 and 5.
+That register is the row buffer's ``raw_data`` (``rtl/localizer/row_buffer.sv``),
+one 64-bit register whose outputs drive the data inputs of all eight raw
+SRAMs. Since the SRAMs block the upright routing layers, each of its 64
+nets reaches the eight pin edges only through the channel ends, together
+with each line's own address and read data, and that is where the global
+route overflows. A copy of the register for each pair of lines, or a
+buffer tree per bit built along the mouths, would take that load off the
+channel ends; neither has been tried.
+
+Trial 3: one channel per raw line
+---------------------------------
+
+Before the trace above, a floorplan with the eight raw lines in R0, each
+over a channel of its own (62.855 um, in the height of the four pairs with
+their gaps), was tried from synthesis through global routing in a separate
+worktree, on run 24's flow. Its first try stopped with ``DRT-0416`` at the
+start of global routing (the unrounded gap put the SRAMs' pin shapes off
+the 5 nm grid); with the gap rounded to the grid it reached global routing:
+
+.. table:: Trial 3 against run 24 at global route
+
+   ==========================================  ============  ============
+   Figure                                      Run 24        Trial 3
+   ==========================================  ============  ============
+   after the tree's repair, setup / hold (ns)  +0.195 /      +0.201 /
+                                               +0.053        +0.050
+   global route overflow                       63            223
+   after repair at global route (ns)           -0.081 /      -0.546 /
+                                               +0.050        +0.050
+   ==========================================  ============  ============
+
+The overflow (Metal2 53, Metal3 16, Metal4 85, Metal5 44, TopMetal1 25)
+lies around raw line 2 again (x = 2,700 to 3,550 um, y = 2,200 to
+2,400 um), now also upright inside the column. The trial was stopped at
+global routing and its floorplan change was not committed: the change
+spreads the pins over more channels but does not reduce what must reach
+all eight SRAMs.

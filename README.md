@@ -89,8 +89,12 @@ Open (each miss is a row of `signoff/pending`):
   changed cells, 3,764 nets routed again, 18 minutes), but the nets that it
   routes again through the congested channel ends come back longer, so
   setup (-1.71 to -1.991 ns), hold (-0.085 to -0.350 ns) and antennas (4 to
-  43 nets) got worse. The fix belongs in the floorplan: a stack with one
-  channel per raw line is being tried.
+  43 nets) got worse. The overflow comes mostly from nets that must reach
+  several raw SRAMs, above all the row buffer's one 64-bit `raw_data`
+  register that drives all eight SRAMs' data inputs through the channel
+  ends. A floorplan with one channel per raw line (trial t3) overflowed by
+  223 at global route and was not kept; a copy of the register per pair, or
+  a buffer tree per bit along the mouths, is the next step.
 - Top DRC: four NW.b1 markers beside SRAM pin edges, not traced.
 - Clock levels: the tiles are now within their band at both corners; six
   raw lines' SRAM clocks lead by 0.807 to 0.866 ns against 0.80 at the slow
