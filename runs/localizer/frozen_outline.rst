@@ -531,8 +531,10 @@ The repaired database (variant ``base_eco``) was signed off in full with
 LVS passes with the tile's hand-off GDS merged (the pending row had nothing
 left to cover and was removed), as do DRC's other items, IR drop, power,
 routing, macros, the bench, gate-level simulation, coverage, mutants,
-crossings, equivalence, rtl pairing and the SDC checks. The DRC took 50
-minutes with nothing else heavy on the machine.
+crossings, equivalence, rtl pairing and the SDC checks. IR drop is 1.596%
+on VSS and 1.046% on VDD against 1.9%, at 398.6 mW; the cell area is
+949,722 um2. The DRC took 50 minutes with nothing else heavy on the
+machine.
 
 The repair round made setup, hold and the electrical limits worse. Its
 worst path now runs through ``place32507``, an ``sg13g2_buf_1`` that drives

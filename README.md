@@ -55,7 +55,7 @@ on the routed database, "top run 24" the database after it.
 | Top setup and hold, signed off | slack >= 0 | -1.991 ns (43 of 16,073 endpoints), hold -0.350 ns (5); before the repair round -1.71 ns (94) and -0.085 ns (14) | top run 24 sign-off; top run 24 base sign-off |
 | Top slew, capacitance, clocks | kit and SDC limits | 66 slew and 29 capacitance pins over at the slow corner; clock slew 780 ps at 2 pins; port skew 0.605 ns at 1 of 60 port registers | top run 24 sign-off |
 | Top antennas | clean | 43 nets over (4 before the repair round) | top run 24 sign-off |
-| Top IR drop | 1.9% | passes from the chip's feed points (run 23 base: 1.256%) | top run 24 sign-off |
+| Top IR drop | 1.9% | 1.596% (VSS) and 1.046% (VDD) from the chip's feed points, at 398.6 mW | top run 24 sign-off |
 | Top rtl pairing, equivalence, gate-level simulation | pass | pass | top run 24 sign-off |
 | Top DRC | clean | 4 markers of NW.b1 beside SRAM pin edges; every other rule passes | top run 24 sign-off |
 | Top LVS | clean | clean | top run 24 sign-off |
