@@ -18,6 +18,10 @@ namespace eval floorplan {
   # Each raw pair's channel carries both SRAMs' data and address buses out
   # of both its ends on Metal3 and Metal5.
   variable column_channel    80.0
+  # Rows kept open along each pin edge of a raw channel, and the distance from
+  # a row's supply edge to an SRAM's edge below which the row is kept empty (um)
+  variable channel_strip_rows 5
+  variable nwell_reach       4.0
 
   variable margin_x          10.08
   variable margin_y          11.34
