@@ -14,10 +14,10 @@ patience = 4
 [vars]
 tile_views = "build/fit_tile/views"
 
-# The layout is the routed database after its repair with extracted parasitics,
-# which the flow finishes as a variant of its own; -D variant=base judges the
-# routed database before it.
-variant = "base_eco"
+# The layout is the routed database after its two repair rounds with extracted
+# parasitics, which the flow finishes as a variant of its own; -D variant=base
+# judges the routed database before them, -D variant=base_eco after the first.
+variant = "base_eco2"
 
 # --------------------------------------------------------------------------
 # files

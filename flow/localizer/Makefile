@@ -88,8 +88,9 @@ final: route
 	$(call run_stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,NUM_CORES=8 $(FINISH_HOOK) do-finish do-gds)
 
 # Repair on the routed database with sign-off's extracted parasitics, finished by the
-# flow as the variant base_eco, which sign-off judges. A second round (eco2) reads the
-# first one's parasitics; the tile's stopped with RSZ-0074, so it is not in the chain.
+# flow as the variant base_eco. A second round (eco2) reads the first one's parasitics
+# and gives the variant base_eco2, which sign-off judges: on top run 25 it took setup
+# from -0.401 to -0.115 ns and cleared hold.
 STDCELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 SRAM_LIB    = $(foreach name,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(SRAMS)/lib/$(name))
 export ECO_SETUP_MARGIN = 0.20
@@ -98,6 +99,11 @@ export ECO_MAX_DISPLACEMENT = 30
 # Unchanged cells this close to a new or resized one may move in its legalization (um)
 export ECO_NEIGHBOUR_RADIUS = 10
 export LAYER_PARASITICS_FILE = $(ROOT)/flow/common/layer_parasitics.tcl
+
+# The markers that the input variant's detailed routing left: the route stage's for
+# the routed database, the repair round's own for a repaired one (the second round
+# on top run 25 looked for a route-stage report in the first round's variant)
+route_report = $(if $(filter base,$(1)),5_route_drc.rpt,eco_route_drc.rpt)
 
 # stamp name, input variant, output variant
 define run_eco
@@ -119,7 +125,7 @@ define run_eco
 	     LIBS_FAST="$(STDCELL_LIB)_fast_1p32V_m40C.lib $(addsuffix _fast_1p32V_m55C.lib,$(SRAM_LIB)) $(TILE_HANDOFF)/fit_tile_fast.lib" \
 	     SPEF_SLOW=$$spef/slow_1p08V_125C.spef SPEF_TYP=$$spef/typ_1p20V_25C.spef \
 	     SPEF_FAST=$$spef/fast_1p32V_m40C.spef \
-	     ROUTE_DRC=$(BUILD)/reports/ihp-sg13g2/localizer/$(2)/5_route_drc.rpt \
+	     ROUTE_DRC=$(BUILD)/reports/ihp-sg13g2/localizer/$(2)/$(call route_report,$(2)) \
 	     ECO_ODB=$$out/5_route.odb ECO_SDC=$$out/5_route.sdc REPORTS_DIR=$$reports \
 	     openroad -no_init -threads 8 -exit flow/localizer/eco_timing.tcl \
 	     2>&1 | tee $$reports/eco_timing.log) && \
@@ -169,7 +175,7 @@ check-floorplan-ci: floorplan
 # Utilization is judged on the final database of the repair.
 check-floorplan-final:
 	cd $(ROOT) && openroad -no_init -threads 4 -exit -python scripts/check_floorplan.py \
-	  --odb $(BUILD)/results/ihp-sg13g2/localizer/base_eco/6_final.odb \
+	  --odb $(BUILD)/results/ihp-sg13g2/localizer/base_eco2/6_final.odb \
 	  --targets flow/localizer/floorplan_targets.json --config flow/localizer/config.mk --stage final
 
 clean:

@@ -66,14 +66,56 @@ foreach net [$block getNets] {
 # and clock-buffer nets of top run 19 unrouted.
 global_route -start_incremental -allow_congestion
 
+# New cells and nets are numbered past those of an earlier round: the second
+# round on top run 25 stopped when a name of the first round's was taken.
+proc next_free {inst_prefix net_prefix index} {
+  while { [$::block findInst ${inst_prefix}$index] ne "NULL"
+          || [$::block findNet ${net_prefix}$index] ne "NULL" } {
+    incr index
+  }
+  return $index
+}
+
 # tile scan inputs
 # The tile's timing view takes its hold checks in functional mode, where the
 # scan inputs have none. Flat timing of top run 17 read -0.336 ns of hold
 # at the slow corner and -0.249 ns at the fast one from the last register of
 # a top scan segment into each tile's first chain flop, so every tile scan
 # input gets two delay cells (about 0.6 ns at the fast corner).
+# A second round finds the first round's delay cells, in top run 25's second
+# round behind the buffers that the first round's electrical repair had put
+# on the way to the pin, so the driver is followed back through buffers, and
+# new cells are numbered after the existing ones.
+proc scan_input_delayed {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return 0
+    }
+    if { [string match eco_scan_delay* [$driver getName]] } {
+      return 1
+    }
+    if { ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set delays 0
+foreach inst [$block getInsts] {
+  if { [string match eco_scan_delay_*_0 [$inst getName]] } {
+    incr delays
+  }
+}
+set first_delay $delays
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "fit_tile" } {
     continue
@@ -81,7 +123,7 @@ foreach inst [$block getInsts] {
   foreach pin_name {scan_in[0] scan_in[1]} {
     set pin [$inst findITerm $pin_name]
     set net [$pin getNet]
-    if { [string match eco_scan_delay* [$net getName]] } {
+    if { [scan_input_delayed $net] } {
       continue
     }
     set driver ""
@@ -111,7 +153,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
-puts "eco: delay cells on $delays tile scan inputs"
+puts "eco: delay cells on [expr {$delays - $first_delay}] tile scan inputs"
 
 # Parasitics: placement estimates first, so that every net the repair
 # changes or adds is estimated again, then sign-off's extraction over them
@@ -182,8 +224,9 @@ dict for {name iterms} $slow_clock_pins {
     incr y $iy
   }
   set count [llength $iterms]
-  set buffer [odb::dbInst_create $block $clock_buffer eco_clock_buffer_$clock_buffers]
-  set buffered [odb::dbNet_create $block eco_clock_net_$clock_buffers]
+  set index [next_free eco_clock_buffer_ eco_clock_net_ $clock_buffers]
+  set buffer [odb::dbInst_create $block $clock_buffer eco_clock_buffer_$index]
+  set buffered [odb::dbNet_create $block eco_clock_net_$index]
   $buffered setSigType CLOCK
   foreach iterm $iterms {
     $iterm disconnect
@@ -256,8 +299,9 @@ foreach name [lsort -unique $slow_nets] {
   if { $driver eq "" || [llength $loads] < 2 || [[[$driver getInst] getMaster] isBlock] } {
     continue
   }
-  set buffer [odb::dbInst_create $block $slew_buffer eco_slew_buffer_$count]
-  set buffered [odb::dbNet_create $block eco_slew_net_$count]
+  set index [next_free eco_slew_buffer_ eco_slew_net_ $count]
+  set buffer [odb::dbInst_create $block $slew_buffer eco_slew_buffer_$index]
+  set buffered [odb::dbNet_create $block eco_slew_net_$index]
   incr count
   foreach iterm $loads {
     $iterm disconnect
