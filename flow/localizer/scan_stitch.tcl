@@ -133,6 +133,10 @@ proc scan::segments {strands count} {
   return $segments
 }
 
+# The flow buffers the ports before global placement, so a chain starts behind the
+# port's input buffer where there is one. Linked to the port's own net, the first
+# flop of four chains met the port beside its buffer, and sign-off's port_buffers
+# failed on scan_in[1], [5], [6] and [7] in top runs 24 and 25.
 proc scan::net_of_port {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -140,6 +144,17 @@ proc scan::net_of_port {name} {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
     $bterm connect $net
+    return $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      set output [[$buffer findITerm X] getNet]
+      if {$output ne "NULL"} {
+        return $output
+      }
+    }
   }
   return $net
 }
