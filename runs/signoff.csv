@@ -24,16 +24,16 @@ localizer,bench_rated_start_ns,123309
 localizer,bench_spot_cycles,2130
 localizer,bench_spots,293
 localizer,bench_spots_dropped,15
-localizer,cell_area_um2,949722
+localizer,cell_area_um2,951373
 localizer,core_area_um2,1.35468e+07
 localizer,die_area_um2,1.37103e+07
-localizer,excepted_endpoints,2425
+localizer,excepted_endpoints,2435
 localizer,exceptions,25
-localizer,hold_slack_ns,-0.349855
+localizer,hold_slack_ns,0.051656
 localizer,max_delays_ns,6
 localizer,period_ns,7.52
-localizer,power_mw,398.588
-localizer,setup_slack_ns,-1.99062
+localizer,power_mw,396.817
+localizer,setup_slack_ns,-0.115404
 localizer,synth_cells,43339
-localizer,timed_endpoints,33953
-localizer,wire_length_um,5.41854e+06
+localizer,timed_endpoints,33958
+localizer,wire_length_um,5.3368e+06

@@ -621,3 +621,249 @@ lies around raw line 2 again (x = 2,700 to 3,550 um, y = 2,200 to
 global routing and its floorplan change was not committed: the change
 spreads the pins over more channels but does not reduce what must reach
 all eight SRAMs.
+
+7 Run 25
+========
+
+Run 25 takes the cause traced in section 6 from the other side: instead of
+reducing what the raw lines send through the channel ends, it keeps the
+logic that serves all eight lines out of the channels, so that the nets
+that must cross the SRAM column start and end outside it.
+
+Cause
+-----
+
+Run 24's worst path before its repair round ran through ``_41179_``, an
+``sg13g2_inv_1`` of the row buffer's pass masks whose nine loads lay in two
+channels, those of raw lines 4 and 5 (y = 2,142 um) and of raw lines 2 and 3
+(y = 2,474 um), with the driver in between. Since the SRAMs block Metal2 to
+Metal4, the global route took the net out of one channel's east end, down
+the mouth between the columns and into the other: about 4.5 mm of guides
+for 789 um of half-perimeter, 758 fF at sign-off. A count of run 24's
+placement (a scratch script over ``3_place.odb``) found the channels of raw
+lines 2 and 3 and of raw lines 4 and 5 holding 1,797 and 1,491 cells, of
+which 886 and 621 unnamed gates and 310 and 201 placement buffers, against
+about 550 of the lines' own registers each; the channel of raw lines 6 and
+7 also held 66 cells of the result FIFO's storage and 40 output registers.
+The placer sees wire length only, and the middle of the column is where
+the pass masks' loads in all eight lines are nearest.
+
+Change
+------
+
+``flow/localizer/macros.tcl`` now places a hard placement blockage over the
+middle of each raw pair's channel: five rows stay open along each pin edge
+(``floorplan::channel_strip_rows``), room for the two lines' own read and
+address registers (about 6,700 um2 a line) at the placement density of
+0.60, and the ten rows between them carry only the buses. The same script
+keeps empty every row whose supply edge, and so its NWell, lies within
+4 um of an SRAM's edge (``floorplan::nwell_reach``), along the SRAM and
+2 um past its ends: run 24's four NW.b1 markers were all in such rows,
+2.2 um from the pin edges of raw lines 0 and 1 and of the filter pair,
+and no row that turns its ground edge to an SRAM had one. Thirteen row
+pieces are kept empty. The blockages use the mechanism that already keeps
+cells out of the 40 um gaps between stacked SRAMs, where no cell or filler
+was placed in runs 20 to 24.
+
+The flow is otherwise run 24's. The repair script (``eco_timing.tcl``) now
+follows a tile scan input's driver back through buffers when it looks for
+the first round's delay cells, so that a second round on the repaired
+database (``make -C flow/localizer eco2``) adds none twice: its first try
+on run 25 stopped when it tried to create a delay cell of the same name.
+
+Implementation
+--------------
+
+Run 25 was built from synthesis in a build folder of its own, with tile run
+14's views, on eight threads from the tree on.
+
+.. table:: Run 25 by stage, against run 24
+
+   ==============================================  ================  ================
+   Figure                                          Run 24            Run 25
+   ==============================================  ================  ================
+   placed, after repair (ns)                       -0.07             +0.113
+   after the tree's repair, setup / hold (ns)      +0.195 / +0.053   +0.202 / +0.051
+   tiles from the top's mean after the tree (ns)   -0.046 to -0.164  -0.011 to -0.128
+   SRAM leads after the tree (ns)                  0.600 to 0.681    0.577 to 0.684
+   global route overflow                           63                11
+   after repair at global route (ns)               -0.081 / +0.050   -0.191 / +0.050
+   total wire length at global route (m)           6.39              6.33
+   detailed routing markers, both passes           0 / 0             0 / 0
+   antenna nets after detailed routing             4                 4
+   flow's finish report, setup (ns)                -0.97             -0.19
+   ==============================================  ================  ================
+
+The channels of raw lines 2 and 3 and of raw lines 4 and 5 now hold 847 and
+842 cells at placement, of which 159 and 134 unnamed gates and 135 and 128
+placement buffers (run 24: 1,797 and 1,491; 886 and 621; 310 and 201); the
+channel of raw lines 6 and 7 keeps 10 cells of the result FIFO's storage
+(66). The overflow left at global route is three gcells: two at the east
+ends of the channels of raw lines 2 and 3 and of raw lines 4 and 5, one at
+raw line 2's pin edge. The worst path at global route (-0.191 ns, one
+endpoint) ends at the detector's ``peak[1]``.
+
+Sign-off before and after the repair round
+------------------------------------------
+
+The routed database before the repair round was timed by sign-off alone
+(``signoff run signoff/localizer.toml --only timing -D variant=base``, out
+``build/signoff/localizer25_base``). The repair round (``make -C
+flow/localizer eco``) read sign-off's extraction at -0.770 / -0.017 ns,
+inserted 178 buffers in 382 nets in its first electrical repair, and
+estimated +0.211 / +0.051 ns after 842 new, resized or moved cells.
+Legalization failed within 30 and 90 um and passed with the bound lifted
+(largest move 140.99 um, a wire buffer); 3,114 nets were routed again,
+detailed routing left no marker, and its antenna round took the antenna
+nets from 47 to 0 in two passes. The repaired database was signed off in
+full (``signoff run signoff/localizer.toml -j 8``, out
+``build/signoff/localizer``), verdict SIGNOFF FAIL:
+
+.. table:: Run 25 at sign-off, before and after the repair round, against run 24r
+
+   ==========================================  =============  =============  =============
+   Figure                                      24r            25 (base)      25r
+   ==========================================  =============  =============  =============
+   setup, slow (ns)                            -1.991         -0.770         -0.401
+   endpoints missing setup / total miss (ns)   43 / 17.6      32 / 6.10      4 / 1.10
+   hold, fast (ns)                             -0.350         -0.017         -0.094
+   slew / capacitance pins over, slow          66 / 29        124 / 62       65 / 12
+   clock slew over 150 ps (pins)               2 (780 ps)     4 (273 ps)     0
+   port skew (ns, at most 0.5)                 0.605          0.522          0.523
+   antenna nets                                43             --             0
+   DRC markers                                 4 (NW.b1)      --             0
+   IR drop, VDD / VSS                          1.05% / 1.60%  --             0.93% / 0.32%
+   power (mW)                                  398.6          --             397.0
+   ==========================================  =============  =============  =============
+
+The run's other checks pass as they did on run 24r: LVS, routing, the
+bench, gate-level simulation, coverage, mutants, faults (8 of 8),
+crossings, equivalence, rtl pairing, grid, power and the SDC checks. The
+rows ``localizer:drc`` and ``localizer:antenna`` of the pending list had
+nothing left to cover and failed the run as stale; they are removed.
+
+What is left:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C: -0.40126 ns, u_stream_front.u_rows.pass_select_low[3][3]$_DFFE_PP_/Q
+     to u_stream_front.pass_pairs[40]$_DFF_P_/D; 4 of 16072 endpoints miss, by 1.101 ns in all
+   hold/func/fast_1p32V_m40C: -0.093807 ns, u_stream_front.u_rows.g_raw[0].u_line.write_data[16]$_DFFE_PP_/Q
+     to u_stream_front.u_rows.g_raw[7].u_line.read_data[23]$_DFF_P_/SCD; 4 of 16055 endpoints miss
+   slew/func/slow_1p08V_125C: 65 pins over, worst raw line 2's A_DIN[19] 1.821 ns (at most 0.595)
+   capacitance/func/slow_1p08V_125C: 12 pins over, worst raw line 5's read_data[37] register 574.7 fF
+   port_skew/func/slow_1p08V_125C/core_clk: 0.523 ns (at most 0.5),
+     link[0].u_region_slices.stage[2].skid.skid_data[10]
+
+All four setup misses start at the pass masks' select registers
+(``pass_select_low``) and end at ``pass_pairs``: the select nets still
+reach gates in two or more channels, since the open rows hold some of the
+pass masks' first gates beside the lines' read registers. The worst path's
+select register drives 437.6 fF, the wire to the slew buffer that the
+round put in front of its loads. The worst slews are at the raw SRAMs'
+data inputs, the ``raw_data`` fanout that section 6 traced.
+
+Second repair round
+-------------------
+
+The second round (``make -C flow/localizer eco2``, variant ``base_eco2``)
+had never run at the top. Its first two tries stopped before they changed
+the database: the scan-input delay cells and the slew buffers took names
+that the first round had already used (``ODB-0440``), and the round looked
+for the route stage's marker report in the first round's variant, which
+writes its own. Both are fixed (``eco_timing.tcl``, ``next_free``, and the
+Makefile's ``route_report``). The third try also stopped, on the legalizer's
+own check: ``detailed_placement`` passed within its 30 um bound but had
+moved a wire buffer of the first round (``wire37208``) by 78.67 um. Such a
+move is now reported like one after the bound is lifted
+(``flow/common/eco_legalize.tcl``). The first round's stamp was rewritten for
+the new script contents, since the first round
+creates no name twice and its result does not change: the re-run of the
+first round after the first fix gave a database whose DEF components and
+nets are identical to the one signed off above.
+
+The round read -0.401 / -0.180 ns, inserted 25 buffers in 198 nets and
+resized 8 cells in its electrical repair, 15 slew buffers, 15 upsized cells
+and 9 hold buffers, and estimated +0.225 / +0.051 ns with 95 new or resized
+cells. 233 cells moved or changed and 993 nets were routed again; detailed
+routing left no marker and its antenna round took the antenna nets from 9
+to 0 in two passes. Since it improves on the first round at every timing
+figure, the flow's chain (``make gds``), sign-off's default variant, the
+own checks and the pictures now take ``base_eco2``.
+
+Sign-off after the second round
+-------------------------------
+
+The second round's database was signed off in full with ``--record``
+(``signoff run signoff/localizer.toml -j 8 --record -D variant=base_eco2``,
+out ``build/signoff/localizer_eco2``; ``runs/signoff.csv`` holds its
+figures), verdict SIGNOFF FAIL, with DRC, LVS, antennas, routing, hold,
+IR drop (0.93% on VDD, 0.32% on VSS), power (396.8 mW), the bench,
+gate-level simulation, coverage, mutants, faults (8 of 8), crossings,
+equivalence and rtl pairing passing. The rows ``localizer:drc`` and
+``localizer:antenna`` failed it as stale. What is left:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C: -0.1154 ns, u_stream_front.u_rows.pass_select_low[1][4]$_DFFE_PP_/Q
+     to u_stream_front.pass_pairs[114]$_DFF_P_/D; 1 of 16072 endpoints misses
+   slew/func/slow_1p08V_125C: 29 pins over, worst _39276_/A 2.864 ns (at most 2.507)
+   capacitance/func/slow_1p08V_125C: 6 pins over, worst raw line 7's read_data[24] register 313.1 fF
+   slew/func/typ_1p20V_25C: 8 pins over; slew/func/fast_1p32V_m40C: 4 pins over,
+     worst raw line 2's A_DIN[21]
+   port_buffers: scan_in[1], scan_in[5], scan_in[6] and scan_in[7] meet logic with no buffer
+   port_skew/func/slow_1p08V_125C/core_clk: 0.522 ns (at most 0.5),
+     link[0].u_region_slices.stage[2].skid.skid_data[10]
+
+The worst path's select register feeds ``place33138``, a placement
+``sg13g2_buf_2`` that drives 467 fF to gates in two channels. Of the 29
+slew pins at the slow corner, 21 are data inputs of raw lines 2, 4 and 5.
+
+The port-buffer miss was already in runs 23 to 25r, under the electrical
+row. The scan stitching (``flow/localizer/scan_stitch.tcl``) runs after
+global placement, while the flow buffers the ports before it, and it linked
+four chains' first flops to the port nets beside the input buffers. It now
+starts each chain behind the port's buffer; on run 25's database before
+placement, rebuilt by global placement in a scratch folder with the fixed
+script, every port from ``scan_in[0]`` to ``scan_in[7]`` meets only its
+buffer. No routed run has the fix yet.
+
+Own checks
+----------
+
+With tile run 14's sign-off, after the first round
+(``build/own_checks/flat25_eco_timing``, ``build/own_checks/flat25_eco_clocks``)
+and after the second (``build/own_checks/flat25_eco2_timing``,
+``build/own_checks/flat25_eco2_clocks``), and the floorplan check
+(``make -C flow/localizer check-floorplan-final``):
+
+.. table:: Flat timing and clock levels of runs 25r and 25r2, against run 24r
+
+   ==============================================  ================  ================  ================
+   Figure                                          Run 24r           Run 25r           Run 25r2
+   ==============================================  ================  ================  ================
+   boundary setup, func / shift, slow (ns)         +1.436 / -1.132   +1.190 / -1.159   +1.170 / -1.197
+   boundary hold, fast (ns)                        +0.061            +0.028            +0.031
+   whole-design setup, func, slow (ns)             -1.991            -0.401            -0.115
+   whole-design hold, fast (ns)                    -0.350            -0.094            +0.031
+   tiles' registers after the top's mean, slow     +0.085 to +0.218  +0.056 to +0.191  +0.061 to +0.195
+   tiles' registers after the top's mean, fast     -0.070 to +0.011  -0.072 to -0.010  -0.070 to -0.007
+   SRAM clock leads, slow (0.40 to 0.80)           0.449 to 0.866    0.402 to 0.778    0.402 to 0.776
+   SRAM clock leads, fast (0.15 to 0.80)           0.171 to 0.489    0.145 to 0.408    0.145 to 0.407
+   utilization, plan's definition                  50.6%             50.6%             50.7%
+   ==============================================  ================  ================  ================
+
+The raw lines' SRAM leads are now within the band at the slow corner
+(0.544 to 0.778 ns). Clock levels fail on one pin: spot SRAM 3's port A
+leads its registers by 0.145 ns at the fast corner, 0.005 ns short of the
+floor (0.402 ns at the slow corner). Flat timing fails on the whole-design
+setup (and, after the first round, hold) above and on one boundary path in
+shift mode: from
+``core_rst_n`` to tile 0's registers through the tile's test-mode reset
+bypass, -1.159 ns (-1.197 ns after the second round) against the 6.0 ns bound. The tile's own reset tree
+takes 4.19 ns of it (from its pin to ``result_valid``), and the top's wire
+to the tile pin 2.59 ns, through a ``sg13g2_buf_2`` that drives 451 fF with
+a 1.43 ns slew. The tile's timing view is taken in functional mode, where
+its ``core_rst_n`` pin carries only a setup check of -1.39 ns, so neither
+the top's flow nor its sign-off sees the 4.19 ns.
+
