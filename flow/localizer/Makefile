@@ -32,13 +32,13 @@ SRAM_VIEWS = $(foreach name,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32
 SYNTH_INPUTS     = config.mk synth.tcl scan_flops.v $(RTL) $(SDC) $(TILE_VIEWS) $(SRAM_VIEWS)
 FLOORPLAN_INPUTS = $(STAMPS)/synth config.mk geometry.tcl outline.tcl post_floorplan.tcl notch.tcl \
                    scan_enable.tcl pins.tcl tracks.tcl fastroute.tcl macros.tcl pdn.tcl $(TILE_VIEWS)
-PLACE_INPUTS     = $(STAMPS)/floorplan config.mk post_global_place.tcl scan_stitch.tcl repair_setup.tcl \
+PLACE_INPUTS     = $(STAMPS)/floorplan config.mk post_global_place.tcl scan_stitch.tcl flow_limits.tcl repair_setup.tcl \
                    critical_paths.tcl $(TILE_VIEWS)
-CTS_INPUTS       = $(STAMPS)/place config.mk clock_macros.tcl clock_branches.tcl clock_wire_rc.tcl ../common/layer_parasitics.tcl geometry.tcl cts_repair.tcl localizer.sdc ../common/buffer_chains.tcl
+CTS_INPUTS       = $(STAMPS)/place config.mk clock_macros.tcl clock_branches.tcl clock_wire_rc.tcl ../common/layer_parasitics.tcl geometry.tcl cts_repair.tcl localizer.sdc flow_limits.tcl ../common/buffer_chains.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts config.mk grt_layers.tcl tile_antennas.tcl sram_blockages.tcl
 FINAL_INPUTS     = $(STAMPS)/route config.mk fill_window.tcl $(wildcard $(TILE)/fit_tile.gds)
 TILE_HANDOFF_LIBS = $(foreach corner,slow typ fast,$(TILE_HANDOFF)/fit_tile_$(corner).lib)
-ECO_INPUTS       = config.mk eco_timing.tcl fill_window.tcl ../common/eco_legalize.tcl ../common/layer_parasitics.tcl localizer.sdc fastroute.tcl geometry.tcl $(SDC) $(TILE_HANDOFF_LIBS) \
+ECO_INPUTS       = config.mk eco_timing.tcl fill_window.tcl ../common/eco_legalize.tcl ../common/layer_parasitics.tcl localizer.sdc flow_limits.tcl fastroute.tcl geometry.tcl $(SDC) $(TILE_HANDOFF_LIBS) \
                    $(TILE_HANDOFF)/fit_tile.gds
 
 # A stage reruns when the content of its inputs changes: the stamp holds

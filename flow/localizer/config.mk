@@ -83,6 +83,7 @@ export GPL_TIMING_DRIVEN               = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_GLOBAL_PLACE_TCL           = $(LEVEL_DIR)/post_global_place.tcl
+export PRE_RESIZE_TCL                  = $(LEVEL_DIR)/flow_limits.tcl
 export POST_RESIZE_TCL                 = $(LEVEL_DIR)/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL           = $(LEVEL_DIR)/critical_paths.tcl
 
@@ -108,6 +109,12 @@ export LEVEL_SDC              = $(LEVEL_DIR)/localizer.sdc
 export LAYER_PARASITICS_FILE  = $(PROJECT_ROOT)/flow/common/layer_parasitics.tcl
 export SETUP_SLACK_MARGIN     = 0.20
 export HOLD_SLACK_MARGIN      = 0.05
+# Top run 25 signed off with 124 slew and 62 capacitance pins over before its repair
+# rounds, on nets that the flow's estimate had within the limits: among them the SRAMs'
+# data inputs (0.595 ns at the slow corner), read 0.92 ns after extraction. The flow's
+# repair_design keeps 20% from both limits.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 
 # ==========================================================================
 # Routing

@@ -13,3 +13,5 @@ unset_input_delay $test_controls
 set_input_delay {*}$core_outside -max 0.0 $test_controls
 set_input_delay {*}$core_outside -min 0.0 $test_controls
 set_false_path -setup -from $test_controls
+
+source $::env(PROJECT_ROOT)/flow/localizer/flow_limits.tcl
