@@ -38,7 +38,7 @@ CTS_INPUTS       = $(STAMPS)/place config.mk clock_macros.tcl clock_branches.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts config.mk grt_layers.tcl tile_antennas.tcl sram_blockages.tcl
 FINAL_INPUTS     = $(STAMPS)/route config.mk fill_window.tcl $(wildcard $(TILE)/fit_tile.gds)
 TILE_HANDOFF_LIBS = $(foreach corner,slow typ fast,$(TILE_HANDOFF)/fit_tile_$(corner).lib)
-ECO_INPUTS       = config.mk eco_timing.tcl fill_window.tcl ../common/eco_legalize.tcl ../common/layer_parasitics.tcl localizer.sdc flow_limits.tcl fastroute.tcl geometry.tcl $(SDC) $(TILE_HANDOFF_LIBS) \
+ECO_INPUTS       = config.mk eco_timing.tcl port_clocks.tcl fill_window.tcl ../common/eco_legalize.tcl ../common/layer_parasitics.tcl localizer.sdc flow_limits.tcl fastroute.tcl geometry.tcl $(SDC) $(TILE_HANDOFF_LIBS) \
                    $(TILE_HANDOFF)/fit_tile.gds
 
 # A stage reruns when the content of its inputs changes: the stamp holds

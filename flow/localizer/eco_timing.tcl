@@ -251,6 +251,12 @@ if { $clock_buffers > 0 } {
   load_parasitics
 }
 
+# port registers off the clock's mean
+source $::env(LEVEL_DIR)/port_clocks.tcl
+if { $moved > 0 } {
+  load_parasitics
+}
+
 # The repair uses no buffer below buf_4, which drives a mis-estimated wire within
 # its limits. Delay cells serve only the hold repair: top run 19's repair_design took
 # sg13g2_dlygate4sd3_1 as a fanout buffer (2.48 ns into 361 fF on its worst setup
