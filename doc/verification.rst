@@ -741,6 +741,23 @@ when an exposed net was misnamed and when a checker port was misnamed. The
 sign-off count does not change, because the property is not part of the
 mutant check.
 
+The mutant check was run again on the landed bench and RTL (``signoff run
+signoff/fit_tile.toml --only mutants -j 4 --out build/mutants_work``, 352 s),
+and every verdict was that of the last row of the first table. A check on
+the lanes' gate enable, added to a scratch copy of the bench, caught the
+mutant of the wait term in all six runs of the bench and passed on the RTL,
+but it does not build against the mutant check's netlist for the reason
+above, and sign-off's bench rules do not allow a bench to look inside the
+device. It was therefore not added.
+
+An index check was considered for the two out-of-range reads. It cannot be
+written for every cycle: ``normalise_count`` rests at 20 between
+normalisations, so ``NORMALISE_ORDER`` is then read at bits 100 to 104, past
+the end of the 100-bit constant, and the word read indexes ``WORD_SUM``,
+``WORD_ROW`` and ``WORD_COLUMN`` out of range as well. Nothing is written
+while ``normalise_active`` is low, so the values are unused, but an index
+check would have to be limited to active cycles.
+
 1.10 Equivalence proofs
 -----------------------
 
