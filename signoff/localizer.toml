@@ -14,10 +14,11 @@ patience = 4
 [vars]
 tile_views = "build/fit_tile/views"
 
-# The layout is the routed database after its two repair rounds with extracted
+# The layout is the routed database after its three repair rounds with extracted
 # parasitics, which the flow finishes as a variant of its own; -D variant=base
-# judges the routed database before them, -D variant=base_eco after the first.
-variant = "base_eco2"
+# judges the routed database before them, -D variant=base_eco after the first and
+# -D variant=base_eco2 after the second.
+variant = "base_eco3"
 
 # --------------------------------------------------------------------------
 # files

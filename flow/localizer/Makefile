@@ -55,7 +55,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all provisional synth floorplan place cts route final eco eco2 image early early-placed \
+.PHONY: all provisional synth floorplan place cts route final eco eco2 eco3 image early early-placed \
         check-floorplan check-floorplan-ci check-floorplan-final clean
 
 all: place
@@ -89,8 +89,10 @@ final: route
 
 # Repair on the routed database with sign-off's extracted parasitics, finished by the
 # flow as the variant base_eco. A second round (eco2) reads the first one's parasitics
-# and gives the variant base_eco2, which sign-off judges: on top run 25 it took setup
-# from -0.401 to -0.115 ns and cleared hold.
+# and gives the variant base_eco2: on top run 25 it took setup from -0.401 to -0.115 ns
+# and cleared hold. A third round (eco3) reads the second one's and gives base_eco3,
+# which sign-off judges: on top run 26 it took the slew pins over at the slow corner
+# from 12 to 9 and cleared those at the typical and fast corners.
 STDCELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 SRAM_LIB    = $(foreach name,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(SRAMS)/lib/$(name))
 export ECO_SETUP_MARGIN = 0.20
@@ -140,6 +142,9 @@ eco: final
 eco2: eco
 	$(call run_eco,eco2,base_eco,base_eco2,eco)
 
+eco3: eco2
+	$(call run_eco,eco3,base_eco2,base_eco3,eco2)
+
 # Small picture of the placed layout
 image: place
 	PLACED_DB=$(RESULTS)/3_place.odb PLACED_IMAGE=$(BUILD)/reports/placed.png \
@@ -175,7 +180,7 @@ check-floorplan-ci: floorplan
 # Utilization is judged on the final database of the repair.
 check-floorplan-final:
 	cd $(ROOT) && openroad -no_init -threads 4 -exit -python scripts/check_floorplan.py \
-	  --odb $(BUILD)/results/ihp-sg13g2/localizer/base_eco2/6_final.odb \
+	  --odb $(BUILD)/results/ihp-sg13g2/localizer/base_eco3/6_final.odb \
 	  --targets flow/localizer/floorplan_targets.json --config flow/localizer/config.mk --stage final
 
 clean:
