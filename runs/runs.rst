@@ -76,6 +76,10 @@ and *Localizer top level on the frozen outline*.
    top       25    channel middles, NWell rows kept empty          GDS        -0.770   -6.1       -0.017  11        --     --
    top       25r   first repair round on run 25                    ECO        -0.401   -1.1       -0.094  11        0      0.950
    top       25r2  second repair round on run 25                   ECO        -0.115   -0.1       0.052   11        0      0.951
+   top       26    1.0 ns transition limit, 20% margins            GDS        -0.105   -0.1       -0.003  13        --     --
+   top       26r   first repair round on run 26                    ECO        -0.309   -1.3       -0.158  13        --     --
+   top       26r2  second repair round on run 26                   ECO        0.069    0          0.043   13        0      0.987
+   top       26r3  third repair round on run 26                    ECO        0.082    0          0.051   13        0      0.987
    ========  ====  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
 Hold is not repaired before the clock tree, so it is given only where it was
@@ -110,3 +114,10 @@ Top run 25's figures are sign-off's timing alone on its routed database
 before the repair rounds (hold at the fast corner), run 25r's the full
 sign-off after the first round, and run 25r2's the full sign-off after the
 second, recorded with ``--record``.
+
+Top run 26's figures are sign-off's timing alone on its routed database
+before the repair rounds (hold at the fast corner), as are run 26r's after
+the first round; run 26r2's and run 26r3's are the full sign-off after the
+second and third rounds, both recorded with ``--record``, of which
+``runs/signoff.csv`` holds the third. Tile run 14 was rebuilt for run 26
+with the same figures.
