@@ -22,8 +22,7 @@ skew, DRC, LVS, antennas, IR drop, the bench, gate-level simulation,
 coverage, mutants, crossings, equivalence and rtl pairing, the planted faults (8 of 8), and misses
 the slew limit at 9 pins and the capacitance limit at 1 pin at the slow
 corner. The slew misses are on nets from tile 2's result outputs that the
-first repair round buffered and routed in detours round the tile's pin
-edge. Of the own checks, flat timing misses the test-mode reset path in
+first repair round routed again in detours of 2.1 to 2.9 mm. Of the own checks, flat timing misses the test-mode reset path in
 shift mode by 0.695 ns, two raw SRAMs lead their registers by more than
 0.80 ns at the slow corner, and the top's utilization is 0.04 points below
 its tolerance. RTL
@@ -89,10 +88,10 @@ Open (each miss is a row of `signoff/pending`):
   20% margins in the flow, which took setup before the repair rounds from
   -0.770 to -0.105 ns and the slew and capacitance pins from 124 and 62 to
   11 and 3; after three repair rounds setup and hold pass. Left are 9 slew
-  pins on nets from tile 2's result outputs to wire buffers that the first
-  round inserted 140 to 205 um from the pins, routed in detours of 2.1 to
-  2.9 mm round the tile's pin edge, and raw line 1's SRAM data output at
-  65.29 fF against 64 fF.
+  pins on seven nets from tile 2's result outputs to wire buffers 140 to
+  205 um from the pins, which the first repair round routed again in
+  detours of 2.1 to 2.9 mm, and raw line 1's SRAM data output at 65.29 fF
+  against 64 fF.
 - Clock levels: raw lines 4 and 7 lead their registers by 0.821 and 0.857
   ns at the slow corner, against at most 0.80 ns; the taps are chosen on
   the flow's estimate, which reads the raw lines' registers 0.15 to 0.2 ns
