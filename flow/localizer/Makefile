@@ -55,7 +55,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all provisional synth floorplan place cts route final eco eco2 eco3 image early early-placed \
+.PHONY: all provisional synth floorplan place cts route final eco eco2 eco3 eco4 image early early-placed \
         check-floorplan check-floorplan-ci check-floorplan-final clean
 
 all: place
@@ -90,9 +90,9 @@ final: route
 # Repair on the routed database with sign-off's extracted parasitics, finished by the
 # flow as the variant base_eco. A second round (eco2) reads the first one's parasitics
 # and gives the variant base_eco2: on top run 25 it took setup from -0.401 to -0.115 ns
-# and cleared hold. A third round (eco3) reads the second one's and gives base_eco3,
-# which sign-off judges: on top run 26 it took the slew pins over at the slow corner
-# from 12 to 9 and cleared those at the typical and fast corners.
+# and cleared hold. A third round (eco3) reads the second one's and gives base_eco3:
+# on top run 26 it took the slew pins over at the slow corner from 12 to 9 and cleared
+# those at the typical and fast corners.
 STDCELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 SRAM_LIB    = $(foreach name,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(SRAMS)/lib/$(name))
 export ECO_SETUP_MARGIN = 0.20
@@ -107,11 +107,12 @@ export LAYER_PARASITICS_FILE = $(ROOT)/flow/common/layer_parasitics.tcl
 # on top run 25 looked for a route-stage report in the first round's variant)
 route_report = $(if $(filter base,$(1)),5_route_drc.rpt,eco_route_drc.rpt)
 
-# stamp name, input variant, output variant
+# stamp name, input variant, output variant, stamp of the round before, script (default
+# eco_timing.tcl), further inputs of the script
 define run_eco
 	@mkdir -p $(STAMPS)
 	@exec 9>$(STAMPS)/lock && flock 9 && \
-	hash=$$(sha256sum $(ECO_INPUTS) $(STAMPS)/$(4) | sha256sum | cut -c1-64) || exit 1; \
+	hash=$$(sha256sum $(ECO_INPUTS) $(5) $(6) $(STAMPS)/$(4) | sha256sum | cut -c1-64) || exit 1; \
 	out=$(BUILD)/results/ihp-sg13g2/localizer/$(3); reports=$(BUILD)/reports/ihp-sg13g2/localizer/$(3); \
 	spef=$(BUILD)/parasitics_$(2)/parasitics; \
 	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ] && [ -f $$out/6_final.gds ]; then \
@@ -129,7 +130,7 @@ define run_eco
 	     SPEF_FAST=$$spef/fast_1p32V_m40C.spef \
 	     ROUTE_DRC=$(BUILD)/reports/ihp-sg13g2/localizer/$(2)/$(call route_report,$(2)) \
 	     ECO_ODB=$$out/5_route.odb ECO_SDC=$$out/5_route.sdc REPORTS_DIR=$$reports \
-	     openroad -no_init -threads 8 -exit flow/localizer/eco_timing.tcl \
+	     openroad -no_init -threads 8 -exit flow/localizer/$(or $(5),eco_timing.tcl) \
 	     2>&1 | tee $$reports/eco_timing.log) && \
 	  $(ORFS_BASE) TILE_VIEW_SET=views FLOW_VARIANT=$(3) NUM_CORES=8 $(FINISH_HOOK) do-finish do-gds && \
 	  echo $$hash > $(STAMPS)/$(1); \
@@ -144,6 +145,12 @@ eco2: eco
 
 eco3: eco2
 	$(call run_eco,eco3,base_eco2,base_eco3,eco2)
+
+# A fourth round makes only the edits of eco_targets.tcl: the test-mode reset feed,
+# buffers beside macro outputs over a limit, and stages on SRAM clock pins that lead
+# too far. It gives the variant base_eco4, which sign-off judges.
+eco4: eco3
+	$(call run_eco,eco4,base_eco3,base_eco4,eco3,eco_targets.tcl,$(ROOT)/scripts/detours.py)
 
 # Small picture of the placed layout
 image: place
@@ -180,7 +187,7 @@ check-floorplan-ci: floorplan
 # Utilization is judged on the final database of the repair.
 check-floorplan-final:
 	cd $(ROOT) && openroad -no_init -threads 4 -exit -python scripts/check_floorplan.py \
-	  --odb $(BUILD)/results/ihp-sg13g2/localizer/base_eco3/6_final.odb \
+	  --odb $(BUILD)/results/ihp-sg13g2/localizer/base_eco4/6_final.odb \
 	  --targets flow/localizer/floorplan_targets.json --config flow/localizer/config.mk --stage final
 
 clean:
