@@ -57,7 +57,6 @@ route_hash     := $(call hash,flow/fit_tile/grt_layers.tcl,$(cts_hash))
 final_hash     := $(call hash,$(addprefix flow/fit_tile/,eco.tcl write_lef.tcl write_lib.tcl),$(route_hash))
 eco_hash       := $(call hash,flow/fit_tile/eco_timing.tcl flow/fit_tile/port_register_list.tcl flow/common/eco_legalize.tcl,$(final_hash) $(ECO_MAX_DISPLACEMENT) $(ECO_NEIGHBOUR_RADIUS))
 eco2_hash      := $(call hash,flow/fit_tile/eco_timing.tcl,second $(eco_hash))
-eco3_hash      := $(call hash,flow/fit_tile/eco_targets.tcl flow/fit_tile/port_register_list.tcl flow/common/eco_legalize.tcl,third $(eco2_hash))
 
 SYNTH_STAMP     := $(RESULTS)/synth.$(synth_hash).stamp
 FLOORPLAN_STAMP := $(RESULTS)/floorplan.$(floorplan_hash).stamp
@@ -69,8 +68,6 @@ ECO_RESULTS     := $(BUILD)/results/ihp-sg13g2/fit_tile/$(VARIANT)_eco
 ECO_STAMP       := $(ECO_RESULTS)/eco.$(eco_hash).stamp
 ECO2_RESULTS    := $(BUILD)/results/ihp-sg13g2/fit_tile/$(VARIANT)_eco2
 ECO2_STAMP      := $(ECO2_RESULTS)/eco.$(eco2_hash).stamp
-ECO3_RESULTS    := $(BUILD)/results/ihp-sg13g2/fit_tile/$(VARIANT)_eco3
-ECO3_STAMP      := $(ECO3_RESULTS)/eco.$(eco3_hash).stamp
 VIEWS_STAMP     := $(ECO2_RESULTS)/views.$(eco2_hash).stamp
 ROUTE_VIEWS     := $(BUILD)/views_route
 ROUTE_VIEWS_STAMP := $(RESULTS)/route_views.$(final_hash).stamp
@@ -80,9 +77,8 @@ ROUTE_VIEWS_STAMP := $(RESULTS)/route_views.$(final_hash).stamp
 ORFS_ROUTE = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(ORFS))
 ORFS_ECO   = $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(VARIANT)_eco,$(ORFS_ROUTE))
 ORFS_ECO2  = $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(VARIANT)_eco2,$(ORFS_ROUTE))
-ORFS_ECO3  = $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(VARIANT)_eco3,$(ORFS_ROUTE))
 
-.PHONY: synth floorplan place cts route final eco eco2 eco3 views route-views early check-floorplan check-floorplan-final loop-slack loop-slack-routed ci-check \
+.PHONY: synth floorplan place cts route final eco eco2 views route-views early check-floorplan check-floorplan-final loop-slack loop-slack-routed ci-check \
         image clean
 
 synth: $(SYNTH_STAMP)
@@ -93,7 +89,6 @@ route: $(ROUTE_STAMP)
 final: $(FINAL_STAMP)
 eco: $(ECO_STAMP)
 eco2: $(ECO2_STAMP)
-eco3: $(ECO3_STAMP)
 views: $(VIEWS_STAMP)
 route-views: $(ROUTE_VIEWS_STAMP)
 
@@ -211,24 +206,6 @@ $(ECO2_STAMP): $(ECO_STAMP)
 	  openroad -no_init -threads $(ROUTE_CORES) -exit flow/fit_tile/eco_timing.tcl
 	$(ORFS_ECO2) do-finish do-gds
 	cd $(ROOT) && DESIGN_ODB=$(ECO2_RESULTS)/6_final.odb DESIGN_NETLIST=$(ECO2_RESULTS)/6_final.v \
-	  $(OPENROAD) flow/fit_tile/eco.tcl
-	touch $@
-
-# A third round upsizes only the reset tree (eco_targets.tcl), for the test-mode
-# reset path from the top's pin. The hand-off views still come from the second round.
-$(ECO3_STAMP): $(ECO2_STAMP)
-	rm -rf $(ECO3_RESULTS)
-	mkdir -p $(ECO3_RESULTS) $(BUILD)/reports/$(VARIANT)_eco3
-	cd $(ROOT) && signoff run signoff/fit_tile.toml --only parasitics -D variant=$(VARIANT)_eco2 \
-	  --out build/fit_tile/parasitics_$(VARIANT)_eco2
-	cd $(ROOT) && ROUTED_ODB=$(ECO2_RESULTS)/5_route.odb TILE_SDC=flow/fit_tile/fit_tile.sdc \
-	  SPEF_SLOW=build/fit_tile/parasitics_$(VARIANT)_eco2/parasitics/slow_1p08V_125C.spef \
-	  SPEF_FAST=build/fit_tile/parasitics_$(VARIANT)_eco2/parasitics/fast_1p32V_m40C.spef \
-	  ECO_ODB=$(ECO3_RESULTS)/5_route.odb ECO_SDC=$(ECO3_RESULTS)/5_route.sdc \
-	  REPORTS_DIR=$(BUILD)/reports/$(VARIANT)_eco3 \
-	  openroad -no_init -threads $(ROUTE_CORES) -exit flow/fit_tile/eco_targets.tcl
-	$(ORFS_ECO3) do-finish do-gds
-	cd $(ROOT) && DESIGN_ODB=$(ECO3_RESULTS)/6_final.odb DESIGN_NETLIST=$(ECO3_RESULTS)/6_final.v \
 	  $(OPENROAD) flow/fit_tile/eco.tcl
 	touch $@
 

@@ -180,27 +180,48 @@ puts "eco: reset input buffer [$input_buffer getName] moved beside the port,\
 # that the macro drives a few microns and the buffer the rest. A net with
 # other loads gets a new buffer there for all of them. Antenna diodes stay
 # on the pin's side.
+proc limit_nets { report nets } {
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name] } {
+      continue
+    }
+    set inst [$::block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$::block findInst [regsub -all {([][])} $inst_name {\\\1}]]
+    }
+    if { $inst eq "NULL" } {
+      error "eco: no instance $inst_name in the limit report"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if { $net eq "NULL" } {
+      error "eco: no net on $inst_name/$pin_name in the limit report"
+    }
+    dict set nets [$net getName] $net
+  }
+  return $nets
+}
 sta::with_output_to_variable limit_report {
   report_check_types -max_slew -max_capacitance -violators
 }
-set limit_nets [dict create]
-foreach line [split $limit_report "\n"] {
-  if { ![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name] } {
-    continue
+set limit_nets [limit_nets $limit_report [dict create]]
+
+# The SRAM data outputs are held to 64 fF by their Liberty. Routing the
+# neighbours of the first try of this round again took raw line 2's
+# A_DOUT[55] to 64.09 fF, so SRAM outputs within 5% of the limit are taken
+# too. The design limit is tightened for that report only and then lifted
+# above every Liberty limit.
+set sram_output_limit 0.064
+set_max_capacitance [expr { 0.95 * $sram_output_limit }] [current_design]
+sta::with_output_to_variable margin_report { report_check_types -max_capacitance -violators }
+set_max_capacitance 10.0 [current_design]
+set sram_report {}
+foreach line [split $margin_report "\n"] {
+  if { [regexp {^\S+/[AB]_DOUT\[[0-9]+\]\s} $line] } {
+    lappend sram_report $line
   }
-  set inst [$block findInst $inst_name]
-  if { $inst eq "NULL" } {
-    set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
-  }
-  if { $inst eq "NULL" } {
-    error "eco: no instance $inst_name in the limit report"
-  }
-  set net [[$inst findITerm $pin_name] getNet]
-  if { $net eq "NULL" } {
-    error "eco: no net on $inst_name/$pin_name in the limit report"
-  }
-  dict set limit_nets [$net getName] $net
 }
+set limit_nets [limit_nets [join $sram_report "\n"] $limit_nets]
+puts "eco: [llength $sram_report] SRAM data outputs within 5% of their limit"
 
 set moved_buffers 0
 set new_buffers 0
@@ -238,7 +259,7 @@ dict for {name net} $limit_nets {
     $buffer setPlacementStatus PLACED
     incr new_buffers
   }
-  puts "eco: [[$driver getInst] getName]/[[$driver getMTerm] getName] over a limit,\
+  puts "eco: [[$driver getInst] getName]/[[$driver getMTerm] getName] at or near a limit,\
     buffer [$buffer getName] beside the pin"
 }
 global_connect
