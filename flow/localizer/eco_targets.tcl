@@ -124,12 +124,13 @@ set buffer_16 [[ord::get_db] findMaster sg13g2_buf_16]
 # --------------------------------------------------------------------------
 
 # In test mode core_rst_n reaches every tile register directly, within the
-# 6.0 ns bound from the port. Inside the tile the path takes 3.33 ns to its
-# farthest register (tile run 14), so the top must deliver the pin in about
-# 1.7 ns. On top run 26r3 it took 2.45 ns to tile 0, through an input buffer
-# 440 um below the port and a trunk of buf_4 and buf_8 cells on 5.4 mm of
-# wire. The input buffer is moved beside the port, and every buffer of the
-# trunk up to the tile pins and the reset synchronizers becomes a buf_16.
+# 6.0 ns bound from the port. Inside the tile the path and the recovery time
+# take 4.1 ns to the farthest register (flat timing of top run 26r3), so the
+# top must deliver the pin in about 1.9 ns. On run 26r3 it took 2.6 ns to
+# tile 0, through an input buffer 880 um below the port and a trunk of buf_4
+# and buf_8 cells on 5.4 mm of wire. The input buffer is moved beside the
+# port, and every buffer of the trunk up to the tile pins and the reset
+# synchronizers becomes a buf_16.
 set reset_port [$block findBTerm core_rst_n]
 if { $reset_port eq "NULL" } {
   error "eco: no port core_rst_n"
@@ -178,8 +179,11 @@ puts "eco: reset input buffer [$input_buffer getName] moved beside the port,\
 # A_DOUT[44] drives 235 um of wire to its buffer, 65.29 fF against 64 fF.
 # The buffer of such a net moves beside the macro pin, at least a buf_8, so
 # that the macro drives a few microns and the buffer the rest. A net with
-# other loads gets a new buffer there for all of them. Antenna diodes stay
-# on the pin's side.
+# other loads gets a new buffer there for all of them. Antenna diodes beside
+# the pin stay there. Diodes farther away were placed for the old loads, and
+# they go to the buffer's output with them: left on the macro's net in the
+# second try of this round, one such diode 240 um away took raw line 5's
+# A_DOUT[4] to 64.43 fF.
 proc limit_nets { report nets } {
   foreach line [split $report "\n"] {
     if { ![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name] } {
@@ -223,18 +227,30 @@ foreach line [split $margin_report "\n"] {
 set limit_nets [limit_nets [join $sram_report "\n"] $limit_nets]
 puts "eco: [llength $sram_report] SRAM data outputs within 5% of their limit"
 
+set diode_reach [expr { round(20 * $dbu) }]
 set moved_buffers 0
 set new_buffers 0
+set moved_diodes 0
 dict for {name net} $limit_nets {
   set driver [driver_of $net]
   if { $driver eq "" || ![[[$driver getInst] getMaster] isBlock] } {
     continue
   }
+  set pin_box [$driver getBBox]
   set loads {}
+  set far_diodes {}
   foreach iterm [$net getITerms] {
-    if { $iterm ne $driver && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp" } {
-      lappend loads $iterm
+    if { $iterm eq $driver } {
+      continue
     }
+    if { [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp" } {
+      lassign [[$iterm getInst] getLocation] x y
+      if { abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter]) > $diode_reach } {
+        lappend far_diodes $iterm
+      }
+      continue
+    }
+    lappend loads $iterm
   }
   lassign [beside_pin $driver 4] x y
   set only [lindex $loads 0]
@@ -259,11 +275,18 @@ dict for {name net} $limit_nets {
     $buffer setPlacementStatus PLACED
     incr new_buffers
   }
+  set buffered [[$buffer findITerm X] getNet]
+  foreach iterm $far_diodes {
+    $iterm disconnect
+    $iterm connect $buffered
+    incr moved_diodes
+  }
   puts "eco: [[$driver getInst] getName]/[[$driver getMTerm] getName] at or near a limit,\
     buffer [$buffer getName] beside the pin"
 }
 global_connect
-puts "eco: $moved_buffers buffers moved and $new_buffers added beside macro outputs"
+puts "eco: $moved_buffers buffers moved and $new_buffers added beside macro outputs,\
+  $moved_diodes antenna diodes moved to the buffers' outputs"
 
 # --------------------------------------------------------------------------
 # SRAM clock leads
