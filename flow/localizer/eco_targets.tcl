@@ -211,11 +211,11 @@ set limit_nets [limit_nets $limit_report [dict create]]
 
 # The SRAM data outputs are held to 64 fF by their Liberty. Routing the
 # neighbours of the first try of this round again took raw line 2's
-# A_DOUT[55] to 64.09 fF, so SRAM outputs within 5% of the limit are taken
+# A_DOUT[55] to 64.09 fF, so SRAM outputs within 10% of the limit are taken
 # too. The design limit is tightened for that report only and then lifted
 # above every Liberty limit.
 set sram_output_limit 0.064
-set_max_capacitance [expr { 0.95 * $sram_output_limit }] [current_design]
+set_max_capacitance [expr { 0.90 * $sram_output_limit }] [current_design]
 sta::with_output_to_variable margin_report { report_check_types -max_capacitance -violators }
 set_max_capacitance 10.0 [current_design]
 set sram_report {}
@@ -225,7 +225,7 @@ foreach line [split $margin_report "\n"] {
   }
 }
 set limit_nets [limit_nets [join $sram_report "\n"] $limit_nets]
-puts "eco: [llength $sram_report] SRAM data outputs within 5% of their limit"
+puts "eco: [llength $sram_report] SRAM data outputs within 10% of their limit"
 
 set diode_reach [expr { round(20 * $dbu) }]
 set moved_buffers 0
@@ -287,6 +287,63 @@ dict for {name net} $limit_nets {
 global_connect
 puts "eco: $moved_buffers buffers moved and $new_buffers added beside macro outputs,\
   $moved_diodes antenna diodes moved to the buffers' outputs"
+
+# --------------------------------------------------------------------------
+# SRAM inputs near their slew limit
+# --------------------------------------------------------------------------
+
+# The SRAM inputs are held to 0.595 ns at the slow corner by their Liberty.
+# Routing the neighbours of the third try of this round again took raw line
+# 2's A_DIN[31] from 0.512 to 0.601 ns. The driver of an SRAM input within
+# 20% of the limit is upsized, or given a buf_8 beside it for all its loads
+# where it is not a buffer.
+set sram_input_slew_limit 0.595
+set stronger_buffer [dict create sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 \
+  sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+set sram_drivers [dict create]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if { $slew eq "" || $slew <= 0.8 * $sram_input_slew_limit || [string match *_CLK [get_name $pin]] } {
+    continue
+  }
+  set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+  if { $driver ne "" } {
+    dict set sram_drivers [[$driver getInst] getName] $driver
+  }
+}
+set upsized_drivers 0
+set input_buffers 0
+dict for {name driver} $sram_drivers {
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if { [dict exists $stronger_buffer $master] } {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $stronger_buffer $master]]
+    incr upsized_drivers
+    continue
+  }
+  if { $master eq "sg13g2_buf_16" } {
+    continue
+  }
+  set net [$driver getNet]
+  set index [next_free eco_input_buffer_ eco_input_net_ $input_buffers]
+  set buffer [odb::dbInst_create $block $buffer_8 eco_input_buffer_$index]
+  set buffered [odb::dbNet_create $block eco_input_net_$index]
+  foreach iterm [$net getITerms] {
+    if { $iterm ne $driver } {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr input_buffers
+}
+global_connect
+puts "eco: [dict size $sram_drivers] drivers of SRAM inputs near the slew limit,\
+  $upsized_drivers upsized and $input_buffers buffered"
 
 # --------------------------------------------------------------------------
 # SRAM clock leads
