@@ -52,7 +52,7 @@ top-route: route-views
 	$(MAKE) -C flow/localizer final
 
 gds: views top-route
-	$(MAKE) -C flow/localizer eco4
+	$(MAKE) -C flow/localizer eco5
 
 # full sign-off of both levels, tile first, with the project's own checks
 # Every step runs even when one before it fails, and the target fails at the end if
@@ -84,7 +84,7 @@ formal:
 IMAGE = convert $(1) -resize 700x700 -colors 32 PNG8:$(2)
 images:
 	$(call IMAGE,build/fit_tile/reports/ihp-sg13g2/fit_tile/base_eco2/final_all.webp.png,runs/fit_tile/fit_tile_routed.png)
-	$(call IMAGE,build/localizer/reports/ihp-sg13g2/localizer/base_eco4/final_all.webp.png,runs/localizer/routed.png)
+	$(call IMAGE,build/localizer/reports/ihp-sg13g2/localizer/base_eco5/final_all.webp.png,runs/localizer/routed.png)
 
 clean:
 	rm -rf build/*

@@ -14,11 +14,11 @@ patience = 4
 [vars]
 tile_views = "build/fit_tile/views"
 
-# The layout is the routed database after its four repair rounds with extracted
+# The layout is the routed database after its five repair rounds with extracted
 # parasitics, which the flow finishes as a variant of its own; -D variant=base
-# judges the routed database before them, and base_eco to base_eco3 the database
-# after the first to third.
-variant = "base_eco4"
+# judges the routed database before them, and base_eco to base_eco4 the database
+# after the first to fourth.
+variant = "base_eco5"
 
 # --------------------------------------------------------------------------
 # files

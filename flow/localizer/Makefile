@@ -55,7 +55,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all provisional synth floorplan place cts route final eco eco2 eco3 eco4 image early early-placed \
+.PHONY: all provisional synth floorplan place cts route final eco eco2 eco3 eco4 eco5 image early early-placed \
         check-floorplan check-floorplan-ci check-floorplan-final clean
 
 all: place
@@ -148,9 +148,15 @@ eco3: eco2
 
 # A fourth round makes only the edits of eco_targets.tcl: the test-mode reset feed,
 # buffers beside macro outputs over a limit, and stages on SRAM clock pins that lead
-# too far. It gives the variant base_eco4, which sign-off judges.
+# too far. It gives the variant base_eco4.
 eco4: eco3
 	$(call run_eco,eco4,base_eco3,base_eco4,eco3,eco_targets.tcl,$(ROOT)/scripts/detours.py)
+
+# The targeted round again, on the fourth round's extraction: nets that the fourth
+# round routed again can come back near an SRAM pin's limit. It gives base_eco5,
+# which sign-off judges.
+eco5: eco4
+	$(call run_eco,eco5,base_eco4,base_eco5,eco4,eco_targets.tcl,$(ROOT)/scripts/detours.py)
 
 # Small picture of the placed layout
 image: place
@@ -187,7 +193,7 @@ check-floorplan-ci: floorplan
 # Utilization is judged on the final database of the repair.
 check-floorplan-final:
 	cd $(ROOT) && openroad -no_init -threads 4 -exit -python scripts/check_floorplan.py \
-	  --odb $(BUILD)/results/ihp-sg13g2/localizer/base_eco4/6_final.odb \
+	  --odb $(BUILD)/results/ihp-sg13g2/localizer/base_eco5/6_final.odb \
 	  --targets flow/localizer/floorplan_targets.json --config flow/localizer/config.mk --stage final
 
 clean:
