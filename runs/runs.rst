@@ -23,64 +23,68 @@ and *Localizer top level on the frozen outline*.
 
 .. table:: Runs
 
-   ========  ====  ==============================================  =========  =======  =========  ======  ========  =====  ========
-   Level     Run   Change                                          Stage      WNS ns   TNS ns     Hold    Overflow  DRC    Area mm2
-   ========  ====  ==============================================  =========  =======  =========  ======  ========  =====  ========
-   fit_tile  1     flat synthesis, no setup repair                 place      -11.881  -14557.5   0.232   --        --     0.865
-   fit_tile  2     repair of the worst path after resizing         place      -4.704   -8873.5    0.234   --        --     --
-   fit_tile  3     as run 2, later RTL                             place      -4.727   -4839.9    0.235   --        --     0.880
-   fit_tile  4     synthesis by module, flattened after mapping    place      -4.494   -2732.6    0.232   --        --     0.938
-   fit_tile  5     core sized from run 4's synthesis               place      -3.870   -2610.1    0.228   --        --     0.928
-   fit_tile  6     registered solver selects, one-hot sequencer    place      -1.142   -198.3     0.228   --        --     0.877
-   fit_tile  7     run 6 taken through tree, routing and GDS       GDS        -1.977   -232.7     -0.008  0         0      1.007
-   fit_tile  8     size under the limit, deeper solver pipeline    GDS        -1.938   -173.0     0.018   0         0      0.962
-   fit_tile  8e    run 8 repaired on the routed database           GDS        -1.392   -163.7     --      --        --     --  
-   fit_tile  9     timing-driven placement, repair at GRT          place      -0.077   --         --      --        --     --
-   fit_tile  9e    run 9 to GDS, repaired on the routed database   GDS        -0.031   -0.1       0.100   0         0      0.967
-   fit_tile  9f    9e repaired again, 0.15 ns margin, slew buffer   GDS        -0.032   -0.0       0.100   0         0      0.967
-   fit_tile  9g    9f repaired a second time, its own parasitics   route      -0.002   -0.0       --      --        --     --  
-   fit_tile  10    gate enables reset to 1, repaired once          GDS        -0.164   -0.8       met     0         --     --  
-   fit_tile  11    run 10 rebuilt, two repair rounds               GDS        -0.058   -0.1       0.102   0         0      0.969
-   top       1     macro placement                                 floorplan  --       --         --      --        --     --
-   top       5     stand-in tile views, no setup repair            place      -2.30    -64.8      --      --        --     --
-   top       6     tile's own views, setup repair                  place      -0.116   -1.08      --      --        --     --
-   top       7     1,310 um tile, pin channels open                place      -0.120   -0.13      --      --        --     --
-   top       8     views of tile run 6, 1,320 um tile              place      +0.044   0.0        --      --        --     --
-   top       9     run 8 taken through the tree, trial route       grt        -0.492   --         0.049   123       --     --
-   top       10    rebuilt with the detector fix                   grt        -0.334   --         0.048   237       --     --
-   top       11    80 um SRAM pin channels                         grt        -0.802   --         0.050   192       --     --
-   top       12    row buffer column in the middle of the arm      grt        -0.213   --         0.050   25        --     --
-   top       13    110 um raw pair channels                        grt        -0.248   --         0.052   21        --     --
-   top       14    notch rounding allowed for, Metal3 at 0.15      route      -0.216   --         0.049   0         --     --
-   top       15    run 14 routed, SRAM keep-outs, TM1 at 3.28      GDS        -3.728   -300.0     -0.456  0         --     --
-   top       16    run 15 with repair at global route, stopped      grt        -0.016   --         0.050   0         --     --
-   top       17    rebuilt on tile 9f views, repair at GRT         GDS        -2.205   -93.6      -0.268  0         --     --
-   top       17e   run 17 repaired on the routed database          GDS        -2.617   -137.1     0.007   --        --     0.964
-   top       18    run 17, second repair version, stopped          route      -0.158   --         0.054   --        --     --  
-   top       19    two-stage pass masks, tile views before repair  GDS        -0.217   -2.3       -0.119  0         --     --  
-   top       19e   run 19 repaired on the routed database          GDS        -0.277   -1.3       -0.279  --        --     --  
-   top       19f   as 19e, clock buffers off macro clock pins      GDS        -1.013   -5.0       -0.011  --        --     1.006
-   fit_tile  12    frozen outline, pins in the west 445 um         route      -0.006   --         0.099   0         --     0.964
-   fit_tile  13    as 12, register names kept by synthesis         GDS        -5.391   -51.3      0.094   0         0      0.964
-   fit_tile  13r   run 13 repaired again, own chains removed       GDS        -0.186   -0.2       --      --        --     --
-   top       t1    frozen outline, trial with stand-in tile        grt        -3.21    --         0.050   3463      --     --
-   top       t2    four raw pairs in one column, trial             grt        -0.638   --         0.050   116       --     --
-   top       20    frozen outline, tile run 13 views               route      -0.207   --         0.020   88        --     --
-   top       21    macros on the tracks, antenna margin            route      -0.413   --         -0.003  65        --     --
-   fit_tile  14    fitted wire RC, port cells held in repair       GDS        0.123    0          0.104   0         0      0.959
-   top       22    fitted wire RC, grid halo at the tiles          route      -0.211   --         0.051   75        --     --
-   top       23    SRAM clock branches, rebuilt from empty build   GDS        -1.126   -27.7      -0.081  63        --     0.959
-   top       24    clock wires at Metal4 RC, branches round SRAMs  GDS        -1.710   -29.3      -0.085  63        --     --
-   top       24r   repair round without a wire length limit        ECO        -1.991   -17.6      -0.350  63        4      0.950
-   top       t3    one channel per raw line, trial                 grt        -0.546   --         0.050   223       --     --
-   top       25    channel middles, NWell rows kept empty          GDS        -0.770   -6.1       -0.017  11        --     --
-   top       25r   first repair round on run 25                    ECO        -0.401   -1.1       -0.094  11        0      0.950
-   top       25r2  second repair round on run 25                   ECO        -0.115   -0.1       0.052   11        0      0.951
-   top       26    1.0 ns transition limit, 20% margins            GDS        -0.105   -0.1       -0.003  13        --     --
-   top       26r   first repair round on run 26                    ECO        -0.309   -1.3       -0.158  13        --     --
-   top       26r2  second repair round on run 26                   ECO        0.069    0          0.043   13        0      0.987
-   top       26r3  third repair round on run 26                    ECO        0.082    0          0.051   13        0      0.987
-   ========  ====  ==============================================  =========  =======  =========  ======  ========  =====  ========
+   ========  =====  ==============================================  =========  =======  =========  ======  ========  =====  ========
+   Level     Run    Change                                          Stage      WNS ns   TNS ns     Hold    Overflow  DRC    Area mm2
+   ========  =====  ==============================================  =========  =======  =========  ======  ========  =====  ========
+   fit_tile  1      flat synthesis, no setup repair                 place      -11.881  -14557.5   0.232   --        --     0.865
+   fit_tile  2      repair of the worst path after resizing         place      -4.704   -8873.5    0.234   --        --     --
+   fit_tile  3      as run 2, later RTL                             place      -4.727   -4839.9    0.235   --        --     0.880
+   fit_tile  4      synthesis by module, flattened after mapping    place      -4.494   -2732.6    0.232   --        --     0.938
+   fit_tile  5      core sized from run 4's synthesis               place      -3.870   -2610.1    0.228   --        --     0.928
+   fit_tile  6      registered solver selects, one-hot sequencer    place      -1.142   -198.3     0.228   --        --     0.877
+   fit_tile  7      run 6 taken through tree, routing and GDS       GDS        -1.977   -232.7     -0.008  0         0      1.007
+   fit_tile  8      size under the limit, deeper solver pipeline    GDS        -1.938   -173.0     0.018   0         0      0.962
+   fit_tile  8e     run 8 repaired on the routed database           GDS        -1.392   -163.7     --      --        --     --  
+   fit_tile  9      timing-driven placement, repair at GRT          place      -0.077   --         --      --        --     --
+   fit_tile  9e     run 9 to GDS, repaired on the routed database   GDS        -0.031   -0.1       0.100   0         0      0.967
+   fit_tile  9f     9e repaired again, 0.15 ns margin, slew buffer   GDS        -0.032   -0.0       0.100   0         0      0.967
+   fit_tile  9g     9f repaired a second time, its own parasitics   route      -0.002   -0.0       --      --        --     --  
+   fit_tile  10     gate enables reset to 1, repaired once          GDS        -0.164   -0.8       met     0         --     --  
+   fit_tile  11     run 10 rebuilt, two repair rounds               GDS        -0.058   -0.1       0.102   0         0      0.969
+   top       1      macro placement                                 floorplan  --       --         --      --        --     --
+   top       5      stand-in tile views, no setup repair            place      -2.30    -64.8      --      --        --     --
+   top       6      tile's own views, setup repair                  place      -0.116   -1.08      --      --        --     --
+   top       7      1,310 um tile, pin channels open                place      -0.120   -0.13      --      --        --     --
+   top       8      views of tile run 6, 1,320 um tile              place      +0.044   0.0        --      --        --     --
+   top       9      run 8 taken through the tree, trial route       grt        -0.492   --         0.049   123       --     --
+   top       10     rebuilt with the detector fix                   grt        -0.334   --         0.048   237       --     --
+   top       11     80 um SRAM pin channels                         grt        -0.802   --         0.050   192       --     --
+   top       12     row buffer column in the middle of the arm      grt        -0.213   --         0.050   25        --     --
+   top       13     110 um raw pair channels                        grt        -0.248   --         0.052   21        --     --
+   top       14     notch rounding allowed for, Metal3 at 0.15      route      -0.216   --         0.049   0         --     --
+   top       15     run 14 routed, SRAM keep-outs, TM1 at 3.28      GDS        -3.728   -300.0     -0.456  0         --     --
+   top       16     run 15 with repair at global route, stopped      grt        -0.016   --         0.050   0         --     --
+   top       17     rebuilt on tile 9f views, repair at GRT         GDS        -2.205   -93.6      -0.268  0         --     --
+   top       17e    run 17 repaired on the routed database          GDS        -2.617   -137.1     0.007   --        --     0.964
+   top       18     run 17, second repair version, stopped          route      -0.158   --         0.054   --        --     --  
+   top       19     two-stage pass masks, tile views before repair  GDS        -0.217   -2.3       -0.119  0         --     --  
+   top       19e    run 19 repaired on the routed database          GDS        -0.277   -1.3       -0.279  --        --     --  
+   top       19f    as 19e, clock buffers off macro clock pins      GDS        -1.013   -5.0       -0.011  --        --     1.006
+   fit_tile  12     frozen outline, pins in the west 445 um         route      -0.006   --         0.099   0         --     0.964
+   fit_tile  13     as 12, register names kept by synthesis         GDS        -5.391   -51.3      0.094   0         0      0.964
+   fit_tile  13r    run 13 repaired again, own chains removed       GDS        -0.186   -0.2       --      --        --     --
+   top       t1     frozen outline, trial with stand-in tile        grt        -3.21    --         0.050   3463      --     --
+   top       t2     four raw pairs in one column, trial             grt        -0.638   --         0.050   116       --     --
+   top       20     frozen outline, tile run 13 views               route      -0.207   --         0.020   88        --     --
+   top       21     macros on the tracks, antenna margin            route      -0.413   --         -0.003  65        --     --
+   fit_tile  14     fitted wire RC, port cells held in repair       GDS        0.123    0          0.104   0         0      0.959
+   top       22     fitted wire RC, grid halo at the tiles          route      -0.211   --         0.051   75        --     --
+   top       23     SRAM clock branches, rebuilt from empty build   GDS        -1.126   -27.7      -0.081  63        --     0.959
+   top       24     clock wires at Metal4 RC, branches round SRAMs  GDS        -1.710   -29.3      -0.085  63        --     --
+   top       24r    repair round without a wire length limit        ECO        -1.991   -17.6      -0.350  63        4      0.950
+   top       t3     one channel per raw line, trial                 grt        -0.546   --         0.050   223       --     --
+   top       25     channel middles, NWell rows kept empty          GDS        -0.770   -6.1       -0.017  11        --     --
+   top       25r    first repair round on run 25                    ECO        -0.401   -1.1       -0.094  11        0      0.950
+   top       25r2   second repair round on run 25                   ECO        -0.115   -0.1       0.052   11        0      0.951
+   top       26     1.0 ns transition limit, 20% margins            GDS        -0.105   -0.1       -0.003  13        --     --
+   top       26r    first repair round on run 26                    ECO        -0.309   -1.3       -0.158  13        --     --
+   top       26r2   second repair round on run 26                   ECO        0.069    0          0.043   13        0      0.987
+   top       26r3   third repair round on run 26                    ECO        0.082    0          0.051   13        0      0.987
+   top       26r4a  targeted round on run 26r3, first try           ECO        0.082    0          0.027   13        0      0.988
+   top       26r4   targeted round with SRAM pin margins            ECO        0.084    0          0.039   13        --     --
+   top       26r5   targeted round again, on run 26r4               ECO        0.084    0          0.052   13        0      0.989
+   fit_tile  14t    reset tree upsized on run 14, not adopted       ECO        0.122    0          0.103   --        0      0.960
+   ========  =====  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
 Hold is not repaired before the clock tree, so it is given only where it was
 read. The top's hold and cell area were not read at placement. Run 7's
@@ -118,6 +122,14 @@ second, recorded with ``--record``.
 Top run 26's figures are sign-off's timing alone on its routed database
 before the repair rounds (hold at the fast corner), as are run 26r's after
 the first round; run 26r2's and run 26r3's are the full sign-off after the
-second and third rounds, both recorded with ``--record``, of which
-``runs/signoff.csv`` holds the third. Tile run 14 was rebuilt for run 26
-with the same figures.
+second and third rounds, both recorded with ``--record``. Tile run 14 was
+rebuilt for run 26 with the same figures.
+
+Top runs 26r4a to 26r5 are the targeted round of
+``flow/localizer/eco_targets.tcl``. Run 26r4a's and run 26r5's figures are
+the full sign-off, recorded with ``--record``, of which ``runs/signoff.csv``
+holds run 26r5. Run 26r4's are sign-off's timing alone, since its sign-off
+was stopped after the timing checks, and its worst hold (+0.008 ns) was at
+the slow corner. Tries 26r4b and 26r4c are given only in the run's record.
+Tile trial 14t is tile run 14 with its reset tree upsized; its figures are
+its own sign-off's.

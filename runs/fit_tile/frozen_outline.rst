@@ -204,3 +204,24 @@ legalization moves 72.78 and 3.36 um), and its full sign-off
    frozen, macros, rebuilt, levels, record
 
 The lock check passed in this run.
+
+5 Reset tree trial on run 14
+============================
+
+Flat timing of top run 26r3 missed the test-mode reset path in shift mode by
+0.695 ns, and 3.4 ns of that path lay inside the tile, through a ``buf_1``
+input buffer, an ``mux2_1`` and a tree of 80 placement buffers, most of them
+``buf_1``. A third repair round on run 14 upsized 77 of those buffers and
+the multiplexer and routed 961 nets again with no marker (legalization
+needed 53 um, against a bound of 30 um). By the round's estimate the reset
+reached the farthest register at 2.37 ns instead of 3.61 ns. Its sign-off
+(``-D variant=base_eco3``, out ``build/signoff/fit_tile_eco3``) gave:
+
+.. code-block:: text
+
+   setup_slack_ns=0.12177 hold_slack_ns=0.10348 cell_area_um2=9.5977e+05 power_mw=65.169
+   SIGNOFF OPEN fit_tile (not signed off): 29 passed; open: mutants
+
+The top's own reset feed closed the path without it (*Localizer top level on
+the frozen outline*, section 9), so the hand-off views stay on the second
+round and the trial's round is not part of the flow.
