@@ -42,12 +42,13 @@ ECO_INPUTS       = config.mk eco_timing.tcl port_clocks.tcl fill_window.tcl ../c
                    $(TILE_HANDOFF)/fit_tile.gds
 
 # A stage reruns when the content of its inputs changes: the stamp holds
-# a hash of every input file, and of the stamp of the stage before. The
+# a hash of every input file's content, without its path, and of the stamp of
+# the stage before, so a build folder serves every working tree. The
 # lock keeps two targets of this level from building the same stage at once.
 define run_stage
 	@mkdir -p $(STAMPS)
 	@exec 9>$(STAMPS)/lock && flock 9 && \
-	hash=$$(sha256sum $(2) | sha256sum | cut -c1-64) || exit 1; \
+	hash=$$(sha256sum $(2) | cut -c1-64 | sha256sum | cut -c1-64) || exit 1; \
 	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ] && [ -f $(3) ]; then \
 	  echo "$(1): inputs unchanged, $(notdir $(3)) kept"; \
 	else \
@@ -112,7 +113,7 @@ route_report = $(if $(filter base,$(1)),5_route_drc.rpt,eco_route_drc.rpt)
 define run_eco
 	@mkdir -p $(STAMPS)
 	@exec 9>$(STAMPS)/lock && flock 9 && \
-	hash=$$(sha256sum $(ECO_INPUTS) $(5) $(6) $(STAMPS)/$(4) | sha256sum | cut -c1-64) || exit 1; \
+	hash=$$(sha256sum $(ECO_INPUTS) $(5) $(6) $(STAMPS)/$(4) | cut -c1-64 | sha256sum | cut -c1-64) || exit 1; \
 	out=$(BUILD)/results/ihp-sg13g2/localizer/$(3); reports=$(BUILD)/reports/ihp-sg13g2/localizer/$(3); \
 	spef=$(BUILD)/parasitics_$(2)/parasitics; \
 	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ] && [ -f $$out/6_final.gds ]; then \
