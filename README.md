@@ -21,11 +21,11 @@ routed database) passes every sign-off check, among them setup (+0.084 ns),
 hold (+0.052 ns) and the electrical limits, and is open only on the level
 check, since the tile is open. Its full sign-off failed only on the pending
 row of the electrical limits, which had nothing left to cover and is
-removed, and a timing run with the list as landed passes them. Of the own checks, flat timing, the clock
-levels and the scan shift pass, and utilization is 0.002 points (top,
-51.498%) and 0.04 points (tile, 57.46%) under its tolerance. RTL
-freeze is declared at commit 9f566b6, with two later changes for a failing
-test and a sign-off report (0c62ff3, 7d97bf1).
+removed, and a timing run with the list as landed passes them. Of the own
+checks, flat timing, the clock levels and the scan shift pass, and
+utilization is 0.002 points (top, 51.498%) and 0.04 points (tile, 57.46%)
+under its tolerance. RTL freeze is declared at commit 9f566b6, with two
+later changes for a failing test and a sign-off report (0c62ff3, 7d97bf1).
 
 ## Targets and results
 
