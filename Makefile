@@ -40,7 +40,9 @@ place:
 	$(MAKE) -C flow/localizer place
 
 # tile hand-off views: LEF, Liberty at three corners, GDS and netlist
-views:
+# They wait for the routed tile's views, so that make -j2 never runs two makes of the
+# tile's flow in its folder at once.
+views: route-views
 	$(MAKE) -C flow/fit_tile views
 
 # The top is implemented against the routed tile's views while the tile's repair
@@ -71,9 +73,12 @@ signoff: gds
 	  echo "== $$step"; eval "$$step" || { echo "FAILED: $$step"; failed=1; }; \
 	done; exit $$failed
 
-# hand-off views of both levels from their final databases, into build/handoff
+# hand-off views of both levels from their final databases, into build/handoff;
+# the manifest names the runs of runs/runs.rst that made the databases
+TILE_RUN ?= 14
+TOP_RUN  ?= 26r5
 handoff: gds
-	python3 scripts/handoff.py
+	python3 scripts/handoff.py --tile-run $(TILE_RUN) --top-run $(TOP_RUN)
 
 # equivalence proofs of surviving tile mutants, and one that must fail
 formal:

@@ -51,7 +51,11 @@ def session(view, corner, handoff, work, mode, timeout, pins=None):
         faults.append(f"{view} {corner}: the session ended early, see {log}")
     notes = [line for line in text.splitlines() if line.startswith("boundary:")]
     worst_pins = dict(re.findall(r"^PIN (\S+) (\S+)$", text, re.M))
-    return figures, faults, notes, worst_pins
+    slacks = {(check, pin): (None if value == "none" else float(value))
+              for check, pin, value in re.findall(r"^SLACK (\S+) (\S+) (\S+)$", text, re.M)}
+    if "flat: done" in text and not slacks:
+        faults.append(f"{view} {corner}: no tile pin was timed, see {log}")
+    return figures, faults, notes, worst_pins, slacks
 
 
 def main():
@@ -63,20 +67,23 @@ def main():
     parser.add_argument("--mode", default="func", choices=("func", "shift"))
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
+    parser.add_argument("--limit", type=float, default=0.05,
+                        help="largest difference in ns between the views at any tile pin")
     options = parser.parse_args()
 
     handoff, work = Path(options.handoff).resolve(), Path(options.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     # The flat sessions also time the tile pins that the Liberty view found worst.
-    figures, faults, worst_pins = {}, [], {}
+    figures, faults, worst_pins, slacks = {}, [], {}, {}
     for view in VIEWS:
         with ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
             results = list(pool.map(lambda corner: session(view, corner, handoff, work, options.mode,
                                                            options.timeout, worst_pins.get(corner)), CORNERS))
-        for corner, (found, session_faults, notes, pins) in zip(CORNERS, results):
+        for corner, (found, session_faults, notes, pins, pin_slacks) in zip(CORNERS, results):
             for note in notes:
                 print(f"{view} {corner}: {note}")
             figures[view, corner] = found
+            slacks[view, corner] = pin_slacks
             worst_pins.setdefault(corner, pins)
             faults += session_faults
 
@@ -97,9 +104,45 @@ def main():
             print(f"FIGURE {name}_{corner}_flat {flat:.3f}")
             print(f"FIGURE {name}_{corner}_flat_same_pin {same:.3f}")
 
+    # every tile pin, against the limit
+    print(f"\nevery tile pin: the worst path through it between registers, liberty less flat, "
+          f"limit {options.limit:.3f} ns")
+    for corner in CORNERS:
+        liberty, flat = slacks.get(("liberty", corner), {}), slacks.get(("flat", corner), {})
+        if set(liberty) != set(flat):
+            faults.append(f"{corner}: the two views timed different pin lists")
+            continue
+        compared, unmatched, over = [], [], []
+        for key in sorted(liberty):
+            a, b = liberty[key], flat[key]
+            if a is None and b is None:
+                continue
+            if a is None or b is None:
+                unmatched.append((key, a, b))
+                continue
+            compared.append((a - b, key, a, b))
+            if abs(a - b) > options.limit + 1e-9:
+                over.append(key)
+        compared.sort(key=lambda item: -abs(item[0]))
+        untimed = len(liberty) - len(compared) - len(unmatched)
+        print(f"{corner}: {len(compared)} pin checks compared, {len(over)} over the limit, "
+              f"{len(unmatched)} with a path in one view only, {untimed} with none in either")
+        for difference, (check, pin), a, b in compared[:10]:
+            print(f"  {check:<12}{pin:<40}{a:>9.3f}{b:>9.3f}{difference:>+9.3f}")
+        for (check, pin), a, b in unmatched:
+            print(f"  one view only: {check} {pin} liberty {a} flat {b}")
+        if compared:
+            print(f"FIGURE boundary_pin_difference_{corner}_ns {compared[0][0]:+.3f}")
+        if not compared:
+            faults.append(f"{corner}: no tile pin was timed in both views")
+        if over:
+            faults.append(f"{corner}: {len(over)} pin checks differ by more than {options.limit:.3f} ns")
+        if unmatched:
+            faults.append(f"{corner}: {len(unmatched)} pin checks have a path in one view only")
+
     for fault in faults:
         print(f"FAIL {fault}")
-    print("BOUNDARY TIMING " + ("FAIL" if faults else "MEASURED"))
+    print("BOUNDARY TIMING " + ("FAIL" if faults else "PASS"))
     return 1 if faults else 0
 
 

@@ -120,4 +120,23 @@ if {$view eq "flat" && [info exists ::env(BOUNDARY_PINS)]} {
   }
 }
 
+# --------------------------------------------------------------------------
+# Every tile pin: the worst path through it between registers
+# --------------------------------------------------------------------------
+
+foreach side {max min} {
+  set kind [dict get {max setup min hold} $side]
+  foreach {direction pins} [list into $inputs out $outputs] {
+    foreach pin $pins {
+      if {$direction eq "into"} {
+        set paths [find_timing_paths -path_delay $side {*}$launch $into $pin -group_path_count 1]
+      } else {
+        set paths [find_timing_paths -path_delay $side -through $pin {*}$capture -group_path_count 1]
+      }
+      set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+      puts "SLACK ${kind}_$direction [get_full_name $pin] $slack"
+    }
+  }
+}
+
 puts "flat: done"

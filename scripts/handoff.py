@@ -174,7 +174,53 @@ def check(out):
     return faults
 
 
-def manifest(out):
+def tool_versions():
+    """Versions of the tools that write the views, as they print them."""
+    versions = {}
+    for name, command in (("openroad", ["openroad", "-version"]), ("klayout", ["klayout", "-v"])):
+        try:
+            text = subprocess.run(command, capture_output=True, text=True, timeout=60).stdout.strip()
+        except (FileNotFoundError, subprocess.TimeoutExpired):
+            text = ""
+        if not text:
+            raise HandoffError(f"{name} does not give its version")
+        versions[name] = f"{'OpenROAD' if name == 'openroad' else ''} {text.splitlines()[0]}".strip()
+    return versions
+
+
+def project_commit():
+    """The project's commit, marked when tracked files differ from it."""
+    try:
+        head = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short=12", "HEAD"],
+                              capture_output=True, text=True, check=True).stdout.strip()
+        changed = subprocess.run(["git", "-C", str(ROOT), "status", "--porcelain", "--untracked-files=no"],
+                                 capture_output=True, text=True, check=True).stdout.strip()
+    except (FileNotFoundError, subprocess.CalledProcessError):
+        raise HandoffError("the project's commit cannot be read with git")
+    return head + ("+modified" if changed else "")
+
+
+def provenance(name, options, versions):
+    """Source database and run, and the tool that wrote the file."""
+    level = "fit_tile" if name.startswith("fit_tile") else "localizer"
+    run_name = options.tile_run if level == "fit_tile" else options.top_run
+    folder = Path(os.path.abspath(options.tile_results if level == "fit_tile" else options.top_results))
+    if folder.is_relative_to(ROOT):
+        folder = folder.relative_to(ROOT)
+    source = f"{'tile' if level == 'fit_tile' else 'top'} run {run_name}, {folder}/6_final.odb"
+    if name.endswith(".sdc"):
+        return f"constraints/{name}", "copied, not generated"
+    if name.endswith(".gds"):
+        return (f"{source[:-len('6_final.odb')]}6_final.gds",
+                f"{versions['klayout']}, the flow's stream-out, copied")
+    script = {".lef": "flow/fit_tile/write_lef.tcl", ".lib": "flow/fit_tile/write_lib.tcl",
+              ".rst": "flow/handoff/layout_tables.tcl"}.get(Path(name).suffix, "flow/handoff/write_views.tcl")
+    return source, f"{versions['openroad']}, {script}"
+
+
+def manifest(out, options):
+    versions = tool_versions()
+    commit = project_commit()
     rows = []
     for path in sorted(out.iterdir()):
         if path.is_file() and path.name != "manifest.txt":
@@ -182,8 +228,10 @@ def manifest(out):
             with open(path, "rb") as handle:
                 for chunk in iter(lambda: handle.read(1 << 20), b""):
                     digest.update(chunk)
-            rows.append(f"{digest.hexdigest()}  {path.stat().st_size:>12}  {path.name}")
-    (out / "manifest.txt").write_text("# sha256  bytes  file\n" + "\n".join(rows) + "\n")
+            source, tool = provenance(path.name, options, versions)
+            rows.append("\t".join([digest.hexdigest(), str(path.stat().st_size), path.name, source, commit, tool]))
+    (out / "manifest.txt").write_text("# sha256\tbytes\tfile\tsource\tcommit\ttool (tab-separated)\n"
+                                      + "\n".join(rows) + "\n")
     return len(rows)
 
 
@@ -192,6 +240,8 @@ def main():
     parser.add_argument("--out", default=str(ROOT / "build/handoff"))
     parser.add_argument("--tile-results", default=str(final_database("signoff/fit_tile.toml", "fit_tile")))
     parser.add_argument("--top-results", default=str(final_database("signoff/localizer.toml", "localizer")))
+    parser.add_argument("--tile-run", required=True, help="the tile's run name in runs/runs.rst, for the manifest")
+    parser.add_argument("--top-run", required=True, help="the top's run name in runs/runs.rst, for the manifest")
     parser.add_argument("--jobs", type=int, default=2, help="openroad sessions at once, one thread each")
     parser.add_argument("--check-only", action="store_true", help="check an existing folder, build nothing")
     options = parser.parse_args()
@@ -207,7 +257,10 @@ def main():
     except HandoffError as error:
         faults.append(str(error))
     if not faults and not options.check_only:
-        print(f"manifest: {manifest(out)} files in {out / 'manifest.txt'}")
+        try:
+            print(f"manifest: {manifest(out, options)} files in {out / 'manifest.txt'}")
+        except HandoffError as error:
+            faults.append(str(error))
 
     for fault in faults:
         print(f"FAIL handoff: {fault}")
