@@ -16,6 +16,10 @@ CORNERS = ("slow", "fast")
 VIEWS = ("liberty", "flat")
 FIGURES = [f"boundary_{kind}_{direction}_ns" for kind in ("setup", "hold") for direction in ("into", "out")]
 
+# The view carries the top's 6.0 ns bound on the reset pin, and the flat
+# netlist the tile's own recovery check behind it.
+APART = {"core_rst_n"}
+
 
 def session(view, corner, handoff, work, mode, timeout, pins=None):
     environment = {
@@ -51,8 +55,8 @@ def session(view, corner, handoff, work, mode, timeout, pins=None):
         faults.append(f"{view} {corner}: the session ended early, see {log}")
     notes = [line for line in text.splitlines() if line.startswith("boundary:")]
     worst_pins = dict(re.findall(r"^PIN (\S+) (\S+)$", text, re.M))
-    slacks = {(check, pin): (None if value == "none" else float(value))
-              for check, pin, value in re.findall(r"^SLACK (\S+) (\S+) (\S+)$", text, re.M)}
+    slacks = {(check, pin): (None if value == "none" else (float(value), origin))
+              for check, pin, value, origin in re.findall(r"^SLACK (\S+) (\S+) (\S+) (\S+)$", text, re.M)}
     if "flat: done" in text and not slacks:
         faults.append(f"{view} {corner}: no tile pin was timed, see {log}")
     return figures, faults, notes, worst_pins, slacks
@@ -105,14 +109,14 @@ def main():
             print(f"FIGURE {name}_{corner}_flat_same_pin {same:.3f}")
 
     # every tile pin, against the limit
-    print(f"\nevery tile pin: the worst path through it between registers, liberty less flat, "
+    print(f"\nevery tile pin: the worst path through it, liberty less flat, "
           f"limit {options.limit:.3f} ns")
     for corner in CORNERS:
         liberty, flat = slacks.get(("liberty", corner), {}), slacks.get(("flat", corner), {})
         if set(liberty) != set(flat):
             faults.append(f"{corner}: the two views timed different pin lists")
             continue
-        compared, unmatched, over = [], [], []
+        compared, unmatched, over, apart = [], [], [], []
         for key in sorted(liberty):
             a, b = liberty[key], flat[key]
             if a is None and b is None:
@@ -120,13 +124,17 @@ def main():
             if a is None or b is None:
                 unmatched.append((key, a, b))
                 continue
-            compared.append((a - b, key, a, b))
-            if abs(a - b) > options.limit + 1e-9:
+            if key[1].split("/")[-1] in APART or "port" in (a[1], b[1]):
+                apart.append(key)
+                continue
+            compared.append((a[0] - b[0], key, a[0], b[0]))
+            if abs(a[0] - b[0]) > options.limit + 1e-9:
                 over.append(key)
         compared.sort(key=lambda item: -abs(item[0]))
-        untimed = len(liberty) - len(compared) - len(unmatched)
+        untimed = len(liberty) - len(compared) - len(unmatched) - len(apart)
         print(f"{corner}: {len(compared)} pin checks compared, {len(over)} over the limit, "
-              f"{len(unmatched)} with a path in one view only, {untimed} with none in either")
+              f"{len(unmatched)} with a path in one view only, {untimed} with none in either, "
+              f"{len(apart)} apart (a port's path or a pin listed in APART)")
         for difference, (check, pin), a, b in compared[:10]:
             print(f"  {check:<12}{pin:<40}{a:>9.3f}{b:>9.3f}{difference:>+9.3f}")
         for (check, pin), a, b in unmatched:

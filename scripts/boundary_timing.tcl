@@ -121,21 +121,30 @@ if {$view eq "flat" && [info exists ::env(BOUNDARY_PINS)]} {
 }
 
 # --------------------------------------------------------------------------
-# Every tile pin: the worst path through it between registers
+# Every tile pin
 # --------------------------------------------------------------------------
 
-foreach side {max min} {
-  set kind [dict get {max setup min hold} $side]
-  foreach {direction pins} [list into $inputs out $outputs] {
-    foreach pin $pins {
-      if {$direction eq "into"} {
-        set paths [find_timing_paths -path_delay $side {*}$launch $into $pin -group_path_count 1]
-      } else {
-        set paths [find_timing_paths -path_delay $side -through $pin {*}$capture -group_path_count 1]
-      }
-      set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
-      puts "SLACK ${kind}_$direction [get_full_name $pin] $slack"
+# Each pin's own worst path is found, since a pin's slack property in the
+# flat netlist read up to 0.5 ns more than the worst path through the pin.
+# A path that starts at a port is counted apart, because a port's budget
+# counts from the mean clock arrival, which takes in the tiles' registers
+# when they are flat.
+set ports [get_ports *]
+foreach pin [concat $inputs $outputs] {
+  set name [get_full_name $pin]
+  set direction [expr {$pin in $inputs ? "into" : "out"}]
+  set where [expr {$direction eq "into" && $view ne "flat" ? "-to" : "-through"}]
+  foreach side {max min} {
+    set kind [dict get {max setup min hold} $side]
+    set paths [find_timing_paths -path_delay $side $where $pin -group_path_count 1]
+    if {[llength $paths] == 0} {
+      puts "SLACK ${kind}_$direction $name none none"
+      continue
     }
+    set path [lindex $paths 0]
+    set start [get_property $path startpoint]
+    set origin [expr {[get_property $start is_port] ? "port" : "register"}]
+    puts "SLACK ${kind}_$direction $name [format %.3f [get_property $path slack]] $origin"
   }
 }
 
