@@ -649,47 +649,70 @@ tile ends at the pin, and flat it passes through the pin. A path that
 starts at a port, and the ``core_rst_n`` pins, are counted apart for the
 reasons of section 9.2. A difference over 0.05 ns at any other pin fails
 the check. The comparison of 364 input and 604 output pins, in setup and
-hold, is summarized below (``build/own_checks/boundary_26r5``).
+hold, is summarized below (``build/own_checks/boundary_26r5_plain``).
 
 .. table:: Tile pins, Liberty view less flat (ns)
 
-   ======  ========  =========  ========  ===========  ==========================================
-   Corner  Compared  Over 0.05  Apart     No path in   Largest difference
-                                          either
-   ======  ========  =========  ========  ===========  ==========================================
-   slow    1,808     563        4         124          +0.371, setup into ``u_tile1/job_background[0]``
-   fast    1,808     360        4         124          +0.137, setup into ``u_tile1/job_cap[3]``
-   ======  ========  =========  ========  ===========  ==========================================
+   ======  ========  =========  =====  ===========  ==========================================
+   Corner  Compared  Over 0.05  Apart  No path in   Largest difference
+                                       either
+   ======  ========  =========  =====  ===========  ==========================================
+   slow    1,808     563        4      124          +0.371, setup into ``u_tile1/job_background[0]``
+   fast    1,808     360        4      124          +0.137, setup into ``u_tile1/job_cap[3]``
+   ======  ========  =========  =====  ===========  ==========================================
 
 The check fails (``BOUNDARY TIMING FAIL``). The differences by kind of
-check are given below. Paths out of the tiles agree within 0.05 ns at all
-but 16 of 2,224 checks. Paths into the tiles read more slack on the views
-than flat, in setup at every input pin.
+check are given below, with the correlation of each difference into a tile
+with the slew at the tile pin on the view. Paths out of the tiles agree
+within 0.05 ns at all but 16 of 2,224 checks, while paths into the tiles
+read more setup slack on the views than flat at every input pin.
 
 .. table:: Tile pin differences by check, Liberty view less flat (ns)
 
-   ======  ==========  =====  ======  ======  ======  =========
-   Corner  Check       Pins   Least   Median  Most    Over 0.05
-   ======  ==========  =====  ======  ======  ======  =========
-   slow    setup into  348    +0.125  +0.236  +0.371  348
-   slow    hold into   348    -0.061  +0.059  +0.188  209
-   slow    setup out   556    -0.060  +0.035  +0.047  4
-   slow    hold out    556    -0.040  -0.031  +0.238  8
-   fast    setup into  348    +0.061  +0.099  +0.137  348
-   fast    hold into   348    -0.009  +0.029  +0.063  9
-   fast    setup out   556    -0.025  -0.001  +0.016  0
-   fast    hold out    556    -0.014  +0.001  +0.114  4
-   ======  ==========  =====  ======  ======  ======  =========
+   ======  ==========  ====  ======  ======  ======  =========  ======================
+   Corner  Check       Pins  Least   Median  Most    Over 0.05  Correlation with slew
+   ======  ==========  ====  ======  ======  ======  =========  ======================
+   slow    setup into  348   +0.125  +0.237  +0.371  348        +0.88
+   slow    hold into   348   -0.061  +0.059  +0.188  203        -0.92
+   slow    setup out   556   -0.060  +0.035  +0.047  4          --
+   slow    hold out    556   -0.040  -0.031  +0.238  8          --
+   fast    setup into  348   +0.061  +0.099  +0.137  348        +0.67
+   fast    hold into   348   -0.009  +0.030  +0.063  8          -0.86
+   fast    setup out   556   -0.025  -0.001  +0.016  0          --
+   fast    hold out    556   -0.014  +0.001  +0.114  4          --
+   ======  ==========  ====  ======  ======  ======  =========  ======================
 
-The differences into a tile are of the size of 5% of the tile's own clock
-insertion (2.086 ns at the slow corner, section 5.1) and of the data delay
-behind the pin, which is the on-chip variation derate that the flat run
-applies inside the tile. The views carry no derate. ``write_timing_model`` wrote a byte-identical
-slow view with the tile's derates of 0.95 and 1.05 and with every derate
-set to 1.0 (``build/own_checks/view_test``). The top derates the views'
+Two causes were found. First, the views carry no derate.
+``write_timing_model`` wrote a byte-identical slow view with the tile's
+derates of 0.95 and 1.05 and with every derate set to 1.0
+(``build/own_checks/view_test``). The top derates the views'
 clock-to-output arcs as cell delays, so paths out of a tile agree, but the
-setup and hold arcs are constraints, to which no derate applies. That the
-whole difference comes from the derate is inferred from its size and sign.
+setup and hold arcs are constraints, to which no derate applies.
+``scripts/derate_view.py`` raises each input's setup and hold values by
+the slack that the tile's own derate takes from its worst path (up to
+0.200 and 0.165 ns at the slow corner, 0.085 and 0.070 ns at the fast),
+and the comparison with those views is given below
+(``build/own_checks/boundary_26r5_derated``).
+
+.. table:: Tile pin differences into the tiles with derated views (ns)
+
+   ======  ==========  ======  ======  ======  =========  ======================
+   Corner  Check       Least   Median  Most    Over 0.05  Correlation with slew
+   ======  ==========  ======  ======  ======  =========  ======================
+   slow    setup into  -0.037  +0.096  +0.226  270        +0.92
+   slow    hold into   -0.205  -0.076  +0.036  236        -0.91
+   fast    setup into  +0.000  +0.036  +0.071  86         +0.79
+   fast    hold into   -0.072  -0.031  +0.000  70         -0.76
+   ======  ==========  ======  ======  ======  =========  ======================
+
+Second, what is left follows the slew at the tile pin, which runs from
+0.14 to 0.80 ns at the slow corner. The views' constraints are scalars, so
+they take no account of the slower first stage inside the tile behind a
+slow input edge, which flat timing sees. With the derate added, setup into
+the tiles is still optimistic on the views by up to 0.23 ns and hold into
+them pessimistic by up to 0.21 ns. The derated views are not adopted,
+because the top was repaired against the views as written, and 518 and
+160 checks would still be over the limit.
 
 The flat slack is positive at every tile pin. The flat figures are
 therefore the ones that hold, and the slacks that the Liberty views give

@@ -21,10 +21,10 @@ FIGURES = [f"boundary_{kind}_{direction}_ns" for kind in ("setup", "hold") for d
 APART = {"core_rst_n"}
 
 
-def session(view, corner, handoff, work, mode, timeout, pins=None):
+def session(view, corner, handoff, work, mode, timeout, pins=None, views=None):
     environment = {
         "BOUNDARY_VIEW": view,
-        "BOUNDARY_TILE_LIBERTY": str(handoff / f"fit_tile_{corner}.lib"),
+        "BOUNDARY_TILE_LIBERTY": str((views or handoff) / f"fit_tile_{corner}.lib"),
         "FLAT_CORNER": corner,
         "FLAT_MODE": mode,
         "FLAT_TOP_NETLIST": str(handoff / "localizer.v"),
@@ -57,9 +57,18 @@ def session(view, corner, handoff, work, mode, timeout, pins=None):
     worst_pins = dict(re.findall(r"^PIN (\S+) (\S+)$", text, re.M))
     slacks = {(check, pin): (None if value == "none" else (float(value), origin))
               for check, pin, value, origin in re.findall(r"^SLACK (\S+) (\S+) (\S+) (\S+)$", text, re.M)}
+    slews = {pin: float(value) for pin, value in re.findall(r"^SLEW (\S+) (\S+)$", text, re.M)}
     if "flat: done" in text and not slacks:
         faults.append(f"{view} {corner}: no tile pin was timed, see {log}")
-    return figures, faults, notes, worst_pins, slacks
+    return figures, faults, notes, worst_pins, slacks, slews
+
+
+def correlation(pairs):
+    count = len(pairs)
+    mean_x, mean_y = sum(x for x, _ in pairs) / count, sum(y for _, y in pairs) / count
+    cross = sum((x - mean_x) * (y - mean_y) for x, y in pairs)
+    spread = (sum((x - mean_x) ** 2 for x, _ in pairs) * sum((y - mean_y) ** 2 for _, y in pairs)) ** 0.5
+    return cross / spread if spread else 0.0
 
 
 def main():
@@ -68,6 +77,8 @@ def main():
     parser.add_argument("--handoff", default=str(ROOT / "build/handoff"),
                         help="folder of make handoff: netlists, SPEF and the tile's Liberty views")
     parser.add_argument("--work", default=str(ROOT / "build/own_checks/boundary"))
+    parser.add_argument("--views", help="folder of other tile Liberty views to compare, such as those of "
+                                        "scripts/derate_view.py (default: the hand-off's)")
     parser.add_argument("--mode", default="func", choices=("func", "shift"))
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
@@ -76,22 +87,25 @@ def main():
     options = parser.parse_args()
 
     handoff, work = Path(options.handoff).resolve(), Path(options.work).resolve()
+    views = Path(options.views).resolve() if options.views else None
     work.mkdir(parents=True, exist_ok=True)
     # The flat sessions also time the tile pins that the Liberty view found worst.
-    figures, faults, worst_pins, slacks = {}, [], {}, {}
+    figures, faults, worst_pins, slacks, slews = {}, [], {}, {}, {}
     for view in VIEWS:
         with ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
             results = list(pool.map(lambda corner: session(view, corner, handoff, work, options.mode,
-                                                           options.timeout, worst_pins.get(corner)), CORNERS))
-        for corner, (found, session_faults, notes, pins, pin_slacks) in zip(CORNERS, results):
+                                                           options.timeout, worst_pins.get(corner), views), CORNERS))
+        for corner, (found, session_faults, notes, pins, pin_slacks, pin_slews) in zip(CORNERS, results):
             for note in notes:
                 print(f"{view} {corner}: {note}")
             figures[view, corner] = found
             slacks[view, corner] = pin_slacks
+            if view == "liberty":
+                slews[corner] = pin_slews
             worst_pins.setdefault(corner, pins)
             faults += session_faults
 
-    print(f"\nmode {options.mode}, slack in ns, inputs from {handoff}")
+    print(f"\nmode {options.mode}, slack in ns, inputs from {handoff}, tile views from {views or handoff}")
     print(f"{'corner':<7}{'check':<13}{'liberty':>9}{'flat':>9}{'difference':>12}"
           f"{'flat, same pin':>16}{'difference':>12}  pin")
     for corner in CORNERS:
@@ -139,6 +153,16 @@ def main():
             print(f"  {check:<12}{pin:<40}{a:>9.3f}{b:>9.3f}{difference:>+9.3f}")
         for (check, pin), a, b in unmatched:
             print(f"  one view only: {check} {pin} liberty {a} flat {b}")
+        for check in sorted({key[0] for _, key, _, _ in compared}):
+            differences = sorted(item[0] for item in compared if item[1][0] == check)
+            line = (f"  {check:<12}{len(differences):>5} pins, least {differences[0]:+.3f}, median "
+                    f"{differences[len(differences) // 2]:+.3f}, most {differences[-1]:+.3f}, "
+                    f"{sum(abs(value) > options.limit + 1e-9 for value in differences)} over")
+            pairs = [(slews[corner][key[1]], difference) for difference, key, _, _ in compared
+                     if key[0] == check and key[1] in slews.get(corner, {})]
+            if len(pairs) > 2:
+                line += f", correlation with the pin's slew {correlation(pairs):+.2f}"
+            print(line)
         if compared:
             print(f"FIGURE boundary_pin_difference_{corner}_ns {compared[0][0]:+.3f}")
         if not compared:

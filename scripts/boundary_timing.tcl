@@ -146,6 +146,9 @@ foreach pin [concat $inputs $outputs] {
     set origin [expr {[get_property $start is_port] ? "port" : "register"}]
     puts "SLACK ${kind}_$direction $name [format %.3f [get_property $path slack]] $origin"
   }
+  if {$direction eq "into" && $view ne "flat"} {
+    puts "SLEW $name [format %.3f [get_property $pin slew_max]]"
+  }
 }
 
 puts "flat: done"
