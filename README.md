@@ -64,7 +64,8 @@ to fifth. The fourth and fifth are the targeted round of
 | Clock levels | tiles at the top's mean within 0.25 ns, SRAMs 0.40 to 0.80 ns early (0.15 to 0.80 at fast) | tiles +0.042 to +0.178 ns from the top's mean at slow and -0.068 to -0.006 ns at fast; SRAM leads 0.475 to 0.772 ns at slow and 0.190 to 0.392 ns at fast | top run 26r5, `flat_run.py clocks` |
 | Flat timing across the tile boundary | slack >= 0 | boundary setup +1.943 ns (func) and +0.195 ns (shift, the test-mode reset path) at slow, boundary hold +0.045 ns at fast | top run 26r5 with tile run 14, `flat_run.py timing` |
 | Top utilization (plan's definition) | 52% +/- 0.5 | 51.498% | top run 26r5, check_floorplan.py |
-| Channel between tiles | <= 30 um | 20.0 um | top run 20, check_floorplan.py |
+| Tile views against flat timing at every tile pin | within 0.05 ns | out of the tiles within 0.05 ns at all but 16 of 2,224 checks; into them the views read up to 0.371 ns more setup and 0.188 ns more hold slack (563 of 1,808 checks over at slow, 360 at fast) | top run 26r5 with tile run 14, `boundary_timing.py` on the hand-off |
+| Channel between tiles | <= 30 um | 19.68 um | top run 26r5, check_floorplan.py on the final database |
 | Input accepted at two pixels per cycle | 0 stall cycles | 0 in 147,456 cycles at the rated load | `localizer` bench, test=workload |
 | Longest iteration | <= 400 cycles | 383 at the tile's ports, 386 in the records | both benches |
 | Rated load and spots dropped | stated and reported | 998 spots per frame at five iterations; 15 of 248 dropped with every slot full | `localizer` bench, test=workload |
@@ -89,6 +90,11 @@ Open (each miss is a row of `signoff/pending`):
   added only to raise the figure.
 - The tile mutant score (23 of 30, one survivor proved equivalent), which
   also leaves the top's level check open.
+- Tile views against flat timing: the tile's Liberty views read more slack
+  into the tiles than flat timing, by up to 0.371 ns of setup and 0.188 ns
+  of hold, because they carry no derate and their setup and hold values
+  ignore the slew at the tile pin. Flat timing passes at every tile pin and
+  is the figure that holds (*Localizer integration notes*, section 9.1).
 
 ## Building and testing
 
@@ -110,11 +116,16 @@ the bench vectors from the model), `make function`, `make place`, `make
 views` (the tile through routing, its two timing repair rounds on the routed
 database and its hand-off views), `make -j2 gds` (both levels, the top's
 implementation beside the tile's repair, then the top's five repair rounds), `make images` (the routed pictures), `make handoff` (the hand-off views of
-both levels, with a checksum list, into `build/handoff/`), `make formal` (the
+both levels into `build/handoff/`, with a manifest of each file's checksum,
+source run, commit and tool; `TILE_RUN` and `TOP_RUN` name the runs),
+`make formal` (the
 equivalence proof of a surviving tile mutant, and one that must fail) and
 `make signoff`, which
 rebuilds both levels to GDS and runs `signoff run` at both levels and every
-own check, and takes hours. Build outputs go to `build/`.
+own check, and takes hours. Build outputs go to `build/`. After `make
+handoff`, `scripts/boundary_timing.py` compares the tile's views with flat
+timing at every tile pin, and `scripts/derate_view.py` writes the views with
+the tile's derate in their input constraints for that comparison.
 
 The sign-off command `signoff` is a tool that the project needs: only its
 SIGNOFF PASS counts as signed off.
@@ -123,7 +134,7 @@ SIGNOFF PASS counts as signed off.
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface, arithmetic, stream front, fitting tile, clocking, design review, verification |
+| `doc/` | specification, interface, arithmetic, stream front, fitting tile, clocking, design review, verification, integration notes, release notes |
 | `model/` | bit-exact reference model |
 | `rtl/` | SystemVerilog of both levels and the common wrappers |
 | `tb/`, `tests/` | benches, vector generators and generated vectors |
