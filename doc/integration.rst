@@ -41,8 +41,11 @@ tile's ``base_eco2`` and the top's ``base_eco5``). It takes ``TILE_RUN`` and
 ``TOP_RUN``, 14 and 26r5 by default, as the run names for the manifest. It
 fails when a view is missing or empty, when a Liberty view is not at its own
 corner, and when the top GDS does not carry the routed tile. The target
-writes into ``build/handoff/``, and the views of this release were written
-into ``build/handoff_26r5/``. Nothing in either folder is committed.
+writes into ``build/handoff/``, and nothing in that folder is committed.
+The views of release 1.0 were written there in the clean checkout of the
+release run (*Localizer release 1.0*, section 4), and the comparisons of
+this document read the same views, written before that run from the same
+databases into ``build/handoff_26r5/``.
 
 .. table:: Hand-off views
 
@@ -69,9 +72,10 @@ the top's from top run 26r5
 (``build/localizer/results/ihp-sg13g2/localizer/base_eco5/6_final.odb``).
 OpenROAD 26Q2 wrote the netlists, SPEF, abstract, Liberty views and layout
 tables, the GDS files are the flow's KLayout 0.30.8 stream-out, copied, and
-the SDC files are copied from ``constraints/``. The commit is given as
-``a2a67a97475b+modified``, where the mark means that tracked files differed
-from that commit when the views were written.
+the SDC files are copied from ``constraints/``. The release's manifest
+names commit 223526f for every file. A commit followed by ``+modified``
+would mean that tracked files differed from it when the views were
+written.
 
 Each Liberty view is written by ``flow/fit_tile/write_lib.tcl`` in an
 OpenROAD session that loads only that corner's cell library and SPEF. With

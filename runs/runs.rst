@@ -133,3 +133,8 @@ was stopped after the timing checks, and its worst hold (+0.008 ns) was at
 the slow corner. Tries 26r4b and 26r4c are given only in the run's record.
 Tile trial 14t is tile run 14 with its reset tree upsized; its figures are
 its own sign-off's.
+
+The release run rebuilt tile run 14 and top run 26r5 from a clean checkout
+of commit 223526f with ``make -j2 signoff``. Its databases equal those of
+the two runs, so it has no row of its own (*Localizer top level on the
+frozen outline*, section 10).

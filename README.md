@@ -12,20 +12,22 @@ project's own hook scripts.
 
 ![Localizer top run 26r5, after its fifth repair round, frozen outline](runs/localizer/routed.png)
 
-The design is **not signed off**. The outline was frozen at RTL freeze
-(tile die at most 1,730,000 um2 and square, top bounding rectangle at most
-13,720,000 um2) and both levels were rebuilt on it from an empty build
-folder. The tile (run 14) passes every sign-off check but the mutant score
-(23 of 30 against 26). The top (run 26r5, after five repair rounds on the
-routed database) passes every sign-off check, among them setup (+0.084 ns),
-hold (+0.052 ns) and the electrical limits, and is open only on the level
-check, since the tile is open. Its full sign-off failed only on the pending
-row of the electrical limits, which had nothing left to cover and is
-removed, and a timing run with the list as landed passes them. Of the own
-checks, flat timing, the clock levels and the scan shift pass, and
-utilization is 0.002 points (top, 51.498%) and 0.04 points (tile, 57.46%)
-under its tolerance. RTL freeze is declared at commit 9f566b6, with two
-later changes for a failing test and a sign-off report (0c62ff3, 7d97bf1).
+The design is **not signed off**. Release 1.0 is commit 223526f: a clean
+checkout of it rebuilt both levels on the outline frozen at RTL freeze and
+ran `make -j2 signoff` once, and its databases equal tile run 14's and top
+run 26r5's to the byte (*Localizer release 1.0*). The tile passes every
+sign-off check but the mutant score (23 of 30 against 26), and its verdict
+is SIGNOFF OPEN. The top passes every sign-off check, among them setup
+(+0.084 ns), hold (+0.052 ns), the electrical limits, DRC and LVS, and is
+open only on the level check, since the tile is open. `--release` fails at
+both levels on those items. Of the own checks, flat timing, the clock levels
+and the scan shift pass, utilization is 0.002 points (top, 51.498%) and
+0.04 points (tile, 57.46%) under its tolerance, and the tile's Liberty views
+read up to 0.37 ns more slack into the tiles than flat timing. The hand-off
+views and integration notes are in `build/handoff/` (not committed) and
+*Localizer integration notes*. RTL freeze is declared at commit 9f566b6,
+with two later changes for a failing test and a sign-off report (0c62ff3,
+7d97bf1).
 
 ## Targets and results
 
@@ -69,7 +71,7 @@ to fifth. The fourth and fifth are the targeted round of
 | Input accepted at two pixels per cycle | 0 stall cycles | 0 in 147,456 cycles at the rated load | `localizer` bench, test=workload |
 | Longest iteration | <= 400 cycles | 383 at the tile's ports, 386 in the records | both benches |
 | Rated load and spots dropped | stated and reported | 998 spots per frame at five iterations; 15 of 248 dropped with every slot full | `localizer` bench, test=workload |
-| Coverage, lines and branches | 90% | tile 99.8% / 99.5%, top 98.7% / 98.1% | tile run 13 sign-off, top `--only coverage` |
+| Coverage, lines and branches | 90% | tile 99.8% / 99.5%, top 98.7% / 98.1% | release run's sign-off of both levels |
 | Mutants, all modules | 26 of 30 | tile 23 (one more proved equivalent), top passes | tile run 14 sign-off, top run 26r5 sign-off |
 | Four-state check after reset | no unknown control output | passes at both levels | `scripts/xcheck.py` |
 
