@@ -36,7 +36,9 @@ from the RTL of commit 7d97bf1; the flow of each is the commit that its
 record names. "Top run 26" is the routed top before its repair rounds on the
 routed database, and "top run 26r" to "26r5" the database after the first
 to fifth. The fourth and fifth are the targeted round of
-`flow/localizer/eco_targets.tcl`, and sign-off judges the fifth.
+`flow/localizer/eco_targets.tcl`, and sign-off judges the fifth. The
+release run rebuilt tile run 14 and top run 26r5 from a clean checkout, and
+its sign-off and own checks gave the same figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
