@@ -43,10 +43,10 @@ stage runs at a pinned thread count, so a rebuild repeats the databases.
 
 The verdicts of the release run are given below. Its sign-off folders are
 ``build/signoff/fit_tile`` and ``build/signoff/localizer`` of the clean
-checkout. The lock check was not applicable there, because the checkout
-stands outside the folder that holds the locked limits. It passed on the
-same databases in the project's working copy, in the release bar runs
-below.
+checkout. The lock check had nothing to compare there, since the
+reference copy of the locked limits is not beside a clean checkout, and it
+passed in the release bar runs below, on the same databases in the
+project's working copy.
 
 .. table:: Verdicts of release 1.0
 
