@@ -2,7 +2,7 @@
 # Makefile : localizer build, test and hand-off targets
 # ==========================================================================
 
-.PHONY: ci test model-test vectors function xcheck synth place views route-views top-route gds signoff handoff formal images clean
+.PHONY: ci test model-test vectors function xcheck synth place views route-views signoff-views top-route gds signoff handoff formal images clean
 
 # continuous integration
 ci:
@@ -56,6 +56,10 @@ top-route: route-views
 gds: views top-route
 	$(MAKE) -C flow/localizer eco5
 
+# the tile's sign-off views, which the top's sign-off reads (see signoff/localizer.toml)
+signoff-views: views
+	$(MAKE) -C flow/fit_tile signoff-views
+
 # full sign-off of both levels, tile first, with the project's own checks
 # Every step runs even when one before it fails, and the target fails at the end if
 # any did, so that one run shows every remaining miss.
@@ -66,9 +70,11 @@ OWN_CHECKS = "signoff run signoff/fit_tile.toml --out build/signoff/fit_tile" \
              "python3 scripts/flat_run.py timing" \
              "python3 scripts/flat_run.py clocks" \
              "$(MAKE) -C flow/fit_tile check-floorplan check-floorplan-final loop-slack loop-slack-routed" \
-             "$(MAKE) -C flow/localizer check-floorplan check-floorplan-final"
+             "$(MAKE) -C flow/localizer check-floorplan check-floorplan-final" \
+             "$(MAKE) handoff" \
+             "python3 scripts/boundary_timing.py"
 
-signoff: gds
+signoff: gds signoff-views
 	@failed=0; for step in $(OWN_CHECKS); do \
 	  echo "== $$step"; eval "$$step" || { echo "FAILED: $$step"; failed=1; }; \
 	done; exit $$failed

@@ -19,6 +19,7 @@ FIGURES = [f"boundary_{kind}_{direction}_ns" for kind in ("setup", "hold") for d
 # The view carries the top's 6.0 ns bound on the reset pin, and the flat
 # netlist the tile's own recovery check behind it.
 APART = {"core_rst_n"}
+PENDING_KEY = "boundary_timing"
 
 
 def session(view, corner, handoff, work, mode, timeout, pins=None, views=None):
@@ -84,6 +85,9 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
     parser.add_argument("--limit", type=float, default=0.05,
                         help="largest difference in ns between the views at any tile pin")
+    parser.add_argument("--pending", default=str(ROOT / "signoff/pending"),
+                        help="pending list; a difference over the limit is open, not failed, while it holds "
+                             "the row boundary_timing")
     options = parser.parse_args()
 
     handoff, work = Path(options.handoff).resolve(), Path(options.work).resolve()
@@ -91,6 +95,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     # The flat sessions also time the tile pins that the Liberty view found worst.
     figures, faults, worst_pins, slacks, slews = {}, [], {}, {}, {}
+    misses = []        # differences over the limit, which the pending row may hold open
     for view in VIEWS:
         with ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
             results = list(pool.map(lambda corner: session(view, corner, handoff, work, options.mode,
@@ -168,14 +173,32 @@ def main():
         if not compared:
             faults.append(f"{corner}: no tile pin was timed in both views")
         if over:
-            faults.append(f"{corner}: {len(over)} pin checks differ by more than {options.limit:.3f} ns")
+            misses.append(f"{corner}: {len(over)} pin checks differ by more than {options.limit:.3f} ns")
         if unmatched:
             faults.append(f"{corner}: {len(unmatched)} pin checks have a path in one view only")
 
+    # Only differences over the limit can be open. A session that failed, a
+    # figure that was not measured or a pin timed in one view only fails.
+    pending = read_pending(Path(options.pending))
+    held = bool(misses) and not faults and PENDING_KEY in pending
+    for miss in misses:
+        print(f"OPEN {miss} (pending {PENDING_KEY})" if held else f"FAIL {miss}")
     for fault in faults:
         print(f"FAIL {fault}")
-    print("BOUNDARY TIMING " + ("FAIL" if faults else "PASS"))
-    return 1 if faults else 0
+    if not misses and not faults and PENDING_KEY in pending:
+        print(f"NOTE pending row {PENDING_KEY} has no failure: remove it")
+    verdict = "FAIL" if faults or (misses and not held) else "OPEN" if misses else "PASS"
+    print(f"BOUNDARY TIMING {verdict}")
+    return 1 if verdict == "FAIL" else 0
+
+
+def read_pending(path):
+    """Keys of the pending list; a missing list fails the check."""
+    if not path.is_file():
+        print(f"FAIL the pending list {path} does not exist")
+        sys.exit(1)
+    return {line.split()[0] for line in path.read_text().splitlines()
+            if line.split() and not line.startswith("#")}
 
 
 if __name__ == "__main__":

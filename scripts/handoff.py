@@ -78,14 +78,26 @@ def build(options, out):
         list(pool.map(lambda session: openroad(session[0], session[1], **session[2]), sessions))
 
     # One session a corner, since with several corners loaded every view takes
-    # the slow corner's clock-to-output.
+    # the slow corner's clock-to-output. write_timing_model's scalar views go to
+    # logs/scalar, and flow/fit_tile/constraint_view.py writes the hand-off's from
+    # them, with setup and hold tables over the input slew and the earliest and
+    # latest clock-to-output arcs, as the top's sign-off reads them.
+    scalar = logs / "scalar"
+    scalar.mkdir()
+
     def liberty(corner):
         openroad("flow/fit_tile/write_lib.tcl", logs / f"fit_tile_{corner}_lib.log",
                  DESIGN_ODB=tile / "6_final.odb", DESIGN_SPEF=out / f"fit_tile_{corner}.spef",
-                 CORNER=corner, VIEW_LIB=out / f"fit_tile_{corner}.lib")
+                 CORNER=corner, VIEW_LIB=scalar / f"fit_tile_{corner}.lib")
 
     with ThreadPoolExecutor(max_workers=options.jobs) as pool:
         list(pool.map(liberty, CORNERS))
+    run(["python3", str(ROOT / "flow/fit_tile/constraint_view.py"), "--odb", str(tile / "6_final.odb"),
+         "--spef-dir", str(out), "--views-in", str(scalar), "--out", str(out),
+         "--jobs", str(options.jobs)], logs / "fit_tile_constraint_view.log")
+    for corner in CORNERS:
+        (out / f"constraint_tables_{corner}.log").replace(logs / f"constraint_tables_{corner}.log")
+        (out / f"fit_tile_tables_{corner}.sdc").replace(logs / f"fit_tile_tables_{corner}.sdc")
 
     # layouts and constraints
     shutil.copyfile(tile / "6_final.gds", out / "fit_tile.gds")
@@ -213,7 +225,7 @@ def provenance(name, options, versions):
     if name.endswith(".gds"):
         return (f"{source[:-len('6_final.odb')]}6_final.gds",
                 f"{versions['klayout']}, the flow's stream-out, copied")
-    script = {".lef": "flow/fit_tile/write_lef.tcl", ".lib": "flow/fit_tile/write_lib.tcl",
+    script = {".lef": "flow/fit_tile/write_lef.tcl", ".lib": "flow/fit_tile/write_lib.tcl and flow/fit_tile/constraint_view.py",
               ".rst": "flow/handoff/layout_tables.tcl"}.get(Path(name).suffix, "flow/handoff/write_views.tcl")
     return source, f"{versions['openroad']}, {script}"
 

@@ -9,10 +9,14 @@ design  = "design.json"
 # times the default time-outs.
 patience = 4
 
-# The tile's views; -D tile_views=build/localizer/provisional points an
-# early run at the stand-in views before the tile's own exist.
+# The tile's sign-off views (make -C flow/fit_tile signoff-views): Liberty from
+# each corner's own parasitics, with setup and hold tables over the input pin's
+# transition and the earliest and latest clock-to-output arcs, all derated as in
+# the tile's constraints. -D tile_views=build/fit_tile/views judges against the
+# flow's views, and -D tile_views=build/localizer/provisional points an early run
+# at the stand-in views before the tile's own exist.
 [vars]
-tile_views = "build/fit_tile/views"
+tile_views = "build/fit_tile/views_signoff"
 
 # The layout is the routed database after its five repair rounds with extracted
 # parasitics, which the flow finishes as a variant of its own; -D variant=base

@@ -71,6 +71,10 @@ ECO2_STAMP      := $(ECO2_RESULTS)/eco.$(eco2_hash).stamp
 VIEWS_STAMP     := $(ECO2_RESULTS)/views.$(eco2_hash).stamp
 ROUTE_VIEWS     := $(BUILD)/views_route
 ROUTE_VIEWS_STAMP := $(RESULTS)/route_views.$(final_hash).stamp
+signoff_views_hash := $(call hash,flow/fit_tile/constraint_tables.tcl flow/fit_tile/constraint_view.py \
+                        flow/handoff/write_views.tcl,$(eco2_hash))
+SIGNOFF_VIEWS   := $(BUILD)/views_signoff
+SIGNOFF_VIEWS_STAMP := $(ECO2_RESULTS)/signoff_views.$(signoff_views_hash).stamp
 
 # The routing stages run on more threads than placement. Detailed routing repeats exactly
 # only at a fixed thread count, so both counts are pinned here.
@@ -78,7 +82,7 @@ ORFS_ROUTE = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(ORFS))
 ORFS_ECO   = $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(VARIANT)_eco,$(ORFS_ROUTE))
 ORFS_ECO2  = $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(VARIANT)_eco2,$(ORFS_ROUTE))
 
-.PHONY: synth floorplan place cts route final eco eco2 views route-views early check-floorplan check-floorplan-final loop-slack loop-slack-routed ci-check \
+.PHONY: synth floorplan place cts route final eco eco2 views route-views signoff-views early check-floorplan check-floorplan-final loop-slack loop-slack-routed ci-check \
         image clean
 
 synth: $(SYNTH_STAMP)
@@ -91,6 +95,7 @@ eco: $(ECO_STAMP)
 eco2: $(ECO2_STAMP)
 views: $(VIEWS_STAMP)
 route-views: $(ROUTE_VIEWS_STAMP)
+signoff-views: $(SIGNOFF_VIEWS_STAMP)
 
 # --------------------------------------------------------------------------
 # synthesis
@@ -242,6 +247,28 @@ $(VIEWS_STAMP): $(ECO2_STAMP)
 $(ROUTE_VIEWS_STAMP): $(FINAL_STAMP)
 	rm -f $(RESULTS)/route_views.*.stamp
 	$(call write_views,$(RESULTS),$(ROUTE_VIEWS))
+	touch $@
+
+# Sign-off views of the last repair round, which the top's sign-off reads. The
+# Liberty views come from the corner's own parasitics (the hand-off's extraction),
+# and flow/fit_tile/constraint_view.py replaces write_timing_model's scalar setup
+# and hold values with tables over the input pin's transition and its clock-to-output
+# arcs with the latest and earliest arrivals, all with the tile's on-chip variation
+# derates. The top's flow and repair rounds keep the views above, which its run 26r5
+# was made with, so that it rebuilds unchanged.
+$(SIGNOFF_VIEWS_STAMP): $(VIEWS_STAMP)
+	rm -f $(ECO2_RESULTS)/signoff_views.*.stamp
+	rm -rf $(SIGNOFF_VIEWS) && mkdir -p $(SIGNOFF_VIEWS)/scalar
+	cd $(ROOT) && DESIGN_ODB=$(ECO2_RESULTS)/6_final.odb HANDOFF_DIR=$(SIGNOFF_VIEWS) \
+	  $(OPENROAD) flow/handoff/write_views.tcl
+	for corner in slow typ fast; do \
+	  (cd $(ROOT) && DESIGN_ODB=$(ECO2_RESULTS)/6_final.odb DESIGN_SPEF=$(SIGNOFF_VIEWS)/fit_tile_$$corner.spef \
+	   CORNER=$$corner VIEW_LIB=$(SIGNOFF_VIEWS)/scalar/fit_tile_$$corner.lib \
+	   $(OPENROAD) flow/fit_tile/write_lib.tcl) || exit 1; \
+	done
+	cd $(ROOT) && python3 flow/fit_tile/constraint_view.py --odb $(ECO2_RESULTS)/6_final.odb \
+	  --spef-dir $(SIGNOFF_VIEWS) --views-in $(SIGNOFF_VIEWS)/scalar --out $(SIGNOFF_VIEWS)
+	cp $(VIEWS)/fit_tile.lef $(VIEWS)/fit_tile.gds $(SIGNOFF_VIEWS)/
 	touch $@
 
 # --------------------------------------------------------------------------
