@@ -71,6 +71,8 @@ OWN_CHECKS = "signoff run signoff/fit_tile.toml --out build/signoff/fit_tile" \
              "python3 scripts/flat_run.py clocks" \
              "$(MAKE) -C flow/fit_tile check-floorplan check-floorplan-final loop-slack loop-slack-routed" \
              "$(MAKE) -C flow/localizer check-floorplan check-floorplan-final" \
+             "python3 scripts/antenna_strict.py --level fit_tile" \
+             "python3 scripts/antenna_strict.py --level localizer" \
              "$(MAKE) handoff" \
              "python3 scripts/boundary_timing.py"
 
