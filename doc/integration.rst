@@ -29,8 +29,10 @@ sign-off of top run 26r5 passed 29 checks and gave SIGNOFF FAIL on one
 pending row of the electrical limits, which had nothing left to cover and
 has been removed, and its level check stays open while the tile is open.
 Sign-off's timing group, run again on the same database with that row
-removed, passed all eight of its checks. Utilization is open at both levels
-(section 10.1).
+removed, passed all eight of its checks. Signed off again against the
+tile's sign-off views (top run 26r5v, section 9.1), the top is open on the
+level check alone, with hold +0.046 ns. Utilization is open at both levels
+(section 10.1), and the strict antenna check at the top (section 3.3).
 
 1.1 Hand-off views
 ------------------
@@ -54,7 +56,8 @@ databases into ``build/handoff_26r5/``.
    ===========================================  ====================================================
    ``fit_tile.gds``, ``localizer.gds``          layouts, the top with the tile and SRAM layouts merged
    ``fit_tile.lef``                             abstract of the tile, occupied layers blocked
-   ``fit_tile_{slow,typ,fast}.lib``             timing views of the tile, mode ``func``
+   ``fit_tile_{slow,typ,fast}.lib``             timing views of the tile, mode ``func``, setup and hold
+                                                over the input transition
    ``{design}.v``                               netlist without supply pins, no fill, decap or tap cells
    ``{design}_pg.v``                            netlist with supply pins and every cell
    ``{design}_{slow,typ,fast}.spef``            parasitics of each extraction corner
@@ -85,6 +88,15 @@ clock-to-output of the views as 4.650 ns (slow), 2.980 ns (typical) and
 1.984 ns (fast). The views are written without a driver on the tile's clock
 pin and carry the tile's clock tree as its minimum and maximum clock tree
 paths (section 5.1).
+
+Since release 1.0, ``scripts/handoff.py`` passes those views through
+``flow/fit_tile/constraint_view.py``, which replaces each input's scalar
+setup and hold values with tables over the input pin's transition, derated
+as in the tile's constraints (section 9.1). The clock-to-output arcs are
+unchanged. The top's sign-off reads the same views from
+``build/fit_tile/views_signoff`` (``make -C flow/fit_tile signoff-views``),
+which are byte-identical to the hand-off's. The views of release 1.0 itself
+are the scalar ones.
 
 The kit's OpenRCX rules hold one nominal corner, so the typical SPEF is that
 extraction and the slow and fast files scale every capacitance by 1.12 and
@@ -312,9 +324,54 @@ figures below are the antenna results of both levels.
    nets that break an antenna rule, top             0, tile inputs unchecked   top run 26r5 sign-off
    ===============================================  =========================  ===========================
 
-No check has seen a top-level wire and the tile's gate area together, so the
-protection of the nets that cross the tile edge rests on the diodes, not on
-a check.
+Sign-off's antenna check takes gate areas from the LEFs. The SRAMs' LEFs
+give them, so a top wire into an SRAM is judged by its LEF's figures, but
+the tile's gives none. ``scripts/antenna_strict.py`` measures the top wires
+and the gates of the tile and SRAM layouts together: it runs a
+copy of the kit's antenna deck on the merged GDS, which carries the tile
+and SRAM layouts, and looks for a diode at each metal step with only the
+layers up to it joined, so that a diode that only a higher metal joins
+protects nothing below it; every unprotected gate is held to the ratio of
+rule Ant.b, 200 (*Own checks of the routed levels*, section 5). On the
+GDS of tile run 14 no gate breaks a rule. On the GDS of top run 26r5, 22
+gate shapes do, with cumulative ratios of 201.6 to 227.5 against 200
+(``build/own_checks/antenna_strict_localizer``). They are listed below by
+the instance that holds them; each place holds two gate shapes with the
+same ratio.
+
+.. table:: Gates over the antenna ratio in the top's GDS, strict deck
+
+   ========================  ==============================  =====  ========================
+   Place (um)                Instance                        Ratio  Largest share (layer)
+   ========================  ==============================  =====  ========================
+   3181.8, 2756.8            raw line 0 SRAM                 227.5  156.3 (Metal3)
+   55.3, 1765.9              ``u_tile0``                     220.9  154.8 (Metal4)
+   3957.6, 2887.8            filter line 1 SRAM              205.6  154.2 (Metal3)
+   3957.6, 2794.7            filter line 0 SRAM              205.6  154.2 (Metal3)
+   235.3, 1705.4             ``u_tile0``                     203.7  131.5 (Metal4)
+   3000.1, 1475.8            spot SRAM 2                     203.1  116.0 (Metal3)
+   3251.2, 2172.7            raw line 5 SRAM                 202.2  147.2 (Metal3)
+   3487.2, 2079.5            raw line 4 SRAM                 201.9  144.0 (Metal4)
+   3487.6, 2094.8            ``place33566`` (buf_2)          201.7  144.0 (Metal4)
+   3001.0, 2887.8            raw line 1 SRAM                 201.6  123.7 (Metal3)
+   3001.0, 2794.7            raw line 0 SRAM                 201.6  123.7 (Metal3)
+   ========================  ==============================  =====  ========================
+
+Seven of the places lie within 8 um of an SRAM data input, and the nets
+of those pins were read from the database of top run 26r5. The two filter
+lines share ``A_DIN[26]`` (``net38224``, 468 um of bounding box), raw lines
+0 and 1 share ``A_DIN[19]`` (``net38080``, 453 um), raw line 4's
+``A_DIN[56]`` shares ``net38267`` (336 um) with ``place33566``, and raw
+line 5's ``A_DIN[35]`` is on ``net38243`` (688 um). Each is driven by a
+wire buffer of the repair rounds and carries no diode. The other four
+places lie 16 to 77 um from the nearest pin of their instance, inside the
+macro, and their nets were not traced. These gates have no diode that the
+deck finds by the metal step at which their ratio is exceeded. The two over
+220, into raw line 0's SRAM and into ``u_tile0``, most need a diode at the
+gate. A repair
+round that places an ``sg13g2_antennanp`` beside each of these gates, or
+moves their long Metal3 and Metal4 runs up a layer, has not been made; the
+miss is a row of ``signoff/pending`` (``antenna_strict``).
 
 4 Power
 =======
@@ -624,105 +681,132 @@ passes.
 ------------------------------
 
 ``scripts/boundary_timing.py`` times the paths between the top's registers
-and the tiles' registers twice in mode ``func``, once on the hand-off
-Liberty views and once with the tile netlists linked flat, from the
-hand-off netlists and SPEF of both levels at the slow and fast corners.
-Paths to and from ports are left out of the worst paths, as section 9.2
-explains. The worst slacks of the hand-off of tile run 14 and top run 26r5
-are given below. The last two columns give the flat slack through the tile
-pin that the Liberty view found worst.
+and the tiles' registers twice in mode ``func``, once on the tile's Liberty
+views and once with the tile netlists linked flat, from the hand-off
+netlists and SPEF of both levels at the slow and fast corners. Paths to and
+from ports are left out of the worst paths, as section 9.2 explains. The
+check also compares every tile pin, each with the slack of the worst path
+through it, found on its own in each view. On the view a path into a tile
+ends at the pin, and flat it passes through the pin. A path that starts at
+a port, and the ``core_rst_n`` pins, are counted apart for the reasons of
+section 9.2. A difference over 0.05 ns at any other pin is a miss. While
+``signoff/pending`` holds the row ``boundary_timing`` the check ends
+``BOUNDARY TIMING OPEN`` on misses alone, and a session that fails, a
+figure that is not measured or a pin that is timed in one view only fails
+it in any case. ``make signoff`` runs it after ``make handoff``.
 
-.. table:: Boundary slack, Liberty views against flat (ns)
+Three sets of tile views were compared on the hand-off of tile run 14 and
+top run 26r5, with the same flat sessions, as summarized below.
 
-   ======  ===========  =======  ======  ==========  ==============  ==========  ================================
-   Corner  Check        Liberty  Flat    Difference  Flat, same pin  Difference  Pin
-   ======  ===========  =======  ======  ==========  ==============  ==========  ================================
-   slow    setup into   2.955    2.729   +0.226      2.729           +0.226      ``u_tile0/scan_in[0]``
-   slow    setup out    1.980    1.943   +0.037      1.943           +0.037      ``u_tile0/result_valid``
-   slow    hold into    0.521    0.426   +0.095      0.426           +0.095      ``u_tile3/region_data[9]``
-   slow    hold out     0.593    0.624   -0.031      0.624           -0.031      ``u_tile1/result_background[2]``
-   fast    setup into   5.430    5.333   +0.097      5.333           +0.097      ``u_tile0/scan_in[0]``
-   fast    setup out    5.439    5.433   +0.006      5.433           +0.006      ``u_tile3/region_ready``
-   fast    hold into    0.219    0.173   +0.046      0.173           +0.046      ``u_tile3/region_data[10]``
-   fast    hold out     0.046    0.045   +0.001      0.045           +0.001      ``u_tile2/result_background[7]``
-   ======  ===========  =======  ======  ==========  ==============  ==========  ================================
+* The scalar views of ``write_timing_model`` (``flow/fit_tile/write_lib.tcl``),
+  which were the hand-off views of release 1.0
+  (``build/own_checks/boundary_26r5_plain``).
+* The same views with each input's setup and hold values raised by the
+  slack that the tile's own derate takes from its worst path
+  (``scripts/derate_view.py``, ``build/own_checks/boundary_26r5_derated``).
+* The sign-off views (``make -C flow/fit_tile signoff-views``,
+  ``build/own_checks/boundary_26r5_signoff_views``), whose setup and hold
+  arcs are tables over the input pin's transition, described below. They
+  are now the hand-off views and those that the top's sign-off reads.
 
-The check also compares every tile pin, each with the slack of the worst
-path through it, found on its own in each view. On the view a path into a
-tile ends at the pin, and flat it passes through the pin. A path that
-starts at a port, and the ``core_rst_n`` pins, are counted apart for the
-reasons of section 9.2. A difference over 0.05 ns at any other pin fails
-the check. The comparison of 364 input and 604 output pins, in setup and
-hold, is summarized below (``build/own_checks/boundary_26r5_plain``).
+.. table:: Tile pins over 0.05 ns, Liberty view less flat, by view set
 
-.. table:: Tile pins, Liberty view less flat (ns)
+   ===================  ======  ==============  ================  ===============
+   Views                Corner  Into the tiles  Out of the tiles  Largest
+                                (696 checks)    (1,112 checks)    difference (ns)
+   ===================  ======  ==============  ================  ===============
+   scalar               slow    551             12                +0.371
+   scalar               fast    356             4                 +0.137
+   scalar, derated      slow    506             12                +0.238
+   scalar, derated      fast    156             4                 +0.114
+   sign-off views       slow    0               12                +0.238
+   sign-off views       fast    0               4                 +0.114
+   ===================  ======  ==============  ================  ===============
 
-   ======  ========  =========  =====  ===========  ==========================================
-   Corner  Compared  Over 0.05  Apart  No path in   Largest difference
-                                       either
-   ======  ========  =========  =====  ===========  ==========================================
-   slow    1,808     563        4      124          +0.371, setup into ``u_tile1/job_background[0]``
-   fast    1,808     360        4      124          +0.137, setup into ``u_tile1/job_cap[3]``
-   ======  ========  =========  =====  ===========  ==========================================
+Two causes made the scalar views optimistic into the tiles. First, they
+carry no derate. ``write_timing_model`` wrote a byte-identical slow view
+with the tile's derates of 0.95 and 1.05 and with every derate set to 1.0
+(``build/own_checks/view_test``). The top derates the views'
+clock-to-output arcs as cell delays, so paths out of a tile agree, but the
+setup and hold arcs are constraints, to which no derate applies. Second,
+the scalar values ignore the slew at the tile pin, which runs from 0.14 to
+0.80 ns at the slow corner: a slow input edge slows the first stage inside
+the tile, which flat timing sees. On the scalar views the differences into
+the tiles correlated with that slew at +0.88 for setup and -0.92 for hold.
 
-The check fails (``BOUNDARY TIMING FAIL``). The differences by kind of
-check are given below, with the correlation of each difference into a tile
-with the slew at the tile pin on the view. Paths out of the tiles agree
-within 0.05 ns at all but 16 of 2,224 checks, while paths into the tiles
-read more setup slack on the views than flat at every input pin.
+``flow/fit_tile/constraint_view.py`` answers both. For each corner, in a
+session of its own, ``flow/fit_tile/constraint_tables.tcl`` loads the
+routed tile with that corner's SPEF and the tile's constraints, without the
+driving cell of the data inputs and without clock uncertainty, which the
+top applies to the check. Each data input launches at the ideal clock edge
+with a set transition, and the worst paths from it give its setup value
+(the period less the worst max-path slack) and its hold value (the worst
+min-path slack, negated), with the tile's clock tree, derates and
+parasitics in them, for rising and falling data. The transitions are
+0.02, 0.10, 0.25, 0.50, 0.80 and 1.20 ns. The script writes these values
+into the scalar view as tables over ``constrained_pin_transition`` and
+keeps the clock-to-output arcs, pins and capacitances as written. From the
+fastest to the slowest input edge the setup values rise by up to 0.464 ns
+at the slow corner (0.271 ns at the fast) and the hold values fall by up to
+0.239 ns (0.104 ns). The script fails when a session fails, when a setup or
+hold arc of the view gets no table or a table has no arc, and when a pin
+has a path at some transitions only; it failed on a view from which one
+setup arc had been removed (``FAIL slow: 2 tables have no arc in the
+view``).
 
-.. table:: Tile pin differences by check, Liberty view less flat (ns)
+.. table:: Tile pin differences by check with the sign-off views, Liberty view less flat (ns)
 
    ======  ==========  ====  ======  ======  ======  =========  ======================
    Corner  Check       Pins  Least   Median  Most    Over 0.05  Correlation with slew
    ======  ==========  ====  ======  ======  ======  =========  ======================
-   slow    setup into  348   +0.125  +0.237  +0.371  348        +0.88
-   slow    hold into   348   -0.061  +0.059  +0.188  203        -0.92
+   slow    setup into  348   -0.034  -0.029  -0.012  0          +0.15
+   slow    hold into   348   +0.014  +0.033  +0.038  0          -0.14
    slow    setup out   556   -0.060  +0.035  +0.047  4          --
    slow    hold out    556   -0.040  -0.031  +0.238  8          --
-   fast    setup into  348   +0.061  +0.099  +0.137  348        +0.67
-   fast    hold into   348   -0.009  +0.030  +0.063  8          -0.86
+   fast    setup into  348   -0.006  +0.001  +0.009  0          +0.07
+   fast    hold into   348   -0.009  -0.001  +0.007  0          -0.11
    fast    setup out   556   -0.025  -0.001  +0.016  0          --
    fast    hold out    556   -0.014  +0.001  +0.114  4          --
    ======  ==========  ====  ======  ======  ======  =========  ======================
 
-Two causes were found. First, the views carry no derate.
-``write_timing_model`` wrote a byte-identical slow view with the tile's
-derates of 0.95 and 1.05 and with every derate set to 1.0
-(``build/own_checks/view_test``). The top derates the views'
-clock-to-output arcs as cell delays, so paths out of a tile agree, but the
-setup and hold arcs are constraints, to which no derate applies.
-``scripts/derate_view.py`` raises each input's setup and hold values by
-the slack that the tile's own derate takes from its worst path (up to
-0.200 and 0.165 ns at the slow corner, 0.085 and 0.070 ns at the fast),
-and the comparison with those views is given below
-(``build/own_checks/boundary_26r5_derated``).
+Every path into the tiles now agrees with flat timing within 0.038 ns. The
+worst boundary slacks on the sign-off views are given below, with the flat
+slack through the same tile pin.
 
-.. table:: Tile pin differences into the tiles with derated views (ns)
+.. table:: Boundary slack, sign-off views against flat (ns)
 
-   ======  ==========  ======  ======  ======  =========  ======================
-   Corner  Check       Least   Median  Most    Over 0.05  Correlation with slew
-   ======  ==========  ======  ======  ======  =========  ======================
-   slow    setup into  -0.037  +0.096  +0.226  270        +0.92
-   slow    hold into   -0.205  -0.076  +0.036  236        -0.91
-   fast    setup into  +0.000  +0.036  +0.071  86         +0.79
-   fast    hold into   -0.072  -0.031  +0.000  70         -0.76
-   ======  ==========  ======  ======  ======  =========  ======================
+   ======  ===========  =======  ======  ==========  ================================
+   Corner  Check        Liberty  Flat    Difference  Pin
+   ======  ===========  =======  ======  ==========  ================================
+   slow    setup into   2.713    2.729   -0.016      ``u_tile0/scan_in[0]``
+   slow    setup out    1.980    1.943   +0.037      ``u_tile0/result_valid``
+   slow    hold into    0.442    0.426   +0.016      ``u_tile3/region_data[9]``
+   slow    hold out     0.593    0.624   -0.031      ``u_tile1/result_background[2]``
+   fast    setup into   5.333    5.333   +0.000      ``u_tile0/scan_in[0]``
+   fast    setup out    5.439    5.433   +0.006      ``u_tile3/region_ready``
+   fast    hold into    0.178    0.173   +0.005      ``u_tile3/region_data[10]``
+   fast    hold out     0.046    0.045   +0.001      ``u_tile2/result_background[7]``
+   ======  ===========  =======  ======  ==========  ================================
 
-Second, what is left follows the slew at the tile pin, which runs from
-0.14 to 0.80 ns at the slow corner. The views' constraints are scalars, so
-they take no account of the slower first stage inside the tile behind a
-slow input edge, which flat timing sees. With the derate added, setup into
-the tiles is still optimistic on the views by up to 0.23 ns and hold into
-them pessimistic by up to 0.21 ns. The derated views are not adopted,
-because the top was repaired against the views as written, and 518 and
-160 checks would still be over the limit.
-
-The flat slack is positive at every tile pin. The flat figures are
-therefore the ones that hold, and the slacks that the Liberty views give
-into the tiles are optimistic by up to 0.37 ns of setup and 0.19 ns of
-hold. A chip timing run that uses the views must not rely on them without
-those margins.
+The 16 checks still over the limit are all out of the tiles, at two pins of
+each tile. ``region_ready`` reads up to 0.238 ns more hold slack on the
+view than flat at the slow corner (0.114 ns at the fast). It is the AND of
+two register conditions, and its earliest path is shorter than its latest:
+a trial session of the constraint script that also timed the outputs found
+its earliest rising arrival 0.709 ns before its latest at the slow corner,
+the largest gap of any tile output (``build/own_checks/tables2_26r5``). A
+Liberty view gives one clock-to-output arc for each edge, which the top
+uses for its late and its early paths alike, so the view holds the latest
+path and its hold check at ``region_ready`` is optimistic. A second arc of
+the same type beside it was tried: OpenSTA read both arcs with the first
+arc's delays (``report_edges`` gave 3.64 ns for each), and the output
+checks moved further from flat (1,112 and 1,097 checks over,
+``build/own_checks/boundary_26r5_tables2``), so that form was dropped.
+``scan_out[0]`` differs by 0.054 to 0.060 ns at the slow corner in both
+setup and hold; its cause has not been traced. Flat timing passes at every
+tile pin, and flat hold at ``region_ready`` is +0.243 ns at the fast
+corner. A chip timing run that uses the views must allow 0.24 ns of hold at
+``region_ready``.
 
 9.2 Ports through a tile
 ------------------------

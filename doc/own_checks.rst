@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. own_checks.rst : scan shift, flat timing and clock level checks
+.. own_checks.rst : scan shift, flat timing, clock levels, tile views, antennas
 .. ==========================================================================
 
-====================================
-Scan, flat timing and clock checks
-====================================
+==========================================
+Own checks of the routed levels
+==========================================
 
 1 Scan shift
 ============
@@ -284,10 +284,117 @@ On the placed databases, whose clocks are ideal, each session stops at
 check fails. Without ``--dry`` before sign-off it fails on the missing
 netlists and parasitics, as the timing check does.
 
-4 Not covered
+4 Tile views against flat timing
+================================
+
+4.1 Check
+---------
+
+``scripts/boundary_timing.py`` times the paths between the top's registers
+and the tiles' registers in mode ``func`` at the slow and fast corners,
+once with the tiles as their Liberty views and once flat, from the hand-off
+netlists and SPEF of both levels (``scripts/boundary_timing.tcl``, one
+corner a session). It compares the worst slack through every tile pin in
+the two views, and a difference over 0.05 ns is a miss. A session that
+fails or times out, a figure that is not measured, no pin timed in both
+views, or a pin with a path in one view only fails the check. While
+``signoff/pending`` holds the row ``boundary_timing``, misses alone end in
+``BOUNDARY TIMING OPEN`` with status 0; a pending row with no miss is
+reported for removal.
+
+4.2 Use
+-------
+
+.. code-block:: sh
+
+   make handoff
+   python3 scripts/boundary_timing.py
+   python3 scripts/boundary_timing.py --handoff DIR --views DIR --work DIR
+
+``--views`` compares another set of tile views with the same flat
+sessions. ``make signoff`` runs ``make handoff`` and the check last. A run
+takes about 15 minutes, of which 11 are the flat sessions.
+
+4.3 Results
+-----------
+
+The results and the three sets of views that were compared are given in
+*Localizer integration notes*, section 9.1. With the sign-off views, every
+path into the tiles agrees with flat timing within 0.038 ns, and 12 checks
+at the slow corner and 4 at the fast corner, all at the outputs
+``region_ready`` and ``scan_out[0]``, are over the limit.
+
+4.4 Failure shown
+-----------------
+
+With an empty folder as ``--handoff``, every session failed and the check
+ended in ``BOUNDARY TIMING FAIL`` with status 1, although the pending row
+was present. On the scalar views, before the script read the pending
+list, it failed on 563 and 360 pin checks over the limit
+(``build/own_checks/boundary_26r5_plain``).
+
+5 Antenna ratios with the tile and SRAM gates
+=============================================
+
+5.1 Check
+---------
+
+``scripts/antenna_strict.py`` runs a copy of the kit's KLayout antenna
+deck on a level's final GDS, in which the tile's and the SRAMs' layouts are
+merged, so that a top wire and the gates that it reaches inside a tile or
+an SRAM are measured together. Sign-off's antenna check takes the gate
+areas from the LEFs, and the tile's LEF gives none. The copy is derived at run time from the
+kit's ``antenna.drc`` by four edits, each of which must match exactly once:
+the net's diode flag is always 0, each layer's ratio is evaluated with the
+diode layer beside it, a gate whose net has a diode of more than
+0.16 um\ :sup:`2` by that metal step adds no ratio there, and the deck's
+folder is the kit's. The kit's deck looks for a diode once, over the whole
+stack, so a diode that only a higher metal joins also protects the wires
+below it; in the copy it does not, and every gate without one is held to
+rule Ant.b (200). Each gate shape in the report is listed with its
+cumulative ratio. The check fails on any, unless ``signoff/pending`` holds
+the row ``antenna_strict``, which makes it open. It fails in any case when
+the kit's deck is missing or an edit does not match once, when KLayout
+fails or runs past its time-out, when there is no report, and when the
+deck's log does not show shapes read and its last rule (Ant.i) run.
+
+5.2 Use
+-------
+
+.. code-block:: sh
+
+   python3 scripts/antenna_strict.py --level fit_tile
+   python3 scripts/antenna_strict.py --level localizer --threads 4
+
+By default it reads the final GDS of the variant that the level's sign-off
+judges, and writes into ``build/own_checks/antenna_strict_LEVEL``.
+``make signoff`` runs it at both levels. On four threads it took 15 minutes
+on the tile and about 40 minutes on the top (5 GB).
+
+5.3 Results
+-----------
+
+The tile's GDS of tile run 14 passes. The top's GDS of top run 26r5 has
+22 gate shapes over the ratio, from 201.6 to 227.5, at eleven places: eight
+in SRAM layouts, two in ``u_tile0`` and one standard cell. They are listed
+in *Localizer integration notes*, section 3.3, and the check ends
+``ANTENNA STRICT OPEN``.
+
+5.4 Failure shown
+-----------------
+
+It failed on a missing GDS (``FAIL /tmp/none.gds does not exist``), on a
+copy of the kit's folder whose deck lacked the diode flag line (``FAIL the
+kit's deck changed``), and on the tile's GDS read as ``localizer``, a cell
+that it does not hold (``FAIL klayout failed with status 1``).
+
+6 Not covered
 =============
 
-No check has been run on routed results of both levels with extracted
-parasitics, because the top is not yet routed. The scan shift does not
-exercise capture, the clock gates' functional enables or the reset paths
-in test mode, and it uses zero-delay cell models.
+The scan shift does not exercise capture, the clock gates' functional
+enables or the reset paths in test mode, and it uses zero-delay cell
+models. The flat timing and clock level sessions time mode ``func`` and
+``shift`` with one corner loaded each, and have no typical corner. The
+comparison of section 4 covers mode ``func`` only, since the tile's views
+are written in that mode. The results of the routed databases are given in
+*Localizer integration notes*, section 9, and in the run records.

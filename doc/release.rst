@@ -15,9 +15,9 @@ freeze. It is made from commit 223526f. A clean checkout of that commit
 rebuilt both levels to GDS and signed them off in one ``make -j2 signoff``
 run, and its databases are those of tile run 14 and top run 26r5, rebuilt
 (*Localizer top level on the frozen outline*, section 10). Later commits
-change only documents, records, the pending list and the scripts that
-compare the tile's views with flat timing, none of which is an input of a
-database.
+change no input of a database. They change documents, records and the
+pending list, add the tile's sign-off views and two own checks, and change
+the hand-off's Liberty views, as section 5 describes.
 
 The design is not signed off. Both levels carry open items, which
 section 3 lists with their figures and causes.
@@ -89,7 +89,7 @@ with their best figures and causes.
    Item               Best figure                                            Cause
    =================  =====================================================  ==================================================
    tile mutants       23 of 30 mutants caught over all modules, against      the six other survivors change no port value in any
-                      26; 19 of 20 in control logic, against 14; one more    simulation (a clock enable while the lanes are
+                      26; 18 of 20 in control logic, against 14; one more    simulation (a clock enable while the lanes are
                       survivor proved equivalent by ``make formal``          idle, reads out of range that the simulator fixes,
                                                                              values that the arithmetic excludes, products that
                                                                              nothing reads), *Verification*, section 1.9
@@ -150,3 +150,25 @@ are described in *Localizer integration notes*, section 1.1.
 The tile's Liberty views read more slack into the tiles than flat timing
 (section 3), so a chip timing run that uses them must keep the margins
 given in *Localizer integration notes*, section 9.1.
+
+5 After release 1.0
+===================
+
+The databases of tile run 14 and top run 26r5 are unchanged. These changes
+followed the release:
+
+* The tile's Liberty views, in the hand-off and as the top's sign-off reads
+  them, give setup and hold as tables over the input pin's transition,
+  with the tile's derates (``flow/fit_tile/constraint_view.py``). Every
+  path into the tiles then agrees with flat timing within 0.038 ns, against
+  up to 0.371 ns with the views of release 1.0. The clock-to-output arcs
+  are unchanged, and the hold check at ``region_ready`` still reads up to
+  0.238 ns optimistic (*Localizer integration notes*, section 9.1).
+* The top's sign-off against those views (top run 26r5v) gives hold
+  +0.046 ns at a path out of ``u_tile2``, where flat timing reads
+  +0.045 ns, and the other figures of the release run.
+* ``make signoff`` also runs ``scripts/antenna_strict.py`` at both levels,
+  ``make handoff`` and ``scripts/boundary_timing.py``. The strict antenna
+  check finds 22 gate shapes over the ratio in the top's GDS, which the
+  release's checks did not see (*Localizer integration notes*, section
+  3.3).

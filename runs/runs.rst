@@ -83,6 +83,7 @@ and *Localizer top level on the frozen outline*.
    top       26r4a  targeted round on run 26r3, first try           ECO        0.082    0          0.027   13        0      0.988
    top       26r4   targeted round with SRAM pin margins            ECO        0.084    0          0.039   13        --     --
    top       26r5   targeted round again, on run 26r4               ECO        0.084    0          0.052   13        0      0.989
+   top       26r5v  run 26r5 against the tile's sign-off views      ECO        0.084    0          0.046   13        0      0.989
    fit_tile  14t    reset tree upsized on run 14, not adopted       ECO        0.122    0          0.103   --        0      0.960
    ========  =====  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
@@ -133,6 +134,11 @@ was stopped after the timing checks, and its worst hold (+0.008 ns) was at
 the slow corner. Tries 26r4b and 26r4c are given only in the run's record.
 Tile trial 14t is tile run 14 with its reset tree upsized; its figures are
 its own sign-off's.
+
+Top run 26r5v is run 26r5's database signed off again, with ``--record``,
+against the tile's sign-off views, whose setup and hold arcs are tables
+over the input slew (*Localizer top level on the frozen outline*, section
+11); ``runs/signoff.csv`` now holds it.
 
 The release run rebuilt tile run 14 and top run 26r5 from a clean checkout
 of commit 223526f with ``make -j2 signoff``. Its databases equal those of

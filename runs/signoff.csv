@@ -29,7 +29,7 @@ localizer,core_area_um2,1.35468e+07
 localizer,die_area_um2,1.37103e+07
 localizer,excepted_endpoints,2423
 localizer,exceptions,25
-localizer,hold_slack_ns,0.052129
+localizer,hold_slack_ns,0.046077
 localizer,max_delays_ns,6
 localizer,period_ns,7.52
 localizer,power_mw,397.801

@@ -18,12 +18,17 @@ ran `make -j2 signoff` once, and its databases equal tile run 14's and top
 run 26r5's to the byte (*Localizer release 1.0*). The tile passes every
 sign-off check but the mutant score (23 of 30 against 26), and its verdict
 is SIGNOFF OPEN. The top passes every sign-off check, among them setup
-(+0.084 ns), hold (+0.052 ns), the electrical limits, DRC and LVS, and is
-open only on the level check, since the tile is open. `--release` fails at
-both levels on those items. Of the own checks, flat timing, the clock levels
-and the scan shift pass, utilization is 0.002 points (top, 51.498%) and
-0.04 points (tile, 57.46%) under its tolerance, and the tile's Liberty views
-read up to 0.37 ns more slack into the tiles than flat timing. The hand-off
+(+0.084 ns), hold (+0.046 ns against the tile's sign-off views, +0.052 ns
+in the release run), the electrical limits, DRC and LVS, and is open only
+on the level check, since the tile is open. `--release` fails at both
+levels on those items. Of the own checks, flat timing, the clock levels and
+the scan shift pass; utilization is 0.002 points (top, 51.498%) and 0.04
+points (tile, 57.46%) under its tolerance; the tile's sign-off views agree
+with flat timing within 0.038 ns on every path into the tiles, but read up
+to 0.24 ns more hold slack out of them at `region_ready`; and the kit's
+antenna deck, run over the merged top GDS without diode credit from higher
+metals, finds 22 gate shapes in SRAMs, a tile and one cell at ratios of
+201.6 to 227.5 against 200. The hand-off
 views and integration notes are in `build/handoff/` (not committed) and
 *Localizer integration notes*. RTL freeze is declared at commit 9f566b6,
 with two later changes for a failing test and a sign-off report (0c62ff3,
@@ -38,7 +43,9 @@ routed database, and "top run 26r" to "26r5" the database after the first
 to fifth. The fourth and fifth are the targeted round of
 `flow/localizer/eco_targets.tcl`, and sign-off judges the fifth. The
 release run rebuilt tile run 14 and top run 26r5 from a clean checkout, and
-its sign-off and own checks gave the same figures.
+its sign-off and own checks gave the same figures. "Top run 26r5v" is the
+same database signed off against the tile's sign-off views, which have
+setup and hold tables over the input slew.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -58,9 +65,9 @@ its sign-off and own checks gave the same figures.
 | Top placed timing | WNS >= -0.38 ns | +0.112 ns | top run 26 |
 | Top setup and hold at global route | slack >= 0 | +0.009 ns and +0.050 ns, overflow 13 | top run 26 |
 | Top routing | no violation | 0 markers after both detailed routes and every repair round's | top run 26r5 sign-off (routing passes) |
-| Top setup and hold, signed off | slack >= 0 | +0.084 ns and +0.052 ns; after the third round +0.082 and +0.051 ns; before the rounds -0.105 ns (2 endpoints) and -0.003 ns (1) | top run 26r5 sign-off; top run 26r3 sign-off; top run 26, sign-off's timing |
+| Top setup and hold, signed off | slack >= 0 | +0.084 ns and +0.046 ns against the tile's sign-off views (+0.052 ns against the flow's views); after the third round +0.082 and +0.051 ns; before the rounds -0.105 ns (2 endpoints) and -0.003 ns (1) | top run 26r5v sign-off; top run 26r5 sign-off; top run 26r3 sign-off; top run 26, sign-off's timing |
 | Top slew, capacitance, clocks | kit and SDC limits | met at every corner (9 slew and 1 capacitance pins over after the third round); port buffers, clock slew and port skew (0.388 ns at most) met | top run 26r5 sign-off |
-| Top antennas | clean | clean | top run 26r5 sign-off |
+| Top antennas | clean | clean in sign-off; 22 gate shapes over 200 (201.6 to 227.5) with the kit's deck over the merged GDS and no credit for diodes that only a higher metal joins; tile clean | top run 26r5 sign-off; top run 26r5 and tile run 14, `antenna_strict.py` |
 | Top IR drop | 1.9% | 0.41% (VSS) and 0.66% (VDD) from the chip's feed points, at 397.8 mW | top run 26r5 sign-off |
 | Top rtl pairing, equivalence, gate-level simulation | pass | pass | top run 26r5 sign-off |
 | Top DRC | clean | clean | top run 26r5 sign-off |
@@ -68,7 +75,7 @@ its sign-off and own checks gave the same figures.
 | Clock levels | tiles at the top's mean within 0.25 ns, SRAMs 0.40 to 0.80 ns early (0.15 to 0.80 at fast) | tiles +0.042 to +0.178 ns from the top's mean at slow and -0.068 to -0.006 ns at fast; SRAM leads 0.475 to 0.772 ns at slow and 0.190 to 0.392 ns at fast | top run 26r5, `flat_run.py clocks` |
 | Flat timing across the tile boundary | slack >= 0 | boundary setup +1.943 ns (func) and +0.195 ns (shift, the test-mode reset path) at slow, boundary hold +0.045 ns at fast | top run 26r5 with tile run 14, `flat_run.py timing` |
 | Top utilization (plan's definition) | 52% +/- 0.5 | 51.498% | top run 26r5, check_floorplan.py |
-| Tile views against flat timing at every tile pin | within 0.05 ns | out of the tiles within 0.05 ns at all but 16 of 2,224 checks; into them the views read up to 0.371 ns more setup and 0.188 ns more hold slack (563 of 1,808 checks over at slow, 360 at fast) | top run 26r5 with tile run 14, `boundary_timing.py` on the hand-off |
+| Tile views against flat timing at every tile pin | within 0.05 ns | sign-off views: into the tiles within 0.038 ns at every pin; out of them 16 checks over, at `region_ready` (hold, up to +0.238 ns) and `scan_out[0]` (up to 0.060 ns); 12 of 1,808 checks over at slow, 4 at fast (the scalar views of release 1.0: 563 and 360) | top run 26r5 with tile run 14, `boundary_timing.py` on the hand-off |
 | Channel between tiles | <= 30 um | 19.68 um | top run 26r5, check_floorplan.py on the final database |
 | Input accepted at two pixels per cycle | 0 stall cycles | 0 in 147,456 cycles at the rated load | `localizer` bench, test=workload |
 | Longest iteration | <= 400 cycles | 383 at the tile's ports, 386 in the records | both benches |
@@ -94,11 +101,17 @@ Open (each miss is a row of `signoff/pending`):
   added only to raise the figure.
 - The tile mutant score (23 of 30, one survivor proved equivalent), which
   also leaves the top's level check open.
-- Tile views against flat timing: the tile's Liberty views read more slack
-  into the tiles than flat timing, by up to 0.371 ns of setup and 0.188 ns
-  of hold, because they carry no derate and their setup and hold values
-  ignore the slew at the tile pin. Flat timing passes at every tile pin and
-  is the figure that holds (*Localizer integration notes*, section 9.1).
+- Tile views against flat timing: with setup and hold tables over the input
+  slew and the tile's derate, every path into the tiles agrees with flat
+  timing within 0.038 ns, but a Liberty view has one clock-to-output arc
+  for each edge, so the hold check at `region_ready`, whose earliest path
+  is 0.709 ns shorter than its latest, reads up to 0.238 ns optimistic.
+  Flat timing passes at every tile pin and is the figure that holds
+  (*Localizer integration notes*, section 9.1).
+- Antennas without diode credit from higher metals: 22 gate shapes in the
+  top's GDS, at eleven places in SRAMs, `u_tile0` and one cell, have
+  ratios of 201.6 to 227.5 against 200 (*Localizer integration notes*,
+  section 3.3). No repair round has been made for them.
 
 ## Building and testing
 
@@ -126,10 +139,15 @@ source run, commit and tool; `TILE_RUN` and `TOP_RUN` name the runs),
 equivalence proof of a surviving tile mutant, and one that must fail) and
 `make signoff`, which
 rebuilds both levels to GDS and runs `signoff run` at both levels and every
-own check, and takes hours. Build outputs go to `build/`. After `make
-handoff`, `scripts/boundary_timing.py` compares the tile's views with flat
-timing at every tile pin, and `scripts/derate_view.py` writes the views with
-the tile's derate in their input constraints for that comparison.
+own check, and takes hours. Its own checks include the strict antenna
+check of both levels' GDS (`scripts/antenna_strict.py`), `make handoff`
+and the comparison of the tile's views with flat timing at every tile pin
+(`scripts/boundary_timing.py`). The top's sign-off reads the tile's
+sign-off views (`make -C flow/fit_tile signoff-views`), whose setup and
+hold arcs are tables over the input slew, written by
+`flow/fit_tile/constraint_view.py`; the hand-off Liberty views are the
+same. `scripts/derate_view.py` writes the earlier derated views for the
+comparison only. Build outputs go to `build/`.
 
 The sign-off command `signoff` is a tool that the project needs: only its
 SIGNOFF PASS counts as signed off.
