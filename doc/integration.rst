@@ -365,8 +365,12 @@ lines share ``A_DIN[26]`` (``net38224``, 468 um of bounding box), raw lines
 line 5's ``A_DIN[35]`` is on ``net38243`` (688 um). Each is driven by a
 wire buffer of the repair rounds and carries no diode. The other four
 places lie 16 to 77 um from the nearest pin of their instance, inside the
-macro, and their nets were not traced. These gates have no diode that the
-deck finds by the metal step at which their ratio is exceeded. The two over
+macro, and their nets were not traced. The same deck on the kit's layouts
+of the two SRAMs alone finds no gate over the ratio
+(``build/own_checks/antenna_strict_RM_IHPSG13_*``), and on the tile's
+alone none either, so each of the eleven comes from the top's wiring to the
+gate. These gates have no diode that the deck finds by the metal step at
+which their ratio is exceeded. The two over
 220, into raw line 0's SRAM and into ``u_tile0``, most need a diode at the
 gate. A repair
 round that places an ``sg13g2_antennanp`` beside each of these gates, or
