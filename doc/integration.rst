@@ -365,7 +365,13 @@ lines share ``A_DIN[26]`` (``net38224``, 468 um of bounding box), raw lines
 line 5's ``A_DIN[35]`` is on ``net38243`` (688 um). Each is driven by a
 wire buffer of the repair rounds and carries no diode. The other four
 places lie 16 to 77 um from the nearest pin of their instance, inside the
-macro, and their nets were not traced. The same deck on the kit's layouts
+macro, and their nets were not traced. The two SRAM places among them lie
+in the address decoders, 45 um (raw line 0) and 51 um (spot SRAM 2) inside
+the edge from the ``A_ADDR`` pins. By their layer shares, Metal2 and Metal3
+with almost no Metal4, ``A_ADDR[4]`` of raw line 0 (``net38668``, 115 um
+of Metal3 in the top's DEF) and ``A_ADDR[2]`` of spot SRAM 2
+(``net34913``, 176 um of Metal3) are the likely nets; that is not
+confirmed. The same deck on the kit's layouts
 of the two SRAMs alone finds no gate over the ratio
 (``build/own_checks/antenna_strict_RM_IHPSG13_*``), and on the tile's
 alone none either, so each of the eleven comes from the top's wiring to the
