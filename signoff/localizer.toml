@@ -19,10 +19,10 @@ patience = 4
 tile_views = "build/fit_tile/views_signoff"
 
 # The layout is the routed database after its five repair rounds with extracted
-# parasitics, which the flow finishes as a variant of its own; -D variant=base
-# judges the routed database before them, and base_eco to base_eco4 the database
-# after the first to fourth.
-variant = "base_eco5"
+# parasitics and the antenna round, which the flow finishes as a variant of its own;
+# -D variant=base judges the routed database before them, and base_eco to base_eco5
+# the database after the first to fifth.
+variant = "base_eco6"
 
 # --------------------------------------------------------------------------
 # files

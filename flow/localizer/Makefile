@@ -56,7 +56,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all provisional synth floorplan place cts route final eco eco2 eco3 eco4 eco5 image early early-placed \
+.PHONY: all provisional synth floorplan place cts route final eco eco2 eco3 eco4 eco5 eco6 image early early-placed \
         check-floorplan check-floorplan-ci check-floorplan-final clean
 
 all: place
@@ -159,6 +159,15 @@ eco4: eco3
 eco5: eco4
 	$(call run_eco,eco5,base_eco4,base_eco5,eco4,eco_targets.tcl,$(ROOT)/scripts/detours.py)
 
+# A round of diodes beside the macro inputs that the strict antenna check of top run
+# 26r5 found over the kit's ratio (antenna_targets.txt), on the fifth round's
+# database. It gives base_eco6, which sign-off judges.
+export ANTENNA_TARGETS = $(CURDIR)/antenna_targets.txt
+eco6: eco5
+	$(call run_eco,eco6,base_eco5,base_eco6,eco5,eco_antennas.tcl,antenna_targets.txt)
+	cd $(ROOT) && openroad -no_init -no_splash -exit -python scripts/antenna_joins.py \
+	  --results $(BUILD)/results/ihp-sg13g2/localizer/base_eco6 --targets $(ANTENNA_TARGETS)
+
 # Small picture of the placed layout
 image: place
 	PLACED_DB=$(RESULTS)/3_place.odb PLACED_IMAGE=$(BUILD)/reports/placed.png \
@@ -194,7 +203,7 @@ check-floorplan-ci: floorplan
 # Utilization is judged on the final database of the repair.
 check-floorplan-final:
 	cd $(ROOT) && openroad -no_init -threads 4 -exit -python scripts/check_floorplan.py \
-	  --odb $(BUILD)/results/ihp-sg13g2/localizer/base_eco5/6_final.odb \
+	  --odb $(BUILD)/results/ihp-sg13g2/localizer/base_eco6/6_final.odb \
 	  --targets flow/localizer/floorplan_targets.json --config flow/localizer/config.mk --stage final
 
 clean:
