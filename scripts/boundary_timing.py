@@ -153,7 +153,7 @@ def main():
         untimed = len(liberty) - len(compared) - len(unmatched) - len(apart)
         print(f"{corner}: {len(compared)} pin checks compared, {len(over)} over the limit, "
               f"{len(unmatched)} with a path in one view only, {untimed} with none in either, "
-              f"{len(apart)} apart (a port's path or a pin listed in APART)")
+              f"{len(apart)} apart (a path from or to a port, or a pin listed in APART)")
         for difference, (check, pin), a, b in compared[:10]:
             print(f"  {check:<12}{pin:<40}{a:>9.3f}{b:>9.3f}{difference:>+9.3f}")
         for (check, pin), a, b in unmatched:

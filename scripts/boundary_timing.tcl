@@ -126,9 +126,12 @@ if {$view eq "flat" && [info exists ::env(BOUNDARY_PINS)]} {
 
 # Each pin's own worst path is found, since a pin's slack property in the
 # flat netlist read up to 0.5 ns more than the worst path through the pin.
-# A path that starts at a port is counted apart, because a port's budget
-# counts from the mean clock arrival, which takes in the tiles' registers
-# when they are flat.
+# A path that starts or ends at a port is counted apart, because a port's
+# budget counts from the mean clock arrival, which takes in the tiles'
+# registers when they are flat. The worst paths through the tiles'
+# scan_out[0] end at the top's scan outputs: on top run 26r6 at the slow
+# corner their required times differ by 0.082 ns between the two views, and
+# the arrivals at the tile pin by 0.017 ns.
 set ports [get_ports *]
 foreach pin [concat $inputs $outputs] {
   set name [get_full_name $pin]
@@ -143,7 +146,8 @@ foreach pin [concat $inputs $outputs] {
     }
     set path [lindex $paths 0]
     set start [get_property $path startpoint]
-    set origin [expr {[get_property $start is_port] ? "port" : "register"}]
+    set end [get_property $path endpoint]
+    set origin [expr {[get_property $start is_port] || [get_property $end is_port] ? "port" : "register"}]
     puts "SLACK ${kind}_$direction $name [format %.3f [get_property $path slack]] $origin"
   }
   if {$direction eq "into" && $view ne "flat"} {
