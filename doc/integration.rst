@@ -23,6 +23,16 @@ variant ``base_eco5``), and tile run 14 is the tile's routed database after
 its two repair rounds (variant ``base_eco2``). Both are on the outline that
 was frozen at RTL freeze.
 
+Since release 1.0 the top has had one more round: top run 26r6 (variant
+``base_eco6``) is top run 26r5 with a diode beside ten macro inputs and
+those inputs' eight nets routed again (section 3.3). No other cell moved.
+The detailed routing of the round also changed the wiring of 19 other
+nets, 12 of them clock trunk nets, as it made room. A figure below that
+names run 26r5 was measured on run 26r5; the figures measured again on
+run 26r6 are listed in *Localizer top level on the frozen outline*,
+section 12.3, and differ from run 26r5's by at most 0.008 ns in slack and
+7.5 ps in clock slew. Sign-off and the hand-off now read run 26r6.
+
 The block is not signed off. The sign-off of tile run 14 is open on its
 mutant score alone (23 of 30 mutants caught, where 26 are needed). The
 sign-off of top run 26r5 passed 29 checks and gave SIGNOFF FAIL on one
@@ -31,23 +41,26 @@ has been removed, and its level check stays open while the tile is open.
 Sign-off's timing group, run again on the same database with that row
 removed, passed all eight of its checks. Signed off again against the
 tile's sign-off views (top run 26r5v, section 9.1), the top is open on the
-level check alone, with hold +0.046 ns. Utilization is open at both levels
-(section 10.1), and the strict antenna check at the top (section 3.3).
+level check alone, with hold +0.046 ns, and so is top run 26r6, with hold
++0.049 ns. Utilization is open at both levels (section 10.1). The strict
+antenna check at the top, open on run 26r5, passes on run 26r6 (section
+3.3).
 
 1.1 Hand-off views
 ------------------
 
 ``make handoff`` runs ``scripts/handoff.py``, which writes the views listed
 below from the final databases that the sign-off configurations name (the
-tile's ``base_eco2`` and the top's ``base_eco5``). It takes ``TILE_RUN`` and
-``TOP_RUN``, 14 and 26r5 by default, as the run names for the manifest. It
+tile's ``base_eco2`` and the top's ``base_eco6``). It takes ``TILE_RUN`` and
+``TOP_RUN``, 14 and 26r6 by default, as the run names for the manifest. It
 fails when a view is missing or empty, when a Liberty view is not at its own
 corner, and when the top GDS does not carry the routed tile. The target
 writes into ``build/handoff/``, and nothing in that folder is committed.
 The views of release 1.0 were written there in the clean checkout of the
 release run (*Localizer release 1.0*, section 4), and the comparisons of
 this document read the same views, written before that run from the same
-databases into ``build/handoff_26r5/``.
+databases into ``build/handoff_26r5/``. The hand-off in ``build/handoff/``
+is now written from top run 26r6.
 
 .. table:: Hand-off views
 
@@ -357,31 +370,59 @@ same ratio.
    3001.0, 2794.7            raw line 0 SRAM                 201.6  123.7 (Metal3)
    ========================  ==============================  =====  ========================
 
-Seven of the places lie within 8 um of an SRAM data input, and the nets
-of those pins were read from the database of top run 26r5. The two filter
-lines share ``A_DIN[26]`` (``net38224``, 468 um of bounding box), raw lines
-0 and 1 share ``A_DIN[19]`` (``net38080``, 453 um), raw line 4's
-``A_DIN[56]`` shares ``net38267`` (336 um) with ``place33566``, and raw
-line 5's ``A_DIN[35]`` is on ``net38243`` (688 um). Each is driven by a
-wire buffer of the repair rounds and carries no diode. The other four
-places lie 16 to 77 um from the nearest pin of their instance, inside the
-macro, and their nets were not traced. The two SRAM places among them lie
-in the address decoders, 45 um (raw line 0) and 51 um (spot SRAM 2) inside
-the edge from the ``A_ADDR`` pins. By their layer shares, Metal2 and Metal3
-with almost no Metal4, ``A_ADDR[4]`` of raw line 0 (``net38668``, 115 um
-of Metal3 in the top's DEF) and ``A_ADDR[2]`` of spot SRAM 2
-(``net34913``, 176 um of Metal3) are the likely nets; that is not
-confirmed. The same deck on the kit's layouts
-of the two SRAMs alone finds no gate over the ratio
+Each place was traced to a macro input. Seven lie within 8 um of an SRAM
+data input: the two filter lines share ``A_DIN[26]`` (``net38224``, 468 um
+of bounding box), raw lines 0 and 1 share ``A_DIN[19]`` (``net38080``,
+453 um), raw line 4's ``A_DIN[56]`` shares ``net38267`` (336 um) with
+``place33566``, and raw line 5's ``A_DIN[35]`` is on ``net38243``
+(688 um). The two SRAM places in the address decoders were traced by
+following each candidate net of the top's DEF from its pin, one metal step
+at a time, and comparing the metal reached at each step with the report's
+ratios and the gate area of the SRAM's LEF (0.20085 um\ :sup:`2`). At raw
+line 0 the report gives 70.4 on Metal2 and 156.3 on Metal3; ``A_ADDR[5]``
+(``net33745``) reaches 0.7 um of top-level Metal2 and 156.6 um of Metal3
+at those steps, which with the LEF's 12.2 um\ :sup:`2` of Metal2 inside
+the SRAM gives 70.0 and 156.0. At spot SRAM 2 the report gives 116.0 on
+Metal3 and 1.6 on Metal4; ``A_ADDR[7]`` (``net38062``) reaches 116.2 um of
+Metal3 and 1.3 um of Metal4. The nets named here before, ``A_ADDR[4]`` of
+raw line 0 and ``A_ADDR[2]`` of spot SRAM 2, reach 114.8 and 176.2 um of
+Metal3 and do not fit. The two places in ``u_tile0`` were mapped into the
+tile's layout through the tile's mirrored placement: they are the input
+gates of the hold buffers behind ``job_amplitude[19]`` and ``scan_in[0]``.
+The tile's own wiring from ``job_amplitude[19]`` to that gate is 70.6 um
+of Metal4 and 32.6 um of Metal3, a ratio of 195 by itself, and the top
+adds the 12.6 um of Metal4 between the pin and its diode, which joins the
+net only on Metal5, over a jog from its stack to the pin's track.
+``scan_in[0]`` lost its diode when the first repair round put two scan
+delay cells at the chain's driver, 714 um of wire away, and joined the pin
+to their output: the diode stayed on the net ahead of them. The same deck on the kit's layouts of
+the two SRAMs alone finds no gate over the ratio
 (``build/own_checks/antenna_strict_RM_IHPSG13_*``), and on the tile's
 alone none either, so each of the eleven comes from the top's wiring to the
-gate. These gates have no diode that the deck finds by the metal step at
-which their ratio is exceeded. The two over
-220, into raw line 0's SRAM and into ``u_tile0``, most need a diode at the
-gate. A repair
-round that places an ``sg13g2_antennanp`` beside each of these gates, or
-moves their long Metal3 and Metal4 runs up a layer, has not been made; the
-miss is a row of ``signoff/pending`` (``antenna_strict``).
+gate.
+
+The antenna round of top run 26r6 (``make -C flow/localizer eco6``, script
+``flow/localizer/eco_antennas.tcl``) puts an ``sg13g2_antennanp`` beside
+each of the ten macro inputs that ``flow/localizer/antenna_targets.txt``
+lists, on the pin's side of the macro with its pin under the macro pin,
+and routes the eight nets again; no other cell moved, and detailed routing
+left no marker. The router also changed the wiring of 19 neighbouring
+nets, 12 of them clock trunk nets. ``scripts/antenna_joins.py`` then found each diode joined
+before the pin reaches more than 7 um of top-level wire (*Own checks of
+the routed levels*, section 6), and the strict check on the top's GDS of
+run 26r6 found no gate over the ratio (``ANTENNA STRICT PASS``,
+``build/own_checks/antenna_strict_localizer``). The database of top run
+26r6 holds 1,406 diodes, ten more than run 26r5's.
+
+The same joins check over all 364 tile inputs of run 26r6 finds 15 more
+in the form that broke the rule at ``job_amplitude[19]``: eight whose
+diode joins only on Metal5, after 3.4 to 9.7 um of Metal4 at the pin, and
+the other seven tile scan inputs, whose diodes stayed ahead of the scan
+delay cells in the same way and whose nets run 715 to 757 um. The strict
+check finds no gate over the ratio behind any of them, so the tile's own
+wiring to those gates leaves room; their margins are not measured. A chip
+that moves the tiles or routes again to their pins has to keep the strict
+check.
 
 4 Power
 =======
@@ -812,8 +853,15 @@ the same type beside it was tried: OpenSTA read both arcs with the first
 arc's delays (``report_edges`` gave 3.64 ns for each), and the output
 checks moved further from flat (1,112 and 1,097 checks over,
 ``build/own_checks/boundary_26r5_tables2``), so that form was dropped.
-``scan_out[0]`` differs by 0.054 to 0.060 ns at the slow corner in both
-setup and hold; its cause has not been traced. Flat timing passes at every
+``scan_out[0]`` differed by 0.054 to 0.060 ns at the slow corner in both
+setup and hold. Its worst path ends at a scan output of the top (``u_tile1``
+drives ``scan_out[2]``), whose output budget counts from the mean clock
+arrival (section 9.2): on the hand-off of top run 26r6 the required time
+there was 9.042 ns on the view and 9.124 ns flat, while the arrival at the
+tile pin was 5.729 and 5.746 ns. The comparison now counts a path that
+ends at a port apart, as it did one that starts at a port, and on that
+hand-off leaves 4 checks over the limit at each corner, all at
+``region_ready`` (``build/own_checks/boundary_26r6_ports``). Flat timing passes at every
 tile pin, and flat hold at ``region_ready`` is +0.243 ns at the fast
 corner. A chip timing run that uses the views must allow 0.24 ns of hold at
 ``region_ready``.
@@ -869,7 +917,8 @@ target meets it.
 Both levels miss by a small margin, and both misses stand open in the
 pending list. Top run 26r5, after its fifth repair round, reaches 51.498% by
 the plan's definition (52% +/- 0.5 specified, 74 um2 of cells short of
-51.5%). Tile run 14 reaches 57.46% of the core by sign-off (58% +/- 0.5
+51.5%), and top run 26r6, with the antenna round's ten diodes, 51.4996%
+(19 um2 short). Tile run 14 reaches 57.46% of the core by sign-off (58% +/- 0.5
 specified, 834 um2 short). The outline was frozen on the routed cell areas
 of earlier runs, and both levels now route in less area. No cell is added
 only to raise the figure.

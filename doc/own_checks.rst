@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. own_checks.rst : scan shift, flat timing, clock levels, tile views, antennas
+.. own_checks.rst : scan shift, flat timing, clock levels, tile views, antennas, diode joins
 .. ==========================================================================
 
 ==========================================
@@ -297,7 +297,11 @@ netlists and SPEF of both levels (``scripts/boundary_timing.tcl``, one
 corner a session). It compares the worst slack through every tile pin in
 the two views, and a difference over 0.05 ns is a miss. A session that
 fails or times out, a figure that is not measured, no pin timed in both
-views, or a pin with a path in one view only fails the check. While
+views, or a pin with a path in one view only fails the check. A pin
+whose worst path starts or ends at a port of the top is counted apart and
+not compared, since a port's budget counts from the mean clock arrival,
+which takes in the tiles' registers only in the flat netlist (*Localizer
+integration notes*, section 9.2). While
 ``signoff/pending`` holds the row ``boundary_timing``, misses alone end in
 ``BOUNDARY TIMING OPEN`` with status 0; a pending row with no miss is
 reported for removal.
@@ -320,9 +324,17 @@ takes about 15 minutes, of which 11 are the flat sessions.
 
 The results and the three sets of views that were compared are given in
 *Localizer integration notes*, section 9.1. With the sign-off views, every
-path into the tiles agrees with flat timing within 0.038 ns, and 12 checks
-at the slow corner and 4 at the fast corner, all at the outputs
-``region_ready`` and ``scan_out[0]``, are over the limit.
+path into the tiles agrees with flat timing within 0.038 ns. On the
+hand-off of top run 26r5, 12 checks at the slow corner and 4 at the fast
+corner were over the limit, at the outputs ``region_ready`` and
+``scan_out[0]``, and so were they on that of run 26r6
+(``build/own_checks/boundary``). The worst paths through ``scan_out[0]``
+end at the top's scan outputs, whose required times differ between the
+two views by the port budget's reference, so paths that end at a port are
+now counted apart as well as those that start at one. On the hand-off of
+run 26r6 the check then compared 1,792 pin checks a corner, 20 apart, and
+found 4 over the limit at each corner, all hold at ``region_ready``
+(``build/own_checks/boundary_26r6_ports``, ``BOUNDARY TIMING OPEN``).
 
 4.4 Failure shown
 -----------------
@@ -374,11 +386,22 @@ on the tile and about 40 minutes on the top (5 GB).
 5.3 Results
 -----------
 
-The tile's GDS of tile run 14 passes. The top's GDS of top run 26r5 has
+The tile's GDS of tile run 14 passes. The top's GDS of top run 26r5 had
 22 gate shapes over the ratio, from 201.6 to 227.5, at eleven places: eight
-in SRAM layouts, two in ``u_tile0`` and one standard cell. They are listed
-in *Localizer integration notes*, section 3.3, and the check ends
-``ANTENNA STRICT OPEN``.
+in SRAM layouts, two in ``u_tile0`` and one standard cell
+(``build/own_checks/antenna_strict_26r5``, ``ANTENNA STRICT OPEN``). They
+are listed in *Localizer integration notes*, section 3.3, with the macro
+input that each was traced to. After the antenna round of top run 26r6,
+which puts a diode beside each of those inputs, the check on the top's GDS
+read 122,224,435 shapes and found no gate over the ratio, and ended::
+
+   FIGURE antenna_strict_gate_shapes 0
+   FIGURE antenna_strict_worst_ratio 0.0
+   NOTE pending row antenna_strict has no failure on localizer
+   ANTENNA STRICT PASS
+
+It took 39 minutes on four threads (``build/own_checks/antenna_strict_localizer``).
+The row ``antenna_strict`` has been removed from ``signoff/pending``.
 
 5.4 Failure shown
 -----------------
@@ -388,7 +411,68 @@ copy of the kit's folder whose deck lacked the diode flag line (``FAIL the
 kit's deck changed``), and on the tile's GDS read as ``localizer``, a cell
 that it does not hold (``FAIL klayout failed with status 1``).
 
-6 Not covered
+6 Diode joins of the antenna round
+==================================
+
+6.1 Check
+---------
+
+``scripts/antenna_joins.py`` checks the antenna round of the top
+(``flow/localizer/eco_antennas.tcl``) on its routed result, in seconds,
+before the strict check of section 5 runs for 40 minutes. For each macro
+input of ``flow/localizer/antenna_targets.txt`` it reads the routed
+wiring of the input's net from the level's final DEF, and follows it from
+the macro pin over the metals and vias up to one metal step at a time,
+Metal1 first, until it reaches one of the net's ``sg13g2_antennanp``
+diodes. It passes when every listed input reaches a diode, and the pin
+reaches no more top-level wire than its allowance at the steps before the
+diode joins: 2 um at a tile input, whose LEF gives no gate area (the
+tile's own wiring from ``job_amplitude[19]`` to its gate already reaches a
+ratio of 195 of the 200 allowed), and a quarter of the minimum-width wire
+that alone would reach the ratio at a pin whose LEF gives a gate area
+(50.2 um at an SRAM input). It prints the lowest metal that joins each
+diode. It fails on a missing database or DEF, a missing instance, pin,
+net or route, a route line that it cannot read, an empty or unparsed
+target list, and a target without a diode joined in time. It does not
+compute antenna ratios: that is the strict check's.
+
+6.2 Use
+-------
+
+.. code-block:: sh
+
+   openroad -no_init -exit -python scripts/antenna_joins.py \
+     --results build/localizer/results/ihp-sg13g2/localizer/base_eco6 \
+     --targets flow/localizer/antenna_targets.txt
+
+``make -C flow/localizer eco6`` runs it after the round.
+
+6.3 Results
+-----------
+
+On the database of top run 26r6 all ten inputs pass: four reach a diode
+from Metal2, three from Metal3 and three from Metal4, and the most
+top-level wire reached before a join is 6.99 um (raw line 4's
+``A_DIN[56]``, joined from Metal3). At raw line 0's ``A_ADDR[5]`` the
+router climbed to Metal4 for 2.1 um between the pin and the diode, so the
+diode joins from Metal4 only, but the pin reaches 1.00 um of wire at
+Metal3 and below: the long Metal3 run reaches the gate only at the step
+that brings the diode. The strict check of section 5 then passed on the
+same GDS.
+
+6.4 Failure shown
+-----------------
+
+On the database of top run 26r5, before the round, it failed on all ten
+inputs (``ANTENNA JOINS FAIL: 10 of 10 inputs without a diode joined low
+enough``). Nine nets had no diode, and at ``u_tile0/job_amplitude[19]``
+it found the tile-pin diode of the flow joined from Metal5 only, after
+12.60 um of Metal4 at the pin. A first form of the check, which required
+each diode to be joined by the listed layer, failed on run 26r6 at raw
+line 0's ``A_ADDR[5]`` for the Metal4 climb described above; the check now
+measures what the pin reaches before the join instead.
+
+7 Not covered
 =============
 
 The scan shift does not exercise capture, the clock gates' functional
@@ -396,5 +480,7 @@ enables or the reset paths in test mode, and it uses zero-delay cell
 models. The flat timing and clock level sessions time mode ``func`` and
 ``shift`` with one corner loaded each, and have no typical corner. The
 comparison of section 4 covers mode ``func`` only, since the tile's views
-are written in that mode. The results of the routed databases are given in
+are written in that mode. The diode joins of section 6 are checked only for
+the listed inputs, and only in the top's wiring: the wiring inside a macro
+is not read. The results of the routed databases are given in
 *Localizer integration notes*, section 9, and in the run records.

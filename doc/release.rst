@@ -154,7 +154,8 @@ given in *Localizer integration notes*, section 9.1.
 5 After release 1.0
 ===================
 
-The databases of tile run 14 and top run 26r5 are unchanged. These changes
+The database of tile run 14 is unchanged. The top's final database is now
+that of top run 26r6, run 26r5 after one more round. These changes
 followed the release:
 
 * The tile's Liberty views, in the hand-off and as the top's sign-off reads
@@ -172,3 +173,13 @@ followed the release:
   check finds 22 gate shapes over the ratio in the top's GDS, which the
   release's checks did not see (*Localizer integration notes*, section
   3.3).
+* The antenna round of top run 26r6 (``make -C flow/localizer eco6``,
+  ``flow/localizer/eco_antennas.tcl``) puts an ``sg13g2_antennanp`` beside
+  each of the ten macro inputs behind those gates and routes their eight
+  nets again; no other cell moved. ``scripts/antenna_joins.py`` checks the
+  diodes' joins after the round, and the strict antenna check then finds no
+  gate over the ratio. The top's sign-off of run 26r6 gives setup
+  +0.084 ns and hold +0.049 ns, and is open on the level check alone, as
+  before. ``make gds`` now ends with this round, and the sign-off
+  configuration, the own checks and ``make handoff`` read its variant,
+  ``base_eco6``.

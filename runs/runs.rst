@@ -84,6 +84,7 @@ and *Localizer top level on the frozen outline*.
    top       26r4   targeted round with SRAM pin margins            ECO        0.084    0          0.039   13        --     --
    top       26r5   targeted round again, on run 26r4               ECO        0.084    0          0.052   13        0      0.989
    top       26r5v  run 26r5 against the tile's sign-off views      ECO        0.084    0          0.046   13        0      0.989
+   top       26r6   antenna round: diodes at ten macro inputs       ECO        0.084    0          0.049   13        0      0.989
    fit_tile  14t    reset tree upsized on run 14, not adopted       ECO        0.122    0          0.103   --        0      0.960
    ========  =====  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
@@ -139,6 +140,15 @@ Top run 26r5v is run 26r5's database signed off again, with ``--record``,
 against the tile's sign-off views, whose setup and hold arcs are tables
 over the input slew (*Localizer top level on the frozen outline*, section
 11); ``runs/signoff.csv`` now holds it.
+
+Top run 26r6 is run 26r5 with the antenna round of
+``flow/localizer/eco_antennas.tcl``: a diode beside each of the ten macro
+inputs behind which the strict antenna check found gates over the ratio,
+and their eight nets routed again (*Localizer top level on the frozen
+outline*, section 12). Its figures are the full sign-off against the
+tile's sign-off views, recorded with ``--record``; ``runs/signoff.csv``
+now holds it. A first sign-off of the same database failed a planted
+fault whose run lost the database to a rebuild beside it, and has no row.
 
 The release run rebuilt tile run 14 and top run 26r5 from a clean checkout
 of commit 223526f with ``make -j2 signoff``. Its databases equal those of
