@@ -420,9 +420,19 @@ diode joins only on Metal5, after 3.4 to 9.7 um of Metal4 at the pin, and
 the other seven tile scan inputs, whose diodes stayed ahead of the scan
 delay cells in the same way and whose nets run 715 to 757 um. The strict
 check finds no gate over the ratio behind any of them, so the tile's own
-wiring to those gates leaves room; their margins are not measured. A chip
-that moves the tiles or routes again to their pins has to keep the strict
-check.
+wiring to those gates leaves room. A chip that moves the tiles or routes
+again to their pins has to keep the strict check.
+
+The margin left under the ratio is thin across the top. As a probe, the
+deck that ``scripts/antenna_strict.py`` derives was run once more on the
+GDS of top run 26r6 with the ratio of rule Ant.b set to 150 in place of
+the kit's 200 (the line ``ant_b_ratio = drc_rules['Ant_b'].to_f`` of the
+derived ``strict.drc`` replaced by ``ant_b_ratio = 150.0``, the same
+KLayout command, 38 minutes on four threads). It listed 651 gate shapes
+over 150: 214 over 180, 80 over 190 and 28 over 195, the highest at
+198.5. Of the 651, 531 lie outside every macro, in the top's own
+standard cells, which the flow's antenna repair protects only to the kit's
+limit, 78 inside SRAM layouts and 42 inside the tiles. None is over 200.
 
 4 Power
 =======
