@@ -19,12 +19,14 @@ run 26r5's to the byte (*Localizer release 1.0*). Since then the top has
 had one more round, top run 26r6, which puts a diode beside ten macro
 inputs where the kit's antenna deck, run over the merged GDS without
 diode credit from higher metals, had found gates at ratios of 201.6 to
-227.5 against 200; the deck now finds none. The tile passes every
+227.5 against 200; the deck now finds none (*Localizer top level on the
+frozen outline*, section 12). The tile passes every
 sign-off check but the mutant score (23 of 30 against 26), and its verdict
 is SIGNOFF OPEN. The top passes every sign-off check, among them setup
 (+0.084 ns), hold (+0.049 ns against the tile's sign-off views), the
 electrical limits, DRC and LVS, and is open only on the level check, since
-the tile is open. `--release` fails at both levels on those items. Of the
+the tile is open. `--release` failed at both levels on those items on the
+release databases, and was not run on top run 26r6. Of the
 own checks, flat timing, the clock levels, the scan shift and the strict
 antenna check pass; utilization is 0.0004 points (top, 51.4996%) and 0.04
 points (tile, 57.46%) under its tolerance; and the tile's sign-off views
