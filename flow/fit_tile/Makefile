@@ -252,10 +252,11 @@ $(ROUTE_VIEWS_STAMP): $(FINAL_STAMP)
 # Sign-off views of the last repair round, which the top's sign-off reads. The
 # Liberty views come from the corner's own parasitics (the hand-off's extraction),
 # and flow/fit_tile/constraint_view.py replaces write_timing_model's scalar setup
-# and hold values with tables over the input pin's transition and its clock-to-output
-# arcs with the latest and earliest arrivals, all with the tile's on-chip variation
-# derates. The top's flow and repair rounds keep the views above, which its run 26r5
-# was made with, so that it rebuilds unchanged.
+# and hold values with tables over the input pin's transition, with the tile's
+# on-chip variation derates; the clock-to-output arcs stay as written (a second,
+# earliest arc was tried and dropped, since OpenSTA read it with the first one's
+# delays). The top's flow and repair rounds keep the views above, which its runs
+# 26r5 and 26r6 were made with, so that they rebuild unchanged.
 $(SIGNOFF_VIEWS_STAMP): $(VIEWS_STAMP)
 	rm -f $(ECO2_RESULTS)/signoff_views.*.stamp
 	rm -rf $(SIGNOFF_VIEWS) && mkdir -p $(SIGNOFF_VIEWS)/scalar
