@@ -418,10 +418,13 @@ The same joins check over all 364 tile inputs of run 26r6 finds 15 more
 in the form that broke the rule at ``job_amplitude[19]``: eight whose
 diode joins only on Metal5, after 3.4 to 9.7 um of Metal4 at the pin, and
 the other seven tile scan inputs, whose diodes stayed ahead of the scan
-delay cells in the same way and whose nets run 715 to 757 um. The strict
+delay cells in the same way and whose nets run 681 to 1,128 um. The strict
 check finds no gate over the ratio behind any of them, so the tile's own
-wiring to those gates leaves room. A chip that moves the tiles or routes
-again to their pins has to keep the strict check.
+wiring to those gates leaves room. A second antenna round at those 15
+inputs (top trial 26r7t, *Localizer top level on the frozen outline*,
+section 12.5) left two of their new diodes joined only on Metal5 and was
+not adopted. A chip that moves the tiles or routes again to their pins has
+to keep the strict check.
 
 The margin left under the ratio is thin across the top. As a probe, the
 deck that ``scripts/antenna_strict.py`` derives was run once more on the

@@ -470,7 +470,12 @@ it found the tile-pin diode of the flow joined from Metal5 only, after
 12.60 um of Metal4 at the pin. A first form of the check, which required
 each diode to be joined by the listed layer, failed on run 26r6 at raw
 line 0's ``A_ADDR[5]`` for the Metal4 climb described above; the check now
-measures what the pin reaches before the join instead.
+measures what the pin reaches before the join instead. On the trial
+database of a second round (top trial 26r7t) it stopped on a route line
+that it could not read, a via named ``TopVia1EWNS``, since it took only
+via names that begin with ``Via``; it now takes any name that contains
+``via``, and then failed on two inputs of that trial whose diodes join only
+on Metal5.
 
 7 Not covered
 =============

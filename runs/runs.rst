@@ -85,6 +85,7 @@ and *Localizer top level on the frozen outline*.
    top       26r5   targeted round again, on run 26r4               ECO        0.084    0          0.052   13        0      0.989
    top       26r5v  run 26r5 against the tile's sign-off views      ECO        0.084    0          0.046   13        0      0.989
    top       26r6   antenna round: diodes at ten macro inputs       ECO        0.084    0          0.049   13        0      0.989
+   top       26r7t  second antenna round, 15 tile inputs, trial     ECO        --       --         --      13        --     --  
    fit_tile  14t    reset tree upsized on run 14, not adopted       ECO        0.122    0          0.103   --        0      0.960
    ========  =====  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
@@ -149,6 +150,9 @@ outline*, section 12). Its figures are the full sign-off against the
 tile's sign-off views, recorded with ``--record``; ``runs/signoff.csv``
 now holds it. A first sign-off of the same database failed a planted
 fault whose run lost the database to a rebuild beside it, and has no row.
+Top trial 26r7t is run 26r6 with a second antenna round at 15 tile
+inputs; two of its diodes still joined only on Metal5, so it was not
+adopted and has no sign-off (section 12.5 of the same record).
 
 The release run rebuilt tile run 14 and top run 26r5 from a clean checkout
 of commit 223526f with ``make -j2 signoff``. Its databases equal those of

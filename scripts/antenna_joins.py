@@ -127,7 +127,7 @@ def read_routes(def_path, names):
                     fail(f"{def_path}:{number}: unparsed RECT: {line.strip()}")
                 x, y = points[0]
                 segments.append((layer, x + box[0], y + box[1], x + box[2], y + box[3], False))
-            elif tail.startswith("Via") or tail.startswith("via"):
+            elif re.fullmatch(r"\w*[Vv][Ii][Aa]\w*", tail):
                 x, y = points[-1]
                 vias.append((layer, x, y))
             elif tail:

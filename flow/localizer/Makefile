@@ -56,7 +56,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all provisional synth floorplan place cts route final eco eco2 eco3 eco4 eco5 eco6 image early early-placed \
+.PHONY: all provisional synth floorplan place cts route final eco eco2 eco3 eco4 eco5 eco6 eco7 image early early-placed \
         check-floorplan check-floorplan-ci check-floorplan-final clean
 
 all: place
@@ -109,7 +109,7 @@ export LAYER_PARASITICS_FILE = $(ROOT)/flow/common/layer_parasitics.tcl
 route_report = $(if $(filter base,$(1)),5_route_drc.rpt,eco_route_drc.rpt)
 
 # stamp name, input variant, output variant, stamp of the round before, script (default
-# eco_timing.tcl), further inputs of the script
+# eco_timing.tcl), further inputs of the script, further environment of the script
 define run_eco
 	@mkdir -p $(STAMPS)
 	@exec 9>$(STAMPS)/lock && flock 9 && \
@@ -130,7 +130,7 @@ define run_eco
 	     SPEF_SLOW=$$spef/slow_1p08V_125C.spef SPEF_TYP=$$spef/typ_1p20V_25C.spef \
 	     SPEF_FAST=$$spef/fast_1p32V_m40C.spef \
 	     ROUTE_DRC=$(BUILD)/reports/ihp-sg13g2/localizer/$(2)/$(call route_report,$(2)) \
-	     ECO_ODB=$$out/5_route.odb ECO_SDC=$$out/5_route.sdc REPORTS_DIR=$$reports \
+	     ECO_ODB=$$out/5_route.odb ECO_SDC=$$out/5_route.sdc REPORTS_DIR=$$reports $(7) \
 	     openroad -no_init -threads 8 -exit flow/localizer/$(or $(5),eco_timing.tcl) \
 	     2>&1 | tee $$reports/eco_timing.log) && \
 	  $(ORFS_BASE) TILE_VIEW_SET=views FLOW_VARIANT=$(3) NUM_CORES=8 $(FINISH_HOOK) do-finish do-gds && \
@@ -162,11 +162,25 @@ eco5: eco4
 # A round of diodes beside the macro inputs that the strict antenna check of top run
 # 26r5 found over the kit's ratio (antenna_targets.txt), on the fifth round's
 # database. It gives base_eco6, which sign-off judges.
-export ANTENNA_TARGETS = $(CURDIR)/antenna_targets.txt
+ANTENNA_TARGETS = $(CURDIR)/antenna_targets.txt
 eco6: eco5
-	$(call run_eco,eco6,base_eco5,base_eco6,eco5,eco_antennas.tcl,antenna_targets.txt)
+	$(call run_eco,eco6,base_eco5,base_eco6,eco5,eco_antennas.tcl,antenna_targets.txt,ANTENNA_TARGETS=$(ANTENNA_TARGETS))
 	cd $(ROOT) && openroad -no_init -no_splash -exit -python scripts/antenna_joins.py \
 	  --results $(BUILD)/results/ihp-sg13g2/localizer/base_eco6 --targets $(ANTENNA_TARGETS)
+
+# A second antenna round on base_eco6, a trial that is not adopted: it puts a diode
+# beside the 15 tile inputs whose diode of the flow joins late or stayed behind the
+# scan delay cells (antenna_tile_pins.txt) and gives base_eco7, on which the joins of
+# both rounds' inputs are checked. On top trial 26r7t two of the 15 diodes still
+# joined only on Metal5 (u_tile0/job_width[8] after 13.02 um of wire, more than the
+# 7.98 um before, and u_tile1/scan_in[0] after 3.78 um), so sign-off judges base_eco6.
+TILE_PIN_TARGETS = $(CURDIR)/antenna_tile_pins.txt
+eco7: eco6
+	$(call run_eco,eco7,base_eco6,base_eco7,eco6,eco_antennas.tcl,antenna_tile_pins.txt,ANTENNA_TARGETS=$(TILE_PIN_TARGETS))
+	for list in $(ANTENNA_TARGETS) $(TILE_PIN_TARGETS); do \
+	  (cd $(ROOT) && openroad -no_init -no_splash -exit -python scripts/antenna_joins.py \
+	    --results $(BUILD)/results/ihp-sg13g2/localizer/base_eco7 --targets $$list) || exit 1; \
+	done
 
 # Small picture of the placed layout
 image: place
