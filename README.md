@@ -144,7 +144,8 @@ own check, and takes hours. Its own checks include the strict antenna
 check of both levels' GDS (`scripts/antenna_strict.py`; the top's
 antenna round ends with `scripts/antenna_joins.py`, which checks in seconds
 that each of its diodes joins the net before the pin reaches more wire than
-it allows), `make handoff`
+it allows; `make -C flow/localizer eco7`, a second round at 15 more tile
+inputs, is a trial that sign-off does not judge), `make handoff`
 and the comparison of the tile's views with flat timing at every tile pin
 (`scripts/boundary_timing.py`). The top's sign-off reads the tile's
 sign-off views (`make -C flow/fit_tile signoff-views`), whose setup and
