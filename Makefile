@@ -54,7 +54,7 @@ top-route: route-views
 	$(MAKE) -C flow/localizer final
 
 gds: views top-route
-	$(MAKE) -C flow/localizer eco6
+	$(MAKE) -C flow/localizer eco7
 
 # the tile's sign-off views, which the top's sign-off reads (see signoff/localizer.toml)
 signoff-views: views
@@ -84,7 +84,7 @@ signoff: gds signoff-views
 # hand-off views of both levels from their final databases, into build/handoff;
 # the manifest names the runs of runs/runs.rst that made the databases
 TILE_RUN ?= 14
-TOP_RUN  ?= 26r6
+TOP_RUN  ?= 26r7
 handoff: gds
 	python3 scripts/handoff.py --tile-run $(TILE_RUN) --top-run $(TOP_RUN)
 
@@ -97,7 +97,7 @@ formal:
 IMAGE = convert $(1) -resize 700x700 -colors 32 PNG8:$(2)
 images:
 	$(call IMAGE,build/fit_tile/reports/ihp-sg13g2/fit_tile/base_eco2/final_all.webp.png,runs/fit_tile/fit_tile_routed.png)
-	$(call IMAGE,build/localizer/reports/ihp-sg13g2/localizer/base_eco6/final_all.webp.png,runs/localizer/routed.png)
+	$(call IMAGE,build/localizer/reports/ihp-sg13g2/localizer/base_eco7/final_all.webp.png,runs/localizer/routed.png)
 
 clean:
 	rm -rf build/*

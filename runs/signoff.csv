@@ -24,16 +24,16 @@ localizer,bench_rated_start_ns,123309
 localizer,bench_spot_cycles,2130
 localizer,bench_spots,293
 localizer,bench_spots_dropped,15
-localizer,cell_area_um2,988803
+localizer,cell_area_um2,988884
 localizer,core_area_um2,1.35468e+07
 localizer,die_area_um2,1.37103e+07
 localizer,excepted_endpoints,2423
 localizer,exceptions,25
-localizer,hold_slack_ns,0.049257
+localizer,hold_slack_ns,0.044466
 localizer,max_delays_ns,6
 localizer,period_ns,7.52
-localizer,power_mw,397.809
-localizer,setup_slack_ns,0.083928
+localizer,power_mw,397.742
+localizer,setup_slack_ns,0.082433
 localizer,synth_cells,43339
 localizer,timed_endpoints,33952
-localizer,wire_length_um,5.34732e+06
+localizer,wire_length_um,5.34705e+06

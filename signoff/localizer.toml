@@ -19,10 +19,11 @@ patience = 4
 tile_views = "build/fit_tile/views_signoff"
 
 # The layout is the routed database after its five repair rounds with extracted
-# parasitics and the antenna round, which the flow finishes as a variant of its own;
-# -D variant=base judges the routed database before them, and base_eco to base_eco5
-# the database after the first to fifth.
-variant = "base_eco6"
+# parasitics and the two antenna rounds, which the flow finishes as a variant of its
+# own; -D variant=base judges the routed database before them, base_eco to base_eco5
+# the database after the first to fifth repair round, and base_eco6 the database
+# after the first antenna round.
+variant = "base_eco7"
 
 # --------------------------------------------------------------------------
 # files

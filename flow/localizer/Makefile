@@ -161,22 +161,21 @@ eco5: eco4
 
 # A round of diodes beside the macro inputs that the strict antenna check of top run
 # 26r5 found over the kit's ratio (antenna_targets.txt), on the fifth round's
-# database. It gives base_eco6, which sign-off judges.
+# database. It gives base_eco6.
 ANTENNA_TARGETS = $(CURDIR)/antenna_targets.txt
 eco6: eco5
 	$(call run_eco,eco6,base_eco5,base_eco6,eco5,eco_antennas.tcl,antenna_targets.txt,ANTENNA_TARGETS=$(ANTENNA_TARGETS))
 	cd $(ROOT) && openroad -no_init -no_splash -exit -python scripts/antenna_joins.py \
 	  --results $(BUILD)/results/ihp-sg13g2/localizer/base_eco6 --targets $(ANTENNA_TARGETS)
 
-# A second antenna round on base_eco6, a trial that is not adopted: it puts a diode
-# beside the 15 tile inputs whose diode of the flow joins late or stayed behind the
-# scan delay cells (antenna_tile_pins.txt) and gives base_eco7, on which the joins of
-# both rounds' inputs are checked. On top trial 26r7t two of the 15 diodes still
-# joined only on Metal5 (u_tile0/job_width[8] after 13.02 um of wire, more than the
-# 7.98 um before, and u_tile1/scan_in[0] after 3.78 um), so sign-off judges base_eco6.
+# A second antenna round on base_eco6 with diodes beside the 15 tile inputs whose
+# diode of the flow joins only on Metal5 or stayed behind the scan delay cells
+# (antenna_tile_pins.txt). Its detailed route sees a Metal5 blockage over each pin
+# and its diode, so that they meet on Metal4 or below. It gives base_eco7, which
+# sign-off judges, and the joins of both rounds' inputs are checked on it.
 TILE_PIN_TARGETS = $(CURDIR)/antenna_tile_pins.txt
 eco7: eco6
-	$(call run_eco,eco7,base_eco6,base_eco7,eco6,eco_antennas.tcl,antenna_tile_pins.txt,ANTENNA_TARGETS=$(TILE_PIN_TARGETS))
+	$(call run_eco,eco7,base_eco6,base_eco7,eco6,eco_tile_antennas.tcl,eco_antennas.tcl antenna_tile_pins.txt,ANTENNA_TARGETS=$(TILE_PIN_TARGETS))
 	for list in $(ANTENNA_TARGETS) $(TILE_PIN_TARGETS); do \
 	  (cd $(ROOT) && openroad -no_init -no_splash -exit -python scripts/antenna_joins.py \
 	    --results $(BUILD)/results/ihp-sg13g2/localizer/base_eco7 --targets $$list) || exit 1; \
@@ -217,7 +216,7 @@ check-floorplan-ci: floorplan
 # Utilization is judged on the final database of the repair.
 check-floorplan-final:
 	cd $(ROOT) && openroad -no_init -threads 4 -exit -python scripts/check_floorplan.py \
-	  --odb $(BUILD)/results/ihp-sg13g2/localizer/base_eco6/6_final.odb \
+	  --odb $(BUILD)/results/ihp-sg13g2/localizer/base_eco7/6_final.odb \
 	  --targets flow/localizer/floorplan_targets.json --config flow/localizer/config.mk --stage final
 
 clean:
