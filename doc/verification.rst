@@ -685,8 +685,10 @@ below.
                                    from states that no reset reaches. ``equiv_induct`` over four
                                    steps alone gave no verdict within 14 minutes (4.8 GB). A
                                    proof needs the one-hot step and phase registers as
-                                   assumptions proved on their own, and was not made. These
-                                   runs are kept in ``build/h_tile2/f17`` and are no target.
+                                   assumptions proved on their own. Those rules are now proved
+                                   (section 1.10, ``solver_sequence``), but a proof over two
+                                   whole tiles that assumes them gave no verdict within 900 s
+                                   (section 1.10). The mutant is not proved equivalent.
    ``diagonal_product`` address    No test and no proof. Index 7 is outside the array of 5.
    bit 2 in ``product_nonzero``    Verilator 5.046 reads it as a fixed nonzero value whatever the
                                    start state, while Yosys takes it as undefined.
@@ -801,6 +803,68 @@ results are given below.
 The second mutant clears bit 2 of the same mask, which shifts of 3 to 7
 use, so its proof must fail and does. The sign-off check still counts the
 proved mutant as a survivor.
+
+``tests/formal/solver_sequence_check.sv`` holds the rules of the solver's
+sequencer, which a proof of a solver mutant over the whole tile has to
+assume. ``fit_solver`` is read alone with every other port free, and a
+temporal induction from the reset (``sat -tempinduct``, reset asserted in
+the first step, at most 20 steps) must prove them. The rules are listed
+below.
+
+.. table:: Sequencer rules
+
+   ======================================  ================================================
+   Register                                Rule
+   ======================================  ================================================
+   ``phase``                               IDLE to DONE
+   ``phase_hot``                           exactly the bit of ``phase``
+   ``step_hot``                            one-hot
+   ``column_hot``                          one-hot or zero, one-hot in FACTOR
+   ``step_hot`` in IDLE and DONE           step 0
+   ``step_hot`` in INIT                    steps 0 to 9
+   ``step_hot`` in WAIT_PASS               steps 0, 10 and 31
+   ``step_hot`` in DECIDE and RESTART      steps 0 to 4
+   ``step_hot`` in FACTOR                  steps 0 to 14, or 0 to 11 in column 4
+   ``step_hot`` in SOLUTION                steps 0 to 30, or 0 to 26 in the bound
+   ``step_hot`` in FORWARD                 steps 0 to 20
+   ``step_hot`` in FLOAT                   steps 0 to 17
+   ``step_hot`` in ROOT                    steps 0 to 16
+   ======================================  ================================================
+
+WAIT_PASS starts at step 10 after INIT and at step 31 after an update,
+because those transitions keep the step's shift. The rules are inductive
+by themselves. A copy of the checker in which INIT ends at step 8 must be
+refuted. The results of ``make -C tests/formal`` and ``make -C tests/formal
+fault`` on the landed files are given below.
+
+.. table:: Results of the sequencer rules
+
+   ==============================  ============  ===============================================  ======
+   Check                           Target        Verdict                                          Time
+   ==============================  ============  ===============================================  ======
+   ``solver_sequence``             equivalence   holds, induction of length 1                     6 s
+   ``solver_sequence_short_init``  fault         refuted, counterexample 12 steps after reset     --
+   whole equivalence target        equivalence   ``FORMAL PASS``                                  27 s
+   whole fault target              fault         ``FORMAL PASS``                                  94 s
+   ==============================  ============  ===============================================  ======
+
+A proof of the forward-step select mutant over two whole tiles was then
+attempted with a scratch script that is not kept. Both tiles were read
+into one design, with the kit's gate cell modelled as a latch and an AND
+and turned into clock enables (``formalff -declockgate``), the front end a
+black box whose outputs both tiles shared, and the sequencer rules assumed
+once proved for both solvers. Every register was matched by name except
+the lane operand selects and the mutant's lane multipliers, whose products
+were taken from the first tile except where the operands had differed. Of
+235 registers (5,208 bits) compared, the base case held up to length 3,
+the induction failed at lengths 1 and 2, and the induction of length 3
+(4.4 million variables, 12 million clauses) gave no verdict within 900 s,
+with 5.9 GB in use. A failed induction of a short length does not show
+that the mutant differs, and its counterexamples were not examined. An
+earlier form with ``equiv_induct -seq 4`` over both tiles needed 6.4 GB
+and was stopped after 11 minutes, with ``u_accumulator.sum_reg`` among its
+first failing bits. The narrow normalising round, the found flag and the
+two out-of-range reads were not attempted again.
 
 2 Top-level bench
 =================

@@ -100,6 +100,21 @@ PROPERTIES = {
     },
 }
 
+# The solver's sequencer encodings, which a proof over the whole tile of a
+# solver mutant would assume.
+SEQUENCE_RULES = {
+    "solver_sequence": {
+        "holds": True,
+    },
+    # INIT reaches step 9, so a rule that ends it at step 8 must be refuted.
+    "solver_sequence_short_init": {
+        "file": "tests/formal/solver_sequence_check.sv",
+        "line": "INIT:      steps_allowed = 32'h0000_03ff;",
+        "edit": "INIT:      steps_allowed = 32'h0000_01ff;",
+        "holds": False,
+    },
+}
+
 CELL_STUBS = """\
 module sg13g2_slgcp_1 (output GCLK, input CLK, input GATE, input SCE);
 endmodule
@@ -121,6 +136,25 @@ opt_clean
 sat -tempinduct -prove-asserts -set-init-zero -verify
 """
 
+
+RULES_SCRIPT = """\
+read_slang --top fit_solver --single-unit --ignore-assertions -I{root}/rtl/fit_tile {files}
+hierarchy -top fit_solver
+proc
+flatten
+select -assert-count {count} {exposed}
+expose {exposed}
+read_verilog -sv -formal {checker}
+hierarchy -check -top solver_sequence_check
+proc
+flatten
+memory
+async2sync
+opt_clean
+sat -tempinduct -prove-asserts -set-init-zero -set-at 1 rst_n 0 -maxsteps 20 -verify
+"""
+
+SEQUENCE_SIGNALS = ["phase", "phase_hot", "step_hot", "column_hot", "bounding"]
 
 # --------------------------------------------------------------------------
 # Yosys runs
@@ -219,6 +253,34 @@ def check(name, entry, out):
 
 
 # --------------------------------------------------------------------------
+# Sequencer rules
+# --------------------------------------------------------------------------
+
+def check_rules(name, entry, out):
+    work = fresh_folder(out, name)
+
+    checker = Path(__file__).resolve().parent / "solver_sequence_check.sv"
+    if entry.get("file") == "tests/formal/solver_sequence_check.sv":
+        checker = mutated_copy(name, entry, work)
+    files = [str(ROOT / file) for file in SOLVER_FILES]
+    script = work / "rules.ys"
+    script.write_text(RULES_SCRIPT.format(
+        root=ROOT,
+        files=" ".join(files),
+        count=len(SEQUENCE_SIGNALS),
+        exposed=" ".join(f"fit_solver/w:{signal}" for signal in SEQUENCE_SIGNALS),
+        checker=checker,
+    ))
+
+    result, text, log = run_yosys(name, script, work)
+    if HOLDS in text and result.returncode == 0:
+        return True
+    if REFUTED in text and result.returncode != 0:
+        return False
+    fail(f"{name}: yosys ended with {result.returncode} and no verdict, see {log}")
+
+
+# --------------------------------------------------------------------------
 # Main
 # --------------------------------------------------------------------------
 
@@ -230,22 +292,21 @@ def main():
     arguments = parser.parse_args()
     out = Path(arguments.out).resolve()
 
+    # entries, their runner, the expected key and the words for each verdict
+    groups = [
+        (MUTANTS, prove, "equivalent", ("equivalent", "not proven equivalent")),
+        (PROPERTIES, check, "holds", ("holds", "refuted")),
+        (SEQUENCE_RULES, check_rules, "holds", ("holds", "refuted")),
+    ]
     failed = 0
-    for name, mutant in MUTANTS.items():
-        if mutant["equivalent"] == arguments.fault:
-            continue
-        proven = prove(name, mutant, out)
-        print(f"{name}: {'equivalent' if proven else 'not proven equivalent'}")
-        if proven != mutant["equivalent"]:
-            failed += 1
-
-    for name, entry in PROPERTIES.items():
-        if entry["holds"] == arguments.fault:
-            continue
-        holds = check(name, entry, out)
-        print(f"{name}: {'holds' if holds else 'refuted'}")
-        if holds != entry["holds"]:
-            failed += 1
+    for entries, runner, key, words in groups:
+        for name, entry in entries.items():
+            if entry[key] == arguments.fault:
+                continue
+            verdict = runner(name, entry, out)
+            print(f"{name}: {words[0] if verdict else words[1]}")
+            if verdict != entry[key]:
+                failed += 1
 
     if failed:
         fail(f"{failed} checks gave the wrong verdict")
