@@ -23,15 +23,17 @@ variant ``base_eco5``), and tile run 14 is the tile's routed database after
 its two repair rounds (variant ``base_eco2``). Both are on the outline that
 was frozen at RTL freeze.
 
-Since release 1.0 the top has had one more round: top run 26r6 (variant
-``base_eco6``) is top run 26r5 with a diode beside ten macro inputs and
-those inputs' eight nets routed again (section 3.3). No other cell moved.
-The detailed routing of the round also changed the wiring of 19 other
-nets, 12 of them clock trunk nets, as it made room. A figure below that
-names run 26r5 was measured on run 26r5; the figures measured again on
-run 26r6 are listed in *Localizer top level on the frozen outline*,
-section 12.3, and differ from run 26r5's by at most 0.008 ns in slack and
-7.5 ps in clock slew. Sign-off and the hand-off now read run 26r6.
+Since release 1.0 the top has had two antenna rounds (section 3.3). Top
+run 26r6 (variant ``base_eco6``) is top run 26r5 with a diode beside ten
+macro inputs and those inputs' eight nets routed again, and top run 26r7
+(variant ``base_eco7``) is run 26r6 with a diode beside 15 tile inputs and
+their nets routed again. No other cell moved. The detailed routing of the
+rounds also changed the wiring of 19 and 129 other nets, among them clock
+trunk nets, as it made room. A figure below that names run 26r5 was
+measured on run 26r5; the figures measured again on runs 26r6 and 26r7 are
+listed in *Localizer top level on the frozen outline*, sections 12.3 and
+13.3, and differ from run 26r5's by at most 0.008 ns in slack and 7.5 ps
+in clock slew. Sign-off and the hand-off now read run 26r7.
 
 The block is not signed off. The sign-off of tile run 14 is open on its
 mutant score alone (23 of 30 mutants caught, where 26 are needed). The
@@ -41,18 +43,19 @@ has been removed, and its level check stays open while the tile is open.
 Sign-off's timing group, run again on the same database with that row
 removed, passed all eight of its checks. Signed off again against the
 tile's sign-off views (top run 26r5v, section 9.1), the top is open on the
-level check alone, with hold +0.046 ns, and so is top run 26r6, with hold
-+0.049 ns. Utilization is open at both levels (section 10.1). The strict
-antenna check at the top, open on run 26r5, passes on run 26r6 (section
-3.3).
+level check alone, with hold +0.046 ns, and so are top run 26r6, with hold
++0.049 ns, and top run 26r7, with hold +0.044 ns. Utilization is open at
+the tile alone, since top run 26r7 meets it (section 10.1). The strict
+antenna check at the top, open on run 26r5, passes on runs 26r6 and 26r7
+(section 3.3).
 
 1.1 Hand-off views
 ------------------
 
 ``make handoff`` runs ``scripts/handoff.py``, which writes the views listed
 below from the final databases that the sign-off configurations name (the
-tile's ``base_eco2`` and the top's ``base_eco6``). It takes ``TILE_RUN`` and
-``TOP_RUN``, 14 and 26r6 by default, as the run names for the manifest. It
+tile's ``base_eco2`` and the top's ``base_eco7``). It takes ``TILE_RUN`` and
+``TOP_RUN``, 14 and 26r7 by default, as the run names for the manifest. It
 fails when a view is missing or empty, when a Liberty view is not at its own
 corner, and when the top GDS does not carry the routed tile. The target
 writes into ``build/handoff/``, and nothing in that folder is committed.
@@ -60,7 +63,7 @@ The views of release 1.0 were written there in the clean checkout of the
 release run (*Localizer release 1.0*, section 4), and the comparisons of
 this document read the same views, written before that run from the same
 databases into ``build/handoff_26r5/``. The hand-off in ``build/handoff/``
-is now written from top run 26r6.
+is now written from top run 26r7.
 
 .. table:: Hand-off views
 
@@ -423,8 +426,16 @@ check finds no gate over the ratio behind any of them, so the tile's own
 wiring to those gates leaves room. A second antenna round at those 15
 inputs (top trial 26r7t, *Localizer top level on the frozen outline*,
 section 12.5) left two of their new diodes joined only on Metal5 and was
-not adopted. A chip that moves the tiles or routes again to their pins has
-to keep the strict check.
+not adopted. Legalization had moved those two diodes 10 and 17 um from
+their pins, and the router joined them from the Metal5 run of the net.
+The round was made again as top run 26r7 (``make -C flow/localizer eco7``,
+script ``flow/localizer/eco_tile_antennas.tcl``), whose detailed route sees
+a Metal5 obstruction over each listed pin, its diode and the strip between
+them. All 15 diodes then join from Metal4 with no top-level wire before
+them, the ten inputs of the first round still pass, and the strict check
+on the GDS of run 26r7 finds no gate over the ratio (section 13 of the
+same record). The database holds 1,421 diodes. A chip that moves the
+tiles or routes again to their pins has to keep the strict check.
 
 The margin left under the ratio is thin across the top. As a probe, the
 deck that ``scripts/antenna_strict.py`` derives was run once more on the
@@ -874,9 +885,11 @@ there was 9.042 ns on the view and 9.124 ns flat, while the arrival at the
 tile pin was 5.729 and 5.746 ns. The comparison now counts a path that
 ends at a port apart, as it did one that starts at a port, and on that
 hand-off leaves 4 checks over the limit at each corner, all at
-``region_ready`` (``build/own_checks/boundary_26r6_ports``). Flat timing passes at every
+``region_ready`` (``build/own_checks/boundary_26r6_ports``). The hand-off
+of top run 26r7 gives the same 4 checks and differences
+(``build/own_checks/boundary_26r7``). Flat timing passes at every
 tile pin, and flat hold at ``region_ready`` is +0.243 ns at the fast
-corner. A chip timing run that uses the views must allow 0.24 ns of hold at
+corner (+0.242 ns on run 26r7). A chip timing run that uses the views must allow 0.24 ns of hold at
 ``region_ready``.
 
 9.2 Ports through a tile
@@ -927,14 +940,17 @@ over the core less the notch and the four tile footprints.
 gives both targets in whole percent, so a figure within 0.5 points of the
 target meets it.
 
-Both levels miss by a small margin, and both misses stand open in the
-pending list. Top run 26r5, after its fifth repair round, reaches 51.498% by
+Both levels missed by a small margin on the release databases, and the
+tile's miss stands open in the pending list. Top run 26r5, after its fifth repair round, reaches 51.498% by
 the plan's definition (52% +/- 0.5 specified, 74 um2 of cells short of
 51.5%), and top run 26r6, with the antenna round's ten diodes, 51.4996%
-(19 um2 short). Tile run 14 reaches 57.46% of the core by sign-off (58% +/- 0.5
-specified, 834 um2 short). The outline was frozen on the routed cell areas
-of earlier runs, and both levels now route in less area. No cell is added
-only to raise the figure.
+(19 um2 short). Top run 26r7, with the second round's 15 diodes at the
+tile inputs, reaches 51.5015% (988,884 um2 of standard cells and
+1,316,872 um2 of SRAMs over 4,477,075 um2) and meets the target. Tile run
+14 reaches 57.46% of the core by sign-off (58% +/- 0.5 specified, 834 um2
+short), and that miss stays open. The outline was frozen on the routed
+cell areas of earlier runs, and both levels now route in less area. No
+cell is added only to raise the figure.
 
 10.2 Tile channel
 -----------------
@@ -973,7 +989,7 @@ own segments of chains 0 to 7 may differ by at most 16 flip-flops.
 10.4 Results
 ------------
 
-The results on the final databases of tile run 14 and top run 26r5 are
+The results on the final databases of tile run 14 and top run 26r7 are
 listed below. The check prints utilization to one decimal (57.5 and 51.5),
 and the table gives the figures of section 10.1.
 
@@ -982,7 +998,7 @@ and the table gives the figures of section 10.1.
    ================================  ============  ============  ==================
    Item                              Tile          Top           Target
    ================================  ============  ============  ==================
-   ``utilization_pct``               57.46, open   51.498, open  58 and 52, +/- 0.5
+   ``utilization_pct``               57.46, open   51.5015       58 and 52, +/- 0.5
    ``tile_channel_um``               --            19.68         at most 30
    smallest tile edge gap (um)       --            39.84         40 less a site
    signal pins on their sides        243 of 243    144 of 144    all

@@ -334,7 +334,8 @@ two views by the port budget's reference, so paths that end at a port are
 now counted apart as well as those that start at one. On the hand-off of
 run 26r6 the check then compared 1,792 pin checks a corner, 20 apart, and
 found 4 over the limit at each corner, all hold at ``region_ready``
-(``build/own_checks/boundary_26r6_ports``, ``BOUNDARY TIMING OPEN``).
+(``build/own_checks/boundary_26r6_ports``, ``BOUNDARY TIMING OPEN``). The
+hand-off of run 26r7 gives the same result (``build/own_checks/boundary_26r7``).
 
 4.4 Failure shown
 -----------------
@@ -400,8 +401,12 @@ read 122,224,435 shapes and found no gate over the ratio, and ended::
    NOTE pending row antenna_strict has no failure on localizer
    ANTENNA STRICT PASS
 
-It took 39 minutes on four threads (``build/own_checks/antenna_strict_localizer``).
-The row ``antenna_strict`` has been removed from ``signoff/pending``.
+It took 39 minutes on four threads (now ``build/own_checks/antenna_strict_26r6``).
+The row ``antenna_strict`` has been removed from ``signoff/pending``. After
+the second antenna round, on the GDS of top run 26r7, the check read
+122,229,137 shapes, again found no gate over the ratio and ended ``ANTENNA
+STRICT PASS`` in 37 minutes, with a peak of 5.0 GB
+(``build/own_checks/antenna_strict_localizer``).
 
 5.4 Failure shown
 -----------------
@@ -417,10 +422,12 @@ that it does not hold (``FAIL klayout failed with status 1``).
 6.1 Check
 ---------
 
-``scripts/antenna_joins.py`` checks the antenna round of the top
-(``flow/localizer/eco_antennas.tcl``) on its routed result, in seconds,
-before the strict check of section 5 runs for 40 minutes. For each macro
-input of ``flow/localizer/antenna_targets.txt`` it reads the routed
+``scripts/antenna_joins.py`` checks the antenna rounds of the top
+(``flow/localizer/eco_antennas.tcl`` and ``eco_tile_antennas.tcl``) on
+their routed result, in seconds, before the strict check of section 5
+runs for 40 minutes. For each macro input of a target list
+(``flow/localizer/antenna_targets.txt`` or ``antenna_tile_pins.txt``) it
+reads the routed
 wiring of the input's net from the level's final DEF, and follows it from
 the macro pin over the metals and vias up to one metal step at a time,
 Metal1 first, until it reaches one of the net's ``sg13g2_antennanp``
@@ -442,10 +449,12 @@ compute antenna ratios: that is the strict check's.
 .. code-block:: sh
 
    openroad -no_init -exit -python scripts/antenna_joins.py \
-     --results build/localizer/results/ihp-sg13g2/localizer/base_eco6 \
-     --targets flow/localizer/antenna_targets.txt
+     --results build/localizer/results/ihp-sg13g2/localizer/base_eco7 \
+     --targets flow/localizer/antenna_tile_pins.txt
 
-``make -C flow/localizer eco6`` runs it after the round.
+``make -C flow/localizer eco6`` runs it after the first round on that
+round's list, and ``make -C flow/localizer eco7`` after the second round on
+both lists.
 
 6.3 Results
 -----------
@@ -459,6 +468,12 @@ diode joins from Metal4 only, but the pin reaches 1.00 um of wire at
 Metal3 and below: the long Metal3 run reaches the gate only at the step
 that brings the diode. The strict check of section 5 then passed on the
 same GDS.
+
+On the database of top run 26r7, after the second round, the ten inputs
+of the first round pass with the same figures, and all 15 tile inputs of
+``antenna_tile_pins.txt`` reach their diode from Metal4 with no top-level
+wire before the join (``ANTENNA JOINS PASS: 15 inputs, each with a diode
+joined in time``).
 
 6.4 Failure shown
 -----------------
@@ -475,7 +490,8 @@ database of a second round (top trial 26r7t) it stopped on a route line
 that it could not read, a via named ``TopVia1EWNS``, since it took only
 via names that begin with ``Via``; it now takes any name that contains
 ``via``, and then failed on two inputs of that trial whose diodes join only
-on Metal5.
+on Metal5, ``u_tile0/job_width[8]`` after 13.02 um and ``u_tile1/scan_in[0]``
+after 3.78 um of top-level wire.
 
 7 Not covered
 =============

@@ -155,7 +155,7 @@ given in *Localizer integration notes*, section 9.1.
 ===================
 
 The database of tile run 14 is unchanged. The top's final database is now
-that of top run 26r6, run 26r5 after one more round. These changes
+that of top run 26r7, run 26r5 after two antenna rounds. These changes
 followed the release:
 
 * The tile's Liberty views, in the hand-off and as the top's sign-off reads
@@ -180,6 +180,15 @@ followed the release:
   diodes' joins after the round, and the strict antenna check then finds no
   gate over the ratio. The top's sign-off of run 26r6 gives setup
   +0.084 ns and hold +0.049 ns, and is open on the level check alone, as
-  before. ``make gds`` now ends with this round, and the sign-off
+  before.
+* The second antenna round of top run 26r7 (``make -C flow/localizer
+  eco7``, ``flow/localizer/eco_tile_antennas.tcl``) puts a diode beside 15
+  tile inputs whose diodes of the flow joined only on Metal5 or stayed
+  behind the scan delay cells, and keeps Metal5 off each pin and its diode
+  during the round's detailed route, so that every diode joins from
+  Metal4. The strict antenna check still finds no gate over the ratio. The
+  top's sign-off of run 26r7 gives setup +0.082 ns and hold +0.044 ns, and
+  is open on the level check alone. Top utilization rises to 51.5015% and
+  meets its target. ``make gds`` now ends with this round, and the sign-off
   configuration, the own checks and ``make handoff`` read its variant,
-  ``base_eco6``.
+  ``base_eco7``.

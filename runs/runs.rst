@@ -86,6 +86,7 @@ and *Localizer top level on the frozen outline*.
    top       26r5v  run 26r5 against the tile's sign-off views      ECO        0.084    0          0.046   13        0      0.989
    top       26r6   antenna round: diodes at ten macro inputs       ECO        0.084    0          0.049   13        0      0.989
    top       26r7t  second antenna round, 15 tile inputs, trial     ECO        --       --         --      13        --     --  
+   top       26r7   second round with Metal5 kept off the joins     ECO        0.082    0          0.044   13        0      0.989
    fit_tile  14t    reset tree upsized on run 14, not adopted       ECO        0.122    0          0.103   --        0      0.960
    ========  =====  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
@@ -153,6 +154,12 @@ fault whose run lost the database to a rebuild beside it, and has no row.
 Top trial 26r7t is run 26r6 with a second antenna round at 15 tile
 inputs; two of its diodes still joined only on Metal5, so it was not
 adopted and has no sign-off (section 12.5 of the same record).
+Top run 26r7 is the same round made again with a Metal5 obstruction over
+each pin and its diode during the round's detailed route, so that every
+diode joins from Metal4 (section 13 of the same record). Its figures are
+the full sign-off against the tile's sign-off views, recorded with
+``--record``; ``runs/signoff.csv`` now holds it, and sign-off and the
+hand-off read it.
 
 The release run rebuilt tile run 14 and top run 26r5 from a clean checkout
 of commit 223526f with ``make -j2 signoff``. Its databases equal those of

@@ -10,26 +10,27 @@ Cramer-Rao bounds. The process is IHP SG13G2, the core clock 133 MHz
 (7.52 ns) at the slow corner, and the flow OpenROAD-flow-scripts with the
 project's own hook scripts.
 
-![Localizer top run 26r6, after its fifth repair round and the antenna round, frozen outline](runs/localizer/routed.png)
+![Localizer top run 26r7, after its fifth repair round and two antenna rounds, frozen outline](runs/localizer/routed.png)
 
 The design is **not signed off**. Release 1.0 is commit 223526f: a clean
 checkout of it rebuilt both levels on the outline frozen at RTL freeze and
 ran `make -j2 signoff` once, and its databases equal tile run 14's and top
 run 26r5's to the byte (*Localizer release 1.0*). Since then the top has
-had one more round, top run 26r6, which puts a diode beside ten macro
+had two antenna rounds. Top run 26r6 puts a diode beside ten macro
 inputs where the kit's antenna deck, run over the merged GDS without
 diode credit from higher metals, had found gates at ratios of 201.6 to
-227.5 against 200; the deck now finds none (*Localizer top level on the
-frozen outline*, section 12). The tile passes every
+227.5 against 200, and top run 26r7 puts one beside 15 tile inputs whose
+diodes joined only on Metal5; the deck now finds none (*Localizer top
+level on the frozen outline*, sections 12 and 13). The tile passes every
 sign-off check but the mutant score (23 of 30 against 26), and its verdict
 is SIGNOFF OPEN. The top passes every sign-off check, among them setup
-(+0.084 ns), hold (+0.049 ns against the tile's sign-off views), the
+(+0.082 ns), hold (+0.044 ns against the tile's sign-off views), the
 electrical limits, DRC and LVS, and is open only on the level check, since
 the tile is open. `--release` failed at both levels on those items on the
-release databases, and was not run on top run 26r6. Of the
-own checks, flat timing, the clock levels, the scan shift and the strict
-antenna check pass; utilization is 0.0004 points (top, 51.4996%) and 0.04
-points (tile, 57.46%) under its tolerance; and the tile's sign-off views
+release databases, and was not run on top runs 26r6 and 26r7. Of the
+own checks, flat timing, the clock levels, the scan shift, the strict
+antenna check and the top's utilization (51.5015%) pass; the tile's
+utilization is 0.04 points under its tolerance (57.46%); and the tile's sign-off views
 agree with flat timing within 0.038 ns on every path into the tiles, but
 read up to 0.24 ns more hold slack out of them at `region_ready`. The hand-off
 views and integration notes are in `build/handoff/` (not committed) and
@@ -49,8 +50,11 @@ top run 26r5 from a clean checkout, and its sign-off and own checks gave
 the same figures. "Top run 26r5v" is the same database signed off against
 the tile's sign-off views, which have setup and hold tables over the input
 slew. "Top run 26r6" is run 26r5 after the antenna round of
-`flow/localizer/eco_antennas.tcl`, ten diodes and eight nets routed again,
-and sign-off judges it against the tile's sign-off views.
+`flow/localizer/eco_antennas.tcl`, ten diodes and eight nets routed again.
+"Top run 26r7" is run 26r6 after the second antenna round of
+`flow/localizer/eco_tile_antennas.tcl`, 15 diodes at tile inputs and their
+nets routed again with Metal5 kept off each pin and its diode, and
+sign-off judges it against the tile's sign-off views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -65,28 +69,28 @@ and sign-off judges it against the tile's sign-off views.
 | Tile IR drop | 1.0% | 0.0715% at 65.2 mW | tile run 14 sign-off |
 | Tile utilization | 58% +/- 0.5 | 57.46% of the core after routing | tile run 14 sign-off |
 | Tile rtl register pairing | pass | every register pairs | tile run 14 sign-off |
-| Planted faults of the review findings | caught | tile 7 of 7, top 8 of 8 | tile run 14 sign-off; top run 26r6 sign-off |
+| Planted faults of the review findings | caught | tile 7 of 7, top 8 of 8 | tile run 14 sign-off; top run 26r7 sign-off |
 | Top outline | at most 13,720,000 um2 | 4,550.88 x 3,012.66 um, 13,710,254 um2 | top run 20, check_floorplan.py |
 | Top placed timing | WNS >= -0.38 ns | +0.112 ns | top run 26 |
 | Top setup and hold at global route | slack >= 0 | +0.009 ns and +0.050 ns, overflow 13 | top run 26 |
-| Top routing | no violation | 0 markers after both detailed routes and every repair round's | top run 26r6 sign-off (routing passes) |
-| Top setup and hold, signed off | slack >= 0 | +0.084 ns and +0.049 ns against the tile's sign-off views; before the antenna round +0.084 and +0.046 ns (+0.052 ns against the flow's views); after the third round +0.082 and +0.051 ns; before the rounds -0.105 ns (2 endpoints) and -0.003 ns (1) | top run 26r6 sign-off; top run 26r5v sign-off; top run 26r5 sign-off; top run 26r3 sign-off; top run 26, sign-off's timing |
-| Top slew, capacitance, clocks | kit and SDC limits | met at every corner (9 slew and 1 capacitance pins over after the third round); port buffers, clock slew (122.8 ps) and port skew (0.387 ns at most) met | top run 26r6 sign-off |
-| Top antennas | clean | clean in sign-off; with the kit's deck over the merged GDS and no credit for diodes that only a higher metal joins, no gate over 200 (before the antenna round 22 gate shapes at 201.6 to 227.5); tile clean | top run 26r6 sign-off; top runs 26r6 and 26r5 and tile run 14, `antenna_strict.py` |
-| Top IR drop | 1.9% | 0.41% (VSS) and 0.66% (VDD) from the chip's feed points, at 397.8 mW | top run 26r6 sign-off |
-| Top rtl pairing, equivalence, gate-level simulation | pass | pass | top run 26r6 sign-off |
-| Top DRC | clean | clean | top run 26r6 sign-off |
-| Top LVS | clean | clean | top run 26r6 sign-off |
-| Clock levels | tiles at the top's mean within 0.25 ns, SRAMs 0.40 to 0.80 ns early (0.15 to 0.80 at fast) | tiles +0.042 to +0.177 ns from the top's mean at slow and -0.069 to -0.007 ns at fast; SRAM leads 0.476 to 0.769 ns at slow and 0.190 to 0.391 ns at fast | top run 26r6, `flat_run.py clocks` |
-| Flat timing across the tile boundary | slack >= 0 | boundary setup +1.951 ns (func) and +0.193 ns (shift, the test-mode reset path) at slow, boundary hold +0.049 ns at fast | top run 26r6 with tile run 14, `flat_run.py timing` |
-| Top utilization (plan's definition) | 52% +/- 0.5 | 51.4996% (19 um2 of cells short of 51.5%) | top run 26r6, check_floorplan.py |
-| Tile views against flat timing at every tile pin | within 0.05 ns | sign-off views: into the tiles within 0.038 ns at every pin; out of them 4 checks over at each corner, all hold at `region_ready` (up to +0.237 ns); 1,792 checks compared a corner, paths from or to a top port apart (on run 26r5, with paths to ports compared: 12 and 4 over; the scalar views of release 1.0: 563 and 360) | top run 26r6 with tile run 14, `boundary_timing.py` on the hand-off |
-| Channel between tiles | <= 30 um | 19.68 um | top run 26r6, check_floorplan.py on the final database |
+| Top routing | no violation | 0 markers after both detailed routes and every repair round's | top run 26r7 sign-off (routing passes) |
+| Top setup and hold, signed off | slack >= 0 | +0.082 ns and +0.044 ns against the tile's sign-off views; after the first antenna round +0.084 and +0.049 ns; before it +0.084 and +0.046 ns (+0.052 ns against the flow's views); after the third round +0.082 and +0.051 ns; before the rounds -0.105 ns (2 endpoints) and -0.003 ns (1) | top run 26r7 sign-off; top run 26r6 sign-off; top run 26r5v sign-off; top run 26r5 sign-off; top run 26r3 sign-off; top run 26, sign-off's timing |
+| Top slew, capacitance, clocks | kit and SDC limits | met at every corner (9 slew and 1 capacitance pins over after the third round); port buffers, clock slew (122.8 ps) and port skew (0.387 ns at most) met | top run 26r7 sign-off |
+| Top antennas | clean | clean in sign-off; with the kit's deck over the merged GDS and no credit for diodes that only a higher metal joins, no gate over 200 (before the antenna rounds 22 gate shapes at 201.6 to 227.5); tile clean | top run 26r7 sign-off; top runs 26r7, 26r6 and 26r5 and tile run 14, `antenna_strict.py` |
+| Top IR drop | 1.9% | 0.41% (VSS) and 0.66% (VDD) from the chip's feed points, at 397.7 mW | top run 26r7 sign-off |
+| Top rtl pairing, equivalence, gate-level simulation | pass | pass | top run 26r7 sign-off |
+| Top DRC | clean | clean | top run 26r7 sign-off |
+| Top LVS | clean | clean | top run 26r7 sign-off |
+| Clock levels | tiles at the top's mean within 0.25 ns, SRAMs 0.40 to 0.80 ns early (0.15 to 0.80 at fast) | tiles +0.045 to +0.160 ns from the top's mean at slow and -0.070 to -0.014 ns at fast; SRAM leads 0.489 to 0.775 ns at slow and 0.191 to 0.393 ns at fast | top run 26r7, `flat_run.py clocks` |
+| Flat timing across the tile boundary | slack >= 0 | boundary setup +1.964 ns (func) and +0.177 ns (shift, the test-mode reset path) at slow, boundary hold +0.044 ns at fast | top run 26r7 with tile run 14, `flat_run.py timing` |
+| Top utilization (plan's definition) | 52% +/- 0.5 | 51.5015% (51.4996% before the second antenna round) | top run 26r7 (top run 26r6), check_floorplan.py |
+| Tile views against flat timing at every tile pin | within 0.05 ns | sign-off views: into the tiles within 0.038 ns at every pin; out of them 4 checks over at each corner, all hold at `region_ready` (up to +0.237 ns); 1,792 checks compared a corner, paths from or to a top port apart (on run 26r5, with paths to ports compared: 12 and 4 over; the scalar views of release 1.0: 563 and 360) | top runs 26r7 and 26r6 with tile run 14, `boundary_timing.py` on the hand-off |
+| Channel between tiles | <= 30 um | 19.68 um | top run 26r7, check_floorplan.py on the final database |
 | Input accepted at two pixels per cycle | 0 stall cycles | 0 in 147,456 cycles at the rated load | `localizer` bench, test=workload |
 | Longest iteration | <= 400 cycles | 383 at the tile's ports, 386 in the records | both benches |
 | Rated load and spots dropped | stated and reported | 998 spots per frame at five iterations; 15 of 248 dropped with every slot full | `localizer` bench, test=workload |
 | Coverage, lines and branches | 90% | tile 99.8% / 99.5%, top 98.7% / 98.1% | release run's sign-off of both levels |
-| Mutants, all modules | 26 of 30 | tile 23 (one more proved equivalent), top passes | tile run 14 sign-off, top run 26r6 sign-off |
+| Mutants, all modules | 26 of 30 | tile 23 (one more proved equivalent), top passes | tile run 14 sign-off, top run 26r7 sign-off |
 | Four-state check after reset | no unknown control output | passes at both levels | `scripts/xcheck.py` |
 
 The runs are listed in `runs/runs.rst`, with their records beside it.
@@ -100,10 +104,10 @@ setup path. Later changes need a reason from a report, a review or a
 failing test.
 
 Open (each miss is a row of `signoff/pending`):
-- Utilization: 51.4996% at the top and 57.46% in the tile, against 52% and
-  58% with a tolerance of 0.5 points. The outline was frozen on earlier
-  runs' routed cell areas, and both levels now route in less; no cell is
-  added only to raise the figure.
+- Tile utilization: 57.46%, against 58% with a tolerance of 0.5 points. The
+  outline was frozen on an earlier run's routed cell area, and the tile now
+  routes in less; no cell is added only to raise the figure. The top meets
+  its target on top run 26r7 (51.5015%).
 - The tile mutant score (23 of 30, one survivor proved equivalent), which
   also leaves the top's level check open.
 - Tile views against flat timing: with setup and hold tables over the input
@@ -133,19 +137,20 @@ Other targets: `make model-test`, `make xcheck`, `make vectors` (regenerates
 the bench vectors from the model), `make function`, `make place`, `make
 views` (the tile through routing, its two timing repair rounds on the routed
 database and its hand-off views), `make -j2 gds` (both levels, the top's
-implementation beside the tile's repair, then the top's five repair rounds and its antenna round), `make images` (the routed pictures), `make handoff` (the hand-off views of
+implementation beside the tile's repair, then the top's five repair rounds and its two antenna rounds), `make images` (the routed pictures), `make handoff` (the hand-off views of
 both levels into `build/handoff/`, with a manifest of each file's checksum,
 source run, commit and tool; `TILE_RUN` and `TOP_RUN` name the runs),
 `make formal` (the
-equivalence proof of a surviving tile mutant, and one that must fail) and
+equivalence proof of a surviving tile mutant, the properties of the lanes'
+clock gate and the solver's sequencer, and a changed copy of each that must
+fail) and
 `make signoff`, which
 rebuilds both levels to GDS and runs `signoff run` at both levels and every
 own check, and takes hours. Its own checks include the strict antenna
 check of both levels' GDS (`scripts/antenna_strict.py`; the top's
-antenna round ends with `scripts/antenna_joins.py`, which checks in seconds
-that each of its diodes joins the net before the pin reaches more wire than
-it allows; `make -C flow/localizer eco7`, a second round at 15 more tile
-inputs, is a trial that sign-off does not judge), `make handoff`
+antenna rounds end with `scripts/antenna_joins.py`, which checks in seconds
+that each of their diodes joins the net before the pin reaches more wire
+than it allows), `make handoff`
 and the comparison of the tile's views with flat timing at every tile pin
 (`scripts/boundary_timing.py`). The top's sign-off reads the tile's
 sign-off views (`make -C flow/fit_tile signoff-views`), whose setup and
