@@ -26,6 +26,7 @@ def session(view, corner, handoff, work, mode, timeout, pins=None, views=None):
     environment = {
         "BOUNDARY_VIEW": view,
         "BOUNDARY_TILE_LIBERTY": str((views or handoff) / f"fit_tile_{corner}.lib"),
+        "BOUNDARY_TILE_EARLY": str((views or handoff) / f"fit_tile_{corner}_early.lib"),
         "FLAT_CORNER": corner,
         "FLAT_MODE": mode,
         "FLAT_TOP_NETLIST": str(handoff / "localizer.v"),

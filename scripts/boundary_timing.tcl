@@ -23,9 +23,10 @@ if {$view eq "flat"} {
   set sram_folder $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
   set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_suffix.lib \
     $sram_folder/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram_suffix.lib \
-    $sram_folder/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_suffix.lib \
-    $::env(BOUNDARY_TILE_LIBERTY)]
-  foreach file [concat $libraries $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF)] {
+    $sram_folder/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_suffix.lib]
+  set late_view $::env(BOUNDARY_TILE_LIBERTY)
+  set early_view $::env(BOUNDARY_TILE_EARLY)
+  foreach file [concat $libraries $late_view $early_view $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF)] {
     if {![file readable $file]} {
       flat_fail "cannot read $file"
     }
@@ -33,6 +34,11 @@ if {$view eq "flat"} {
   foreach library $libraries {
     read_liberty $library
   }
+
+  # The tile's view gives the latest clock-to-output, and its early view
+  # the earliest, for the hold checks.
+  read_liberty -max $late_view
+  read_liberty -min $early_view
   read_verilog $::env(FLAT_TOP_NETLIST)
   if {![link_design localizer]} {
     flat_fail "localizer does not link"
@@ -47,7 +53,7 @@ if {$view eq "flat"} {
   if {[llength $tiles] != 4} {
     flat_fail "expected four fit_tile instances, found [llength $tiles]"
   }
-  puts "boundary: $mode at $corner, tiles on [file tail $::env(BOUNDARY_TILE_LIBERTY)]"
+  puts "boundary: $mode at $corner, tiles on [file tail $late_view] and [file tail $early_view]"
 }
 
 # --------------------------------------------------------------------------

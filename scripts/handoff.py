@@ -80,8 +80,9 @@ def build(options, out):
     # One session a corner, since with several corners loaded every view takes
     # the slow corner's clock-to-output. write_timing_model's scalar views go to
     # logs/scalar, and flow/fit_tile/constraint_view.py writes the hand-off's from
-    # them, with setup and hold tables over the input slew and the earliest and
-    # latest clock-to-output arcs, as the top's sign-off reads them.
+    # them, with setup and hold tables over the input slew, as the top's sign-off
+    # reads them. flow/fit_tile/early_view.py then writes the early views, with
+    # the earliest clock-to-output, for read_liberty -min.
     scalar = logs / "scalar"
     scalar.mkdir()
 
@@ -95,9 +96,13 @@ def build(options, out):
     run(["python3", str(ROOT / "flow/fit_tile/constraint_view.py"), "--odb", str(tile / "6_final.odb"),
          "--spef-dir", str(out), "--views-in", str(scalar), "--out", str(out),
          "--jobs", str(options.jobs)], logs / "fit_tile_constraint_view.log")
+    run(["python3", str(ROOT / "flow/fit_tile/early_view.py"), "--odb", str(tile / "6_final.odb"),
+         "--spef-dir", str(out), "--views-in", str(out), "--out", str(out),
+         "--jobs", str(options.jobs)], logs / "fit_tile_early_view.log")
     for corner in CORNERS:
         (out / f"constraint_tables_{corner}.log").replace(logs / f"constraint_tables_{corner}.log")
         (out / f"fit_tile_tables_{corner}.sdc").replace(logs / f"fit_tile_tables_{corner}.sdc")
+        (out / f"output_spread_{corner}.log").replace(logs / f"output_spread_{corner}.log")
 
     # layouts and constraints
     shutil.copyfile(tile / "6_final.gds", out / "fit_tile.gds")
@@ -122,6 +127,7 @@ def expected_views():
             views[f"{design}.{mode}.sdc"] = "create_clock"
     for corner in CORNERS:
         views[f"fit_tile_{corner}.lib"] = 'cell ("fit_tile")'
+        views[f"fit_tile_{corner}_early.lib"] = 'cell ("fit_tile")'
     return views
 
 
@@ -166,6 +172,20 @@ def check(out):
     if len(delays) == 3 and not delays["fast"] < delays["typ"] < delays["slow"]:
         faults.append("the clock-to-output delays do not fall from slow to typ to fast, "
                       "so a view was written with another corner loaded")
+
+    # each early view is at its own corner and no later than the view
+    for corner, voltage in CORNERS.items():
+        path = out / f"fit_tile_{corner}_early.lib"
+        if not path.is_file() or corner not in delays:
+            continue
+        text = path.read_text()
+        found = re.search(r"nom_voltage\s*:\s*([\d.]+)", text)
+        if not found or abs(float(found.group(1)) - float(voltage)) > 1e-3:
+            faults.append(f"fit_tile_{corner}_early.lib is not at {voltage} V")
+        early = clock_to_output(text)
+        print(f"liberty: fit_tile_{corner}_early.lib worst clock-to-output {early:.3f} ns")
+        if early > delays[corner]:
+            faults.append(f"fit_tile_{corner}_early.lib has a later clock-to-output than fit_tile_{corner}.lib")
 
     # the top layout carries the routed tile
     if (out / "localizer.gds").is_file() and (out / "fit_tile.gds").is_file():
@@ -227,6 +247,9 @@ def provenance(name, options, versions):
                 f"{versions['klayout']}, the flow's stream-out, copied")
     script = {".lef": "flow/fit_tile/write_lef.tcl", ".lib": "flow/fit_tile/write_lib.tcl and flow/fit_tile/constraint_view.py",
               ".rst": "flow/handoff/layout_tables.tcl"}.get(Path(name).suffix, "flow/handoff/write_views.tcl")
+    if name.endswith("_early.lib"):
+        script += " and flow/fit_tile/early_view.py"
+
     return source, f"{versions['openroad']}, {script}"
 
 

@@ -148,23 +148,33 @@ def rewrite(text, constraints, corner):
     return "".join(lines), len(used)
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Tile Liberty views with setup and hold tables over the "
-                                                 "input pin's transition.")
+def add_view_arguments(parser, views_help, out_help):
     parser.add_argument("--odb", required=True, help="routed tile database")
     parser.add_argument("--spef-dir", required=True, help="folder with fit_tile_CORNER.spef")
-    parser.add_argument("--views-in", required=True, help="folder with write_timing_model's fit_tile_CORNER.lib")
-    parser.add_argument("--out", required=True, help="folder for the new fit_tile_CORNER.lib")
+    parser.add_argument("--views-in", required=True, help=f"folder with {views_help}")
+    parser.add_argument("--out", required=True, help=f"folder for {out_help}")
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--threads", type=int, default=1)
-    options = parser.parse_args()
 
+
+def view_inputs(options):
+    """The options' folders, resolved, and the corner files that are missing."""
     odb, spefs, views_in, out = (Path(options.odb).resolve(), Path(options.spef_dir).resolve(),
                                  Path(options.views_in).resolve(), Path(options.out).resolve())
     out.mkdir(parents=True, exist_ok=True)
     missing = [str(path) for path in [odb] + [folder / f"fit_tile_{corner}.{kind}" for corner in CORNERS
                                              for folder, kind in ((spefs, "spef"), (views_in, "lib"))]
                if not path.is_file()]
+    return (odb, spefs, views_in, out), missing
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Tile Liberty views with setup and hold tables over the "
+                                                 "input pin's transition.")
+    add_view_arguments(parser, "write_timing_model's fit_tile_CORNER.lib", "the new fit_tile_CORNER.lib")
+    parser.add_argument("--threads", type=int, default=1)
+    options = parser.parse_args()
+
+    (odb, spefs, views_in, out), missing = view_inputs(options)
     if missing:
         print(f"constraint_view: missing {', '.join(missing)}")
         return 1
