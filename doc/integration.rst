@@ -74,6 +74,8 @@ is now written from top run 26r7.
    ``fit_tile.lef``                             abstract of the tile, occupied layers blocked
    ``fit_tile_{slow,typ,fast}.lib``             timing views of the tile, mode ``func``, setup and hold
                                                 over the input transition
+   ``fit_tile_{slow,typ,fast}_early.lib``       early timing views of the tile, the earliest
+                                                clock-to-output, for ``read_liberty -min``
    ``{design}.v``                               netlist without supply pins, no fill, decap or tap cells
    ``{design}_pg.v``                            netlist with supply pins and every cell
    ``{design}_{slow,typ,fast}.spef``            parasitics of each extraction corner
@@ -113,6 +115,32 @@ unchanged. The top's sign-off reads the same views from
 ``build/fit_tile/views_signoff`` (``make -C flow/fit_tile signoff-views``),
 which are byte-identical to the hand-off's. The views of release 1.0 itself
 are the scalar ones.
+
+A Liberty view has one clock-to-output arc for each edge, and these views
+hold the latest arrival, which is right for setup and optimistic for hold
+where the earliest path to an output is shorter (section 9.1). The
+hand-off therefore also holds an early view of each corner, written by
+``flow/fit_tile/early_view.py``. In one OpenROAD session a corner, set up
+as for the view but without derates, ``flow/fit_tile/output_spread.tcl``
+finds the latest and earliest arrival at every tile output for each edge,
+and the early view is the view with each clock-to-output delay less that
+gap. The last stage of both paths is the same output buffer, so the gap
+does not depend on the load. Every other arc and value is copied, and the
+library is named ``fit_tile_CORNER_early``. A chip timing run reads the
+view with ``read_liberty -max`` and the early view with ``read_liberty
+-min`` at each corner. Only ``region_ready`` has a gap above 0.03 ns: 0.382
+ns rising and 0.158 ns falling at the slow corner, 0.171 ns rising at the
+fast. The hand-off check read the worst clock-to-output of the early views
+as 4.595 ns (slow), 2.888 ns (typical) and 1.906 ns (fast), and checks that
+no early view is later than its view. The script fails when a session
+fails, when an output with a clock-to-output arc has no arrival at an edge
+or an earliest arrival later than the latest, and on a view whose library
+name is not that of its corner. It was seen to fail on a view with a pin
+that the tile lacks (``FAIL slow: no arrival for region_spare rise``) and
+on early views given as its input. The top's sign-off reads one view a
+corner, the late one, so its hold at ``region_ready`` stays optimistic by
+up to 0.237 ns; flat timing times that path and passes. The hand-off of
+top run 26r7 lists 25 files, the early views among them.
 
 The kit's OpenRCX rules hold one nominal corner, so the typical SPEF is that
 extraction and the slow and fast files scale every capacitance by 1.12 and
@@ -889,8 +917,17 @@ hand-off leaves 4 checks over the limit at each corner, all at
 of top run 26r7 gives the same 4 checks and differences
 (``build/own_checks/boundary_26r7``). Flat timing passes at every
 tile pin, and flat hold at ``region_ready`` is +0.243 ns at the fast
-corner (+0.242 ns on run 26r7). A chip timing run that uses the views must allow 0.24 ns of hold at
-``region_ready``.
+corner (+0.242 ns on run 26r7). A chip timing run that reads the views
+alone must allow 0.24 ns of hold at ``region_ready``.
+
+With the early views read with ``read_liberty -min`` beside the views
+(section 1.1), the comparison on the hand-off of top run 26r7 finds no
+tile pin over the limit at either corner
+(``build/own_checks/boundary_26r7_early``, ``BOUNDARY TIMING PASS``). The
+largest difference is +0.048 ns at the slow corner (setup out of
+``u_tile1/result_background[18]``) and -0.025 ns at the fast corner, and
+the hold checks out of the tiles lie within -0.041 and +0.030 ns at slow.
+Setup is read from the views alone and is unchanged.
 
 9.2 Ports through a tile
 ------------------------

@@ -294,7 +294,9 @@ netlists and parasitics, as the timing check does.
 and the tiles' registers in mode ``func`` at the slow and fast corners,
 once with the tiles as their Liberty views and once flat, from the hand-off
 netlists and SPEF of both levels (``scripts/boundary_timing.tcl``, one
-corner a session). It compares the worst slack through every tile pin in
+corner a session). The tile's view is read with ``read_liberty -max`` and
+its early view, which holds the earliest clock-to-output (*Localizer
+integration notes*, section 1.1), with ``read_liberty -min``. It compares the worst slack through every tile pin in
 the two views, and a difference over 0.05 ns is a miss. A session that
 fails or times out, a figure that is not measured, no pin timed in both
 views, or a pin with a path in one view only fails the check. A pin
@@ -335,7 +337,17 @@ now counted apart as well as those that start at one. On the hand-off of
 run 26r6 the check then compared 1,792 pin checks a corner, 20 apart, and
 found 4 over the limit at each corner, all hold at ``region_ready``
 (``build/own_checks/boundary_26r6_ports``, ``BOUNDARY TIMING OPEN``). The
-hand-off of run 26r7 gives the same result (``build/own_checks/boundary_26r7``).
+hand-off of run 26r7 gave the same result before it held the early views
+(``build/own_checks/boundary_26r7``). With them, the check on the hand-off of
+run 26r7 found no pin over the limit and ended as below
+(``build/own_checks/boundary_26r7_early``)::
+
+   slow: 1792 pin checks compared, 0 over the limit, 0 with a path in one view only, 124 with none in either, 20 apart (a path from or to a port, or a pin listed in APART)
+   fast: 1792 pin checks compared, 0 over the limit, 0 with a path in one view only, 124 with none in either, 20 apart (a path from or to a port, or a pin listed in APART)
+   NOTE pending row boundary_timing has no failure: remove it
+   BOUNDARY TIMING PASS
+
+The row ``boundary_timing`` has been removed from ``signoff/pending``.
 
 4.4 Failure shown
 -----------------
@@ -344,7 +356,9 @@ With an empty folder as ``--handoff``, every session failed and the check
 ended in ``BOUNDARY TIMING FAIL`` with status 1, although the pending row
 was present. On the scalar views, before the script read the pending
 list, it failed on 563 and 360 pin checks over the limit
-(``build/own_checks/boundary_26r5_plain``).
+(``build/own_checks/boundary_26r5_plain``). Given a hand-off without early
+views, the Liberty session stops with ``FAIL boundary: cannot read
+build/handoff_26r7_first/fit_tile_fast_early.lib``.
 
 5 Antenna ratios with the tile and SRAM gates
 =============================================

@@ -192,3 +192,8 @@ followed the release:
   meets its target. ``make gds`` now ends with this round, and the sign-off
   configuration, the own checks and ``make handoff`` read its variant,
   ``base_eco7``.
+* The hand-off adds an early timing view of the tile at each corner
+  (``flow/fit_tile/early_view.py``), with the earliest clock-to-output for
+  ``read_liberty -min``. With it the tile views agree with flat timing
+  within 0.05 ns at every tile pin, ``region_ready`` included, and the
+  pending row of that comparison has been removed.

@@ -29,10 +29,14 @@ electrical limits, DRC and LVS, and is open only on the level check, since
 the tile is open. `--release` failed at both levels on those items on the
 release databases, and was not run on top runs 26r6 and 26r7. Of the
 own checks, flat timing, the clock levels, the scan shift, the strict
-antenna check and the top's utilization (51.5015%) pass; the tile's
-utilization is 0.04 points under its tolerance (57.46%); and the tile's sign-off views
-agree with flat timing within 0.038 ns on every path into the tiles, but
-read up to 0.24 ns more hold slack out of them at `region_ready`. The hand-off
+antenna check, the top's utilization (51.5015%) and the comparison of the
+tile's hand-off views with flat timing at every tile pin pass; the tile's
+utilization is 0.04 points under its tolerance (57.46%). The hand-off now
+holds an early view of the tile at each corner, with the earliest
+clock-to-output, for `read_liberty -min`. The top's sign-off reads one
+view a corner, so its hold at the tile output `region_ready` is read
+against the latest arrival and is up to 0.24 ns optimistic there; flat
+timing covers that path and passes. The hand-off
 views and integration notes are in `build/handoff/` (not committed) and
 *Localizer integration notes*. RTL freeze is declared at commit 9f566b6,
 with two later changes for a failing test and a sign-off report (0c62ff3,
@@ -84,7 +88,7 @@ sign-off judges it against the tile's sign-off views.
 | Clock levels | tiles at the top's mean within 0.25 ns, SRAMs 0.40 to 0.80 ns early (0.15 to 0.80 at fast) | tiles +0.045 to +0.160 ns from the top's mean at slow and -0.070 to -0.014 ns at fast; SRAM leads 0.489 to 0.775 ns at slow and 0.191 to 0.393 ns at fast | top run 26r7, `flat_run.py clocks` |
 | Flat timing across the tile boundary | slack >= 0 | boundary setup +1.964 ns (func) and +0.177 ns (shift, the test-mode reset path) at slow, boundary hold +0.044 ns at fast | top run 26r7 with tile run 14, `flat_run.py timing` |
 | Top utilization (plan's definition) | 52% +/- 0.5 | 51.5015% (51.4996% before the second antenna round) | top run 26r7 (top run 26r6), check_floorplan.py |
-| Tile views against flat timing at every tile pin | within 0.05 ns | sign-off views: into the tiles within 0.038 ns at every pin; out of them 4 checks over at each corner, all hold at `region_ready` (up to +0.237 ns); 1,792 checks compared a corner, paths from or to a top port apart (on run 26r5, with paths to ports compared: 12 and 4 over; the scalar views of release 1.0: 563 and 360) | top runs 26r7 and 26r6 with tile run 14, `boundary_timing.py` on the hand-off |
+| Tile views against flat timing at every tile pin | within 0.05 ns | hand-off views with the early views read with `-min`: 0 of 1,792 checks a corner over, at most +0.048 ns (slow) and -0.025 ns (fast), paths from or to a top port apart; without the early views 4 checks over at each corner, all hold at `region_ready` (up to +0.237 ns); the scalar views of release 1.0: 563 and 360 over | top run 26r7 with tile run 14, `boundary_timing.py` on the hand-off; top runs 26r7 and 26r6 before the early views; release run |
 | Channel between tiles | <= 30 um | 19.68 um | top run 26r7, check_floorplan.py on the final database |
 | Input accepted at two pixels per cycle | 0 stall cycles | 0 in 147,456 cycles at the rated load | `localizer` bench, test=workload |
 | Longest iteration | <= 400 cycles | 383 at the tile's ports, 386 in the records | both benches |
@@ -110,13 +114,6 @@ Open (each miss is a row of `signoff/pending`):
   its target on top run 26r7 (51.5015%).
 - The tile mutant score (23 of 30, one survivor proved equivalent), which
   also leaves the top's level check open.
-- Tile views against flat timing: with setup and hold tables over the input
-  slew and the tile's derate, every path into the tiles agrees with flat
-  timing within 0.038 ns, but a Liberty view has one clock-to-output arc
-  for each edge, so the hold check at `region_ready`, whose earliest path
-  is 0.709 ns shorter than its latest, reads up to 0.238 ns optimistic.
-  Flat timing passes at every tile pin and is the figure that holds
-  (*Localizer integration notes*, section 9.1).
 
 ## Building and testing
 
@@ -151,8 +148,8 @@ check of both levels' GDS (`scripts/antenna_strict.py`; the top's
 antenna rounds end with `scripts/antenna_joins.py`, which checks in seconds
 that each of their diodes joins the net before the pin reaches more wire
 than it allows), `make handoff`
-and the comparison of the tile's views with flat timing at every tile pin
-(`scripts/boundary_timing.py`). The top's sign-off reads the tile's
+and the comparison of the tile's views, with its early views for the hold
+checks, with flat timing at every tile pin (`scripts/boundary_timing.py`). The top's sign-off reads the tile's
 sign-off views (`make -C flow/fit_tile signoff-views`), whose setup and
 hold arcs are tables over the input slew, written by
 `flow/fit_tile/constraint_view.py`; the hand-off Liberty views are the
