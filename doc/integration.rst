@@ -929,6 +929,20 @@ largest difference is +0.048 ns at the slow corner (setup out of
 the hold checks out of the tiles lie within -0.041 and +0.030 ns at slow.
 Setup is read from the views alone and is unchanged.
 
+At the slow corner the paths out of the tiles read a median of 0.031 ns
+more setup slack on the views than flat. The largest, +0.048 ns at
+``u_tile1/result_background[18]``, was traced with ``report_checks``
+through that pin in both sessions (``sta``, hand-off of top run 26r7).
+The arrival at the tile pin is 6.402 ns on the view and 6.411 ns flat, and
+its transition 0.961 and 0.969 ns, but the next stage, the top's wire and
+the NOR2 ``_47131_``, takes 0.631 ns on the view and 0.668 ns flat. The
+pin is driven inside the tile by an ``sg13g2_buf_1`` port buffer into
+0.153 pF of top-level wiring. On the view the top computes that wire's
+delay from the arc's table over lumped load, and flat from the buffer's
+own model, and the two differ on a weak driver with a slow edge; this was
+not traced further. At the fast corner, with faster edges, the median
+difference is -0.001 ns.
+
 9.2 Ports through a tile
 ------------------------
 
