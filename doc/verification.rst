@@ -859,12 +859,18 @@ were taken from the first tile except where the operands had differed. Of
 235 registers (5,208 bits) compared, the base case held up to length 3,
 the induction failed at lengths 1 and 2, and the induction of length 3
 (4.4 million variables, 12 million clauses) gave no verdict within 900 s,
-with 5.9 GB in use. A failed induction of a short length does not show
-that the mutant differs, and its counterexamples were not examined. An
-earlier form with ``equiv_induct -seq 4`` over both tiles needed 6.4 GB
-and was stopped after 11 minutes, with ``u_accumulator.sum_reg`` among its
-first failing bits. The narrow normalising round, the found flag and the
-two out-of-range reads were not attempted again.
+with 5.9 GB in use. The same proof was then run once more without a time
+limit, up to its bound of five steps. The base case held up to length 4
+and the induction failed at every length from 1 to 4, all within 17
+minutes, and the base case of length 5 (5.7 million variables) had not
+ended 46 minutes later, at 7.2 GB, when the run was stopped. The matched
+registers are therefore not k-inductive for k up to 4 under the sequencer
+rules alone, and a proof needs further invariants. A failed induction does not show that
+the mutant differs, and its counterexamples were not examined. An earlier
+form with ``equiv_induct -seq 4`` over both tiles needed 6.4 GB and was
+stopped after 11 minutes, with ``u_accumulator.sum_reg`` among its first
+failing bits. The narrow normalising round, the found flag and the two
+out-of-range reads were not attempted again.
 
 2 Top-level bench
 =================
