@@ -404,8 +404,8 @@ width then gives the pass constant of section 8.1.
 
 Every solve counts as one iteration, whether it ends in an update or in a
 failed pivot. A pass that ends the fit by a rejection at ``k`` = 0 adds no
-iteration. After each update the applied changes (clamped value less
-accepted value) are compared with the limits below.
+iteration. After each update the magnitude of each applied change (clamped
+value less accepted value) is compared with the limits below.
 
 .. table:: Convergence limits
 
@@ -432,8 +432,10 @@ the table below.
    iteration count reaches the cap               cap        accepted point
    ============================================  =========  ==============
 
-Exactly one of the three status bits is set. A failed pivot at ``k`` above 0
-on the last allowed iteration ends the fit by the cap.
+An update with every change under its limit ends the fit as converged, also
+on the last allowed iteration. Exactly one of the three status bits is set.
+A failed pivot at ``k`` above 0 on the last allowed iteration ends the fit
+by the cap.
 
 13 Cramer-Rao bound
 ===================

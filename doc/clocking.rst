@@ -13,9 +13,11 @@ The localizer has two asynchronous clock domains. ``core_clk`` (period Tc,
 7.52 ns) clocks the stream front, the spot SRAMs, the dispatcher, the region
 readers, the register slices, the packer, the write side of the result FIFO
 and the four tiles. ``fabric_clk`` (period Tf, 10.0 ns) clocks only the read
-side of the result FIFO and the output stage that drives ``res_*``. Every
-signal that passes between the domains is listed in section 3, and nothing
-else crosses.
+side of the result FIFO and the output stage that drives ``res_*``. Tf may
+take any value above the 6.0 ns crossing bound, and the minimum reset
+lengths then follow from the formulas of section 4.3. Every signal that
+passes between the domains is listed in section 3, and nothing else
+crosses.
 
 The top has no clock gate of its own. The tiles gate their own datapaths, and
 the line store saves power through the SRAM memory enables. The SRAM clock

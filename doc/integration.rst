@@ -733,8 +733,9 @@ from ``core_rst_n`` to ``u_tile0`` (``u_control.result_valid``).
 
 The block accepts two pixels in every core cycle (265.96 Mpixel/s) and never
 stalls the stream, which carries 1,024 x 1,024 frames at 250 frames/s. The
-rated load is 998 spots per frame at five iterations, as *Single-molecule
-localizer*, section 1.1, derives. Each spot leaves as three 64-bit beats on
+rated load is 994 spots per frame at five iterations, as *Single-molecule
+localizer*, section 1.1, derives from a tile time of about 2,140 cycles a
+spot. Each spot leaves as three 64-bit beats on
 ``res_*`` on ``fabric_clk``. The figures measured by the ``localizer``
 bench's workload test in top run 26r5's sign-off are given below. The same
 test passes on the synthesized and final netlists of top run 26r5.
@@ -746,7 +747,8 @@ test passes on the synthesized and final netlists of top run 26r5.
    ============================  ============  ==================  ==========================================
    input stall cycles            0             0 in 147,456        ``localizer`` bench, top run 26r5 sign-off
    iterations of every fit       5             5                   ``localizer`` bench, top run 26r5 sign-off
-   tile time per spot (cycles)   2,130         2,129 to 2,130      ``localizer`` bench, top run 26r5 sign-off
+   spacing of two records of     about 2,140   2,129 to 2,138      ``localizer`` bench, top run 26r5 sign-off
+   one tile (cycles)
    longest iteration (cycles)    400           386                 ``localizer`` bench, top run 26r5 sign-off
    longest iteration (cycles)    400           383                 tile bench, tile run 14 sign-off
    spots dropped                 reported      15, all at the      ``localizer`` bench, top run 26r5 sign-off

@@ -35,10 +35,9 @@ is out of reset. A candidate that finds no free buffer is dropped and
 counted on ``spots_dropped``.
 
 The rated load is the spot rate that the four tiles fit at five iterations a
-spot. A tile spends 2,130 core cycles on such a spot when its next job
-already waits, which is the shortest spacing of two records from one tile in
-the sustained workload run. The rated load is derived in the following
-table.
+spot. A tile spends about 2,140 core cycles on such a spot when its next
+job already waits. Records of one tile then come 2,128 to 2,147 cycles
+apart. The rated load is derived in the following table.
 
 .. table:: Rated load
 
@@ -46,9 +45,9 @@ table.
    Quantity                                              Value
    ====================================================  ======================
    frame time, 1,024 x 1,024 pixels at 250 frames/s      531,915 core cycles
-   tile time per spot at five iterations, measured       2,130 core cycles
-   rated load, four tiles, 4 x 531,915 / 2,130           998 spots per frame
-   pixels per spot at the rated load                     1,051
+   tile time per spot at five iterations, mean           2,140 core cycles
+   rated load, four tiles, 4 x 531,915 / 2,140           994 spots per frame
+   pixels per spot at the rated load                     1,055
    ====================================================  ======================
 
 With frames back to back a frame arrives every 524,288 cycles, so at the

@@ -180,21 +180,25 @@ which the raw read of word j is decided. The offsets are given below.
 
 .. table:: Pipeline of one pass word
 
-   ======  ==================================================================
-   Cycle   Step
-   ======  ==================================================================
-   d       raw read of word j decided for rows m-4 to m
-   d+1     raw read at the macros
-   d+3     word j of each line in the read registers, both pairs selected
-   d+4     low pair (columns 4j, 4j+1) at the filter
-   d+5     high pair (columns 4j+2, 4j+3) at the filter
-   d+8     filtered low pair of row m-2 ready, high pair at d+9
-   d+9     filtered read of word j in X and Y
-   d+10    filtered write of row m-2, word j, into X
-   d+11    low pairs of rows m-4, m-3 and m-2 at the peak stage
-   d+13    candidates in columns 4j and 4j+1 confirmed
-   d+14    candidates in columns 4j+2 and 4j+3 confirmed
-   ======  ==================================================================
+   ===========  ==================================================================
+   Cycle        Step
+   ===========  ==================================================================
+   d of word 0  five cycles after the cycle in which the input stage acts on the
+                last beat of line m if that cycle is in phase 0, and six if it is
+                in phase 1. If a pass is still running, two cycles after that
+                pass's last decision.
+   d            raw read of word j decided for rows m-4 to m
+   d+1          raw read at the macros
+   d+3          word j of each line in the read registers, both pairs selected
+   d+4          low pair (columns 4j, 4j+1) at the filter
+   d+5          high pair (columns 4j+2, 4j+3) at the filter
+   d+8          filtered low pair of row m-2 ready, high pair at d+9
+   d+9          filtered read of word j in X and Y
+   d+10         filtered write of row m-2, word j, into X
+   d+11         low pairs of rows m-4, m-3 and m-2 at the peak stage
+   d+13         candidates in columns 4j and 4j+1 confirmed
+   d+14         candidates in columns 4j+2 and 4j+3 confirmed
+   ===========  ==================================================================
 
 Both pairs are selected and registered in the cycle after the read
 register, because an extractor read in phase 1 replaces the register's
@@ -240,12 +244,15 @@ up in idle input cycles.
 
 Confirmed candidates enter an eight-entry queue holding the region origin,
 the line sequence number of the region's top row and the settings index.
-An entry expires once the line after the one that overwrites its top row has
-opened. At the full input rate the first read of a region's top row must be
-decided within about 2W - 21 cycles of confirmation, where W is the number
-of words a line (W = 256 and 491 cycles at L = 1,024). A region takes 54 cycles
-when each row spans two words and 68 cycles when it spans three, so seven to
-nine queued regions meet that deadline, and the depth is eight.
+An entry expires once the line that overwrites its top row has closed. At
+the full input rate the first read of a region's top row must be decided
+within 2W - 23 cycles of confirmation, where W is the number of words a line
+(W = 256 and 489 cycles at L = 1,024). This is the shortest case, a
+candidate in column 4k+2 of a pass whose d of word 0 falls six cycles after
+the line's last beat (section 5.2). Other columns and the other phase allow
+one to four cycles more. A region takes 54 cycles when each row spans two
+words and 68 cycles when it spans three, so seven to nine queued regions
+meet that deadline, and the depth is eight.
 
 7.2 Region copy
 ---------------
@@ -255,12 +262,12 @@ The head waits for an offer until its first read would come too late, and
 is then dropped. At the start the extractor latches the offered tile and
 slot. It reads rows r-3 to r+3 from their raw SRAMs in phase 1, two or three
 words a row, with one idle slot after each row, and writes words 0 to 24 of
-the slot in raster order as the rows arrive. Before each read it checks that the stream has not
-reached that word of the line that overwrites the row. The starting
-background is B0 = (sum of the 24 border pixels x 2731) >> 16 and the
-starting amplitude is A0 = max(centre - B0, 0). The job words follow in the
-order 25, 26, 29, 28, 27, and ``job_post`` is asserted in the cycle after
-the last of them is written.
+the slot in raster order as the rows arrive. Before each read it checks
+that the line that overwrites the row has neither reached that word nor
+closed. The starting background is B0 = (sum of the 24 border pixels
+x 2731) >> 16 and the starting amplitude is A0 = max(centre - B0, 0). The
+job words follow in the order 25, 26, 29, 28, 27, and ``job_post`` is
+asserted in the cycle after the last of them is written.
 
 The slot is written before it is taken. ``alloc_take`` is asserted once every
 read of the region has passed its check, in the cycle in which word 25 is

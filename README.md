@@ -62,6 +62,8 @@ sign-off judges it against the tile's sign-off views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
+| Synthesized cells | estimates: tile about 18,000, top about 15,000 of its own, about 87,000 in all | tile 57,958, top 43,339 of its own, 275,171 in all with four tiles (3.2, 2.9 and 3.2 times the estimates), buffers and ties included; the sign-off size check, which leaves buffers and ties aside, passes at both levels | tile run 14 sign-off; top run 26r7 sign-off |
+| Accumulate loop setup slack, routed | slack >= 0, reported on its own | +0.704 ns (+0.796 ns placed) | tile run 14, `scripts/loop_slack.tcl` in the release run (*Localizer release 1.0*) |
 | Tile outline | square, at most 1,315.3 um a side, 1,730,000 um2 | 1,315.20 x 1,312.92 um, 1,726,752 um2 | tile run 14 sign-off (goal passes) |
 | Tile pins | within 445 um of the west end of the north edge | 20.16 to 381.60 um | tile run 13, check_floorplan.py |
 | Tile setup, signed off | slack >= 0 at 7.52 ns | +0.123 ns | tile run 14 sign-off |
@@ -92,7 +94,7 @@ sign-off judges it against the tile's sign-off views.
 | Channel between tiles | <= 30 um | 19.68 um | top run 26r7, check_floorplan.py on the final database |
 | Input accepted at two pixels per cycle | 0 stall cycles | 0 in 147,456 cycles at the rated load | `localizer` bench, test=workload |
 | Longest iteration | <= 400 cycles | 383 at the tile's ports, 386 in the records | both benches |
-| Rated load and spots dropped | stated and reported | 998 spots per frame at five iterations; 15 of 248 dropped with every slot full | `localizer` bench, test=workload |
+| Rated load and spots dropped | stated and reported | 994 spots per frame at five iterations, from about 2,140 cycles a spot (*Single-molecule localizer*, section 1.1); 15 of 248 dropped with every slot full | `localizer` bench, test=workload; *Fitting tile*, section 4 |
 | Coverage, lines and branches | 90% | tile 99.8% / 99.5%, top 98.7% / 98.1% | release run's sign-off of both levels |
 | Mutants, all modules | 26 of 30 | tile 23 (one more proved equivalent), top passes | tile run 14 sign-off, top run 26r7 sign-off |
 | Four-state check after reset | no unknown control output | passes at both levels | `scripts/xcheck.py` |
