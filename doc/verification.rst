@@ -957,6 +957,8 @@ The program words are listed below. The opcode is held in bits
    0x0F    watchdog        sets the cycle limit of the run
    0x10    rate            opens the full-rate window, marks the first frame at the
                            rated load, or closes the window
+   0x11    hold            lets ``pix_tready`` be low outside reset for the rest of
+                           the run
    ======  ==============  ===========================================================
 
 Each line of an expected file holds a record (beat 0 in bits ``[63:0]``)
@@ -995,8 +997,13 @@ starts with ``ERROR``, and the run then ends with ``BENCH FAIL``.
                            allows no drops, and is 0 after a core reset
    result handshake        ``res_tvalid`` stays high with its beat unchanged
                            until ``res_tready`` takes it
-   pixel ready             ``pix_tready`` is high outside reset, and high
-                           by the third core edge after ``core_rst_n`` rises
+   pixel ready             ``pix_tready`` is high by the third core edge
+                           after ``core_rst_n`` rises, and then stays high
+                           until the next reset unless the run has a hold
+                           word
+   pixel handshake         a pixel beat that is not taken is still offered,
+                           unchanged, at the next core edge, unless
+                           ``core_rst_n`` is low at either edge
    full rate               one beat is taken at every core edge from the
                            first beat of the full-rate window to its last
    resets                  ``res_tvalid`` is low at every ``fabric_clk`` edge
@@ -1066,9 +1073,10 @@ arrive once, and an earlier record may arrive at most once.
 2.5 Runs
 --------
 
-The runs are listed below. Every run prints ``FIGURE input_stall_cycles``,
-``FIGURE iteration_cycles`` (the largest ``longest_iteration`` of its
-records) and ``FIGURE spots_dropped``.
+The runs are listed below. Every run prints ``FIGURE input_stall_cycles``
+(the core cycles outside reset with ``pix_tready`` low), ``FIGURE
+iteration_cycles`` (the largest ``longest_iteration`` of its records) and
+``FIGURE spots_dropped``.
 
 .. table:: Runs of the top-level bench
 
@@ -1114,8 +1122,10 @@ records) and ``FIGURE spots_dropped``.
                                  iterations, then five candidates in a later row after the
                                  third tile has freed its slot
    ``+test=full_rate_errors``    the short lines, the line cut by a start of frame and the
-                                 8-pixel frame of the framing and configuration runs, sent at
-                                 the full rate with no idle cycle, drops allowed
+                                 8-pixel frame of the framing and configuration runs, then
+                                 bright isolated spots after a cut line, after a fall of the
+                                 line length, around one-beat lines and among random short
+                                 lines, all at the full rate with no idle cycle
    ============================  =============================================================
 
 The detector and the extractor switch to the settings of a frame when its
@@ -1186,13 +1196,61 @@ line, which is enough for one region copy. Below 64 pixels an isolated
 candidate may miss its deadline, so the short-line run and the sweep allow
 drops or send one frame at a time.
 
+The runs ``config``, ``framing`` and ``full_rate_errors`` send lines
+shorter than L or lower L at a start of frame, after which the input may be
+held. Their programs therefore start with a hold word, and their low cycles
+of ``pix_tready`` are counted in ``input_stall_cycles`` instead of failing
+the run. Every other run sends lines of L pixels or more under one line
+length and fails on a single low cycle outside reset. The source obeys
+``pix_tready`` in every run.
+
 The idle cycles of the framing and configuration runs hide a fault, so the
-run ``full_rate_errors`` sends the same cases at the full rate. There every
-candidate must still be either delivered or counted on ``spots_dropped``.
-The run failed on the first stream front: of six candidates, two records
+run ``full_rate_errors`` sends the same cases at the full rate. It has five
+segments, each with its own epoch and drain, and every segment after the
+first starts with a reset of both domains. Segments 2 to 5 set a threshold
+of 0x180, an iteration cap of 2 and a starting width of 1.0 pixel, and
+place spots of 12,000 to 30,000 counts and 0.9 to 1.4 pixels wide on a
+background of about 300 counts, all at least 16 pixels apart. No tile is
+short of slots there, so only the stream front can lose a candidate. The
+segments are listed below.
+
+.. table:: Segments of ``full_rate_errors``
+
+   =======  ===========================================================  ==========================
+   Segment  Input, at one beat a cycle                                   Required
+   =======  ===========================================================  ==========================
+   1        the short lines, the cut line and the 8-pixel frame above    all 6 candidates received
+            (L of 96, then 8)                                            or counted
+   2        L of 256, a frame of 24 lines whose last line is cut after   all 12 candidates
+            8 beats by the start of the next frame, then four frames of  received, no drop
+            24 full lines with three spots each
+   3        a frame of 14 lines of 256 pixels, a packet that sets L to   all 5 candidates received,
+            128, and from the next cycle a frame of 26 lines of 128      no drop
+            pixels with a spot in each of rows 5, 9, 13, 17 and 21
+   4        L of 256, a frame of 30 lines with a spot of 20,000 counts   all 7 candidates received
+            and 1.2 pixels in each of rows 5, 8, 11, 14, 17, 20 and 23,  or counted
+            lines 12 to 14 of one beat each and the others full, then
+            2,000 idle cycles
+   5        L of 256, four frames of 24 lines, each line full with a     all 43 candidates received
+            chance of 0.6 and otherwise 1 to 128 beats long, with four   or counted
+            spots in rows of full lines and four at random rows
+   =======  ===========================================================  ==========================
+
+Segment 1 failed on the first stream front. Of six candidates, two records
 arrived and three were counted as dropped, so one was lost without being
-counted. The detector now keeps the newest line on an overflow, and the run
-passes with two records and four counted drops.
+counted. The detector has kept the newest line on an overflow since then,
+and the segment gives two records and four counted drops.
+
+Segments 2 to 5 fail on a stream front whose every pass takes the L/2 cycles
+of a full line. A line that arrives in fewer cycles then leaves the detector
+behind for as long as the input runs at the full rate, and an overrun leaves
+rows unjudged without counting their candidates. On that stream front
+segment 2 counts all 12 candidates as dropped (``12 candidates dropped in a
+run that loads no tile to its limit``), and segment 3 delivers one record
+and counts four drops. Segment 4 delivers five records and counts nothing
+(``drain timed out with 5 of 7 records and 0 dropped``), and segment 5
+confirms no candidate at all (``drain timed out with 0 of 43 records and 0
+dropped``).
 
 In the last part of the back-pressure run ``res_tready`` stays low while
 five frames arrive. The result FIFO fills, and then each tile holds a

@@ -41,6 +41,7 @@ module localizer_tb;
   localparam logic [7:0] OP_CHECKSUM   = 8'h0E;
   localparam logic [7:0] OP_WATCHDOG   = 8'h0F;
   localparam logic [7:0] OP_RATE       = 8'h10;
+  localparam logic [7:0] OP_HOLD       = 8'h11;
 
   localparam int TRIGGER_NOW     = 0;
   localparam int TRIGGER_BEAT    = 1;
@@ -250,6 +251,7 @@ module localizer_tb;
   logic [63:0] reset_word = '0;
   bit          start_done = 1'b0;
   bit          force_ready_low = 1'b0;
+  bit          hold_allowed = 1'b0;
   longint      trial_start = 0;
   longint      reference_cycles = 0;
   longint      trial_valid_cycle = -1;
@@ -622,6 +624,9 @@ module localizer_tb;
             OP_WATCHDOG: begin
               watchdog = core_cycle + longint'(word[31:0]);
             end
+            OP_HOLD: begin
+              hold_allowed = word[0];
+            end
             OP_RATE: begin
               case (int'(word[1:0]))
                 RATE_OPEN: begin
@@ -807,11 +812,13 @@ module localizer_tb;
   // Pixel port checks
   // ------------------------------------------------------------------------
 
-  int     stall_cycles = 0;
-  bit     ready_seen = 1'b0;
-  longint release_cycle = 0;
-  bit     ready_reported = 1'b0;
-  bit     core_reset_acted = 1'b0;
+  int          stall_cycles = 0;
+  bit          ready_seen = 1'b0;
+  longint      release_cycle = 0;
+  bit          ready_reported = 1'b0;
+  bit          core_reset_acted = 1'b0;
+  bit          pix_waiting = 1'b0;
+  logic [34:0] pix_waiting_beat;
 
   // A synchronizer that powers up low holds its domain in reset with no
   // falling edge, so the registers behind it clear only at the first clock
@@ -829,11 +836,9 @@ module localizer_tb;
       if (pix_tready) begin
         ready_seen <= 1'b1;
       end else if (ready_seen) begin
-        if (pix_tvalid) begin
-          stall_cycles <= stall_cycles + 1;
-        end
-        if (!ready_reported) begin
-          fail("pix_tready low outside reset");
+        stall_cycles <= stall_cycles + 1;
+        if (!hold_allowed && !ready_reported) begin
+          fail("pix_tready low outside reset, with every line L pixels long");
           ready_reported <= 1'b1;
         end
       end else if (core_cycle - release_cycle > READY_AFTER_RESET && !ready_reported) begin
@@ -841,6 +846,19 @@ module localizer_tb;
         ready_reported <= 1'b1;
       end
     end
+  end
+
+  // source handshake, a beat that is not taken stays on the pins
+  always @(posedge core_clk) begin
+    if (pix_waiting && core_rst_n) begin
+      if (!pix_tvalid) begin
+        fail("pix_tvalid fell before its beat was taken");
+      end else if ({pix_tid, pix_tuser, pix_tlast, pix_tdata} != pix_waiting_beat) begin
+        fail("pixel beat changed while waiting for pix_tready");
+      end
+    end
+    pix_waiting <= core_rst_n && pix_tvalid && !pix_tready;
+    pix_waiting_beat <= {pix_tid, pix_tuser, pix_tlast, pix_tdata};
   end
 
   // ------------------------------------------------------------------------

@@ -37,6 +37,7 @@ OP_REFERENCE = 0x0D
 OP_CHECKSUM = 0x0E
 OP_WATCHDOG = 0x0F
 OP_RATE = 0x10
+OP_HOLD = 0x11
 
 DOMAIN_CORE = 1
 DOMAIN_FABRIC = 2
@@ -259,6 +260,9 @@ class Program:
     def ready(self, mode, percent=100, low=0, high=0):
         self.emit(OP_READY, high << 32 | low << 16 | percent << 8 | mode)
 
+    def allow_hold(self):
+        self.emit(OP_HOLD, 1)
+
     def finish(self):
         self.close_epoch()
         self.idle(1000)
@@ -405,6 +409,9 @@ def workload():
 def configuration():
     program = Program("config", 2)
     start(program, 150000)
+
+    # the line length falls twice, which may hold the input
+    program.allow_hold()
     height = 16
     first_settings = settings(threshold=0x28, cap=3, width=0x0100, length=256)
     second_settings = settings(threshold=0x60, cap=12, width=0x01A0, length=192)
@@ -490,6 +497,9 @@ def configuration():
 def framing():
     program = Program("framing", 3)
     start(program, 120000)
+
+    # short and cut lines may hold the input
+    program.allow_hold()
     length = 96
     height = 14
     program.config(settings(threshold=0x30, cap=4, length=length))
@@ -847,13 +857,137 @@ def tiles():
     return program
 
 
+# Bright isolated spots on a background of about 300 counts, well above a
+# threshold of 0x180, so that only the stream front can lose them.
+BRIGHT_THRESHOLD = 0x180
+BRIGHT_AMPLITUDE = (12000, 30000)
+BRIGHT_SIGMA = (0.9, 1.4)
+
+
+def bright_settings(length):
+    return settings(threshold=BRIGHT_THRESHOLD, cap=2, width=0x0100, length=length)
+
+
+def bright_image(program, seed):
+    return program.image(seed, 270, 4)
+
+
+def bright_spots(program, image, rows, length, margin=4, spacing=16):
+    """One spot centred near each given row, at a random column apart from the others."""
+    placed = []
+    for row in rows:
+        for _ in range(100):
+            column = program.random.uniform(margin, length - 1 - margin)
+            if all((row - r) ** 2 + (column - c) ** 2 >= spacing ** 2 for r, c in placed):
+                break
+        else:
+            raise ValueError(f"{program.name}: no room for a spot in row {row:.1f}")
+        placed.append((row, column))
+        level = program.random.uniform(*BRIGHT_AMPLITUDE)
+        program.spot(image, row, column, level, program.random.uniform(*BRIGHT_SIGMA))
+    return placed
+
+
+def cut_then_back_to_back(program):
+    program.both_reset()
+    length = 256
+    height = 24
+    program.config(bright_settings(length))
+
+    # the last line of frame 0 is cut after 8 beats by the start of frame 1
+    first = bright_image(program, 0x3110)
+    for row in range(height - 1):
+        program.line(first, row, 0, length // 2, user=row == 0)
+    program.line(first, height - 1, 0, 8, last=False)
+
+    # frames 1 to 4 back to back, three spots each
+    for number in range(4):
+        image = bright_image(program, 0x3111 + number)
+        placed = scatter(program, image, height, length, 3, spacing=24, amplitude=BRIGHT_AMPLITUDE,
+                         sigma=BRIGHT_SIGMA)
+        if len(placed) != 3:
+            raise ValueError(f"cut frame scene: {len(placed)} of 3 spots placed")
+        program.frame(image, height, length)
+
+    counts = {}
+    for record in localizer.process(program.segment):
+        counts[record.frame] = counts.get(record.frame, 0) + 1
+    if counts != {1: 3, 2: 3, 3: 3, 4: 3}:
+        raise ValueError(f"cut frame scene gives {counts} candidates per frame")
+    program.checksum_check()
+    program.drain(20000)
+
+
+def shorter_lines_next(program):
+    program.both_reset()
+    program.config(bright_settings(256))
+    wide = bright_image(program, 0x3120)
+    program.frame(wide, 14, 256)
+
+    # the packet and the next frame follow the last long line with no idle cycle
+    program.config({localizer.REGISTER_LINE_LENGTH: 128})
+    narrow = bright_image(program, 0x3121)
+    rows = (5, 9, 13, 17, 21)
+    bright_spots(program, narrow, [row + program.random.uniform(-0.25, 0.25) for row in rows], 128)
+    program.frame(narrow, 26, 128)
+
+    found = sorted(record.origin_row + detector.MARGIN for record in localizer.process(program.segment))
+    if found != list(rows):
+        raise ValueError(f"line length scene gives candidates in rows {found}")
+    program.checksum_check()
+    program.drain(20000)
+
+
+def one_beat_lines(program):
+    program.both_reset()
+    length = 256
+    program.config(bright_settings(length))
+    image = bright_image(program, 0x3130)
+    rows = (5, 8, 11, 14, 17, 20, 23)
+    for index, row in enumerate(rows):
+        column = 20 + index * 35 + program.random.uniform(-3.0, 3.0)
+        program.spot(image, row + program.random.uniform(-0.2, 0.2), column, 20000, 1.2)
+
+    # lines 12 to 14 carry one beat each, which closes three lines in three cycles
+    for row in range(30):
+        count = 1 if row in (12, 13, 14) else length // 2
+        program.line(image, row, 0, count, user=row == 0)
+    program.idle(2000)
+    program.checksum_check()
+    program.drain(20000, drops=True)
+
+
+def random_short_lines(program):
+    program.both_reset()
+    length = 256
+    height = 24
+    program.config(bright_settings(length))
+    for number in range(4):
+        image = bright_image(program, 0x3140 + number)
+        counts = [length // 2 if program.random.random() < 0.6 else program.random.randint(1, length // 2)
+                  for _ in range(height)]
+
+        # half the spots in rows of full lines, the rest anywhere
+        full = [row for row in range(4, height - 4) if counts[row] == length // 2]
+        rows = program.random.sample(full, min(4, len(full)))
+        rows += [program.random.uniform(3.5, height - 4.5) for _ in range(4)]
+        bright_spots(program, image, rows, length)
+        for row, count in enumerate(counts):
+            program.line(image, row, 0, count, user=row == 0)
+    program.checksum_check()
+    program.drain(30000, drops=True)
+
+
 def full_rate_errors():
     # The framing and configuration runs give the detector idle cycles after
     # a short line, a cut line and an 8-pixel line. This run sends the same
     # cases at the full rate with no idle cycle, and every candidate must be
     # either received or counted as dropped.
     program = Program("full_rate_errors", 11)
-    start(program, 120000)
+    start(program, 200000)
+
+    # short lines and a falling line length may hold the input
+    program.allow_hold()
     length = 96
     height = 14
     program.config(settings(threshold=0x30, cap=4, length=length))
@@ -880,6 +1014,14 @@ def full_rate_errors():
     program.idle(40)
     program.checksum_check()
     program.drain(20000, drops=True)
+
+    # Isolated spots with every slot free must all be fitted once the
+    # detector has caught up, and lines shorter than L may lose no candidate
+    # without counting it.
+    cut_then_back_to_back(program)
+    shorter_lines_next(program)
+    one_beat_lines(program)
+    random_short_lines(program)
     program.finish()
     return program
 
