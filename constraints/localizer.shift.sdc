@@ -78,11 +78,6 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_
 # asynchronous reset inputs have no hold relation to either clock
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
-# In test mode the raw core reset reaches pix_tready through the reset
-# bypass, against the port's 20 ns output budget. The tester holds
-# core_rst_n inactive for the whole shift, so no transition takes this path.
-set_false_path -setup -from [get_ports core_rst_n] -to [get_ports pix_tready]
-
 # ==========================================================================
 # Result FIFO crossings
 # ==========================================================================

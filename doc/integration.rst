@@ -721,9 +721,8 @@ The test inputs are static in each mode and take the values below.
    ``fabric_rst_n``  any          1            held high for the whole shift
    ================  ===========  ===========  =================================================
 
-``test_mode`` makes the reset pins drive the flip-flops directly, so the
-path from ``core_rst_n`` to ``pix_tready`` through the bypass is not timed
-in shift, and both resets must stay high while the chains shift. The reset
+``test_mode`` makes the reset pins drive the flip-flops directly, so both
+resets must stay high while the chains shift. The reset
 pins still meet their 6.0 ns bound in shift. Flat timing of top run 26r5
 with tile run 14 gives +0.195 ns at the slow corner on the worst such path,
 from ``core_rst_n`` to ``u_tile0`` (``u_control.result_valid``).
@@ -732,7 +731,9 @@ from ``core_rst_n`` to ``u_tile0`` (``u_control.result_valid``).
 ============
 
 The block accepts two pixels in every core cycle (265.96 Mpixel/s) and never
-stalls the stream, which carries 1,024 x 1,024 frames at 250 frames/s. The
+holds a stream of full lines, which carries 1,024 x 1,024 frames at
+250 frames/s. After a line shorter than the line length the input can be
+held (*Stream front*, section 9.1). The
 rated load is 994 spots per frame at five iterations, as *Single-molecule
 localizer*, section 1.1, derives from a tile time of about 2,140 cycles a
 spot. Each spot leaves as three 64-bit beats on

@@ -23,7 +23,7 @@ named in the table below, except the resets and the test inputs.
    ``fabric_rst_n``     in     async        fabric reset, active low
    ``pix_tdata[31:0]``  in     core_clk     two pixels, or one configuration word
    ``pix_tvalid``       in     core_clk     beat valid
-   ``pix_tready``       out    core_clk     high whenever the core domain is out of reset
+   ``pix_tready``       out    core_clk     beat accepted; low in reset and while the line store holds the input
    ``pix_tlast``        in     core_clk     last beat of a line or of a configuration packet
    ``pix_tuser``        in     core_clk     first pixel beat of a frame
    ``pix_tid``          in     core_clk     1 marks a configuration beat
@@ -40,10 +40,10 @@ named in the table below, except the resets and the test inputs.
 
 ``spots_dropped`` is ``spots_dropped[15:0]``. It counts every confirmed
 candidate that was not fitted, for the reasons that *Stream front*, section 9
-lists (a full extractor queue, no free slot, an expired or overwritten region,
-or an overrun). It holds at 65,535 and is cleared only by the core reset. Rows
-that an overrun leaves unjudged give no confirmed candidate, so nothing in
-them is counted (*Stream front*, section 9.1).
+lists (a full extractor queue, no free slot, or an expired or overwritten
+region). It holds at 65,535 and is cleared only by the core reset. Every row
+of a frame from row 3 to the fourth row from its end is judged, so each
+candidate of a legal frame is either fitted or counted.
 
 2 Pixel stream
 ==============
@@ -55,9 +55,14 @@ A pixel beat (``pix_tid`` = 0) carries two 16-bit unsigned pixels of one line.
 ``pix_tdata[15:0]`` is the pixel in the even column and ``pix_tdata[31:16]``
 the pixel in the next, odd column. ``pix_tuser`` marks the first beat of a
 frame (row 0, columns 0 and 1) and ``pix_tlast`` the last beat of each line.
-The stream is never stalled: ``pix_tready`` is high whenever the core domain
-is out of reset, and low while it is in reset. Frames may follow each other
-with no idle cycle.
+Frames may follow each other with no idle cycle. ``pix_tready`` is low while
+the core domain is in reset and rises in the second cycle after the reset
+ends. With lines of L pixels at any rate it then stays high. After a line
+shorter than L, or at a start of frame that lowers L, the localizer can hold
+the input with ``pix_tready`` low until the line store can take the next
+line without overwriting rows that the detector or the extractor still
+needs. The hold lasts at most about as many cycles as the short lines lacked
+(*Stream front*, section 9.1).
 
 2.2 Configuration packets
 -------------------------

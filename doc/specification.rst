@@ -30,8 +30,10 @@ The pixel stream carries two 16-bit pixels per core cycle, which is
 265.96 Mpixel/s. Frames of 1,024 x 1,024 pixels at 250 frames/s need
 262.14 Mpixel/s, so 1.4% of the cycles remain for blanking. Nothing places
 that blanking between frames, so every unit works with frames back to back.
-The input is never stalled: ``pix_tready`` is high whenever the core domain
-is out of reset. A candidate that finds no free buffer is dropped and
+With lines of L pixels the input is never held: ``pix_tready`` is high
+whenever the core domain is out of reset. After a line shorter than L the
+input can be held for about as many cycles as that line lacked (*Stream
+front*, section 9.1). A candidate that finds no free buffer is dropped and
 counted on ``spots_dropped``.
 
 The rated load is the spot rate that the four tiles fit at five iterations a

@@ -20,7 +20,8 @@ spot SRAM. It contains four units in stream order.
    Unit                 Function
    ===================  ==========================================================
    ``input_stage``      stream registers at the pins, configuration sets, line and
-                        frame framing, word assembly and a two-entry write queue
+                        frame framing, word assembly, a four-entry write queue and
+                        the input hold
    ``row_buffer``       eight raw and two filtered ``line_sram`` instances, their
                         access decisions, line lengths and read selection
    ``detector``         one pass over each closed line, box filter
@@ -39,10 +40,15 @@ row r+3, which exists by construction. Its region covers rows m-6 to m, and
 the extractor reads it back while the stream writes line m+1. Line m+2
 overwrites row m-6, which sets the deadline of every region.
 
-Because the pass works on closed lines only, a line that ends early costs the
-stream no cycles. The pass still covers the full line length and reads the
-missing pixels as zero. At the full input rate the pass of line m runs while
-line m+1 arrives, so the detector keeps pace with the stream.
+The filtered rows of a frame's first four lines (rows -2 to 1) take part in
+no decision, so those lines get no pass, and the first pass of a frame is
+over row 4. Every other pass covers the full line length L and reads the
+missing pixels of a short line as zero, so it takes the L/2 cycles of a full
+line at the full rate. At the full input rate with lines of L pixels the pass
+of line m runs while line m+1 arrives, and the detector keeps pace with the
+stream. A line that arrives in fewer cycles than its pass would leave every
+later pass behind, so the input stage then holds the input until the older
+pass is near its end (section 9.1).
 
 2 Ports
 =======
@@ -59,7 +65,7 @@ core reset. The ports are listed below.
    ``rst_n``                  in     core reset, active low, already synchronized
    ``pix_tdata[31:0]``        in     two pixels or one configuration word
    ``pix_tvalid``             in     beat valid
-   ``pix_tready``             out    equal to ``rst_n``, the stream is never stalled
+   ``pix_tready``             out    beat accepted, low in reset and while the input is held
    ``pix_tlast``              in     last beat of a line or of a configuration packet
    ``pix_tuser``              in     start of frame, on a pixel beat
    ``pix_tid``                in     1 marks a configuration beat
@@ -77,8 +83,7 @@ core reset. The ports are listed below.
    ``spots_dropped[15:0]``    out    confirmed candidates not posted, saturating at 65,535
    =========================  =====  ========================================================================
 
-Every output except ``pix_tready`` comes from a flip-flop.
-``pix_tready`` is the synchronizer output itself, so it rises in the first
+Every output comes from a flip-flop. ``pix_tready`` rises in the second
 cycle after the reset ends.
 
 3 Framing
@@ -126,11 +131,10 @@ length field is the low 11 bits of the value, clamped to 8 to 1,024 and
 rounded down to a multiple of 4. An iteration cap of 0 is passed on unchanged, and the
 tile takes it as 1.
 
-The start of frame travels with the first line of the frame, or with the
-line kept after an overflow that discards it (section 9.1). The pass stage
-takes the line length from the active set when it starts that line. The
-confirmation stage takes the threshold and line length, and opens a new
-entry of a four-entry table holding the frame number, cap and starting
+The frame's settings travel with row 4, the first line that gets a pass.
+The pass stage takes the line length from the active set when it starts that
+line. The confirmation stage takes the threshold and line length, and opens a
+new entry of a four-entry table holding the frame number, cap and starting
 width, when the first pair of that pass reaches it. A candidate carries the
 index of its table entry, and the extractor writes words 25 and 29 from it.
 A candidate of frame N confirmed after frame N+1 has started therefore keeps
@@ -140,7 +144,8 @@ fit in that time.
 
 Both stages copy from the active set and frame number of the input stage.
 The input can only have moved on to another frame by then if the frame has
-fewer than four lines, and such a frame has no candidates.
+fewer than six lines, and such a frame has no candidates. A frame of fewer
+than five lines gets no pass and opens no table entry.
 
 5 Row buffer
 ============
@@ -232,9 +237,10 @@ boundary between two passes, are computed from neighbouring data but never
 take part in a decision. Two adjacent columns can never both be candidates,
 so at most one candidate is confirmed a cycle.
 
-A closed line waits for its pass when the previous pass is still running.
-Up to two lines can wait. This absorbs short lines, and the detector catches
-up in idle input cycles.
+A closed line from row 4 on waits for its pass when the previous pass is
+still running. The input hold of section 9.1 lets at most two lines wait.
+The detector catches up in idle input cycles and in the first four lines of
+each frame, which get no pass.
 
 7 Extractor
 ===========
@@ -287,9 +293,8 @@ below.
    ==================================================  ==============================================================
    Case                                                Outcome
    ==================================================  ==============================================================
-   stream write and pass read on one raw SRAM          cannot occur while the detector is less than three lines
-                                                       behind, and otherwise the write is done, the read is dropped
-                                                       and an overrun is reported
+   stream write and pass read on one raw SRAM          cannot occur, because the input hold keeps the stream at most
+                                                       three lines ahead of the pass
    stream write and extractor read on one raw SRAM     different phases, no conflict
    extractor read of a word the stream has rewritten   refused by the check before the read, and the region is dropped
    pass read of a line still being written             cannot occur, a pass starts after the line's last write
@@ -300,8 +305,8 @@ below.
    start of frame during a pass or extraction          no effect on either, because the marker follows the lines
    ==================================================  ==============================================================
 
-9 Drops and error cases
-=======================
+9 Drops and input hold
+======================
 
 Each confirmed candidate that is not posted adds one to ``spots_dropped``,
 for the reasons below. Up to two can be counted in one cycle.
@@ -313,50 +318,36 @@ for the reasons below. Up to two can be counted in one cycle.
    ==================================  ==========================================================
    queue full                          a candidate is confirmed while eight are queued
    no slot                             no slot is offered before the head's first read is due
-   expired                             the head's top row has been overwritten
+   expired                             the line that overwrites the head's top row has closed
    overwritten during the copy         a read check fails, and the slot is not taken
-   overrun                             queued and in-progress regions when an overrun occurs
    ==================================  ==========================================================
 
-9.1 Overruns
-------------
+Every row of a frame from row 3 to the fourth row from its end is judged, so
+each candidate of a legal frame is either posted or counted.
 
-An overrun occurs when a third line waits for its pass, when a stream write
-meets a pass read, or when the write queue overflows. Each means that the
-input has closed lines faster than the line store can take them, which only
-lines shorter than L at the full rate can do, because every pass covers L
-pixels at the input rate.
+9.1 Input hold
+--------------
 
-When a third line waits, the running pass and the two waiting lines are
-discarded, and the newest line is passed next, because its five rows are
-still intact. A start of frame carried by a discarded line moves to the kept
-line, so the pass length and the confirmation settings switch to the new
-frame as they would without the overrun. A discarded pass, or one that met a
-stream write, leaves an incomplete filtered row. Its own candidates and
-those of the next two passes, which judge their rows against that filtered
-row, are not confirmed. Every other row of the frame is judged as usual.
+Lines shorter than L at the full rate close faster than their passes run. The
+input stage therefore counts the closed lines from row 4 on whose pass has
+not yet reached its last four words, and it holds the input with
+``pix_tready`` low while two such lines are counted. The detector releases a
+line when its pass decides word W-4 (word 0 when W is 4 or less). A line of L
+pixels at the full rate closes two or three cycles after the release of the
+line before it, so such lines are never held. After a short line the next
+line opens only once the older pass has reached its last four words, so no
+line overwrites rows that a pass reads, and the region of a candidate has
+the deadline of section 7.1 less at most three cycles.
 
-A write queue overflow loses a word or the end of a line, so the raw line is
-wrong for every pass that reads it. No further candidate is then confirmed
-until the settings of a newer frame than the one being input reach the
-confirmation stage.
+The write queue takes up to two entries a cycle (a line cut by a start of
+frame, and the word or end of the new beat) and gives one every second
+cycle. The input is also held while the queue holds two or more entries.
 
-On every overrun the queued candidates expire and a region copy in progress
-is abandoned, and each of them is counted as dropped. Candidates in rows
-that an overrun leaves unjudged are never confirmed, so they are not
-counted. These rows are given below for an overrun in the pass of line m,
-which judges row m-3.
-
-.. table:: Rows not judged after an overrun
-
-   ==========================================  ==================================================
-   Overrun                                     Rows not judged
-   ==========================================  ==================================================
-   third waiting line                          m-3 from the pair reached, to m+1
-   stream write meeting the pass read          m-3 from the pair reached, to m-1, or to m when
-                                               the next pass has already started
-   write queue overflow                        every row of the frame that follows
-   ==========================================  ==================================================
+``pix_tready`` is a register, so the hold takes effect one beat late. That
+beat can close one more line of one beat, which replaces the top row of the
+regions that the running pass confirms. A candidate of that pass then
+expires and is counted. With the hold, a third line never waits for its pass,
+a stream write never meets a pass read, and the write queue never overflows.
 
 10 Limits
 =========
@@ -373,18 +364,16 @@ model.
    L, always a multiple of 4                   every line is examined with no idle cycle
    L below 64                                  an isolated candidate can miss its deadline and be
                                                dropped, unless idle cycles lengthen the deadline
-   lines shorter than L with no idle cycles    the detector falls behind by the missing words,
-                                               and an overrun occurs when a third line waits
-   frame with lines less than a third as long  the last pass of the earlier frame overruns
-   as the frame before, with no idle cycles    within the first three lines
+   a line of n < L pixels                      the input can be held at the next line end for up
+                                               to (L - n)/2 cycles, and the detector is back in
+                                               step when that line opens
+   a frame whose L is less than a fifth of     the first lines of the new frame can be held until
+   the L before, with no idle cycles           the last pass of the earlier frame is near its end
    ==========================================  ==================================================
 
-A detector that has fallen one line behind stays behind until idle cycles
-arrive. The regions of its candidates are then overwritten by the time they
-are confirmed, so every candidate of that stretch expires and is counted.
-The testbench run ``full_rate_errors`` shows both cases. After a line cut to
-10 pixels, the last candidate of the cut frame and every candidate of the
-following frame expire this way. The frame of 8-pixel lines that follows a
-frame of 96-pixel lines overruns at its second line. Its candidate is still
-confirmed and is then dropped, because regions of 8-pixel lines cannot be
-copied in time.
+The first four lines of a frame get no pass, so a frame that follows a short
+line or a short frame starts with the detector in step unless the last pass
+of the earlier frame is longer than those four lines. The testbench run
+``full_rate_errors`` shows the cases: a frame whose last line is cut to 16
+pixels followed by four frames back to back, a fall of L from 256 to 128,
+one-beat lines inside a frame, and random short lines.

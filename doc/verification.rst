@@ -1236,21 +1236,12 @@ segments are listed below.
             spots in rows of full lines and four at random rows
    =======  ===========================================================  ==========================
 
-Segment 1 failed on the first stream front. Of six candidates, two records
-arrived and three were counted as dropped, so one was lost without being
-counted. The detector has kept the newest line on an overflow since then,
-and the segment gives two records and four counted drops.
+Segment 1 gives five records and one counted drop.
 
-Segments 2 to 5 fail on a stream front whose every pass takes the L/2 cycles
-of a full line. A line that arrives in fewer cycles then leaves the detector
-behind for as long as the input runs at the full rate, and an overrun leaves
-rows unjudged without counting their candidates. On that stream front
-segment 2 counts all 12 candidates as dropped (``12 candidates dropped in a
-run that loads no tile to its limit``), and segment 3 delivers one record
-and counts four drops. Segment 4 delivers five records and counts nothing
-(``drain timed out with 5 of 7 records and 0 dropped``), and segment 5
-confirms no candidate at all (``drain timed out with 0 of 43 records and 0
-dropped``).
+Segments 2 to 5 check the passes that a frame's first four lines do not get
+and the input hold (*Stream front*, sections 1 and 9.1). Without them, a line
+that arrives in fewer cycles than its pass leaves the detector behind for as
+long as the input runs at the full rate, and rows are left unjudged.
 
 In the last part of the back-pressure run ``res_tready`` stays low while
 five frames arrive. The result FIFO fills, and then each tile holds a

@@ -12,16 +12,16 @@ module detector (
   input  logic [9:0]  ready_row,
   input  logic        ready_row_ok,
   input  logic        ready_first,
+  input  logic        ready_pass,
 
   input  logic [15:0] active_threshold,
   input  logic [5:0]  active_cap,
   input  logic [15:0] active_width,
   input  logic [10:0] active_length,
   input  logic [15:0] frame_number,
-  input  logic        input_overrun,
-  input  logic        collision,
 
   output logic        pass_read,
+  output logic        pass_release,
   output logic [2:0]  pass_line,
   output logic [7:0]  pass_address,
   input  logic [31:0] pass_pairs [5],
@@ -46,8 +46,7 @@ module detector (
   output logic [9:0]  candidate_column,
   output logic [9:0]  candidate_row,
   output logic [3:0]  candidate_line,
-  output logic [1:0]  candidate_settings,
-  output logic        overrun
+  output logic [1:0]  candidate_settings
 );
 
   typedef struct packed {
@@ -66,7 +65,6 @@ module detector (
   line_t      waiting_head;
   line_t      waiting_tail;
   logic [1:0] waiting_count;
-  logic       pass_overflow;
   logic       pass_start;
   logic       pass_active;
   line_t      pass_entry;
@@ -76,7 +74,7 @@ module detector (
     if (!rst_n) begin
       ready_seen <= 1'b0;
     end else begin
-      ready_seen <= line_ready;
+      ready_seen <= line_ready & ready_pass;
     end
   end
 
@@ -87,16 +85,12 @@ module detector (
     ready_entry.first  <= ready_first;
   end
 
-  // A third waiting line means the stream is about to overwrite a row in
-  // use. The running pass and both waiting lines are then discarded, and the
-  // new line, whose rows are all intact, is passed next.
-  assign pass_overflow = ready_seen & (waiting_count == 2'd2);
-
+  // Lines close in phase-1 cycles and passes start in phase-1 cycles, so
+  // the two never meet. The input stage holds the stream before a third line
+  // can wait.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting_count <= 2'd0;
-    end else if (pass_overflow) begin
-      waiting_count <= 2'd1;
     end else if (ready_seen) begin
       waiting_count <= waiting_count + 2'd1;
     end else if (pass_start) begin
@@ -104,22 +98,8 @@ module detector (
     end
   end
 
-  // A discarded start of frame moves to the kept line, so the new frame's
-  // length and settings still take effect.
-  line_t kept_entry;
-  logic  unissued_first;
-
-  assign unissued_first = pass_active & ~phase & (pass_word == 8'd0) & pass_entry.first;
-
-  always_comb begin
-    kept_entry       = ready_entry;
-    kept_entry.first = ready_entry.first | waiting_head.first | waiting_tail.first | unissued_first;
-  end
-
   always_ff @(posedge clk) begin
-    if (pass_overflow) begin
-      waiting_head <= kept_entry;
-    end else if (ready_seen && waiting_count == 2'd0) begin
+    if (ready_seen && waiting_count == 2'd0) begin
       waiting_head <= ready_entry;
     end else if (ready_seen) begin
       waiting_tail <= ready_entry;
@@ -134,6 +114,7 @@ module detector (
 
   logic        first_issue;
   logic [7:0]  pass_last;
+  logic [7:0]  release_word;
   logic [10:0] pass_length;
   logic        pass_end;
   logic [10:0] start_length;
@@ -148,8 +129,6 @@ module detector (
     if (!rst_n) begin
       pass_active <= 1'b0;
       pass_length <= 11'd1024;
-    end else if (pass_overflow) begin
-      pass_active <= 1'b0;
     end else if (phase) begin
       if (pass_start) begin
         pass_active <= 1'b1;
@@ -160,12 +139,15 @@ module detector (
     end
   end
 
+  // The pass releases its line to the input stage four words before its
+  // end. A line of L pixels at the full rate closes two cycles after that.
   always_ff @(posedge clk) begin
     if (phase) begin
       if (pass_start) begin
-        pass_entry <= waiting_head;
-        pass_word  <= 8'd0;
-        pass_last  <= 8'(start_words - 11'd1);
+        pass_entry   <= waiting_head;
+        pass_word    <= 8'd0;
+        pass_last    <= 8'(start_words - 11'd1);
+        release_word <= (start_words > 11'd4) ? 8'(start_words - 11'd4) : 8'd0;
       end else if (pass_active) begin
         pass_word <= pass_word + 8'd1;
       end
@@ -173,38 +155,10 @@ module detector (
   end
 
   assign pass_read    = phase & pass_active;
+  assign pass_release = pass_read & (pass_word == release_word);
   assign pass_line    = pass_entry.line[2:0];
   assign pass_address = pass_word;
   assign first_issue  = pass_read & (pass_word == 8'd0);
-
-  // --------------------------------------------------------------------------
-  // Pass trust
-  // --------------------------------------------------------------------------
-
-  logic       stream_overrun;
-  logic       pass_issued;
-  logic       newest_lost;
-  logic       pass_trusted;
-  logic [1:0] distrust_count;
-
-  // A lost or corrupt pass leaves a filtered row that the next two passes
-  // judge against, so their candidates are not confirmed either.
-  assign stream_overrun = pass_overflow | collision;
-  assign pass_issued    = pass_active & (pass_word != 8'd0);
-  assign newest_lost    = collision | (pass_overflow & pass_issued);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      distrust_count <= 2'd0;
-      pass_trusted   <= 1'b1;
-    end else if (stream_overrun) begin
-      distrust_count <= 2'd2;
-      pass_trusted   <= 1'b0;
-    end else if (pass_start) begin
-      distrust_count <= (distrust_count == 2'd0) ? 2'd0 : distrust_count - 2'd1;
-      pass_trusted   <= distrust_count == 2'd0;
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Word tokens
@@ -300,15 +254,11 @@ module detector (
   // pass descriptors
   line_t      descriptor [4];
   line_t      descriptor_out;
-  logic [3:0] descriptor_trusted;
   logic [1:0] descriptor_write;
   logic [1:0] descriptor_read;
-  logic [1:0] descriptor_read_next;
   logic [3:0] nms_line;
   logic [9:0] nms_row;
   logic       nms_row_ok;
-  logic       nms_trusted;
-  logic       nms_trusted_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -326,27 +276,11 @@ module detector (
 
   always_ff @(posedge clk) begin
     if (first_issue) begin
-      descriptor[descriptor_write]         <= pass_entry;
-      descriptor_trusted[descriptor_write] <= pass_trusted & ~stream_overrun;
-    end
-    if (newest_lost) begin
-      descriptor_trusted[descriptor_write - 2'd1] <= 1'b0;
+      descriptor[descriptor_write] <= pass_entry;
     end
   end
 
-  assign descriptor_out       = descriptor[descriptor_read];
-  assign descriptor_read_next = descriptor_read + 2'(current_first);
-
-  // the running pass may already be at the confirmation stage
-  assign nms_trusted_next = current_first ? descriptor_trusted[descriptor_read] : nms_trusted;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      nms_trusted <= 1'b0;
-    end else begin
-      nms_trusted <= nms_trusted_next & ~(newest_lost & (descriptor_read_next == descriptor_write));
-    end
-  end
+  assign descriptor_out = descriptor[descriptor_read];
 
   logic       current_valid;
   logic [8:0] current_index;
@@ -395,31 +329,6 @@ module detector (
   end
 
   // --------------------------------------------------------------------------
-  // Input overrun suppression
-  // --------------------------------------------------------------------------
-
-  logic        suppress;
-  logic [15:0] suppress_frame;
-  logic [15:0] frame_distance;
-
-  assign overrun        = input_overrun | stream_overrun;
-  assign frame_distance = frame_number - suppress_frame;
-
-  // A lost write leaves a raw line that five passes read, so the rest of the
-  // frame is not judged.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      suppress       <= 1'b0;
-      suppress_frame <= 16'd0;
-    end else if (input_overrun) begin
-      suppress       <= 1'b1;
-      suppress_frame <= frame_number;
-    end else if (settings_load && frame_distance != 16'd0 && !frame_distance[15]) begin
-      suppress <= 1'b0;
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // Confirmation
   // --------------------------------------------------------------------------
 
@@ -431,7 +340,7 @@ module detector (
   assign column      = {evaluated_index, peak_column};
   assign column_ok   = (column >= 10'd3) & ((11'(column) + 11'd4) <= nms_length);
 
-  assign candidate_valid  = evaluated_valid & (peak != 2'd0) & column_ok & nms_row_ok & nms_trusted & ~suppress;
+  assign candidate_valid  = evaluated_valid & (peak != 2'd0) & column_ok & nms_row_ok;
   assign candidate_column = column - 10'd3;
   assign candidate_row    = nms_row - 10'd6;
   assign candidate_line   = nms_line - 4'd6;

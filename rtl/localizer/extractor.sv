@@ -17,7 +17,6 @@ module extractor (
   input  logic [15:0] settings_frame,
   input  logic [5:0]  settings_cap,
   input  logic [15:0] settings_width,
-  input  logic        overrun,
 
   input  logic [3:0]  input_line,
   input  logic [8:0]  input_word,
@@ -74,7 +73,6 @@ module extractor (
     .settings_cap   (settings_cap),
     .settings_width (settings_width),
     .input_line   (input_line),
-    .expire_all   (overrun),
     .head_valid   (head_valid),
     .head_expired (head_expired),
     .head_column  (head_column),
@@ -144,12 +142,12 @@ module extractor (
 
   assign read_expired = overwritten(read_line, read_address, input_line, input_word);
 
-  assign read_step       = (state == READ) & ~phase & ~overrun & (read_gap | ~read_expired);
+  assign read_step       = (state == READ) & ~phase & (read_gap | ~read_expired);
   assign extract_read    = read_step & ~read_gap;
   assign extract_line    = read_line[2:0];
   assign extract_address = read_address;
 
-  assign abort      = (state == READ) & (overrun | (~phase & ~read_gap & read_expired));
+  assign abort      = (state == READ) & ~phase & ~read_gap & read_expired;
   assign reads_done = extract_read & (read_row == 3'd6) & (read_word == last_word);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -22,7 +22,6 @@ module extractor_queue #(
   input  logic [15:0] settings_width,
 
   input  logic [3:0]  input_line,
-  input  logic        expire_all,
 
   output logic        head_valid,
   output logic        head_expired,
@@ -95,8 +94,8 @@ module extractor_queue #(
     end else begin
       for (int k = 0; k < DEPTH; k++) begin
         if (accept && write_pointer == POINTER_BITS'(k)) begin
-          expired[k] <= expire_all;
-        end else if (expire_all || input_line == entry_line[k] + 4'd9) begin
+          expired[k] <= 1'b0;
+        end else if (input_line == entry_line[k] + 4'd9) begin
           expired[k] <= 1'b1;
         end
       end

@@ -29,11 +29,12 @@ module input_stage (
   output logic [9:0]  close_row,
   output logic        close_row_ok,
   output logic        close_first,
+  output logic        close_pass,
   input  logic        write_taken,
+  input  logic        pass_release,
 
   output logic [3:0]  input_line,
-  output logic [8:0]  input_word,
-  output logic        overrun
+  output logic [8:0]  input_word
 );
 
   // --------------------------------------------------------------------------
@@ -45,14 +46,18 @@ module input_stage (
   logic        beat_last;
   logic        beat_user;
   logic        beat_config;
+  logic        input_ready;
+  logic        hold_input;
 
-  assign pix_tready = rst_n;
+  assign pix_tready = input_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_valid <= 1'b0;
+      beat_valid  <= 1'b0;
+      input_ready <= 1'b0;
     end else begin
-      beat_valid <= pix_tvalid;
+      beat_valid  <= pix_tvalid & input_ready;
+      input_ready <= ~hold_input;
     end
   end
 
@@ -178,6 +183,7 @@ module input_stage (
   logic [9:0]  line_row;
   logic        line_row_ok;
   logic        line_first;
+  logic        line_pass;
 
   logic        old_close;
   logic        open_line;
@@ -194,6 +200,7 @@ module input_stage (
   logic [9:0]  new_row;
   logic        new_row_ok;
   logic        new_first;
+  logic        new_pass;
 
   assign start_of_frame = pixel_beat & beat_user;
   assign old_close      = start_of_frame & line_open;
@@ -212,18 +219,24 @@ module input_stage (
   assign low_after    = (store & ~pairs_base[0]) ? beat_data : low_pair;
   assign new_close    = line_beat & beat_last;
 
+  // The filtered rows of a frame's first four lines take part in no
+  // decision, so those lines get no pass, and row 4 carries the frame's
+  // settings to the detector.
   always_comb begin
     new_row    = line_row;
     new_row_ok = line_row_ok;
     new_first  = line_first;
+    new_pass   = line_pass;
     if (start_of_frame) begin
       new_row    = 10'd0;
       new_row_ok = 1'b0;
-      new_first  = 1'b1;
+      new_first  = 1'b0;
+      new_pass   = 1'b0;
     end else if (open_line) begin
       new_row    = line_row + 10'd1;
       new_row_ok = line_row_ok | (line_row == 10'd5);
-      new_first  = 1'b0;
+      new_first  = ~line_pass & (line_row == 10'd3);
+      new_pass   = line_pass | (line_row == 10'd3);
     end
   end
 
@@ -236,6 +249,7 @@ module input_stage (
       line_row      <= 10'd0;
       line_row_ok   <= 1'b0;
       line_first    <= 1'b0;
+      line_pass     <= 1'b0;
       frame_number  <= 16'hffff;
     end else begin
       if (start_of_frame) begin
@@ -249,6 +263,7 @@ module input_stage (
         line_row      <= new_row;
         line_row_ok   <= new_row_ok;
         line_first    <= new_first;
+        line_pass     <= new_pass;
       end
     end
   end
@@ -271,17 +286,18 @@ module input_stage (
     logic [9:0]  row;
     logic        row_ok;
     logic        first;
+    logic        pass;
   } write_entry_t;
 
   write_entry_t old_entry;
   write_entry_t new_entry;
+  write_entry_t queue [4];
   write_entry_t queue_head;
-  write_entry_t queue_tail;
-  logic [1:0]   queue_count;
+  logic [1:0]   queue_read;
+  logic [1:0]   queue_write;
+  logic [2:0]   queue_count;
+  logic [2:0]   queue_next;
   logic         new_push;
-  logic [1:0]   push_count;
-  logic [1:0]   kept_count;
-  logic [2:0]   total_count;
 
   // line cut by a start of frame
   always_comb begin
@@ -294,6 +310,7 @@ module input_stage (
     old_entry.row     = line_row;
     old_entry.row_ok  = line_row_ok;
     old_entry.first   = line_first;
+    old_entry.pass    = line_pass;
   end
 
   // word or line end
@@ -307,54 +324,35 @@ module input_stage (
     new_entry.row     = new_row;
     new_entry.row_ok  = new_row_ok;
     new_entry.first   = new_first;
+    new_entry.pass    = new_pass;
   end
 
-  assign new_push    = word_write | new_close;
-  assign push_count  = {1'b0, old_close} + {1'b0, new_push};
-  assign kept_count  = queue_count - {1'b0, write_taken};
-  assign total_count = {1'b0, kept_count} + {1'b0, push_count};
+  assign new_push   = word_write | new_close;
+  assign queue_next = queue_count + 3'(old_close) + 3'(new_push) - 3'(write_taken);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count <= 2'd0;
-      overrun     <= 1'b0;
+      queue_read  <= 2'd0;
+      queue_write <= 2'd0;
+      queue_count <= 3'd0;
     end else begin
-      queue_count <= (total_count > 3'd2) ? 2'd2 : total_count[1:0];
-      overrun     <= total_count > 3'd2;
-    end
-  end
-
-  write_entry_t next_head;
-  write_entry_t next_tail;
-
-  // Entries that find the queue full are lost, and an overrun is reported.
-  always_comb begin
-    next_head = write_taken ? queue_tail : queue_head;
-    next_tail = queue_tail;
-    if (old_close && kept_count != 2'd2) begin
-      if (kept_count == 2'd0) begin
-        next_head = old_entry;
-      end else begin
-        next_tail = old_entry;
-      end
-      if (new_push && kept_count == 2'd0) begin
-        next_tail = new_entry;
-      end
-    end else if (!old_close && new_push && kept_count != 2'd2) begin
-      if (kept_count == 2'd0) begin
-        next_head = new_entry;
-      end else begin
-        next_tail = new_entry;
-      end
+      queue_read  <= queue_read + 2'(write_taken);
+      queue_write <= queue_write + 2'(old_close) + 2'(new_push);
+      queue_count <= queue_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    queue_head <= next_head;
-    queue_tail <= next_tail;
+    if (old_close) begin
+      queue[queue_write] <= old_entry;
+    end
+    if (new_push) begin
+      queue[queue_write + 2'(old_close)] <= new_entry;
+    end
   end
 
-  assign write_valid   = queue_count != 2'd0;
+  assign queue_head    = queue[queue_read];
+  assign write_valid   = queue_count != 3'd0;
   assign write_enable  = queue_head.enable;
   assign write_close   = queue_head.close;
   assign write_line    = queue_head.line;
@@ -364,6 +362,30 @@ module input_stage (
   assign close_row     = queue_head.row;
   assign close_row_ok  = queue_head.row_ok;
   assign close_first   = queue_head.first;
+  assign close_pass    = queue_head.pass;
+
+  // --------------------------------------------------------------------------
+  // Input hold
+  // --------------------------------------------------------------------------
+
+  // The input is held while two closed lines wait for the pass to reach the
+  // last words of the older one, so that no line overwrites rows that a pass
+  // or a region copy still needs. A line ending at the full rate finds the
+  // older pass already there. The ready register acts one beat late, so the
+  // queue is held at two entries and holds four.
+  logic [1:0] held_lines;
+  logic [1:0] held_next;
+
+  assign held_next  = held_lines + 2'(old_close & line_pass) + 2'(new_close & new_pass) - 2'(pass_release);
+  assign hold_input = (held_next >= 2'd2) | (queue_next >= 3'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_lines <= 2'd0;
+    end else begin
+      held_lines <= held_next;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Write position

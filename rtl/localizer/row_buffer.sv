@@ -34,9 +34,7 @@ module row_buffer (
   input  logic        extract_read,
   input  logic [2:0]  extract_line,
   input  logic [7:0]  extract_address,
-  output logic [63:0] extract_word,
-
-  output logic        collision
+  output logic [63:0] extract_word
 );
 
   // --------------------------------------------------------------------------
@@ -90,13 +88,11 @@ module row_buffer (
         raw_enable[k] <= 1'b0;
         raw_write[k]  <= 1'b0;
       end
-      collision <= 1'b0;
     end else begin
       for (int k = 0; k < 8; k++) begin
         raw_enable[k] <= write_hit[k] | pass_hit[k] | extract_hit[k];
         raw_write[k]  <= write_hit[k];
       end
-      collision <= phase & pass_read & ((write_hit & pass_set) != 8'd0);
     end
   end
 

@@ -61,10 +61,11 @@ module stream_front (
   logic [9:0]  close_row;
   logic        close_row_ok;
   logic        close_first;
+  logic        close_pass;
+  logic        pass_release;
   logic        write_taken;
   logic [3:0]  input_line;
   logic [8:0]  input_word;
-  logic        input_overrun;
 
   input_stage u_input (
     .clk              (clk),
@@ -90,10 +91,11 @@ module stream_front (
     .close_row        (close_row),
     .close_row_ok     (close_row_ok),
     .close_first      (close_first),
+    .close_pass       (close_pass),
     .write_taken      (write_taken),
+    .pass_release     (pass_release),
     .input_line       (input_line),
-    .input_word       (input_word),
-    .overrun          (input_overrun)
+    .input_word       (input_word)
   );
 
   // --------------------------------------------------------------------------
@@ -117,7 +119,6 @@ module stream_front (
   logic [2:0]  extract_line;
   logic [7:0]  extract_address;
   logic [63:0] extract_word;
-  logic        collision;
 
   row_buffer u_rows (
     .clk                  (clk),
@@ -147,8 +148,7 @@ module stream_front (
     .extract_read         (extract_read),
     .extract_line         (extract_line),
     .extract_address      (extract_address),
-    .extract_word         (extract_word),
-    .collision            (collision)
+    .extract_word         (extract_word)
   );
 
   // --------------------------------------------------------------------------
@@ -165,7 +165,6 @@ module stream_front (
   logic [15:0] settings_frame;
   logic [5:0]  settings_cap;
   logic [15:0] settings_width;
-  logic        overrun;
 
   detector u_detector (
     .clk                  (clk),
@@ -176,14 +175,14 @@ module stream_front (
     .ready_row            (close_row),
     .ready_row_ok         (close_row_ok),
     .ready_first          (close_first),
+    .ready_pass           (close_pass),
     .active_threshold     (active_threshold),
     .active_cap           (active_cap),
     .active_width         (active_width),
     .active_length        (active_length),
     .frame_number         (frame_number),
-    .input_overrun        (input_overrun),
-    .collision            (collision),
     .pass_read            (pass_read),
+    .pass_release         (pass_release),
     .pass_line            (pass_line),
     .pass_address         (pass_address),
     .pass_pairs           (pass_pairs),
@@ -205,8 +204,7 @@ module stream_front (
     .candidate_column     (candidate_column),
     .candidate_row        (candidate_row),
     .candidate_line       (candidate_line),
-    .candidate_settings   (candidate_settings),
-    .overrun              (overrun)
+    .candidate_settings   (candidate_settings)
   );
 
   // --------------------------------------------------------------------------
@@ -227,7 +225,6 @@ module stream_front (
     .settings_frame     (settings_frame),
     .settings_cap       (settings_cap),
     .settings_width     (settings_width),
-    .overrun          (overrun),
     .input_line       (input_line),
     .input_word       (input_word),
     .extract_read     (extract_read),
