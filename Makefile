@@ -2,7 +2,7 @@
 # Makefile : localizer build, test and hand-off targets
 # ==========================================================================
 
-.PHONY: ci test model-test vectors function xcheck synth place views route-views signoff-views top-route gds signoff handoff formal images clean
+.PHONY: ci test model-test vectors function xcheck reset-skew synth place views route-views signoff-views top-route gds signoff handoff formal images clean
 
 # continuous integration
 ci:
@@ -27,6 +27,10 @@ function:
 # four-state reset check
 xcheck:
 	python3 scripts/xcheck.py
+
+# core reset of the result path with skew
+reset-skew:
+	python3 scripts/reset_skew.py
 
 # implementation, tile first
 # The top is placed against the tile's routed views when they exist, and against

@@ -1635,3 +1635,137 @@ The results at the time of writing are given below.
 A ``job_ready`` that is high while ``core_rst_n`` is low accepts a job that
 the tile then loses, against the rule that no port accepts a transfer while
 the logic behind it is in reset.
+
+4 Result path reset skew
+========================
+
+4.1 Bench
+---------
+
+``tb/reset_skew_tb.sv`` instantiates ``localizer`` with its four tiles and
+the kit models of the four-state check. It checks the rule of *Clocks,
+resets and crossings*, section 4.2, that no reset splits or merges a
+record, for a core reset that falls while the packer writes. Because a
+zero-delay simulation clears every flip-flop at once, the bench delays the
+clear of part of the result path. The write pointer and the read pointer
+synchronizer follow the core reset port of ``u_result_fifo``. The reset
+ports of ``u_packer`` and ``u_fabric_up_sync`` are forced to a copy of it
+delayed by a skew. The fabric-up indication is delayed with the packer
+because it gates the write. Cleared together with the write pointer, it
+would block every write in the skew window, and a write side with an
+asynchronous clear would pass.
+
+The bench runs under Verilator. Icarus joins an input port to the net that
+drives it, so a force on one port would reach every load of the core reset.
+The bench repeats the force on every change of the copy, because Verilator
+follows a forced value only when the force is executed again.
+
+The run contains 18 core resets, and each follows the same sequence. A
+configuration packet (threshold 0x0080, cap 1, line length 96) and a frame
+of 12 lines with four spots in row 7, at columns 16, 36, 56 and 76, are
+sent. The first record leaves, and ``res_tready`` falls after the second
+record's second beat. The bench then waits for the case below and drops
+``core_rst_n`` shortly before the core edge that ends the cycle.
+
+- Record R0 waits in the output stage on its third beat, held by
+  ``res_tready`` low.
+- Record R1 is in FIFO entry 0 and visible to the fabric side.
+- The packer writes record R2 into entry 1 in this cycle.
+
+``res_tready`` rises at the reset or 1 ns after the next fabric edge, so
+that R0's third beat is taken at the first or second fabric edge, while the
+fabric side still sees the core up. The reset lasts at least 8 core and 6
+fabric edges, and 40 fabric cycles with ``res_tready`` high follow its release.
+The probes into ``u_packer`` and ``u_result_fifo`` only time the reset and
+record what the packer writes. The sweep is given below.
+
+.. table:: Sweep of the reset skew run
+
+   =========================  ===================================================
+   Parameter                  Values
+   =========================  ===================================================
+   reset before the edge      0.2, 0.4 and 0.6 ns
+   skew                       0.2, 0.4 and 0.6 core periods (1.504, 3.008 and
+                              4.512 ns)
+   rise of ``res_tready``     at the reset, or 1 ns after the next fabric edge
+   =========================  ===================================================
+
+4.2 Checks
+----------
+
+A write of the packer is recorded only at a core edge at which neither the
+FIFO's core reset port nor the packer's is low. The checks are listed below.
+A failed check prints a line that starts with ``ERROR``, and the run then
+ends with ``RESET SKEW FAIL localizer``. A passing run ends with
+``RESET SKEW PASS localizer``.
+
+.. table:: Checks of the reset skew run
+
+   ===============  ===============================================================
+   Check            Rule
+   ===============  ===============================================================
+   record content   every record on ``res_*`` equals, bit for bit, a record that
+                    the packer wrote since the previous release
+   record framing   ``res_tlast`` is high on the third beat of each record and on
+                    no other, and no record is unfinished 40 fabric cycles after
+                    the release
+   case reached     R0, R1 and R2 are in place at one reset at least
+   skew             the reset ports of ``u_packer`` and ``u_fabric_up_sync`` are
+                    high 1 ps after the FIFO's core reset port falls and low one
+                    skew later
+   ===============  ===============================================================
+
+Each reset prints a line with the case found or missed and the records
+written and sent. The run ends with the number of resets at which each of
+R0, R1 and R2 was in place, and the number of packer writes at an edge at
+which only part of the result path was in reset.
+
+4.3 Running the check and results
+---------------------------------
+
+``python3 scripts/reset_skew.py`` (``make reset-skew``) builds the bench in
+``build/reset_skew/`` and runs it from a random start
+(``+verilator+rand+reset+2 +verilator+seed+1``). It fails when Verilator
+exits non-zero or prints any message but the kit's ``specify`` message and
+the width message of the two-port SRAM model, when the build runs over
+900 s or the run over 300 s, and when the run does not print its pass line.
+The check takes about 22 s, nearly all of it in the build.
+
+The results are given below. In the first three rows ``core_sync_rst_n``
+clears the packer and the FIFO's core side directly. The last two rows are
+copies of that RTL in which both take their clear from a register stage
+after ``core_sync_rst_n``, so that it changes only at a core edge. The
+skew column names the reset ports that follow the delayed copy.
+
+.. table:: Results of the reset skew run
+
+   ============================  ===================  ======  =====================================
+   Clear of packer and FIFO      Skewed ports         Result  Notes
+   ============================  ===================  ======  =====================================
+   ``core_sync_rst_n``           packer, fabric-up    fail    case in place at 18 of 18 resets,
+                                 indication                   R2 sent after 17 of them
+   ``core_sync_rst_n``           packer               pass    no write in the skew window
+   ``core_sync_rst_n``           none                 fail    skew check, at every reset
+   register stage                packer, fabric-up    pass    R2 written whole before the FIFO's
+                                 indication                   reset at every reset
+   register stage, output        packer, fabric-up    fail    record framing check, R0 cut after
+   stage also cleared by the     indication                   its second beat at every reset
+   core reset
+   ============================  ===================  ======  =====================================
+
+On the first row the clear sets the write pointer to zero before the edge,
+while the grant and the fabric-up indication are still high. The edge writes
+R2 into entry 0 over R1, and the fabric side loads entry 0 when R0's third
+beat is taken and sends R2 as an ordinary record. The first error and the
+end of the run are quoted below.
+
+.. code-block:: text
+
+   ERROR 10806.700 ns: record 0000078006900009_0009014003000300_0c10c81010490000 was not written whole by the packer before the reset
+   RESET SKEW localizer: in place when the reset fell: R0 18, R1 18, R2 18, all three 18 of 18 resets
+   RESET SKEW localizer: 54 records sent, 18 packer writes under a partial reset, 0 skew faults
+   RESET SKEW FAIL localizer: 17 errors
+
+At the one reset that passes (0.4 ns before the edge, skew 4.512 ns,
+``res_tready`` at the reset) R0's third beat is taken before the core edge,
+so R1 is loaded whole.

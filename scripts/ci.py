@@ -18,6 +18,7 @@ GROUPS = [
     [
         ("model", "python3 -m pytest tests -q", 600),
         ("xcheck", "python3 scripts/xcheck.py", 1800),
+        ("reset_skew", "python3 scripts/reset_skew.py", 1800),
         ("fit_tile_function",
          "signoff run signoff/fit_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/fit_tile_function", 3600),
         ("localizer_function",
