@@ -70,6 +70,7 @@ signoff-views: views
 OWN_CHECKS = "signoff run signoff/fit_tile.toml --out build/signoff/fit_tile" \
              "signoff run signoff/localizer.toml --out build/signoff/localizer" \
              "python3 scripts/xcheck.py" \
+             "python3 scripts/reset_skew.py" \
              "python3 scripts/scan_shift.py" \
              "python3 scripts/flat_run.py timing" \
              "python3 scripts/flat_run.py clocks" \

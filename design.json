@@ -2,6 +2,7 @@
   "top": "localizer",
   "files": [
     "rtl/common/clock_gate.sv",
+    "rtl/common/reset_step.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sync_bits.sv",
     "rtl/fit_tile/accumulator.sv",

@@ -30,7 +30,7 @@ The flip-flops of each domain are listed below by unit.
    ==============  ==============================================================
    Clock           Units
    ==============  ==============================================================
-   ``core_clk``    ``u_core_reset``, ``u_stream_front``, spot SRAM write register,
+   ``core_clk``    ``u_core_reset``, ``u_result_reset``, ``u_stream_front``, spot SRAM write register,
                    ``u_dispatcher``, ``link[0..3]`` (spot SRAM, region reader,
                    slices), ``u_tile0`` to ``u_tile3``, ``u_packer``, write side
                    of ``u_result_fifo`` with ``u_fabric_up_sync`` and
@@ -106,7 +106,7 @@ crossings.
    ``storage``                  core_clk     fabric_clk   qualified by the       6.0 ns   entry stable for more than three fabric
                                                           write pointer                   cycles before its pointer is seen
                                                           synchronizer
-   ``core_sync_rst_n``          core_clk     fabric_clk   synchronizer, two      6.0 ns   level, held for at least the minimum reset
+   ``result_rst_n``             core_clk     fabric_clk   synchronizer, two      6.0 ns   level, held for at least the minimum reset
                                                           stages                          length
    ``fabric_sync_rst_n``        fabric_clk   core_clk     synchronizer, two      6.0 ns   level, held for at least the minimum reset
                                                           stages                          length
@@ -117,8 +117,8 @@ crossings.
                                                           in ``u_fabric_reset``           two stages
    ===========================  ===========  ===========  =====================  =======  ==========================================
 
-The signal names are those inside ``u_result_fifo``, except the two
-synchronized resets of the top. Synthesis can merge the top bit of a Gray
+The signal names are those inside ``u_result_fifo``, except the resets of
+the top (section 4.1). Synthesis can merge the top bit of a Gray
 pointer with the top bit of the binary pointer, because the two are equal.
 No synchronizer stage drives anything but the next stage.
 
@@ -136,6 +136,18 @@ one edge apart. Every control flip-flop has an asynchronous clear, and data
 flip-flops that a valid bit qualifies have no reset. Both clocks must run
 during a reset.
 
+The packer and the core side of the result FIFO take their clear from
+``reset_step`` (``u_result_reset``, output ``result_rst_n``), which passes
+the synchronized core reset through two more flip-flops without a clear. Their
+reset therefore asserts and releases only just after a ``core_clk`` edge, two
+or three edges after the synchronized reset, and every one of their
+flip-flops sees it in the same cycle. An asynchronous clear would reach the
+write pointer and the packer's grant at different times through the reset
+tree, and a write in that cycle could go to a cleared address and overwrite
+an entry that the fabric side may still load. The core-up indication of the
+fabric side samples ``result_rst_n`` as well, so that it falls with the write
+pointer. In test mode ``reset_step`` is bypassed like ``reset_sync``.
+
 4.2 Reset of one domain
 -----------------------
 
@@ -149,13 +161,17 @@ reset only by the fabric reset.
    Reset               Effect
    ==================  ==========================================================
    ``core_rst_n``      The stream front, the dispatcher, the readers, the
-                       slices, the packer, the tiles and the write pointer are
-                       cleared, so every spot in flight is lost and
+                       slices and the tiles are cleared at once, and the
+                       packer and the write pointer two or three edges later
+                       on a clock edge, so every spot in flight is lost and
                        ``spots_dropped`` returns to 0. ``pix_tready`` is low.
-                       The fabric side sees the core go down, stops loading
-                       entries and returns its read pointer to zero, which
-                       discards the records still in the FIFO. A record
-                       already in the output stage is sent in full.
+                       A record that the packer writes in those edges goes to
+                       a free entry, whose pointer reaches the fabric side
+                       only after the core-up indication. The fabric side sees
+                       the core go down, stops loading entries and returns its
+                       read pointer to zero, which discards the records still
+                       in the FIFO. A record already in the output stage is
+                       sent in full.
    ``fabric_rst_n``    The output stage and the read pointer are cleared and
                        ``res_tvalid`` is low. A record partly sent is cut off.
                        The core side sees the fabric go down, returns its
@@ -194,9 +210,9 @@ Two conditions follow. The core-side read pointer synchronizer leaves reset
 with the core, and must then sample the cleared read pointer, which has
 settled 6.0 ns after edge 4. The fabric side sees the core up again no
 earlier than two fabric edges after the core releases, and by then the write
-pointer synchronizer must hold zero. The synchronized core reset stays low at
-least Tc longer than the pin, so the pin must stay low for at least
-4 Tf + 6.0 ns - Tc, which is 38.5 ns. The fabric reset gives the same
+pointer synchronizer must hold zero. The reset of the FIFO's core side,
+``result_rst_n``, stays low at least as long as the pin, so the pin must stay
+low for at least 4 Tf + 6.0 ns, which is 46.0 ns. The fabric reset gives the same
 conditions with the clocks exchanged, 4 Tc + 6.0 ns - Tf, which is 26.1 ns.
 
 Because the bound leaves out the difference in insertion delay between the

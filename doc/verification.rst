@@ -1731,33 +1731,34 @@ the width message of the two-port SRAM model, when the build runs over
 900 s or the run over 300 s, and when the run does not print its pass line.
 The check takes about 22 s, nearly all of it in the build.
 
-The results are given below. In the first three rows ``core_sync_rst_n``
-clears the packer and the FIFO's core side directly. The last two rows are
-copies of that RTL in which both take their clear from a register stage
-after ``core_sync_rst_n``, so that it changes only at a core edge. The
-skew column names the reset ports that follow the delayed copy.
+The check passes on the current RTL, in which ``reset_step`` clears the
+packer and the FIFO's core side just after a core edge (*Clocks, resets and
+crossings*, section 4.1): the case is in place at 18 of 18 resets, 54 records
+are sent, and no packer write falls under a partial reset. The check was also
+run on copies of the RTL and of the bench, with the results below. The skew
+column names the reset ports that follow the delayed copy.
 
 .. table:: Results of the reset skew run
 
    ============================  ===================  ======  =====================================
    Clear of packer and FIFO      Skewed ports         Result  Notes
    ============================  ===================  ======  =====================================
+   ``reset_step`` (current)      packer, fabric-up    pass    R2 written whole before the FIFO's
+                                 indication                   reset at every reset
    ``core_sync_rst_n``           packer, fabric-up    fail    case in place at 18 of 18 resets,
                                  indication                   R2 sent after 17 of them
    ``core_sync_rst_n``           packer               pass    no write in the skew window
    ``core_sync_rst_n``           none                 fail    skew check, at every reset
-   register stage                packer, fabric-up    pass    R2 written whole before the FIFO's
-                                 indication                   reset at every reset
    register stage, output        packer, fabric-up    fail    record framing check, R0 cut after
    stage also cleared by the     indication                   its second beat at every reset
    core reset
    ============================  ===================  ======  =====================================
 
-On the first row the clear sets the write pointer to zero before the edge,
-while the grant and the fabric-up indication are still high. The edge writes
-R2 into entry 0 over R1, and the fabric side loads entry 0 when R0's third
-beat is taken and sends R2 as an ordinary record. The first error and the
-end of the run are quoted below.
+With ``core_sync_rst_n`` clearing the FIFO's core side directly, the clear
+sets the write pointer to zero before the edge while the grant and the
+fabric-up indication are still high. The edge writes R2 into entry 0 over R1,
+and the fabric side loads entry 0 when R0's third beat is taken and sends R2
+as an ordinary record. The run then ends as follows.
 
 .. code-block:: text
 
@@ -1765,7 +1766,3 @@ end of the run are quoted below.
    RESET SKEW localizer: in place when the reset fell: R0 18, R1 18, R2 18, all three 18 of 18 resets
    RESET SKEW localizer: 54 records sent, 18 packer writes under a partial reset, 0 skew faults
    RESET SKEW FAIL localizer: 17 errors
-
-At the one reset that passes (0.4 ns before the edge, skew 4.512 ns,
-``res_tready`` at the reset) R0's third beat is taken before the core edge,
-so R1 is loaded whole.

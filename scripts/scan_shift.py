@@ -17,7 +17,7 @@ FLOW = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELL_LIBERTY = FLOW / "platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 SRAM_LIBERTY = [PDK / f"libs.ref/sg13g2_sram/lib/{name}_typ_1p20V_25C.lib"
                 for name in ("RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist")]
-SYNCHRONIZERS = ("sync_bits", "reset_sync")
+SYNCHRONIZERS = ("sync_bits", "reset_sync", "reset_step")
 STAGES = ("6_final", "5_route", "4_cts", "3_place")
 LEVELS = {
     "tile": {"design": "fit_tile", "results": "build/fit_tile/results/ihp-sg13g2/fit_tile/base_eco2"},

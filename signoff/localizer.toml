@@ -103,8 +103,8 @@ reason = "fabric reset indication into the core domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_reset.stage2*"]
-reason = "core reset indication into the fabric domain"
+from   = ["u_result_reset.stage2*"]
+reason = "core reset indication of the FIFO's write side into the fabric domain"
 
 [[crossing]]
 scheme = "other"

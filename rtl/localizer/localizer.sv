@@ -505,9 +505,21 @@ module localizer (
   logic         entry_take;
   logic [191:0] entry_data;
 
+  // The packer's grant and the FIFO's write side are cleared on a clock
+  // edge. Cleared asynchronously, the write pointer could reach zero before
+  // the grant and rewrite an entry that the fabric side may still send.
+  logic result_rst_n;
+
+  reset_step u_result_reset (
+    .clk        (core_clk),
+    .rst_n      (core_sync_rst_n),
+    .test_mode  (test_mode),
+    .step_rst_n (result_rst_n)
+  );
+
   packer u_packer (
     .clk               (core_clk),
-    .rst_n             (core_sync_rst_n),
+    .rst_n             (result_rst_n),
     .result_valid      (result_valid),
     .result_ready      (result_ready),
     .result_x          (result_x),
@@ -541,7 +553,7 @@ module localizer (
     .ADDRESS_BITS (1)
   ) u_result_fifo (
     .core_clk     (core_clk),
-    .core_rst_n   (core_sync_rst_n),
+    .core_rst_n   (result_rst_n),
     .write_valid  (record_valid),
     .write_ready  (record_ready),
     .write_data   (record_data),
