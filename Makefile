@@ -58,7 +58,7 @@ top-route: route-views
 	$(MAKE) -C flow/localizer final
 
 gds: views top-route
-	$(MAKE) -C flow/localizer eco7
+	$(MAKE) -C flow/localizer eco5
 
 # the tile's sign-off views, which the top's sign-off reads (see signoff/localizer.toml)
 signoff-views: views
@@ -89,7 +89,7 @@ signoff: gds signoff-views
 # hand-off views of both levels from their final databases, into build/handoff;
 # the manifest names the runs of runs/runs.rst that made the databases
 TILE_RUN ?= 14
-TOP_RUN  ?= 26r7
+TOP_RUN  ?= 27r5
 handoff: gds
 	python3 scripts/handoff.py --tile-run $(TILE_RUN) --top-run $(TOP_RUN)
 
@@ -102,7 +102,7 @@ formal:
 IMAGE = convert $(1) -resize 700x700 -colors 32 PNG8:$(2)
 images:
 	$(call IMAGE,build/fit_tile/reports/ihp-sg13g2/fit_tile/base_eco2/final_all.webp.png,runs/fit_tile/fit_tile_routed.png)
-	$(call IMAGE,build/localizer/reports/ihp-sg13g2/localizer/base_eco7/final_all.webp.png,runs/localizer/routed.png)
+	$(call IMAGE,build/localizer/reports/ihp-sg13g2/localizer/base_eco5/final_all.webp.png,runs/localizer/routed.png)
 
 clean:
 	rm -rf build/*

@@ -19,11 +19,10 @@ patience = 4
 tile_views = "build/fit_tile/views_signoff"
 
 # The layout is the routed database after its five repair rounds with extracted
-# parasitics and the two antenna rounds, which the flow finishes as a variant of its
-# own; -D variant=base judges the routed database before them, base_eco to base_eco5
-# the database after the first to fifth repair round, and base_eco6 the database
-# after the first antenna round.
-variant = "base_eco7"
+# parasitics, which the flow finishes as a variant of its own; -D variant=base
+# judges the routed database before them, and base_eco to base_eco4 the database
+# after the first to fourth repair round.
+variant = "base_eco5"
 
 # --------------------------------------------------------------------------
 # files
@@ -108,7 +107,9 @@ reason = "core reset indication of the FIFO's write side into the fabric domain"
 
 [[crossing]]
 scheme = "other"
-from   = ["u_tile*.result_width", "u_tile*.result_x", "u_tile*.result_y"]
+from   = ["u_tile*.result_x[13]", "u_tile*.result_x[14]", "u_tile*.result_x[15]",
+          "u_tile*.result_y[13]", "u_tile*.result_y[14]", "u_tile*.result_y[15]",
+          "u_tile*.result_width[13]", "u_tile*.result_width[14]", "u_tile*.result_width[15]"]
 reason = "the top bits of the tiles' position and width results are tied low inside the tile, so its timing view gives them no clock"
 
 [[crossing]]

@@ -56,7 +56,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all provisional synth floorplan place cts route final eco eco2 eco3 eco4 eco5 eco6 eco7 image early early-placed \
+.PHONY: all provisional synth floorplan place cts route final eco eco2 eco3 eco4 eco5 image early early-placed \
         check-floorplan check-floorplan-ci check-floorplan-final clean
 
 all: place
@@ -159,28 +159,6 @@ eco4: eco3
 eco5: eco4
 	$(call run_eco,eco5,base_eco4,base_eco5,eco4,eco_targets.tcl,$(ROOT)/scripts/detours.py)
 
-# A round of diodes beside the macro inputs that the strict antenna check of top run
-# 26r5 found over the kit's ratio (antenna_targets.txt), on the fifth round's
-# database. It gives base_eco6.
-ANTENNA_TARGETS = $(CURDIR)/antenna_targets.txt
-eco6: eco5
-	$(call run_eco,eco6,base_eco5,base_eco6,eco5,eco_antennas.tcl,antenna_targets.txt,ANTENNA_TARGETS=$(ANTENNA_TARGETS))
-	cd $(ROOT) && openroad -no_init -no_splash -exit -python scripts/antenna_joins.py \
-	  --results $(BUILD)/results/ihp-sg13g2/localizer/base_eco6 --targets $(ANTENNA_TARGETS)
-
-# A second antenna round on base_eco6 with diodes beside the 15 tile inputs whose
-# diode of the flow joins only on Metal5 or stayed behind the scan delay cells
-# (antenna_tile_pins.txt). Its detailed route sees a Metal5 blockage over each pin
-# and its diode, so that they meet on Metal4 or below. It gives base_eco7, which
-# sign-off judges, and the joins of both rounds' inputs are checked on it.
-TILE_PIN_TARGETS = $(CURDIR)/antenna_tile_pins.txt
-eco7: eco6
-	$(call run_eco,eco7,base_eco6,base_eco7,eco6,eco_tile_antennas.tcl,eco_antennas.tcl antenna_tile_pins.txt,ANTENNA_TARGETS=$(TILE_PIN_TARGETS))
-	for list in $(ANTENNA_TARGETS) $(TILE_PIN_TARGETS); do \
-	  (cd $(ROOT) && openroad -no_init -no_splash -exit -python scripts/antenna_joins.py \
-	    --results $(BUILD)/results/ihp-sg13g2/localizer/base_eco7 --targets $$list) || exit 1; \
-	done
-
 # Small picture of the placed layout
 image: place
 	PLACED_DB=$(RESULTS)/3_place.odb PLACED_IMAGE=$(BUILD)/reports/placed.png \
@@ -216,7 +194,7 @@ check-floorplan-ci: floorplan
 # Utilization is judged on the final database of the repair.
 check-floorplan-final:
 	cd $(ROOT) && openroad -no_init -threads 4 -exit -python scripts/check_floorplan.py \
-	  --odb $(BUILD)/results/ihp-sg13g2/localizer/base_eco7/6_final.odb \
+	  --odb $(BUILD)/results/ihp-sg13g2/localizer/base_eco5/6_final.odb \
 	  --targets flow/localizer/floorplan_targets.json --config flow/localizer/config.mk --stage final
 
 clean:
