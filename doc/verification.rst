@@ -1153,7 +1153,7 @@ fitted by three different tiles, so the repeated-fit check compares their
 ``longest_iteration``.
 
 The workload carries the rated load of *Single-molecule localizer*,
-section 1.1, which is 998 spots per frame of 1,024 x 1,024 pixels and 62
+section 1.1, which is 994 spots per frame of 1,024 x 1,024 pixels and 62
 spots in each of its frames of 64 lines. The spots are 0.8 to 1.0 pixels
 wide, and the configuration packet sets a starting width of 2.5 pixels and
 an iteration cap of 5. Each of these fits needs five or more iterations and

@@ -344,11 +344,11 @@ def start(program, watchdog):
 # --------------------------------------------------------------------------
 
 # Rated load: four tiles at five iterations a spot over the frame time of
-# 1,024 x 1,024 pixels at 250 frames/s. SPOT_CYCLES is the back-to-back
-# record spacing of one tile that the workload run measures.
+# 1,024 x 1,024 pixels at 250 frames/s. SPOT_CYCLES is a tile's mean time
+# per spot with its next job waiting.
 FRAME_PIXELS = 1024 * 1024
 FRAME_CYCLES = round(1.0e12 / 250 / CORE_PERIOD_PS)
-SPOT_CYCLES = 2130
+SPOT_CYCLES = 2140
 RATED_SPOTS = 4 * FRAME_CYCLES // SPOT_CYCLES
 
 WORKLOAD_LENGTH = 1024
