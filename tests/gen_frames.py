@@ -454,8 +454,8 @@ def configuration():
     program.frame(fifth, height, 256, inserts={0: early_packet})
     early_last = len(program.segment)
 
-    # out-of-range line length is clamped, with idle cycles because a line below 64 pixels
-    # would overrun the detector at the full rate
+    # out-of-range line length is clamped, with idle cycles because at the full rate a line
+    # below 64 pixels leaves too little time to copy a region
     program.config({**third_settings, localizer.REGISTER_LINE_LENGTH: 3})
     program.idle(300)
     program.frame(clamp, height, 8, gap=72)
