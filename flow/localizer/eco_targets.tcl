@@ -135,9 +135,12 @@ set reset_port [$block findBTerm core_rst_n]
 if { $reset_port eq "NULL" } {
   error "eco: no port core_rst_n"
 }
+# The route stage's antenna repair can hang a diode on the port net.
 set loads {}
 foreach iterm [[$reset_port getNet] getITerms] {
-  lappend loads $iterm
+  if { [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp" } {
+    lappend loads $iterm
+  }
 }
 if { [llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
   error "eco: core_rst_n does not drive a single input buffer"
