@@ -56,7 +56,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all provisional synth floorplan place cts route final eco eco2 eco3 eco4 eco5 image early early-placed \
+.PHONY: all provisional synth floorplan place cts route final eco eco2 eco3 eco4 eco5 eco6 image early early-placed \
         check-floorplan check-floorplan-ci check-floorplan-final clean
 
 all: place
@@ -158,6 +158,13 @@ eco4: eco3
 # which sign-off judges.
 eco5: eco4
 	$(call run_eco,eco5,base_eco4,base_eco5,eco4,eco_targets.tcl,$(ROOT)/scripts/detours.py)
+
+# A sixth round: the targeted round's edits once more, with those of
+# eco_closing.tcl (nets over a limit behind a standard cell, SRAM inputs over
+# their slew limit, SRAM clock pins that lead too little). It keeps detoured
+# nets that it does not edit, and gives base_eco6.
+eco6: eco5
+	$(call run_eco,eco6,base_eco5,base_eco6,eco5,eco_targets.tcl,$(ROOT)/scripts/detours.py $(CURDIR)/eco_closing.tcl,ECO_EXTRA_TCL=$(CURDIR)/eco_closing.tcl ECO_DETOURS=keep)
 
 # Small picture of the placed layout
 image: place

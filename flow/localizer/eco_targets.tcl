@@ -447,6 +447,12 @@ dict for {pin_name lead} [sram_leads] {
 global_connect
 puts "eco: $lead_buffers buffers on SRAM clock pins"
 
+# A later round adds the edits of its own script (ECO_EXTRA_TCL) here, with
+# the procedures and cells above; the fourth and fifth rounds add none.
+if { [info exists ::env(ECO_EXTRA_TCL)] } {
+  source $::env(ECO_EXTRA_TCL)
+}
+
 # --------------------------------------------------------------------------
 # Timing after the edits
 # --------------------------------------------------------------------------
@@ -508,6 +514,10 @@ foreach name [detour_list $::env(ROUTED_ODB) $::env(REPORTS_DIR)/detours_before.
   }
 }
 
+# A round may keep detoured nets as they are (ECO_DETOURS=keep): a detour
+# that meets every limit does no harm, and the fifth round's second route
+# of 15 detoured nets kept 14 of them.
+set reroute_detours [expr { !([info exists ::env(ECO_DETOURS)] && $::env(ECO_DETOURS) eq "keep") }]
 set abutting [eco::rerouted_cells $before_cells]
 set touched 0
 set detoured 0
@@ -524,7 +534,7 @@ foreach net [$block getNets] {
       break
     }
   }
-  if { !$changed && [dict exists $detour_names [regsub -all {\\} [$net getName] {}]] } {
+  if { !$changed && $reroute_detours && [dict exists $detour_names [regsub -all {\\} [$net getName] {}]] } {
     puts "eco: [$net getName] detoured, routed again"
     # A pin taken off and put back marks the net for the incremental route.
     set iterm [lindex [$net getITerms] 0]
