@@ -10,6 +10,25 @@
 # slew limit at the typical and fast corners only, and an SRAM clock pin
 # that leads its registers by less than the band.
 
+# The SRAM clock leads and the tile reset arrivals are read before any edit
+# of this script, while every net still has its extracted parasitics: a net
+# that an edit adds has none until the parasitics are loaded again, and its
+# stage then reads too fast.
+set closing_leads [sram_leads]
+set reset_pin_target 1.80
+set late_reset_pins [dict create]
+foreach tile [get_cells -filter "ref_name == fit_tile" *] {
+  set pin [get_pins [get_full_name $tile]/core_rst_n]
+  set arrival [late_arrival $pin]
+  if { $arrival eq "" } {
+    error "eco: no arrival at [get_full_name $pin]"
+  }
+  puts [format "eco: core_rst_n at %s %.3f ns before the edits" [get_full_name $pin] $arrival]
+  if { $arrival > $reset_pin_target } {
+    dict set late_reset_pins [get_full_name $pin] $arrival
+  }
+}
+
 # --------------------------------------------------------------------------
 # Nets over a limit behind a standard cell
 # --------------------------------------------------------------------------
@@ -160,7 +179,7 @@ puts "eco: $closing_driver_buffers nets over a limit behind a standard cell buff
 set sram_lead_low 0.45
 set sram_lead_floor_target 0.55
 set removed_stages 0
-dict for {pin_name lead} [sram_leads] {
+dict for {pin_name lead} $closing_leads {
   if { $lead >= $sram_lead_low } {
     continue
   }
@@ -194,3 +213,82 @@ dict for {pin_name lead} [sram_leads] {
 }
 global_connect
 puts "eco: $removed_stages stages taken off SRAM clock pins"
+
+# --------------------------------------------------------------------------
+# Test-mode reset feed of the far tiles
+# --------------------------------------------------------------------------
+
+# In test mode core_rst_n must reach each tile pin within about 1.9 ns (see
+# the reset feed above). On run 27r5 tile 0's pin, 4.7 mm from the port, was
+# reached at 2.201 ns by this round's estimate, and flat timing read
+# -0.067 ns in mode shift at the slow corner: its trunk shared the input
+# buffer with tile 3's branch and both reset synchronizers, and its stages
+# stood 0.6 to 1.6 mm apart. A tile pin reached later than reset_pin_target
+# gets a feed of its own: buf_16 stages from the input buffer, evenly along
+# the port's column and then the row beside the pin, at most
+# reset_stage_pitch apart. Trunk buffers left without a load go, and so do
+# their antenna diodes.
+set reset_stage_pitch 900
+set feed_net [[$input_buffer findITerm X] getNet]
+lassign [$input_buffer getLocation] feed_x feed_y
+set reset_feeds 0
+set pruned_buffers 0
+proc prune_trunk { net } {
+  set pruned 0
+  while { $net ne "NULL" } {
+    set driver [driver_of $net]
+    set others {}
+    foreach iterm [$net getITerms] {
+      if { $iterm ne $driver && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp" } {
+        lappend others $iterm
+      }
+    }
+    if { [llength $others] > 0 || $driver eq "" || [[$driver getInst] getName] eq [$::input_buffer getName]
+         || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if { $iterm ne $driver } {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr pruned
+    set net $input_net
+  }
+  return $pruned
+}
+dict for {pin_name arrival} $late_reset_pins {
+  set pin [get_pins $pin_name]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [beside_pin $iterm 4] pin_x pin_y
+  set rise [expr { $pin_y - $feed_y }]
+  set run [expr { $pin_x - $feed_x }]
+  set length [expr { abs($rise) + abs($run) }]
+  set stages [expr { max(1, int(ceil(double($length) / ($reset_stage_pitch * $dbu)))) }]
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  set net $feed_net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set distance [expr { $length * $stage / $stages }]
+    if { $distance <= abs($rise) } {
+      set x $feed_x
+      set y [expr { $feed_y + ($rise < 0 ? -$distance : $distance) }]
+    } else {
+      set x [expr { $feed_x + ($run < 0 ? -1 : 1) * ($distance - abs($rise)) }]
+      set y $pin_y
+    }
+    set net [closing_buffer $buffer_16 $net $x $y]
+  }
+  $iterm connect $net
+  set pruned [prune_trunk $old_net]
+  incr pruned_buffers $pruned
+  incr reset_feeds
+  puts [format "eco: %s reached at %.3f ns, own feed of %d stages over %.0f um, %d trunk buffers gone" \
+    $pin_name $arrival $stages [expr { double($length) / $dbu }] $pruned]
+}
+global_connect
+puts "eco: $reset_feeds tile reset pins fed on their own, $pruned_buffers trunk buffers gone"
