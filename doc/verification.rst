@@ -1377,6 +1377,7 @@ last row is the current bench and RTL (``--out build/h_bench/mut``, 1,262 s).
    full-rate error run added, RTL fixed             26 of 30      18 of 20
    held result stream and ``mac_rounding`` added    27 of 30      18 of 20
    random starts, workload at the rated load        27 of 30      18 of 20
+   repaired stream front, full-rate segments 2-5    26 of 30      18 of 20
    ===============================================  ============  ==============
 
 Both items pass. The mutants caught by the additions are given below. Each
@@ -1400,8 +1401,11 @@ two on copies of the RTL built with the mutant by hand.
    ``fit_solver.sv``, MAC, tile 0  bit 4 of a lane 0 product inverted                  ``+test=full_lines``
    ==============================  ==================================================  ==========================
 
-The last two runs leave the same five survivors. They are given below with
-the reason that no bench run catches them.
+The last row is the sign-off of top run 27r5 (``signoff run
+signoff/localizer.toml -j 8 --record --out build/signoff/localizer_27r5``),
+on the RTL with the repaired stream front. Its draw leaves the five
+survivors of the two rows before it and one more, in ``input_stage.sv``.
+They are given below with the reason that no bench run catches them.
 
 .. table:: Survivors of the top level
 
@@ -1426,6 +1430,13 @@ the reason that no bench run catches them.
                                                                                        same drop.
    ``fit_solver.sv``, tile 0       ``bounding`` not cleared by reset                   Equivalent. It is cleared at every job start
                                                                                        before it is read.
+   ``input_stage.sv``              ``beat_valid`` not cleared by reset                 It loads ``pix_tvalid & input_ready`` at every
+                                                                                       edge, and ``input_ready`` is cleared, so it is
+                                                                                       0 from the first edge in reset. It differs only
+                                                                                       where a reset sees no clock edge, which the
+                                                                                       rule that both clocks run during a reset
+                                                                                       excludes (*Clocks, resets and crossings*,
+                                                                                       section 4.1). Not proved equivalent.
    ==============================  ==================================================  ==============================================
 
 2.8 Coverage
@@ -1444,6 +1455,7 @@ signoff/localizer.toml --only lock,design,bench,coverage``, last with
    twelve runs, detector fixed                  97.62 %, 2213/2267   96.14 %, 921/958
    held result stream and ``mac_rounding``      97.63 %, 2224/2278   96.16 %, 926/963
    random starts, workload at the rated load    98.69 %, 2254/2284   98.12 %, 939/957
+   repaired stream front, top run 27r5          99.20 %, 2235/2253   98.61 %, 922/935
    ===========================================  ===================  ===================
 
 The bar is 90 % of each. Most of the points still missed are in the tile,

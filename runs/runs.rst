@@ -18,8 +18,9 @@ Area is the standard-cell area at the last stage reached. Overflow is the
 global router's total, and DRC is the sign-off deck's count. The cause and fix
 behind each run are recorded in *Fitting tile, first placements*, *Fitting
 tile, first routed runs*, *Localizer top level, first placement*,
-*Localizer top level, first routing*, *Fitting tile on the frozen outline*
-and *Localizer top level on the frozen outline*.
+*Localizer top level, first routing*, *Fitting tile on the frozen outline*,
+*Localizer top level on the frozen outline* and *Localizer top level,
+repaired stream front (run 27)*.
 
 .. table:: Runs
 
@@ -87,6 +88,13 @@ and *Localizer top level on the frozen outline*.
    top       26r6   antenna round: diodes at ten macro inputs       ECO        0.084    0          0.049   13        0      0.989
    top       26r7t  second antenna round, 15 tile inputs, trial     ECO        --       --         --      13        --     --  
    top       26r7   second round with Metal5 kept off the joins     ECO        0.082    0          0.044   13        0      0.989
+   top       27     repaired stream front and result path           route      -0.232   --         -0.047  52        0      --
+   top       27r    first repair round on run 27                    ECO        -5.127   --         -2.092  52        0      --
+   top       27r2   second repair round on run 27                   ECO        0.048    --         -0.216  52        0      --
+   top       27r3   third repair round on run 27                    ECO        0.079    --         -0.185  52        0      --
+   top       27r4   targeted round on run 27r3                      ECO        -0.533   --         0.016   52        0      --
+   top       27r5   targeted round again, on run 27r4               ECO        0.083    0          0.046   52        0      1.027  
+   top       27r6   sixth round on run 27r5, not adopted            ECO        0.074    --         -0.724  52        --     --  
    fit_tile  14t    reset tree upsized on run 14, not adopted       ECO        0.122    0          0.103   --        0      0.960
    ========  =====  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
@@ -160,6 +168,19 @@ diode joins from Metal4 (section 13 of the same record). Its figures are
 the full sign-off against the tile's sign-off views, recorded with
 ``--record``; ``runs/signoff.csv`` now holds it, and sign-off and the
 hand-off read it.
+
+Top run 27 is the top laid out again from the RTL of commit f0423ec, with
+the stream front's input hold and the result path's clear on a clock edge,
+and the flow of commit 2c58c74, which ends at the fifth repair round
+(*Localizer top level, repaired stream front (run 27)*). The figures of
+runs 27 to 27r4 are the next round's reading of the database with
+sign-off's extracted parasitics, the worst over the three corners, before
+its own edits. Run 27r5's are the full sign-off against the tile's sign-off
+views, recorded with ``--record``; ``runs/signoff.csv`` now holds it, and
+sign-off and the hand-off read it. Run 27r6's are its sign-off's timing
+checks, run without DRC and without a record. Run 27r6 is the sixth
+repair round of commit d506bee on run 27r5, and is not adopted.
+The overflow of every run 27 row is the route stage's global route.
 
 The release run rebuilt tile run 14 and top run 26r5 from a clean checkout
 of commit 223526f with ``make -j2 signoff``. Its databases equal those of

@@ -17,23 +17,23 @@ localizer,bench_fit_iterations_max,5
 localizer,bench_fit_iterations_min,5
 localizer,bench_input_stall_cycles,0
 localizer,bench_iteration_cycles,386
-localizer,bench_rated_end_ns,1.10896e+06
+localizer,bench_rated_end_ns,1.10897e+06
 localizer,bench_rated_lines,256
 localizer,bench_rated_spots_dropped,15
-localizer,bench_rated_start_ns,123309
+localizer,bench_rated_start_ns,123317
 localizer,bench_spot_cycles,2130
 localizer,bench_spots,293
 localizer,bench_spots_dropped,15
-localizer,cell_area_um2,988884
+localizer,cell_area_um2,1.0273e+06
 localizer,core_area_um2,1.35468e+07
 localizer,die_area_um2,1.37103e+07
-localizer,excepted_endpoints,2423
-localizer,exceptions,25
-localizer,hold_slack_ns,0.044466
+localizer,excepted_endpoints,2422
+localizer,exceptions,24
+localizer,hold_slack_ns,0.046274
 localizer,max_delays_ns,6
 localizer,period_ns,7.52
-localizer,power_mw,397.742
-localizer,setup_slack_ns,0.082433
-localizer,synth_cells,43339
-localizer,timed_endpoints,33952
-localizer,wire_length_um,5.34705e+06
+localizer,power_mw,398.751
+localizer,setup_slack_ns,0.083471
+localizer,synth_cells,44269
+localizer,timed_endpoints,34728
+localizer,wire_length_um,5.51669e+06

@@ -161,8 +161,10 @@ eco5: eco4
 
 # A sixth round: the targeted round's edits once more, with those of
 # eco_closing.tcl (nets over a limit behind a standard cell, SRAM inputs over
-# their slew limit, SRAM clock pins that lead too little). It keeps detoured
-# nets that it does not edit, and gives base_eco6.
+# their slew limit, SRAM clock pins that lead too little, an own reset feed
+# for far tiles). It keeps detoured nets that it does not edit, and gives
+# base_eco6. It is not part of make gds: its route of moved cells' neighbours
+# took two clock nets into detours, and sign-off judges base_eco5.
 eco6: eco5
 	$(call run_eco,eco6,base_eco5,base_eco6,eco5,eco_targets.tcl,$(ROOT)/scripts/detours.py $(CURDIR)/eco_closing.tcl,ECO_EXTRA_TCL=$(CURDIR)/eco_closing.tcl ECO_DETOURS=keep)
 
