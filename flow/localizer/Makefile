@@ -56,7 +56,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all provisional synth floorplan place cts route final eco eco2 eco3 eco4 eco5 eco6 image early early-placed \
+.PHONY: all provisional synth floorplan place cts route final eco eco2 eco3 eco4 eco5 eco6 eco7 image early early-placed \
         check-floorplan check-floorplan-ci check-floorplan-final clean
 
 all: place
@@ -167,6 +167,15 @@ eco5: eco4
 # took two clock nets into detours, and sign-off judges base_eco5.
 eco6: eco5
 	$(call run_eco,eco6,base_eco5,base_eco6,eco5,eco_targets.tcl,$(ROOT)/scripts/detours.py $(CURDIR)/eco_closing.tcl,ECO_EXTRA_TCL=$(CURDIR)/eco_closing.tcl ECO_DETOURS=keep)
+
+# A seventh round on the fifth round's database, with the edits of eco_final.tcl
+# alone: nets over a sign-off limit, SRAM clock pins that lead too little, an
+# own reset feed for far tiles, and antenna diodes beside the gates of
+# antenna_final_targets.txt. Clock cells stay in place, a clock net is routed
+# again only where its pins changed or moved, and a detour in the global route
+# stops the round. It gives base_eco7.
+eco7: eco5
+	$(call run_eco,eco7,base_eco5,base_eco7,eco5,eco_final.tcl,$(CURDIR)/antenna_final_targets.txt)
 
 # Small picture of the placed layout
 image: place
