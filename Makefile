@@ -64,27 +64,58 @@ gds: views top-route
 signoff-views: views
 	$(MAKE) -C flow/fit_tile signoff-views
 
-# full sign-off of both levels, tile first, with the project's own checks
-# Every step runs even when one before it fails, and the target fails at the end if
-# any did, so that one run shows every remaining miss.
-OWN_CHECKS = "signoff run signoff/fit_tile.toml --out build/signoff/fit_tile" \
-             "signoff run signoff/localizer.toml --out build/signoff/localizer" \
-             "python3 scripts/xcheck.py" \
-             "python3 scripts/reset_skew.py" \
-             "python3 scripts/scan_shift.py" \
-             "python3 scripts/flat_run.py timing" \
-             "python3 scripts/flat_run.py clocks" \
-             "$(MAKE) -C flow/fit_tile check-floorplan check-floorplan-final loop-slack loop-slack-routed" \
-             "$(MAKE) -C flow/localizer check-floorplan check-floorplan-final" \
-             "python3 scripts/antenna_strict.py --level fit_tile" \
-             "python3 scripts/antenna_strict.py --level localizer" \
-             "$(MAKE) handoff" \
-             "python3 scripts/boundary_timing.py"
+# full sign-off of both levels, with the project's own checks
+# The steps run side by side. A step that fails leaves a mark and lets the others
+# go on, so that one run shows every remaining miss, and the target fails at the
+# end if any step did. Flat timing and the clock levels read both sign-offs'
+# parasitics, and the boundary check reads the hand-off views.
+SIGNOFF_JOBS ?= 4
+STEPS_DIR = build/signoff_steps
+run_step = @mkdir -p $(STEPS_DIR) && rm -f $(STEPS_DIR)/$@.failed && echo '== $@: $(1)' && \
+	{ $(1) || { echo "FAILED: $@"; touch $(STEPS_DIR)/$@.failed; }; }
+
+SIGNOFF_STEPS = signoff-tile signoff-top check-xcheck check-reset-skew check-scan-shift \
+                check-flat-timing check-flat-clocks check-floorplan-tile check-floorplan-top check-antenna-tile \
+                check-antenna-top check-handoff check-boundary
+.PHONY: $(SIGNOFF_STEPS)
 
 signoff: gds signoff-views
-	@failed=0; for step in $(OWN_CHECKS); do \
-	  echo "== $$step"; eval "$$step" || { echo "FAILED: $$step"; failed=1; }; \
-	done; exit $$failed
+	rm -rf $(STEPS_DIR)
+	$(MAKE) -j$(SIGNOFF_JOBS) --output-sync=target $(SIGNOFF_STEPS)
+	@if ls $(STEPS_DIR)/*.failed >/dev/null 2>&1; then \
+	  echo "failed steps: $$(cd $(STEPS_DIR) && ls *.failed | sed 's/\.failed$$//' | tr '\n' ' ')"; exit 1; \
+	fi; echo "every step passed"
+
+# A sign-off step passes only on SIGNOFF PASS: the command also ends without an
+# error on SIGNOFF OPEN.
+signoff-tile:
+	$(call run_step,signoff run signoff/fit_tile.toml -j 4 --record --out build/signoff/fit_tile 2>&1 | \
+	  tee $(STEPS_DIR)/$@.log; grep -q "^SIGNOFF PASS" $(STEPS_DIR)/$@.log)
+signoff-top:
+	$(call run_step,signoff run signoff/localizer.toml -j 8 --record --out build/signoff/localizer 2>&1 | \
+	  tee $(STEPS_DIR)/$@.log; grep -q "^SIGNOFF PASS" $(STEPS_DIR)/$@.log)
+check-xcheck:
+	$(call run_step,python3 scripts/xcheck.py)
+check-reset-skew:
+	$(call run_step,python3 scripts/reset_skew.py)
+check-scan-shift:
+	$(call run_step,python3 scripts/scan_shift.py)
+check-flat-timing: signoff-tile signoff-top
+	$(call run_step,python3 scripts/flat_run.py timing)
+check-flat-clocks: check-flat-timing
+	$(call run_step,python3 scripts/flat_run.py clocks)
+check-floorplan-tile:
+	$(call run_step,$(MAKE) -C flow/fit_tile check-floorplan check-floorplan-final loop-slack loop-slack-routed)
+check-floorplan-top:
+	$(call run_step,$(MAKE) -C flow/localizer check-floorplan check-floorplan-final)
+check-antenna-tile:
+	$(call run_step,python3 scripts/antenna_strict.py --level fit_tile)
+check-antenna-top:
+	$(call run_step,python3 scripts/antenna_strict.py --level localizer)
+check-handoff:
+	$(call run_step,$(MAKE) handoff)
+check-boundary: check-handoff
+	$(call run_step,python3 scripts/boundary_timing.py)
 
 # hand-off views of both levels from their final databases, into build/handoff;
 # the manifest names the runs of runs/runs.rst that made the databases
