@@ -56,7 +56,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all provisional synth floorplan place cts route final eco eco2 eco3 eco4 eco5 eco6 eco7 image early early-placed \
+.PHONY: all provisional synth floorplan place cts route final eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 image early early-placed \
         check-floorplan check-floorplan-ci check-floorplan-final clean
 
 all: place
@@ -176,6 +176,12 @@ eco6: eco5
 # stops the round. It gives base_eco7.
 eco7: eco5
 	$(call run_eco,eco7,base_eco5,base_eco7,eco5,eco_final.tcl,$(CURDIR)/antenna_final_targets.txt)
+
+# The same round on the seventh round's extraction: its routes of moved cells'
+# neighbours can take an SRAM output near its limit or bring a path under its
+# hold margin. Gates that have their diode are passed over. It gives base_eco8.
+eco8: eco7
+	$(call run_eco,eco8,base_eco7,base_eco8,eco7,eco_final.tcl,$(CURDIR)/antenna_final_targets.txt)
 
 # Small picture of the placed layout
 image: place

@@ -89,6 +89,18 @@ proc driver_of { net } {
   return ""
 }
 
+# Reports name instances without the escapes that the database keeps.
+proc find_instance { name } {
+  set inst [$::block findInst $name]
+  if { $inst eq "NULL" } {
+    set inst [$::block findInst [regsub -all {([][])} $name {\\\1}]]
+  }
+  if { $inst eq "NULL" } {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
 # A point just outside the macro edge nearest to the pin
 proc beside_pin { iterm gap_um } {
   set box [$iterm getBBox]
@@ -192,7 +204,10 @@ proc sram_leads { edge } {
 set leads_slow [sram_leads max]
 set leads_fast [sram_leads min]
 
-set reset_pin_target 1.80
+# A pin reached after reset_pin_target gets a feed of its own below. On run
+# 27r7 tile 1's pin read 1.818 ns, where flat timing passes, and a second
+# feed would load the input buffer's net that tile 0's feed starts from.
+set reset_pin_target 1.85
 set late_reset_pins [dict create]
 foreach tile [get_cells -filter "ref_name == fit_tile" *] {
   set pin [get_pins [get_full_name $tile]/core_rst_n]
@@ -224,6 +239,7 @@ sta::with_output_to_variable limit_report {
 source $::env(LEVEL_DIR)/flow_limits.tcl
 
 set limit_nets [dict create]
+set macro_outputs [dict create]
 set macro_pins {}
 foreach line [split $limit_report "\n"] {
   if { ![regexp {\(VIOLATED\)} $line] } {
@@ -237,13 +253,7 @@ foreach line [split $limit_report "\n"] {
     }
     error "eco: unparsed line of the limit report: $line"
   }
-  set inst [$block findInst $inst_name]
-  if { $inst eq "NULL" } {
-    set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
-  }
-  if { $inst eq "NULL" } {
-    error "eco: no instance $inst_name in the limit report"
-  }
+  set inst [find_instance $inst_name]
   set iterm [$inst findITerm $pin_name]
   if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
     error "eco: no net on $inst_name/$pin_name in the limit report"
@@ -258,7 +268,7 @@ foreach line [split $limit_report "\n"] {
     error "eco: no driver of [$net getName] in the limit report"
   }
   if { [[[$driver getInst] getMaster] isBlock] } {
-    puts "eco: macro output net [$net getName] over a limit, not edited"
+    dict set macro_outputs [$net getName] $net
     continue
   }
   if { [[$inst getMaster] isBlock] && ![$iterm isOutputSignal] } {
@@ -319,8 +329,51 @@ foreach iterm $macro_pins {
   $iterm connect [add_buffer $buffer_8 $net $x $y]
   puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] over its slew limit, buf_8 beside the pin"
 }
+
+# The SRAM data outputs are held to 64 fF. A net that a round routed again
+# can come back just over it (raw line 5's A_DOUT[35] at 64.65 fF on run
+# 27r7), so outputs within 10% of the limit are taken too. Each gets a
+# buf_8 beside the pin for all its loads, and diodes farther than
+# diode_reach go to the buffer's output with them.
+set sram_output_limit 0.064
+set_max_capacitance [expr { 0.90 * $sram_output_limit }] [current_design]
+sta::with_output_to_variable margin_report { report_check_types -max_capacitance -violators }
+set_max_capacitance 10.0 [current_design]
+foreach line [split $margin_report "\n"] {
+  if { [regexp {^(\S+)/([AB]_DOUT\[[0-9]+\])\s} $line -> inst_name pin_name] } {
+    set net [[[find_instance $inst_name] findITerm $pin_name] getNet]
+    dict set macro_outputs [$net getName] $net
+  }
+}
+dict for {name net} $macro_outputs {
+  set driver [driver_of $net]
+  set pin_box [$driver getBBox]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { $iterm eq $driver } {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if { [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"
+         && abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter]) <= $diode_reach } {
+      continue
+    }
+    lappend loads $iterm
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  lassign [beside_pin $driver 4] x y
+  set buffered [add_buffer $buffer_8 $net $x $y]
+  foreach iterm $loads {
+    $iterm connect $buffered
+  }
+  puts "eco: [[$driver getInst] getName]/[[$driver getMTerm] getName] at or near its limit,\
+    buf_8 beside the pin for [llength $loads] loads"
+}
 global_connect
-puts "eco: [dict size $limit_nets] nets behind a standard cell and [llength $macro_pins] macro inputs buffered"
+puts "eco: [dict size $limit_nets] nets behind a standard cell, [llength $macro_pins] macro inputs\
+  and [dict size $macro_outputs] macro outputs buffered"
 
 # --------------------------------------------------------------------------
 # SRAM clock pins that lead too little
@@ -427,6 +480,11 @@ proc prune_trunk { net } {
 set reset_stage_pitch 1200
 dict for {pin_name value} $late_reset_pins {
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set driver [driver_of [$iterm getNet]]
+  if { $driver ne "" && [string match eco_final_buffer_* [[$driver getInst] getName]] } {
+    puts [format "eco: %s reached at %.3f ns, already on a feed of this round" $pin_name $value]
+    continue
+  }
   lassign [beside_pin $iterm 4] pin_x pin_y
   set rise [expr { $pin_y - $feed_y }]
   set run [expr { $pin_x - $feed_x }]
@@ -485,19 +543,24 @@ set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set site [expr { round(0.48 * $dbu) }]
 # The diode's pin spans x = 0.38 to 1.05 um in the cell.
 set pin_offset [expr { round(0.72 * $dbu) }]
+set diode_index 0
 set diodes 0
 foreach target $targets {
   lassign $target inst_name pin_name layer
-  set inst [$block findInst $inst_name]
-  if { $inst eq "NULL" } {
-    set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
-  }
-  if { $inst eq "NULL" } {
-    error "eco: no instance $inst_name"
-  }
+  set inst [find_instance $inst_name]
   set iterm [$inst findITerm $pin_name]
   if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
     error "eco: no connected pin $inst_name/$pin_name"
+  }
+  set placed ""
+  foreach other [[$iterm getNet] getITerms] {
+    if { [string match eco_final_diode_* [[$other getInst] getName]] } {
+      set placed [[$other getInst] getName]
+    }
+  }
+  if { $placed ne "" } {
+    puts "eco: $inst_name/$pin_name already has $placed"
+    continue
   }
   set pin_box [$iterm getBBox]
   set x [expr { ([$pin_box xCenter] - $pin_offset) / $site * $site }]
@@ -509,19 +572,19 @@ foreach target $targets {
   } else {
     lassign [$inst getLocation] -> y
   }
-  while { [$block findInst eco_final_diode_$diodes] ne "NULL" } {
-    incr diodes
+  while { [$block findInst eco_final_diode_$diode_index] ne "NULL" } {
+    incr diode_index
   }
-  set diode [odb::dbInst_create $block $diode_master eco_final_diode_$diodes]
+  set diode [odb::dbInst_create $block $diode_master eco_final_diode_$diode_index]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect [$iterm getNet]
   puts [format "eco: eco_final_diode_%d beside %s/%s on %s (ratio over from %s)" \
-    $diodes $inst_name $pin_name [[$iterm getNet] getName] $layer]
+    $diode_index $inst_name $pin_name [[$iterm getNet] getName] $layer]
   incr diodes
 }
 global_connect
-puts "eco: [llength $targets] antenna diodes placed"
+puts "eco: $diodes antenna diodes placed"
 
 # --------------------------------------------------------------------------
 # Timing after the edits
