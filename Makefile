@@ -58,7 +58,7 @@ top-route: route-views
 	$(MAKE) -C flow/localizer final
 
 gds: views top-route
-	$(MAKE) -C flow/localizer eco5
+	$(MAKE) -C flow/localizer eco8
 
 # the tile's sign-off views, which the top's sign-off reads (see signoff/localizer.toml)
 signoff-views: views
@@ -67,9 +67,12 @@ signoff-views: views
 # full sign-off of both levels, with the project's own checks
 # The steps run side by side. A step that fails leaves a mark and lets the others
 # go on, so that one run shows every remaining miss, and the target fails at the
-# end if any step did. Flat timing and the clock levels read both sign-offs'
-# parasitics, and the boundary check reads the hand-off views.
-SIGNOFF_JOBS ?= 4
+# end if any step did. The top's sign-off reads the tile's verdict, the tile's
+# loop slack its parasitics, flat timing and the clock levels both sign-offs'
+# parasitics, and the boundary check the hand-off views. The heavier checks wait
+# for the tile's sign-off: beside both sign-offs at once, the machine's 47 GB ran
+# out and the top's sign-off was stopped.
+SIGNOFF_JOBS ?= 3
 STEPS_DIR = build/signoff_steps
 run_step = @mkdir -p $(STEPS_DIR) && rm -f $(STEPS_DIR)/$@.failed && echo '== $@: $(1)' && \
 	{ $(1) || { echo "FAILED: $@"; touch $(STEPS_DIR)/$@.failed; }; }
@@ -91,28 +94,28 @@ signoff: gds signoff-views
 signoff-tile:
 	$(call run_step,signoff run signoff/fit_tile.toml -j 4 --record --out build/signoff/fit_tile 2>&1 | \
 	  tee $(STEPS_DIR)/$@.log; grep -q "^SIGNOFF PASS" $(STEPS_DIR)/$@.log)
-signoff-top:
+signoff-top: signoff-tile
 	$(call run_step,signoff run signoff/localizer.toml -j 8 --record --out build/signoff/localizer 2>&1 | \
 	  tee $(STEPS_DIR)/$@.log; grep -q "^SIGNOFF PASS" $(STEPS_DIR)/$@.log)
 check-xcheck:
 	$(call run_step,python3 scripts/xcheck.py)
 check-reset-skew:
 	$(call run_step,python3 scripts/reset_skew.py)
-check-scan-shift:
+check-scan-shift: signoff-tile
 	$(call run_step,python3 scripts/scan_shift.py)
-check-flat-timing: signoff-tile signoff-top
+check-flat-timing: signoff-top
 	$(call run_step,python3 scripts/flat_run.py timing)
 check-flat-clocks: check-flat-timing
 	$(call run_step,python3 scripts/flat_run.py clocks)
-check-floorplan-tile:
+check-floorplan-tile: signoff-tile
 	$(call run_step,$(MAKE) -C flow/fit_tile check-floorplan check-floorplan-final loop-slack loop-slack-routed)
-check-floorplan-top:
+check-floorplan-top: signoff-tile
 	$(call run_step,$(MAKE) -C flow/localizer check-floorplan check-floorplan-final)
 check-antenna-tile:
 	$(call run_step,python3 scripts/antenna_strict.py --level fit_tile)
-check-antenna-top:
+check-antenna-top: signoff-tile
 	$(call run_step,python3 scripts/antenna_strict.py --level localizer)
-check-handoff:
+check-handoff: signoff-tile
 	$(call run_step,$(MAKE) handoff)
 check-boundary: check-handoff
 	$(call run_step,python3 scripts/boundary_timing.py)
@@ -120,7 +123,7 @@ check-boundary: check-handoff
 # hand-off views of both levels from their final databases, into build/handoff;
 # the manifest names the runs of runs/runs.rst that made the databases
 TILE_RUN ?= 14
-TOP_RUN  ?= 27r5
+TOP_RUN  ?= 27r8
 handoff: gds
 	python3 scripts/handoff.py --tile-run $(TILE_RUN) --top-run $(TOP_RUN)
 
@@ -133,7 +136,7 @@ formal:
 IMAGE = convert $(1) -resize 700x700 -colors 32 PNG8:$(2)
 images:
 	$(call IMAGE,build/fit_tile/reports/ihp-sg13g2/fit_tile/base_eco2/final_all.webp.png,runs/fit_tile/fit_tile_routed.png)
-	$(call IMAGE,build/localizer/reports/ihp-sg13g2/localizer/base_eco5/final_all.webp.png,runs/localizer/routed.png)
+	$(call IMAGE,build/localizer/reports/ihp-sg13g2/localizer/base_eco8/final_all.webp.png,runs/localizer/routed.png)
 
 clean:
 	rm -rf build/*
