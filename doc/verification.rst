@@ -1405,7 +1405,9 @@ The last row is the sign-off of top run 27r5 (``signoff run
 signoff/localizer.toml -j 8 --record --out build/signoff/localizer_27r5``),
 on the RTL with the repaired stream front. Its draw leaves the five
 survivors of the two rows before it and one more, in ``input_stage.sv``.
-They are given below with the reason that no bench run catches them.
+They are given below with the reason that no bench run catches them. The
+sign-off of top run 27r8 in ``make signoff``, on the same RTL, drew the same
+30 and 20 mutants and gave each the same verdict.
 
 .. table:: Survivors of the top level
 

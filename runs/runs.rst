@@ -95,6 +95,8 @@ repaired stream front (run 27)*.
    top       27r4   targeted round on run 27r3                      ECO        -0.533   --         0.016   52        0      --
    top       27r5   targeted round again, on run 27r4               ECO        0.083    0          0.046   52        0      1.027  
    top       27r6   sixth round on run 27r5, not adopted            ECO        0.074    --         -0.724  52        --     --  
+   top       27r7   last round on run 27r5, clock tree held         ECO        0.084    --         -0.065  52        --     --  
+   top       27r8   last round again, on run 27r7                   ECO        0.084    0          0.048   52        0      1.028
    fit_tile  14t    reset tree upsized on run 14, not adopted       ECO        0.122    0          0.103   --        0      0.960
    ========  =====  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
@@ -176,10 +178,14 @@ and the flow of commit 2c58c74, which ends at the fifth repair round
 runs 27 to 27r4 are the next round's reading of the database with
 sign-off's extracted parasitics, the worst over the three corners, before
 its own edits. Run 27r5's are the full sign-off against the tile's sign-off
-views, recorded with ``--record``; ``runs/signoff.csv`` now holds it, and
-sign-off and the hand-off read it. Run 27r6's are its sign-off's timing
+views, recorded with ``--record``. Run 27r6's are its sign-off's timing
 checks, run without DRC and without a record. Run 27r6 is the sixth
-repair round of commit d506bee on run 27r5, and is not adopted.
+repair round of commit d506bee on run 27r5, and is not adopted. Runs 27r7
+and 27r8 are the last round of commit 3f730b4 on run 27r5 and on run 27r7.
+Run 27r7's figures are its sign-off's timing, electrical and clock checks
+alone, without a record. Run 27r8's are the full sign-off of ``make
+signoff``, recorded with ``--record``; ``runs/signoff.csv`` now holds it,
+and sign-off and the hand-off read it.
 The overflow of every run 27 row is the route stage's global route.
 
 The release run rebuilt tile run 14 and top run 26r5 from a clean checkout

@@ -18,7 +18,7 @@ MODES = ("func", "shift")
 STAGES = ("6_final", "5_route", "4_cts", "3_place")
 LEVELS = {
     "tile": {"design": "fit_tile", "results": "build/fit_tile/results/ihp-sg13g2/fit_tile/base_eco2"},
-    "top": {"design": "localizer", "results": "build/localizer/results/ihp-sg13g2/localizer/base_eco5"},
+    "top": {"design": "localizer", "results": "build/localizer/results/ihp-sg13g2/localizer/base_eco8"},
 }
 # Clock targets of the specification, section 5: the tiles' registers about the top's
 # mean, and each SRAM port's lead on its registers, by corner

@@ -21,7 +21,7 @@ SYNCHRONIZERS = ("sync_bits", "reset_sync", "reset_step")
 STAGES = ("6_final", "5_route", "4_cts", "3_place")
 LEVELS = {
     "tile": {"design": "fit_tile", "results": "build/fit_tile/results/ihp-sg13g2/fit_tile/base_eco2"},
-    "top": {"design": "localizer", "results": "build/localizer/results/ihp-sg13g2/localizer/base_eco5"},
+    "top": {"design": "localizer", "results": "build/localizer/results/ihp-sg13g2/localizer/base_eco8"},
 }
 
 

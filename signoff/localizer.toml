@@ -18,11 +18,12 @@ patience = 4
 [vars]
 tile_views = "build/fit_tile/views_signoff"
 
-# The layout is the routed database after its five repair rounds with extracted
-# parasitics, which the flow finishes as a variant of its own; -D variant=base
-# judges the routed database before them, and base_eco to base_eco4 the database
-# after the first to fourth repair round.
-variant = "base_eco5"
+# The layout is the routed database after its repair rounds with extracted
+# parasitics, which the flow finishes as a variant of its own: the first five
+# rounds, then the last round on the fifth (base_eco7) and once more on its own
+# result. -D variant=base judges the routed database before them, and base_eco
+# to base_eco5 and base_eco7 the database after those rounds.
+variant = "base_eco8"
 
 # --------------------------------------------------------------------------
 # files

@@ -154,8 +154,7 @@ eco4: eco3
 	$(call run_eco,eco4,base_eco3,base_eco4,eco3,eco_targets.tcl,$(ROOT)/scripts/detours.py)
 
 # The targeted round again, on the fourth round's extraction: nets that the fourth
-# round routed again can come back near an SRAM pin's limit. It gives base_eco5,
-# which sign-off judges.
+# round routed again can come back near an SRAM pin's limit. It gives base_eco5.
 eco5: eco4
 	$(call run_eco,eco5,base_eco4,base_eco5,eco4,eco_targets.tcl,$(ROOT)/scripts/detours.py)
 
@@ -164,7 +163,7 @@ eco5: eco4
 # their slew limit, SRAM clock pins that lead too little, an own reset feed
 # for far tiles). It keeps detoured nets that it does not edit, and gives
 # base_eco6. It is not part of make gds: its route of moved cells' neighbours
-# took two clock nets into detours, and sign-off judges base_eco5.
+# took two clock nets into detours.
 eco6: eco5
 	$(call run_eco,eco6,base_eco5,base_eco6,eco5,eco_targets.tcl,$(ROOT)/scripts/detours.py $(CURDIR)/eco_closing.tcl,ECO_EXTRA_TCL=$(CURDIR)/eco_closing.tcl ECO_DETOURS=keep)
 
@@ -179,7 +178,8 @@ eco7: eco5
 
 # The same round on the seventh round's extraction: its routes of moved cells'
 # neighbours can take an SRAM output near its limit or bring a path under its
-# hold margin. Gates that have their diode are passed over. It gives base_eco8.
+# hold margin. Gates that have their diode are passed over. It gives base_eco8,
+# which sign-off judges.
 eco8: eco7
 	$(call run_eco,eco8,base_eco7,base_eco8,eco7,eco_final.tcl,$(CURDIR)/antenna_final_targets.txt)
 
@@ -218,7 +218,7 @@ check-floorplan-ci: floorplan
 # Utilization is judged on the final database of the repair.
 check-floorplan-final:
 	cd $(ROOT) && openroad -no_init -threads 4 -exit -python scripts/check_floorplan.py \
-	  --odb $(BUILD)/results/ihp-sg13g2/localizer/base_eco5/6_final.odb \
+	  --odb $(BUILD)/results/ihp-sg13g2/localizer/base_eco8/6_final.odb \
 	  --targets flow/localizer/floorplan_targets.json --config flow/localizer/config.mk --stage final
 
 clean:

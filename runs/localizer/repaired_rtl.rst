@@ -282,27 +282,154 @@ shift at the slow corner on tile 0's reset path, against -0.067 ns on run
 extracted wire, where the round's estimate had read 1.064 ns at the pin.
 Stages at this pitch on the lower metals do not close that path.
 
-5 Figures
+5 Last repair round (runs 27r7 and 27r8)
+========================================
+
+The last round, ``flow/localizer/eco_final.tcl``, makes only the edits
+that run 27r5's sign-off and own checks call for, and keeps the clock tree
+as it is. Every unchanged cell on a clock net, flip-flops included, is
+locked through legalization, and a clock net is routed again only where one
+of its pins changed or moved. Each net routed again is measured before the
+round, after the global route and after the detailed route; a net more
+than twice its length plus 300 um (a clock net: a fifth plus 50 um), or a
+new net over four times its span plus 500 um, stops the round. ``make -C
+flow/localizer eco7`` runs it on run 27r5 and gives run 27r7, and ``make
+-C flow/localizer eco8`` runs it again on run 27r7's extraction and gives
+run 27r8, which sign-off judges.
+
+On run 27r5 the round made these edits:
+
+- a ``sg13g2_buf_16`` beside the driver of the two nets over a limit of
+  the kit (the flow's 1.0 ns limit lifted for that report): the read
+  register's net (7 loads) and the net behind it (8 loads), and a
+  ``sg13g2_buf_8`` beside raw line 2's ``A_DIN[28]``;
+- spot SRAM 1's port B clock pin, read at a lead of 0.406 ns at slow and
+  0.096 ns at fast, taken off its own ``clock_branch_102`` and hung on
+  that buffer's input net ``clknet_3_0_3_core_clk``, where the transition
+  is 0.39 ns against the SRAM's 0.595 ns;
+- a feed of its own for tile 0's ``core_rst_n`` (2.019 ns): three
+  ``sg13g2_buf_16`` stages over 4,703 um, the trunk buffer left without a
+  load removed;
+- an ``sg13g2_antennanp`` beside each of the ten gates of the strict
+  antenna check (``flow/localizer/antenna_final_targets.txt``).
+
+Legalization moved one unchanged buffer by 62.58 um (bound widened to
+90 um), and 169 nets were routed again, one of them a clock net
+(``clknet_3_0_3_core_clk``, 2,100 um before and 2,060 um after). No net
+passed its bound. Of the 175 nets looked up after the global route, 114
+had no route of the round's incremental global route, only those routed
+again because they abut a moved cell among them, so they were measured
+after the detailed route alone. Detailed routing left no marker, and
+one antenna repair pass mended six nets. The round took 24 minutes.
+
+Its timing and electrical checks (``signoff run signoff/localizer.toml -j
+8 --only parasitics,slack,electrical,clocks -D variant=base_eco7``) gave
+setup +0.084 ns, the clocks passing, and two misses that the round's own
+routes made:
+
+.. code-block:: text
+
+   fail hold/func/fast_1p32V_m40C: -0.059262 ns (at least 0), link[0].u_spot_sram.write_data[12]$_DFFE_PP_/Q to link[3].u_spot_sram.u_macro/A_DIN[12]; 1 of 16449 endpoints miss
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_stream_front.u_rows.g_raw[5].u_line.u_macro/A_DOUT[35] 64.65 fF (at most 64)
+
+The first is the net that got the diode at ``A_DIN[12]``: it was 1,068 um
+long and came back short. The round on run 27r7 read both, put a
+``sg13g2_buf_8`` beside raw line 5's ``A_DOUT[35]`` and ``A_DOUT[40]``
+(the second within 10% of its limit), let the hold repair insert two
+buffers, and passed over the gates that had their diode and tile 0's pin,
+already on its feed (1.875 ns). Tile 1's pin read 1.818 ns, under the
+1.85 ns at which a pin gets a feed. It moved cells by 8.73 um at most and
+routed 39 nets again, none of them a clock net, in 12 minutes.
+
+Run 27r7 was built twice from the same inputs, the second time because
+the script changed in code that run 27r5 does not reach: both builds gave
+the same ``6_final.odb`` and ``6_final.def``, byte for byte.
+
+6 Sign-off of run 27r8
+======================
+
+Run 27r8 was judged by one ``make signoff`` run, which found every stage of
+both levels up to date and ran its steps three at a time, the top's
+sign-off after the tile's. A first such run, with four steps at a time and
+both sign-offs at once, ran out of the machine's 47 GB and the kernel
+stopped the top's sign-off; the steps now wait for the tile's sign-off.
+The run recorded here took 2 hours 5 minutes, and its sign-offs ended as
+follows.
+
+.. code-block:: text
+
+   SIGNOFF OPEN fit_tile (not signed off): 28 passed; open: mutants; not applicable: frozen, macros, rebuilt, levels, record
+   PASS  drc          3 of 3 items passed, 3374 s
+   OPEN  levels       0 of 1 items passed, 0 s
+     fail fit_tile: build/signoff/fit_tile/report.json says OPEN [open: listed at the block's level]
+   PASS  faults       8 of 8 items passed, 1155 s
+   SIGNOFF OPEN localizer (not signed off): 30 passed; open: levels; not applicable: frozen, rebuilt, record
+
+Every check of the top passes: setup +0.084 ns and hold +0.048 ns at every
+corner and mode, the electrical limits with no pending row, the clocks
+(clock slew 133.1 ps), the bench, the coverage (99.2% of lines and 98.6% of
+branches), the mutants (26 of 30 and 18 of 20), the gate-level
+simulations, equivalence, the crossings, the routing, the antenna check,
+the power grid and the IR drop, DRC and LVS, and the planted faults (8 of
+8). The level check stays open while the tile's sign-off is open on its
+mutant score (23 of 30). The tile's figures did not change (setup
++0.123 ns, hold +0.104 ns).
+
+The own checks of the same run are given below.
+
+.. table:: Own checks of ``make signoff`` on top run 27r8 with tile run 14
+
+   ===========================================  ==========================================================
+   Check                                        Result
+   ===========================================  ==========================================================
+   ``scripts/xcheck.py``                        XCHECK PASS at both levels
+   ``scripts/reset_skew.py``                    RESET SKEW PASS, the case in place at 18 of 18 resets
+   ``scripts/scan_shift.py``                    SCAN SHIFT PASS, 9 chains at the top and 2 in the tile
+   ``scripts/flat_run.py timing``               FLAT TIMING PASS: setup +0.084 ns in func and +0.058 ns
+                                                in shift (the test-mode reset path to tile 0) at slow,
+                                                hold +0.029 ns at fast, boundary setup +1.386 ns,
+                                                boundary hold +0.049 ns
+   ``scripts/flat_run.py clocks``               CLOCK LEVELS PASS: SRAM leads 0.450 to 0.770 ns at slow
+                                                and 0.175 to 0.392 ns at fast (spot SRAM 1's port B
+                                                0.666 and 0.254 ns); tiles within -0.139 to +0.052 ns
+                                                of the top's mean
+   floorplan check of the top, final            0 failed, 0 open; utilization 52.4%, channels 19.68 um
+   floorplan checks and loop slack, tile        utilization 57.5% open as before; loop slack +0.796 ns
+                                                placed and +0.704 ns routed
+   ``scripts/antenna_strict.py``, top           ANTENNA STRICT PASS
+   ``scripts/antenna_strict.py``, tile          ANTENNA STRICT PASS
+   ``make handoff``                             HANDOFF PASS
+   ``scripts/boundary_timing.py``               BOUNDARY TIMING OPEN: 1 of 1,792 pin checks over at slow,
+                                                setup out of ``u_tile2/result_background[16]``, +0.055 ns
+   ===========================================  ==========================================================
+
+The strict antenna check passes with the ten diodes of the last round, so
+each of them is joined low enough. The tile's reset pin is reached 0.144 ns
+earlier than on run 27r5 (1.875 ns against 2.019 ns on sign-off's
+extraction), which turns flat timing's -0.067 ns in mode shift into
++0.058 ns.
+
+7 Figures
 =========
 
-The figures of top run 27r5 beside those of run 26r7 are given below, both
-from the full sign-off against the tile's sign-off views.
+The figures of top runs 26r7, 27r5 and 27r8 are given below, each from the
+full sign-off against the tile's sign-off views.
 
-.. table:: Top runs 26r7 and 27r5
+.. table:: Top runs 26r7, 27r5 and 27r8
 
-   ==========================  ===============  ===============
-   Figure                      Run 26r7         Run 27r5
-   ==========================  ===============  ===============
-   setup slack (ns)            +0.082           +0.083
-   hold slack (ns)             +0.044           +0.046
-   port skew, core_clk (ns)    0.387            0.422
-   worst clock slew (ps)       122.8            133.1
-   IR drop, VDD / VSS          0.66% / 0.41%    0.61% / 0.70%
-   power (mW)                  397.7            398.8
-   cell area (um2)             988,884          1,027,295
-   wire length (mm)            5.35             5.52
-   utilization (plan's)        51.50%           52.36%
-   DRC markers                 0                0
-   electrical                  met              11 slew and 1
-                                                capacitance pins
-   ==========================  ===============  ===============
+   ==========================  ===============  ===============  ===============
+   Figure                      Run 26r7         Run 27r5         Run 27r8
+   ==========================  ===============  ===============  ===============
+   setup slack (ns)            +0.082           +0.083           +0.084
+   hold slack (ns)             +0.044           +0.046           +0.048
+   port skew, core_clk (ns)    0.387            0.422            0.426
+   worst clock slew (ps)       122.8            133.1            133.1
+   IR drop, VDD / VSS          0.66% / 0.41%    0.61% / 0.70%    0.60% / 0.70%
+   power (mW)                  397.7            398.8            398.7
+   cell area (um2)             988,884          1,027,295        1,027,676
+   wire length (m)             5.35             5.52             5.51
+   utilization (plan's)        51.50%           52.36%           52.4%
+   DRC markers                 0                0                0
+   electrical                  met              11 slew and 1    met
+                                                capacitance pin
+   ==========================  ===============  ===============  ===============

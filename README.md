@@ -10,7 +10,7 @@ Cramer-Rao bounds. The process is IHP SG13G2, the core clock 133 MHz
 (7.52 ns) at the slow corner, and the flow OpenROAD-flow-scripts with the
 project's own hook scripts.
 
-![Localizer top run 27r5, after its fifth repair round, frozen outline](runs/localizer/routed.png)
+![Localizer top run 27r8, after its last repair round, frozen outline](runs/localizer/routed.png)
 
 The design is **not signed off**. Release 1.0 is commit 223526f: a clean
 checkout of it rebuilt both levels on the outline frozen at RTL freeze and
@@ -21,10 +21,14 @@ so that the detector stays in step and every candidate of a legal frame is
 fitted or counted, and the packer and the FIFO's core side are cleared on a
 clock edge (*Stream front*, sections 1 and 9.1; *Clocks, resets and
 crossings*, section 4.1). Top run 27 laid out that RTL on the frozen
-outline, and top run 27r5 is its routed database after five repair rounds.
-Its sign-off (`build/signoff/localizer_27r5`) ends SIGNOFF OPEN (29 checks passed; open: electrical, levels): the electrical check fails on one register net in a 2.3 mm detour and on one SRAM input's slew at the typical and fast corners, and the level check stays open on the tile's mutant score. Every other check passes, DRC, LVS and the planted faults among them. A sixth
-repair round on it (top run 27r6) mended those electrical misses but took
-two clock nets into long detours and failed hold, so it is not adopted.
+outline, and top run 27r8 is its routed database after its repair rounds.
+One `make signoff` run judged it with tile run 14: the top's sign-off
+(`build/signoff/localizer`) ends SIGNOFF OPEN (30 checks passed; open:
+levels), open only because the tile's sign-off is open on its mutant score,
+and every check of the top passes, DRC, LVS and the planted faults among
+them. Of the project's own checks, two stay open, the tile's utilization
+and one tile pin where the hand-off view and flat timing differ by
+0.055 ns, and every other passes.
 
 ## Targets and results
 
@@ -32,18 +36,21 @@ Each figure names its run. Tile run 14 was built from the RTL of commit
 7d97bf1 and top run 27 from that of commit f0423ec, with the flow of commit
 2c58c74; the figures below come from a build made again from an empty build
 folder with the flow of commit d506bee, which read the same figures at every
-stage and repair round up to run 27r5. The records of earlier runs name
-their commits. "Top run 27" is
-the routed top before its repair rounds on the routed database, and "top
-run 27r" to "27r5" the database after the first to fifth. The fourth and
-fifth are the targeted round of `flow/localizer/eco_targets.tcl`. The top's
-sign-off judges run 27r5 against the tile's sign-off views, which have setup
-and hold tables over the input slew. Figures of the runs before run 27 are
-in their records.
+stage and repair round up to run 27r5, and from the last repair round of
+commit 3f730b4. The records of earlier runs name their commits. "Top run
+27" is the routed top before its repair rounds on the routed database, "top
+run 27r" to "27r5" the database after the first to fifth, and "27r7" and
+"27r8" the database after the last round (`flow/localizer/eco_final.tcl`)
+on run 27r5 and again on run 27r7. The fourth and fifth are the targeted
+round of `flow/localizer/eco_targets.tcl`. The top's sign-off judges run
+27r8 against the tile's sign-off views, which have setup and hold tables
+over the input slew. The figures of run 27r8 and of the own checks come
+from one `make signoff` run. Figures of the runs before run 27 are in their
+records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Synthesized cells | estimates: tile about 18,000, top about 15,000 of its own, about 87,000 in all | by the sign-off size check, buffers and ties aside: tile 52,993, top 34,345 of its own, 246,317 in all with four tiles (2.9, 2.3 and 2.8 times the estimates); with buffers and ties 57,958, 44,269 and 276,101 | tile run 14 sign-off; top run 27r5 sign-off |
+| Synthesized cells | estimates: tile about 18,000, top about 15,000 of its own, about 87,000 in all | by the sign-off size check, buffers and ties aside: tile 52,993, top 34,345 of its own, 246,317 in all with four tiles (2.9, 2.3 and 2.8 times the estimates); with buffers and ties 57,958, 44,269 and 276,101 | tile run 14 sign-off; top run 27r8 sign-off |
 | Accumulate loop setup slack, routed | slack >= 0, reported on its own | +0.704 ns (+0.796 ns placed) | tile run 14, `scripts/loop_slack.tcl` in the release run (*Localizer release 1.0*) |
 | Tile outline | square, at most 1,315.3 um a side, 1,730,000 um2 | 1,315.20 x 1,312.92 um, 1,726,752 um2 | tile run 14 sign-off (goal passes) |
 | Tile pins | within 445 um of the west end of the north edge | 20.16 to 381.60 um | tile run 13, check_floorplan.py |
@@ -56,28 +63,28 @@ in their records.
 | Tile IR drop | 1.0% | 0.0715% at 65.2 mW | tile run 14 sign-off |
 | Tile utilization | 58% +/- 0.5 | 57.46% of the core after routing | tile run 14 sign-off |
 | Tile rtl register pairing | pass | every register pairs | tile run 14 sign-off |
-| Planted faults of the review findings | caught | tile 7 of 7, top 8 of 8 | tile run 14 sign-off; top run 27r5 sign-off |
+| Planted faults of the review findings | caught | tile 7 of 7, top 8 of 8 | tile run 14 sign-off; top run 27r8 sign-off |
 | Top outline | at most 13,720,000 um2 | 4,550.88 x 3,012.66 um, 13,710,254 um2 | top run 20, check_floorplan.py |
 | Top placed timing | WNS >= -0.38 ns | +0.29 ns | top run 27, the flow after detailed placement |
 | Top setup and hold at global route | slack >= 0 | -0.52 ns setup on the flow's estimate (a recovery path from the core reset synchronizer, +0.14 ns after extraction), hold repaired to +0.050 ns, overflow 52 | top run 27 |
-| Top routing | no violation | 0 markers after the detailed route and every repair round's | top run 27r5 sign-off (routing passes) |
-| Top setup and hold, signed off | slack >= 0 | +0.083 ns and +0.046 ns against the tile's sign-off views | top run 27r5 sign-off |
-| Top slew, capacitance, clocks | kit and SDC limits | not met: 11 pins over the slew limit at the slow corner (worst 3.412 ns against 2.507), all loads of one register net that the fourth repair round routed in a 2.3 mm detour, that register's output over the capacitance limit at every corner (529.4 fF against 300 at slow), and raw line 2's `A_DIN[28]` over the SRAM's slew limit at the typical and fast corners; port buffers, clock slew (133.1 ps) and port skew (0.422 ns at most) met | top run 27r5 sign-off |
-| Top antennas | clean | clean in sign-off; with the kit's deck over the merged GDS and no credit for diodes that only a higher metal joins, 21 gate shapes over 200 at eleven places (ratios 200.0 to 351.3), not yet traced; tile clean with the kit's deck and no diode credit from higher metals | top run 27r5 sign-off; top run 27r5 and tile run 14, `antenna_strict.py` |
-| Top IR drop | 1.9% | 0.70% (VSS) and 0.61% (VDD) from the chip's feed points, at 398.8 mW | top run 27r5 sign-off |
-| Top rtl pairing, equivalence, gate-level simulation | pass | pass | top run 27r5 sign-off |
-| Top DRC | clean | clean (0 markers) | top run 27r5 sign-off |
-| Top LVS | clean | clean | top run 27r5 sign-off |
-| Clock levels | tiles at the top's mean within 0.25 ns, SRAMs 0.40 to 0.80 ns early (0.15 to 0.80 at fast) | not met: tiles -0.031 to +0.057 ns from the top's mean at slow and -0.138 to -0.080 ns at fast; SRAM leads 0.387 to 0.770 ns at slow and 0.101 to 0.398 ns at fast, where spot SRAM 1's port B (0.387 and 0.101 ns) is below both ranges | top run 27r5, `flat_run.py clocks` |
-| Flat timing across the tile boundary | slack >= 0 | not met in mode shift: -0.067 ns at slow on the test-mode reset path from `core_rst_n` to tile 0; boundary setup +1.379 ns (func) at slow, hold +0.034 ns at fast (boundary hold +0.055 ns) | top run 27r5 with tile run 14, `flat_run.py timing` |
-| Top utilization (plan's definition) | 52% +/- 0.5 | 52.36% | top run 27r5, check_floorplan.py |
-| Tile views against flat timing at every tile pin | within 0.05 ns | not met at one pin: hand-off views with the early views read with `-min`, 1 of 1,792 checks over at slow (setup out of `u_tile2/result_background[16]`, +0.054 ns) and 0 at fast, paths from or to a top port apart | top run 27r5 with tile run 14, `boundary_timing.py` on the hand-off |
-| Channel between tiles | <= 30 um | 19.68 um | top run 27r5, check_floorplan.py on the final database |
+| Top routing | no violation | 0 markers after the detailed route and every repair round's | top run 27r8 sign-off (routing passes) |
+| Top setup and hold, signed off | slack >= 0 | +0.084 ns and +0.048 ns against the tile's sign-off views | top run 27r8 sign-off |
+| Top slew, capacitance, clocks | kit and SDC limits | met: every pin within the kit's and the SRAMs' limits at every corner, port buffers, clock slew (133.1 ps) and port skew (0.426 ns at most) | top run 27r8 sign-off |
+| Top antennas | clean | clean in sign-off; with the kit's deck over the merged GDS and no credit for diodes that only a higher metal joins, no gate shape over 200; tile clean the same way | top run 27r8 sign-off; top run 27r8 and tile run 14, `antenna_strict.py` |
+| Top IR drop | 1.9% | 0.70% (VSS) and 0.60% (VDD) from the chip's feed points, at 398.7 mW | top run 27r8 sign-off |
+| Top rtl pairing, equivalence, gate-level simulation | pass | pass | top run 27r8 sign-off |
+| Top DRC | clean | clean (0 markers) | top run 27r8 sign-off |
+| Top LVS | clean | clean | top run 27r8 sign-off |
+| Clock levels | tiles at the top's mean within 0.25 ns, SRAMs 0.40 to 0.80 ns early (0.15 to 0.80 at fast) | met: tiles -0.035 to +0.052 ns from the top's mean at slow and -0.139 to -0.081 ns at fast; SRAM leads 0.450 to 0.770 ns at slow and 0.175 to 0.392 ns at fast | top run 27r8, `flat_run.py clocks` |
+| Flat timing across the tile boundary | slack >= 0 | met: setup +0.084 ns (func) and +0.058 ns (shift, the test-mode reset path to tile 0) at slow, hold +0.029 ns at fast; boundary setup +1.386 ns (func) at slow, boundary hold +0.049 ns at fast | top run 27r8 with tile run 14, `flat_run.py timing` |
+| Top utilization (plan's definition) | 52% +/- 0.5 | 52.4% | top run 27r8, check_floorplan.py |
+| Tile views against flat timing at every tile pin | within 0.05 ns | not met at one pin: hand-off views with the early views read with `-min`, 1 of 1,792 checks over at slow (setup out of `u_tile2/result_background[16]`, +0.055 ns) and 0 at fast, paths from or to a top port apart | top run 27r8 with tile run 14, `boundary_timing.py` on the hand-off |
+| Channel between tiles | <= 30 um | 19.68 um | top run 27r8, check_floorplan.py on the final database |
 | Input accepted at two pixels per cycle | 0 stall cycles | 0 in 147,456 cycles at the rated load; after short lines the input is held for about the cycles they lacked (2,681 cycles in `full_rate_errors`) | `localizer` bench, test=workload and test=full_rate_errors |
 | Longest iteration | <= 400 cycles | 383 at the tile's ports, 386 in the records | both benches |
 | Rated load and spots dropped | stated and reported | 994 spots per frame at five iterations, from about 2,140 cycles a spot (*Single-molecule localizer*, section 1.1); 15 of 248 dropped with every slot full | `localizer` bench, test=workload; *Fitting tile*, section 4 |
-| Coverage, lines and branches | 90% | tile 99.8% / 99.5%, top with the tiles' RTL 99.2% / 98.6% | release run's sign-off of the tile; top run 27r5 sign-off |
-| Mutants, all modules | 26 of 30 | tile 23 (one more proved equivalent), top 26 (18 of 20 in control logic) | tile run 14 sign-off, top run 27r5 sign-off |
+| Coverage, lines and branches | 90% | tile 99.8% / 99.5%, top with the tiles' RTL 99.2% / 98.6% | release run's sign-off of the tile; top run 27r8 sign-off |
+| Mutants, all modules | 26 of 30 | tile 23 (one more proved equivalent), top 26 (18 of 20 in control logic) | tile run 14 sign-off, top run 27r8 sign-off |
 | Four-state check after reset | no unknown control output | passes at both levels | `scripts/xcheck.py` |
 
 The runs are listed in `runs/runs.rst`, with their records beside it.
@@ -93,28 +100,15 @@ reset-skew`. Later changes need a reason from a report, a review or a
 failing test.
 
 Open (each miss is a row of `signoff/pending`):
-- The top's electrical check on top run 27r5: slew and capacitance behind
-  one register net in a 2.3 mm detour, and one SRAM input's slew at the
-  typical and fast corners. A sixth repair round (`make -C flow/localizer
-  eco6`, top run 27r6) mended both, but its route of moved cells'
-  neighbours took two clock nets into detours of 3 to 4 mm, and its
-  sign-off failed hold by up to 0.724 ns and the slew limit at two other
-  SRAM inputs, so it is not adopted. A round that routes no clock net again
-  unless its pins change is the next step.
-- Flat timing in mode shift (-0.067 ns on the test-mode reset path to
-  tile 0; the sixth round's own feed for tile 0 read -0.037 ns on run
-  27r6, which is not adopted), the
-  clock level of one spot SRAM port (0.387 ns lead against 0.40, from
-  the clock tree itself), and one tile pin where the hand-off view and flat
-  timing differ by 0.054 ns.
 - Tile utilization: 57.46%, against 58% with a tolerance of 0.5 points. The
   outline was frozen on an earlier run's routed cell area, and the tile now
   routes in less; no cell is added only to raise the figure. The top meets
-  its target on top run 27r5 (52.36%).
+  its target on top run 27r8 (52.4%).
 - The tile mutant score (23 of 30, one survivor proved equivalent), which
   also leaves the top's level check open.
-- The strict antenna check of the top: 21 gate shapes at ratios up to
-  351.3 on run 27r5, not yet traced to their nets.
+- One tile pin where the hand-off view reads 0.055 ns more setup slack than
+  flat timing (`u_tile2/result_background[16]`), against 0.05 ns: the stage
+  after the tile's port buffer, whose wire and load the view does not carry.
 
 ## Building and testing
 
@@ -136,7 +130,7 @@ Other targets: `make model-test`, `make xcheck`, `make reset-skew`, `make vector
 the bench vectors from the model), `make function`, `make place`, `make
 views` (the tile through routing, its two timing repair rounds on the routed
 database and its hand-off views), `make -j2 gds` (both levels, the top's
-implementation beside the tile's repair, then the top's five repair rounds), `make images` (the routed pictures), `make handoff` (the hand-off views of
+implementation beside the tile's repair, then the top's five repair rounds and the last round twice), `make images` (the routed pictures), `make handoff` (the hand-off views of
 both levels into `build/handoff/`, with a manifest of each file's checksum,
 source run, commit and tool; `TILE_RUN` and `TOP_RUN` name the runs),
 `make formal` (the
@@ -145,7 +139,9 @@ clock gate and the solver's sequencer, and a changed copy of each that must
 fail) and
 `make signoff`, which
 rebuilds both levels to GDS and runs `signoff run` at both levels and every
-own check, and takes hours. Its own checks include the strict antenna
+own check, three steps at a time (`SIGNOFF_JOBS`), the top's sign-off after
+the tile's. From a clean checkout it takes hours; with the build folder in
+place it took 2 hours 5 minutes. Its own checks include the strict antenna
 check of both levels' GDS (`scripts/antenna_strict.py`), `make handoff`
 and the comparison of the tile's views, with its early views for the hold
 checks, with flat timing at every tile pin (`scripts/boundary_timing.py`). The top's sign-off reads the tile's
@@ -158,12 +154,14 @@ comparison only. Build outputs go to `build/`.
 The two antenna rounds of top runs 26r6 and 26r7 (`flow/localizer/eco_antennas.tcl`,
 `flow/localizer/eco_tile_antennas.tcl`, their target lists and
 `scripts/antenna_joins.py`) named pins of that layout. They are kept in the
-tree, outside the build and CI, and run at commit f28190f, where `make -C
-flow/localizer eco6 eco7` gave them.
+tree, outside the build and CI, and run at commit f28190f, where that
+commit's targets `eco6` and `eco7` of `flow/localizer` gave them.
 
 The sixth repair round (`make -C flow/localizer eco6`, with
-`flow/localizer/eco_closing.tcl` sourced by `eco_targets.tcl`) gives top
-run 27r6, which is not adopted. It is outside `make gds` and CI.
+`flow/localizer/eco_closing.tcl` sourced by `eco_targets.tcl`, commit
+d506bee) gives top run 27r6, which is not adopted. It is outside `make gds` and CI. The last
+round (`flow/localizer/eco_final.tcl`) runs on run 27r5 as `eco7` and on
+its own result as `eco8`, which `make gds` ends with.
 
 The sign-off command `signoff` is a tool that the project needs: only its
 SIGNOFF PASS counts as signed off.
