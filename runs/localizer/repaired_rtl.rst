@@ -350,9 +350,12 @@ the same ``6_final.odb`` and ``6_final.def``, byte for byte.
 
 Run 27r8 was judged by one ``make signoff`` run, which found every stage of
 both levels up to date and ran its steps three at a time, the top's
-sign-off after the tile's. A first such run, with four steps at a time and
-both sign-offs at once, ran out of the machine's 47 GB and the kernel
-stopped the top's sign-off; the steps now wait for the tile's sign-off.
+sign-off after the tile's. Two earlier runs, with four steps at a time and
+both sign-offs at once, were stopped. In the first, the top's electrical
+check failed on the pending row ``localizer:electrical``, which had nothing
+left to cover, so the row was removed. The second ran out of the machine's
+47 GB and the kernel stopped the top's sign-off, so the steps now wait for
+the tile's sign-off.
 The run recorded here took 2 hours 5 minutes, and its sign-offs ended as
 follows.
 
