@@ -192,7 +192,7 @@ they may be released in either order.
 
 A reset of one domain must last until the other domain has seen it, has
 cleared its own pointer, and has flushed the jumped pointer out of its
-synchronizer. The steps after the core reset falls are given below, counted
+synchronizer. The steps after ``result_rst_n`` falls are given below, counted
 in rising edges of ``fabric_clk``. The first edge may resolve to the old
 value, so each count includes one edge for that.
 
@@ -211,8 +211,8 @@ with the core, and must then sample the cleared read pointer, which has
 settled 6.0 ns after edge 4. The fabric side sees the core up again no
 earlier than two fabric edges after the core releases, and by then the write
 pointer synchronizer must hold zero. The reset of the FIFO's core side,
-``result_rst_n``, stays low at least as long as the pin, so the pin must stay
-low for at least 4 Tf + 6.0 ns, which is 46.0 ns. The fabric reset gives the same
+``result_rst_n``, stays low at least Tc longer than the pin, so the pin must
+stay low for at least 4 Tf + 6.0 ns - Tc, which is 38.5 ns. The fabric reset gives the same
 conditions with the clocks exchanged, 4 Tc + 6.0 ns - Tf, which is 26.1 ns.
 
 Because the bound leaves out the difference in insertion delay between the

@@ -61,8 +61,9 @@ ends. With lines of L pixels at any rate it then stays high. After a line
 shorter than L, or at a start of frame that lowers L, the localizer can hold
 the input with ``pix_tready`` low until the line store can take the next
 line without overwriting rows that the detector or the extractor still
-needs. The hold lasts at most about as many cycles as the short lines lacked
-(*Stream front*, section 9.1).
+needs. A line longer than L can be held for one cycle at its end. The hold
+lasts at most about as many cycles as the short lines lacked (*Stream
+front*, section 9.1).
 
 2.2 Configuration packets
 -------------------------

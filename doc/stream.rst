@@ -341,7 +341,9 @@ the deadline of section 7.1 less at most three cycles.
 
 The write queue takes up to two entries a cycle (a line cut by a start of
 frame, and the word or end of the new beat) and gives one every second
-cycle. The input is also held while the queue holds two or more entries.
+cycle. The input is also held while the queue holds two or more entries,
+which a line longer than L with an odd number of beats can cause for one
+cycle.
 
 ``pix_tready`` is a register, so the hold takes effect one beat late. That
 beat can close one more line of one beat, which replaces the top row of the
