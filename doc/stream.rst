@@ -329,15 +329,16 @@ each candidate of a legal frame is either posted or counted.
 --------------
 
 Lines shorter than L at the full rate close faster than their passes run. The
-input stage therefore counts the closed lines from row 4 on whose pass has
-not yet reached its last four words, and it holds the input with
-``pix_tready`` low while two such lines are counted. The detector releases a
-line when its pass decides word W-4 (word 0 when W is 4 or less). A line of L
-pixels at the full rate closes two or three cycles after the release of the
-line before it, so such lines are never held. After a short line the next
-line opens only once the older pass has reached its last four words, so no
-line overwrites rows that a pass reads, and the region of a candidate has
-the deadline of section 7.1 less at most three cycles.
+input stage therefore counts the closed lines from row 4 on that the
+detector has not yet released, and it holds the input with ``pix_tready``
+low while two such lines are counted. The detector releases a line when its
+pass decides word W-4, six cycles before the pass's last decision, or as the
+pass starts when W is 3 or less (L of 8 or 12). A line of L pixels at the
+full rate closes no earlier than the release of the line before it, so such
+lines are never held. After a short line the next line opens only once the
+older line is released, so no line overwrites rows that a pass reads, and
+the region of a candidate has the deadline of section 7.1 less at most three
+cycles.
 
 The write queue takes up to two entries a cycle (a line cut by a start of
 frame, and the word or end of the new beat) and gives one every second
@@ -378,4 +379,6 @@ line or a short frame starts with the detector in step unless the last pass
 of the earlier frame is longer than those four lines. The testbench run
 ``full_rate_errors`` shows the cases: a frame whose last line is cut to 16
 pixels followed by four frames back to back, a fall of L from 256 to 128,
-one-beat lines inside a frame, and random short lines.
+one-beat lines inside a frame, and random short lines. The run
+``full_rate_lengths`` sends frames of exactly L pixels a line at every L from
+8 to 64 and at 256 and 1,024 with no hold allowed.

@@ -1026,8 +1026,36 @@ def full_rate_errors():
     return program
 
 
+# --------------------------------------------------------------------------
+# Line lengths at the full rate
+# --------------------------------------------------------------------------
+
+# Every legal length up to 64 and two long ones, in rising order so that no
+# start of frame lowers L.
+STEADY_LENGTHS = list(range(8, 65, 4)) + [256, 1024]
+STEADY_HEIGHT = 24
+STEADY_FRAMES = 3
+
+
+def full_rate_lengths():
+    # lines of L pixels at the full rate, none of which may be held
+    program = Program("full_rate_lengths", 12)
+    start(program, 150000)
+    flat = program.image(0x3200, 300, 0)
+    program.emit(OP_RATE, RATE_OPEN)
+    for length in STEADY_LENGTHS:
+        program.config(bright_settings(length))
+        for _ in range(STEADY_FRAMES):
+            program.frame(flat, STEADY_HEIGHT, length)
+    program.emit(OP_RATE, RATE_CLOSE)
+    program.checksum_check()
+    program.drain(2000)
+    program.finish()
+    return program
+
+
 RUNS = [workload, full_lines, configuration, framing, detection, short_lines, back_pressure, resets, minimum_resets,
-        sweep, tiles, full_rate_errors]
+        sweep, tiles, full_rate_errors, full_rate_lengths]
 
 
 def main():

@@ -139,15 +139,21 @@ module detector (
     end
   end
 
-  // The pass releases its line to the input stage four words before its
-  // end. A line of L pixels at the full rate closes two cycles after that.
+  // The pass releases its line to the input stage six cycles before its last
+  // decision, at word W-4, or as it starts when W is 3 or less. A line of L
+  // pixels at the full rate closes after that, so it is never held. A pass of
+  // three words or less never reaches a release word of 255.
+  logic early_release;
+
+  assign early_release = start_words < 11'd4;
+
   always_ff @(posedge clk) begin
     if (phase) begin
       if (pass_start) begin
         pass_entry   <= waiting_head;
         pass_word    <= 8'd0;
         pass_last    <= 8'(start_words - 11'd1);
-        release_word <= (start_words > 11'd4) ? 8'(start_words - 11'd4) : 8'd0;
+        release_word <= early_release ? 8'hff : 8'(start_words - 11'd4);
       end else if (pass_active) begin
         pass_word <= pass_word + 8'd1;
       end
@@ -155,7 +161,7 @@ module detector (
   end
 
   assign pass_read    = phase & pass_active;
-  assign pass_release = pass_read & (pass_word == release_word);
+  assign pass_release = (pass_read & (pass_word == release_word)) | (pass_start & early_release);
   assign pass_line    = pass_entry.line[2:0];
   assign pass_address = pass_word;
   assign first_issue  = pass_read & (pass_word == 8'd0);
