@@ -61,9 +61,11 @@ ends. With lines of L pixels at any rate it then stays high. After a line
 shorter than L, or at a start of frame that lowers L, the localizer can hold
 the input with ``pix_tready`` low until the line store can take the next
 line without overwriting rows that the detector or the extractor still
-needs. A line longer than L can be held for one cycle at its end. The hold
-lasts at most about as many cycles as the short lines lacked (*Stream
-front*, section 9.1).
+needs. A line longer than L can be held for one cycle at its end. After
+short lines the hold lasts at most about as many cycles as they lacked. At a
+start of frame that lowers L to a third or less, the fourth line after the
+end of the earlier frame is held until the last pass over that frame has
+ended (*Stream front*, sections 9.1 and 10).
 
 2.2 Configuration packets
 -------------------------

@@ -293,8 +293,9 @@ below.
    ==================================================  ==============================================================
    Case                                                Outcome
    ==================================================  ==============================================================
-   stream write and pass read on one raw SRAM          cannot occur, because the input hold keeps the stream at most
-                                                       three lines ahead of the pass
+   stream write and pass read on one raw SRAM          cannot occur, because a write to a raw line that a running or
+                                                       waiting pass reads waits at the head of the write queue until
+                                                       that pass has made its last read (section 9.1)
    stream write and extractor read on one raw SRAM     different phases, no conflict
    extractor read of a word the stream has rewritten   refused by the check before the read, and the region is dropped
    pass read of a line still being written             cannot occur, a pass starts after the line's last write
@@ -336,15 +337,22 @@ pass decides word W-4, six cycles before the pass's last decision, or as the
 pass starts when W is 3 or less (L of 8 or 12). A line of L pixels at the
 full rate closes no earlier than the release of the line before it, so such
 lines are never held. After a short line the next line opens only once the
-older line is released, so no line overwrites rows that a pass reads, and
-the region of a candidate has the deadline of section 7.1 less at most three
-cycles.
+older line is released, and the region of a candidate has the deadline of
+section 7.1 less at most three cycles.
+
+The lines of a frame's first four rows get no pass and are not counted. To
+keep every line out of the raw lines that a pass reads, a write queue entry
+whose raw line is one of lines m-4 to m of a running or waiting pass over
+line m waits at the head of the queue until that pass has made its last
+read. Only a line of a frame's first four rows can meet this rule, while
+the last passes of the frame before still run. The queue then fills, and the
+input is held as described below.
 
 The write queue takes up to two entries a cycle (a line cut by a start of
-frame, and the word or end of the new beat) and gives one every second
-cycle. The input is also held while the queue holds two or more entries,
-which a line longer than L with an odd number of beats can cause for one
-cycle.
+frame, and the word or end of the new beat) and gives at most one every
+second cycle. The input is also held while the queue holds two or more
+entries, which a line longer than L with an odd number of beats can cause
+for one cycle.
 
 ``pix_tready`` is a register, so the hold takes effect one beat late. That
 beat can close one more line of one beat, which replaces the top row of the
@@ -370,15 +378,21 @@ model.
    a line of n < L pixels                      the input can be held at the next line end for up
                                                to (L - n)/2 cycles, and the detector is back in
                                                step when that line opens
-   a frame whose L is less than a fifth of     the first lines of the new frame can be held until
-   the L before, with no idle cycles           the last pass of the earlier frame is near its end
+   a frame of L' <= L/3 after one of L,        the fourth line after the earlier frame's last line
+   or frames of fewer than four lines after    is held in its first words until the last pass over
+   a frame of long lines, with no idle cycles  that frame has ended, for L/2 + 1 - 3L'/2 cycles
+                                               when that pass ran in step. Candidates of that
+                                               pass whose top row the second of these lines
+                                               overwrites expire and are counted
    ==========================================  ==================================================
 
-The first four lines of a frame get no pass, so a frame that follows a short
-line or a short frame starts with the detector in step unless the last pass
-of the earlier frame is longer than those four lines. The testbench run
-``full_rate_errors`` shows the cases: a frame whose last line is cut to 16
-pixels followed by four frames back to back, a fall of L from 256 to 128,
-one-beat lines inside a frame, and random short lines. The run
+The first four lines of a frame get no pass, and the fourth is not written
+before the last pass of the frame before has ended, so the detector is in
+step at the first pass of every frame. The testbench run ``full_rate_errors``
+shows the cases: a frame whose last line
+is cut to 16 pixels followed by four frames back to back, a fall of L from
+256 to 128, one-beat lines inside a frame, and random short lines. The run
 ``full_rate_lengths`` sends frames of exactly L pixels a line at every L from
-8 to 64 and at 256 and 1,024 with no hold allowed.
+8 to 64 and at 256 and 1,024 with no hold allowed, and ``frame_fall`` sends
+frames of much shorter lines, and frames of one to four lines, after frames
+of long lines.

@@ -1126,6 +1126,13 @@ iteration_cycles`` (the largest ``longest_iteration`` of its records) and
                                  bright isolated spots after a cut line, after a fall of the
                                  line length, around one-beat lines and among random short
                                  lines, all at the full rate with no idle cycle
+   ``+test=full_rate_lengths``   three frames of 24 lines of exactly L pixels at every L from
+                                 8 to 64 and at 256 and 1,024, flat at 300 counts, at the full
+                                 rate with no hold allowed
+   ``+test=frame_fall``          frames of 12 lines of 256 or 1,024 pixels with bright spots in
+                                 rows 7 to 10, each followed with no idle cycle by a frame of
+                                 lines 4 to 128 times shorter or by six frames of one to four
+                                 short lines
    ============================  =============================================================
 
 The detector and the extractor switch to the settings of a frame when its
@@ -1196,9 +1203,9 @@ line, which is enough for one region copy. Below 64 pixels an isolated
 candidate may miss its deadline, so the short-line run and the sweep allow
 drops or send one frame at a time.
 
-The runs ``config``, ``framing`` and ``full_rate_errors`` send lines
-shorter than L or lower L at a start of frame, after which the input may be
-held. Their programs therefore start with a hold word, and their low cycles
+The runs ``config``, ``framing``, ``full_rate_errors`` and ``frame_fall``
+send lines shorter than L or lower L at a start of frame, after which the
+input may be held. Their programs therefore start with a hold word, and their low cycles
 of ``pix_tready`` are counted in ``input_stall_cycles`` instead of failing
 the run. Every other run sends lines of L pixels or more under one line
 length and fails on a single low cycle outside reset. The source obeys
@@ -1242,6 +1249,16 @@ Segments 2 to 5 check the passes that a frame's first four lines do not get
 and the input hold (*Stream front*, sections 1 and 9.1). Without them, a line
 that arrives in fewer cycles than its pass leaves the detector behind for as
 long as the input runs at the full rate, and rows are left unjudged.
+
+The run ``frame_fall`` starts with the case of a frame whose last judged
+row, row 8, has two candidates (columns 200 and 231 of three noise-free
+spots on 300 counts), followed by 20 lines of 64 pixels. The second of those
+lines overwrites the top row of both regions before either is read, so both
+expire, and the run requires exactly two drops and no record. Each later
+scene starts with a reset of both domains and requires every candidate to
+be received or counted. A line of the new frame written into a raw line that
+the last pass of the earlier frame still reads corrupts that pass, which
+then misses candidates or confirms ones that the model does not give.
 
 In the last part of the back-pressure run ``res_tready`` stays low while
 five frames arrive. The result FIFO fills, and then each tile holds a

@@ -42,6 +42,7 @@ module localizer_tb;
   localparam logic [7:0] OP_WATCHDOG   = 8'h0F;
   localparam logic [7:0] OP_RATE       = 8'h10;
   localparam logic [7:0] OP_HOLD       = 8'h11;
+  localparam logic [7:0] OP_DROPS      = 8'h12;
 
   localparam int TRIGGER_NOW     = 0;
   localparam int TRIGGER_BEAT    = 1;
@@ -626,6 +627,12 @@ module localizer_tb;
             end
             OP_HOLD: begin
               hold_allowed = word[0];
+            end
+            OP_DROPS: begin
+              if (int'(spots_dropped) - baseline != int'(word[15:0])) begin
+                fail($sformatf("%0d candidates dropped since the baseline, %0d expected",
+                               int'(spots_dropped) - baseline, int'(word[15:0])));
+              end
             end
             OP_RATE: begin
               case (int'(word[1:0]))

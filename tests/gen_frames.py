@@ -38,6 +38,7 @@ OP_CHECKSUM = 0x0E
 OP_WATCHDOG = 0x0F
 OP_RATE = 0x10
 OP_HOLD = 0x11
+OP_DROPS = 0x12
 
 DOMAIN_CORE = 1
 DOMAIN_FABRIC = 2
@@ -256,6 +257,9 @@ class Program:
 
     def drain(self, timeout, drops=False):
         self.emit(OP_DRAIN, int(drops) << 32 | timeout)
+
+    def drops_check(self, count):
+        self.emit(OP_DROPS, count)
 
     def ready(self, mode, percent=100, low=0, high=0):
         self.emit(OP_READY, high << 32 | low << 16 | percent << 8 | mode)
@@ -1054,8 +1058,118 @@ def full_rate_lengths():
     return program
 
 
+def spot_rows(spots, height, length, base=300):
+    """Pixels of noise-free spots (amplitude, x, y, sigma) on a flat image."""
+    rows = []
+    for row in range(height):
+        values = []
+        for column in range(length):
+            signal = sum(amplitude * math.exp(-((column - x) ** 2 + (row - y) ** 2) / (2 * sigma * sigma))
+                         for amplitude, x, y, sigma in spots)
+            values.append(min(0xFFFF, int(round(base + signal))))
+        rows.append(values)
+    return rows
+
+
+def exact_spots(program, image, spots, height, length, base=300):
+    """Spots without noise, with every pixel that differs from base in a patch."""
+    rows = spot_rows(spots, height, length, base)
+
+    # square patches of the frame height side by side over the changed columns
+    changed = sorted({column for values in rows for column, value in enumerate(values) if value != base})
+    while changed:
+        left = min(changed[0], length - height)
+        program.patch(image, 0, left, [rows[i][left + j] for i in range(height) for j in range(height)])
+        changed = [column for column in changed if column >= left + height]
+    return rows
+
+
+FALL_HEIGHT = 12
+FALL_IDLE = 2000
+
+# Row 8 is the last row that the passes of a 12-line frame judge. The middle
+# spot peaks in row 9 and leaves candidates at columns 200 and 231 only.
+FALL_SPOTS = ((14110, 199.88, 8.04, 1.27), (23728, 223.25, 9.18, 1.25), (15283, 230.90, 8.09, 1.33))
+FALL_CANDIDATES = [(8, 200), (8, 231)]
+
+# first line length and how many times shorter the next frame is
+FALL_RATIOS = ((256, 8), (256, 32), (1024, 4), (1024, 16), (1024, 128))
+
+# first line length and the length of the frames of one to four lines after it
+TINY_LENGTHS = ((256, 8), (1024, 8), (1024, 32))
+
+
+def random_fall_spots(program, length):
+    """Two to four bright spots in rows 7 to 10 that give at least one candidate."""
+    for _ in range(100):
+        spots = []
+        for _ in range(program.random.randint(2, 4)):
+            spots.append((program.random.uniform(*BRIGHT_AMPLITUDE),
+                          program.random.uniform(8.0, length - 9.0),
+                          program.random.uniform(7.0, 10.0),
+                          program.random.uniform(1.2, 1.4)))
+        if detector.candidates(spot_rows(spots, FALL_HEIGHT, length), length, BRIGHT_THRESHOLD):
+            return spots
+    raise ValueError(f"{program.name}: no candidate in rows 7 to 10")
+
+
+def fall_scene(program, flat, spots, length, frames):
+    """A frame of long lines with spots near its end, then frames of (lines, length) with no idle cycle."""
+    program.config(bright_settings(length))
+    image = program.image(0, 300, 0)
+    exact_spots(program, image, spots, FALL_HEIGHT, length)
+    program.frame(image, FALL_HEIGHT, length)
+    current = length
+    for lines, short in frames:
+        if short != current:
+            program.config({localizer.REGISTER_LINE_LENGTH: short})
+            current = short
+        program.frame(flat, lines, short)
+    program.idle(FALL_IDLE)
+    program.checksum_check()
+    return [(record.frame, record.origin_row + detector.MARGIN, record.origin_col + detector.MARGIN)
+            for record in localizer.process(program.segment)]
+
+
+def frame_fall():
+    # The last passes of a frame of long lines still read its raw lines while
+    # a frame of much shorter lines arrives. Its first four lines get no pass
+    # and must not overwrite what those passes read.
+    program = Program("frame_fall", 13)
+    start(program, 400000)
+
+    # a start of frame that lowers L may hold the input
+    program.allow_hold()
+    flat = program.image(0x3300, 300, 0)
+
+    # The second line of the next frame replaces the top row of both regions
+    # of row 8 before either is read. Both expire, and nothing is fitted.
+    found = fall_scene(program, flat, FALL_SPOTS, 256, [(20, 64)])
+    if found != [(0, row, column) for row, column in FALL_CANDIDATES]:
+        raise ValueError(f"falling length scene gives candidates {found}")
+    program.drain(20000, drops=True)
+    program.drops_check(len(FALL_CANDIDATES))
+
+    # the same with random spots and lines 4 to 128 times shorter
+    for length, ratio in FALL_RATIOS:
+        program.both_reset()
+        spots = random_fall_spots(program, length)
+        fall_scene(program, flat, spots, length, [(20, length // ratio)])
+        program.drain(20000, drops=True)
+
+    # frames of one to four short lines after a frame of long lines
+    for length, short in TINY_LENGTHS:
+        program.both_reset()
+        spots = random_fall_spots(program, length)
+        frames = [(program.random.randint(1, 4), short) for _ in range(6)]
+        fall_scene(program, flat, spots, length, frames)
+        program.drain(20000, drops=True)
+    program.finish()
+    return program
+
+
 RUNS = [workload, full_lines, configuration, framing, detection, short_lines, back_pressure, resets, minimum_resets,
-        sweep, tiles, full_rate_errors, full_rate_lengths]
+        sweep, tiles, full_rate_errors, full_rate_lengths, frame_fall]
 
 
 def main():

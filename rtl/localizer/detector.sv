@@ -22,6 +22,7 @@ module detector (
 
   output logic        pass_read,
   output logic        pass_release,
+  output logic [7:0]  pass_lines,
   output logic [2:0]  pass_line,
   output logic [7:0]  pass_address,
   input  logic [31:0] pass_pairs [5],
@@ -165,6 +166,15 @@ module detector (
   assign pass_line    = pass_entry.line[2:0];
   assign pass_address = pass_word;
   assign first_issue  = pass_read & (pass_word == 8'd0);
+
+  // Raw lines of the running and waiting passes
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      pass_lines[k] = (pass_active & (3'(pass_entry.line[2:0] - 3'(k)) <= 3'd4))
+                    | ((waiting_count != 2'd0) & (3'(waiting_head.line[2:0] - 3'(k)) <= 3'd4))
+                    | ((waiting_count >= 2'd2) & (3'(waiting_tail.line[2:0] - 3'(k)) <= 3'd4));
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Word tokens

@@ -32,6 +32,7 @@ module input_stage (
   output logic        close_pass,
   input  logic        write_taken,
   input  logic        pass_release,
+  input  logic [7:0]  pass_lines,
 
   output logic [3:0]  input_line,
   output logic [8:0]  input_word
@@ -351,8 +352,25 @@ module input_stage (
     end
   end
 
+  // An entry waits at the head while its raw line is one that a running or
+  // waiting pass reads. Entries are taken in phase-1 cycles only, and the pass
+  // state seen in the phase-0 cycle before is the state of that take.
+  logic [3:0] head_line;
+  logic       head_held;
+
+  assign head_line = (queue_count != 3'd0) ? queue_head.line :
+                     old_close ? old_entry.line : new_entry.line;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_held <= 1'b0;
+    end else begin
+      head_held <= pass_lines[head_line[2:0]];
+    end
+  end
+
   assign queue_head    = queue[queue_read];
-  assign write_valid   = queue_count != 3'd0;
+  assign write_valid   = (queue_count != 3'd0) & ~head_held;
   assign write_enable  = queue_head.enable;
   assign write_close   = queue_head.close;
   assign write_line    = queue_head.line;
@@ -369,10 +387,10 @@ module input_stage (
   // --------------------------------------------------------------------------
 
   // The input is held while two closed lines wait for the pass to reach the
-  // last words of the older one, so that no line overwrites rows that a pass
-  // or a region copy still needs. A line ending at the full rate finds the
-  // older pass already there. The ready register acts one beat late, so the
-  // queue is held at two entries and holds four.
+  // last words of the older one, so that the detector keeps in step and no
+  // line overwrites rows that a region copy still needs. A line ending at the
+  // full rate finds the older line already released. The ready register acts
+  // one beat late, so the queue is held at two entries and holds four.
   logic [1:0] held_lines;
   logic [1:0] held_next;
 

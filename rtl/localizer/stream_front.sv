@@ -63,6 +63,7 @@ module stream_front (
   logic        close_first;
   logic        close_pass;
   logic        pass_release;
+  logic [7:0]  pass_lines;
   logic        write_taken;
   logic [3:0]  input_line;
   logic [8:0]  input_word;
@@ -94,6 +95,7 @@ module stream_front (
     .close_pass       (close_pass),
     .write_taken      (write_taken),
     .pass_release     (pass_release),
+    .pass_lines       (pass_lines),
     .input_line       (input_line),
     .input_word       (input_word)
   );
@@ -183,6 +185,7 @@ module stream_front (
     .frame_number         (frame_number),
     .pass_read            (pass_read),
     .pass_release         (pass_release),
+    .pass_lines           (pass_lines),
     .pass_line            (pass_line),
     .pass_address         (pass_address),
     .pass_pairs           (pass_pairs),
