@@ -80,9 +80,7 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+10",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+11",
       "+test=tiles +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=full_rate_errors +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=full_rate_lengths +verilator+rand+reset+2 +verilator+seed+14",
-      "+test=frame_fall +verilator+rand+reset+2 +verilator+seed+15"
+      "+test=full_rate_errors +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/interface.rst",

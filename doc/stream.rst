@@ -391,8 +391,7 @@ before the last pass of the frame before has ended, so the detector is in
 step at the first pass of every frame. The testbench run ``full_rate_errors``
 shows the cases: a frame whose last line
 is cut to 16 pixels followed by four frames back to back, a fall of L from
-256 to 128, one-beat lines inside a frame, and random short lines. The run
-``full_rate_lengths`` sends frames of exactly L pixels a line at every L from
-8 to 64 and at 256 and 1,024 with no hold allowed, and ``frame_fall`` sends
-frames of much shorter lines, and frames of one to four lines, after frames
-of long lines.
+256 to 128, one-beat lines inside a frame, random short lines, and frames of
+much shorter lines, or of one to four lines, after frames of long lines. The
+run ``full_lines`` ends with frames of exactly L pixels a line at every L
+from 8 to 64 and at 256 and 1,024, with no hold allowed.

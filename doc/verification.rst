@@ -1090,7 +1090,9 @@ iteration_cycles`` (the largest ``longest_iteration`` of its records) and
                                  drops allowed
    ``+test=full_lines``          two frames back to back of 1,024 pixels by 16 lines, 16
                                  realistic spots a frame and the region of ``mac_rounding``
-                                 in the corner of the first, drops allowed
+                                 in the corner of the first, drops allowed, then three frames
+                                 of 24 lines of exactly L pixels at every L from 8 to 64 and at
+                                 256 and 1,024, flat at 300 counts, at the full rate
    ``+test=config``              every register changed at a frame boundary with spots
                                  queued and weak spots in the last candidate rows, a packet
                                  inside the last line of a frame, a packet split across a
@@ -1125,14 +1127,9 @@ iteration_cycles`` (the largest ``longest_iteration`` of its records) and
                                  8-pixel frame of the framing and configuration runs, then
                                  bright isolated spots after a cut line, after a fall of the
                                  line length, around one-beat lines and among random short
-                                 lines, all at the full rate with no idle cycle
-   ``+test=full_rate_lengths``   three frames of 24 lines of exactly L pixels at every L from
-                                 8 to 64 and at 256 and 1,024, flat at 300 counts, at the full
-                                 rate with no hold allowed
-   ``+test=frame_fall``          frames of 12 lines of 256 or 1,024 pixels with bright spots in
-                                 rows 7 to 10, each followed with no idle cycle by a frame of
-                                 lines 4 to 128 times shorter or by six frames of one to four
-                                 short lines
+                                 lines, then frames of much shorter lines, or of one to four
+                                 lines, after frames of long lines, all at the full rate with
+                                 no idle cycle
    ============================  =============================================================
 
 The detector and the extractor switch to the settings of a frame when its
@@ -1203,16 +1200,18 @@ line, which is enough for one region copy. Below 64 pixels an isolated
 candidate may miss its deadline, so the short-line run and the sweep allow
 drops or send one frame at a time.
 
-The runs ``config``, ``framing``, ``full_rate_errors`` and ``frame_fall``
-send lines shorter than L or lower L at a start of frame, after which the
-input may be held. Their programs therefore start with a hold word, and their low cycles
+The runs ``config``, ``framing`` and ``full_rate_errors`` send lines
+shorter than L or lower L at a start of frame, after which the input may be
+held. Their programs therefore start with a hold word, and their low cycles
 of ``pix_tready`` are counted in ``input_stall_cycles`` instead of failing
 the run. Every other run sends lines of L pixels or more under one line
-length and fails on a single low cycle outside reset. The source obeys
+length and fails on a single low cycle outside reset, and the full-line run
+also requires every beat of its last part to be taken in the cycle in which
+it is offered. The source obeys
 ``pix_tready`` in every run.
 
 The idle cycles of the framing and configuration runs hide a fault, so the
-run ``full_rate_errors`` sends the same cases at the full rate. It has five
+run ``full_rate_errors`` sends the same cases at the full rate. It has 14
 segments, each with its own epoch and drain, and every segment after the
 first starts with a reset of both domains. Segments 2 to 5 set a threshold
 of 0x180, an iteration cap of 2 and a starting width of 1.0 pixel, and
@@ -1241,6 +1240,15 @@ segments are listed below.
    5        L of 256, four frames of 24 lines, each line full with a     all 43 candidates received
             chance of 0.6 and otherwise 1 to 128 beats long, with four   or counted
             spots in rows of full lines and four at random rows
+   6        L of 256, a frame of 12 lines with the two candidates of     both counted as dropped,
+            row 8 below, a packet that sets L to 64, and from the next   no record
+            cycle 20 lines of 64 pixels flat at 300 counts
+   7 to 11  the same with two to four random spots in rows 7 to 10 and   all candidates received or
+            L falling from 256 to 32 and 8 and from 1,024 to 256, 64     counted
+            and 8
+   12 to    a frame of 12 lines of 256 or 1,024 pixels with spots in     all candidates received or
+   14       rows 7 to 10, then six frames of one to four lines of 8 or   counted
+            32 pixels
    =======  ===========================================================  ==========================
 
 Segment 1 gives five records and one counted drop.
@@ -1250,15 +1258,13 @@ and the input hold (*Stream front*, sections 1 and 9.1). Without them, a line
 that arrives in fewer cycles than its pass leaves the detector behind for as
 long as the input runs at the full rate, and rows are left unjudged.
 
-The run ``frame_fall`` starts with the case of a frame whose last judged
-row, row 8, has two candidates (columns 200 and 231 of three noise-free
-spots on 300 counts), followed by 20 lines of 64 pixels. The second of those
-lines overwrites the top row of both regions before either is read, so both
-expire, and the run requires exactly two drops and no record. Each later
-scene starts with a reset of both domains and requires every candidate to
-be received or counted. A line of the new frame written into a raw line that
-the last pass of the earlier frame still reads corrupts that pass, which
-then misses candidates or confirms ones that the model does not give.
+In segment 6 the last judged row of the frame, row 8, has two candidates
+(columns 200 and 231 of three noise-free spots on 300 counts). The second
+line of the next frame overwrites the top row of both regions before either
+is read, so both expire, and the segment requires exactly two drops. In
+segments 6 to 14 a line of the new frame written into a raw line that the
+last pass of the earlier frame still reads corrupts that pass, which then
+misses candidates or confirms ones that the model does not give.
 
 In the last part of the back-pressure run ``res_tready`` stays low while
 five frames arrive. The result FIFO fills, and then each tile holds a

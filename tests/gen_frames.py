@@ -803,7 +803,7 @@ PIXELS_PER_SPOT = 1050
 
 def full_lines():
     program = Program("full_lines", 9)
-    start(program, 100000)
+    start(program, 150000)
     images = [program.image(0x9000 + number, 100, 5) for number in range(FULL_FRAMES)]
     count = round(FULL_LENGTH * FULL_HEIGHT / PIXELS_PER_SPOT)
     placed = []
@@ -822,6 +822,7 @@ def full_lines():
         program.frame(image, FULL_HEIGHT, FULL_LENGTH)
     program.checksum_check()
     program.drain(30000, drops=True)
+    steady_lengths(program)
     program.finish()
 
     records = [localizer.unpack_record(beats) for beats, _ in program.expected]
@@ -1026,6 +1027,7 @@ def full_rate_errors():
     shorter_lines_next(program)
     one_beat_lines(program)
     random_short_lines(program)
+    frame_fall(program)
     program.finish()
     return program
 
@@ -1041,10 +1043,9 @@ STEADY_HEIGHT = 24
 STEADY_FRAMES = 3
 
 
-def full_rate_lengths():
+def steady_lengths(program):
     # lines of L pixels at the full rate, none of which may be held
-    program = Program("full_rate_lengths", 12)
-    start(program, 150000)
+    program.both_reset()
     flat = program.image(0x3200, 300, 0)
     program.emit(OP_RATE, RATE_OPEN)
     for length in STEADY_LENGTHS:
@@ -1054,8 +1055,6 @@ def full_rate_lengths():
     program.emit(OP_RATE, RATE_CLOSE)
     program.checksum_check()
     program.drain(2000)
-    program.finish()
-    return program
 
 
 def spot_rows(spots, height, length, base=300):
@@ -1131,15 +1130,11 @@ def fall_scene(program, flat, spots, length, frames):
             for record in localizer.process(program.segment)]
 
 
-def frame_fall():
+def frame_fall(program):
     # The last passes of a frame of long lines still read its raw lines while
     # a frame of much shorter lines arrives. Its first four lines get no pass
     # and must not overwrite what those passes read.
-    program = Program("frame_fall", 13)
-    start(program, 400000)
-
-    # a start of frame that lowers L may hold the input
-    program.allow_hold()
+    program.both_reset()
     flat = program.image(0x3300, 300, 0)
 
     # The second line of the next frame replaces the top row of both regions
@@ -1164,12 +1159,10 @@ def frame_fall():
         frames = [(program.random.randint(1, 4), short) for _ in range(6)]
         fall_scene(program, flat, spots, length, frames)
         program.drain(20000, drops=True)
-    program.finish()
-    return program
 
 
 RUNS = [workload, full_lines, configuration, framing, detection, short_lines, back_pressure, resets, minimum_resets,
-        sweep, tiles, full_rate_errors, full_rate_lengths, frame_fall]
+        sweep, tiles, full_rate_errors]
 
 
 def main():
