@@ -516,11 +516,12 @@ global_connect
 # --------------------------------------------------------------------------
 
 # The kit's deck credits a diode that only a higher metal joins. The strict
-# check (scripts/antenna_strict.py) does not, and on run 27r5 it found ten
-# gates over the ratio, each on a long Metal3 or Metal4 run whose driver or
-# diode joins it only from above. Each listed gate gets an sg13g2_antennanp
-# beside it: below the pin's edge for a macro, in the cell's row for a
-# standard cell, where the router joins it on a low metal.
+# check (scripts/antenna_strict.py) does not, and finds gates on long Metal3
+# to Metal5 runs whose driver or diode joins them only from above.
+# scripts/antenna_targets.py traces its report to the list of gate pins read
+# here. Each listed gate gets an sg13g2_antennanp beside it: below the pin's
+# edge for a macro, in the cell's row for a standard cell, where the router
+# joins it on a low metal.
 set target_path $::env(LEVEL_DIR)/antenna_final_targets.txt
 if { ![file exists $target_path] } {
   error "eco: no target list at $target_path"
