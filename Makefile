@@ -92,7 +92,7 @@ signoff: gds signoff-views
 # A sign-off step passes only on SIGNOFF PASS: the command also ends without an
 # error on SIGNOFF OPEN.
 signoff-tile:
-	$(call run_step,signoff run signoff/fit_tile.toml -j 4 --record --out build/signoff/fit_tile 2>&1 | \
+	$(call run_step,signoff run signoff/fit_tile.toml -j 8 --record --out build/signoff/fit_tile 2>&1 | \
 	  tee $(STEPS_DIR)/$@.log; grep -q "^SIGNOFF PASS" $(STEPS_DIR)/$@.log)
 signoff-top: signoff-tile
 	$(call run_step,signoff run signoff/localizer.toml -j 8 --record --out build/signoff/localizer 2>&1 | \
@@ -123,7 +123,7 @@ check-boundary: check-handoff
 # hand-off views of both levels from their final databases, into build/handoff;
 # the manifest names the runs of runs/runs.rst that made the databases
 TILE_RUN ?= 14
-TOP_RUN  ?= 27r8
+TOP_RUN  ?= 28r8
 handoff: gds
 	python3 scripts/handoff.py --tile-run $(TILE_RUN) --top-run $(TOP_RUN)
 

@@ -36,13 +36,14 @@ listed in *Localizer top level on the frozen outline*, sections 12.3 and
 in clock slew. Sign-off and the hand-off read run 26r7 until the top was
 laid out again.
 
-The top's RTL has changed since release 1.0 for three failing tests, and
+The top's RTL has changed since release 1.0 for five failing tests, and
 the top was laid out again on the same outline as top run 27 (*Localizer
-top level, repaired stream front (run 27)*). Sign-off and the hand-off now
-read top run 27r8, the routed database of run 27 after its repair rounds
-(variant ``base_eco8``). The figures of run 27r8 are given in that record.
-The figures of this document are those of the release databases and were
-not measured again on run 27r8.
+top level, repaired stream front (run 27)*) and then as top run 28
+(*Localizer top level, mended input hold (run 28)*). Sign-off and the
+hand-off now read top run 28r8, the routed database of run 28 after its
+repair rounds (variant ``base_eco8``). The figures of run 28r8 are given in
+that record. The figures of this document are those of the release
+databases and were not measured again on run 28r8.
 
 The block is not signed off. The sign-off of tile run 14 is open on its
 mutant score alone (23 of 30 mutants caught, where 26 are needed). The
@@ -64,7 +65,7 @@ antenna check at the top, open on run 26r5, passes on runs 26r6 and 26r7
 ``make handoff`` runs ``scripts/handoff.py``, which writes the views listed
 below from the final databases that the sign-off configurations name (the
 tile's ``base_eco2`` and the top's ``base_eco8``). It takes ``TILE_RUN`` and
-``TOP_RUN``, 14 and 27r8 by default, as the run names for the manifest. It
+``TOP_RUN``, 14 and 28r8 by default, as the run names for the manifest. It
 fails when a view is missing or empty, when a Liberty view is not at its own
 corner, and when the top GDS does not carry the routed tile. The target
 writes into ``build/handoff/``, and nothing in that folder is committed.
@@ -72,7 +73,7 @@ The views of release 1.0 were written there in the clean checkout of the
 release run (*Localizer release 1.0*, section 4), and the comparisons of
 this document read the same views, written before that run from the same
 databases into ``build/handoff_26r5/``. The hand-off in ``build/handoff/``
-is now written from top run 27r8.
+is now written from top run 28r8.
 
 .. table:: Hand-off views
 

@@ -19,8 +19,9 @@ global router's total, and DRC is the sign-off deck's count. The cause and fix
 behind each run are recorded in *Fitting tile, first placements*, *Fitting
 tile, first routed runs*, *Localizer top level, first placement*,
 *Localizer top level, first routing*, *Fitting tile on the frozen outline*,
-*Localizer top level on the frozen outline* and *Localizer top level,
-repaired stream front (run 27)*.
+*Localizer top level on the frozen outline*, *Localizer top level,
+repaired stream front (run 27)* and *Localizer top level, mended input hold
+(run 28)*.
 
 .. table:: Runs
 
@@ -98,6 +99,12 @@ repaired stream front (run 27)*.
    top       27r7   last round on run 27r5, clock tree held         ECO        0.084    --         -0.065  52        --     --  
    top       27r8   last round again, on run 27r7                   ECO        0.084    0          0.048   52        0      1.028
    fit_tile  14t    reset tree upsized on run 14, not adopted       ECO        0.122    0          0.103   --        0      0.960
+   top       28     mended input hold of the stream front           route      -0.171   --         -0.089  31        0      --
+   top       28r    first repair round on run 28                    ECO        -0.113   --         0.015   31        0      --
+   top       28r2   second repair round on run 28                   ECO        0.117    --         0.038   31        0      --
+   top       28r3   third repair round on run 28                    ECO        0.070    --         0.050   31        0      --
+   top       28r4   targeted round on run 28r3                      ECO        -0.032   --         -0.064  31        0      --
+   top       28r5   targeted round again, on run 28r4               ECO        0.031    --         0.040   31        0      --
    ========  =====  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
 Hold is not repaired before the clock tree, so it is given only where it was
@@ -187,6 +194,13 @@ alone, without a record. Run 27r8's are the full sign-off of ``make
 signoff``, recorded with ``--record``; ``runs/signoff.csv`` now holds it,
 and sign-off and the hand-off read it.
 The overflow of every run 27 row is the route stage's global route.
+
+Top run 28 is the top laid out again from the RTL with the mended input
+hold, with the flow of run 27r8 (*Localizer top level, mended input hold
+(run 28)*). The figures of runs 28 to 28r5 are the next round's reading of
+the database with sign-off's extracted parasitics, the worst over the three
+corners, before its own edits, and the overflow of every run 28 row is the
+route stage's global route.
 
 The release run rebuilt tile run 14 and top run 26r5 from a clean checkout
 of commit 223526f with ``make -j2 signoff``. Its databases equal those of
