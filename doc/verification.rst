@@ -1276,10 +1276,11 @@ the model.
 2.6 Results
 -----------
 
-The results below are from ``signoff run signoff/localizer.toml --only
-lock,design,bench,faults --out build/h_top2/sig`` on the current RTL, with
-every run from a random start. The twelve runs take 12.6 s of simulation
-together (Verilator's CPU time), 7.3 s of it in the workload.
+The results below are from the bench of the sign-off of top run 28r8 in
+``make signoff`` (``build/signoff/localizer``), on the current RTL, with
+every run from a random start. Records counts the records received, and
+dropped the value of ``spots_dropped`` at the end of the run, which a reset
+of the core domain clears.
 
 .. table:: Results of the top-level bench
 
@@ -1289,18 +1290,19 @@ together (Verilator's CPU time), 7.3 s of it in the workload.
    ``+test=workload``          pass    293      0            386         15
    ``+test=full_lines``        pass    33       0            386         0
    ``+test=config``            pass    19       0            386         0
-   ``+test=framing``           pass    9        0            386         0
+   ``+test=framing``           pass    9        2            386         0
    ``+test=detector``          pass    6        0            386         0
    ``+test=short_lines``       pass    0        0            0           6
    ``+test=backpressure``      pass    47       0            386         0
    ``+test=resets``            pass    87       0            386         0
-   ``+test=reset_min``         pass    56       0            386         0
-   ``+test=reset_sweep``       pass    118      0            386         0
+   ``+test=reset_min``         pass    57       0            386         0
+   ``+test=reset_sweep``       pass    120      0            386         0
    ``+test=tiles``             pass    9        0            386         0
-   ``+test=full_rate_errors``  pass    2        0            386         4
+   ``+test=full_rate_errors``  pass    70       5,040        386         1
    ==========================  ======  =======  ===========  ==========  =======
 
-Every run also passes from four further random starts (Verilator seeds 1,
+The figures of the paragraphs below were measured on earlier benches and
+RTL. Every run also passes from four further random starts (Verilator seeds 1,
 3, 4 and 21 in place of its own) and from a start of all ones. For the
 runs ``config``, ``detector``, ``resets`` and ``reset_sweep`` this was
 repeated on the current bench, on a Verilator build of the bench in
@@ -1388,7 +1390,7 @@ in control logic, and needs 26 and 14 of them caught. It was run with
 Its results are given below, from the first benches to the current ones.
 The third and fourth rows were run once the full-rate error run passed, the
 fourth on an RTL that already held part of the pipelining of the tile. The
-last row is the current bench and RTL (``--out build/h_bench/mut``, 1,262 s).
+fifth row was run with ``--out build/h_bench/mut`` (1,262 s).
 
 .. table:: Mutant check of the top level
 
@@ -1401,6 +1403,7 @@ last row is the current bench and RTL (``--out build/h_bench/mut``, 1,262 s).
    held result stream and ``mac_rounding`` added    27 of 30      18 of 20
    random starts, workload at the rated load        27 of 30      18 of 20
    repaired stream front, full-rate segments 2-5    26 of 30      18 of 20
+   mended input hold, lengths and segments 6-14     26 of 30      18 of 20
    ===============================================  ============  ==============
 
 Both items pass. The mutants caught by the additions are given below. Each
@@ -1424,13 +1427,17 @@ two on copies of the RTL built with the mutant by hand.
    ``fit_solver.sv``, MAC, tile 0  bit 4 of a lane 0 product inverted                  ``+test=full_lines``
    ==============================  ==================================================  ==========================
 
-The last row is the sign-off of top run 27r5 (``signoff run
+The sixth row is the sign-off of top run 27r5 (``signoff run
 signoff/localizer.toml -j 8 --record --out build/signoff/localizer_27r5``),
 on the RTL with the repaired stream front. Its draw leaves the five
 survivors of the two rows before it and one more, in ``input_stage.sv``.
 They are given below with the reason that no bench run catches them. The
 sign-off of top run 27r8 in ``make signoff``, on the same RTL, drew the same
-30 and 20 mutants and gave each the same verdict.
+30 and 20 mutants and gave each the same verdict. The last row is the
+sign-off of top run 28r8 in ``make signoff`` (``build/signoff/localizer``),
+on the RTL with the mended input hold: it drew the same mutants, with the
+line numbers of ``detector.sv`` and ``input_stage.sv`` one higher, and gave
+each the same verdict.
 
 .. table:: Survivors of the top level
 

@@ -124,11 +124,12 @@ share a net with another listed pin. Legalization moved cells by 18.28 um
 at most, and 147 nets were routed again, none of them a clock net. No net
 passed its bound after the global or the detailed route, detailed routing
 left no marker, and the antenna repair put in three diodes. The round took
-25 minutes.
+18 minutes.
 
 On run 28r7 the round read +0.081 ns setup and +0.051 ns hold, and tile 0's
 pin at 1.582 ns. It found nothing to edit, and every listed pin already had
-its diode, so run 28r8 has the wiring of run 28r7.
+its diode. Its detailed route still redrew a few wire ends, so that 24
+lines of the DEF differ from run 28r7's. It took 13 minutes.
 
 The first start of ``eco7`` was stopped within its first minutes, because
 the target list was written again after the round had hashed its inputs,

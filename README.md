@@ -96,8 +96,9 @@ the tile's gate enables for the failing gate-level simulation at the top,
 and commit 7d97bf1 the row buffer's pass masks for top run 17's worst
 setup path. Commits d701749 and f0423ec changed the top's stream front and
 result path for the failing tests of `full_rate_errors` and `make
-reset-skew`. Later changes need a reason from a report, a review or a
-failing test.
+reset-skew`, and commits c521a01 and 312c4a8 its input hold for the failing
+tests of `full_lines` and `full_rate_errors`. Later changes need a reason
+from a report, a review or a failing test.
 
 Open (each miss is a row of `signoff/pending`):
 - Tile utilization: 57.46%, against 58% with a tolerance of 0.5 points. The
@@ -160,8 +161,14 @@ commit's targets `eco6` and `eco7` of `flow/localizer` gave them.
 The sixth repair round (`make -C flow/localizer eco6`, with
 `flow/localizer/eco_closing.tcl` sourced by `eco_targets.tcl`, commit
 d506bee) gives top run 27r6, which is not adopted. It is outside `make gds` and CI. The last
-round (`flow/localizer/eco_final.tcl`) runs on run 27r5 as `eco7` and on
-its own result as `eco8`, which `make gds` ends with.
+round (`flow/localizer/eco_final.tcl`) runs on run 28r5 as `eco7` and on
+its own result as `eco8`, which `make gds` ends with. Its list of gates
+that get an antenna diode, `flow/localizer/antenna_final_targets.txt`, is
+written by `scripts/antenna_targets.py` from the strict antenna check of
+run 28 and run 28r3. The list of run 27r5
+(`flow/localizer/antenna_final_targets_27r5.txt`) named cells of that
+layout; it is kept outside the build, and the round read it at commit
+c73a796.
 
 The sign-off command `signoff` is a tool that the project needs: only its
 SIGNOFF PASS counts as signed off.
