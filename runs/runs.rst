@@ -105,6 +105,8 @@ repaired stream front (run 27)* and *Localizer top level, mended input hold
    top       28r3   third repair round on run 28                    ECO        0.070    --         0.050   31        0      --
    top       28r4   targeted round on run 28r3                      ECO        -0.032   --         -0.064  31        0      --
    top       28r5   targeted round again, on run 28r4               ECO        0.031    --         0.040   31        0      --
+   top       28r7   last round on run 28r5, traced antenna diodes   ECO        0.081    --         0.051   31        0      --
+   top       28r8   last round again, on run 28r7                   ECO        0.081    0          0.051   31        0      1.012
    ========  =====  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
 Hold is not repaired before the clock tree, so it is given only where it was
@@ -197,10 +199,12 @@ The overflow of every run 27 row is the route stage's global route.
 
 Top run 28 is the top laid out again from the RTL with the mended input
 hold, with the flow of run 27r8 (*Localizer top level, mended input hold
-(run 28)*). The figures of runs 28 to 28r5 are the next round's reading of
+(run 28)*). The figures of runs 28 to 28r7 are the next round's reading of
 the database with sign-off's extracted parasitics, the worst over the three
-corners, before its own edits, and the overflow of every run 28 row is the
-route stage's global route.
+corners, before its own edits. Run 28r8's are the full sign-off of ``make
+signoff``, recorded with ``--record``; ``runs/signoff.csv`` now holds it,
+and sign-off and the hand-off read it. The overflow of every run 28 row is
+the route stage's global route.
 
 The release run rebuilt tile run 14 and top run 26r5 from a clean checkout
 of commit 223526f with ``make -j2 signoff``. Its databases equal those of

@@ -134,3 +134,102 @@ lines of the DEF differ from run 28r7's. It took 13 minutes.
 The first start of ``eco7`` was stopped within its first minutes, because
 the target list was written again after the round had hashed its inputs,
 and the round was started again on the final list.
+
+4 Sign-off of run 28r8
+======================
+
+Run 28r8 was judged by one ``make signoff`` run, which found every stage of
+both levels up to date and ran its steps three at a time, the top's
+sign-off after the tile's, the tile's now on eight threads. A first start
+was stopped after about half an hour: the top's sign-off ended at once with
+``SIGNOFF ERROR`` because ``build/signoff/localizer`` held a copy of an
+earlier bench folder, made for a scratch bench, and the folder was emptied
+before the second start. The run recorded here took 1 hour 50 minutes, and
+its sign-offs ended as follows.
+
+.. code-block:: text
+
+   SIGNOFF OPEN fit_tile (not signed off): 28 passed; open: mutants; not applicable: frozen, macros, rebuilt, levels, record
+   PASS  drc          3 of 3 items passed, 3248 s
+   OPEN  levels       0 of 1 items passed, 0 s
+     fail fit_tile: build/signoff/fit_tile/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF OPEN localizer (not signed off): 30 passed; open: levels; not applicable: frozen, rebuilt, record
+
+Every check of the top passes: setup +0.081 ns and hold +0.051 ns at every
+corner and mode, the electrical limits (the worst pin, raw line 2's
+``A_DIN[60]``, at 0.513 ns against 0.595 ns), the clocks (clock slew
+128.9 ps, port skew 0.485 ns), the bench, the coverage (99.2% of lines and
+98.6% of branches), the mutants (26 of 30 and 18 of 20, the draw and
+verdicts of run 27r8), the gate-level simulations, equivalence, the
+crossings, the routing, the antenna check, the power grid and the IR drop,
+DRC and LVS, and the planted faults (8 of 8). The tile's figures did not
+change (setup +0.123 ns, hold +0.104 ns, mutants 23 of 30).
+
+The own checks of the same run are given below.
+
+.. table:: Own checks of ``make signoff`` on top run 28r8 with tile run 14
+
+   ===========================================  ==========================================================
+   Check                                        Result
+   ===========================================  ==========================================================
+   ``scripts/xcheck.py``                        XCHECK PASS at both levels
+   ``scripts/reset_skew.py``                    RESET SKEW PASS
+   ``scripts/scan_shift.py``                    SCAN SHIFT PASS, 9 chains at the top and 2 in the tile
+   ``scripts/flat_run.py timing``               FLAT TIMING PASS: setup +0.081 ns in func and +0.337 ns
+                                                in shift at slow, hold +0.051 ns at fast, boundary setup
+                                                +1.917 ns, boundary hold +0.069 ns
+   ``scripts/flat_run.py clocks``               CLOCK LEVELS PASS: SRAM leads 0.468 to 0.737 ns at slow
+                                                and 0.206 to 0.400 ns at fast; tiles +0.067 to +0.188 ns
+                                                from the top's mean at slow, -0.073 to -0.013 ns at fast
+   floorplan check of the top, final            0 failed, 0 open; utilization 52.0%, channels 19.68 um
+   floorplan checks and loop slack, tile        utilization 57.5% open as before; loop slack +0.796 ns
+                                                placed and +0.704 ns routed
+   ``scripts/antenna_strict.py``, top           ANTENNA STRICT FAIL: 18 gate shapes, ratios 201.9 to 223.9
+   ``scripts/antenna_strict.py``, tile          ANTENNA STRICT PASS
+   ``make handoff``                             HANDOFF PASS
+   ``scripts/boundary_timing.py``               BOUNDARY TIMING PASS: 0 of 1,792 pin checks over at either
+                                                corner, largest differences +0.043 ns at slow and
+                                                -0.021 ns at fast
+   ===========================================  ==========================================================
+
+The failed steps of ``make signoff`` were the two sign-offs, which end
+SIGNOFF OPEN, and the strict antenna check of the top, which had no pending
+row when it ran. The row ``antenna_strict`` now holds it, so the check
+reads OPEN. The boundary check noted that its pending row had nothing left
+to cover, and the row was removed. Tile 0's reset pin is reached at about
+1.58 ns through the last round's own feed, which turns flat timing's shift
+slack from +0.058 ns on run 27r8 into +0.337 ns.
+
+Of the nine gates still over the ratio, seven are SRAM gates of the earlier
+checks. The pins traced for them have their diode, joined from Metal2 to
+Metal4 (``scripts/antenna_joins.py`` on the list: 37 of 39 pins joined in
+time), so the gate lies behind a neighbouring pin of the same SRAM that the
+match by metal did not choose. One lies inside tile 3: it was traced to
+``core_rst_n``, and on run 28r8 its wire by metal matches ``scan_in[0]``
+instead. The last one, in spot SRAM 1 (214.2), is new on run 28r8. A round
+from run 28r8's own report was not run.
+
+5 Figures
+=========
+
+The figures of top runs 27r8 and 28r8 are given below, each from the full
+sign-off of ``make signoff`` against the tile's sign-off views.
+
+.. table:: Top runs 27r8 and 28r8
+
+   ==========================  ===============  ===============
+   Figure                      Run 27r8         Run 28r8
+   ==========================  ===============  ===============
+   setup slack (ns)            +0.084           +0.081
+   hold slack (ns)             +0.048           +0.051
+   port skew, core_clk (ns)    0.426            0.485
+   worst clock slew (ps)       133.1            128.9
+   IR drop, VDD / VSS          0.60% / 0.70%    0.76% / 0.76%
+   power (mW)                  398.7            396.9
+   cell area (um2)             1,027,676        1,011,849
+   wire length (m)             5.51             5.40
+   utilization (plan's)        52.4%            52.0%
+   DRC markers                 0                0
+   strict antenna, top         pass             18 shapes, 223.9
+   boundary check              1 pin over       pass
+   ==========================  ===============  ===============

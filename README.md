@@ -10,47 +10,47 @@ Cramer-Rao bounds. The process is IHP SG13G2, the core clock 133 MHz
 (7.52 ns) at the slow corner, and the flow OpenROAD-flow-scripts with the
 project's own hook scripts.
 
-![Localizer top run 27r8, after its last repair round, frozen outline](runs/localizer/routed.png)
+![Localizer top run 28r8, after its last repair round, frozen outline](runs/localizer/routed.png)
 
 The design is **not signed off**. Release 1.0 is commit 223526f: a clean
 checkout of it rebuilt both levels on the outline frozen at RTL freeze and
 ran `make -j2 signoff` once (*Localizer release 1.0*). Since then the top's
-RTL has changed for three failing tests. The stream front makes no pass
-over the first four lines of a frame and holds the input after short lines,
-so that the detector stays in step and every candidate of a legal frame is
-fitted or counted, and the packer and the FIFO's core side are cleared on a
-clock edge (*Stream front*, sections 1 and 9.1; *Clocks, resets and
-crossings*, section 4.1). Top run 27 laid out that RTL on the frozen
-outline, and top run 27r8 is its routed database after its repair rounds.
+RTL has changed for five failing tests. The stream front makes no pass over
+the first four lines of a frame and holds the input after short lines, so
+that the detector stays in step and every candidate of a legal frame is
+fitted or counted. The pass of a line of three words or less releases it as
+it starts, so that lines of L pixels at the full rate are never held, and a
+write to a raw line that a running or waiting pass reads waits until that
+pass has made its last read. The packer and the FIFO's core side are cleared
+on a clock edge (*Stream front*, sections 1, 9.1 and 10; *Clocks, resets and
+crossings*, section 4.1). Top run 28 laid out that RTL on the frozen
+outline, and top run 28r8 is its routed database after its repair rounds.
 One `make signoff` run judged it with tile run 14: the top's sign-off
 (`build/signoff/localizer`) ends SIGNOFF OPEN (30 checks passed; open:
 levels), open only because the tile's sign-off is open on its mutant score,
 and every check of the top passes, DRC, LVS and the planted faults among
 them. Of the project's own checks, two stay open, the tile's utilization
-and one tile pin where the hand-off view and flat timing differ by
-0.055 ns, and every other passes.
+and the strict antenna check of the top's GDS (18 gate shapes over the
+ratio of 200, up to 223.9), and every other passes.
 
 ## Targets and results
 
 Each figure names its run. Tile run 14 was built from the RTL of commit
-7d97bf1 and top run 27 from that of commit f0423ec, with the flow of commit
-2c58c74; the figures below come from a build made again from an empty build
-folder with the flow of commit d506bee, which read the same figures at every
-stage and repair round up to run 27r5, and from the last repair round of
-commit 3f730b4. The records of earlier runs name their commits. "Top run
-27" is the routed top before its repair rounds on the routed database, "top
-run 27r" to "27r5" the database after the first to fifth, and "27r7" and
-"27r8" the database after the last round (`flow/localizer/eco_final.tcl`)
-on run 27r5 and again on run 27r7. The fourth and fifth are the targeted
-round of `flow/localizer/eco_targets.tcl`. The top's sign-off judges run
-27r8 against the tile's sign-off views, which have setup and hold tables
-over the input slew. The figures of run 27r8 and of the own checks come
-from one `make signoff` run. Figures of the runs before run 27 are in their
-records.
+7d97bf1 and top run 28 from that of commit 312c4a8, with the flow of commit
+8b42945 (its last round's antenna list traced from run 28's own strict
+checks). The records of earlier runs name their commits. "Top run 28" is
+the routed top before its repair rounds on the routed database, "top run
+28r" to "28r5" the database after the first to fifth, and "28r7" and "28r8"
+the database after the last round (`flow/localizer/eco_final.tcl`) on run
+28r5 and again on run 28r7. The fourth and fifth are the targeted round of
+`flow/localizer/eco_targets.tcl`. The top's sign-off judges run 28r8
+against the tile's sign-off views, which have setup and hold tables over the
+input slew. The figures of run 28r8 and of the own checks come from one
+`make signoff` run. Figures of the runs before run 28 are in their records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Synthesized cells | estimates: tile about 18,000, top about 15,000 of its own, about 87,000 in all | by the sign-off size check, buffers and ties aside: tile 52,993, top 34,345 of its own, 246,317 in all with four tiles (2.9, 2.3 and 2.8 times the estimates); with buffers and ties 57,958, 44,269 and 276,101 | tile run 14 sign-off; top run 27r8 sign-off |
+| Synthesized cells | estimates: tile about 18,000, top about 15,000 of its own, about 87,000 in all | by the sign-off size check, buffers and ties aside: tile 52,993, top 34,464 of its own, 246,436 in all with four tiles (2.9, 2.3 and 2.8 times the estimates); with buffers and ties 57,958, 44,346 and 276,178 | tile run 14 sign-off; top run 28r8 sign-off |
 | Accumulate loop setup slack, routed | slack >= 0, reported on its own | +0.704 ns (+0.796 ns placed) | tile run 14, `scripts/loop_slack.tcl` in the release run (*Localizer release 1.0*) |
 | Tile outline | square, at most 1,315.3 um a side, 1,730,000 um2 | 1,315.20 x 1,312.92 um, 1,726,752 um2 | tile run 14 sign-off (goal passes) |
 | Tile pins | within 445 um of the west end of the north edge | 20.16 to 381.60 um | tile run 13, check_floorplan.py |
@@ -63,28 +63,28 @@ records.
 | Tile IR drop | 1.0% | 0.0715% at 65.2 mW | tile run 14 sign-off |
 | Tile utilization | 58% +/- 0.5 | 57.46% of the core after routing | tile run 14 sign-off |
 | Tile rtl register pairing | pass | every register pairs | tile run 14 sign-off |
-| Planted faults of the review findings | caught | tile 7 of 7, top 8 of 8 | tile run 14 sign-off; top run 27r8 sign-off |
+| Planted faults of the review findings | caught | tile 7 of 7, top 8 of 8 | tile run 14 sign-off; top run 28r8 sign-off |
 | Top outline | at most 13,720,000 um2 | 4,550.88 x 3,012.66 um, 13,710,254 um2 | top run 20, check_floorplan.py |
-| Top placed timing | WNS >= -0.38 ns | +0.29 ns | top run 27, the flow after detailed placement |
-| Top setup and hold at global route | slack >= 0 | -0.52 ns setup on the flow's estimate (a recovery path from the core reset synchronizer, +0.14 ns after extraction), hold repaired to +0.050 ns, overflow 52 | top run 27 |
-| Top routing | no violation | 0 markers after the detailed route and every repair round's | top run 27r8 sign-off (routing passes) |
-| Top setup and hold, signed off | slack >= 0 | +0.084 ns and +0.048 ns against the tile's sign-off views | top run 27r8 sign-off |
-| Top slew, capacitance, clocks | kit and SDC limits | met: every pin within the kit's and the SRAMs' limits at every corner, port buffers, clock slew (133.1 ps) and port skew (0.426 ns at most) | top run 27r8 sign-off |
-| Top antennas | clean | clean in sign-off; with the kit's deck over the merged GDS and no credit for diodes that only a higher metal joins, no gate shape over 200; tile clean the same way | top run 27r8 sign-off; top run 27r8 and tile run 14, `antenna_strict.py` |
-| Top IR drop | 1.9% | 0.70% (VSS) and 0.60% (VDD) from the chip's feed points, at 398.7 mW | top run 27r8 sign-off |
-| Top rtl pairing, equivalence, gate-level simulation | pass | pass | top run 27r8 sign-off |
-| Top DRC | clean | clean (0 markers) | top run 27r8 sign-off |
-| Top LVS | clean | clean | top run 27r8 sign-off |
-| Clock levels | tiles at the top's mean within 0.25 ns, SRAMs 0.40 to 0.80 ns early (0.15 to 0.80 at fast) | met: tiles -0.035 to +0.052 ns from the top's mean at slow and -0.139 to -0.081 ns at fast; SRAM leads 0.450 to 0.770 ns at slow and 0.175 to 0.392 ns at fast | top run 27r8, `flat_run.py clocks` |
-| Flat timing across the tile boundary | slack >= 0 | met: setup +0.084 ns (func) and +0.058 ns (shift, the test-mode reset path to tile 0) at slow, hold +0.029 ns at fast; boundary setup +1.386 ns (func) at slow, boundary hold +0.049 ns at fast | top run 27r8 with tile run 14, `flat_run.py timing` |
-| Top utilization (plan's definition) | 52% +/- 0.5 | 52.4% | top run 27r8, check_floorplan.py |
-| Tile views against flat timing at every tile pin | within 0.05 ns | not met at one pin: hand-off views with the early views read with `-min`, 1 of 1,792 checks over at slow (setup out of `u_tile2/result_background[16]`, +0.055 ns) and 0 at fast, paths from or to a top port apart | top run 27r8 with tile run 14, `boundary_timing.py` on the hand-off |
-| Channel between tiles | <= 30 um | 19.68 um | top run 27r8, check_floorplan.py on the final database |
-| Input accepted at two pixels per cycle | 0 stall cycles | 0 in 147,456 cycles at the rated load; after short lines the input is held for about the cycles they lacked (2,681 cycles in `full_rate_errors`) | `localizer` bench, test=workload and test=full_rate_errors |
+| Top placed timing | WNS >= -0.38 ns | +0.30 ns | top run 28, the flow after detailed placement |
+| Top setup and hold at global route | slack >= 0 | -0.349 ns setup on the flow's estimate (the detector's box filter; +0.29 ns after the flow's extraction), hold repaired to +0.051 ns, overflow 31 | top run 28 |
+| Top routing | no violation | 0 markers after the detailed route and every repair round's | top run 28r8 sign-off (routing passes) |
+| Top setup and hold, signed off | slack >= 0 | +0.081 ns and +0.051 ns against the tile's sign-off views | top run 28r8 sign-off |
+| Top slew, capacitance, clocks | kit and SDC limits | met: every pin within the kit's and the SRAMs' limits at every corner, port buffers, clock slew (128.9 ps) and port skew (0.485 ns at most) | top run 28r8 sign-off |
+| Top antennas | clean | clean in sign-off; with the kit's deck over the merged GDS and no credit for diodes that only a higher metal joins, 18 gate shapes of 9 gates over 200 (up to 223.9, open); tile clean the same way | top run 28r8 sign-off; top run 28r8 and tile run 14, `antenna_strict.py` |
+| Top IR drop | 1.9% | 0.76% (VSS and VDD) from the chip's feed points, at 396.9 mW | top run 28r8 sign-off |
+| Top rtl pairing, equivalence, gate-level simulation | pass | pass | top run 28r8 sign-off |
+| Top DRC | clean | clean (0 markers) | top run 28r8 sign-off |
+| Top LVS | clean | clean | top run 28r8 sign-off |
+| Clock levels | tiles at the top's mean within 0.25 ns, SRAMs 0.40 to 0.80 ns early (0.15 to 0.80 at fast) | met: tiles +0.067 to +0.188 ns from the top's mean at slow and -0.073 to -0.013 ns at fast; SRAM leads 0.468 to 0.737 ns at slow and 0.206 to 0.400 ns at fast | top run 28r8, `flat_run.py clocks` |
+| Flat timing across the tile boundary | slack >= 0 | met: setup +0.081 ns (func) and +0.337 ns (shift) at slow, hold +0.051 ns at fast; boundary setup +1.917 ns (func) at slow, boundary hold +0.069 ns at fast | top run 28r8 with tile run 14, `flat_run.py timing` |
+| Top utilization (plan's definition) | 52% +/- 0.5 | 52.0% | top run 28r8, check_floorplan.py |
+| Tile views against flat timing at every tile pin | within 0.05 ns | met: hand-off views with the early views read with `-min`, 0 of 1,792 checks over at either corner (largest differences +0.043 ns at slow and -0.021 ns at fast), paths from or to a top port apart | top run 28r8 with tile run 14, `boundary_timing.py` on the hand-off |
+| Channel between tiles | <= 30 um | 19.68 um | top run 28r8, check_floorplan.py on the final database |
+| Input accepted at two pixels per cycle | 0 stall cycles | 0 in 147,456 cycles at the rated load, and 0 with lines of exactly L pixels at every L from 8 to 64 and at 256 and 1,024; after short lines the input is held for about the cycles they lacked, and after a fall of L to a third or less until the last pass of the frame before ends (5,040 cycles in `full_rate_errors`) | `localizer` bench, test=workload, test=full_lines and test=full_rate_errors |
 | Longest iteration | <= 400 cycles | 383 at the tile's ports, 386 in the records | both benches |
 | Rated load and spots dropped | stated and reported | 994 spots per frame at five iterations, from about 2,140 cycles a spot (*Single-molecule localizer*, section 1.1); 15 of 248 dropped with every slot full | `localizer` bench, test=workload; *Fitting tile*, section 4 |
-| Coverage, lines and branches | 90% | tile 99.8% / 99.5%, top with the tiles' RTL 99.2% / 98.6% | release run's sign-off of the tile; top run 27r8 sign-off |
-| Mutants, all modules | 26 of 30 | tile 23 (one more proved equivalent), top 26 (18 of 20 in control logic) | tile run 14 sign-off, top run 27r8 sign-off |
+| Coverage, lines and branches | 90% | tile 99.8% / 99.5%, top with the tiles' RTL 99.2% / 98.6% | release run's sign-off of the tile; top run 28r8 sign-off |
+| Mutants, all modules | 26 of 30 | tile 23 (one more proved equivalent), top 26 (18 of 20 in control logic) | tile run 14 sign-off, top run 28r8 sign-off |
 | Four-state check after reset | no unknown control output | passes at both levels | `scripts/xcheck.py` |
 
 The runs are listed in `runs/runs.rst`, with their records beside it.
@@ -104,12 +104,13 @@ Open (each miss is a row of `signoff/pending`):
 - Tile utilization: 57.46%, against 58% with a tolerance of 0.5 points. The
   outline was frozen on an earlier run's routed cell area, and the tile now
   routes in less; no cell is added only to raise the figure. The top meets
-  its target on top run 27r8 (52.4%).
+  its target on top run 28r8 (52.0%).
 - The tile mutant score (23 of 30, one survivor proved equivalent), which
   also leaves the top's level check open.
-- One tile pin where the hand-off view reads 0.055 ns more setup slack than
-  flat timing (`u_tile2/result_background[16]`), against 0.05 ns: the stage
-  after the tile's port buffer, whose wire and load the view does not carry.
+- The strict antenna check of the top's GDS: 18 gate shapes of 9 gates over
+  the ratio of 200, up to 223.9. The last round's diodes sit at the pins that
+  `scripts/antenna_targets.py` traced from the checks of runs 28 and 28r3,
+  and for seven SRAM gates it chose a neighbouring pin.
 
 ## Building and testing
 
@@ -142,7 +143,7 @@ fail) and
 rebuilds both levels to GDS and runs `signoff run` at both levels and every
 own check, three steps at a time (`SIGNOFF_JOBS`), the top's sign-off after
 the tile's. From a clean checkout it takes hours; with the build folder in
-place it took 2 hours 5 minutes. Its own checks include the strict antenna
+place it took 1 hour 50 minutes. Its own checks include the strict antenna
 check of both levels' GDS (`scripts/antenna_strict.py`), `make handoff`
 and the comparison of the tile's views, with its early views for the hold
 checks, with flat timing at every tile pin (`scripts/boundary_timing.py`). The top's sign-off reads the tile's
