@@ -146,6 +146,28 @@ def inside(x, y, box):
     return box[1] <= x <= box[3] and box[2] <= y <= box[4]
 
 
+def groups(boxes, vias):
+    """Connected group of each box (layer, x0, y0, x1, y1, ...), joined by overlap on a layer or by a via."""
+    parent = list(range(len(boxes) + len(vias)))
+
+    def root(i):
+        while parent[i] != i:
+            parent[i] = parent[parent[i]]
+            i = parent[i]
+        return i
+
+    for i in range(len(boxes)):
+        for j in range(i + 1, len(boxes)):
+            if boxes[i][0] == boxes[j][0] and overlaps(boxes[i], boxes[j]):
+                parent[root(i)] = root(j)
+    for k, (lower, x, y) in enumerate(vias):
+        upper = LAYERS[LAYERS.index(lower) + 1]
+        for i, box in enumerate(boxes):
+            if box[0] in (lower, upper) and inside(x, y, box):
+                parent[root(i)] = root(len(boxes) + k)
+    return [root(i) for i in range(len(boxes))]
+
+
 def reach(segments, vias, pin_shapes, diode_shapes, step):
     """What the pin reaches over the metals up to step: (a diode?, um of top-level wire)."""
     allowed = set(LAYERS[: LAYERS.index(step) + 1])
@@ -155,28 +177,11 @@ def reach(segments, vias, pin_shapes, diode_shapes, step):
     nodes += [("pin", s) for s in pin_shapes if s[0] in allowed]
     nodes += [("diode", s) for s in diode_shapes]
     via_nodes = [v for v in vias if v[0] in allowed and LAYERS[LAYERS.index(v[0]) + 1] in allowed]
-
-    parent = list(range(len(nodes) + len(via_nodes)))
-
-    def root(i):
-        while parent[i] != i:
-            parent[i] = parent[parent[i]]
-            i = parent[i]
-        return i
-
-    for i in range(len(nodes)):
-        for j in range(i + 1, len(nodes)):
-            if nodes[i][1][0] == nodes[j][1][0] and overlaps(nodes[i][1], nodes[j][1]):
-                parent[root(i)] = root(j)
-    for k, (lower, x, y) in enumerate(via_nodes):
-        upper = LAYERS[LAYERS.index(lower) + 1]
-        for i, node in enumerate(nodes):
-            if node[1][0] in (lower, upper) and inside(x, y, node[1]):
-                parent[root(i)] = root(len(nodes) + k)
-    pins = {root(i) for i, node in enumerate(nodes) if node[0] == "pin"}
-    diode = any(root(i) in pins for i, node in enumerate(nodes) if node[0] == "diode")
+    roots = groups([node[1] for node in nodes], via_nodes)
+    pins = {roots[i] for i, node in enumerate(nodes) if node[0] == "pin"}
+    diode = any(roots[i] in pins for i, node in enumerate(nodes) if node[0] == "diode")
     length = sum((node[1][3] - node[1][1]) + (node[1][4] - node[1][2])
-                 for i, node in enumerate(nodes) if node[0] == "wire" and root(i) in pins)
+                 for i, node in enumerate(nodes) if node[0] == "wire" and roots[i] in pins)
     return diode, length / 1000.0
 
 

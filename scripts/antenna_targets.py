@@ -36,7 +36,7 @@ from pathlib import Path
 import odb
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from antenna_joins import LAYERS, overlaps, inside, pin_shapes, read_routes  # noqa: E402
+from antenna_joins import LAYERS, groups, pin_shapes, read_routes  # noqa: E402
 
 MACRO_RADIUS_UM = 40.0
 PROFILE_MARGIN = 0.02
@@ -93,29 +93,12 @@ def lengths(segments, vias, shapes):
     result = {}
     for step in STEPS:
         allowed = set(LAYERS[: LAYERS.index(step) + 1])
-        nodes = [s for s in segments if s[0] in allowed] + [s for s in shapes if s[0] in allowed]
-        wires = len([s for s in segments if s[0] in allowed])
+        wires = [s for s in segments if s[0] in allowed]
         cuts = [v for v in vias if v[0] in allowed and LAYERS[LAYERS.index(v[0]) + 1] in allowed]
-        parent = list(range(len(nodes) + len(cuts)))
-
-        def root(i):
-            while parent[i] != i:
-                parent[i] = parent[parent[i]]
-                i = parent[i]
-            return i
-
-        for i in range(len(nodes)):
-            for j in range(i + 1, len(nodes)):
-                if nodes[i][0] == nodes[j][0] and overlaps(nodes[i], nodes[j]):
-                    parent[root(i)] = root(j)
-        for k, (lower, x, y) in enumerate(cuts):
-            upper = LAYERS[LAYERS.index(lower) + 1]
-            for i, node in enumerate(nodes):
-                if node[0] in (lower, upper) and inside(x, y, node):
-                    parent[root(i)] = root(len(nodes) + k)
-        pins = {root(i) for i in range(wires, len(nodes))}
-        result[step] = sum((node[3] - node[1]) + (node[4] - node[2]) for i, node in enumerate(nodes[:wires])
-                           if node[0] == step and node[5] and root(i) in pins) / 1000.0
+        roots = groups(wires + [s for s in shapes if s[0] in allowed], cuts)
+        pins = set(roots[len(wires):])
+        result[step] = sum((wire[3] - wire[1]) + (wire[4] - wire[2]) for i, wire in enumerate(wires)
+                           if wire[0] == step and wire[5] and roots[i] in pins) / 1000.0
     return result
 
 
