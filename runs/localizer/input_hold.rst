@@ -36,8 +36,8 @@ On the RTL of run 27r8 the last part of ``full_lines`` held the input for
 in segment 6 with 0 of 2 records and 1 drop, where both candidates of row 8
 must be counted, and in later segments with more drops than candidates and
 records that differ from the model. With the mends both runs pass, segment 6
-counts exactly two drops, and the other ten runs give the same results as
-before. Each mend alone leaves the other test failing. A scratch bench with
+counts exactly two drops, and the other ten runs still pass. Each mend
+alone leaves the other's test failing. A scratch bench with
 checks on the row buffer's and detector's internal signals, over 240
 random streams of frames of 1 to 30 lines, line lengths from 8 to 1,024, one-beat,
 short and long lines and cut lines, found no stream write meeting a pass
@@ -53,7 +53,8 @@ The documents state the new hold: *Localizer interface*, section 2.1, and
 ================
 
 Top run 28 was built with ``make -j2 gds`` from the mended RTL, with the
-flow of run 27r8, against tile run 14, whose stages were up to date. The
+flow of run 27r8 apart from the last round's antenna list (below), against
+tile run 14, whose stages were up to date. The
 stages took 34 s of synthesis, 6 min of global placement, 10 min of
 placement repair, 5 min for the clock tree, 17 min for global routing with
 its repair and 34 min for detailed routing on eight threads, 79 minutes
