@@ -55,8 +55,8 @@ place_hash     := $(call hash,$(addprefix flow/fit_tile/,scan_stitch.tcl port_re
 cts_hash       := $(call hash,$(addprefix flow/fit_tile/,cts_repair.tcl) flow/common/buffer_chains.tcl,$(place_hash))
 route_hash     := $(call hash,flow/fit_tile/grt_layers.tcl,$(cts_hash))
 final_hash     := $(call hash,$(addprefix flow/fit_tile/,eco.tcl write_lef.tcl write_lib.tcl),$(route_hash))
-eco_hash       := $(call hash,flow/fit_tile/eco_timing.tcl flow/fit_tile/port_register_list.tcl flow/common/eco_legalize.tcl,$(final_hash) $(ECO_MAX_DISPLACEMENT) $(ECO_NEIGHBOUR_RADIUS))
-eco2_hash      := $(call hash,flow/fit_tile/eco_timing.tcl,second $(eco_hash))
+eco_hash       := $(call hash,flow/fit_tile/eco_timing.tcl flow/fit_tile/input_diodes.tcl flow/fit_tile/port_register_list.tcl flow/common/eco_legalize.tcl,$(final_hash) $(ECO_MAX_DISPLACEMENT) $(ECO_NEIGHBOUR_RADIUS))
+eco2_hash      := $(call hash,flow/fit_tile/eco_timing.tcl flow/fit_tile/input_diodes.tcl,second $(eco_hash))
 
 SYNTH_STAMP     := $(RESULTS)/synth.$(synth_hash).stamp
 FLOORPLAN_STAMP := $(RESULTS)/floorplan.$(floorplan_hash).stamp

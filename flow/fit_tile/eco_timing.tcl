@@ -86,7 +86,29 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -violators
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+# repair_design stops with RSZ-3006 where it would put a buffer ahead of a
+# net's loads and one of them is a port cell, which is held (a scan flop's
+# output net into output5360 in the second round of tile run 15). Such a
+# net is held as well, reported, and the repair is run again; sign-off's
+# electrical checks judge what it keeps.
+set held_nets 0
+while { 1 } {
+  utl::teeStringBegin
+  set failed [catch { repair_design -slew_margin 10 -cap_margin 10 } message]
+  set log [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { ![regexp {RSZ-3006} $message] || $held_nets >= 10 } {
+    error $message
+  }
+  if { ![regexp {RSZ-3006\] Failed to insert buffer before loads for net (\S+)} $log -> held] } {
+    error "eco: RSZ-3006 without a net name in the log"
+  }
+  set_dont_touch [get_nets $held]
+  incr held_nets
+  puts "eco: repair_design could not buffer ahead of a port cell on $held, net held and repair run again"
+}
 
 # A net that only constants reach has no timing paths, and repair_design
 # leaves it alone, but sign-off holds its slew to the limit (a nand3_1 into
@@ -186,6 +208,8 @@ if { [catch { repair_design -slew_margin 10 -cap_margin 10 } message] } {
   puts "eco: second electrical repair stopped ($message), repair so far kept"
 }
 repair_timing -hold -hold_margin 0.10
+# antenna diodes beside the gates on the tile's inputs
+source $::env(TILE_FLOW)/input_diodes.tcl
 # legalization
 source flow/common/eco_legalize.tcl
 # Port cells stay in place as neighbours too: freed, two port registers found no room
