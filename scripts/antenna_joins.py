@@ -17,6 +17,9 @@
 #
 # Run it with: openroad -no_init -exit -python scripts/antenna_joins.py
 #   --results FOLDER (6_final.odb and 6_final.def) --targets FILE
+# or with --all-macro-inputs in place of --targets, to check every macro input
+# on a signal net that no tie cell drives; the last round
+# (flow/localizer/eco_final.tcl) reads that form.
 #
 # It fails on a missing file, instance, pin, net or route, on a route line
 # that it cannot read, and on a target whose diode is not joined in time.
@@ -198,21 +201,51 @@ def pin_shapes(iterm):
              box.xMax() + TOLERANCE, box.yMax() + TOLERANCE) for layer in sorted(layers)]
 
 
+def macro_inputs(block):
+    """Every input of a macro on a signal net whose driver is not a tie cell."""
+    targets = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock():
+            continue
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or not iterm.isInputSignal() or net.getSigType() != "SIGNAL":
+                continue
+            drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+            if drivers and drivers[0].getInst().getMaster().getName().startswith("sg13g2_tie"):
+                continue
+            layers = sorted({box.getTechLayer().getName() for mpin in iterm.getMTerm().getMPins()
+                             for box in mpin.getGeometry()
+                             if box.getTechLayer() is not None and box.getTechLayer().getName() in LAYERS},
+                            key=LAYERS.index)
+            targets.append((inst.getName(), iterm.getMTerm().getName(), layers[0] if layers else "Metal1"))
+    if not targets:
+        fail("no macro input on a signal net")
+    return targets
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--results", required=True, help="folder with 6_final.odb and 6_final.def")
-    parser.add_argument("--targets", required=True)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--targets", help="list of macro inputs: instance, pin, layer")
+    source.add_argument("--all-macro-inputs", action="store_true",
+                        help="every macro input on a signal net that no tie cell drives")
     args = parser.parse_args()
     results = Path(args.results)
     odb_path, def_path = results / "6_final.odb", results / "6_final.def"
     for path in (odb_path, def_path):
         if not path.is_file():
             fail(f"no {path}")
-    targets = read_targets(Path(args.targets))
     database = odb.read_db(odb.dbDatabase.create(), str(odb_path))
     if database is None or database.getChip() is None:
         fail(f"cannot read {odb_path}")
     block = database.getChip().getBlock()
+    if args.targets:
+        targets = read_targets(Path(args.targets))
+    else:
+        targets = macro_inputs(block)
 
     checks = []
     for inst_name, pin_name, step in targets:

@@ -35,7 +35,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth config.mk geometry.tcl outline.tcl post_floor
 PLACE_INPUTS     = $(STAMPS)/floorplan config.mk post_global_place.tcl scan_stitch.tcl flow_limits.tcl repair_setup.tcl \
                    critical_paths.tcl $(TILE_VIEWS)
 CTS_INPUTS       = $(STAMPS)/place config.mk clock_macros.tcl clock_branches.tcl clock_wire_rc.tcl ../common/layer_parasitics.tcl geometry.tcl cts_repair.tcl localizer.sdc flow_limits.tcl ../common/buffer_chains.tcl
-ROUTE_INPUTS     = $(STAMPS)/cts config.mk grt_layers.tcl tile_antennas.tcl sram_blockages.tcl
+ROUTE_INPUTS     = $(STAMPS)/cts config.mk grt_layers.tcl tile_antennas.tcl sram_antennas.tcl sram_blockages.tcl
 FINAL_INPUTS     = $(STAMPS)/route config.mk fill_window.tcl $(wildcard $(TILE)/fit_tile.gds)
 TILE_HANDOFF_LIBS = $(foreach corner,slow typ fast,$(TILE_HANDOFF)/fit_tile_$(corner).lib)
 ECO_INPUTS       = config.mk eco_timing.tcl port_clocks.tcl fill_window.tcl ../common/eco_legalize.tcl ../common/layer_parasitics.tcl localizer.sdc flow_limits.tcl fastroute.tcl geometry.tcl $(SDC) $(TILE_HANDOFF_LIBS) \
@@ -174,14 +174,14 @@ eco6: eco5
 # again only where its pins changed or moved, and a detour in the global route
 # stops the round. It gives base_eco7.
 eco7: eco5
-	$(call run_eco,eco7,base_eco5,base_eco7,eco5,eco_final.tcl,$(CURDIR)/antenna_final_targets.txt)
+	$(call run_eco,eco7,base_eco5,base_eco7,eco5,eco_final.tcl,$(CURDIR)/antenna_final_targets.txt $(ROOT)/scripts/antenna_joins.py)
 
 # The same round on the seventh round's extraction: its routes of moved cells'
 # neighbours can take an SRAM output near its limit or bring a path under its
 # hold margin. Gates that have their diode are passed over. It gives base_eco8,
 # which sign-off judges.
 eco8: eco7
-	$(call run_eco,eco8,base_eco7,base_eco8,eco7,eco_final.tcl,$(CURDIR)/antenna_final_targets.txt)
+	$(call run_eco,eco8,base_eco7,base_eco8,eco7,eco_final.tcl,$(CURDIR)/antenna_final_targets.txt $(ROOT)/scripts/antenna_joins.py)
 
 # Small picture of the placed layout
 image: place

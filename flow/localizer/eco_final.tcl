@@ -512,7 +512,7 @@ dict for {pin_name value} $late_reset_pins {
 global_connect
 
 # --------------------------------------------------------------------------
-# Antenna diodes beside gates of the strict check
+# Antenna diodes beside gates of the strict check and at macro inputs
 # --------------------------------------------------------------------------
 
 # The kit's deck credits a diode that only a higher metal joins. The strict
@@ -521,7 +521,15 @@ global_connect
 # scripts/antenna_targets.py traces its report to the list of gate pins read
 # here. Each listed gate gets an sg13g2_antennanp beside it: below the pin's
 # edge for a macro, in the cell's row for a standard cell, where the router
-# joins it on a low metal.
+# joins it on a low metal. The list names pins of the layout that it was
+# traced from; a listed instance that a repair round has since removed is
+# reported and passed over.
+#
+# Every SRAM and tile input that a signal net drives has a diode beside its
+# pin from the route stage (sram_antennas.tcl, tile_antennas.tcl). A repair
+# round that puts a new cell on such a net leaves the diode on one side of
+# it, so each such input whose net has no diode within diode_reach of the pin
+# gets one here, placed as for a listed macro pin.
 set target_path $::env(LEVEL_DIR)/antenna_final_targets.txt
 if { ![file exists $target_path] } {
   error "eco: no target list at $target_path"
@@ -546,23 +554,28 @@ set site [expr { round(0.48 * $dbu) }]
 set pin_offset [expr { round(0.72 * $dbu) }]
 set diode_index 0
 set diodes 0
-foreach target $targets {
-  lassign $target inst_name pin_name layer
-  set inst [find_instance $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
-    error "eco: no connected pin $inst_name/$pin_name"
-  }
-  set placed ""
+
+# a diode on the pin's net within diode_reach of the pin, or ""
+proc diode_near { iterm } {
+  set pin_box [$iterm getBBox]
   foreach other [[$iterm getNet] getITerms] {
-    if { [string match eco_final_diode_* [[$other getInst] getName]] } {
-      set placed [[$other getInst] getName]
+    set inst [$other getInst]
+    if { [[$inst getMaster] getName] ne "sg13g2_antennanp" } {
+      continue
+    }
+    set box [$inst getBBox]
+    set gap_x [expr { max([$box xMin] - [$pin_box xMax], [$pin_box xMin] - [$box xMax], 0) }]
+    set gap_y [expr { max([$box yMin] - [$pin_box yMax], [$pin_box yMin] - [$box yMax], 0) }]
+    if { $gap_x + $gap_y <= $::diode_reach } {
+      return [$inst getName]
     }
   }
-  if { $placed ne "" } {
-    puts "eco: $inst_name/$pin_name already has $placed"
-    continue
-  }
+  return ""
+}
+
+proc place_diode { iterm reason } {
+  global block diode_master site pin_offset diode_index diodes
+  set inst [$iterm getInst]
   set pin_box [$iterm getBBox]
   set x [expr { ([$pin_box xCenter] - $pin_offset) / $site * $site }]
   if { [[$inst getMaster] isBlock] } {
@@ -580,12 +593,99 @@ foreach target $targets {
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect [$iterm getNet]
-  puts [format "eco: eco_final_diode_%d beside %s/%s on %s (ratio over from %s)" \
-    $diode_index $inst_name $pin_name [[$iterm getNet] getName] $layer]
+  puts [format "eco: eco_final_diode_%d beside %s/%s on %s (%s)" \
+    $diode_index [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName] $reason]
   incr diodes
 }
+
+set absent 0
+foreach target $targets {
+  lassign $target inst_name pin_name layer
+  if { [catch { find_instance $inst_name } inst] } {
+    puts "eco: listed $inst_name/$pin_name is not in this layout, passed over"
+    incr absent
+    continue
+  }
+  set iterm [$inst findITerm $pin_name]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    error "eco: no connected pin $inst_name/$pin_name"
+  }
+  set placed [diode_near $iterm]
+  if { $placed ne "" } {
+    puts "eco: $inst_name/$pin_name already has $placed"
+    continue
+  }
+  place_diode $iterm "listed, ratio over from $layer"
+}
+
+set macro_inputs 0
+set macro_diodes 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set driver [driver_of $net]
+    if { $driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    incr macro_inputs
+    if { [diode_near $iterm] eq "" } {
+      place_diode $iterm "macro input without a diode"
+      incr macro_diodes
+    }
+  }
+}
+
+# A diode near the pin still leaves the gate open where the router joins it
+# only from a higher metal, after a long run at the pin. scripts/antenna_joins.py
+# follows each macro input's wiring in the input database's DEF, one metal
+# step at a time, and lists each input whose diode joins too late. Each such
+# SRAM input gets a second diode beside its pin, and its net is routed
+# again with it. A tile input that it lists keeps the diodes that the tile
+# holds beside its gates (flow/fit_tile/input_diodes.tcl).
+set joins_dir [file dirname $::env(ROUTED_ODB)]
+catch { exec openroad -no_init -exit -python $::env(PROJECT_ROOT)/scripts/antenna_joins.py \
+          --results $joins_dir --all-macro-inputs 2>@1 } joins_output
+if { ![regexp {ANTENNA JOINS (PASS|FAIL: [0-9]+ of [0-9]+ inputs)} $joins_output -> joins_verdict] } {
+  error "eco: the joins check on $joins_dir gave no verdict:\n$joins_output"
+}
+puts "eco: joins check on $joins_dir: $joins_verdict"
+set late_sram 0
+set late_tile 0
+foreach line [split $joins_output "\n"] {
+  if { ![regexp {^FAIL  (\S+)/(\S+)  net (\S+)} $line -> inst_name pin_name net_name] } {
+    continue
+  }
+  set inst [find_instance $inst_name]
+  if { [[$inst getMaster] getName] eq "fit_tile" } {
+    incr late_tile
+    continue
+  }
+  set iterm [$inst findITerm $pin_name]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    error "eco: no connected pin $inst_name/$pin_name"
+  }
+  set fresh 0
+  foreach other [[$iterm getNet] getITerms] {
+    set name [[$other getInst] getName]
+    if { [string match eco_final_diode_* $name] && ![dict exists $before_cells $name] } {
+      set fresh 1
+    }
+  }
+  if { !$fresh } {
+    place_diode $iterm "diode joined late"
+    incr late_sram
+  }
+}
 global_connect
-puts "eco: $diodes antenna diodes placed"
+puts "eco: $diodes antenna diodes placed, $macro_diodes of them at $macro_inputs macro inputs and\
+  $late_sram at SRAM inputs whose diode joins late ($late_tile tile inputs left to the tile's diodes);\
+  $absent listed pins not in this layout"
 
 # --------------------------------------------------------------------------
 # Timing after the edits

@@ -43,4 +43,8 @@ if { [info commands ::repair_antennas_stock] eq "" } {
 }
 
 source $::env(LEVEL_DIR)/tile_antennas.tcl
+source $::env(LEVEL_DIR)/sram_antennas.tcl
+global_connect
+detailed_placement
+check_placement
 source $::env(LEVEL_DIR)/sram_blockages.tcl

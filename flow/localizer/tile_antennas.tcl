@@ -72,7 +72,3 @@ foreach tile [$block getInsts] {
   }
 }
 utl::info FLW 940 "tile antennas: $inputs diodes at tile inputs, $loads at gates driven by tiles"
-
-global_connect
-detailed_placement
-check_placement
