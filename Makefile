@@ -122,8 +122,8 @@ check-boundary: check-handoff
 
 # hand-off views of both levels from their final databases, into build/handoff;
 # the manifest names the runs of runs/runs.rst that made the databases
-TILE_RUN ?= 14
-TOP_RUN  ?= 28r8
+TILE_RUN ?= 15
+TOP_RUN  ?= 29r8
 handoff: gds
 	python3 scripts/handoff.py --tile-run $(TILE_RUN) --top-run $(TOP_RUN)
 

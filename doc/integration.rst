@@ -39,11 +39,15 @@ laid out again.
 The top's RTL has changed since release 1.0 for five failing tests, and
 the top was laid out again on the same outline as top run 27 (*Localizer
 top level, repaired stream front (run 27)*) and then as top run 28
-(*Localizer top level, mended input hold (run 28)*). Sign-off and the
-hand-off now read top run 28r8, the routed database of run 28 after its
-repair rounds (variant ``base_eco8``). The figures of run 28r8 are given in
-that record. The figures of this document are those of the release
-databases and were not measured again on run 28r8.
+(*Localizer top level, mended input hold (run 28)*). The last top
+database signed off is top run 28r8, the routed database of run 28 after
+its repair rounds (variant ``base_eco8``), with tile run 14; its figures
+are given in that record. The flow now places the antenna diodes of
+section 3.3, and builds tile run 15 and top run 29 (*Localizer top level,
+diodes at every macro input (runs 15 and 29)*); sign-off and the hand-off
+read the variants ``base_eco2`` of the tile and ``base_eco8`` of the top
+that it builds. The figures of this document are those of the release
+databases and were not measured again on later runs.
 
 The block is not signed off. The sign-off of tile run 14 is open on its
 mutant score alone (23 of 30 mutants caught, where 26 are needed). The
@@ -56,8 +60,8 @@ tile's sign-off views (top run 26r5v, section 9.1), the top is open on the
 level check alone, with hold +0.046 ns, and so are top run 26r6, with hold
 +0.049 ns, and top run 26r7, with hold +0.044 ns. Utilization is open at
 the tile alone, since top run 26r7 meets it (section 10.1). The strict
-antenna check at the top, open on run 26r5, passes on runs 26r6 and 26r7
-(section 3.3).
+antenna check at the top passed on runs 26r6 and 26r7; its results on
+later runs are in section 3.3.
 
 1.1 Hand-off views
 ------------------
@@ -65,15 +69,16 @@ antenna check at the top, open on run 26r5, passes on runs 26r6 and 26r7
 ``make handoff`` runs ``scripts/handoff.py``, which writes the views listed
 below from the final databases that the sign-off configurations name (the
 tile's ``base_eco2`` and the top's ``base_eco8``). It takes ``TILE_RUN`` and
-``TOP_RUN``, 14 and 28r8 by default, as the run names for the manifest. It
+``TOP_RUN``, 15 and 29r8 by default, as the run names for the manifest. It
 fails when a view is missing or empty, when a Liberty view is not at its own
 corner, and when the top GDS does not carry the routed tile. The target
 writes into ``build/handoff/``, and nothing in that folder is committed.
 The views of release 1.0 were written there in the clean checkout of the
 release run (*Localizer release 1.0*, section 4), and the comparisons of
 this document read the same views, written before that run from the same
-databases into ``build/handoff_26r5/``. The hand-off in ``build/handoff/``
-is now written from top run 28r8.
+databases into ``build/handoff_26r5/``. The last hand-off written into
+``build/handoff/`` came from top run 28r8; none has been written from top
+run 29.
 
 .. table:: Hand-off views
 
@@ -349,142 +354,99 @@ each copy on the top's Metal4 tracks.
    north  Metal4  test_mode          1     161.28
    =====  ======  =================  ====  ================
 
-3.3 Antennas at the tile pins
------------------------------
+3.3 Antennas at the macro pins
+------------------------------
 
 ``fit_tile.lef`` carries no antenna values: it has no ``ANTENNA``
 statement of any kind, so neither the gate area behind a tile input nor the
-diffusion area of a tile output is known at the top. The top's antenna
-check therefore cannot judge a top-level wire that lands on a tile input,
-and sign-off of top run 26r5 reports the inputs of ``fit_tile`` as not
-checked for want of ``ANTENNAGATEAREA``.
+diffusion area of a tile output is known at the top, and sign-off reports
+the inputs of ``fit_tile`` as not checked for want of ``ANTENNAGATEAREA``.
+The SRAMs' LEFs give each input's gate area (0.20085 um\ :sup:`2`), but
+not the SRAM's own wire from the pin to the gate, which takes up to 41% of
+the kit's ratio before any top-level wire is counted. The flow's antenna
+repair, which reads the LEFs, therefore passes nets that break the rule in
+the GDS.
 
-Such nets are protected by diodes instead. At global route the top's flow
-(``flow/localizer/tile_antennas.tcl``) places an ``sg13g2_antennanp``
-diode beside each tile input on a signal net and beside each top-level gate
-that a tile output drives. The netlist of top run 26r5 holds all 964 of
-them. The
-figures below are the antenna results of both levels.
+Such nets are protected by diodes, at three places:
 
-.. table:: Antenna figures at the tile boundary
+- In the tile, ``flow/fit_tile/input_diodes.tcl`` (sourced by
+  ``flow/fit_tile/eco_timing.tcl`` in both repair rounds) puts an
+  ``sg13g2_antennanp`` beside each gate on the net of each signal input,
+  where a gate has none within 100 um. The diode lies on the gate's side of
+  the tile pin, so a top-level repair round that splits the net cannot take
+  it away, and the router joins it through the tile's own wiring, which the
+  tile's strict check measures. Legalization among the port cells leaves
+  the nearest diode 31 um from its gate at the median and 125 um at most on
+  tile run 15. The clock input is left to the clock tree.
+- At the top's global route, ``flow/localizer/tile_antennas.tcl`` puts a
+  diode beside each tile input on a signal net and beside each top-level
+  gate that a tile output drives, and ``flow/localizer/sram_antennas.tcl``
+  one 4 um out from the pin edge of each SRAM input that a signal net
+  drives. SRAM inputs tied by a tie cell keep that cell as their only
+  driver; the strict check judges them with the rest.
+- The last repair round (``flow/localizer/eco_final.tcl``, ``eco7`` and
+  ``eco8``) gives a diode to each SRAM or tile input on a signal net that
+  has none within 20 um of its pin, since a repair round that puts a new
+  cell on such a net leaves the diode on one side of it, and to the gates of
+  ``flow/localizer/antenna_final_targets.txt``. It then runs
+  ``scripts/antenna_joins.py --all-macro-inputs`` on its input database,
+  which follows each macro input's wiring from the pin one metal step at a
+  time, and gives a second diode beside the pin to each SRAM input whose
+  diode the router joined only after more top-level wire than the check
+  allows (*Own checks of the routed levels*, section 6).
 
-   ===============================================  =========================  ===========================
-   Item                                             Figure                     Run
-   ===============================================  =========================  ===========================
-   ``ANTENNA`` statements in ``fit_tile.lef``        none                       hand-off of tile run 14
-   diodes beside tile inputs                        364                        top run 26r5 netlist
-   diodes beside gates driven by tile outputs       600                        top run 26r5 netlist
-   nets that break an antenna rule, tile            0                          tile run 14 sign-off
-   nets that break an antenna rule, top             0, tile inputs unchecked   top run 26r5 sign-off
-   ===============================================  =========================  ===========================
+.. table:: Antenna diodes at the macro pins
 
-Sign-off's antenna check takes gate areas from the LEFs. The SRAMs' LEFs
-give them, so a top wire into an SRAM is judged by its LEF's figures, but
-the tile's gives none. ``scripts/antenna_strict.py`` measures the top wires
-and the gates of the tile and SRAM layouts together: it runs a
-copy of the kit's antenna deck on the merged GDS, which carries the tile
-and SRAM layouts, and looks for a diode at each metal step with only the
-layers up to it joined, so that a diode that only a higher metal joins
-protects nothing below it; every unprotected gate is held to the ratio of
-rule Ant.b, 200 (*Own checks of the routed levels*, section 5). On the
-GDS of tile run 14 no gate breaks a rule. On the GDS of top run 26r5, 22
-gate shapes do, with cumulative ratios of 201.6 to 227.5 against 200
-(``build/own_checks/antenna_strict_localizer``). They are listed below by
-the instance that holds them; each place holds two gate shapes with the
-same ratio.
+   ===============================================  ==========  ===========================
+   Item                                             Figure      Run
+   ===============================================  ==========  ===========================
+   ``ANTENNA`` statements in ``fit_tile.lef``        none        hand-off of tile run 15
+   diodes beside gates on tile inputs, in the tile  80          tile run 15
+   diodes beside tile inputs, top                   364         top run 29, global route
+   diodes beside gates driven by tile outputs       597         top run 29, global route
+   diodes beside SRAM inputs                        958         top run 29, global route
+   SRAM inputs tied by a tie cell                   3,076       top run 29, global route
+   diodes of the last round at macro inputs         64          trial of the last round on run 29r3
+   ===============================================  ==========  ===========================
 
-.. table:: Gates over the antenna ratio in the top's GDS, strict deck
-
-   ========================  ==============================  =====  ========================
-   Place (um)                Instance                        Ratio  Largest share (layer)
-   ========================  ==============================  =====  ========================
-   3181.8, 2756.8            raw line 0 SRAM                 227.5  156.3 (Metal3)
-   55.3, 1765.9              ``u_tile0``                     220.9  154.8 (Metal4)
-   3957.6, 2887.8            filter line 1 SRAM              205.6  154.2 (Metal3)
-   3957.6, 2794.7            filter line 0 SRAM              205.6  154.2 (Metal3)
-   235.3, 1705.4             ``u_tile0``                     203.7  131.5 (Metal4)
-   3000.1, 1475.8            spot SRAM 2                     203.1  116.0 (Metal3)
-   3251.2, 2172.7            raw line 5 SRAM                 202.2  147.2 (Metal3)
-   3487.2, 2079.5            raw line 4 SRAM                 201.9  144.0 (Metal4)
-   3487.6, 2094.8            ``place33566`` (buf_2)          201.7  144.0 (Metal4)
-   3001.0, 2887.8            raw line 1 SRAM                 201.6  123.7 (Metal3)
-   3001.0, 2794.7            raw line 0 SRAM                 201.6  123.7 (Metal3)
-   ========================  ==============================  =====  ========================
-
-Each place was traced to a macro input. Seven lie within 8 um of an SRAM
-data input: the two filter lines share ``A_DIN[26]`` (``net38224``, 468 um
-of bounding box), raw lines 0 and 1 share ``A_DIN[19]`` (``net38080``,
-453 um), raw line 4's ``A_DIN[56]`` shares ``net38267`` (336 um) with
-``place33566``, and raw line 5's ``A_DIN[35]`` is on ``net38243``
-(688 um). The two SRAM places in the address decoders were traced by
-following each candidate net of the top's DEF from its pin, one metal step
-at a time, and comparing the metal reached at each step with the report's
-ratios and the gate area of the SRAM's LEF (0.20085 um\ :sup:`2`). At raw
-line 0 the report gives 70.4 on Metal2 and 156.3 on Metal3; ``A_ADDR[5]``
-(``net33745``) reaches 0.7 um of top-level Metal2 and 156.6 um of Metal3
-at those steps, which with the LEF's 12.2 um\ :sup:`2` of Metal2 inside
-the SRAM gives 70.0 and 156.0. At spot SRAM 2 the report gives 116.0 on
-Metal3 and 1.6 on Metal4; ``A_ADDR[7]`` (``net38062``) reaches 116.2 um of
-Metal3 and 1.3 um of Metal4. The nets named here before, ``A_ADDR[4]`` of
-raw line 0 and ``A_ADDR[2]`` of spot SRAM 2, reach 114.8 and 176.2 um of
-Metal3 and do not fit. The two places in ``u_tile0`` were mapped into the
-tile's layout through the tile's mirrored placement: they are the input
-gates of the hold buffers behind ``job_amplitude[19]`` and ``scan_in[0]``.
-The tile's own wiring from ``job_amplitude[19]`` to that gate is 70.6 um
-of Metal4 and 32.6 um of Metal3, a ratio of 195 by itself, and the top
-adds the 12.6 um of Metal4 between the pin and its diode, which joins the
-net only on Metal5, over a jog from its stack to the pin's track.
-``scan_in[0]`` lost its diode when the first repair round put two scan
-delay cells at the chain's driver, 714 um of wire away, and joined the pin
-to their output: the diode stayed on the net ahead of them. The same deck on the kit's layouts of
-the two SRAMs alone finds no gate over the ratio
-(``build/own_checks/antenna_strict_RM_IHPSG13_*``), and on the tile's
-alone none either, so each of the eleven comes from the top's wiring to the
-gate.
-
-The antenna round of top run 26r6 (``make -C flow/localizer eco6``, script
-``flow/localizer/eco_antennas.tcl``) puts an ``sg13g2_antennanp`` beside
-each of the ten macro inputs that ``flow/localizer/antenna_targets.txt``
-lists, on the pin's side of the macro with its pin under the macro pin,
-and routes the eight nets again; no other cell moved, and detailed routing
-left no marker. The router also changed the wiring of 19 neighbouring
-nets, 12 of them clock trunk nets. ``scripts/antenna_joins.py`` then found each diode joined
-before the pin reaches more than 7 um of top-level wire (*Own checks of
-the routed levels*, section 6), and the strict check on the top's GDS of
-run 26r6 found no gate over the ratio (``ANTENNA STRICT PASS``,
-``build/own_checks/antenna_strict_localizer``). The database of top run
-26r6 holds 1,406 diodes, ten more than run 26r5's.
-
-The same joins check over all 364 tile inputs of run 26r6 finds 15 more
-in the form that broke the rule at ``job_amplitude[19]``: eight whose
-diode joins only on Metal5, after 3.4 to 9.7 um of Metal4 at the pin, and
-the other seven tile scan inputs, whose diodes stayed ahead of the scan
-delay cells in the same way and whose nets run 681 to 1,128 um. The strict
-check finds no gate over the ratio behind any of them, so the tile's own
-wiring to those gates leaves room. A second antenna round at those 15
-inputs (top trial 26r7t, *Localizer top level on the frozen outline*,
-section 12.5) left two of their new diodes joined only on Metal5 and was
-not adopted. Legalization had moved those two diodes 10 and 17 um from
-their pins, and the router joined them from the Metal5 run of the net.
-The round was made again as top run 26r7 (``make -C flow/localizer eco7``,
-script ``flow/localizer/eco_tile_antennas.tcl``), whose detailed route sees
-a Metal5 obstruction over each listed pin, its diode and the strip between
-them. All 15 diodes then join from Metal4 with no top-level wire before
-them, the ten inputs of the first round still pass, and the strict check
-on the GDS of run 26r7 finds no gate over the ratio (section 13 of the
-same record). The database holds 1,421 diodes. A chip that moves the
-tiles or routes again to their pins has to keep the strict check.
+Sign-off's antenna check takes gate areas from the LEFs, so it judges a
+top wire into an SRAM by the LEF's figures and a wire into a tile not at
+all. ``scripts/antenna_strict.py`` measures the top wires and the gates of
+the tile and SRAM layouts together: it runs a copy of the kit's antenna
+deck on the merged GDS, which carries the tile and SRAM layouts, and looks
+for a diode at each metal step with only the layers up to it joined, so
+that a diode that only a higher metal joins protects nothing below it;
+every unprotected gate is held to the ratio of rule Ant.b, 200 (*Own checks
+of the routed levels*, section 5). On the GDS of tile run 15 no gate
+breaks the rule. On the GDS of top run 28r8, which had only the route stage's diodes at the tile inputs and
+the last round's at 33 traced pins, 18 gate shapes of nine gates did, up
+to 223.9, seven of them in SRAMs and one in tile 3. On the GDS of top run
+29 after its first repair round (run 29r,
+``build/own_checks/antenna_strict_29r``), 4 gate shapes do, at 200.9 and 200.8, in two standard cells: ``hold39553``,
+a hold delay cell that the round added, and the ``sg13g2_a22oi_1``
+``_51369_``. None lies in a tile or an SRAM. The last round's list
+(``flow/localizer/antenna_final_targets.txt``) names both. A trial of the
+last round on run 29r3 (*Localizer top level, diodes at every macro input
+(runs 15 and 29)*, section 4) left a diode on the net of every macro
+input. The final database, top run 29r8, has not
+been built, and the strict check has not been run on it.
 
 The margin left under the ratio is thin across the top. As a probe, the
-deck that ``scripts/antenna_strict.py`` derives was run once more on the
-GDS of top run 26r6 with the ratio of rule Ant.b set to 150 in place of
-the kit's 200 (the line ``ant_b_ratio = drc_rules['Ant_b'].to_f`` of the
-derived ``strict.drc`` replaced by ``ant_b_ratio = 150.0``, the same
-KLayout command, 38 minutes on four threads). It listed 651 gate shapes
-over 150: 214 over 180, 80 over 190 and 28 over 195, the highest at
-198.5. Of the 651, 531 lie outside every macro, in the top's own
-standard cells, which the flow's antenna repair protects only to the kit's
-limit, 78 inside SRAM layouts and 42 inside the tiles. None is over 200.
+deck that ``scripts/antenna_strict.py`` derives was run on the GDS of top
+run 26r6 with the ratio of rule Ant.b set to 150 in place of the kit's 200
+(the line ``ant_b_ratio = drc_rules['Ant_b'].to_f`` of the derived
+``strict.drc`` replaced by ``ant_b_ratio = 150.0``, the same KLayout
+command, 38 minutes on four threads). It listed 651 gate shapes over 150:
+214 over 180, 80 over 190 and 28 over 195, the highest at 198.5. Of the
+651, 531 lie outside every macro, in the top's own standard cells, which
+the flow's antenna repair protects only to the kit's limit, 78 inside SRAM
+layouts and 42 inside the tiles. The probe was not repeated on a later
+layout.
+
+The traces of the gates over the ratio on earlier layouts, and the antenna
+rounds made for them, are in *Localizer top level on the frozen outline*,
+sections 11.3 to 13, and *Localizer top level, mended input hold (run 28)*,
+section 4.
 
 4 Power
 =======

@@ -401,11 +401,30 @@ on the tile and about 40 minutes on the top (5 GB).
 5.3 Results
 -----------
 
+The tile's GDS of tile run 15 passes (``ANTENNA STRICT PASS``, 15
+minutes beside other runs). The top's GDS of top run 28r8 had 18 gate
+shapes of nine gates over the ratio, from 201.9 to 223.9, seven of them in
+SRAM layouts and one in tile 3 (*Localizer top level, mended input hold
+(run 28)*, section 4). The top's GDS of top run 29 after its first repair
+round (run 29r), with the diodes at every macro input, has 4 gate shapes
+of two standard cells over the ratio, at 200.8 and 200.9, and ended::
+
+   FIGURE antenna_strict_gate_shapes 4
+   FIGURE antenna_strict_worst_ratio 200.9
+   OPEN 4 gate shapes break a rule, worst cumulative ratio 200.9 (pending antenna_strict)
+   ANTENNA STRICT OPEN
+
+(``build/own_checks/antenna_strict_29r``, 52 minutes on four threads
+beside the repair rounds). The final database of top run 29, run 29r8,
+has not been checked.
+
+The results of earlier runs follow.
+
 The tile's GDS of tile run 14 passes. The top's GDS of top run 26r5 had
 22 gate shapes over the ratio, from 201.6 to 227.5, at eleven places: eight
 in SRAM layouts, two in ``u_tile0`` and one standard cell
 (``build/own_checks/antenna_strict_26r5``, ``ANTENNA STRICT OPEN``). They
-are listed in *Localizer integration notes*, section 3.3, with the macro
+are listed in *Localizer top level on the frozen outline*, section 11.3, with the macro
 input that each was traced to. After the antenna round of top run 26r6,
 which puts a diode beside each of those inputs, the check on the top's GDS
 read 122,224,435 shapes and found no gate over the ratio, and ended::
@@ -436,12 +455,12 @@ that it does not hold (``FAIL klayout failed with status 1``).
 6.1 Check
 ---------
 
-``scripts/antenna_joins.py`` checks the antenna rounds of the top
-(``flow/localizer/eco_antennas.tcl`` and ``eco_tile_antennas.tcl``) on
-their routed result, in seconds, before the strict check of section 5
+``scripts/antenna_joins.py`` checks the diodes at the top's macro inputs
+on a routed database, in seconds, before the strict check of section 5
 runs for 40 minutes. For each macro input of a target list
-(``flow/localizer/antenna_targets.txt`` or ``antenna_tile_pins.txt``) it
-reads the routed
+(``flow/localizer/antenna_targets.txt`` or ``antenna_tile_pins.txt``), or
+with ``--all-macro-inputs`` for every macro input on a signal net that no
+tie cell drives, it reads the routed
 wiring of the input's net from the level's final DEF, and follows it from
 the macro pin over the metals and vias up to one metal step at a time,
 Metal1 first, until it reaches one of the net's ``sg13g2_antennanp``
@@ -463,15 +482,35 @@ compute antenna ratios: that is the strict check's.
 .. code-block:: sh
 
    openroad -no_init -exit -python scripts/antenna_joins.py \
-     --results build/localizer/results/ihp-sg13g2/localizer/base_eco7 \
-     --targets flow/localizer/antenna_tile_pins.txt
+     --results build/localizer/results/ihp-sg13g2/localizer/base_eco8 \
+     --all-macro-inputs
 
-``make -C flow/localizer eco6`` runs it after the first round on that
-round's list, and ``make -C flow/localizer eco7`` after the second round on
-both lists.
+The last repair round (``flow/localizer/eco_final.tcl``) runs it with
+``--all-macro-inputs`` on the database that it repairs, and gives a second
+diode to each SRAM input that it lists (*Localizer integration notes*,
+section 3.3). The antenna rounds of top runs 26r6 and 26r7 ran it on their
+lists (commit f28190f).
 
 6.3 Results
 -----------
+
+With ``--all-macro-inputs`` on the database of top run 29r, the check
+lists 1,322 macro inputs (958 SRAM and 364 tile inputs) and fails on 55
+(``ANTENNA JOINS FAIL: 55 of 1322 inputs without a diode joined low
+enough``): 31 tile inputs, held to the allowance of 2 um that was set when
+the tile had no diodes of its own, and 24 SRAM inputs. Twelve have no
+diode on their net: the first repair round put a cell on it and the diode
+stayed on the other side, among them eight tile scan and reset inputs at
+the end of 684 to 1,126 um of wire. Of the SRAM inputs with a diode, 13
+reach it only from Metal3 to TopMetal1, after 54.5 to 332.1 um of top-level
+wire, and 7 reach none of the net's diodes through their own wiring; of
+the tile inputs, 21 reach theirs only from Metal5, after 2.1 to 369.2 um,
+and 2 reach none. The strict check of section 5 finds no gate over the
+ratio behind any of them on the same layout. On runs 29r2 and 29r3
+it fails on 51 and 52 inputs (30 tile and 21 or 22 SRAM inputs). The last
+repair round reads this list (section 6.2).
+
+The results of earlier runs follow.
 
 On the database of top run 26r6 all ten inputs pass: four reach a diode
 from Metal2, three from Metal3 and three from Metal4, and the most

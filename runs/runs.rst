@@ -20,8 +20,9 @@ behind each run are recorded in *Fitting tile, first placements*, *Fitting
 tile, first routed runs*, *Localizer top level, first placement*,
 *Localizer top level, first routing*, *Fitting tile on the frozen outline*,
 *Localizer top level on the frozen outline*, *Localizer top level,
-repaired stream front (run 27)* and *Localizer top level, mended input hold
-(run 28)*.
+repaired stream front (run 27)*, *Localizer top level, mended input hold
+(run 28)* and *Localizer top level, diodes at every macro input (runs 15
+and 29)*.
 
 .. table:: Runs
 
@@ -107,6 +108,12 @@ repaired stream front (run 27)* and *Localizer top level, mended input hold
    top       28r5   targeted round again, on run 28r4               ECO        0.031    --         0.040   31        0      --
    top       28r7   last round on run 28r5, traced antenna diodes   ECO        0.081    --         0.051   31        0      --
    top       28r8   last round again, on run 28r7                   ECO        0.081    0          0.051   31        0      1.012
+   fit_tile  15     diodes beside the gates of the tile inputs      GDS        0.155    0          0.104   0         0      0.960
+   top       29     diodes at every SRAM input, tile run 15         route      -0.042   --         -0.133  34        0      --
+   top       29r    first repair round on run 29                    ECO        -0.208   --         0.008   34        0      --
+   top       29r2   second repair round on run 29                   ECO        -0.116   --         0.022   34        0      --
+   top       29r3   third repair round on run 29                    ECO        0.098    --         0.051   34        0      --
+   top       29r4   targeted round on run 29r3                      ECO        0.023    --         0.051   34        0      --
    ========  =====  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
 Hold is not repaired before the clock tree, so it is given only where it was
@@ -205,6 +212,19 @@ corners, before its own edits. Run 28r8's are the full sign-off of ``make
 signoff``, recorded with ``--record``; ``runs/signoff.csv`` now holds it,
 and sign-off and the hand-off read it. The overflow of every run 28 row is
 the route stage's global route.
+
+Tile run 15 is tile run 14's flow with a diode beside each gate on a tile
+input's net, placed in both repair rounds; its figures are its sign-off's,
+recorded with ``--record``, and ``runs/signoff.csv`` now holds its rows.
+Top run 29 is the top laid out again from the RTL of run 28 with a diode
+beside every SRAM input from the route stage, against tile run 15
+(*Localizer top level, diodes at every macro input (runs 15 and 29)*).
+Its detailed placement read the slack of run 28 (+0.30 ns). The figures of
+runs 29 to 29r4 are the next round's reading of the database with
+sign-off's extracted parasitics, the worst over the three corners, before
+its own edits, and the overflow is the route stage's global route.
+Top run 29 has no row after run 29r4: the last round had not run on it in
+the build recorded, so no reading of run 29r5 and no run 29r8 exist.
 
 The release run rebuilt tile run 14 and top run 26r5 from a clean checkout
 of commit 223526f with ``make -j2 signoff``. Its databases equal those of

@@ -1,18 +1,18 @@
 name,figure,value
 fit_tile,bench_iteration_cycles,383
-fit_tile,cell_area_um2,959237
+fit_tile,cell_area_um2,959685
 fit_tile,core_area_um2,1.66928e+06
 fit_tile,die_area_um2,1.72675e+06
-fit_tile,excepted_endpoints,898
+fit_tile,excepted_endpoints,896
 fit_tile,exceptions,8
-fit_tile,hold_slack_ns,0.103956
+fit_tile,hold_slack_ns,0.103875
 fit_tile,max_delays_ns,6
 fit_tile,period_ns,7.52
-fit_tile,power_mw,65.1716
-fit_tile,setup_slack_ns,0.122531
+fit_tile,power_mw,65.1785
+fit_tile,setup_slack_ns,0.154952
 fit_tile,synth_cells,57958
-fit_tile,timed_endpoints,23458
-fit_tile,wire_length_um,2.69225e+06
+fit_tile,timed_endpoints,23457
+fit_tile,wire_length_um,2.70166e+06
 localizer,bench_fit_iterations_max,5
 localizer,bench_fit_iterations_min,5
 localizer,bench_input_stall_cycles,0

@@ -26,19 +26,36 @@ on a clock edge (*Stream front*, sections 1, 9.1 and 10; *Clocks, resets and
 crossings*, section 4.1). Top run 28 laid out that RTL on the frozen
 outline, and top run 28r8 is its routed database after its repair rounds.
 One `make signoff` run judged it with tile run 14: the top's sign-off
-(`build/signoff/localizer`) ends SIGNOFF OPEN (30 checks passed; open:
-levels), open only because the tile's sign-off is open on its mutant score,
-and every check of the top passes, DRC, LVS and the planted faults among
-them. Of the project's own checks, two stay open, the tile's utilization
-and the strict antenna check of the top's GDS (18 gate shapes over the
-ratio of 200, up to 223.9), and every other passes.
+ends SIGNOFF OPEN (30 checks passed; open: levels), open only because the
+tile's sign-off is open on its mutant score, and every check of the top
+passes, DRC, LVS and the planted faults among them.
+
+The strict antenna check of run 28r8's GDS, which measures the top's wires
+with the gates inside the tiles and SRAMs, found 18 gate shapes over the
+ratio of 200 (up to 223.9). The flow now puts an antenna diode at every
+macro input: in the tile beside each gate that a tile input drives, at the
+top beside each SRAM input from the route stage, and in the last repair
+round at each macro input whose net lost its diode or whose diode the
+router joins too late (*Localizer integration notes*, section 3.3). Tile
+run 15 is tile run 14 with those diodes, signed off OPEN on its mutant
+score alone as before. Top run 29 is the top laid out again with them
+(the RTL of run 28): after its first repair round the strict check finds
+4 gate shapes over the ratio, two standard cells at 200.8 and 200.9, and
+none in a tile or an SRAM. Top run 29 had reached its targeted rounds in
+the build recorded, but not its last round, which gives the diodes at the
+macro inputs that repair rounds leave without one; so top run 29r8, its
+sign-off and its own checks do not exist yet, and the top's sign-off
+figures below are those of run 28r8.
 
 ## Targets and results
 
-Each figure names its run. Tile run 14 was built from the RTL of commit
-7d97bf1 and top run 28 from that of commit 312c4a8, with the flow of commit
-8b42945 (its last round's antenna list traced from run 28's own strict
-checks). The records of earlier runs name their commits. "Top run 28" is
+Each figure names its run. Tile runs 14 and 15 were built from the RTL of
+commit 7d97bf1 and top runs 28 and 29 from that of commit 312c4a8; runs 14
+and 28 with the flow of commit 8b42945 (run 28's last round's antenna list
+traced from run 28's own strict checks), and runs 15 and 29 with the flow
+of commit 789f379, whose diodes are recorded in *Localizer top level,
+diodes at every macro input (runs 15 and 29)*. The records of earlier runs name
+their commits. "Top run 28" is
 the routed top before its repair rounds on the routed database, "top run
 28r" to "28r5" the database after the first to fifth, and "28r7" and "28r8"
 the database after the last round (`flow/localizer/eco_final.tcl`) on run
@@ -50,27 +67,27 @@ input slew. The figures of run 28r8 and of the own checks come from one
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Synthesized cells | estimates: tile about 18,000, top about 15,000 of its own, about 87,000 in all | by the sign-off size check, buffers and ties aside: tile 52,993, top 34,464 of its own, 246,436 in all with four tiles (2.9, 2.3 and 2.8 times the estimates); with buffers and ties 57,958, 44,346 and 276,178 | tile run 14 sign-off; top run 28r8 sign-off |
-| Accumulate loop setup slack, routed | slack >= 0, reported on its own | +0.704 ns (+0.796 ns placed) | tile run 14, `scripts/loop_slack.tcl` in the release run (*Localizer release 1.0*) |
-| Tile outline | square, at most 1,315.3 um a side, 1,730,000 um2 | 1,315.20 x 1,312.92 um, 1,726,752 um2 | tile run 14 sign-off (goal passes) |
+| Synthesized cells | estimates: tile about 18,000, top about 15,000 of its own, about 87,000 in all | by the sign-off size check, buffers and ties aside: tile 52,993, top 34,464 of its own, 246,436 in all with four tiles (2.9, 2.3 and 2.8 times the estimates); with buffers and ties 57,958, 44,346 and 276,178 | tile run 15 sign-off; top run 28r8 sign-off |
+| Accumulate loop setup slack, routed | slack >= 0, reported on its own | +0.704 ns (+0.796 ns placed) | tile run 15, `make -C flow/fit_tile loop-slack loop-slack-routed` |
+| Tile outline | square, at most 1,315.3 um a side, 1,730,000 um2 | 1,315.20 x 1,312.92 um, 1,726,752 um2 | tile run 15 sign-off (goal passes) |
 | Tile pins | within 445 um of the west end of the north edge | 20.16 to 381.60 um | tile run 13, check_floorplan.py |
-| Tile setup, signed off | slack >= 0 at 7.52 ns | +0.123 ns | tile run 14 sign-off |
-| Tile hold, signed off | slack >= 0 | +0.104 ns | tile run 14 sign-off |
-| Tile port skew | 0.3 ns | 0.166 ns, 0 of 339 port registers over | tile run 14 sign-off |
-| Tile slew, capacitance, fanout, clocks | kit and SDC limits | met | tile run 14 sign-off |
+| Tile setup, signed off | slack >= 0 at 7.52 ns | +0.155 ns | tile run 15 sign-off |
+| Tile hold, signed off | slack >= 0 | +0.104 ns | tile run 15 sign-off |
+| Tile port skew | 0.3 ns | 0.162 ns, 0 of 339 port registers over | tile run 15 sign-off |
+| Tile slew, capacitance, fanout, clocks | kit and SDC limits | met | tile run 15 sign-off |
 | Tile placed timing | WNS >= -0.38 ns | +0.095 ns | tile run 14 |
-| Tile DRC, LVS, antennas | clean | clean | tile run 14 sign-off |
-| Tile IR drop | 1.0% | 0.0715% at 65.2 mW | tile run 14 sign-off |
-| Tile utilization | 58% +/- 0.5 | 57.46% of the core after routing | tile run 14 sign-off |
+| Tile DRC, LVS, antennas | clean | clean; the strict antenna check of its GDS passes too | tile run 15 sign-off; `antenna_strict.py` |
+| Tile IR drop | 1.0% | 0.072% at 65.2 mW | tile run 15 sign-off |
+| Tile utilization | 58% +/- 0.5 | 57.49% of the core after routing (open) | tile run 15 sign-off |
 | Tile rtl register pairing | pass | every register pairs | tile run 14 sign-off |
-| Planted faults of the review findings | caught | tile 7 of 7, top 8 of 8 | tile run 14 sign-off; top run 28r8 sign-off |
+| Planted faults of the review findings | caught | tile 7 of 7, top 8 of 8 | tile run 15 sign-off; top run 28r8 sign-off |
 | Top outline | at most 13,720,000 um2 | 4,550.88 x 3,012.66 um, 13,710,254 um2 | top run 20, check_floorplan.py |
 | Top placed timing | WNS >= -0.38 ns | +0.30 ns | top run 28, the flow after detailed placement |
 | Top setup and hold at global route | slack >= 0 | -0.349 ns setup on the flow's estimate (the detector's box filter; +0.29 ns after the flow's extraction), hold repaired to +0.051 ns, overflow 31 | top run 28 |
 | Top routing | no violation | 0 markers after the detailed route and every repair round's | top run 28r8 sign-off (routing passes) |
 | Top setup and hold, signed off | slack >= 0 | +0.081 ns and +0.051 ns against the tile's sign-off views | top run 28r8 sign-off |
 | Top slew, capacitance, clocks | kit and SDC limits | met: every pin within the kit's and the SRAMs' limits at every corner, port buffers, clock slew (128.9 ps) and port skew (0.485 ns at most) | top run 28r8 sign-off |
-| Top antennas | clean | clean in sign-off; with the kit's deck over the merged GDS and no credit for diodes that only a higher metal joins, 18 gate shapes of 9 gates over 200 (up to 223.9, open); tile clean the same way | top run 28r8 sign-off; top run 28r8 and tile run 14, `antenna_strict.py` |
+| Top antennas | clean | clean in sign-off; with the kit's deck over the merged GDS and no credit for diodes that only a higher metal joins, 18 gate shapes of 9 gates over 200 on run 28r8 (up to 223.9), and 4 gate shapes of 2 standard cells on run 29r (200.8 and 200.9, open), none in a tile or an SRAM; tile clean the same way | top run 28r8 sign-off; top runs 28r8 and 29r and tile run 15, `antenna_strict.py` |
 | Top IR drop | 1.9% | 0.76% (VSS and VDD) from the chip's feed points, at 396.9 mW | top run 28r8 sign-off |
 | Top rtl pairing, equivalence, gate-level simulation | pass | pass | top run 28r8 sign-off |
 | Top DRC | clean | clean (0 markers) | top run 28r8 sign-off |
@@ -83,8 +100,8 @@ input slew. The figures of run 28r8 and of the own checks come from one
 | Input accepted at two pixels per cycle | 0 stall cycles | 0 in 147,456 cycles at the rated load, and 0 with lines of exactly L pixels at every L from 8 to 64 and at 256 and 1,024; after short lines the input is held for about the cycles they lacked, and after a fall of L to a third or less until the last pass of the frame before ends (5,040 cycles in `full_rate_errors`) | `localizer` bench, test=workload, test=full_lines and test=full_rate_errors |
 | Longest iteration | <= 400 cycles | 383 at the tile's ports, 386 in the records | both benches |
 | Rated load and spots dropped | stated and reported | 994 spots per frame at five iterations, from about 2,140 cycles a spot (*Single-molecule localizer*, section 1.1); 15 of 248 dropped with every slot full | `localizer` bench, test=workload; *Fitting tile*, section 4 |
-| Coverage, lines and branches | 90% | tile 99.8% / 99.5%, top with the tiles' RTL 99.2% / 98.6% | release run's sign-off of the tile; top run 28r8 sign-off |
-| Mutants, all modules | 26 of 30 | tile 23 (one more proved equivalent), top 26 (18 of 20 in control logic) | tile run 14 sign-off, top run 28r8 sign-off |
+| Coverage, lines and branches | 90% | tile 99.8% / 99.5%, top with the tiles' RTL 99.2% / 98.6% | tile run 15 sign-off; top run 28r8 sign-off |
+| Mutants, all modules | 26 of 30 | tile 23 (one more proved equivalent), top 26 (18 of 20 in control logic) | tile run 15 sign-off, top run 28r8 sign-off |
 | Four-state check after reset | no unknown control output | passes at both levels | `scripts/xcheck.py` |
 
 The runs are listed in `runs/runs.rst`, with their records beside it.
@@ -101,16 +118,16 @@ tests of `full_lines` and `full_rate_errors`. Later changes need a reason
 from a report, a review or a failing test.
 
 Open (each miss is a row of `signoff/pending`):
-- Tile utilization: 57.46%, against 58% with a tolerance of 0.5 points. The
-  outline was frozen on an earlier run's routed cell area, and the tile now
-  routes in less; no cell is added only to raise the figure. The top meets
-  its target on top run 28r8 (52.0%).
+- Tile utilization: 57.49% on tile run 15, against 58% with a tolerance of
+  0.5 points. The outline was frozen on an earlier run's routed cell area,
+  and the tile now routes in less; no cell is added only to raise the
+  figure. The top meets its target on top run 28r8 (52.0%).
 - The tile mutant score (23 of 30, one survivor proved equivalent), which
   also leaves the top's level check open.
-- The strict antenna check of the top's GDS: 18 gate shapes of 9 gates over
-  the ratio of 200, up to 223.9. The last round's diodes sit at the pins that
-  `scripts/antenna_targets.py` traced from the checks of runs 28 and 28r3,
-  and for seven SRAM gates it chose a neighbouring pin.
+- The strict antenna check of the top's GDS: 4 gate shapes of two standard
+  cells over the ratio of 200 on top run 29r (200.8 and 200.9), none in a
+  tile or an SRAM; the last round's list names both cells. Top run 29r8,
+  the final database, has not been built or checked.
 
 ## Building and testing
 
@@ -162,14 +179,17 @@ commit's targets `eco6` and `eco7` of `flow/localizer` gave them.
 The sixth repair round (`make -C flow/localizer eco6`, with
 `flow/localizer/eco_closing.tcl` sourced by `eco_targets.tcl`, commit
 d506bee) gives top run 27r6, which is not adopted. It is outside `make gds` and CI. The last
-round (`flow/localizer/eco_final.tcl`) runs on run 28r5 as `eco7` and on
-its own result as `eco8`, which `make gds` ends with. Its list of gates
-that get an antenna diode, `flow/localizer/antenna_final_targets.txt`, is
-written by `scripts/antenna_targets.py` from the strict antenna check of
-run 28 and run 28r3. The list of run 27r5
-(`flow/localizer/antenna_final_targets_27r5.txt`) named cells of that
-layout; it is kept outside the build, and the round read it at commit
-c73a796.
+round (`flow/localizer/eco_final.tcl`) runs on the fifth round's database
+as `eco7` and on its own result as `eco8`, which `make gds` ends with. It
+gives a diode to each macro input that has none near its pin, and a second
+one to each SRAM input whose diode `scripts/antenna_joins.py
+--all-macro-inputs` finds joined too late. Its list of standard-cell gates
+that get a diode, `flow/localizer/antenna_final_targets.txt`, is written by
+`scripts/antenna_targets.py` from the strict antenna check of top run 29r.
+The lists of runs 27r5 and 28
+(`flow/localizer/antenna_final_targets_27r5.txt`, and the list of runs 28
+and 28r3, read at commit ae4893f) named cells of those layouts; the first
+is kept outside the build, and the round read it at commit c73a796.
 
 The sign-off command `signoff` is a tool that the project needs: only its
 SIGNOFF PASS counts as signed off.
