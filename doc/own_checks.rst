@@ -415,8 +415,9 @@ of two standard cells over the ratio, at 200.8 and 200.9, and ended::
    ANTENNA STRICT OPEN
 
 (``build/own_checks/antenna_strict_29r``, 52 minutes on four threads
-beside the repair rounds). The final database of top run 29, run 29r8,
-has not been checked.
+beside the repair rounds). On the GDS of run 29r3 it found the same four
+shapes (``build/own_checks/antenna_strict_29r3``). The final database of
+top run 29, run 29r8, has not been checked.
 
 The results of earlier runs follow.
 
@@ -507,7 +508,8 @@ wire, and 7 reach none of the net's diodes through their own wiring; of
 the tile inputs, 21 reach theirs only from Metal5, after 2.1 to 369.2 um,
 and 2 reach none. The strict check of section 5 finds no gate over the
 ratio behind any of them on the same layout. On runs 29r2 and 29r3
-it fails on 51 and 52 inputs (30 tile and 21 or 22 SRAM inputs). The last
+it fails on 51 and 52 inputs (30 tile and 21 or 22 SRAM inputs), and on
+runs 29r4 and 29r5 on 48. The last
 repair round reads this list (section 6.2).
 
 The results of earlier runs follow.

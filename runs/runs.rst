@@ -114,6 +114,7 @@ and 29)*.
    top       29r2   second repair round on run 29                   ECO        -0.116   --         0.022   34        0      --
    top       29r3   third repair round on run 29                    ECO        0.098    --         0.051   34        0      --
    top       29r4   targeted round on run 29r3                      ECO        0.023    --         0.051   34        0      --
+   top       29r5   targeted round again, on run 29r4               ECO        0.098    --         0.051   34        0      --
    ========  =====  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
 Hold is not repaired before the clock tree, so it is given only where it was
@@ -220,11 +221,12 @@ Top run 29 is the top laid out again from the RTL of run 28 with a diode
 beside every SRAM input from the route stage, against tile run 15
 (*Localizer top level, diodes at every macro input (runs 15 and 29)*).
 Its detailed placement read the slack of run 28 (+0.30 ns). The figures of
-runs 29 to 29r4 are the next round's reading of the database with
+runs 29 to 29r5 are the next round's reading of the database with
 sign-off's extracted parasitics, the worst over the three corners, before
 its own edits, and the overflow is the route stage's global route.
-Top run 29 has no row after run 29r4: the last round had not run on it in
-the build recorded, so no reading of run 29r5 and no run 29r8 exist.
+Top run 29 has no row after run 29r5: its last round was running on run
+29r5 when the build recorded here ended, so runs 29r7 and 29r8 do not
+exist.
 
 The release run rebuilt tile run 14 and top run 26r5 from a clean checkout
 of commit 223526f with ``make -j2 signoff``. Its databases equal those of

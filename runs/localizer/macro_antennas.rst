@@ -128,6 +128,7 @@ database before its own edits, on sign-off's extraction, is given below
    3         run 29r2          -0.116          +0.022          135          882         45.06 um
    4         run 29r3          +0.098          +0.051          313          1,163       39.30 um
    5         run 29r4          +0.023          +0.051          49           248         32.10 um
+   last      run 29r5          +0.098          +0.051          65           319         70.92 um
    ========  ================  ==============  ==============  ===========  ==========  =============
 
 Cells is the number of cells that a round moved or changed, and nets the
@@ -135,9 +136,14 @@ number it routed again. Every detailed route of the rounds ended with no
 marker. The flow's antenna repair inside the rounds added 82, 39 and 13
 diodes in rounds 1 to 3, and 26 in the fourth round's first pass. The
 fourth and fifth rounds are the targeted round, as on run 28. The last
-round (``eco7`` and ``eco8``), which the new diode rules of
-``flow/localizer/eco_final.tcl`` belong to, had not run in this build, so
-top run 29r8 does not exist yet.
+round (``eco7``), with the new diode rules of
+``flow/localizer/eco_final.tcl``, started on run 29r5: it gave tile 0's
+reset pin a feed of its own (1.878 ns before), buffered six macro inputs
+and two macro outputs, and placed 62 diodes, 50 at macro inputs without a
+diode within 20 um of the pin, 10 beside SRAM inputs whose diode joins
+late (29 tile inputs left to the tile's diodes) and 2 at the listed pins.
+Its route had not ended when the build recorded here ended, so top runs
+29r7 and 29r8 do not exist.
 
 4 Sign-off and checks
 =====================
@@ -161,10 +167,13 @@ nine gates on run 28r8, seven of them in SRAMs and one in tile 3.
 ``scripts/antenna_targets.py`` traced them to ``hold39553/A`` and
 ``_51369_/A1``, which the last round's list now names.
 
+The same check on the GDS of run 29r3 (``build/own_checks/antenna_strict_29r3``,
+49 minutes) found the same four shapes with the same ratios.
+
 ``scripts/antenna_joins.py --all-macro-inputs`` on runs 29r, 29r2 and 29r3
 failed on 55, 51 and 52 of the 1,322 macro inputs (*Own checks of the
-routed levels*, section 6.3); twelve of each have no diode left on their
-net after the first round.
+routed levels*, section 6.3), twelve of them each time with no diode left
+on their net after the first round, and on runs 29r4 and 29r5 on 48.
 
 The last round was tried once outside the flow's build, with
 ``flow/localizer/eco_final.tcl`` of commit d6ee42a on the database of run

@@ -41,11 +41,11 @@ run 15 is tile run 14 with those diodes, signed off OPEN on its mutant
 score alone as before. Top run 29 is the top laid out again with them
 (the RTL of run 28): after its first repair round the strict check finds
 4 gate shapes over the ratio, two standard cells at 200.8 and 200.9, and
-none in a tile or an SRAM. Top run 29 had reached its targeted rounds in
-the build recorded, but not its last round, which gives the diodes at the
-macro inputs that repair rounds leave without one; so top run 29r8, its
-sign-off and its own checks do not exist yet, and the top's sign-off
-figures below are those of run 28r8.
+none in a tile or an SRAM, and after its third the same four. The build
+recorded ended while the last round, which gives the diodes at the macro
+inputs that repair rounds leave without one, was routing on run 29r5; so
+top run 29r8, its sign-off and its own checks do not exist yet, and the
+top's sign-off figures below are those of run 28r8.
 
 ## Targets and results
 
@@ -87,7 +87,7 @@ input slew. The figures of run 28r8 and of the own checks come from one
 | Top routing | no violation | 0 markers after the detailed route and every repair round's | top run 28r8 sign-off (routing passes) |
 | Top setup and hold, signed off | slack >= 0 | +0.081 ns and +0.051 ns against the tile's sign-off views | top run 28r8 sign-off |
 | Top slew, capacitance, clocks | kit and SDC limits | met: every pin within the kit's and the SRAMs' limits at every corner, port buffers, clock slew (128.9 ps) and port skew (0.485 ns at most) | top run 28r8 sign-off |
-| Top antennas | clean | clean in sign-off; with the kit's deck over the merged GDS and no credit for diodes that only a higher metal joins, 18 gate shapes of 9 gates over 200 on run 28r8 (up to 223.9), and 4 gate shapes of 2 standard cells on run 29r (200.8 and 200.9, open), none in a tile or an SRAM; tile clean the same way | top run 28r8 sign-off; top runs 28r8 and 29r and tile run 15, `antenna_strict.py` |
+| Top antennas | clean | clean in sign-off; with the kit's deck over the merged GDS and no credit for diodes that only a higher metal joins, 18 gate shapes of 9 gates over 200 on run 28r8 (up to 223.9), and 4 gate shapes of 2 standard cells on runs 29r and 29r3 (200.8 and 200.9, open), none in a tile or an SRAM; tile clean the same way | top run 28r8 sign-off; top runs 28r8, 29r and 29r3 and tile run 15, `antenna_strict.py` |
 | Top IR drop | 1.9% | 0.76% (VSS and VDD) from the chip's feed points, at 396.9 mW | top run 28r8 sign-off |
 | Top rtl pairing, equivalence, gate-level simulation | pass | pass | top run 28r8 sign-off |
 | Top DRC | clean | clean (0 markers) | top run 28r8 sign-off |
