@@ -40,13 +40,16 @@ The top's RTL has changed since release 1.0 for five failing tests, and
 the top was laid out again on the same outline as top run 27 (*Localizer
 top level, repaired stream front (run 27)*) and then as top run 28
 (*Localizer top level, mended input hold (run 28)*). The last top
-database signed off is top run 28r8, the routed database of run 28 after
-its repair rounds (variant ``base_eco8``), with tile run 14; its figures
-are given in that record. The flow now places the antenna diodes of
-section 3.3, and builds tile run 15 and top run 29 (*Localizer top level,
-diodes at every macro input (runs 15 and 29)*); sign-off and the hand-off
-read the variants ``base_eco2`` of the tile and ``base_eco8`` of the top
-that it builds. The figures of this document are those of the release
+database signed off without a failed check is top run 28r8, the routed
+database of run 28 after its repair rounds (variant ``base_eco8``), with
+tile run 14; its figures are given in that record. The flow now places the
+antenna diodes of section 3.3, and builds tile run 15 and top run 29r8
+(*Localizer top level, diodes at every macro input (runs 15 and 29)*);
+sign-off and the hand-off read the variants ``base_eco2`` of the tile and
+``base_eco8`` of the top that it builds. The sign-off of top run 29r8
+fails on one check, the tile's abstract in the top's database against the
+tile's sign-off view (section 2.2), and passes every other check but the
+level check. The figures of this document are those of the release
 databases and were not measured again on later runs.
 
 The block is not signed off. The sign-off of tile run 14 is open on its
@@ -239,14 +242,21 @@ straps.
    ======================================  ====================================
    Layers                                  Rectangle
    ======================================  ====================================
-   Metal1, Metal2, Metal3, Metal4, Metal5  (1.295, 11.12) to (1305.12, 1312.92)
+   Metal1, Metal2, Metal3, Metal4, Metal5  (0.335, 11.12) to (1305.12, 1312.92)
    TopMetal1, TopMetal2                    none
    ======================================  ====================================
 
-The obstruction leaves a strip of 1.295 um along the west edge, 10.08 um
+The obstruction leaves a strip of 0.335 um along the west edge, 10.08 um
 along the east edge and 11.12 um along the south edge open in the abstract
-on every layer. The top's DRC treats the tile as a black box and does not
-check inside it, and the tile's own DRC passed in tile run 14's sign-off.
+on every layer. These are the hand-off and sign-off views of tile run 15.
+The implementation views that the top is laid out with come from the routed
+tile before its repair rounds, and there the west strip is 1.295 um: tile
+run 15's first repair round routed the branch to the diode that it put on
+``job_amplitude[19]`` on the track at x = 0.48 um, and the obstruction
+follows the wire. The top's sign-off compares the two abstracts and fails
+on it (*Localizer top level, diodes at every macro input (runs 15 and
+29)*, section 5). The top's DRC treats the tile as a black box and does not
+check inside it, and the tile's own DRC passed in tile run 15's sign-off.
 
 Around the tiles, every macro of the top keeps a halo of 40 um from the
 notch and from every other macro, except the tile pairs, which stand
@@ -406,7 +416,8 @@ Such nets are protected by diodes, at three places:
    diodes beside gates driven by tile outputs       597         top run 29, global route
    diodes beside SRAM inputs                        958         top run 29, global route
    SRAM inputs tied by a tie cell                   3,076       top run 29, global route
-   diodes of the last round at macro inputs         64          trial of the last round on run 29r3
+   diodes of the last round, first pass             62          top run 29r7
+   diodes of the last round, second pass            26          top run 29r8
    ===============================================  ==========  ===========================
 
 Sign-off's antenna check takes gate areas from the LEFs, so it judges a
@@ -418,18 +429,13 @@ for a diode at each metal step with only the layers up to it joined, so
 that a diode that only a higher metal joins protects nothing below it;
 every unprotected gate is held to the ratio of rule Ant.b, 200 (*Own checks
 of the routed levels*, section 5). On the GDS of tile run 15 no gate
-breaks the rule. On the GDS of top run 28r8, which had only the route stage's diodes at the tile inputs and
-the last round's at 33 traced pins, 18 gate shapes of nine gates did, up
-to 223.9, seven of them in SRAMs and one in tile 3. On the GDS of top run
-29 after its first repair round (run 29r,
-``build/own_checks/antenna_strict_29r``), 4 gate shapes do, at 200.9 and 200.8, in two standard cells: ``hold39553``,
-a hold delay cell that the round added, and the ``sg13g2_a22oi_1``
-``_51369_``. None lies in a tile or an SRAM. The last round's list
-(``flow/localizer/antenna_final_targets.txt``) names both. A trial of the
-last round on run 29r3 (*Localizer top level, diodes at every macro input
-(runs 15 and 29)*, section 4) left a diode on the net of every macro
-input. The final database, top run 29r8, has not
-been built, and the strict check has not been run on it.
+breaks the rule. On the GDS of top run 29r8, the final database, no gate
+breaks it either (``ANTENNA STRICT PASS``,
+``build/own_checks/antenna_strict_localizer``); on the GDS of top run 28r8,
+which had only the route stage's diodes at the tile inputs and the last
+round's at 33 traced pins, 18 gate shapes of nine gates did, up to 223.9,
+seven of them in SRAMs and one in tile 3 (*Localizer top level, mended
+input hold (run 28)*, section 4).
 
 The margin left under the ratio is thin across the top. As a probe, the
 deck that ``scripts/antenna_strict.py`` derives was run on the GDS of top

@@ -402,22 +402,26 @@ on the tile and about 40 minutes on the top (5 GB).
 -----------
 
 The tile's GDS of tile run 15 passes (``ANTENNA STRICT PASS``, 15
-minutes beside other runs). The top's GDS of top run 28r8 had 18 gate
-shapes of nine gates over the ratio, from 201.9 to 223.9, seven of them in
-SRAM layouts and one in tile 3 (*Localizer top level, mended input hold
-(run 28)*, section 4). The top's GDS of top run 29 after its first repair
-round (run 29r), with the diodes at every macro input, has 4 gate shapes
-of two standard cells over the ratio, at 200.8 and 200.9, and ended::
+minutes beside other runs), and so does the top's GDS of top run 29r8,
+the final database, with the diodes at every macro input (43 minutes on
+four threads, ``build/own_checks/antenna_strict_localizer``)::
 
-   FIGURE antenna_strict_gate_shapes 4
-   FIGURE antenna_strict_worst_ratio 200.9
-   OPEN 4 gate shapes break a rule, worst cumulative ratio 200.9 (pending antenna_strict)
-   ANTENNA STRICT OPEN
+   FIGURE antenna_strict_gate_shapes 0
+   FIGURE antenna_strict_worst_ratio 0.0
+   NOTE pending row antenna_strict has no failure on localizer
+   ANTENNA STRICT PASS
 
-(``build/own_checks/antenna_strict_29r``, 52 minutes on four threads
-beside the repair rounds). On the GDS of run 29r3 it found the same four
-shapes (``build/own_checks/antenna_strict_29r3``). The final database of
-top run 29, run 29r8, has not been checked.
+The pending row ``antenna_strict`` was then removed. On the databases
+before the last round the same check found gates over the ratio: 4 gate
+shapes of two standard cells at 200.8 and 200.9 on top runs 29r and 29r3
+(``build/own_checks/antenna_strict_29r``, ``_29r3``), and on top run 29r5
+those four and four in spot SRAM 2 at 204.9 and 210.1
+(``build/own_checks/antenna_strict_29r5``), which the last round's diodes
+removed (*Localizer top level, diodes at every macro input (runs 15 and
+29)*, section 4). The top's GDS of top run 28r8 had 18 gate shapes of
+nine gates over the ratio, from 201.9 to 223.9, seven of them in SRAM
+layouts and one in tile 3 (*Localizer top level, mended input hold (run
+28)*, section 4).
 
 The results of earlier runs follow.
 
@@ -510,7 +514,10 @@ and 2 reach none. The strict check of section 5 finds no gate over the
 ratio behind any of them on the same layout. On runs 29r2 and 29r3
 it fails on 51 and 52 inputs (30 tile and 21 or 22 SRAM inputs), and on
 runs 29r4 and 29r5 on 48. The last
-repair round reads this list (section 6.2).
+repair round reads this list (section 6.2). On top run 29r8, the final
+database, it fails on 27 inputs, 22 tile and 5 SRAM inputs, each with a
+diode on its net, and the strict check of section 5 finds no gate over
+the ratio behind any of them.
 
 The results of earlier runs follow.
 

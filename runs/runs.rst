@@ -115,6 +115,8 @@ and 29)*.
    top       29r3   third repair round on run 29                    ECO        0.098    --         0.051   34        0      --
    top       29r4   targeted round on run 29r3                      ECO        0.023    --         0.051   34        0      --
    top       29r5   targeted round again, on run 29r4               ECO        0.098    --         0.051   34        0      --
+   top       29r7   last round on run 29r5, diodes at macro inputs  ECO        0.095    --         0.051   34        0      --
+   top       29r8   last round again, on run 29r7                   ECO        0.095    0          0.051   34        0      1.019
    ========  =====  ==============================================  =========  =======  =========  ======  ========  =====  ========
 
 Hold is not repaired before the clock tree, so it is given only where it was
@@ -224,9 +226,10 @@ Its detailed placement read the slack of run 28 (+0.30 ns). The figures of
 runs 29 to 29r5 are the next round's reading of the database with
 sign-off's extracted parasitics, the worst over the three corners, before
 its own edits, and the overflow is the route stage's global route.
-Top run 29 has no row after run 29r5: its last round was running on run
-29r5 when the build recorded here ended, so runs 29r7 and 29r8 do not
-exist.
+Run 29r8's figures are its sign-off's, recorded with ``--record``;
+``runs/signoff.csv`` now holds it, and sign-off and the hand-off read it.
+That sign-off ends SIGNOFF FAIL on the tile's abstract (the macros check),
+with every other check of the top passing and the level check open.
 
 The release run rebuilt tile run 14 and top run 26r5 from a clean checkout
 of commit 223526f with ``make -j2 signoff``. Its databases equal those of

@@ -24,16 +24,16 @@ localizer,bench_rated_start_ns,123317
 localizer,bench_spot_cycles,2130
 localizer,bench_spots,293
 localizer,bench_spots_dropped,15
-localizer,cell_area_um2,1.01185e+06
+localizer,cell_area_um2,1.0192e+06
 localizer,core_area_um2,1.35468e+07
 localizer,die_area_um2,1.37103e+07
-localizer,excepted_endpoints,2412
+localizer,excepted_endpoints,2416
 localizer,exceptions,24
-localizer,hold_slack_ns,0.050965
+localizer,hold_slack_ns,0.050846
 localizer,max_delays_ns,6
 localizer,period_ns,7.52
-localizer,power_mw,396.851
-localizer,setup_slack_ns,0.0809
+localizer,power_mw,396.951
+localizer,setup_slack_ns,0.09491
 localizer,synth_cells,44346
-localizer,timed_endpoints,34728
-localizer,wire_length_um,5.40339e+06
+localizer,timed_endpoints,34730
+localizer,wire_length_um,5.41227e+06

@@ -242,8 +242,9 @@ $(VIEWS_STAMP): $(ECO2_STAMP)
 # Implementation views of the routed tile before its repair rounds. The top is
 # synthesized, placed and routed against them while the tile is repaired, and
 # repaired and signed off against the hand-off views. The repair moves no pin
-# and leaves the clock tree, so the abstract is the same and the clock
-# latencies are close.
+# and leaves the clock tree, so the pins are the same and the clock latencies
+# are close; a wire that a round routes nearer the edge grows the abstract's
+# obstructions, which the top's sign-off then finds (the macros check).
 $(ROUTE_VIEWS_STAMP): $(FINAL_STAMP)
 	rm -f $(RESULTS)/route_views.*.stamp
 	$(call write_views,$(RESULTS),$(ROUTE_VIEWS))

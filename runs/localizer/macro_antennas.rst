@@ -129,6 +129,7 @@ database before its own edits, on sign-off's extraction, is given below
    4         run 29r3          +0.098          +0.051          313          1,163       39.30 um
    5         run 29r4          +0.023          +0.051          49           248         32.10 um
    last      run 29r5          +0.098          +0.051          65           319         70.92 um
+   last      run 29r7          +0.095          +0.051          0            0           57.88 um
    ========  ================  ==============  ==============  ===========  ==========  =============
 
 Cells is the number of cells that a round moved or changed, and nets the
@@ -141,16 +142,68 @@ round (``eco7``), with the new diode rules of
 reset pin a feed of its own (1.878 ns before), buffered six macro inputs
 and two macro outputs, and placed 62 diodes, 50 at macro inputs without a
 diode within 20 um of the pin, 10 beside SRAM inputs whose diode joins
-late (29 tile inputs left to the tile's diodes) and 2 at the listed pins.
-Its route had not ended when the build recorded here ended, so top runs
-29r7 and 29r8 do not exist.
+late (29 tile inputs left to the tile's diodes) and 2 at the listed pins;
+the flow's antenna repair after its global route added one more. Its
+result is top run 29r7. The same round again (``eco8``) on run 29r7
+buffered nothing and placed 26 diodes: 20 at macro inputs without a diode
+within 20 um of the pin (among them the nets that the first pass had
+buffered, and diodes that legalization had moved away), and 6 beside SRAM
+inputs whose diode joins late (22 tile inputs left to the tile's diodes).
+It moved no other cell and destroyed no wire; its largest legalization move
+was one of its diodes, 57.88 um. Its result is top run 29r8, the final
+database. ``make -j2 gds`` rebuilt no earlier stage and ran the two rounds
+on eight threads, the first in 43 minutes with sign-off's extraction of
+run 29r5 that it reads, the second in 17 minutes.
 
-4 Sign-off and checks
-=====================
+4 Antenna checks
+================
 
-The strict antenna check (``scripts/antenna_strict.py --gds`` on the GDS
-of run 29r, ``build/own_checks/antenna_strict_29r``, 52 minutes on four
-threads beside the repair rounds) ended::
+4.1 Final database
+------------------
+
+The strict antenna check of the final database (``python3
+scripts/antenna_strict.py --level localizer --threads 4``, the GDS of top
+run 29r8, ``build/own_checks/antenna_strict_localizer``, 43 minutes beside
+the top's sign-off) ended::
+
+   antenna_strict: the deck read 122,557,194 shapes
+   FIGURE antenna_strict_gate_shapes 0
+   FIGURE antenna_strict_worst_ratio 0.0
+   ANTENNA STRICT PASS
+
+so no gate of the top, of a tile or of an SRAM is over the ratio of 200 in
+the merged GDS, with no credit for a diode that only a higher metal joins;
+the row ``antenna_strict`` of ``signoff/pending`` was removed. The tile's
+GDS passes the same check (tile run 15, section 2).
+
+``scripts/antenna_joins.py --all-macro-inputs`` on run 29r8 fails on 27 of
+the 1,322 macro inputs (``ANTENNA JOINS FAIL: 27 of 1322 inputs without a
+diode joined low enough``): 22 tile inputs, held to the allowance of 2 um
+that was set when the tile had no diodes of its own (20 reach their
+top-level diode from Metal5, after 4.2 to 369.2 um of top-level wire, and
+2 reach none through their own wiring, after 6.2 and 6.7 um; each also has
+the tile's diodes beside its gates), and 5 SRAM inputs
+(raw line 3's ``A_DIN[32]`` and ``A_DIN[48]``, raw line 5's ``A_WEN``,
+raw line 7's ``A_DIN[14]`` and ``A_DIN[52]``), each with two or three
+diodes on its net, three of which join none of them through their own
+wiring after 8.3 to 10.2 um and two from Metal3 after 71.2 and 75.5 um.
+The strict check finds no gate over the ratio behind any of them.
+
+4.2 Earlier databases of run 29
+-------------------------------
+
+The strict check on the GDS of run 29r5, the last round's input
+(``build/own_checks/antenna_strict_29r5``, 50 minutes), found 8 gate
+shapes: the four below, and four in spot SRAM 2 at 210.1 and 204.9, above
+its pins ``B_REN`` and ``B_MEN`` (net ``net34935``). That net is one of the
+ten whose diode the joins check found joining late on run 29r5, and the
+last round gave it a second diode (``eco_final_diode_54``).
+``scripts/antenna_targets.py`` traced those four shapes to ``B_ADDR[6]``
+and ``A_MEN``, 10 um and more from the gate, which is the wrong-pin
+weakness of its macro case.
+
+On the GDS of run 29r (``build/own_checks/antenna_strict_29r``, 52 minutes
+on four threads beside the repair rounds) it ended::
 
    antenna_strict: Ant.b_Metal3: 4 items
    GATE Ant.b 1803.980 1266.890 200.9
@@ -191,6 +244,56 @@ top-level wire before its diode joins on Metal5, against 176.7 um before
 the round: its ratio has to be judged by the strict check of the final
 database.
 
-Not run: the last round in the flow's build, the sign-off of top run 29r8,
-its strict antenna check and the other own checks of the top. Sign-off's
-figures of the top remain those of run 28r8.
+5 Sign-off of top run 29r8
+==========================
+
+The top's sign-off of run 29r8 with tile run 15 (``signoff run
+signoff/localizer.toml -j 8 --record --out build/signoff/localizer``, 70
+minutes, DRC 3,177 s, beside the strict check) ended::
+
+   FAIL  macros       14 of 15 items passed, 453 s
+           fail lef/fit_tile: 5 differences from the LEF that the layout was made with: the obstructions on Metal1, the obstructions on Metal2, the obstructions on Metal3, the obstructions on Metal4, the obstructions on Metal5
+   SIGNOFF FAIL localizer (not signed off): 29 passed; failed: macros; open: levels; not applicable: frozen, rebuilt, record
+
+Every other check passes as on run 28r8: setup +0.095 ns and hold +0.051
+ns against the tile's sign-off views, electrical, clock slew 137.1 ps,
+port skew 0.470 ns, IR drop 0.77% at 396.95 mW, DRC 0 markers, LVS,
+antenna, routing, planted faults 8 of 8, mutants 26 of 30 and 18 of 20
+(the same survivors), cell area 1,019,205 um\ :sup:`2`; the level check
+stays open on the tile's mutant score. ``runs/signoff.csv`` holds the
+record.
+
+The failed check compares the tile's abstract in the top's database with
+the abstract that sign-off is given. The top is laid out against the
+implementation views of the routed tile before its repair rounds, whose
+obstruction on Metal1 to Metal5 starts 1.295 um from the west edge; in
+the hand-off and sign-off views of tile run 15 it starts 0.335 um from it
+(*Localizer integration notes*, section 2). The cause is the tile's first
+repair round: ``flow/fit_tile/input_diodes.tcl`` put a diode
+(``input_diode_11``) on ``job_amplitude[19]``, and the round's detailed
+route ran the branch to it on Metal3 and Metal4 along the track at x =
+0.48 um, from y = 1182.3 to 1228.9 um; the abstract's obstruction follows
+the wire. On tile run 14 the repair rounds left the abstract unchanged and
+top run 28r8 passed this check. A scan of top run 29r8's DEF finds no top
+wire on Metal1 to Metal5 in that strip of any tile between y = 1170 and
+1300 um of the tile's frame; the top's DRC treats the tile as a black box,
+so a spacing there is not judged by sign-off. This miss is open: the
+repair rounds of the tile must keep to the abstract that the top was laid
+out with (a routing blockage over the strips between the core and the
+obstruction, outside the pins, during the rounds' routes), and then the
+tile's views, its sign-off and the top's sign-off must be made again. That
+was not done.
+
+Own checks on run 29r8, each run alone with the command that ``make
+signoff`` gives it: ``scripts/flat_run.py timing`` passes (setup +0.095
+ns in func and +0.350 ns in shift at slow, hold +0.051 ns at fast;
+boundary setup +1.786 ns, boundary hold +0.060 ns), ``scripts/flat_run.py
+clocks`` passes (tiles +0.110 to +0.204 ns from the top's mean at slow
+and -0.047 to -0.001 ns at fast; SRAM leads 0.464 to 0.725 ns at slow and
+0.172 to 0.408 ns at fast), ``scripts/scan_shift.py`` passes (2 tile
+chains, 9 top chains, 7,577 scan flip-flops on chains), and ``make -C
+flow/localizer check-floorplan-final`` gives 0 failed and 0 open
+(utilization 52.2%, tile channels 19.68 um). Not run on run 29r8: ``make
+handoff``, ``scripts/boundary_timing.py``, ``scripts/xcheck.py`` and
+``scripts/reset_skew.py`` (the RTL is that of run 28), and ``make
+signoff`` as one command.
